@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Each row gives the failing case, its severity, the change made and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - 1
+     - ``syn_ready`` and ``dop_tready`` registered at the pin. With ready held high the valid flag stays up for one cycle after the transfer, so the word is taken twice, or it is lost if valid falls early.
+     - serious
+     - Both ready inputs drive the hold select of their output registers directly. That leaves 4.0 ns for ``syn_ready`` and 4.5 ns for ``dop_tready`` inside the block.
+     - bench run ``test=backpressure`` (random ready, every word and record counted once); port timing in sign-off
+   * - 2
+     - Peak rule "greater than both neighbours". A flat run of equal counts, or two slots saturated at 255, offers nothing, so the strongest interferer gets no lane.
+     - serious
+     - A counter qualifies when it exceeds the counter of the previous start slot and is at least the one of the next, so a plateau offers exactly its first slot.
+     - model tests ``test_trackmap``; bench run ``test=peaks`` (plateau and saturated pair)
+   * - 3
+     - Bins counted from the strobe ignore the filter delay (about 6 outputs) and span (12 outputs), so hits land late and leak into the next bin. The delay line also carries the previous window's samples into the first outputs.
+     - serious
+     - Counting starts at the strobe plus a programmable receive-path latency, a settle count (default 12) is left out of every dwell, the delay line is cleared at window start, and a dwell holds at least 3 outputs.
+     - model tests ``test_sense``; bench run ``test=bins``
+   * - 4
+     - A track parallel to a candidate has no reciprocal. Any finite table entry scores a full-length collision as zero, so the worst candidate can win.
+     - serious
+     - Software writes a reserved code (0x8000) for parallel pairs, which collide when the frequency offset at chirp start lies within the receive bandwidth. Large reciprocals saturate, and a collision is the overlap of the in-band interval with the active window.
+     - model tests ``test_search``; bench run ``test=geometry``
+   * - 5
+     - A vote on a single-port macro is a read and a write, so a hit costs 16 port cycles per bank, not 8. With one output per dwell a dense window leaves milliseconds of votes, and AHB reads of the map wait behind them.
+     - serious
+     - 16 cycles are counted, a dwell holds at least 3 outputs so that voting keeps pace with the window, every schedule leaves one bank cycle in 16 to the bus, and the longest wait is stated.
+     - bench run ``test=busybank`` (dense window, longest AHB wait measured)
+   * - 6
+     - Toggle request and acknowledge with separate resets. After ``rst_n`` alone the core replays a write that the master was told had failed, and after ``hresetn`` alone the core sees a new request made of reset values.
+     - serious
+     - Four-phase level handshake with both levels reset to idle. Each side holds its level low while it sees the other domain in reset, and each reset lasts long enough to clear the handshake.
+     - bench runs ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_both`` (reset in every cycle of a transfer, access in the first cycle after release)
+   * - 7
+     - Doppler record sent together with ``syn_valid``. A ``dop_tready`` stall longer than a chirp forces a missed 6-cycle latency, a withdrawn record or a silent loss.
+     - serious
+     - A 4-record FIFO sits in front of ``dop_``. A record that finds it full is dropped, counted and flagged with ``irq``. A strobe while a word is pending is counted and flagged the same way.
+     - bench run ``test=backpressure`` (Doppler stall past two strobes, synthesizer stall past the next strobe)
+   * - 8
+     - The five-high macro column with 70 um channels (1,166.7 um) does not fit the 1,163 to 1,173 um core that 31,000 to 32,000 instances give, and the fallback place for ``u_hit`` lies under the column.
+     - serious
+     - Channels are (H - 956.7 um)/3 for a core height H, at least 60 um, which holds from a 1,137 um core. A shorter core needs another arrangement and a new review.
+     - floorplan script and the floorplan check in CI
+   * - 9
+     - Enable flops clocked early from the trunk beside the root-level gates. The path into them from the frame-control register has about 2 ns of skew against a 0.6 ns target.
+     - serious
+     - Each enable flop stays beside its gate as a balanced leaf of the ungated tree. The enable then still reaches the gate about 5 ns before its setup edge.
+     - clock tree run (skew and gating checks)
+   * - 10
+     - A peak pass that offers every counter. 32 counters per word pair cannot enter the track list in about 1,030 cycles within the 3,000-instance budget.
+     - serious
+     - Two insertions a cycle into a list of ``LANES`` entries, with offers limited by the neighbour rule. Row 14 revises how many offers a word may make.
+     - model tests ``test_trackmap``; trial synthesis count of the track map
+   * - 11
+     - Read slack quoted as 1.5 ns, with one clock-to-output range for every macro. The 512x64 macro leaves 1.0 to 1.3 ns with derate and the scan flop's setup. The 256x48 and 256x16 macros are faster.
+     - minor
+     - Figures corrected. Read data still goes only to a capture register beside the macro.
+     - placed timing report of the macro read paths
+   * - 12
+     - One dropped Doppler record misaligns every later record. The record holds only jitter, offset and phase and the port has no index, so after a drop Doppler processing deskews every later chirp with the next chirp's values.
+     - serious
+     - The record carries the chirp index and a frame parity bit, so the receiver can detect a gap and realign.
+     - bench run ``test=backpressure`` (index and parity checked across a drop)
+   * - 13
+     - An AHB write in the first cycle after ``hresetn`` rises is lost. A release synchronizer keeps the slave in reset for two more cycles, while the fabric's default slave completes the address phase.
+     - serious
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB requires of the fabric, and resets the AHB-side registers directly. Its release is timed as an ``hclk`` input with recovery and removal checks.
+     - bench run ``test=reset_ahb`` (write in the first cycle after release, read back)
+   * - 14
+     - The peak pass drops the second-strongest track when it shares a bank word with the strongest. Classes 2 and 6 peaking at the same start slot leave only class 2 in the list, so a candidate that collides with the other track scores zero.
+     - serious
+     - Every qualifying class of a word is offered. The list takes two offers a cycle and the pass pauses while offers wait. The worst-case pause is part of the gap budget.
+     - model tests ``test_trackmap``; bench run ``test=peaks`` (two classes peaking in one bank word)
