@@ -1,0 +1,41 @@
+include = "signoff/csc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/csc/synth.v"
+def = "build/csc/final.def"
+gds = "build/csc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csc_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_ahb_up_sync.*"]
+reason = "the core's view of the AHB reset"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+[decks]
+extra_rules = false
