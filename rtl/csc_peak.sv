@@ -28,7 +28,7 @@ module csc_peak (
 
   logic [255:0] window;
   logic [31:0]  rising;
-  logic [255:0] offer_counts;
+  logic         offered;
   logic [31:0]  offer_mask;
   logic [8:0]   offer_slot;
 
@@ -77,11 +77,11 @@ module csc_peak (
   end
 
   assign qualify = rising & at_least_next & over_threshold;
-  assign has_offers = !first_word && |qualify;
+  assign has_offers = !first_word && !offered && |qualify;
 
-  // a word whose offers find the register full is dropped and read again
-  assign accept = step && (!has_offers || offer_mask == 32'd0);
-  assign peak_write = accept && !tail_step;
+  // offers drain from the window, so the word that found them is dropped and read again
+  assign accept = step && !has_offers;
+  assign peak_write = arrival && !has_offers;
   assign peak_write_addr = flight2_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,6 +91,7 @@ module csc_peak (
       expect_slot <= '0;
       hold <= 1'b0;
       tail <= 1'b0;
+      offered <= 1'b0;
       peak_done <= 1'b0;
     end else begin
       peak_done <= 1'b0;
@@ -100,6 +101,7 @@ module csc_peak (
         expect_slot <= '0;
         hold <= 1'b0;
         tail <= 1'b0;
+        offered <= 1'b0;
       end else if (peak_active) begin
         if (peak_read) begin
           issue_slot <= issue_slot + 10'd1;
@@ -110,7 +112,12 @@ module csc_peak (
         if (accept && tail_step) begin
           tail <= 1'b1;
         end
-        if (arrival && !accept) begin
+        if (step && has_offers) begin
+          offered <= 1'b1;
+        end else if (accept) begin
+          offered <= 1'b0;
+        end
+        if (arrival && has_offers) begin
           issue_slot <= expect_slot;
           hold <= 1'b1;
         end else if (offer_mask == 32'd0) begin
@@ -153,8 +160,8 @@ module csc_peak (
     low_index = '0;
     high_index = '0;
     for (int i = 0; i < 16; i++) begin
-      low_count = low_count | ({8{low_pick[i]}} & offer_counts[i*8 +: 8]);
-      high_count = high_count | ({8{high_pick[i]}} & offer_counts[128+i*8 +: 8]);
+      low_count = low_count | ({8{low_pick[i]}} & window[i*8 +: 8]);
+      high_count = high_count | ({8{high_pick[i]}} & window[128+i*8 +: 8]);
       low_index = low_index | ({4{low_pick[i]}} & 4'(i));
       high_index = high_index | ({4{high_pick[i]}} & 4'(i));
     end
@@ -169,7 +176,7 @@ module csc_peak (
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      if (accept && has_offers) begin
+      if (step && has_offers) begin
         offer_mask <= qualify;
       end else begin
         offer_mask <= offer_mask & ~{high_pick, low_pick};
@@ -180,8 +187,7 @@ module csc_peak (
   end
 
   always_ff @(posedge clk) begin
-    if (accept && has_offers) begin
-      offer_counts <= window;
+    if (step && has_offers) begin
       offer_slot <= expect_slot[8:0] - 9'd1;
     end
   end
