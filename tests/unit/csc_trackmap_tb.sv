@@ -72,6 +72,9 @@ module csc_trackmap_tb;
   int           longest_wait = 0;
   int           bus_reads = 0;
   int           longest_peak = 0;
+  int           longest_vote = 0;
+  int           vote_cycles;
+  string        command_file = "tests/cases/trackmap_commands.hex";
   int           peak_cycles;
   logic         hammer_on = 1'b0;
   logic         bus_owned = 1'b0;
@@ -131,7 +134,8 @@ module csc_trackmap_tb;
     logic [63:0] data;
     logic        hammer_saved;
 
-    $readmemh("tests/cases/trackmap_commands.hex", commands);
+    void'($value$plusargs("commands=%s", command_file));
+    $readmemh(command_file, commands);
 
     repeat (5) @(negedge clk);
     rst_n <= 1'b1;
@@ -147,10 +151,23 @@ module csc_trackmap_tb;
           @(negedge clk);
           slot_valid <= 1'b0;
           slot_word <= '0;
+          vote_cycles = 1;
+          while (vote_busy) begin
+            @(negedge clk);
+            vote_cycles++;
+            if (arg != 16'd0 && vote_cycles >= int'(arg)) begin
+              errors++;
+              $display("error: slot %0d still voting after %0d cycles", index, vote_cycles);
+              break;
+            end
+          end
+          if (vote_cycles > longest_vote) begin
+            longest_vote = vote_cycles;
+          end
           if (arg == 16'd0) begin
             wait_idle();
           end else begin
-            repeat (int'(arg) - 1) @(negedge clk);
+            repeat (int'(arg) - vote_cycles) @(negedge clk);
           end
         end
         CONFIG: begin
@@ -197,7 +214,7 @@ module csc_trackmap_tb;
           end
         end
         TRACK: begin
-          if (index < LANES) begin
+          if (int'(index) < LANES) begin
             checks++;
             if (tracks[index*23 +: 23] !== data[22:0]) begin
               errors++;
@@ -231,6 +248,7 @@ module csc_trackmap_tb;
     take_bus();
     $display("FIGURE trackmap_longest_bus_wait %0d", longest_wait);
     $display("FIGURE trackmap_longest_peak_cycles %0d", longest_peak);
+    $display("FIGURE trackmap_longest_slot_vote_cycles %0d", longest_vote);
     if (longest_wait > BUS_WAIT_LIMIT) begin
       errors++;
       $display("error: bus wait %0d exceeds %0d cycles", longest_wait, BUS_WAIT_LIMIT);
