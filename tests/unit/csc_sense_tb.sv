@@ -52,6 +52,20 @@ module csc_sense_tb;
   int errors = 0;
   int words_seen = 0;
   int outputs_seen = 0;
+  longint cycle_count = 0;
+  longint last_transfer = 0;
+  longint slot_delay = 0;
+
+  // delay from the last transfer to the slot word
+  always @(posedge clk) begin
+    cycle_count++;
+    if (rx_tvalid && rx_tready) begin
+      last_transfer = cycle_count;
+    end
+    if (slot_valid) begin
+      slot_delay = cycle_count - last_transfer;
+    end
+  end
 
   // slot word check
   always @(posedge clk) begin
@@ -91,20 +105,20 @@ module csc_sense_tb;
     end
   end
 
+  // inputs change on the falling edge, away from the sampling edge
   task automatic idle(input int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      rx_tvalid <= 1'b0;
-      rx_tdata <= $urandom;
-      @(posedge clk);
+      @(negedge clk);
+      rx_tvalid = 1'b0;
+      rx_tdata = $urandom;
     end
   endtask
 
   task automatic send(input int gap, input logic [31:0] data);
     idle(gap);
-    rx_tvalid <= 1'b1;
-    rx_tdata <= data;
-    @(posedge clk);
-    rx_tvalid <= 1'b0;
+    @(negedge clk);
+    rx_tvalid = 1'b1;
+    rx_tdata = data;
   endtask
 
   initial begin
@@ -130,8 +144,8 @@ module csc_sense_tb;
       $display("ERROR rx_tready high in reset");
       errors++;
     end
-    rx_tvalid <= 1'b1;
     @(negedge clk);
+    rx_tvalid = 1'b1;
     rst_n = 1'b1;
     @(posedge clk);
     #1;
@@ -139,7 +153,6 @@ module csc_sense_tb;
       $display("ERROR port state after reset: ready %b busy %b valid %b", rx_tready, window_busy, slot_valid);
       errors++;
     end
-    rx_tvalid <= 1'b0;
     idle(4);
 
     position = 0;
@@ -147,18 +160,20 @@ module csc_sense_tb;
     while (operation != 0) begin
       case (operation)
         1: begin
-          rx_latency <= stimulus[position+1][11:0];
-          dwell <= stimulus[position+2][7:0];
-          settle <= stimulus[position+2][15:8];
-          slots <= stimulus[position+3][9:0];
-          threshold <= stimulus[position+4];
+          rx_latency = stimulus[position+1][11:0];
+          dwell = stimulus[position+2][7:0];
+          settle = stimulus[position+2][15:8];
+          slots = stimulus[position+3][9:0];
+          threshold = stimulus[position+4];
           position += 5;
         end
         2: begin
           idle(stimulus[position+1]);
-          window_start <= 1'b1;
-          @(posedge clk);
-          window_start <= 1'b0;
+          @(negedge clk);
+          rx_tvalid = 1'b0;
+          window_start = 1'b1;
+          @(negedge clk);
+          window_start = 1'b0;
           position += 2;
         end
         3: begin
@@ -203,7 +218,8 @@ module csc_sense_tb;
       $display("ERROR filter outputs missing after %0d", filter_next / 2);
       errors++;
     end
-    $display("sense %s: %0d slot words, %0d filter outputs, %0d errors", name, words_seen, outputs_seen, errors);
+    $display("sense %s: %0d slot words, %0d filter outputs, %0d errors, last slot word %0d cycles after its last sample",
+             name, words_seen, outputs_seen, errors, slot_delay);
     if (errors != 0) begin
       $fatal(1, "FAIL");
     end
