@@ -22,8 +22,8 @@ module csc_search #(
   input  logic [9:0]           band_hi,
   input  logic [11:0]          slope_lo,
   input  logic [11:0]          slope_hi,
-  input  logic [9:0]           bandwidth,
-  input  logic [12:0]          active,
+  input  logic [9:0]           rx_bandwidth,
+  input  logic [12:0]          chirp_active,
   input  logic [15:0]          lfsr_seed,
   input  logic                 seed_load,
 
@@ -35,13 +35,13 @@ module csc_search #(
   output logic [31:0]          bus_rdata,
 
   output logic                 result_valid,
-  output logic [3:0]           result_c,
-  output logic [2:0]           result_s,
-  output logic [3:0]           result_o,
-  output logic [15:0]          result_lfsr,
-  output logic [15:0]          result_score,
+  output logic [3:0]           best_c,
+  output logic [2:0]           best_s,
+  output logic [3:0]           best_o,
+  output logic [15:0]          best_lfsr,
+  output logic [15:0]          best_score,
   output logic                 no_candidate,
-  output logic [11:0]          cycles
+  output logic [15:0]          search_cycles
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -213,7 +213,7 @@ module csc_search #(
     load_parallel <= recip_rdata == 16'h8000;
   end
 
-  assign half_full = load_magnitude * bandwidth;
+  assign half_full = load_magnitude * rx_bandwidth;
   assign load_half = half_full[24:7];
   assign load_sigma = class_slope[12*load_class +: 12];
 
@@ -314,8 +314,8 @@ module csc_search #(
       .slope_first    (first_delay2),
       .cand_time      (cand_time),
       .cand_center    (center_delay2),
-      .bandwidth      (bandwidth),
-      .active         (active),
+      .bandwidth      (rx_bandwidth),
+      .active         (chirp_active),
       .score          (lane_score[8*i +: 8])
     );
   end
@@ -338,12 +338,12 @@ module csc_search #(
   logic [10:0]            select_count;
   logic [15:0]            tail;
   logic                   found;
-  logic [SCORE_WIDTH-1:0] best_score;
-  logic [10:0]            best_index;
-  logic [15:0]            best_lfsr;
+  logic [SCORE_WIDTH-1:0] lead_score;
+  logic [10:0]            lead_index;
+  logic [15:0]            lead_lfsr;
 
   assign select_live = live_pipe[DEPTH-1];
-  assign take = select_live && valid_pipe[DEPTH-1] && total < best_score;
+  assign take = select_live && valid_pipe[DEPTH-1] && total < lead_score;
   assign finish = select_live && select_count == 11'd2047;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -363,19 +363,19 @@ module csc_search #(
     end
   end
 
-  // best score starts above any reachable sum, so the first valid candidate always wins
+  // lead score starts above any reachable sum, so the first valid candidate always wins
   always_ff @(posedge clk) begin
     if (start) begin
-      best_score <= '1;
+      lead_score <= '1;
       tail <= start_state;
     end else begin
       if (select_live) begin
         tail <= lfsr_next(tail);
       end
       if (take) begin
-        best_score <= total;
-        best_index <= select_count;
-        best_lfsr <= tail;
+        lead_score <= total;
+        lead_index <= select_count;
+        lead_lfsr <= tail;
       end
     end
   end
@@ -390,6 +390,7 @@ module csc_search #(
 
   // result, kept until the next search completes
   logic [11:0] cycle_count;
+  logic [11:0] cycles;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,11 +408,11 @@ module csc_search #(
       no_candidate <= 1'b0;
       cycles <= '0;
       result_valid <= 1'b0;
-      result_c <= '0;
-      result_s <= '0;
-      result_o <= '0;
-      result_lfsr <= '0;
-      result_score <= '0;
+      best_c <= '0;
+      best_s <= '0;
+      best_o <= '0;
+      best_lfsr <= '0;
+      best_score <= '0;
     end else begin
       search_done <= complete;
       if (complete) begin
@@ -420,13 +421,15 @@ module csc_search #(
       end
       if (complete && found) begin
         result_valid <= 1'b1;
-        result_s <= best_index[10:8];
-        result_c <= best_index[7:4];
-        result_o <= best_index[3:0];
-        result_lfsr <= best_lfsr;
-        result_score <= 16'(best_score);
+        best_s <= lead_index[10:8];
+        best_c <= lead_index[7:4];
+        best_o <= lead_index[3:0];
+        best_lfsr <= lead_lfsr;
+        best_score <= 16'(lead_score);
       end
     end
   end
+
+  assign search_cycles = {4'd0, cycles};
 
 endmodule

@@ -27,8 +27,8 @@ module csc_search_tb;
   logic [9:0]          band_hi;
   logic [11:0]         slope_lo;
   logic [11:0]         slope_hi;
-  logic [9:0]          bandwidth;
-  logic [12:0]         active;
+  logic [9:0]          rx_bandwidth;
+  logic [12:0]         chirp_active;
   logic [15:0]         lfsr_seed = '0;
   logic                seed_load = 1'b0;
   logic                bus_req = 1'b0;
@@ -38,13 +38,13 @@ module csc_search_tb;
   logic                bus_ack;
   logic [31:0]         bus_rdata;
   logic                result_valid;
-  logic [3:0]          result_c;
-  logic [2:0]          result_s;
-  logic [3:0]          result_o;
-  logic [15:0]         result_lfsr;
-  logic [15:0]         result_score;
+  logic [3:0]          best_c;
+  logic [2:0]          best_s;
+  logic [3:0]          best_o;
+  logic [15:0]         best_lfsr;
+  logic [15:0]         best_score;
   logic                no_candidate;
-  logic [11:0]         cycles;
+  logic [15:0]         search_cycles;
 
   csc_search #(
     .LANES (LANES)
@@ -67,8 +67,8 @@ module csc_search_tb;
     .band_hi      (band_hi),
     .slope_lo     (slope_lo),
     .slope_hi     (slope_hi),
-    .bandwidth    (bandwidth),
-    .active       (active),
+    .rx_bandwidth    (rx_bandwidth),
+    .chirp_active       (chirp_active),
     .lfsr_seed    (lfsr_seed),
     .seed_load    (seed_load),
     .bus_req      (bus_req),
@@ -78,13 +78,13 @@ module csc_search_tb;
     .bus_ack      (bus_ack),
     .bus_rdata    (bus_rdata),
     .result_valid (result_valid),
-    .result_c     (result_c),
-    .result_s     (result_s),
-    .result_o     (result_o),
-    .result_lfsr  (result_lfsr),
-    .result_score (result_score),
+    .best_c     (best_c),
+    .best_s     (best_s),
+    .best_o     (best_o),
+    .best_lfsr  (best_lfsr),
+    .best_score (best_score),
     .no_candidate (no_candidate),
-    .cycles       (cycles)
+    .search_cycles (search_cycles)
   );
 
   logic [31:0] words [MAX_WORDS];
@@ -125,8 +125,8 @@ module csc_search_tb;
     band_hi = words[base + 3][9:0];
     slope_lo = words[base + 4][11:0];
     slope_hi = words[base + 5][11:0];
-    bandwidth = words[base + 6][9:0];
-    active = words[base + 7][12:0];
+    rx_bandwidth = words[base + 6][9:0];
+    chirp_active = words[base + 7][12:0];
     for (int i = 0; i < 16; i++) center[10*i +: 10] = words[base + 8 + i][9:0];
     for (int i = 0; i < 8; i++) slope[12*i +: 12] = words[base + 24 + i][11:0];
     for (int i = 0; i < 16; i++) offset[13*i +: 13] = words[base + 32 + i][12:0];
@@ -187,9 +187,9 @@ module csc_search_tb;
     end
 
     before_valid = result_valid;
-    before_score = result_score;
-    before_lfsr = result_lfsr;
-    before_index = {result_s, result_c, result_o};
+    before_score = best_score;
+    before_lfsr = best_lfsr;
+    before_index = {best_s, best_c, best_o};
 
     // aborted attempt: no done, result kept, the retry starts from the same state
     if (flags[1]) begin
@@ -204,7 +204,7 @@ module csc_search_tb;
         if (search_done) done_seen = 1'b1;
       end
       check(!done_seen && !search_busy, $sformatf("case %0d: abort left the search running", number));
-      check(result_valid === before_valid && result_score === before_score && result_lfsr === before_lfsr,
+      check(result_valid === before_valid && best_score === before_score && best_lfsr === before_lfsr,
             $sformatf("case %0d: abort changed the result", number));
     end
 
@@ -227,23 +227,23 @@ module csc_search_tb;
       end
     join
 
-    $display("case %0d: search cycles %0d (register %0d)", number, elapsed, cycles);
+    $display("case %0d: search cycles %0d (register %0d)", number, elapsed, search_cycles);
     if (elapsed > worst_cycles) worst_cycles = elapsed;
     check(done_seen, $sformatf("case %0d: no search_done", number));
     check(elapsed <= CYCLE_LIMIT, $sformatf("case %0d: %0d cycles", number, elapsed));
-    check(cycles == 12'(elapsed), $sformatf("case %0d: cycles register %0d, measured %0d", number, cycles, elapsed));
+    check(search_cycles == 16'(elapsed), $sformatf("case %0d: cycles register %0d, measured %0d", number, search_cycles, elapsed));
     if (expect_score[31]) begin
       check(no_candidate === 1'b0 && result_valid === 1'b1, $sformatf("case %0d: no result", number));
-      check(result_score === expect_score[15:0],
-            $sformatf("case %0d: score %0d, expected %0d", number, result_score, expect_score[15:0]));
-      check({result_s, result_c, result_o} === expect_place[10:0],
-            $sformatf("case %0d: candidate %0d, expected %0d", number, {result_s, result_c, result_o}, expect_place[10:0]));
-      check(result_lfsr === expect_place[31:16],
-            $sformatf("case %0d: lfsr %h, expected %h", number, result_lfsr, expect_place[31:16]));
+      check(best_score === expect_score[15:0],
+            $sformatf("case %0d: score %0d, expected %0d", number, best_score, expect_score[15:0]));
+      check({best_s, best_c, best_o} === expect_place[10:0],
+            $sformatf("case %0d: candidate %0d, expected %0d", number, {best_s, best_c, best_o}, expect_place[10:0]));
+      check(best_lfsr === expect_place[31:16],
+            $sformatf("case %0d: lfsr %h, expected %h", number, best_lfsr, expect_place[31:16]));
     end else begin
       check(no_candidate === 1'b1, $sformatf("case %0d: no_candidate not set", number));
-      check(result_valid === before_valid && result_score === before_score && result_lfsr === before_lfsr
-            && {result_s, result_c, result_o} === before_index,
+      check(result_valid === before_valid && best_score === before_score && best_lfsr === before_lfsr
+            && {best_s, best_c, best_o} === before_index,
             $sformatf("case %0d: result changed without a candidate", number));
     end
   endtask
