@@ -139,23 +139,32 @@ module csc_trackmap #(
     end
   end
 
-  // vote pipeline: class select, product, start slot, port
+  // vote pipeline: class select, product, start slot, read, two delays, write
+  // the odd bank of each pair runs two phases behind the even one, so they share a multiplier
   logic       lead_vote;
+  logic       lead_odd;
   logic [2:0] lead_class;
   logic       s1_vote;
-  logic       s1_write;
+  logic       s1_odd;
   logic [2:0] s1_class;
   logic [5:0] s1_bin;
   logic [8:0] s1_slot;
   logic       s2_vote;
-  logic       s2_write;
+  logic       s2_odd;
   logic [2:0] s2_class;
   logic [8:0] s2_slot;
   logic       s3_vote;
-  logic       s3_write;
+  logic       s3_odd;
   logic [2:0] s3_class;
+  logic       d1_vote;
+  logic       d1_odd;
+  logic [2:0] d1_class;
+  logic       d2_vote;
+  logic       d2_odd;
+  logic [2:0] d2_class;
 
   assign lead_vote = hit_valid && lead_phase != 4'd8;
+  assign lead_odd = lead_phase[1];
   assign lead_class = {hit_round, lead_phase[2], lead_phase[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,23 +172,31 @@ module csc_trackmap #(
       s1_vote <= 1'b0;
       s2_vote <= 1'b0;
       s3_vote <= 1'b0;
+      d1_vote <= 1'b0;
+      d2_vote <= 1'b0;
     end else begin
       s1_vote <= lead_vote;
       s2_vote <= s1_vote;
       s3_vote <= s2_vote;
+      d1_vote <= s3_vote;
+      d2_vote <= d1_vote;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_write <= lead_phase[1];
+    s1_odd <= lead_odd;
     s1_class <= lead_class;
     s1_bin <= hit_bin;
     s1_slot <= hit_slot;
-    s2_write <= s1_write;
+    s2_odd <= s1_odd;
     s2_class <= s1_class;
     s2_slot <= s1_slot;
-    s3_write <= s2_write;
+    s3_odd <= s2_odd;
     s3_class <= s2_class;
+    d1_odd <= s3_odd;
+    d1_class <= s3_class;
+    d2_odd <= d1_odd;
+    d2_class <= d1_class;
   end
 
   // clear and peak passes wait for the vote pipeline to drain
@@ -189,7 +206,7 @@ module csc_trackmap #(
   logic       clear_write;
   logic [9:0] clear_addr;
 
-  assign pipe_idle = !hit_valid && !s1_vote && !s2_vote && !s3_vote;
+  assign pipe_idle = !hit_valid && !s1_vote && !s2_vote && !s3_vote && !d1_vote && !d2_vote;
   assign clear_start = clear_request && !clear_active && !peak_active && pipe_idle;
   assign peak_go = peak_request && !clear_request && !clear_active && !peak_active && pipe_idle;
   assign clear_write = clear_active && phase != 4'd8;
@@ -232,6 +249,8 @@ module csc_trackmap #(
   logic        bus_accept;
   logic        bus_direct;
   logic        bus_issue;
+  logic        bus_odd_bank;
+  logic [3:0]  bus_phase;
   logic        bus_flight1;
   logic        bus_flight2;
   logic [63:0] bus_word;
@@ -240,7 +259,9 @@ module csc_trackmap #(
 
   assign bus_accept = bus_req && !bus_pending && !bus_flight1 && !bus_flight2 && !bus_ack;
   assign bus_direct = bus_we || bus_addr[12:10] > 3'd4;
-  assign bus_issue = bus_pending && phase == 4'd8;
+  assign bus_odd_bank = bus_region == 3'd2 || bus_region == 3'd4;
+  assign bus_phase = (bus_odd_bank && !clear_active && !peak_active) ? 4'd1 : 4'd8;
+  assign bus_issue = bus_pending && phase == bus_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,30 +370,47 @@ module csc_trackmap #(
   logic [63:0] port_wdata [4];
   logic [63:0] port_wmask [4];
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  logic [8:0] read_addr [2];
+  logic       read_ok [2];
+  logic [8:0] write_addr [2];
+  logic       write_ok [2];
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     csc_voter u_voter (
-      .clk             (clk),
-      .bank_coef       (class_coef[bank*80 +: 80]),
-      .lead_class      (lead_class),
-      .s1_bin          (s1_bin),
-      .s2_slot         (s2_slot),
-      .s3_vote         (s3_vote),
-      .s3_write        (s3_write),
-      .s3_class        (s3_class),
-      .clear_write     (clear_write),
-      .clear_addr      (clear_addr[8:0]),
-      .peak_read       (peak_read),
-      .peak_read_addr  (peak_read_addr),
-      .peak_write      (peak_write),
-      .peak_write_addr (peak_write_addr),
-      .bus_read        (bus_issue && bus_region == 3'(bank + 1)),
-      .bus_slot        (bus_slot),
-      .rdata           (map_rdata[bank]),
-      .port_en         (port_en[bank]),
-      .port_we         (port_we[bank]),
-      .port_addr       (port_addr[bank]),
-      .port_wdata      (port_wdata[bank]),
-      .port_wmask      (port_wmask[bank])
+      .clk        (clk),
+      .pair_coef  (class_coef[pair*160 +: 160]),
+      .lead_odd   (lead_odd),
+      .lead_class (lead_class),
+      .s1_bin     (s1_bin),
+      .s2_slot    (s2_slot),
+      .read_addr  (read_addr[pair]),
+      .read_ok    (read_ok[pair]),
+      .write_addr (write_addr[pair]),
+      .write_ok   (write_ok[pair])
+    );
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    csc_bank_port u_port (
+      .clear_write      (clear_write),
+      .clear_addr       (clear_addr[8:0]),
+      .peak_read        (peak_read),
+      .peak_read_addr   (peak_read_addr),
+      .peak_write       (peak_write),
+      .peak_write_addr  (peak_write_addr),
+      .bus_read         (bus_issue && bus_region == 3'(bank + 1)),
+      .bus_slot         (bus_slot),
+      .vote_read        (s3_vote && s3_odd == bank[0] && read_ok[bank/2]),
+      .vote_read_addr   (read_addr[bank/2]),
+      .vote_write       (d2_vote && d2_odd == bank[0] && write_ok[bank/2]),
+      .vote_write_addr  (write_addr[bank/2]),
+      .vote_write_class (d2_class),
+      .rdata            (map_rdata[bank]),
+      .port_en          (port_en[bank]),
+      .port_we          (port_we[bank]),
+      .port_addr        (port_addr[bank]),
+      .port_wdata       (port_wdata[bank]),
+      .port_wmask       (port_wmask[bank])
     );
   end
 
@@ -417,7 +455,7 @@ module csc_trackmap #(
   );
 
   // busy flags
-  assign vote_busy = slot_pending || hit_write_pending || !scan_empty || hit_valid || s1_vote || s2_vote || s3_vote;
+  assign vote_busy = slot_pending || hit_write_pending || !scan_empty || hit_valid || !pipe_idle;
   assign clear_busy = clear_request || clear_active;
   assign peak_busy = peak_request || peak_active;
 
