@@ -68,38 +68,49 @@ Ports
 Bank schedule
 -------------
 
-A free-running phase counter divides time into rounds of nine cycles. Every schedule of the map banks uses the same phases.
+A free-running phase counter divides time into rounds of nine cycles. Banks 0 and 2 (even) and banks 1 and 3 (odd) follow these phases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 28 30
+   :widths: 12 22 22 22 22
 
    * - Phase
-     - Vote
-     - Peak pass
-     - Clear pass
-   * - 0, 1
-     - read two classes
-     - read two words
+     - Vote, even bank
+     - Vote, odd bank
+     - Peak pass, every bank
+     - Clear pass, every bank
+   * - 0
+     - read class
+     - write class
+     - read word
+     - write zero
+   * - 1
+     - read class
+     - bus
+     - read word
      - write zero
    * - 2, 3
-     - write the same two classes
-     - write the words back halved
+     - write class
+     - read class
+     - write word back halved
      - write zero
    * - 4, 5
-     - read two classes
-     - read two words
+     - read class
+     - write class
+     - read word
      - write zero
    * - 6, 7
-     - write the same two classes
-     - write the words back halved
+     - write class
+     - read class
+     - write word back halved
      - write zero
    * - 8
      - bus
+     - write class
      - bus
      - bus
 
-Phase 8 of every bank belongs to the bus in every schedule, whether or not a request is waiting.
+Every bank thus leaves one phase in nine to the bus in every schedule, whether or not a request is waiting. The odd bank runs two phases behind the even one while voting so that both banks of a pair share one start-slot multiplier.
 
 Clear pass
 ----------
@@ -109,14 +120,14 @@ The macros are not reset, so a clear pass runs after every core reset and after 
 Slots and hit image
 -------------------
 
-``slot_valid`` loads the slot into a register. The register is written to ``u_hit`` at the next cycle whose phase is not taken by a bus read of the hit image, so at most two cycles after the pulse. When ``vote_en`` is high with the pulse, the slot is also queued for voting. The voter takes the word from this register, not from ``u_hit``, so the register is the one slot of buffering. A slot arrives at most once every 1,536 cycles and its votes take at most 1,170 cycles (below), so the voter always empties the register in time. A slot that arrived earlier would replace the queued word, and the votes of the replaced slot would be lost.
+``slot_valid`` loads the slot into a register. The register is written to ``u_hit`` at the next cycle whose phase is not taken by a bus read of the hit image, so at most two cycles after the pulse. When ``vote_en`` is high with the pulse, the slot is also queued for voting. The voter takes the word from this register, not from ``u_hit``, so the register is the one slot of buffering. A slot arrives at most once every 1,536 cycles and its votes take at most 1,170 cycles (1,166 measured with all 64 bins hit), so the voter always empties the register in time. A slot that arrived earlier would replace the queued word, and the votes of the replaced slot would be lost.
 
 Vote schedule
 -------------
 
-The voter scans the queued word from bin 0 upwards at one bin a cycle and hands each hit (*t*, *b*) to the vote stage at the end of a round. A hit occupies two rounds (18 cycles). In the first round each bank votes its classes 0 to 3, and in the second its classes 4 to 7. Each vote is a read at phase 0, 1, 4 or 5 and a byte-masked write of the same word two cycles later, so a hit costs 16 port cycles per bank plus two bus phases. The start slot is computed in three pipeline stages ahead of the read: class coefficient, product *b* x CLASS_COEF, then t0 = *t* - ((product + 8) >>> 4). A vote whose t0 lies outside 0 to 511 leaves the bank idle in both of its cycles. The counter is incremented from the capture register and saturates at 255.
+The voter scans the queued word from bin 0 upwards at one bin a cycle and hands each hit (*t*, *b*) to the vote stage at the end of a round. A hit occupies two rounds (18 cycles). In the first round each bank votes its classes 0 to 3, and in the second its classes 4 to 7. Each vote is a read and a byte-masked write of the same word two cycles later, so a hit costs 16 port cycles per bank plus two bus phases. The start slot is computed in three pipeline stages ahead of the read: class coefficient, product *b* x CLASS_COEF, then t0 = *t* - ((product + 8) >>> 4). The write reuses the address of its read. A vote whose t0 lies outside 0 to 511 leaves the bank idle in both of its cycles. The counter is incremented from the capture register and saturates at 255.
 
-Votes never need merging or forwarding. Two votes to one word in consecutive cycles (phases 0 and 1, or 4 and 5) always belong to different classes, so each write changes only its own byte and leaves the other untouched. The next vote of the same class belongs to the next hit and reads its word at least 16 cycles after the write. A full slot of 64 hits takes 64 x 18 = 1,152 cycles plus a few cycles of scan and pipeline. ``vote_busy`` is high while a slot is queued, bins remain to be scanned, a hit is being voted, a vote is in the pipeline, or the hit image write is waiting.
+Votes never need merging or forwarding. Two votes to one word in consecutive cycles always belong to different classes, so each write changes only its own byte and leaves the other untouched. The next vote of the same class belongs to the next hit and reads its word at least 16 cycles after the write. A full slot of 64 hits takes 64 x 18 = 1,152 cycles plus a few cycles of scan and pipeline. ``vote_busy`` is high while a slot is queued, bins remain to be scanned, a hit is being voted, a vote is in the pipeline, or the hit image write is waiting.
 
 Peak pass
 ---------
@@ -132,22 +143,24 @@ The offers of one word drain from the window at two a cycle, one from banks 0 an
    * - Map contents
      - Pass length (cycles)
    * - no qualifying counter
-     - 1,158
+     - 1,156
    * - a few tracks (random frames of the unit testbench)
-     - 1,189 to 1,193
+     - 1,189 to 1,191
+   * - directed cases of the unit testbench (plateaus, saturation, edges)
+     - 3,586 to 3,666
    * - every class qualifying at every second slot (8,192 offers)
-     - 6,917
+     - 6,918
 
 The list holds ``LANES`` entries sorted by higher count, then lower class, then lower start slot. It merges two offers a cycle, and offers that rank below the last entry are dropped. Unused entries read as zero. ``peak_done`` is a one-cycle pulse once the last offer has entered the list. The list then stays unchanged until the next pass starts, and it is unaffected by votes, clears and bus reads.
 
 Bus port
 --------
 
-The bus port reads the hit image (region 0) and map banks 0 to 3 (regions 1 to 4). Bits 31:0 of the 64-bit word are returned for ``half`` = 0 and bits 63:32 for ``half`` = 1. A request is accepted when ``bus_req`` is high and no acknowledge was given in the same cycle, so the requester must drop ``bus_req`` in the cycle after ``bus_ack``. The read goes to the macro at the next phase 8, and ``bus_ack`` follows 11 cycles after the request is sampled at the latest. Writes and regions 5 to 7 are acknowledged in the next cycle with zero data and change nothing.
+The bus port reads the hit image (region 0) and map banks 0 to 3 (regions 1 to 4). Bits 31:0 of the 64-bit word are returned for ``half`` = 0 and bits 63:32 for ``half`` = 1. A request is accepted when ``bus_req`` is high and no acknowledge was given in the same cycle, so the requester must drop ``bus_req`` in the cycle after ``bus_ack``. The read goes to the macro at the next bus phase of the addressed bank (phase 1 for banks 1 and 3 while voting, phase 8 otherwise and for the hit image), and ``bus_ack`` follows 11 cycles after the request is sampled at the latest. Writes and regions 5 to 7 are acknowledged in the next cycle with zero data and change nothing.
 
 Requests that meet
 ------------------
 
-A bus read at phase 8 sees every vote whose read was issued before it in full, because the write of that vote takes place at most five cycles after its read and never later than phase 7. It never sees a word between the read and the write of a vote. During a peak pass the bus read returns the word either as it was before the pass or halved, depending on whether the pass has accepted it. During a clear it returns zero for words already cleared and the old contents otherwise.
+A bus read sees every vote whose read was issued before it in full, because no bank has a read outstanding at its bus phase. It never sees a word between the read and the write of a vote. During a peak pass the bus read returns the word either as it was before the pass or halved, depending on whether the pass has accepted it. During a clear it returns zero for words already cleared and the old contents otherwise.
 
 A ``peak_start`` or ``map_clear`` that arrives while hits are still queued is held until the hit in the vote stage is done. The remaining hits are voted after the pass or clear, into the halved or cleared map. A clear that is requested during a peak pass runs after it, and a peak pass requested during a clear runs after the clear. Frame control issues ``peak_start`` only while ``vote_busy`` is low, so in normal operation all votes of a frame are counted before its pass.
