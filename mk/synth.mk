@@ -1,0 +1,20 @@
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+LANES ?=
+SYNTH_DIR ?= $(BUILD)/$(DESIGN)
+SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+
+.PHONY: synth eqcheck-synth eqcheck-placed
+
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR)/synth,$(SYNTH_SDC),$(LANES))
+	cp $(SYNTH_DIR)/synth/netlist.v $@
+
+eqcheck-synth: $(SYNTH_DIR)/synth.v
+	$(call prove_equal,$(SYNTH_DIR)/eqcheck_synth,$<,$(SYNTH_DIR)/synth/hints,$(LANES),)
+
+# the placed netlist carries stitched chains
+PLACED_NETLIST ?= $(SYNTH_DIR)/placed.v
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/synth.v
+	$(call prove_equal,$(SYNTH_DIR)/eqcheck_placed,$<,$(SYNTH_DIR)/synth/hints,$(LANES),scan)
