@@ -82,15 +82,20 @@ foreach register [all_registers -cells] {
   }
 }
 set gates [llength [get_cells -filter {ref_name == sg13g2_slgcp_1} *]]
-set cells [llength [get_cells *]]
+set cells 0
+set macros 0
 set area 0.0
 foreach cell [get_cells *] {
-  if {![get_property $cell is_macro]} {
+  if {[get_property $cell is_macro]} {
+    incr macros
+  } else {
+    incr cells
     set area [expr {$area + [get_property $cell area]}]
   }
 }
 set summary [open $out/summary.txt w]
-puts $summary [format "cells                 %8d" $cells]
+puts $summary [format "standard cells        %8d" $cells]
+puts $summary [format "macros                %8d" $macros]
 puts $summary [format "standard cell area    %10.1f um2" $area]
 puts $summary [format "flops                 %8d" $flops]
 puts $summary [format "flops behind gates    %8d  (%.1f%%)" $gated [expr {$flops ? 100.0 * $gated / $flops : 0}]]
