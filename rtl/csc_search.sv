@@ -59,6 +59,7 @@ module csc_search #(
 
   // search control
   logic start;
+  logic launch;
   logic finish;
   logic wrap;
   logic complete;
@@ -77,6 +78,16 @@ module csc_search #(
     end
   end
 
+  // the wide loads of a new search follow the start by one cycle,
+  // so the start input drives only the control flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch <= 1'b0;
+    end else begin
+      launch <= start;
+    end
+  end
+
   assign search_busy = busy;
 
   // seed and chaining
@@ -91,7 +102,7 @@ module csc_search #(
       reload <= 1'b1;
     end else if (seed_load) begin
       reload <= 1'b1;
-    end else if (start) begin
+    end else if (launch) begin
       reload <= 1'b0;
     end
   end
@@ -117,7 +128,7 @@ module csc_search #(
       load_slope <= '0;
     end else if (abort) begin
       load_active <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       load_active <= 1'b1;
       load_first <= 1'b1;
       load_lane <= '0;
@@ -230,7 +241,7 @@ module csc_search #(
       gen_count <= '0;
     end else if (abort) begin
       gen_run <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       gen_count <= '0;
     end else if (load_active && load_last && load_first) begin
       gen_run <= 1'b1;
@@ -241,7 +252,7 @@ module csc_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (launch) begin
       head <= start_state;
     end else if (gen_run) begin
       head <= lfsr_next(head);
@@ -299,7 +310,7 @@ module csc_search #(
     csc_lane u_lane (
       .clk            (clk),
       .rst_n          (rst_n),
-      .track_load     (start),
+      .track_load     (launch),
       .track_valid    (track_valid[i]),
       .track_count    (track_count[8*i +: 8]),
       .track_class    (track_class[5*i +: 5]),
@@ -353,7 +364,7 @@ module csc_search #(
       wrap <= 1'b0;
     end else begin
       wrap <= finish && !abort;
-      if (start) begin
+      if (launch) begin
         found <= 1'b0;
         select_count <= '0;
       end else begin
@@ -365,7 +376,7 @@ module csc_search #(
 
   // lead score starts above any reachable sum, so the first valid candidate always wins
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (launch) begin
       lead_score <= '1;
       tail <= start_state;
     end else begin
@@ -381,7 +392,7 @@ module csc_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (launch) begin
       seed_state <= start_state;
     end else if (complete) begin
       seed_state <= head;

@@ -96,7 +96,7 @@ The track inputs are sampled in the start cycle and held in the lanes, so the tr
 Operation
 ---------
 
-A search starts in the cycle in which ``search_start`` is high while the unit is idle and ``abort`` is low. In that cycle the lanes take their tracks, the count of an invalid track being held as 0. The loader then reads slope 0's reciprocal for every lane, one lane a cycle, and in the same cycles writes each lane's track slope ``CLASS_SLOPE[class]``. The generator starts in the cycle after the last of these reads and emits candidate n = 0 to 2047 in order, one a cycle, with s = n[10:8], c = n[7:4] and o = n[3:0]. A candidate outside the band or slope limits takes its cycle and is marked invalid.
+A search starts in the cycle in which ``search_start`` is high while the unit is idle and ``abort`` is low. The start cycle sets ``search_busy`` and the launch flop, and every wide load of the new search is made in the following launch cycle, so the start input drives only a few control flops. In the launch cycle the lanes take their tracks, the count of an invalid track being held as 0, and the LFSR start state is chosen. The loader then reads slope 0's reciprocal for every lane, one lane a cycle, and in the same cycles writes each lane's track slope ``CLASS_SLOPE[class]``. The generator starts in the cycle after the last of these reads and emits candidate n = 0 to 2047 in order, one a cycle, with s = n[10:8], c = n[7:4] and o = n[3:0]. A candidate outside the band or slope limits takes its cycle and is marked invalid.
 
 The start state of the LFSR is the seed (0xACE1 for a zero seed) for the first search after reset and for the first search after a ``seed_load`` pulse. Otherwise it is the state on which the last completed search ended, which is 2048 steps on from its start. Candidate n uses the state after n steps, and its start time is ``OFFSET[o] + L[3:0]``.
 
@@ -161,14 +161,14 @@ The best select keeps no per-candidate LFSR state in the pipeline. A second LFSR
 Cycle count
 -----------
 
-With the start cycle counted as cycle 0, ``search_done`` is high in cycle LANES + 2057 + F, that is 2065, 2067 and 2069 cycles for 6, 8 and 10 lanes. Nothing in the unit stalls, so every completed search takes exactly this number of cycles, and ``search_cycles`` reads it. The sum is made of one start cycle, LANES cycles of first load, 2048 candidates, 7 + F pipeline stages and two cycles to close the search and register the result.
+With the start cycle counted as cycle 0, ``search_done`` is high in cycle LANES + 2058 + F, that is 2066, 2068 and 2070 for 6, 8 and 10 lanes. Nothing in the unit stalls, so every completed search takes exactly this number of cycles, and ``search_cycles`` reads it. The sum is made of the start and launch cycles, LANES cycles of first load, 2048 candidates, 7 + F pipeline stages and two cycles to close the search and register the result.
 
 Reciprocal loader
 -----------------
 
 Each lane holds the current slope's reciprocal R with its half width hw = (abs(R) x W) >> 7 and a parallel flag (R = 0x8000), and a second set for the next slope. The loader reads ``u_recip`` at {slope, track class} for lane 0 to LANES - 1 in consecutive cycles. The capture register of the memory gives the word two cycles after the read. One cycle later the loader registers the word, its magnitude and its parallel flag, and in the next cycle it writes the word, the half width and the flag into the lane's next set. A lane moves its next set into the current set when the first candidate of a slope reaches it, the reciprocal one cycle before the half width and the flag, because they are used in successive stages.
 
-Slope 0 is loaded in cycles 1 to LANES after the start. Slope s + 1 is loaded when the generator emits candidate 256 s + 16, for s = 0 to 6. At that point the lanes have already swapped in slope s, and the loads end long before candidate 256 (s + 1) arrives.
+Slope 0 is loaded in cycles 2 to LANES + 1 after the start cycle. Slope s + 1 is loaded when the generator emits candidate 256 s + 16, for s = 0 to 6. At that point the lanes have already swapped in slope s, and the loads end long before candidate 256 (s + 1) arrives.
 
 Bus access to the reciprocal memory
 -----------------------------------
@@ -178,9 +178,9 @@ The bus port and the loader share ``u_recip``. An access is issued in the first 
 Abort, no candidate and restart
 -------------------------------
 
-``abort`` ends a running search in the cycle in which it is high. The generator, the loader and the candidates in the pipeline are dropped, ``search_done`` is not raised, and the result registers, ``no_candidate`` and ``search_cycles`` keep their values. The next search starts from the same LFSR state as the aborted one, unless a seed was written in between. An abort in the last cycle before ``search_done`` also suppresses the result. ``search_start`` while the unit is busy, and ``abort`` while it is idle, are ignored.
+``abort`` ends a running search in the cycle in which it is high. The generator, the loader and the candidates in the pipeline are dropped, ``search_done`` is not raised, and the result registers, ``no_candidate`` and ``search_cycles`` keep their values. The next search starts from the same LFSR state as the aborted one, unless a seed was written in between. An abort in the last cycle before ``search_done`` also suppresses the result. An abort in the launch cycle leaves the state chosen in that cycle as the start state of the next search. ``search_start`` while the unit is busy, and ``abort`` while it is idle, are ignored.
 
-A search that finds no candidate inside the limits raises ``search_done`` and sets ``no_candidate``, and the result registers keep the last search result that had one. ``result_valid`` is low after reset until the first search finds a candidate. A seed written in the start cycle applies to the search after the one that starts.
+A search that finds no candidate inside the limits raises ``search_done`` and sets ``no_candidate``, and the result registers keep the last search result that had one. ``result_valid`` is low after reset until the first search finds a candidate. The start state is chosen in the launch cycle. A ``seed_load`` pulse up to and including the start cycle therefore applies to the search that starts, and a pulse in the launch cycle or later applies to the next one.
 
 Clocking
 --------
