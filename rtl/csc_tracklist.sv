@@ -8,7 +8,10 @@ module csc_tracklist #(
   input  logic [21:0]          first_offer,
   input  logic                 second_valid,
   input  logic [21:0]          second_offer,
-  output logic [LANES*23-1:0]  tracks
+  output logic [LANES-1:0]     track_valid,
+  output logic [LANES*8-1:0]   track_count,
+  output logic [LANES*5-1:0]   track_class,
+  output logic [LANES*9-1:0]   track_t0
 );
 
   logic [LANES-1:0] entry_valid;
@@ -107,9 +110,13 @@ module csc_tracklist #(
     end
   end
 
+  assign track_valid = entry_valid;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      tracks[i*23 +: 23] = {entry_valid[i], entry[i]};
+      track_count[i*8 +: 8] = entry[i][21:14];
+      track_class[i*5 +: 5] = entry[i][13:9];
+      track_t0[i*9 +: 9] = entry[i][8:0];
     end
   end
 

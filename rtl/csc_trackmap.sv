@@ -15,7 +15,10 @@ module csc_trackmap #(
   output logic                clear_busy,
   output logic                peak_busy,
   output logic                peak_done,
-  output logic [LANES*23-1:0] tracks,
+  output logic [LANES-1:0]    track_valid,
+  output logic [LANES*8-1:0]  track_count,
+  output logic [LANES*5-1:0]  track_class,
+  output logic [LANES*9-1:0]  track_t0,
   input  logic                bus_req,
   input  logic [12:0]         bus_addr,
   input  logic                bus_we,
@@ -360,7 +363,10 @@ module csc_trackmap #(
     .first_offer  (first_offer),
     .second_valid (second_valid),
     .second_offer (second_offer),
-    .tracks       (tracks)
+    .track_valid  (track_valid),
+    .track_count  (track_count),
+    .track_class  (track_class),
+    .track_t0     (track_t0)
   );
 
   // map banks

@@ -52,10 +52,10 @@ Ports
      - out
      - 1
      - one-cycle pulse when the track list is final
-   * - ``tracks``
+   * - ``track_valid``, ``track_count``, ``track_class``, ``track_t0``
      - out
-     - 23 x ``LANES``
-     - entry *i* in bits [23\ *i*\ +22:23\ *i*] as {valid, count[7:0], class[4:0], t0[8:0]}, entry 0 the strongest
+     - 1, 8, 5, 9 per entry
+     - entry *i* in bit *i* and fields [8\ *i*\ +7:8\ *i*], [5\ *i*\ +4:5\ *i*], [9\ *i*\ +8:9\ *i*], entry 0 the strongest
    * - ``bus_req``, ``bus_addr``, ``bus_we``, ``bus_wdata``
      - in
      - 1, 13, 1, 32

@@ -30,7 +30,11 @@ module csc_trackmap_tb;
   logic                clear_busy;
   logic                peak_busy;
   logic                peak_done;
-  logic [LANES*23-1:0] tracks;
+  logic [LANES-1:0]    track_valid;
+  logic [LANES*8-1:0]  track_count;
+  logic [LANES*5-1:0]  track_class;
+  logic [LANES*9-1:0]  track_t0;
+  logic [22:0]         track;
   logic                bus_req = 1'b0;
   logic [12:0]         bus_addr = '0;
   logic                bus_we = 1'b0;
@@ -55,7 +59,10 @@ module csc_trackmap_tb;
     .clear_busy      (clear_busy),
     .peak_busy       (peak_busy),
     .peak_done       (peak_done),
-    .tracks          (tracks),
+    .track_valid     (track_valid),
+    .track_count     (track_count),
+    .track_class     (track_class),
+    .track_t0        (track_t0),
     .bus_req         (bus_req),
     .bus_addr        (bus_addr),
     .bus_we          (bus_we),
@@ -216,10 +223,11 @@ module csc_trackmap_tb;
         TRACK: begin
           if (int'(index) < LANES) begin
             checks++;
-            if (tracks[index*23 +: 23] !== data[22:0]) begin
+            track = {track_valid[index], track_count[index*8 +: 8], track_class[index*5 +: 5], track_t0[index*9 +: 9]};
+            if (track !== data[22:0]) begin
               errors++;
               if (errors < 20) begin
-                $display("error: track %0d is %h, expected %h", index, tracks[index*23 +: 23], data[22:0]);
+                $display("error: track %0d is %h, expected %h", index, track, data[22:0]);
               end
             end
           end
