@@ -190,7 +190,7 @@ Clocking
 Size and timing estimate
 ------------------------
 
-A trial synthesis with Yosys (Booth multipliers, slow-corner library, no scan) gives 27,009 cells for ``LANES`` = 8, of which 2,291 are flops. One lane alone is 3,036 cells with 245 flops, so the unit is about 2,700 cells plus 3,040 per lane. Without Booth recoding a lane is 3,703 cells. The lane's two multipliers and the window test take most of it. After fanout repair with the library's wire-load model and an ideal clock, the longest register-to-register path is 7.55 ns at the slow corner (0.93 ns slack before derate and uncertainty). It lies in the second multiplier stage, from ``offset`` through the Booth selects and the final carry chain to ``cross_high``. These figures are estimates from a netlist that was neither placed nor scan-inserted.
+A trial synthesis with Yosys (Booth multipliers, slow-corner library, no scan) gives 27,009 cells for ``LANES`` = 8, of which 2,291 are flops. One lane alone is 3,036 cells with 245 flops, so the unit is about 2,700 cells plus 3,040 per lane. Without Booth recoding a lane is 3,703 cells. After fanout repair with the library's wire-load model and an ideal clock, the longest register-to-register path is 7.55 ns at the slow corner (0.93 ns slack before derate and uncertainty). It lies in the second multiplier stage, from ``offset`` through the Booth selects and the final carry chain to ``cross_high``. These figures are estimates from a netlist that was neither placed nor scan-inserted.
 
 Verification
 ------------
