@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module csc_trackmap_tb;
+module csc_trackmap_tb #(
+  parameter int LANES = 8
+);
 
-  localparam int LANES = 8;
   localparam int COMMANDS = 32768;
   localparam int BUS_WAIT_LIMIT = 16;
 
