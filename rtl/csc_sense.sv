@@ -41,6 +41,23 @@ module csc_sense (
     end
   end
 
+  // The sample is taken over into the unit clock before use, so that the
+  // delay line enables start at flops of the gated clock and can become gates.
+  logic [31:0] sample_data;
+  logic accepted;
+
+  always_ff @(posedge clk) begin
+    sample_data <= rx_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= rx_valid && ready_seen && !window_start;
+    end
+  end
+
   // sample counting
   logic listening;
   logic sample;
@@ -58,7 +75,9 @@ module csc_sense (
   logic slot_last;
   logic window_last;
 
-  assign sample = rx_valid && ready_seen && listening && !window_start;
+  // A sample used in the window_start cycle is dropped by the priority of
+  // the restart, which keeps window_start out of the delay line enables.
+  assign sample = accepted && listening;
   assign block_end = phase == 2'd3;
   assign compute = skip == '0;
   assign dwell_last = output_count == dwell_length - 8'd1;
@@ -124,7 +143,7 @@ module csc_sense (
     .rst_n        (rst_n),
     .clear        (window_start),
     .sample_valid (sample),
-    .sample       (rx_data),
+    .sample       (sample_data),
     .block_end    (block_end),
     .compute      (compute),
     .tag          (tag),
@@ -166,12 +185,14 @@ module csc_sense (
   // square
   logic square_valid;
   logic square_quadrature;
-  logic [TAG_WIDTH-1:0] square_tag;
+  logic square_dwell_last;
+  logic square_window_last;
   logic [16:0][33:0] square_rows;
   logic [33:0] square_sum;
   logic [33:0] square_carry;
   logic [33:0] partial_sum;
   logic [33:0] partial_carry;
+  logic energy_restart;
 
   for (genvar row = 0; row < 17; row++) begin : g_square_row
     logic [33:0] products;
@@ -198,50 +219,69 @@ module csc_sense (
     end
   end
 
+  // uncounted outputs and idle cycles add zero
   always_ff @(posedge clk) begin
-    partial_sum <= square_sum;
-    partial_carry <= square_carry;
-    square_tag <= magnitude_tag;
+    partial_sum <= (magnitude_valid && magnitude_tag[1]) ? square_sum : '0;
+    partial_carry <= (magnitude_valid && magnitude_tag[1]) ? square_carry : '0;
+    energy_restart <= magnitude_tag[0] && !magnitude_quadrature;
+    square_dwell_last <= magnitude_tag[2];
+    square_window_last <= magnitude_tag[3];
   end
 
   // dwell energy
-  localparam logic [39:0] ENERGY_MAX = '1;
-
-  logic [39:0] energy;
+  // The energy is kept as two 20-bit halves and the carry between them, which
+  // enters the upper half one addition later. That keeps every carry chain at
+  // 21 bits. The cycle after the last addition of a dwell folds the carry in.
+  logic normalize;
+  logic [19:0] energy_low;
+  logic [19:0] energy_high;
+  logic energy_middle;
+  logic energy_full;
+  logic energy_clear;
   logic [39:0] energy_base;
-  logic [33:0] addend_sum;
-  logic [33:0] addend_carry;
-  logic [40:0] energy_total;
-  logic compare;
+  logic [39:0] energy_sum;
+  logic [40:0] energy_carry;
+  logic [20:0] low_total;
+  logic [21:0] high_total;
 
-  assign energy_base = (square_tag[0] && !square_quadrature) ? '0 : energy;
-  assign addend_sum = square_tag[1] ? partial_sum : '0;
-  assign addend_carry = square_tag[1] ? partial_carry : '0;
-  assign energy_total = {1'b0, energy_base} + {7'd0, addend_sum} + {7'd0, addend_carry};
+  assign energy_clear = square_valid && energy_restart;
+  assign energy_base = energy_clear ? '0 : {energy_high, energy_low};
+  assign energy_sum = energy_base ^ {6'd0, partial_sum ^ partial_carry};
+  assign energy_carry = {(energy_base & {6'd0, partial_sum}) | (energy_base & {6'd0, partial_carry}) | {6'd0, partial_sum & partial_carry}, 1'b0};
+  assign low_total = {1'b0, energy_sum[19:0]} + {1'b0, energy_carry[19:0]};
+  assign high_total = {2'd0, energy_sum[39:20]} + {1'd0, energy_carry[40:20]} + {21'd0, energy_middle && !energy_clear};
 
+  // A carry out of the top marks the energy as saturated. It stays set for
+  // the dwell and wins the compare, as the value 2^40 - 1 would.
   always_ff @(posedge clk) begin
-    if (square_valid) begin
-      energy <= energy_total[40] ? ENERGY_MAX : energy_total[39:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      compare <= 1'b0;
-    end else begin
-      compare <= square_valid && square_quadrature && square_tag[2] && !window_start;
+    if (square_valid || normalize) begin
+      energy_low <= low_total[19:0];
+      energy_middle <= low_total[20];
+      energy_high <= high_total[19:0];
+      energy_full <= (high_total[21:20] != 2'd0) || (energy_full && !energy_clear);
     end
   end
 
   // threshold and slot word
+  logic compare;
   logic compare_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      normalize <= 1'b0;
+      compare <= 1'b0;
+    end else begin
+      normalize <= square_valid && square_quadrature && square_dwell_last && !window_start;
+      compare <= normalize && !window_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (compare) begin
-      slot_word <= {energy > {threshold, 8'd0}, slot_word[63:1]};
+      slot_word <= {energy_full || {energy_high, energy_low} > {threshold, 8'd0}, slot_word[63:1]};
     end
     if (square_valid && square_quadrature) begin
-      compare_last <= square_tag[3];
+      compare_last <= square_window_last;
     end
   end
 

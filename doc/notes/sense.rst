@@ -82,7 +82,7 @@ Input port and clocking
 
 ``rx_tdata`` and ``rx_tvalid`` go straight into registers clocked by ``clk_free``, and ``rx_tready`` is a flop on ``clk_free`` with ``rst_n`` as asynchronous reset and 1 as its input. A sample is transferred at a ``clk_free`` edge where ``rx_tvalid`` and ``rx_tready`` are both 1, and ``rx_tready`` stays 1 outside windows, so samples outside a window are accepted and dropped. A second flop holds the ``rx_tready`` value of the previous cycle and qualifies the registered ``rx_tvalid``, because a sample offered at the first edge after reset release is not transferred.
 
-The rest of the unit runs on the gated ``clk`` and takes the registered sample in the cycle after its transfer. The gate must therefore be open from the ``window_start`` cycle until ``window_busy`` falls. A sample whose cycle after transfer falls in a closed gate is lost, which is harmless outside windows. The source must leave at least one idle cycle between samples, because the multiply-accumulate needs 8 cycles for each group of 4 samples. A faster source corrupts the filter outputs.
+The rest of the unit runs on the gated ``clk``. The sample and its valid flag are registered once more on ``clk`` in the cycle after the transfer, so that every enable of the delay line starts at a flop of the gated clock and synthesis can turn the enables into clock gates. The gate must therefore be open from the ``window_start`` cycle until ``window_busy`` falls. A sample whose cycle after transfer falls in a closed gate is lost, which is harmless outside windows. The source must leave at least one idle cycle between samples, because the multiply-accumulate needs 8 cycles for each group of 4 samples. A faster source corrupts the filter outputs.
 
 Sample counting
 ---------------
@@ -186,16 +186,20 @@ Pipeline
    * - square
      - 17-row carry-save tree of the squared magnitude
    * - energy
-     - 41-bit add of the square into the dwell energy, with saturation
+     - addition of the square into the two halves of the dwell energy
+   * - normalize
+     - after the last output of a dwell, the carry between the halves is added in
    * - compare
      - threshold compare, shift of the slot word
 
-A sample transferred at clock edge e that ends a group gives its output at edge e + 11, and when that output ends a slot ``slot_valid`` is high in the cycle after edge e + 16.
+A sample transferred at clock edge e that ends a group gives its output at edge e + 12, and when that output ends a slot ``slot_valid`` is high in the cycle after edge e + 18 (the unit testbench measures this).
 
 Dwell energy and threshold
 --------------------------
 
-The power of an output is p = I^2 + Q^2, with I and Q in half input steps. The dwell energy E is a 40-bit unsigned register. It is set to 0 at the first output of each dwell, and every counted output adds its I^2 and then its Q^2. Each addition saturates at 2^40 - 1, so E is the sum of the counted powers or 2^40 - 1, whichever is smaller. Saturation can occur: a full-scale DC input gives a power of 8.6 x 10^9 per output, which reaches 2^40 after 128 outputs.
+The power of an output is p = I^2 + Q^2, with I and Q in half input steps. The dwell energy E is 40 bits wide and unsigned. It is set to 0 at the first output of each dwell, and every counted output adds its I^2 and then its Q^2. E saturates at 2^40 - 1, so it is the sum of the counted powers or 2^40 - 1, whichever is smaller. Saturation can occur: a full-scale DC input gives a power of 8.6 x 10^9 per output, which reaches 2^40 after 128 outputs.
+
+The register holds E as two 20-bit halves and the carry between them, which enters the upper half with the next addition. Every carry chain is then 21 bits long. A carry out of the top sets a flag that stays set for the rest of the dwell and counts as a saturated energy. The cycle after the last addition of a dwell adds the pending carry in, and the compare follows one cycle later.
 
 After the last output of a dwell, the bin's bit is set when E > {``THRESHOLD``, 8'b0}, a strict compare of two 40-bit unsigned values. ``THRESHOLD`` is read at that moment, so a write takes effect from the next dwell that ends.
 
