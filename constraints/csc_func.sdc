@@ -1,0 +1,102 @@
+# clocks
+create_clock -name clk -period 8.695 -waveform {0 4.3475} [get_ports clk]
+create_clock -name hclk -period 12.5 -waveform {0 6.25} [get_ports hclk]
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -setup 0.375 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+
+# scan off, so the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+# test off, so the core reset comes from its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# west samples
+set_input_delay {*}$core -max 3.5 [get_ports {rx_tdata[*] rx_tvalid}]
+set_input_delay {*}$core -min 0.0 [get_ports {rx_tdata[*] rx_tvalid}]
+set_output_delay {*}$core -max 3.5 [get_ports rx_tready]
+set_output_delay {*}$core -min 0.0 [get_ports rx_tready]
+
+# south synthesizer
+set_input_delay {*}$core -max 4.4 [get_ports {syn_strobe syn_ready}]
+set_input_delay {*}$core -min 0.0 [get_ports {syn_strobe syn_ready}]
+set_output_delay {*}$core -max 4.7 [get_ports {syn_word[*] syn_valid}]
+set_output_delay {*}$core -min 0.0 [get_ports {syn_word[*] syn_valid}]
+
+# east doppler record
+set_input_delay {*}$core -max 3.9 [get_ports dop_tready]
+set_input_delay {*}$core -min 0.0 [get_ports dop_tready]
+set_output_delay {*}$core -max 3.5 [get_ports {dop_tdata[*] dop_tvalid}]
+set_output_delay {*}$core -min 0.0 [get_ports {dop_tdata[*] dop_tvalid}]
+
+# north fabric bus, interrupt and fabric reset
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$fabric -max 6.3 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 6.3 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# test ports, 30% of the period
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core -max 2.61 $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max 2.61 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# core reset
+# It is asserted without a clock and released through the core reset
+# synchronizer, so only its delay to the synchronizer is bounded.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# asserted asynchronously, so no removal check
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings from hclk to clk
+set request [get_cells {u_ahb.xreq* u_ahb.xaddr* u_ahb.xwrite* u_ahb.xwdata*}]
+# The request level enters a two-flop synchronizer. Address, write flag and
+# write data are set one hclk cycle ahead of it and read only once it has been
+# synchronized, so each must settle within one clk period.
+set_max_delay 8.0 -ignore_clock_latency -from $request -to [get_clocks clk]
+# unrelated clocks, so no hold check
+set_false_path -hold -from $request -to [get_clocks clk]
+# The fabric reset reaches the core only through the two-flop synchronizer
+# that gives the core its view of the AHB side.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# unrelated clocks, so no hold check
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+
+# crossings from clk to hclk
+set response [get_cells {u_regs.xack* u_regs.xrdata* u_regs.xerr*}]
+# The acknowledge level enters a two-flop synchronizer. Read data and error
+# flag are held while it is high and read two hclk edges after it, so each
+# must settle within one hclk period.
+set_max_delay 8.0 -ignore_clock_latency -from $response -to [get_clocks hclk]
+# unrelated clocks, so no hold check
+set_false_path -hold -from $response -to [get_clocks hclk]
+set interrupt [get_cells u_regs.irq*]
+# The interrupt level enters a two-flop synchronizer ahead of the irq port
+# register.
+set_max_delay 8.0 -ignore_clock_latency -from $interrupt -to [get_clocks hclk]
+# unrelated clocks, so no hold check
+set_false_path -hold -from $interrupt -to [get_clocks hclk]
+set core_view [get_cells u_core_up_sync.stage1*]
+# The core reset enters a two-flop synchronizer that gives the AHB side its
+# view of the core. It is bounded at that synchronizer, not from its source,
+# because the same net clears every core register.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $core_view
+# unrelated clocks, so no hold check
+set_false_path -hold -from [get_clocks clk] -to $core_view

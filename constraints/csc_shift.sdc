@@ -1,0 +1,50 @@
+# clocks
+# The tester drives both clock ports at 25 MHz in phase, so the two clocks
+# are timed together and the lockup latches between domains are checked.
+create_clock -name clk -period 40.0 -waveform {0 20} [get_ports clk]
+create_clock -name hclk -period 40.0 -waveform {0 20} [get_ports hclk]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
+
+# scan on, so the clock gates are held open
+set_case_analysis 1 [get_ports scan_en]
+# test on, so the reset ports reach every flop
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# core side ports and test ports, 30% of the period
+set core_inputs [get_ports {rx_tdata[*] rx_tvalid syn_strobe syn_ready dop_tready scan_in[*] scan_en test_mode}]
+set core_outputs [get_ports {rx_tready syn_word[*] syn_valid dop_tdata[*] dop_tvalid scan_out[*]}]
+set_input_delay {*}$core -max 12.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 12.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# fabric side ports, 30% of the period
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$fabric -max 12.0 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 12.0 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# core reset
+# The synchronizer is bypassed, so the port drives the reset of every core
+# flop directly. It is asserted without a clock and is bounded instead.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# asserted asynchronously, so no removal check
+set_false_path -hold -from [get_ports rst_n]
