@@ -49,6 +49,12 @@ if {![info exists option(gating)] || $option(gating)} {
 }
 
 read_sdc -read_dir /opt/signoff $option(sdc)
+# The synthesis gates no register whose asynchronous clear it cannot time, and
+# the core reset passes a mux from the unclocked reset port. The port is timed
+# as a clk input here only, which keeps the register-file gates. Layout and
+# sign-off keep its bound from the constraints.
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_dont_touch [get_cells -filter {ref_name == sg13g2_slgcp_1} *]
 
 synthesize -stages $out/stages
