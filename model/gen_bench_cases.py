@@ -7,6 +7,7 @@ words and Doppler records that the whole chain of unit models predicts.
 """
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -434,6 +435,76 @@ class Chain:
             self.steps.wait(200)
             self.steps.poll(STATUS, PEAK_BUSY, 0, timeout_us)
 
+    def coming_tracks(self):
+        """The track list that the coming peak pass will give."""
+        trial = copy.deepcopy(self.map)
+        trial.peak()
+        return [search.Track(entry.count, entry.klass, entry.t0, entry.valid) for entry in trial.tracks]
+
+    def scores(self, tracks):
+        config = self.search_config()
+        state = self.search.start_state()
+        found = []
+        for n in range(search.CANDIDATES):
+            if search.candidate_valid(config, *search.candidate_fields(n)[:2]):
+                found.append(search.candidate_score(config, tracks, self.recip, n, state))
+            state = search.lfsr_step(state)
+        return found
+
+    def tune_window(self):
+        """The receive bandwidth and chirp length at which the fewest candidates share the best score."""
+        tracks = self.coming_tracks()
+        ranked = []
+        for bandwidth in (64, 160, 320):
+            for active in (40, 160, 400, 1000):
+                self.registers[RX_BANDWIDTH] = bandwidth
+                self.registers[CHIRP_ACTIVE] = active
+                scores = self.scores(tracks)
+                ranked.append((len(set(scores)) < 5, scores.count(min(scores)), bandwidth, active))
+        _, _, bandwidth, active = min(ranked)
+        self.write(RX_BANDWIDTH, bandwidth)
+        self.write(CHIRP_ACTIVE, active)
+
+    def tune_limits(self):
+        """Band and slope limits under which every candidate meets a track.
+
+        The search of a frame whose best candidate scores 0 says little, so the
+        limits are set, after the frame's last vote and before its search, to
+        the largest value ranges of CENTER and SLOPE in which no candidate is
+        free of collisions.
+        """
+        tracks = self.coming_tracks()
+        self.registers[BAND_LIMITS] = 1023 << 16
+        self.registers[SLOPE_LIMITS] = 0x7FF0800
+        config = self.search_config()
+        state = self.search.start_state()
+        lowest = {}
+        for n in range(search.CANDIDATES):
+            s, c, _ = search.candidate_fields(n)
+            score = search.candidate_score(config, tracks, self.recip, n, state)
+            lowest[s, c] = min(lowest.get((s, c), score), score)
+            state = search.lfsr_step(state)
+        slopes = sorted({signed(value, 12) for value in self.slope})
+        centers = sorted(set(self.center))
+        best = None
+        for first in range(len(slopes)):
+            for last in range(first, len(slopes)):
+                for low in range(len(centers)):
+                    for high in range(low, len(centers)):
+                        chosen = [(s, c) for s in range(8) for c in range(16)
+                                  if slopes[first] <= signed(self.slope[s], 12) <= slopes[last]
+                                  and centers[low] <= self.center[c] <= centers[high]]
+                        if all(lowest[pair] > 0 for pair in chosen):
+                            if best is None or len(chosen) > best[0]:
+                                best = (len(chosen), slopes[first], slopes[last], centers[low], centers[high])
+        if best is None:
+            self.write(BAND_LIMITS, 1023 << 16)
+            self.write(SLOPE_LIMITS, 0x7FF0800)
+            return
+        _, slope_lo, slope_hi, band_lo, band_hi = best
+        self.write(BAND_LIMITS, (band_hi << 16) | band_lo)
+        self.write(SLOPE_LIMITS, ((slope_hi & 0xFFF) << 16) | (slope_lo & 0xFFF))
+
     def overrun_gap(self):
         """The gap whose search the next frame start abandons."""
         self.map.peak()
@@ -549,19 +620,27 @@ def base_config(rng, chain, slots=4, dwell=3, settle=1, last=3):
         TRACK_CFG: 2,
         BAND_LIMITS: (1023 << 16) | 0,
         SLOPE_LIMITS: (0x7FF << 16) | 0x800,
-        RX_BANDWIDTH: 40,
-        CHIRP_ACTIVE: 24,
+        RX_BANDWIDTH: 600,
+        CHIRP_ACTIVE: 80,
         LFSR_SEED: rng.randrange(1, 1 << 16),
         IRQ_ENABLE: 0,
     })
 
 
+def class_slope_of(coef):
+    """Bins per slot (Q4.8) of a class whose coefficient is coef slots per bin (Q6.4)."""
+    coef = signed(coef, 10)
+    if coef == 0:
+        return 0x7FF
+    return max(-0x7FF, min(0x7FF, round(4096 / coef))) & 0xFFF
+
+
 def default_tables(rng):
     center = [rng.randrange(0, 1024) for _ in range(16)]
     slope = [rng.randrange(-1024, 1024) & 0xFFF for _ in range(8)]
-    offset = [rng.randrange(0, 1 << 13) for _ in range(16)]
+    offset = [rng.randrange(0, 400) for _ in range(16)]
     class_coef = [((k - 16) * 3) & 0x3FF for k in range(32)]
-    class_slope = [((k - 16) * 90) & 0xFFF for k in range(32)]
+    class_slope = [class_slope_of(coef) for coef in class_coef]
     return center, slope, offset, class_coef, class_slope
 
 
@@ -590,7 +669,8 @@ def case_workload(rng):
     steps.write(IRQ_ENABLE, SEARCH_DONE)
     for _ in range(3):
         lines = [(rng.randrange(-2, 4), rng.choice((-3, 0, 3, 6))) for _ in range(3)]
-        chain.frame(2000, {0: track_hits(4, lines)})
+        chain.frame(2000, {0: track_hits(4, lines)}, actions={3: [(0, Chain.tune_limits)]})
+        assert chain.search.result.score > 0
         steps.add(WAIT_IRQ, 50)
         steps.add(SEARCH_FIGURE, 0, SEARCH_BOUND, SEARCH_CYCLES)
         readout(chain, 4)
@@ -600,7 +680,7 @@ def case_workload(rng):
 
 def case_smoke(rng):
     steps, chain = start(rng, slots=1, last=1, listen={0})
-    chain.frame(1500, {0: track_hits(1, [(0, 0), (0, 5)])})
+    chain.frame(1500, {0: track_hits(1, [(0, 0), (0, 5)])}, actions={1: [(0, Chain.tune_limits)]})
     readout(chain, 1, map_words=3)
     chain.write(CTRL, 0)
     return steps
@@ -721,50 +801,48 @@ def case_peaks(rng):
 
     # a plateau below saturation: two equal slots after halving
     half = {(t, b) for t in range(2) for b in range(0, BINS, 2)}
-    chain.frame(window, {0: half, 1: half, 2: {(1, b) for b in range(BINS)}, 3: set()})
+    chain.frame(window, {0: half, 1: half, 2: set(), 3: set()})
+    assert chain.map.tracks[0].count == 191 and chain.map.tracks[0].t0 == 0
     readout(chain, 2)
     chain.write(CTRL, 0)
     return steps
 
 
 def case_tracks(rng):
-    # tracks parallel, near-parallel either way, and crossing, against slope 2
-    center = [40 * c for c in range(16)]
+    # tracks parallel to slope 2, one step off it either way, and crossing it
+    center = [20 * c for c in range(16)]
     slope = [(-600 + 150 * s) & 0xFFF for s in range(8)]
+    slope[2] = 150
     offset = [16 * o for o in range(16)]
     class_coef = [(50 + 9 * k) & 0x3FF for k in range(32)]
     class_slope = [((k - 16) * 70) & 0xFFF for k in range(32)]
     parallel = {4: 0, 12: 1, 20: -1, 27: 200}
     for k, delta in parallel.items():
         class_coef[k] = 0
-        class_slope[k] = (signed(slope[2], 12) + delta) & 0xFFF
+        class_slope[k] = (slope[2] + delta) & 0xFFF
     steps, chain = start(rng, slots=4, last=1, listen={0},
                          tables=(center, slope, offset, class_coef, class_slope))
     chain.write(TRACK_CFG, 20)
-    chain.write(RX_BANDWIDTH, 24)
-    chain.write(CHIRP_ACTIVE, 40)
+    chain.write(RX_BANDWIDTH, 160)
+    chain.write(CHIRP_ACTIVE, 160)
     chain.load_recip()
     assert chain.recip[search.recip_address(2, 4)] == search.PARALLEL
     assert chain.recip[search.recip_address(2, 12)] == 0x7FFF
     assert chain.recip[search.recip_address(2, 20)] == 0x8001
 
+    # first only slope 2 may win, then every slope
     for frame in range(2):
+        chain.write(SLOPE_LIMITS, (slope[2] << 16) | slope[2] if frame == 0 else 0x7FF0800)
         hits = {(t, b) for t in (0, 2) for b in range(BINS)} | {(1, b) for b in range(0, BINS, 3)}
-        chain.frame(1500, {0: hits})
+        tuned = []
+        chain.frame(1500, {0: hits}, actions={1: [(0, Chain.tune_window),
+                                                  (0, lambda chain: tuned.append(chain.scores(chain.coming_tracks())))]})
+        scores = tuned[0]
         listed = {entry.klass for entry in chain.map.tracks if entry.valid}
         assert set(parallel) <= listed
         readout(chain, 4, map_words=4)
 
-        # the parallel track must collide with some candidates of slope 2 and miss others
-        config = chain.search_config()
-        outcomes = set()
-        for entry in chain.map.tracks:
-            if entry.valid and entry.klass in parallel:
-                track = search.Track(entry.count, entry.klass, entry.t0, True)
-                for c in range(16):
-                    recip = chain.recip[search.recip_address(2, entry.klass)]
-                    outcomes.add(search.lane_terms(config, track, recip, 2, c, 0, 0)["collide"])
-        assert outcomes == {True, False}
+        assert len(set(scores)) >= 5 and (frame or scores.count(min(scores)) <= 4), (frame, min(scores), scores.count(min(scores)))
     chain.write(CTRL, 0)
     return steps
 

@@ -283,8 +283,9 @@ module csc_tb;
   // the fabric releases its reset at an hclk edge, and the master may drive
   // an address phase in the same cycle
   task automatic release_ahb_reset();
-    @(posedge hclk);
+    @(negedge hclk);
     u_ahb.release_armed = 1'b1;
+    @(posedge hclk);
     hresetn <= 1'b1;
   endtask
 
@@ -324,6 +325,10 @@ module csc_tb;
 
   task automatic write_ok(input logic [15:0] addr, input logic [31:0] data);
     result_t result;
+    if (addr == CTRL && data[0]) begin
+      u_syn.quiet = 1'b0;
+      u_dop.quiet = 1'b0;
+    end
     u_ahb.write(addr, data, result);
     if (result.error || result.aborted) begin
       fail($sformatf("write %h to %h not taken (error %0b)", data, addr, result.error));
@@ -419,8 +424,10 @@ module csc_tb;
 
   task automatic run_case(input string name);
     int position;
+    int sent_base;
     logic done;
     load_case(name);
+    sent_base = u_source.strobes_sent;
     position = 0;
     done = 1'b0;
     while (!done && position < CASE_WORDS) begin
@@ -596,7 +603,7 @@ module csc_tb;
           release_core_reset();
         end
         OP_WAIT_SENT: begin
-          while (u_source.strobes_sent < argument) begin
+          while (u_source.strobes_sent < sent_base + argument) begin
             @(posedge clk);
           end
         end
@@ -783,6 +790,9 @@ module csc_tb;
     end
 
     // frame start interrupt, masked and unmasked, and its clear
+    write_ok(CHIRP, 32'h0200_0040);
+    write_ok(CHIRP + 4, 32'h0);
+    write_ok(COMMAND, 1);
     write_ok(FRAME_CFG, 0);
     write_ok(CTRL, 32'h1);
     u_source.add_strobe(40, 1'b0);
@@ -848,8 +858,8 @@ module csc_tb;
     write_ok(THRESHOLD, 32'h0000_1000);
     write_ok(TRACK_CFG, 1);
     for (int entry = 0; entry < 4; entry++) begin
-      write_ok(CHIRP + 16'(8 * entry), $urandom);
-      write_ok(CHIRP + 16'(8 * entry + 4), entry == 0 ? 32'h0000_0100 : 32'h0000_0200);
+      write_ok(CHIRP + 16'(8 * entry), ($urandom & 32'h00FF_FFFF) | (entry == 0 ? 32'h0100_0000 : 32'h0200_0000));
+      write_ok(CHIRP + 16'(8 * entry + 4), $urandom & 32'hFFFF);
     end
     write_ok(COMMAND, 1);
     write_ok(CTRL, 32'h5);
@@ -1002,21 +1012,36 @@ module csc_tb;
       wait_address_taken();
       #(point * hclk_period_ns / 3.0 * 1ns);
       assert_core_reset();
-      u_ahb.wait_for(id);
-      result = u_ahb.result_of(id);
-      if (result.aborted) begin
-        fail($sformatf("point %0d: write aborted by a core reset", point));
-      end
+      if (point % 2 == 0) begin
+        fork
+          begin
+            #(RESET_NS * 1ns);
+            rst_n = 1'b1;
+          end
+        join_none
+        u_ahb.wait_for(id);
+        result = u_ahb.result_of(id);
+        if (result.aborted) begin
+          fail($sformatf("point %0d: write aborted by a core reset", point));
+        end
+        wait (rst_n === 1'b1);
+      end else begin
+        u_ahb.wait_for(id);
+        result = u_ahb.result_of(id);
+        if (result.aborted) begin
+          fail($sformatf("point %0d: write aborted by a core reset", point));
+        end
 
-      // every access is refused while the core is in reset
-      during = u_ahb.post(CTRL, 1'b0, '0);
-      u_ahb.wait_for(during);
-      result = u_ahb.result_of(during);
-      if (!result.error) begin
-        fail($sformatf("point %0d: access served during the core reset", point));
+        // every access is refused while the core is in reset
+        during = u_ahb.post(CTRL, 1'b0, '0);
+        u_ahb.wait_for(during);
+        result = u_ahb.result_of(during);
+        if (!result.error) begin
+          fail($sformatf("point %0d: access served during the core reset", point));
+        end
+        #(RESET_NS * 1ns);
+        rst_n = 1'b1;
       end
-      #(RESET_NS * 1ns);
-      rst_n = 1'b1;
       access_after_core_reset(point);
       repeat (4) @(posedge clk);
       core_judge = 1'b1;
@@ -1026,9 +1051,7 @@ module csc_tb;
       check_read(DWELL_CFG, DWELL_RESET);
       check_read(CTRL, 0);
       wait_clear_done();
-      if (point % 4 == 3) begin
-        program_traffic();
-      end
+      program_traffic();
     end
 
     stop_traffic();
