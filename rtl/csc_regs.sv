@@ -94,7 +94,7 @@ module csc_regs #(
 
   state_t state;
   logic req_c;
-  logic armed;
+  logic dropped;
   logic take;
   logic finish;
   logic bus_done;
@@ -113,19 +113,20 @@ module csc_regs #(
     .sync_out (req_c)
   );
 
-  // A request is taken only after it has been seen low while the AHB side
-  // was up. A level left high across a reset of either side is never run.
+  // An AHB reset can drop the request while the core still works on it, and
+  // the next request can rise before the unit answers. The flag keeps the
+  // late answer from acknowledging that next request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (!req_c && ahb_up_c) begin
-      armed <= 1'b1;
+      dropped <= 1'b0;
+    end else if (!req_c) begin
+      dropped <= 1'b1;
     end else if (take) begin
-      armed <= 1'b0;
+      dropped <= 1'b0;
     end
   end
 
-  assign take = (state == IDLE) & req_c & armed & ahb_up_c;
+  assign take = (state == IDLE) & req_c & ahb_up_c;
 
   // payload capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -471,10 +472,9 @@ module csc_regs #(
         end
       endcase
 
-      // An access whose request fell meanwhile (AHB reset) still completes
-      // once, but is not acknowledged.
+      // an access whose request fell meanwhile completes without acknowledge
       if (finish) begin
-        if (req_c && ahb_up_c && !armed) begin
+        if (req_c && ahb_up_c && !dropped) begin
           xack <= 1'b1;
           state <= ACK;
         end else begin

@@ -741,6 +741,7 @@ module csc_ahb_tb;
     name = core ? (ahb ? "both resets" : "core reset") : "AHB reset";
     outcome = '{0, 0, 0};
     executed = '{0, 0, 0};
+    latency_min = '{1, 1, 16};
     for (int k = 0; k < points; k++) begin
       int serial_before;
       int status_before;
@@ -748,7 +749,11 @@ module csc_ahb_tb;
       int status_after;
       logic [15:0] target;
 
-      target = k[0] ? 16'(16'h6000 + 4 * (k % 256)) : 16'h028;
+      case (k % 3)
+        0: target = 16'h028;
+        1: target = 16'(16'h6000 + 4 * (k % 256));
+        default: target = 16'(16'h8000 + 4 * (k % 512));
+      endcase
       fork
         begin
           tagged_write(target, serial_before, status_before);
@@ -787,6 +792,7 @@ module csc_ahb_tb;
       expect_read(16'h000, 32'h4353_4301, $sformatf("%s at step %0d, recovery", name, k));
       #(($urandom_range(0, 1000)) * 0.013);
     end
+    latency_min = '{1, 1, 1};
     $display("FIGURE %s over %0d points: OKAY %0d (%0d executed), ERROR %0d (%0d executed), aborted %0d (%0d executed)",
              name, points, outcome[OKAY], executed[OKAY], outcome[ERROR], executed[ERROR], outcome[ABORT], executed[ABORT]);
   endtask
