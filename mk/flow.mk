@@ -1,0 +1,90 @@
+FLOW_BUILD ?= $(abspath $(BUILD))/$(DESIGN)
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth.v
+FLOW_SDC ?= constraints/$(DESIGN)_func.sdc
+FLOW_CONFIG := $(abspath flow/config.mk)
+FLOW_WORK := $(FLOW_BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+PYTHON ?= python3
+
+# a fixed thread count, so that runs repeat
+FLOW_THREADS := 4
+
+FLOW_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) CSC_BUILD=$(FLOW_BUILD) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+
+.PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad flow-force
+
+floorplan: $(FLOW_BUILD)/2_floorplan.def
+place: $(FLOW_BUILD)/3_place.def
+
+# A step reruns when the checksum of its inputs changes. Each checksum file
+# is rewritten only on a change, so its date moves with its content.
+$(FLOW_STAMPS) $(FLOW_RESULTS):
+	mkdir -p $@
+
+flow-force:
+
+# $(call flow_step,STEP,PREVIOUS,INPUTS)
+define flow_step
+$(FLOW_STAMPS)/$(1).sum: $(FLOW_STAMPS)/$(2).sum flow-force | $(FLOW_STAMPS)
+	@cat $(FLOW_STAMPS)/$(2).sum $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(1).sum | $(FLOW_RESULTS)/$(2).odb
+	$(FLOW_MAKE) do-$(1)
+endef
+
+$(FLOW_STAMPS)/1_synth.sum: flow-force | $(FLOW_STAMPS)
+	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST), run make synth"; exit 1; }
+	@{ cat $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard constraints/*) $(FLOW_CONFIG); \
+		$(LAYOUT_TOOL) -version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: netlist or settings changed"; fi
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/1_synth.sum | $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+
+$(eval $(call flow_step,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl))
+$(eval $(call flow_step,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl))
+$(eval $(call flow_step,2_3_floorplan_tapcell,2_2_floorplan_macro,))
+$(eval $(call flow_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl))
+$(eval $(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: | $(FLOW_BUILD)/2_floorplan.def
+$(eval $(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,))
+$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,))
+$(eval $(call flow_step,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_step,3_5_place_dp,3_4_place_resized,))
+
+# stage databases and their DEF
+$(FLOW_BUILD)/2_floorplan.def: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	$(FLOW_MAKE) do-2_floorplan do-2_floorplan.sdc
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_BUILD)/
+	ODB_FILE=$(FLOW_BUILD)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(FLOW_MAKE) do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/
+	ODB_FILE=$(FLOW_BUILD)/3_place.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# the router draws no pictures, so the open tool does
+layout-picture: $(FLOW_BUILD)/3_place.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=runs/$(DESIGN)_placed.png \
+		openroad -exit flow/picture.tcl
+
+# floorplan and scan rules on the placed design
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	--chains $(FLOW_BUILD)/scan_chains.txt --east-pins $(FLOW_BUILD)/east_pins.txt
+
+check-floorplan: $(FLOW_BUILD)/3_place.def
+	$(FLOORPLAN_CHECK) --def $< --floorplan-def $(FLOW_BUILD)/2_floorplan.def
+
+# a placed design with one bank turned must fail on orientation
+check-floorplan-bad: $(FLOW_BUILD)/3_place.def
+	mkdir -p $(FLOW_BUILD)/cases
+	sed -f tests/cases/rotated_macro.sed $< > $(FLOW_BUILD)/cases/rotated_macro.def
+	! $(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/cases/rotated_macro.def > $(FLOW_BUILD)/cases/rotated_macro.log
+	grep "FAIL orientation" $(FLOW_BUILD)/cases/rotated_macro.log
