@@ -213,4 +213,23 @@ The slot word is a 64-bit shift register that takes each dwell's bit at its top,
 Size
 ----
 
-The unit was counted after generic synthesis with the IHP slow library. The delay line and staging register account for 1,632 of the flops, and their hold multiplexers disappear where synthesis infers clock gates for them.
+The unit was synthesized on its own with the IHP slow library, once by the generic open flow without clock gates and once by the project's synthesis script, which turns register enables into clock gates. The delay line and its staging register hold 1,632 of the flops. Without gates each of them has a hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis
+     - Cells
+     - Flops
+     - Flops behind gates
+   * - generic, no clock gates
+     - 11,404
+     - 2,239
+     - none
+   * - project script, inferred gates
+     - 9,525
+     - 2,256
+     - 1,890 (84%), 317 gates
+
+The second netlist has a cell area of 187,526 um2. Its timing estimate meets the 8.695 ns period with 0.04 ns to spare, while the path report with the 5% late derate still shows up to 0.53 ns of negative slack on the energy halves and the pre-adders. Built against a 7.8 ns period, those paths arrive within the 8.695 ns period, so they close when synthesis is asked for speed.

@@ -56,9 +56,13 @@ module csc_sense_tb;
   longint last_transfer = 0;
   longint slot_delay = 0;
 
-  // delay from the last transfer to the slot word
+  // delay from the last transfer to the slot word, ready held high
   always @(posedge clk) begin
     cycle_count++;
+    if (rst_n && cycle_count > 8 && rx_tready !== 1'b1) begin
+      $display("ERROR rx_tready low out of reset");
+      errors++;
+    end
     if (rx_tvalid && rx_tready) begin
       last_transfer = cycle_count;
     end
@@ -211,7 +215,7 @@ module csc_sense_tb;
     idle(40);
 
     if (expected[expect_next] !== END) begin
-      $display("ERROR %0d slot words missing", 0);
+      $display("ERROR slot words missing after %0d", expect_next / 3);
       errors++;
     end
     if (filtered[filter_next] !== END) begin
