@@ -37,7 +37,8 @@ define prove_equal
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|g' \
 		-e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 		tools/eqcheck/job.yaml.in > $(1)/job.yaml
-	cd $$(realpath $(1)) && nice $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -5 $$(realpath $(1))/run.log; \
+	work=$$(realpath $(1)) && cd $$work || exit 1; \
+		nice $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; \
 		[ $$status -eq 0 ] || { echo "equivalence: exit $$status in $(1)"; exit 1; }
 endef
