@@ -120,9 +120,9 @@ module csc #(
   logic                run;
   logic                search_en;
   logic                vote_en;
-  logic                swap;
-  logic                map_clear;
-  logic                seed_load;
+  logic                swap_request;
+  logic                map_clear_request;
+  logic                seed_load_request;
   logic [7:0]          last_chirp;
   logic [11:0]         rx_latency;
   logic [7:0]          dwell;
@@ -203,9 +203,9 @@ module csc #(
     .run                (run),
     .search_en          (search_en),
     .vote_en            (vote_en),
-    .swap               (swap),
-    .map_clear          (map_clear),
-    .seed_load          (seed_load),
+    .swap_request       (swap_request),
+    .map_clear_request  (map_clear_request),
+    .seed_load_request  (seed_load_request),
     .last_chirp         (last_chirp),
     .rx_latency         (rx_latency),
     .dwell              (dwell),
@@ -269,44 +269,53 @@ module csc #(
   // frame control
   logic       chirp_start;
   logic [7:0] chirp_index;
-  logic       chirp_listen;
+  logic       window_start;
+  logic       window_start_next;
+  logic       ramp_clock_request;
   logic       peak_start;
   logic       peak_done;
   logic       search_start;
+  logic       map_clear;
+  logic       seed_load;
   logic       en_sense;
   logic       en_map;
   logic       en_search;
   logic       en_ramp;
 
   csc_frame u_frame (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .run            (run),
-    .search_en      (search_en),
-    .vote_en        (vote_en),
-    .last_chirp     (last_chirp),
-    .chirp_start    (chirp_start),
-    .chirp_index    (chirp_index),
-    .chirp_listen   (chirp_listen),
-    .window_busy    (window_busy),
-    .vote_busy      (vote_busy),
-    .clear_busy     (clear_busy),
-    .peak_done      (peak_done),
-    .search_done    (search_done),
-    .search_busy    (search_busy),
-    .frame_start    (frame_start),
-    .peak_start     (peak_start),
-    .search_start   (search_start),
-    .phase          (phase),
-    .search_overrun (search_overrun),
-    .en_sense       (en_sense),
-    .en_map         (en_map),
-    .en_search      (en_search),
-    .en_ramp        (en_ramp)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .run                (run),
+    .search_en          (search_en),
+    .last_chirp         (last_chirp),
+    .frame_start        (frame_start),
+    .chirp_start        (chirp_start),
+    .chirp_index        (chirp_index),
+    .window_start_next  (window_start_next),
+    .window_busy        (window_busy),
+    .vote_busy          (vote_busy),
+    .clear_busy         (clear_busy),
+    .peak_busy          (peak_busy),
+    .peak_done          (peak_done),
+    .search_busy        (search_busy),
+    .map_clear_request  (map_clear_request),
+    .seed_load_request  (seed_load_request),
+    .map_bus_req        (trackmap_bus_req),
+    .search_bus_req     (search_bus_req),
+    .ramp_clock_request (ramp_clock_request),
+    .phase              (phase),
+    .peak_start         (peak_start),
+    .search_start       (search_start),
+    .search_overrun     (search_overrun),
+    .map_clear          (map_clear),
+    .seed_load          (seed_load),
+    .en_sense           (en_sense),
+    .en_map             (en_map),
+    .en_search          (en_search),
+    .en_ramp            (en_ramp)
   );
 
-  // Gate enable flops, one beside each gate. A pending bus request opens
-  // the owning unit so that an AHB access to its macro completes in standby.
+  // gate enable flops, one beside each gate
   logic en_sense_q;
   logic en_map_q;
   logic en_search_q;
@@ -324,9 +333,9 @@ module csc #(
       en_ramp_q <= 1'b0;
     end else begin
       en_sense_q <= en_sense;
-      en_map_q <= en_map | trackmap_bus_req;
-      en_search_q <= en_search | search_bus_req;
-      en_ramp_q <= en_ramp | ramp_bus_req;
+      en_map_q <= en_map;
+      en_search_q <= en_search;
+      en_ramp_q <= en_ramp;
     end
   end
 
@@ -359,13 +368,13 @@ module csc #(
   );
 
   // sensing filter
-  logic       window_start;
-  logic       slot_valid;
-  logic [8:0] slot_index;
+  logic        slot_valid;
+  logic [8:0]  slot_index;
   logic [63:0] slot_word;
 
   csc_sense u_sense (
     .clk          (clk_sense),
+    .clk_free     (clk),
     .rst_n        (core_rst_n),
     .rx_tdata     (rx_tdata),
     .rx_tvalid    (rx_tvalid),
@@ -412,12 +421,16 @@ module csc #(
     .bus_rdata       (trackmap_bus_rdata)
   );
 
-  // candidate search
+  // candidate search, aborted by an overrun
   csc_search #(
     .LANES (LANES)
   ) u_search (
     .clk           (clk_search),
     .rst_n         (core_rst_n),
+    .search_start  (search_start),
+    .abort         (search_overrun),
+    .search_busy   (search_busy),
+    .search_done   (search_done),
     .track_valid   (track_valid),
     .track_count   (track_count),
     .track_class   (track_class),
@@ -434,9 +447,12 @@ module csc #(
     .chirp_active  (chirp_active),
     .lfsr_seed     (lfsr_seed),
     .seed_load     (seed_load),
-    .search_start  (search_start),
-    .search_busy   (search_busy),
-    .search_done   (search_done),
+    .bus_req       (search_bus_req),
+    .bus_addr      (search_bus_addr),
+    .bus_we        (bus_we),
+    .bus_wdata     (bus_wdata),
+    .bus_ack       (search_bus_ack),
+    .bus_rdata     (search_bus_rdata),
     .result_valid  (result_valid),
     .best_c        (best_c),
     .best_s        (best_s),
@@ -444,52 +460,51 @@ module csc #(
     .best_lfsr     (best_lfsr),
     .best_score    (best_score),
     .no_candidate  (no_candidate),
-    .search_cycles (search_cycles),
-    .bus_req       (search_bus_req),
-    .bus_addr      (search_bus_addr),
-    .bus_we        (bus_we),
-    .bus_wdata     (bus_wdata),
-    .bus_ack       (search_bus_ack),
-    .bus_rdata     (search_bus_rdata)
+    .search_cycles (search_cycles)
   );
 
   // ramp sequencer
   csc_ramp u_ramp (
-    .clk          (clk_ramp),
-    .rst_n        (core_rst_n),
-    .syn_strobe   (syn_strobe),
-    .syn_ready    (syn_ready),
-    .syn_word     (syn_word),
-    .syn_valid    (syn_valid),
-    .dop_tdata    (dop_tdata),
-    .dop_tvalid   (dop_tvalid),
-    .dop_tready   (dop_tready),
-    .frame_start  (frame_start),
-    .last_chirp   (last_chirp),
-    .result_valid (result_valid),
-    .best_c       (best_c),
-    .best_s       (best_s),
-    .best_o       (best_o),
-    .best_lfsr    (best_lfsr),
-    .lfsr_seed    (lfsr_seed),
-    .center       (center),
-    .slope        (slope),
-    .offset       (offset),
-    .swap         (swap),
-    .chirp_start  (chirp_start),
-    .chirp_index  (chirp_index),
-    .chirp_listen (chirp_listen),
-    .window_start (window_start),
-    .dop_drop     (dop_drop),
-    .syn_overrun  (syn_overrun),
-    .active_table (active_table),
-    .swap_pending (swap_pending),
-    .bus_req      (ramp_bus_req),
-    .bus_addr     (ramp_bus_addr),
-    .bus_we       (bus_we),
-    .bus_wdata    (bus_wdata),
-    .bus_ack      (ramp_bus_ack),
-    .bus_rdata    (ramp_bus_rdata)
+    .clk               (clk_ramp),
+    .clk_free          (clk),
+    .core_rst_n        (core_rst_n),
+    .syn_strobe        (syn_strobe),
+    .syn_ready         (syn_ready),
+    .syn_word          (syn_word),
+    .syn_valid         (syn_valid),
+    .dop_tdata         (dop_tdata),
+    .dop_tvalid        (dop_tvalid),
+    .dop_tready        (dop_tready),
+    .run               (run),
+    .last_chirp        (last_chirp),
+    .swap_request      (swap_request),
+    .lfsr_seed         (lfsr_seed),
+    .center_table      (center),
+    .slope_table       (slope),
+    .offset_table      (offset),
+    .search_done       (search_done),
+    .result_valid      (result_valid),
+    .result_center     (best_c),
+    .result_slope      (best_s),
+    .result_offset     (best_o),
+    .result_lfsr       (best_lfsr),
+    .bus_req           (ramp_bus_req),
+    .bus_addr          (ramp_bus_addr),
+    .bus_we            (bus_we),
+    .bus_wdata         (bus_wdata),
+    .bus_ack           (ramp_bus_ack),
+    .bus_rdata         (ramp_bus_rdata),
+    .frame_start       (frame_start),
+    .chirp_start       (chirp_start),
+    .chirp_index       (chirp_index),
+    .chirp_listen      (),
+    .window_start      (window_start),
+    .window_start_next (window_start_next),
+    .syn_overrun       (syn_overrun),
+    .dop_drop          (dop_drop),
+    .active_table      (active_table),
+    .swap_pending      (swap_pending),
+    .clock_request     (ramp_clock_request)
   );
 
   // chains are stitched after synthesis

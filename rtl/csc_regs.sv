@@ -17,9 +17,9 @@ module csc_regs #(
   output logic                run,
   output logic                search_en,
   output logic                vote_en,
-  output logic                swap,
-  output logic                map_clear,
-  output logic                seed_load,
+  output logic                swap_request,
+  output logic                map_clear_request,
+  output logic                seed_load_request,
   output logic [7:0]          last_chirp,
   output logic [11:0]         rx_latency,
   output logic [7:0]          dwell,
@@ -263,13 +263,13 @@ module csc_regs #(
   // command pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap <= 1'b0;
-      map_clear <= 1'b0;
-      seed_load <= 1'b0;
+      swap_request <= 1'b0;
+      map_clear_request <= 1'b0;
+      seed_load_request <= 1'b0;
     end else begin
-      swap <= write_strobe & hit_scalar & (scalar_index == 5'd2) & cap_wdata[0];
-      map_clear <= write_strobe & hit_scalar & (scalar_index == 5'd2) & cap_wdata[1] & (phase == 2'd0);
-      seed_load <= write_strobe & hit_scalar & (scalar_index == 5'd16);
+      swap_request <= write_strobe & hit_scalar & (scalar_index == 5'd2) & cap_wdata[0];
+      map_clear_request <= write_strobe & hit_scalar & (scalar_index == 5'd2) & cap_wdata[1] & (phase == 2'd0);
+      seed_load_request <= write_strobe & hit_scalar & (scalar_index == 5'd16);
     end
   end
 
