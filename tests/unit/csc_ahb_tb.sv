@@ -615,6 +615,9 @@ module csc_ahb_tb;
     expect_read(16'h050, 32'h0002_0049, "COUNTS after more drops");
   endtask
 
+  logic [15:0] unmapped_addresses [] = '{16'h058, 16'h0FC, 16'h160, 16'h1C0, 16'h280, 16'h340, 16'h3FC,
+                                         16'h400, 16'h0800, 16'h6400, 16'h7FFC, 16'h8800, 16'hC000, 16'hFFFC};
+
   task automatic test_errors();
     expect_error(1'b0, 16'h000, 3'd0, "byte read");
     expect_error(1'b1, 16'h004, 3'd1, "halfword write");
@@ -627,9 +630,6 @@ module csc_ahb_tb;
     end
     expect_read(16'h028, 32'hDEAD_BEEF, "THRESHOLD untouched by errors");
   endtask
-
-  logic [15:0] unmapped_addresses [] = '{16'h058, 16'h0FC, 16'h160, 16'h1C0, 16'h280, 16'h340, 16'h3FC,
-                                         16'h400, 16'h0800, 16'h6400, 16'h7FFC, 16'h8800, 16'hC000, 16'hFFFC};
 
   task automatic test_windows();
     int accesses;
