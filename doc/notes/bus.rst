@@ -324,7 +324,7 @@ The unit bench ``tests/unit/csc_ahb_tb.sv`` runs ``csc_ahb`` and ``csc_regs`` wi
 
 It checks the reset values, every register and table, the flat configuration outputs, ``TRACK`` entries beyond ``LANES``, the command pulses, the sticky interrupt bits, their clear, an event in the clear cycle, the counters, the ERROR cases, the memory windows and their address mapping, IDLE and BUSY transfers, and a write and read with overlapping phases. It then sweeps each reset alone and both together, at the minimum length, over 300 start points 0.77 ns apart across a write to a register, to ``RECIP`` and to ``CHIRP`` at the longest port wait. After each reset a write starts in the first ``hclk`` cycle after the release. A transfer with OKAY must have run exactly once, and no transfer may run twice or without having been issued. It also checks that a transfer waiting on the core gets ERROR at a core reset and never reaches the unit, and that accesses while the core is in reset get ERROR.
 
-The bench is built with ``verilator --binary --timing --x-initial unique`` and run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``. It ends with a line of passed and failed checks, and also runs in the four-state simulator. One Verilator run gave:
+The jitter sequence of ``clk`` follows ``+seed=N``. The bench ends with a line of passed and failed checks, and runs in Verilator and in the four-state simulator. It passed with seeds 1 to 11 in Verilator, also from a random start state (``+verilator+rand+reset+2``), and with seeds 1 to 4 in the four-state simulator. The run with ``+seed=1`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +337,19 @@ The bench is built with ``verilator --binary --timing --x-initial unique`` and r
      - abandoned (run once)
    * - ``hresetn``
      - 300
-     - 86
+     - 84
      - 0
-     - 214 (157)
+     - 216 (163)
    * - ``rst_n``
      - 300
-     - 115
-     - 185 (103)
+     - 112
+     - 188 (110)
      - 0
    * - both
      - 300
-     - 81
+     - 85
      - 0
-     - 219 (139)
+     - 215 (136)
 
 The first access after an ``hresetn`` release got OKAY at every point.
 

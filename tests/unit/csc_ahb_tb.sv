@@ -26,12 +26,21 @@ module csc_ahb_tb;
     hclk = ~hclk;
   end
 
+  // the jitter sequence follows +seed=N, so each seed drifts differently
   real clk_half_now = CLK_HALF;
+  int unsigned jitter_state = 1;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", jitter_state)) begin
+      jitter_state = 1;
+    end
+  end
 
   always begin
     #(clk_half_now);
     clk = ~clk;
-    jitter = $urandom_range(0, 200);
+    jitter_state = jitter_state * 1103515245 + 12345;
+    jitter = int'(jitter_state[23:16] % 201);
     clk_half_now = CLK_HALF + (jitter - 100) * 0.001;
   end
 
