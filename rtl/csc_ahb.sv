@@ -55,8 +55,8 @@ module csc_ahb (
     .sync_out (ack_h)
   );
 
-  // The two synchronizers reset with hresetn and read 0 for two cycles after
-  // release, so core_up_h and ack_h are trusted only once settle is full.
+  // both synchronizers read 0 for two cycles after hresetn, so core_up_h and
+  // ack_h are trusted only once settle is full
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       settle <= 2'b00;
@@ -155,9 +155,8 @@ module csc_ahb (
     end
   end
 
-  // The payload has no reset. The core can still take a request for up to
-  // three clk cycles after hresetn drops it, and must then see the payload of
-  // that request rather than reset values.
+  // no reset on the payload: the core can still take a request for up to
+  // three clk cycles after hresetn drops it, and must see that request then
   always_ff @(posedge hclk) begin
     if (state == READY && address_phase && !bad_format && !core_down) begin
       xaddr <= ahb_haddr[15:2];

@@ -113,9 +113,9 @@ module csc_regs #(
     .sync_out (req_c)
   );
 
-  // An AHB reset can drop the request while the core still works on it, and
-  // the next request can rise before the unit answers. The flag keeps the
-  // late answer from acknowledging that next request.
+  // an AHB reset can drop the request while a unit still works on it, and the
+  // next request can rise before the unit answers; this flag keeps the late
+  // answer from acknowledging the new request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 1'b0;
