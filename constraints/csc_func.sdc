@@ -20,7 +20,7 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
@@ -59,44 +59,39 @@ set_output_delay {*}$core -max 2.61 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # core reset
-# It is asserted without a clock and released through the core reset
-# synchronizer, so only its delay to the synchronizer is bounded.
+# asserted without a clock and released through its synchronizer, so only the
+# delay to the synchronizer is bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # asserted asynchronously, so no removal check
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings from hclk to clk
 set request [get_cells {u_ahb.xreq* u_ahb.xaddr* u_ahb.xwrite* u_ahb.xwdata*}]
-# The request level enters a two-flop synchronizer. Address, write flag and
-# write data are set one hclk cycle ahead of it and read only once it has been
-# synchronized, so each must settle within one clk period.
+# the request level enters a two-flop synchronizer, and address, write flag and
+# write data are set an hclk cycle ahead of it, so each settles within a clk period
 set_max_delay 8.0 -ignore_clock_latency -from $request -to [get_clocks clk]
 # unrelated clocks, so no hold check
 set_false_path -hold -from $request -to [get_clocks clk]
-# The fabric reset reaches the core only through the two-flop synchronizer
-# that gives the core its view of the AHB side.
+# the fabric reset reaches the core only through the synchronizer of its view
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # unrelated clocks, so no hold check
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # crossings from clk to hclk
 set response [get_cells {u_regs.xack* u_regs.xrdata* u_regs.xerr*}]
-# The acknowledge level enters a two-flop synchronizer. Read data and error
-# flag are held while it is high and read two hclk edges after it, so each
-# must settle within one hclk period.
+# the acknowledge level enters a two-flop synchronizer, and read data and error
+# flag are held while it is high, so each settles within an hclk period
 set_max_delay 8.0 -ignore_clock_latency -from $response -to [get_clocks hclk]
 # unrelated clocks, so no hold check
 set_false_path -hold -from $response -to [get_clocks hclk]
 set interrupt [get_cells u_regs.irq*]
-# The interrupt level enters a two-flop synchronizer ahead of the irq port
-# register.
+# the interrupt level enters a two-flop synchronizer ahead of the irq register
 set_max_delay 8.0 -ignore_clock_latency -from $interrupt -to [get_clocks hclk]
 # unrelated clocks, so no hold check
 set_false_path -hold -from $interrupt -to [get_clocks hclk]
 set core_view [get_cells u_core_up_sync.stage1*]
-# The core reset enters a two-flop synchronizer that gives the AHB side its
-# view of the core. It is bounded at that synchronizer, not from its source,
-# because the same net clears every core register.
+# the core reset enters the synchronizer of the AHB side's view, and is bounded
+# there because the same net clears every core register
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $core_view
 # unrelated clocks, so no hold check
 set_false_path -hold -from [get_clocks clk] -to $core_view

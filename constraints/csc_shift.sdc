@@ -1,6 +1,6 @@
 # clocks
-# The tester drives both clock ports at 25 MHz in phase, so the two clocks
-# are timed together and the lockup latches between domains are checked.
+# the tester drives both clock ports in phase, so the clocks are timed together
+# across the lockup latches
 create_clock -name clk -period 40.0 -waveform {0 20} [get_ports clk]
 create_clock -name hclk -period 40.0 -waveform {0 20} [get_ports hclk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk hclk}]
@@ -21,7 +21,7 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
@@ -43,8 +43,8 @@ set_output_delay {*}$fabric -max 12.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # core reset
-# The synchronizer is bypassed, so the port drives the reset of every core
-# flop directly. It is asserted without a clock and is bounded instead.
+# with the synchronizer bypassed the port clears every core flop directly, and
+# it is asserted without a clock, so it is bounded instead
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # asserted asynchronously, so no removal check
 set_false_path -hold -from [get_ports rst_n]
