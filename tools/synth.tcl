@@ -26,7 +26,7 @@ foreach macro $macros {
 
 # cells, as the layout flow allows them
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-# The library bars the scan clock gate, which both the RTL and gating need.
+# the library bars the scan clock gate, which the RTL and gating both need
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
@@ -37,8 +37,8 @@ if {[info exists option(lanes)] && $option(lanes) ne ""} {
 }
 read_rtl -top $option(top) {*}$parameters {*}$option(rtl)
 
-# Registers keep their names and are never merged or dropped as constant,
-# so the register-level checks against the RTL can pair them.
+# registers keep their names and are never merged or dropped as constant, so
+# register-level checks against the RTL can pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -49,10 +49,9 @@ if {![info exists option(gating)] || $option(gating)} {
 }
 
 read_sdc -read_dir /opt/signoff $option(sdc)
-# The synthesis gates no register whose asynchronous clear it cannot time, and
-# the core reset passes a mux from the unclocked reset port. The port is timed
-# as a clk input here only, which keeps the register-file gates. Layout and
-# sign-off keep its bound from the constraints.
+# synthesis gates no register whose clear it cannot time, and the core reset
+# passes a mux from the unclocked reset port, so that port is timed as a clk
+# input here only; layout and sign-off keep the bound of the constraints
 unset_path_exceptions -from [get_ports rst_n]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_dont_touch [get_cells -filter {ref_name == sg13g2_slgcp_1} *]

@@ -22,9 +22,9 @@ define synthesize
 endef
 
 # $(call prove_equal,WORK,NETLIST,HINTS,LANES,SCAN)
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level down. With SCAN set the
-# scan outputs leave both designs, as the chains rewire them.
+# the checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down; with SCAN set the
+# scan outputs leave both designs, as the chains rewire them
 define prove_equal
 	rm -rf $(1)
 	mkdir -p $(1)/in
