@@ -94,15 +94,14 @@ SEARCH_DONE = 1 << 3
 NO_CANDIDATE = 1 << 4
 FRAME_START = 1 << 5
 SWAP_PENDING = 1 << 3
-PEAK_BUSY = 1 << 7
 STATUS_NO_CANDIDATE = 1 << 10
 
 LANES = 8
 SEARCH_BOUND = 2100
 
-# search_done comes in cycle LANES + 2057 + F of the search, with two adder
+# search_done comes in cycle LANES + 2058 + F of the search, with two adder
 # tree stages (F) at every lane count from 5 to 16
-SEARCH_CYCLES = LANES + 2057 + 2
+SEARCH_CYCLES = LANES + 2058 + 2
 BINS = 64
 SAMPLES_PER_OUTPUT = 4
 CYCLES_PER_SAMPLE = 2
@@ -110,9 +109,12 @@ CYCLES_PER_SAMPLE = 2
 # a frame start this long after the last strobe meets a running search
 OVERRUN_GAP = 2400
 
-# samples taken from the strobe edge up to the window start, and the receive
-# path delay that the bench puts in front of every window
-WINDOW_START_SAMPLES = 2
+# The bench sends sample 0 in the strobe cycle and one sample every two
+# cycles. window_start is high in cycle 5, and the window takes the samples
+# transferred from that cycle on, so it begins with sample 3 (cycle 6).
+# PATH_SAMPLES is the receive path delay that the bench puts in front of every
+# window, and RX_LATENCY covers it and the filter delay.
+WINDOW_START_SAMPLES = 3
 PATH_SAMPLES = 8
 
 
@@ -193,7 +195,7 @@ class Chain:
         self.rng = rng
         self.steps = steps
         self.registers = {
-            CTRL: 0, FRAME_CFG: 0, RX_LATENCY: 0, DWELL_CFG: 0x0C10, SLOTS: 0, THRESHOLD: 0,
+            CTRL: 0, IRQ_ENABLE: 0, FRAME_CFG: 0, RX_LATENCY: 0, DWELL_CFG: 0x0C10, SLOTS: 0, THRESHOLD: 0,
             TRACK_CFG: 0, BAND_LIMITS: 0, SLOPE_LIMITS: 0, RX_BANDWIDTH: 0, CHIRP_ACTIVE: 0,
             LFSR_SEED: 0,
         }
@@ -359,10 +361,12 @@ class Chain:
         for segments, seed in plans:
             self.steps.window(segments, seed)
         self.steps.strobes(schedule)
-        for sent, delay, action_words in later:
+        waited = {}
+        for sent, delay, action_words in sorted(later, key=lambda item: (item[0], item[1])):
             self.steps.add(WAIT_SENT, sent)
-            if delay:
-                self.steps.wait(delay)
+            if delay > waited.get(sent, 0):
+                self.steps.wait(delay - waited.get(sent, 0))
+                waited[sent] = delay
             self.steps.words.extend(action_words)
         self.steps.add(WAIT_STROBES)
         self.steps.add(WAIT_SINKS, 200000)
@@ -421,19 +425,22 @@ class Chain:
         self.last_window = window
 
     def gap(self, timeout_us):
-        ctrl = self.registers[CTRL]
+        """Peak pass and search; the search's done flag shows the gap's end."""
+        assert self.registers[CTRL] & SEARCH_EN
         self.map.peak()
-        if ctrl & SEARCH_EN:
-            tracks = [search.Track(entry.count, entry.klass, entry.t0, entry.valid) for entry in self.map.tracks]
-            best = self.search.run(self.search_config(), tracks, self.recip)
-            self.ramp.search_done(best.found, best.c, best.s, best.o, best.lfsr)
-            self.irq_status |= SEARCH_DONE
-            if not best.found:
-                self.irq_status |= NO_CANDIDATE
-            self.steps.poll(IRQ_STATUS, SEARCH_DONE, SEARCH_DONE, timeout_us)
-        else:
-            self.steps.wait(200)
-            self.steps.poll(STATUS, PEAK_BUSY, 0, timeout_us)
+        tracks = [search.Track(entry.count, entry.klass, entry.t0, entry.valid) for entry in self.map.tracks]
+        best = self.search.run(self.search_config(), tracks, self.recip)
+        self.ramp.search_done(best.found, best.c, best.s, best.o, best.lfsr)
+        self.irq_status |= SEARCH_DONE
+        if not best.found:
+            self.irq_status |= NO_CANDIDATE
+        self.steps.poll(IRQ_STATUS, SEARCH_DONE, SEARCH_DONE, timeout_us)
+        if self.registers[IRQ_ENABLE] & SEARCH_DONE:
+            self.steps.add(WAIT_IRQ, 5)
+
+        # the done flag is cleared so that the next gap waits for its own
+        self.steps.read(IRQ_STATUS, self.irq_status, SEARCH_DONE | NO_CANDIDATE | FRAME_START)
+        self.write(IRQ_STATUS, SEARCH_DONE)
 
     def coming_tracks(self):
         """The track list that the coming peak pass will give."""
@@ -666,12 +673,11 @@ def readout(chain, slots, map_words=6):
 
 def case_workload(rng):
     steps, chain = start(rng, slots=4, last=3, listen={0})
-    steps.write(IRQ_ENABLE, SEARCH_DONE)
+    chain.write(IRQ_ENABLE, SEARCH_DONE)
     for _ in range(3):
         lines = [(rng.randrange(-2, 4), rng.choice((-3, 0, 3, 6))) for _ in range(3)]
         chain.frame(2000, {0: track_hits(4, lines)}, actions={3: [(0, Chain.tune_limits)]})
         assert chain.search.result.score > 0
-        steps.add(WAIT_IRQ, 50)
         steps.add(SEARCH_FIGURE, 0, SEARCH_BOUND, SEARCH_CYCLES)
         readout(chain, 4)
     chain.write(CTRL, 0)
@@ -743,7 +749,7 @@ def case_errors(rng):
 
 
 def case_backpressure(rng):
-    steps, chain = start(rng, slots=1, last=7, listen={0}, ctrl=RUN | VOTE_EN)
+    steps, chain = start(rng, slots=1, last=7, listen={0})
     hits = track_hits(1, [(0, 2)])
 
     # the synthesizer stalls past the next strobe, Doppler processing past
@@ -793,7 +799,7 @@ def case_peaks(rng):
         chain.steps.burst_read(reads)
 
     window = 2 * 512 * 3 + 2000
-    chain.frame(window, {index: full for index in range(4)}, actions={3: [(window, read_saturated)]})
+    chain.frame(window + 6000, {index: full for index in range(4)}, actions={3: [(window, read_saturated)]})
     assert chain.map.tracks[0].count == 255 and chain.map.tracks[0].t0 == 0
     classes = {(entry.klass, entry.t0) for entry in chain.map.tracks if entry.valid}
     assert {(0, 0), (1, 0), (9, 0)} <= classes
@@ -852,8 +858,9 @@ def case_bins(rng):
     chain = Chain(rng, steps)
     base_config(rng, chain, slots=1, last=0)
     chain.load_tables(*default_tables(rng))
+    chain.load_recip()
     chain.load_chirps([ramp.Entry(offset=5, dwell=100, listen=1, transmit=0)])
-    chain.write(CTRL, RUN | VOTE_EN)
+    chain.write(CTRL, RUN | SEARCH_EN | VOTE_EN)
     settings = [(16, 12, 4000, 50000), (3, 1, 6000, 400000), (5, 3, 2500, 60000), (8, 2, 3000, 150000),
                 (4, 2, 5000, 250000)]
     for dwell, settle, level, threshold in settings:
@@ -876,10 +883,11 @@ def case_bins(rng):
 # access: a map or hit read waits for phase 8 of the bank round and is
 # acknowledged 11 cycles after its request at the latest, a reciprocal access
 # waits out a loader burst of LANES reads, and a chirp-table read meets one
-# sequencer read
-BANK_WAIT = 11
-RECIP_WAIT = LANES + 3
-CHIRP_WAIT = 5
+# sequencer read; each adds two cycles for the request and acknowledge
+# registers between the registers and the unit
+BANK_WAIT = 11 + 2
+RECIP_WAIT = LANES + 3 + 2
+CHIRP_WAIT = 5 + 2
 
 
 def case_bus_wait(rng):

@@ -61,6 +61,7 @@ module csc_tb;
   real    period_ns;
   real    hclk_period_ns;
   int     seed;
+  logic   verbose;
   string  test;
   int     errors;
   longint cycle;
@@ -191,6 +192,7 @@ module csc_tb;
       test = "workload";
     end
     hclk_period_ns = 12.5 * period_ns / 8.695;
+    verbose = $test$plusargs("verbose");
   end
 
   initial begin
@@ -297,9 +299,14 @@ module csc_tb;
     release_core_reset();
   endtask
 
-  // outputs held while the core is in reset
+  // outputs held while the core is in reset, judged from the second edge
+  // on so that an assertion at an edge is not misread
+  logic rst_n_seen;
+  logic hresetn_seen;
+
   always @(posedge clk) begin
-    if (started && !rst_n) begin
+    rst_n_seen <= rst_n;
+    if (started && !rst_n && !rst_n_seen) begin
       if (rx_tready !== 1'b0) begin
         fail("rx_tready is not low in core reset");
       end
@@ -313,10 +320,11 @@ module csc_tb;
   end
 
   always @(posedge hclk) begin
-    if (started && !hresetn && ahb_hreadyout !== 1'b1) begin
+    hresetn_seen <= hresetn;
+    if (started && !hresetn && !hresetn_seen && ahb_hreadyout !== 1'b1) begin
       fail("ahb_hreadyout is not high in ahb reset");
     end
-    if (started && !hresetn && irq !== 1'b0) begin
+    if (started && !hresetn && !hresetn_seen && irq !== 1'b0) begin
       fail("irq is not low in ahb reset");
     end
   end
@@ -425,9 +433,15 @@ module csc_tb;
   task automatic run_case(input string name);
     int position;
     int sent_base;
+    int strobes_base;
+    int overruns_base;
+    int records_base;
     logic done;
     load_case(name);
     sent_base = u_source.strobes_sent;
+    strobes_base = u_syn.strobes;
+    overruns_base = u_syn.pending_strobes;
+    records_base = u_dop.records;
     position = 0;
     done = 1'b0;
     while (!done && position < CASE_WORDS) begin
@@ -589,12 +603,16 @@ module csc_tb;
         end
         OP_CHECK_COUNTS: begin
           logic [31:0] data;
+          int overruns;
+          int missing;
           read_ok(COUNTS, data);
-          if (data[15:0] !== 16'(u_dop.skipped)) begin
-            fail($sformatf("COUNTS gives %0d records dropped, %0d missing at the port", data[15:0], u_dop.skipped));
+          overruns = u_syn.pending_strobes - overruns_base;
+          missing = u_syn.strobes - strobes_base - overruns - (u_dop.records - records_base);
+          if (data[15:0] !== 16'(missing)) begin
+            fail($sformatf("COUNTS gives %0d records dropped, %0d missing at the port", data[15:0], missing));
           end
-          if (data[31:16] !== 16'(u_syn.pending_strobes)) begin
-            fail($sformatf("COUNTS gives %0d strobe overruns, %0d seen at the port", data[31:16], u_syn.pending_strobes));
+          if (data[31:16] !== 16'(overruns)) begin
+            fail($sformatf("COUNTS gives %0d strobe overruns, %0d seen at the port", data[31:16], overruns));
           end
         end
         OP_CORE_RESET: begin
@@ -643,7 +661,9 @@ module csc_tb;
           end
         end
         OP_MARK: begin
-          $display("%t case %s step %0d", $realtime, name, argument);
+          if (verbose) begin
+            $display("%t case %s step %0d", $realtime, name, argument);
+          end
         end
         default: begin
           fail($sformatf("case %s: unknown step %h at %0d", name, word, position - 1));
@@ -911,7 +931,8 @@ module csc_tb;
     points = 3 * cycles + 3;
     $display("ahb reset at %0d points over an access of %0d hclk cycles", points, cycles);
     previous = 32'h0000_1000;
-    repeat (3) u_source.wait_strobes();
+    wait (traffic_strobes >= 3);
+    wait (!u_syn.waiting);
     words_before = u_syn.words;
     strobes_before = u_syn.strobes;
 
@@ -922,6 +943,9 @@ module csc_tb;
       int first;
       value_a = 32'hA000_0000 | 32'(point);
       value_b = 32'hB000_0000 | 32'(point);
+      if (verbose) begin
+        $display("%t point %0d", $realtime, point);
+      end
 
       id = u_ahb.post(THRESHOLD, 1'b1, value_a);
       wait_address_taken();
@@ -1111,6 +1135,8 @@ module csc_tb;
     errors = 0;
     cycle = 0;
     started = 1'b0;
+    rst_n_seen = 1'b0;
+    hresetn_seen = 1'b0;
     traffic_on = 1'b0;
     traffic_strobes = 0;
     core_judge = 1'b0;
