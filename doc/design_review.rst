@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - Peak rule "greater than both neighbours". A flat run of equal counts, or two slots saturated at 255, offers nothing, so the strongest interferer gets no lane.
      - serious
      - A counter qualifies when it exceeds the counter of the previous start slot and is at least the one of the next, so a plateau offers exactly its first slot.
-     - model tests ``test_trackmap``; bench run ``test=peaks`` (plateau and saturated pair)
+     - model tests ``test_trackmap``; track map unit bench (plateau, saturation and edge cases); bench run ``test=peaks`` (plateau and saturated pair)
    * - 3
      - Bins counted from the strobe ignore the filter delay (about 6 outputs) and span (12 outputs), so hits land late and leak into the next bin. The delay line also carries the previous window's samples into the first outputs.
      - serious
@@ -31,17 +31,17 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - A track parallel to a candidate has no reciprocal. Any finite table entry scores a full-length collision as zero, so the worst candidate can win.
      - serious
      - Software writes a reserved code (0x8000) for parallel pairs, which collide when the frequency offset at chirp start lies within the receive bandwidth. Large reciprocals saturate, and a collision is the overlap of the in-band interval with the active window.
-     - model tests ``test_search``; bench run ``test=geometry``
+     - model tests ``test_search``; search unit bench, vector set ``search_parallel``; bench run ``test=geometry``
    * - 5
      - A vote on a single-port macro is a read and a write, so a hit costs 16 port cycles per bank, not 8. With one output per dwell a dense window leaves milliseconds of votes, and AHB reads of the map wait behind them.
      - serious
      - 16 cycles are counted, a dwell holds at least 3 outputs so that voting keeps pace with the window, every schedule leaves one bank cycle in 16 to the bus, and the longest wait is stated.
-     - bench run ``test=busybank`` (dense window, longest AHB wait measured)
+     - bench run ``test=busybank`` (dense window, longest AHB wait measured); bus unit bench (wait states at the longest unit port wait)
    * - 6
      - Toggle request and acknowledge with separate resets. After ``rst_n`` alone the core replays a write that the master was told had failed, and after ``hresetn`` alone the core sees a new request made of reset values.
      - serious
      - Four-phase level handshake with both levels reset to idle. Each side holds its level low while it sees the other domain in reset, and each reset lasts long enough to clear the handshake.
-     - bench runs ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_both`` (reset in every cycle of a transfer, access in the first cycle after release)
+     - bench runs ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_both`` (reset in every cycle of a transfer, access in the first cycle after release); bus unit bench (each reset alone and both together at minimum length, 300 start points across a write)
    * - 7
      - Doppler record sent together with ``syn_valid``. A ``dop_tready`` stall longer than a chirp forces a missed 6-cycle latency, a withdrawn record or a silent loss.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - An AHB write in the first cycle after ``hresetn`` rises is lost. A release synchronizer keeps the slave in reset for two more cycles, while the fabric's default slave completes the address phase.
      - serious
      - ``hresetn`` is released synchronously to ``hclk``, as AHB requires of the fabric, and resets the AHB-side registers directly. Its release is timed as an ``hclk`` input with recovery and removal checks.
-     - bench run ``test=reset_ahb`` (write in the first cycle after release, read back)
+     - bench run ``test=reset_ahb`` (write in the first cycle after release, read back); bus unit bench (write in the first ``hclk`` cycle after every release)
    * - 14
      - The peak pass drops the second-strongest track when it shares a bank word with the strongest. Classes 2 and 6 peaking at the same start slot leave only class 2 in the list, so a candidate that collides with the other track scores zero.
      - serious

@@ -1,14 +1,14 @@
 Interface
 =========
 
-This is what the block shows at its ports and registers. The frame sequence, number formats and budgets that the fields refer to are in :doc:`plan`.
+This is what the block shows at its ports and registers. The frame sequence, number formats, unit behaviour and budgets that the fields refer to are given in the specification.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 8 10 10 42
+   :widths: 22 7 7 9 9 46
 
    * - Port
      - Dir
@@ -19,19 +19,19 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 
+     -
      - north
      - core clock, 115 MHz
    * - ``rst_n``
      - in
      - 1
-     - 
+     -
      - north
-     - core reset, active low, asynchronous
+     - core reset, active low, asserted asynchronously
    * - ``hclk``
      - in
      - 1
-     - 
+     -
      - north
      - AHB clock, 80 MHz
    * - ``hresetn``
@@ -51,13 +51,13 @@ Ports
      - 1
      - ``clk``
      - west
-     - sample valid, at most one sample every two cycles
+     - sample valid
    * - ``rx_tready``
      - out
      - 1
      - ``clk``
      - west
-     - low in reset, high otherwise; samples outside a listen window are taken and discarded
+     - sample ready
    * - ``syn_strobe``
      - in
      - 1
@@ -81,7 +81,7 @@ Ports
      - 1
      - ``clk``
      - south
-     - synthesizer takes the word when ``syn_valid`` and ``syn_ready`` are both high
+     - synthesizer takes the word
    * - ``dop_tdata``
      - out
      - 64
@@ -99,16 +99,16 @@ Ports
      - 1
      - ``clk``
      - east
-     - Doppler processing takes the record when ``dop_tvalid`` and ``dop_tready`` are both high
+     - Doppler processing takes the record
    * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
-     - 
+     -
      - ``hclk``
      - north
-     - AHB-Lite slave inputs; ``ahb_hburst`` and ``ahb_hprot`` are not used
+     - AHB-Lite slave inputs. ``ahb_hburst`` and ``ahb_hprot`` are not used.
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
      - out
-     - 
+     -
      - ``hclk``
      - north
      - AHB-Lite slave outputs
@@ -117,165 +117,394 @@ Ports
      - 1
      - ``hclk``
      - north
-     - interrupt, active high level
+     - interrupt, active-high level
    * - ``scan_en``
      - in
      - 1
-     - 
+     -
      - west
      - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
-     - 
+     -
      - west
      - test mode, 0 in functional mode
    * - ``scan_in[7:0]``
      - in
      - 8
-     - 
+     -
      - west
      - scan chain inputs
    * - ``scan_out[7:0]``
      - out
      - 8
-     - 
+     -
      - west
-     - scan chain outputs, low in functional mode before stitching
+     - scan chain outputs
+
+Every output comes from a flop. A transfer on ``rx_``, ``syn_`` and ``dop_`` takes place at a ``clk`` edge at which valid and ready are both high.
+
+Receive samples
+---------------
+
+``rx_tready`` is low while the core is in reset and high from the first ``clk`` edge after the core reset is released. A sample offered at that edge is not transferred. ``rx_tready`` then stays high, and samples outside a listen window are taken and discarded. The source must offer at most one sample every two cycles.
+
+A listen window counts the samples transferred from the cycle in which the sequencer raises ``window_start`` for its chirp, cycle 5 of the strobe schedule in the specification and the cycle in which ``syn_valid`` rises for a chirp served on time. It skips the first ``RX_LATENCY`` of them before its first decimated output. The bin and slot of each output follow from the sample counting of the sensing filter in the specification.
+
+Synthesizer port
+----------------
+
+``syn_strobe`` is a one-cycle pulse at the start of every chirp. While ``CTRL.run`` is 1 each strobe is answered with one synthesizer word. With strobes at least 29 cycles apart, ``syn_valid`` rises in the fifth cycle after the strobe cycle. A closer strobe is answered when the sequencer is free, later than that. The word stays valid until the synthesizer takes it, and ``syn_valid`` falls in the cycle after the transfer unless the next word is loaded in that cycle. While ``CTRL.run`` is 0 strobes are ignored.
+
+.. list-table:: Synthesizer word (``syn_word``)
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Bits
+     - Field
+     - Value
+   * - 11:0
+     - start frequency, signed Q7.4 bins
+     - ``CENTER[c]`` + entry frequency offset
+   * - 23:12
+     - slope, signed Q4.8 bins per slot
+     - ``SLOPE[s]``
+   * - 36:24
+     - dwell, unsigned Q9.4 slots
+     - entry dwell
+   * - 50:37
+     - start delay, unsigned Q9.4 slots
+     - ``OFFSET[o] + L[3:0]``
+   * - 51
+     - listen flag
+     - entry
+   * - 52
+     - transmit flag
+     - entry
+   * - 63:53
+     - start phase
+     - ``P[15:5]``
+
+``c``, ``s`` and ``o`` are the indices of the candidate in force, ``L`` is the chirp's jitter LFSR state and ``P`` its start phase, as the ramp sequencer section of the specification defines them.
+
+Doppler port
+------------
+
+Every chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register, so up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
+
+.. list-table:: Doppler record (``dop_tdata``)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 3:0
+     - jitter ``L[3:0]``
+   * - 16:4
+     - start offset ``OFFSET[o]``, unsigned Q9.4 slots
+   * - 32:17
+     - start phase ``P``
+   * - 40:33
+     - chirp index, from 0 at each frame start
+   * - 41
+     - frame parity, toggled at each frame start, 1 in the first frame after reset
+   * - 63:42
+     - zero
+
+A record whose index is not the previous index plus one, or 0 after the last chirp, follows a lost record. A change of parity marks a new frame even when the record of chirp 0 was lost.
+
+Chirp-table entry
+-----------------
+
+Each table holds 256 entries of 48 bits. A frame plays entries 0 to ``FRAME_CFG`` of the active table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Bits
+     - Field
+     - Format
+   * - 10:0
+     - frequency offset
+     - signed, Q6.4 bins
+   * - 23:11
+     - dwell (chirp length)
+     - unsigned, Q9.4 slots
+   * - 24
+     - listen flag
+     - 1 opens a listen window
+   * - 25
+     - transmit flag
+     - passed to the synthesizer word
+   * - 47:26
+     - reserved
+     - stored and read back, not used
+
+Interrupt
+---------
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Event
+     - Cause
+   * - 0
+     - Doppler record dropped
+     - a record found the Doppler FIFO full
+   * - 1
+     - strobe overrun
+     - a strobe arrived before the previous one was served, or a chirp's word was issued while the previous word was pending
+   * - 2
+     - search overrun
+     - a frame started while the search was running or still to be started
+   * - 3
+     - search done
+     - a search completed
+   * - 4
+     - no candidate
+     - a search completed without a valid candidate
+   * - 5
+     - frame start
+     - a frame started
+
+The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` 2 ``clk`` cycles plus 3 to 4 ``hclk`` cycles after it occurs, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act.
 
 AHB-Lite slave
 --------------
 
-Only 32-bit accesses to word-aligned addresses are served. A transfer with ``ahb_hsize`` other than 2, an unaligned address, or an unmapped address gets the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Every other access waits with ``ahb_hreadyout`` low until the core answers over the clock crossing. Bursts are served as a sequence of single accesses.
+An address phase is a cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, leave ``ahb_hreadyout`` high and ``ahb_hresp`` low. A burst is served as a sequence of single transfers, each with its own wait states. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+
+Every accepted transfer holds ``ahb_hreadyout`` low from the cycle after its address phase until the core answers. The wait states are these cycles. The data phase then ends with one of two responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Response
+     - Cycles
+   * - OKAY
+     - one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A read returns its data in this cycle. ``ahb_hrdata`` keeps the last read data until the next read completes, and is 0 after ``hresetn``.
+   * - ERROR
+     - one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then one cycle with both high
+
+A transfer gets ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, when the address is not mapped, and when the core is in reset. Size and alignment are decided at the address phase, so the error response starts in the next cycle and the core never sees the access. An unmapped address is decided by the core and answered after the register latency. The address phase of the next transfer may coincide with the last cycle of a data phase, the second cycle of an ERROR response included.
+
+Writes to read-only registers, to read-only bits and to the ``HIT`` and ``MAP`` windows complete with OKAY and change nothing. Reads of ``COMMAND`` and of ``TRACK`` entries at or above ``LANES`` return 0.
+
+Wait states
+~~~~~~~~~~~
+
+An idle crossing is one whose previous transfer has fully returned to idle. A transfer that follows the previous one directly waits up to 2 more cycles while the acknowledge of the previous transfer falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Idle crossing
+     - Previous transfer returning
+   * - register read
+     - 6
+     - 7 to 8
+   * - register write
+     - 7
+     - 7 to 8
+   * - memory window read
+     - at most 6 + ceil((U + 1) x 8.695 / 12.5)
+     - up to 2 more
+   * - memory window write
+     - one more than a read
+     - up to 2 more
+
+``U`` is the wait at the unit port in core cycles, from the rise of the unit's request to its acknowledge, and the specification gives it for each unit. The longest waits follow from the bound on ``U`` of each window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Window
+     - Longest ``U``
+     - Read, idle crossing
+     - Write, idle crossing
+   * - ``HIT``, ``MAP``
+     - 16
+     - 18
+     - 7 (ignored)
+   * - ``RECIP``
+     - ``LANES`` + 5, 13 at ``LANES`` = 8
+     - 16
+     - 17
+   * - ``CHIRP``
+     - 16
+     - 18
+     - 19
+
+The unit bench of the bus measured 17 to 18 wait states for a read with ``U`` = 16, 12 to 13 with ``U`` = 8, 18 to 19 for a write with ``U`` = 16, and at most 20 for back-to-back transfers.
 
 Register map
 ------------
 
-Registers are 32 bits wide and reset by the core reset. Bits that the table does not name read as 0 and ignore writes. Write-only bits read as 0.
+Registers are 32 bits wide and reset by the core reset only. Bits that the table does not name read as 0 and ignore writes, and write-only bits read as 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 10 62
+   :widths: 12 16 8 50 14
 
    * - Address
      - Name
      - Access
      - Fields
+     - Reset
    * - 0x000
      - ``ID``
      - RO
+     - identification
      - 0x4353_4301
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``run``: frames follow the strobes. [1] ``search_en``. [2] ``vote_en``. Reset 0.
+     - [0] ``run``, frames follow the strobes. [1] ``search_en``, a search follows each peak pass. [2] ``vote_en``, slots are voted into the track map.
+     - 0
    * - 0x008
      - ``COMMAND``
      - WO
-     - [0] ``swap``: swap the chirp tables at the next frame start. [1] ``map_clear``: clear the track map, taken only while no frame is running.
+     - [0] ``swap``, swap the chirp tables at the next frame start. [1] ``map_clear``, clear the track map, taken only while ``STATUS`` phase is 0.
+     - reads 0
    * - 0x00C
      - ``STATUS``
      - RO
-     - [1:0] phase (0 idle, 1 frame, 2 gap). [2] active table (0 is ``u_chirp0``). [3] swap pending. [4] clear busy. [5] window busy. [6] vote busy. [7] peak busy. [8] search busy. [9] result valid. [10] no valid candidate in the last search.
+     - [1:0] phase (0 idle, 1 frame, 2 gap). [2] active table (0 is ``u_chirp0``). [3] swap pending. [4] clear busy. [5] window busy. [6] vote busy. [7] peak busy. [8] search busy. [9] result valid. [10] the last completed search found no valid candidate.
+     - from the units
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
-     - [0] Doppler record dropped. [1] strobe while a word was pending. [2] search overrun. [3] search done. [4] no valid candidate. [5] frame start.
+     - [0] Doppler record dropped. [1] strobe overrun. [2] search overrun. [3] search done. [4] search done without a valid candidate. [5] frame start.
+     - 0
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
-     - same bits; ``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - same bits as ``IRQ_STATUS``
+     - 0
    * - 0x018
      - ``FRAME_CFG``
      - RW
      - [7:0] index of the frame's last chirp-table entry
+     - 0
    * - 0x01C
      - ``RX_LATENCY``
      - RW
-     - [11:0] input samples skipped after a listen strobe
+     - [11:0] input samples skipped at the start of a listen window
+     - 0
    * - 0x020
      - ``DWELL_CFG``
      - RW
-     - [7:0] ``dwell``, decimated outputs per bin (3 to 255, reset 16). [15:8] ``settle``, outputs left out of each dwell (less than ``dwell``, reset 12).
+     - [7:0] ``dwell``, decimated outputs per bin, 3 to 255 (0 counts as 256). [15:8] ``settle``, outputs left out at the start of each dwell, less than ``dwell``.
+     - 16, 12
    * - 0x024
      - ``SLOTS``
      - RW
-     - [9:0] slots per listen window, 1 to 512
+     - [9:0] slots per listen window, 1 to 512 (0 counts as 512)
+     - 512
    * - 0x028
      - ``THRESHOLD``
      - RW
-     - [31:0] dwell energy threshold
+     - [31:0] dwell energy threshold, in units of 256 of the dwell energy
+     - 0
    * - 0x02C
      - ``TRACK_CFG``
      - RW
-     - [7:0] track threshold
+     - [7:0] track threshold of the peak pass
+     - 0
    * - 0x030
      - ``BAND_LIMITS``
      - RW
      - [9:0] ``BAND_LO``, [25:16] ``BAND_HI``, compared with ``CENTER``
+     - 0, 0x3FF
    * - 0x034
      - ``SLOPE_LIMITS``
      - RW
      - [11:0] ``SLOPE_LO``, [27:16] ``SLOPE_HI``, signed, compared with ``SLOPE``
+     - 0x800, 0x7FF
    * - 0x038
      - ``RX_BANDWIDTH``
      - RW
      - [9:0] ``W``
+     - 0
    * - 0x03C
      - ``CHIRP_ACTIVE``
      - RW
      - [12:0] ``A``
+     - 0
    * - 0x040
      - ``LFSR_SEED``
      - RW
-     - [15:0] start state of the next search
+     - [15:0] seed of the next search, and of the chirp jitter before the first result. A write makes the next search start from it.
+     - 0
    * - 0x044
      - ``BEST_PARAMS``
      - RO
-     - [3:0] ``c``, [6:4] ``s``, [11:8] ``o``, [31:16] LFSR state of the best candidate
+     - [3:0] ``c``, [6:4] ``s``, [11:8] ``o``, [31:16] LFSR state of the best candidate of the last search that found one
+     - from the search
    * - 0x048
      - ``BEST_SCORE``
      - RO
-     - [15:0] score, [31] valid
+     - [15:0] its score, [31] result valid
+     - from the search
    * - 0x04C
      - ``SEARCH_CYCLES``
      - RO
-     - core cycles of the last search, from start to done
+     - [15:0] core cycles of the last completed search, from its start cycle to its ``search_done`` cycle
+     - from the search
    * - 0x050
      - ``COUNTS``
      - RO
-     - [15:0] Doppler records dropped, [31:16] strobes while a word was pending, both saturating
+     - [15:0] Doppler records dropped, [31:16] strobe overruns, both saturating
+     - 0
    * - 0x054
      - ``FRAME_COUNT``
      - RO
      - frames started, wrapping
+     - 0
    * - 0x100 to 0x13C
      - ``CENTER[0..15]``
      - RW
      - [9:0]
+     - 0
    * - 0x140 to 0x15C
      - ``SLOPE[0..7]``
      - RW
      - [11:0]
+     - 0
    * - 0x180 to 0x1BC
      - ``OFFSET[0..15]``
      - RW
      - [12:0]
+     - 0
    * - 0x200 to 0x27C
      - ``CLASS[0..31]``
      - RW
      - [9:0] ``CLASS_COEF``, [27:16] ``CLASS_SLOPE``
+     - 0
    * - 0x300 to 0x33C
      - ``TRACK[0..15]``
      - RO
      - entry ``i`` below ``LANES``: [7:0] count, [12:8] class, [24:16] start slot, [31] valid. Higher entries read 0.
+     - from the track map
+
+The band and slope limits reset to the full range, so every candidate is valid until software narrows them. ``DWELL_CFG`` values of 1 and 2 are accepted but let a dense window outrun the voter (see the track map in the specification).
 
 Memory windows
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 10 62
+   :widths: 18 10 8 64
 
    * - Addresses
      - Name
@@ -284,16 +513,87 @@ Memory windows
    * - 0x1000 to 0x1FFF
      - ``HIT``
      - RO
-     - slot ``t`` at 0x1000 + 8t (bits 31:0) and +4 (bits 63:32); bit ``b`` is bin ``b``
+     - slot ``t`` at 0x1000 + 8t (bits 31:0) and 0x1004 + 8t (bits 63:32). Bit ``b`` of the slot word is bin ``b``.
    * - 0x2000 to 0x5FFF
      - ``MAP``
      - RO
-     - bank ``k`` at 0x2000 + 0x1000k + 8t, low and high halves as above; byte ``j`` holds class 8k + j
+     - bank ``k`` start slot ``t`` at 0x2000 + 0x1000k + 8t (bits 31:0) and +4 (bits 63:32). Byte ``j`` of the 64-bit word holds class 8k + j.
    * - 0x6000 to 0x63FC
      - ``RECIP``
      - RW
-     - entry ``{s, k}`` at 0x6000 + 4 x (32s + k), bits 15:0
+     - entry ``{s, k}`` at 0x6000 + 4 x (32s + k), bits 15:0. Bits 31:16 read 0.
    * - 0x8000 to 0x87FC
      - ``CHIRP``
      - RW
-     - shadow table entry ``e`` at 0x8000 + 8e. A write to +0 holds bits 31:0 in a staging register, and a write to +4 writes bits 47:32 from its bits 15:0 together with the staged bits. Reads of +0 and +4 return bits 31:0 and 47:32.
+     - shadow table entry ``e`` at 0x8000 + 8e. A write to +0 holds bits 31:0 in a staging register, and a write to +4 writes bits 47:32 from its bits 15:0 together with the staged bits. Reads of +0 and +4 return bits 31:0 and, in bits 15:0, bits 47:32.
+
+Every macro access is one AHB transfer of one 32-bit half. The two halves of a 64-bit word are read by two transfers, which the engine can separate (see `Requests that meet`_).
+
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests can meet on one address or resource, or states that the order is free. Where the outcome depends on which request reaches the resource first, both outcomes are allowed and the testbench must accept either.
+
+Hit image
+~~~~~~~~~
+
+* **AHB read against a slot write.** The slot word is written to ``u_hit`` within two cycles of the end of its slot, at a phase that the bus does not use. A read of the slot being written returns the old or the new 64-bit word, in the order in which the two reach the macro. The two halves of a word are separate transfers, so while a window runs they can come from different windows. Software reads the hit image while ``STATUS.window busy`` and ``STATUS.vote busy`` are 0.
+* **AHB write.** The window is read only. A write ends with OKAY and changes nothing.
+
+Track map banks
+~~~~~~~~~~~~~~~
+
+* **AHB read against votes.** A read sees in full every vote whose macro read was issued before it, and never a word between the read and the write of a vote. Votes issued after the read are not seen.
+* **AHB read against the clear pass.** A read returns zero for words already cleared and the old contents otherwise.
+* **AHB read against the peak pass.** A read returns the word either as it was before the pass or halved, depending on whether the pass has written it back.
+* **Votes to one word in flight.** Two votes to one word in consecutive cycles belong to different classes and write different bytes, so neither is lost. A vote of the same class reads its word at least 16 cycles after the previous write to that byte. No merging or forwarding takes place, and every vote counts once.
+* **Peak pass or clear against queued votes.** A ``peak_start`` or map clear waits for the hit in the vote stage. Hits still queued are voted after the pass or clear, into the halved or cleared map.
+* **Clear against peak pass.** Whichever runs first completes, and the other follows it.
+* **AHB write.** The window is read only. A write ends with OKAY and changes nothing.
+
+Reciprocal memory
+~~~~~~~~~~~~~~~~~
+
+* **AHB access against the loader.** The loader has priority, and the access is issued in the first cycle in which the loader does not read. It waits at most ``LANES`` cycles.
+* **AHB write during a search.** A read returns the stored word. A write changes the result of the slopes loaded after it and not of those already loaded, so the order is free but the result depends on it. Software writes the reciprocals while ``STATUS.search busy`` is 0.
+
+Chirp tables
+~~~~~~~~~~~~
+
+* **AHB access against the sequencer's entry read.** The sequencer has priority, and the access waits one cycle. The bus addresses only the shadow table and the sequencer only the active table, so they meet on one macro only at a swap.
+* **AHB access against a swap.** An access presented in the frame-start cycle of a swap waits and then goes to the new shadow table, which is the table that was active in the ending frame. Accesses completed before that cycle went to the table that becomes active.
+* **Shadow-table writes against a swap.** The staging register is kept across the swap. A write to +0 before the swap followed by a write to +4 after it writes the staged bits into the new shadow table. Software waits until ``STATUS.swap pending`` is 0 before it loads the next table.
+* **COMMAND.swap against the frame start.** A swap request that arrives in the frame-start cycle counts toward the following frame.
+
+Synthesizer and Doppler ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Strobe while the previous strobe waits.** A strobe that arrives before the sequencer has served the previous one is ignored. The strobe overrun is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``, and the chirp index does not advance.
+* **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts, so its index, LFSR step and phase are used up and the records show a gap.
+* **Doppler record against a full FIFO.** A record that finds the FIFO full is discarded, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed.
+* **Search result against the frame start.** A search that ends in the frame-start cycle counts toward the following frame. A search still running at a frame start is aborted, the search overrun is flagged, and the previous result stays in force.
+
+Registers and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+* **IRQ_STATUS clear against a new event on the same bit.** The event wins and the bit stays set. A bit whose write has a 0 in its position is left alone.
+* **Counter read against an increment.** A read of ``COUNTS`` or ``FRAME_COUNT`` in the cycle of an increment returns the value before it.
+* **COMMAND.swap during a frame.** The swap stays pending (``STATUS`` swap pending) and takes effect at the next frame start.
+* **COMMAND.map_clear during a frame or gap.** The bit is taken only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. A clear taken while hits are queued waits for the hit in the vote stage.
+* **LFSR_SEED write against a search start.** The seed load reaches the search 2 cycles after the register's request. A load up to and including the start cycle of a search applies to that search, and a later one to the next search. The ramp sequencer reads ``LFSR_SEED`` at each frame start while no search has found a candidate.
+* **CTRL.run cleared during a frame.** Frame control returns to idle at once, and from the gap once the gap work and the search have ended. Strobes are ignored while ``run`` is 0. The first strobe after ``run`` is set again starts a new frame at chirp 0.
+* **CTRL.vote_en and CTRL.search_en.** ``vote_en`` is sampled with each slot, and ``search_en`` when ``peak_done`` arrives.
+* **Configuration written during a window.** ``RX_LATENCY``, ``DWELL_CFG`` and ``SLOTS`` are captured at the window start and apply from the next window. ``THRESHOLD`` is read when a dwell ends and applies from the next dwell that ends.
+* **Configuration written during a frame.** ``CENTER``, ``SLOPE`` and ``OFFSET`` of the candidate in force are latched by the sequencer at the frame start. ``FRAME_CFG`` is compared with the chirp index at every chirp.
+* **Configuration written during a search.** The candidate tables, the limits, ``RX_BANDWIDTH`` and ``CHIRP_ACTIVE`` are read in every cycle of a search and must not change while ``STATUS`` search busy is 1. The tracks are held in the lanes from the start of the search, so a new track list does not affect it.
+
+Resets during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **hresetn during a transfer.** The master is reset with the slave, so the transfer is abandoned. If the core had already taken the request, it completes it once (a write lands) and does not acknowledge it. If not, the request is never performed. The engine runs on, and an access in the first ``hclk`` cycle after the release is served.
+* **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A write that the core had already taken may have landed in a macro, which the reset does not clear. A register write is undone by the reset. Every access gets ERROR until the AHB side sees the core out of reset, which happens after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges, so an access in the first cycle after the release gets ERROR.
+* **Both resets.** As for ``hresetn`` on the AHB side and as for ``rst_n`` on the core side.
+* **Reset against an acknowledge.** When the core is seen in reset in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR.
+* **Reset against samples, strobes and records.** While the core is in reset ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. Records waiting in the Doppler FIFO and a pending word are lost.
+
+The minimum length of each reset is given in the specification (Resets).

@@ -3,66 +3,100 @@ Blandford-CSC specification
 
 Blandford-CSC chooses the chirp sequence of a 77 GHz FMCW radar so that it avoids the interferers that the radar hears. In listen windows it filters one receive channel, marks the time slots and frequency bins that hold energy, and votes each mark into a map of interferer tracks. In the gap between frames it scores 2,048 candidate sequences against the strongest tracks and keeps the best. During the frame it plays the chirp table through the synthesizer and reports each chirp's jitter, offset and phase to Doppler processing.
 
-The block is the flat module ``csc`` in IHP SG13G2. It runs its engine on ``clk`` at 115 MHz and its AHB-Lite slave on ``hclk`` at 80 MHz, and holds eight single-port SRAM macros. Ports, registers and the outcome of requests that meet on one resource are specified in :doc:`interface`. The review of this plan is kept in :doc:`design_review`.
+The block is the flat module ``csc`` in IHP SG13G2. It runs its engine on ``clk`` at 115 MHz and its AHB-Lite slave on ``hclk`` at 80 MHz, and holds eight single-port SRAM macros. The ports, the register map, the field layouts at the ports and the outcome of requests that meet on one resource are specified in the Interface document. The review of this plan is kept in the Design review document.
 
 Units
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 26 56
 
    * - Unit
-     - Module
+     - Modules
      - Function
    * - sensing filter
-     - ``csc_sense``
-     - 48-tap symmetric decimate-by-4 FIR on I and Q, squared magnitude, dwell energy, threshold, slot word
+     - ``csc_sense``, ``csc_fir``, ``csc_csa_tree``
+     - 48-tap linear-phase decimate-by-4 FIR on I and Q, squared magnitude, dwell energy, threshold, slot word
    * - track map
-     - ``csc_trackmap``
-     - hit image, voting into four banks of track counters, frame halving, peak pass, sorted track list
+     - ``csc_trackmap``, ``csc_voter``, ``csc_bank_port``, ``csc_peak``, ``csc_tracklist``
+     - hit image, voting into four banks of track counters, clear pass, peak pass with frame halving, sorted track list
    * - candidate search
-     - ``csc_search``, ``csc_lane``
-     - candidate generator with LFSR jitter, broadcast, ``LANES`` scoring lanes, score adder tree, best compare-and-select, reciprocal loader
+     - ``csc_search``, ``csc_lane``, ``csc_search_tree``
+     - candidate generator with LFSR jitter, reciprocal loader, ``LANES`` scoring lanes, score adder tree, best compare-and-select
    * - ramp sequencer
-     - ``csc_ramp``
-     - ping-pong chirp tables, phase accumulation, synthesizer word, Doppler record FIFO
-   * - bus and registers
-     - ``csc_ahb``, ``csc_regs``
-     - AHB-Lite slave on ``hclk``, four-phase request and acknowledge crossing, core registers and memory ports
+     - ``csc_ramp``, ``csc_ramp_phase``, ``csc_dop_fifo``
+     - ping-pong chirp tables, synthesizer word, start-phase accumulation, Doppler record FIFO
    * - frame control
      - ``csc_frame``
-     - frame and gap sequencing, unit clock-gate enables, status
+     - frame and gap sequencing, commands to the gated units, unit clock-gate enables
+   * - bus and registers
+     - ``csc_ahb``, ``csc_regs``
+     - AHB-Lite slave on ``hclk``, four-phase request and acknowledge crossing, core registers, interrupt, memory access ports
    * - wrappers
      - ``csc_sram_*``, ``csc_clock_gate``, ``csc_sync``, ``csc_reset_sync``
-     - SRAM macros with tie-offs and read capture register, integrated clock gate, two-flop synchronizers
+     - SRAM macros with tie-offs and read capture register, integrated clock gate, two-flop synchronizers, core reset synchronizer
 
-The number of scoring lanes is the parameter ``LANES``. Each lane scores one track, so ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
+The number of scoring lanes is the parameter ``LANES`` (6 to 10, 8 by default). Each lane scores one track, so ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
 
 Memories
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 42
+   :widths: 22 36 18 24
 
    * - Instance
      - Macro
+     - Owner
      - Contents
    * - ``u_hit``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - track map
      - hit image, one word per slot, one bit per bin
    * - ``u_map0`` to ``u_map3``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - track map
      - track counters, one word per start slot, one byte per slope class
    * - ``u_recip``
      - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - candidate search
      - reciprocals of slope differences, written by software
    * - ``u_chirp0``, ``u_chirp1``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ramp sequencer
      - ping-pong chirp tables
 
-At the slow corner the clock-to-output of the 512x64 macro is 6.4 to 6.7 ns against an 8.695 ns period. Read data therefore goes only into a capture register inside the wrapper, and every read has a latency of two cycles. ``A_DLY`` is tied high and the BIST inputs are tied low. The macros are not cleared by reset. The track map is zeroed by a clear pass after every core reset, before the first vote.
+Each macro sits in a wrapper (``csc_sram_512x64``, ``csc_sram_256x48``, ``csc_sram_256x16``) whose macro instance is ``u_macro``. At the slow corner the clock-to-output is 6.4 to 6.7 ns for the 512x64 macro, 5.1 to 5.6 ns for the 256x48 and 4.9 to 5.3 ns for the 256x16, against an 8.695 ns period. Read data therefore goes only into a capture register inside the wrapper. The data of a read issued in cycle *n* is in the capture register from cycle *n* + 2. A write takes one cycle and writes the bits whose mask bit is 1. ``A_DLY`` is tied high and the BIST inputs are tied low. Each macro is clocked by the gated clock of its owning unit.
+
+The macros are not cleared by reset and no logic relies on their contents after reset. The track map is zeroed by a clear pass after every core reset, before the first vote.
+
+Size
+----
+
+The unit figures below come from trial syntheses of single units at the slow corner, before placement and scan insertion, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Unit
+     - Cells
+     - Basis
+   * - sensing filter
+     - 9,525
+     - inferred clock gates, 1,890 of 2,256 flops (84%) behind 317 gates, 187,526 um2
+   * - candidate search
+     - 27,009
+     - ``LANES`` = 8, Booth multipliers, no clock gates. About 2,700 cells plus 3,040 per lane.
+   * - ``csc_regs``
+     - 4,175
+     - inferred clock gates, 92% of its 1,510 flops behind 266 gates
+   * - ``csc_ahb``
+     - 214
+     - no clock gates
+
+These units alone come to about 41,000 cells at ``LANES`` = 8, and to about 34,800 at ``LANES`` = 6, above the planned 32,000 instances before the track map, the ramp sequencer and frame control are counted. ``LANES`` is set within 6 to 10 from the trial synthesis of the whole block.
 
 Geometry and number formats
 ---------------------------
@@ -71,90 +105,661 @@ Time is counted in slots. A slot is one staircase of the receive LO through the 
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 22 26 52
 
    * - Quantity
      - Format
      - Use
    * - ``CLASS_COEF[k]``
-     - signed Q6.4
-     - slots per bin, for voting
+     - signed 10-bit, Q6.4
+     - slots per bin, ``1/sigma_k``, for voting
    * - ``CLASS_SLOPE[k]``
-     - signed Q4.8
-     - bins per slot, for scoring
+     - signed 12-bit, Q4.8
+     - bins per slot, ``sigma_k``, for scoring
    * - ``CENTER[c]``
-     - unsigned Q6.4
+     - unsigned 10-bit, Q6.4
      - candidate frequency at chirp start, in bins
    * - ``SLOPE[s]``
-     - signed Q4.8
+     - signed 12-bit, Q4.8
      - candidate chirp slope, in bins per slot
    * - ``OFFSET[o]``
-     - unsigned Q9.4
-     - candidate chirp start, in slots
+     - unsigned 13-bit, Q9.4
+     - candidate chirp start within the frame, in slots
    * - reciprocal ``R``
-     - signed Q8.7
-     - ``1/(sigma_k - sigma_s)`` in slots per bin; 0x8000 marks a parallel pair
+     - signed 16-bit, Q8.7
+     - ``1/(sigma_k - sigma_s)`` in slots per bin, saturated by software to plus or minus 0x7FFF. The code 0x8000 marks a parallel pair.
    * - ``RX_BANDWIDTH`` (``W``)
-     - unsigned Q6.4
+     - unsigned 10-bit, Q6.4
      - receive bandwidth, in bins
    * - ``CHIRP_ACTIVE`` (``A``)
-     - unsigned Q9.4
+     - unsigned 13-bit, Q9.4
      - length of the chirp's active window, in slots
+   * - LFSR state ``L``
+     - 16 bits
+     - dwell jitter of a candidate and of each chirp
 
-A hit in slot ``t`` and bin ``b`` votes for class ``k`` at ``t0 = t - ((b * CLASS_COEF[k] + 8) >>> 4)``. A vote whose start slot falls outside 0 to 511 is dropped.
+A hit in slot ``t`` and bin ``b`` votes for class ``k`` at start slot ``t0 = t - ((b * CLASS_COEF[k] + 8) >>> 4)``, where the product is a signed 16-bit Q.4 value and ``>>>`` is an arithmetic shift. A vote whose start slot falls outside 0 to 511 is dropped.
 
-For a candidate with indices ``(s, c, o)`` and LFSR state ``L``, the chirp starts at ``ts = OFFSET[o] + L[3:0]`` (Q9.4). A lane that holds a track ``(k, t0, count)`` computes, in integer arithmetic with arithmetic (flooring) shifts:
+The 2,048 candidates of a search are taken in slope-major order. Candidate ``n`` (0 to 2047) has slope index ``s = n[10:8]``, center index ``c = n[7:4]`` and offset index ``o = n[3:0]``. It is valid when ``BAND_LO <= CENTER[c] <= BAND_HI`` and ``SLOPE_LO <= SLOPE[s] <= SLOPE_HI``, the slope compare being signed.
+
+The LFSR is a 16-bit Galois register with the polynomial x^16 + x^14 + x^13 + x^11 + 1, stepped by ``L' = (L >> 1) ^ (L[0] ? 0xB400 : 0)``. A zero seed is replaced by 0xACE1. Candidate ``n`` uses the state ``n`` steps after the start state of its search, and its chirp starts at ``ts = OFFSET[o] + L[3:0]`` (14-bit unsigned, Q9.4).
+
+A lane that holds a track ``(k, t0, count)`` scores the candidate in integer arithmetic, with ``>>>`` flooring:
 
 .. code-block:: text
 
    dt = ts - (t0 << 4)
    d0 = ((CLASS_SLOPE[k] * dt) >>> 8) - CENTER[c]
-   parallel pair:  collide = |d0| <= W
-   otherwise:      tx = -((d0 * R) >>> 7)
-                   hw = (|R| * W) >> 7
-                   collide = (tx + hw >= 0) and (tx - hw <= A)
+   parallel pair (R = 0x8000):  collide = |d0| <= W
+   otherwise:                   tx = -((d0 * R) >>> 7)
+                                hw = (|R| * W) >> 7
+                                collide = (tx + hw >= 0) and (tx - hw <= A)
    lane score = count if the track is valid and collide, else 0
 
-``d0`` is the frequency offset of the track at chirp start, ``tx`` the crossing time relative to chirp start, and ``hw`` the half-width of the interval in which the track lies within the receive bandwidth. The candidate score is the sum of the lane scores. The candidate with the lowest score among those inside the band and slope limits wins, and the first one found wins a tie.
+``d0`` is the frequency offset of the track at chirp start, ``tx`` the crossing time relative to chirp start, and ``hw`` the half-width of the interval in which the track lies within the receive bandwidth. The candidate score is the sum of the lane scores. The valid candidate with the lowest score wins, and the first one found wins a tie. The datapath is wide enough that no intermediate value overflows, so the model may use unbounded integers.
 
 Frame sequence
 --------------
 
-A frame is the chirp table played from entry 0 to entry ``FRAME_CFG.last``. Every chirp begins with a one-cycle ``syn_strobe`` from the synthesizer. The strobe of entry 0 starts a frame while ``CTRL.run`` is set. At a frame start the sequencer swaps the chirp tables if a swap was requested, and puts the last finished search result in force.
+A frame is the chirp table played from entry 0 to entry ``FRAME_CFG``. Every chirp begins with a one-cycle ``syn_strobe`` from the synthesizer. The ramp sequencer answers each strobe with a synthesizer word and a Doppler record. The strobe of entry 0 starts a frame while ``CTRL.run`` is set. At a frame start the sequencer swaps the chirp tables if a swap was requested, and puts the last finished search result in force.
 
-A table entry marked as listen opens a listen window. The synthesizer steps the receive LO through the 64 bins, one bin per dwell, and repeats the staircase once per slot for ``SLOTS`` slots. The sensing filter clears its delay line at the window start, skips ``RX_LATENCY`` input samples, and then counts decimated outputs, so each output belongs to a known bin and slot. The filter spans 12 decimated outputs, so the first outputs of each dwell mix two bins. The first ``settle`` outputs of a dwell are left out of its energy. A dwell holds ``dwell`` outputs, at least 3 and more than ``settle``. A dwell whose energy exceeds the threshold sets its bin's bit, and the slot word is written to the hit image at the end of the slot.
+A table entry marked as listen opens a listen window. The synthesizer steps the receive LO through the 64 bins, one bin per dwell, and repeats the staircase once per slot for ``SLOTS`` slots. The sensing filter turns the window into one 64-bit slot word per slot, and the track map stores each word in the hit image and votes its hits into the track counters while the window runs.
 
-The voter takes each finished slot word and votes every set bit into the four map banks, which work in parallel. A vote is a read and a byte-masked write of a single-port macro, so a hit costs 16 port cycles per bank. With dwells of at least 3 outputs a slot lasts at least 1,536 cycles, and a slot of 64 hits needs 1,024 port cycles plus the bus slots, so voting keeps pace with any window. At most one slot of votes drains after the window ends.
+The gap begins when the frame's last chirp starts. Once no window is open and no vote is pending, the peak pass halves the track counters and collects the strongest tracks, and the candidate search then scores the candidates against them. A search that has not finished when the next frame starts is abandoned. The previous result stays in force and the overrun is flagged. The cycles that this work needs, and so the shortest gap that completes it, are derived in `Gap budget`_.
 
-The gap begins once the strobe of the frame's last entry has been taken, no window is open and no vote is pending. The peak pass then reads every word of the four banks, writes it back halved, and offers every qualifying counter to the track list. The candidate search follows the pass when ``CTRL.search_en`` is set.
+Sensing filter
+--------------
 
-.. list-table:: Cycle budgets
+The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that every enable of the delay line starts at a flop of the gated clock and can become a clock gate.
+
+Sample counting
+~~~~~~~~~~~~~~~
+
+A window begins with the ``window_start`` pulse from the ramp sequencer and takes the samples transferred in that cycle and after it. At ``window_start`` the unit clears the delay line, loads the skip count from ``RX_LATENCY``, and captures ``dwell``, ``settle`` and ``SLOTS`` for the whole window. With the window's samples numbered from 0 and ``L = RX_LATENCY``, decimated output ``j`` is computed from samples ``L + 4j + 3`` back to ``L + 4j - 44``. Samples before the window start count as zero. Every sample of the window enters the delay line, the skipped ones included.
+
+Output ``j`` belongs to dwell ``d = j div dwell`` at position ``j mod dwell``. Dwell ``d`` is bin ``d mod 64`` of slot ``d div 64``. The outputs at positions ``settle`` and above are counted into the dwell energy. The window ends after the last output of slot ``SLOTS - 1``, and later samples are dropped until the next ``window_start``.
+
+The filter spans 48 samples (12 outputs) and its group delay is 23.5 samples (5.875 outputs). An output at position ``p`` of its dwell reaches back to sample ``4p - 44`` of the dwell, so the outputs from position 11 on see only samples of their own dwell. A ``settle`` of 11 or more keeps the previous bin out of the energy entirely, and the reset value of 12 leaves one output of margin for receive-path latency that ``RX_LATENCY`` does not cover. With a smaller ``settle`` the early outputs carry a little of the previous bin, weighted by the outer taps.
+
+Filter design
+~~~~~~~~~~~~~
+
+The filter is a weighted least-squares, even-length linear-phase low-pass design at the input rate fs. The passband reaches 0.04 fs and the stopband starts at 0.125 fs, the Nyquist frequency of the decimated output, so no stopband signal aliases into the output band. The stopband is weighted ten times the passband. The script ``model/csc_model/fir_design.py`` derives and quantizes the taps.
+
+The coefficients are rounded to 13 fraction bits, and the centre tap is trimmed so that the taps sum to 8,192, a DC gain of 1. Twelve fraction bits give only 57.9 dB of stopband attenuation against the 60 dB design goal.
+
+.. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 50 25 25
+
+   * - Figure
+     - Quantized
+     - Unquantized
+   * - stopband attenuation, 0.125 fs to 0.5 fs
+     - 63.6 dB
+     - 63.2 dB
+   * - passband ripple, 0 to 0.04 fs
+     - 0.012 dB
+     -
+   * - sum of tap magnitudes
+     - 1.38
+     -
+
+The 24 distinct coefficients ``h0`` to ``h23`` in units of 2^-13, with ``h0`` the outermost tap and ``h(47-k) = hk``, are -1, -4, -7, -9, -8, -2, 10, 27, 44, 53, 46, 15, -38, -106, -169, -201, -174, -69, 121, 382, 681, 972, 1203 and 1330.
+
+Multiply-accumulate arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter is one faithfully rounded truncated multiple-constant multiply-accumulate, after "Low Power FIR Filter Design Using Truncated Multiplier", sections IV and V. Every partial-product bit of an output enters one carry-save matrix with a single carry-propagate adder at the end. Bits of low weight are deleted, and a constant compensates for them so that the result stays within one unit of the last place. The carry-save form follows the adder comparison in "Design and Analysis of Efficient Adder for Reconfigurable FIR Filter".
+
+The delay line holds 48 samples of 32 bits. Samples are collected in a three-sample staging register, and the fourth sample of a group shifts the line by four positions at once. The line then stays still for the 8 cycles in which the output is computed. Taps at or beyond the count of samples received in the window read as zero, which replaces a clear of the 1,536 line flops.
+
+I and Q have a multiply-accumulate each. In each of the 8 cycles three pre-adders form the 17-bit sums of the symmetric tap pairs (``k``, ``47 - k``), and three radix-4 Booth multipliers take them with the pairs' coefficients. The 24 pairs are sorted by coefficient magnitude and dealt to the three multipliers in groups of eight, so each multiplier needs only the Booth digits of its largest coefficient.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 14 12
+
+   * - Multiplier
+     - Pairs ``k``
+     - Largest
+     - Booth rows
+     - Cut column
+   * - 0
+     - 0, 1, 2, 3, 4, 5, 6, 11
+     - 15
+     - 3
+     - 5
+   * - 1
+     - 7, 8, 9, 10, 12, 13, 17, 18
+     - 201
+     - 4
+     - 6
+   * - 2
+     - 14, 15, 16, 19, 20, 21, 22, 23
+     - 1330
+     - 6
+     - 6
+
+Columns are counted in units of 2^-13 input steps. Booth row ``i`` of a multiplier holds the 18-bit value ``m`` (0, ``x`` or ``2x`` of the pair sum ``x``), inverted when the digit is negative and with its top bit inverted, placed at column ``2i``, and its negate bit also sits at column ``2i``. Inverting the top bit replaces sign extension by a constant of ``-2^17 * 4^i`` per row. Partial-product bits below a multiplier's cut column are deleted. The accumulator is a carry-save pair of 25 bits (columns 5 to 29) that starts each output from the constant 0x24100F80, which holds the sign constants of every row over the 8 cycles modulo 2^30, the compensation and the rounding half unit.
+
+The error bound follows from the cuts. A row whose least significant column lies below the cut loses at most ``2^cut``, which over one output is ``8 * (3 * 32 + 3 * 64 + 3 * 64) = 3,840`` units, and the compensation adds 1,920 of them back. The output keeps columns 12 to 29, an 18-bit two's complement value in units of half an input step, and the half unit of 2,048 rounds it. Against the exact sum with the quantized coefficients the error is at most 1,920 + 2,048 = 3,968 units, less than the 4,096 units of one output step, so the output is faithfully rounded. Because the tap magnitudes sum to 1.38, every output lies within plus or minus 90,500 half steps and the 18-bit range is never exceeded. The extra fraction bit is kept because decimation lowers the quantization noise below one input step.
+
+The model computes the partial products, the deletion, the constant and the rounding in the same way, so model and RTL agree bit for bit.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - read
+     - select the cycle's six taps, zero taps outside the window, pre-add the pairs
+   * - accumulate
+     - Booth digits of the cycle's coefficients, partial products, 16-row carry-save tree into the accumulator pair
+   * - round
+     - carry-propagate add of the accumulator pair, keep columns 12 to 29
+   * - magnitude
+     - I in the first cycle, Q in the second, two's complement magnitude
+   * - square
+     - 17-row carry-save tree of the squared magnitude
+   * - energy
+     - addition of the square into the two halves of the dwell energy
+   * - normalize
+     - after the last output of a dwell, the carry between the halves is added in
+   * - compare
+     - threshold compare, shift of the slot word
+
+A sample transferred at clock edge ``e`` that completes a group of four gives its output at edge ``e + 12``. When that output ends a slot, ``slot_valid`` is high in the cycle after edge ``e + 18``, as the unit testbench measures.
+
+Dwell energy and slot word
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of an output is ``I^2 + Q^2``, with I and Q in half input steps. The dwell energy ``E`` is 40 bits wide and unsigned, and is set to 0 at the first output of each dwell. Every counted output adds its ``I^2`` and then its ``Q^2``. ``E`` saturates at ``2^40 - 1``, so it is the sum of the counted powers or ``2^40 - 1``, whichever is smaller. A full-scale DC input gives about 8.6 x 10^9 per output and reaches saturation after 128 outputs. The register holds ``E`` as two 20-bit halves and the carry between them, which enters the upper half with the next addition, so that no carry chain is longer than 21 bits. A carry out of the top sets a flag that stays set for the rest of the dwell and counts as a saturated energy. The cycle after the last addition of a dwell adds the pending carry in, and the compare follows one cycle later. The bin's bit is set when ``E > THRESHOLD * 256``, a strict compare of two 40-bit unsigned values, and ``THRESHOLD`` is read at that moment.
+
+The slot word is a 64-bit shift register that takes each dwell's bit at its top, so after 64 dwells bit ``b`` holds bin ``b``. ``slot_valid`` is high for one cycle when the word is complete, with ``slot_index`` counting slots from 0 within the window. ``slot_word`` and ``slot_index`` then stay unchanged for at least 23 cycles, until the next dwell ends. ``window_busy`` rises in the cycle after ``window_start`` and falls in the cycle after the ``slot_valid`` of slot ``SLOTS - 1``.
+
+Special cases
+~~~~~~~~~~~~~
+
+* A ``window_start`` during a window abandons it. Outputs and slot words still in the pipeline are discarded and counting starts again.
+* ``dwell`` = 0 counts as 256 outputs and ``SLOTS`` = 0 as 512 slots.
+* With ``settle`` not less than ``dwell`` no output is counted, every energy is 0 and no bit is set.
+* The multiply-accumulate needs 8 cycles for each group of 4 samples, so the source must leave at least one idle cycle between samples. A faster source corrupts the filter outputs.
+* A sample whose following cycle falls while the unit's clock gate is closed is lost. The gate is open throughout a window, so this happens only outside windows, where samples are dropped anyway.
+* After reset ``window_busy``, ``slot_valid`` and ``slot_index`` are 0. ``slot_word`` is not reset and is defined only with ``slot_valid``.
+
+Track map
+---------
+
+The track map counts, for every slope class and start slot, the hits that lie on the interferer track starting there. ``u_hit`` holds the hit image. ``u_map0`` to ``u_map3`` hold the counters, and bank ``j`` holds classes ``8j`` to ``8j + 7``, one word per start slot and one byte per class (byte ``i`` is class ``8j + i``). The unit votes each hit into the four banks in parallel, halves every counter in a peak pass between frames, and keeps a sorted list of the ``LANES`` strongest tracks for the candidate search. Every macro read is used only from its capture register.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+A free-running phase counter divides time into rounds of nine cycles. The even banks (0 and 2) and the odd banks (1 and 3) follow these phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Phase
+     - Vote, even bank
+     - Vote, odd bank
+     - Peak pass, every bank
+     - Clear pass, every bank
+   * - 0
+     - read
+     - write
+     - read word
+     - write zero
+   * - 1
+     - read
+     - bus
+     - read word
+     - write zero
+   * - 2, 3
+     - write
+     - read
+     - write word back halved
+     - write zero
+   * - 4, 5
+     - read
+     - write
+     - read word
+     - write zero
+   * - 6, 7
+     - write
+     - read
+     - write word back halved
+     - write zero
+   * - 8
+     - bus
+     - write
+     - bus
+     - bus
+
+Every bank leaves one phase in nine to the bus in every schedule, whether or not a request waits. While voting, the odd bank runs two phases behind the even one, so that both banks of a pair share one start-slot multiplier.
+
+Hit image and voting
+~~~~~~~~~~~~~~~~~~~~
+
+``slot_valid`` loads the slot word and index into the slot register. The register is written to ``u_hit`` at the first following cycle whose phase is not taken by a bus read of the hit image, at most two cycles after the pulse. When ``vote_en`` is high with ``slot_valid`` the slot is also queued for voting. The voter reads the word from the slot register, not from ``u_hit``, so the register is the one slot of buffering.
+
+The voter scans the queued word from bin 0 upwards at one bin a cycle and hands each hit (``t``, ``b``) to the vote stage at the end of a round. A hit occupies two rounds (18 cycles). In the first round each bank votes its classes 0 to 3, and in the second its classes 4 to 7. Each vote is a read and a byte-masked write of the same word two cycles later, so a hit costs 16 port cycles per bank plus two bus phases. The start slot is computed in three pipeline stages ahead of the read (class coefficient, product ``b * CLASS_COEF[k]``, then ``t0``), and the write reuses the address of its read. A vote whose ``t0`` lies outside 0 to 511 leaves the bank idle in both of its cycles. The counter is incremented from the capture register and saturates at 255.
+
+Votes need no merging or forwarding. Two votes to one word in consecutive cycles always belong to different classes, so each write changes only its own byte. The next vote of the same class belongs to the next hit and reads its word at least 16 cycles after the write.
+
+A slot in which all 64 bins hit takes 64 x 18 = 1,152 cycles plus a few cycles of scan and pipeline, 1,166 cycles in the unit testbench and at most 1,170. A slot lasts 64 dwells of ``dwell`` outputs of 4 samples at one sample per two cycles, which is ``512 * dwell`` cycles. A dwell of 3 gives 1,536 cycles and a dwell of 2 only 1,024. The minimum dwell of 3 outputs therefore lets the voter empty the slot register before the next slot arrives, and at most one slot of votes (at most 1,170 cycles) remains after a window ends.
+
+``vote_busy`` is high while a slot is queued, bins remain to be scanned, a hit is being voted, a vote is in the pipeline or the hit image write waits.
+
+Clear pass
+~~~~~~~~~~
+
+A clear pass runs after every core reset and after every ``map_clear``. It writes zero to every word of the four banks at phases 0 to 7, which takes 64 rounds (576 cycles). ``clear_busy`` is high from reset, or from the cycle after ``map_clear``, until the last word is written. The hit image and the track list are not cleared.
+
+Peak pass
+~~~~~~~~~
+
+``peak_start`` starts the pass once the hit in the vote stage is done and no clear is pending. The track list is emptied in the first cycle of the pass. The pass reads words 0 to 511 of the four banks at phases 0, 1, 4 and 5, with the same address in every bank. When a word arrives in the capture registers it is written back with every byte halved (``count >> 1``), and it becomes the window word, from which the offers of the word before it are decided.
+
+A class offers its count when, before halving, the count is at least ``TRACK_CFG``, greater than the count of the same class one slot earlier, and at least the count one slot later. The neighbours of slots 0 and 511 count as zero. Every qualifying class is offered, so a bank word can offer up to eight tracks. A flat run offers only its first slot, and so do two neighbouring slots saturated at 255. A class cannot qualify at two consecutive slots, because the later slot would have to exceed the earlier one while the earlier one is at least the later one.
+
+The offers of one word drain at two a cycle, one from banks 0 and 1 and one from banks 2 and 3, and the window must not change while they drain. The word that revealed them is therefore not written back, the reads after it are discarded, and the read address returns to that word. Reading resumes once the offers have drained, and the word is then written back and accepted without offering the previous word again. Without offers the pass takes 128 rounds. Each word that offers pauses the pass for its drain time (up to 16 cycles) plus the time to read the next word again (about one round).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Map contents (unit testbench of the track map)
+     - Pass length (cycles)
+   * - no qualifying counter
+     - 1,156
+   * - a few tracks (random frames)
+     - 1,189 to 1,191
+   * - plateaus, saturation and edge slots
+     - 3,586 to 3,666
+   * - every class qualifying at every second slot (8,192 offers)
+     - 6,918
+
+The pause is bounded by the offer count. A class cannot offer at two consecutive slots, so it offers at most 256 times in a pass, and each of the two drain streams (16 classes) takes at most 4,096 offers at one a cycle. The drain therefore adds at most 4,096 cycles, and reading the word again costs about one round (9 cycles) for each offering word, of which there are at most 512. The pass lasts at most about 1,156 + 4,096 + 512 x 9 = 9,860 cycles. The last row of the table has the full drain but only 256 offering words, and a map in which every word offers (even classes peaking at even slots and odd classes at odd slots) has not been run.
+
+Track list
+~~~~~~~~~~
+
+The list holds ``LANES`` entries of {valid, count, class, start slot}, entry 0 the strongest. It is sorted by higher count, then lower class, then lower start slot. It merges two offers a cycle, and an offer that ranks below the last entry is dropped. Unused entries read as zero. ``peak_done`` is a one-cycle pulse once the last offer has entered the list. The list then stays unchanged until the next pass starts, whatever votes, clears and bus reads happen.
+
+Gap budget
+~~~~~~~~~~
+
+The gap work starts when the frame's last chirp has started and its window, if it has one, has ended. The longest gap work is the sum of the vote drain, the peak pass and the search, each in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
 
    * - Step
-     - Core cycles
-     - Basis
-   * - one slot of a listen window
-     - 512 x ``dwell``
-     - 64 dwells of ``dwell`` outputs, 4 samples per output, one sample per two cycles
-   * - votes of one slot, every bin hit
-     - 1,092
-     - 64 hits x 16 port cycles, plus one bus cycle in 16
-   * - clear pass after reset
-     - 546
-     - 512 writes per bank, plus one bus cycle in 16
-   * - peak pass, no pause
-     - 1,092
-     - read and write-back of 512 words per bank, plus one bus cycle in 16
-   * - candidate search
-     - at most 2,100
-     - 2,048 candidates, the first reciprocal load and the pipeline depth
-   * - ``syn_strobe`` to ``syn_valid``
-     - at most 6
-     - the next word is precomputed before its strobe
+     - Typical
+     - Worst case
+   * - votes of the last slot
+     - 1,166
+     - 1,170
+   * - peak pass
+     - 1,191
+     - 9,860
+   * - candidate search (``LANES`` = 8)
+     - 2,068
+     - 2,068
+   * - total
+     - 4,425
+     - 13,098
 
-A search that has not finished when the next frame starts is abandoned. The previous result stays in force, and the overrun is counted and flagged.
+The command hand-overs in frame control add a few cycles to each step. At 115 MHz the typical gap work lasts about 38.5 us and the worst case about 113.9 us. The typical column assumes a last slot in which every bin hit and a map with a few tracks, and the worst case the bound on the peak pass above. A chirp table whose gap is shorter than the work that the map needs makes a search overrun, which leaves the previous result in force.
+
+Special cases
+~~~~~~~~~~~~~
+
+* A slot that arrives while the previous one is still queued replaces the queued word, and the votes of the replaced slot are lost. This needs a dwell below 3 outputs or a source faster than one sample per two cycles.
+* A ``peak_start`` or ``map_clear`` that arrives while hits are queued is held until the hit in the vote stage is done. The remaining hits are voted after the pass or clear, into the halved or cleared map. Frame control sends ``peak_start`` only while ``vote_busy`` is low, so in normal operation every vote of a frame is counted before its pass.
+* A clear requested during a peak pass runs after it, and a peak pass requested during a clear runs after the clear. A clear waits for the hit in the vote stage, and no vote starts until the clear is done.
+
+Candidate search
+----------------
+
+The candidate search scores the 2,048 candidates of one search against the ``LANES`` strongest tracks, one candidate a cycle, and keeps the valid candidate with the lowest score. It contains the candidate generator, the reciprocal loader with ``u_recip``, one ``csc_lane`` per track, the adder tree and the best select. Every figure below holds for ``LANES`` from 6 to 10.
+
+Operation
+~~~~~~~~~
+
+A search starts in the cycle in which ``search_start`` is high while the unit is idle. The start cycle sets ``search_busy``, and the following launch cycle makes the wide loads. In the launch cycle the lanes take their tracks from the track list, an invalid track being held with count 0, and the LFSR start state is chosen. The loader then reads slope 0's reciprocal for every lane, one lane a cycle, and in the same cycles writes each lane's track slope ``CLASS_SLOPE[class]``. The generator starts in the cycle after the last of these reads and emits candidates 0 to 2047 in order, one a cycle. A candidate outside the band or slope limits takes its cycle and is marked invalid. The tracks are held in the lanes, so the track list may change during a search. The candidate tables, the limits, ``W`` and ``A`` are read in every cycle and must not change during a search.
+
+The LFSR start state is the seed (``LFSR_SEED``, with 0xACE1 for zero) for the first search after reset and for the first search after a write to ``LFSR_SEED``. Otherwise it is the state on which the last completed search ended, 2,048 steps on from its start.
+
+Pipeline
+~~~~~~~~
+
+Candidate ``n`` is in the generator registers in cycle ``g`` and reaches the input of the best select in cycle ``g + 7 + F``, as the table counts. ``F`` is the number of adder tree register stages, ``ceil(log2(LANES) / 2)``, which is 2 for every ``LANES`` from 5 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Stage
+     - Cycle
+     - Registers
+     - Content
+   * - generate
+     - ``g``
+     - ``gen_count``, ``head``
+     - candidate index and LFSR state, tables and limits read combinationally
+   * - broadcast
+     - ``g + 1``
+     - ``cand_time``, ``cand_center``, ``cand_valid``, ``cand_first``, ``cand_live``
+     - start time (14 bits), center, limit check, first candidate of a slope
+   * - lane copy
+     - ``g + 2``
+     - ``start_time``, one per lane
+     - copy of ``cand_time``, kept apart from the other lanes' copies
+   * - difference
+     - ``g + 3``
+     - ``time_delta``
+     - ``dt`` (15 bits signed)
+   * - multiply 1
+     - ``g + 4``
+     - ``product_low``, ``product_high``, ``center``
+     - ``(sigma * dt[7:0]) >> 8`` and ``sigma * dt[14:8]``
+   * - offset
+     - ``g + 5``
+     - ``offset``
+     - ``d0`` (18 bits signed)
+   * - multiply 2
+     - ``g + 6``
+     - ``cross_low``, ``cross_high``, ``parallel_hit``
+     - ``(R * d0[8:0]) >> 7``, ``R * d0[17:9]``, and ``|d0| <= W``
+   * - lane score
+     - ``g + 7``
+     - ``score``
+     - track count when the candidate collides, else 0
+   * - fold
+     - ``g + 7 + F``
+     - adder tree node registers
+     - sum of the lane scores, a register after every second adder level and after the last
+   * - select
+     - ``g + 8 + F``
+     - ``lead_score``, ``lead_index``, ``lead_lfsr``, ``found``
+     - lowest valid score so far, strict less-than
+
+The split products are exact. Because ``dt[7:0]`` and ``d0[8:0]`` are taken as unsigned, ``floor(sigma * dt / 256)`` equals ``product_high`` plus ``product_low``, and ``floor(d0 * R / 128)`` equals ``4 * cross_high`` plus ``cross_low``. With ``q = floor(d0 * R / 128)`` the lane tests ``hw - q >= 0`` and ``q + hw + A >= 0``, which is the collision rule with ``tx = -q``.
+
+The select keeps no LFSR state per candidate. A second LFSR starts from the same state and steps once for every candidate that reaches the select, and a counter counts them, so the winner's state and index are taken from these two registers. The compare-and-select is the only one-cycle loop of the search.
+
+Cycle count
+~~~~~~~~~~~
+
+With the start cycle counted as cycle 0, ``search_done`` is high in cycle ``LANES + 2058 + F``. The count is made of the start and launch cycles, ``LANES`` cycles of first load, 2,048 candidates, ``7 + F`` pipeline stages and two cycles to close the search and register the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``LANES``
+     - ``search_done`` cycle
+   * - 6
+     - 2,066
+   * - 8
+     - 2,068
+   * - 10
+     - 2,070
+
+Nothing in the unit stalls, so every completed search takes this number of cycles and ``SEARCH_CYCLES`` reads it. ``search_done`` is a one-cycle pulse, and the result registers are already updated in its cycle.
+
+Reciprocal loader
+~~~~~~~~~~~~~~~~~
+
+Each lane holds the current slope's reciprocal ``R``, its half width ``hw = (|R| * W) >> 7`` and a parallel flag (``R`` = 0x8000), and a second set for the next slope. The loader reads ``u_recip`` at {slope, track class} for lanes 0 to ``LANES - 1`` in consecutive cycles. The capture register holds the word two cycles after the read. One cycle later the loader registers the word, its magnitude and its parallel flag, and in the next cycle it writes the word, the half width and the flag into the lane's next set. A lane moves its next set into the current set when the first candidate of a slope reaches it, the reciprocal one cycle before the half width and the flag, because they are used in successive stages.
+
+Slope 0 is loaded in cycles 2 to ``LANES + 1`` after the start cycle. Slope ``s + 1`` is loaded when the generator emits candidate ``256 s + 16``, for ``s`` = 0 to 6. The lanes have then already moved slope ``s`` into the current set, and the loads end long before candidate ``256 (s + 1)`` arrives. Bus accesses to ``u_recip`` yield to the loader, so the loader holds the memory for at most ``LANES`` consecutive cycles, once at the start and once per slope.
+
+Special cases
+~~~~~~~~~~~~~
+
+* ``abort`` (a search overrun from frame control) ends a running search in its cycle. The generator, the loader and the candidates in the pipeline are dropped, ``search_done`` is not raised, and the result, ``no_candidate`` and ``SEARCH_CYCLES`` keep their values. An abort in the last cycle before ``search_done`` also suppresses the result.
+* The search after an abort starts from the same LFSR state as the aborted one, unless a seed was written in between. An abort in the launch cycle leaves the state chosen in that cycle as the start state of the next search.
+* The start state is chosen in the launch cycle. A seed load up to and including the start cycle applies to the search that starts, and one in the launch cycle or later applies to the next search.
+* A search that finds no valid candidate raises ``search_done`` and sets ``no_candidate``. The result registers keep the last result that had a valid candidate. ``result_valid`` is low after reset until the first search finds a candidate.
+* ``search_start`` while the unit is busy, and ``abort`` while it is idle, are ignored.
+* ``search_done`` and the bus acknowledge are pulses from flops on the gated clock, so the unit's gate stays open for one edge after either pulse.
+
+Ramp sequencer
+--------------
+
+The ramp sequencer plays the active chirp table through the synthesizer. For every accepted ``syn_strobe`` it reads one entry from the active table, combines it with the candidate in force, and issues a 64-bit synthesizer word on ``syn_`` and a 64-bit record on ``dop_``. The start phase of each chirp is accumulated from the chirps before it in the frame, so the word needs no multiply after its strobe. ``u_chirp0`` and ``u_chirp1`` alternate as active and shadow table. Software loads the shadow table over the bus and requests a swap, which takes effect at the next frame start.
+
+The strobe register, the pending-event flags, both output stages, the Doppler FIFO and the event pulses run on the ungated core clock, because a strobe and the ready inputs can arrive at any time. The tables, the sequencer state, the candidate in force, the jitter LFSR, the phase accumulator and the bus port run on the gated unit clock, which stops between chirps.
+
+Word and record contents
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of the chirp-table entry, the synthesizer word and the Doppler record are given in the Interface document. With ``c``, ``s`` and ``o`` the indices of the candidate in force and ``L`` the jitter LFSR state of the chirp, the word carries:
+
+* the start frequency ``F = CENTER[c] + offset``, with ``CENTER`` zero-extended and the entry's frequency offset sign-extended to 12 bits, so the sum never wraps,
+* the slope ``S = SLOPE[s]`` and the entry's dwell ``T``,
+* the start delay ``OFFSET[o] + L[3:0]``, the same start time that the search scored for the candidate,
+* the entry's listen and transmit flags and the top 11 bits of the start phase ``P``.
+
+The record carries ``L[3:0]``, ``OFFSET[o]``, the full start phase ``P``, the chirp index and the frame parity.
+
+The LFSR is seeded at each frame start and steps once per chirp with the search polynomial. ``CENTER[c]``, ``SLOPE[s]`` and ``OFFSET[o]`` of the candidate in force are latched at the frame start and hold for the whole frame.
+
+Start phase
+~~~~~~~~~~~
+
+The phase ``P`` is an unsigned 16-bit fraction of a cycle in bin-slot units, 0 for the first chirp of a frame. After a chirp with start frequency ``F``, slope ``S`` and dwell ``T`` the next chirp starts with
+
+.. code-block:: text
+
+   X  = (T * ((F << 9) + S * T)) mod 2^17
+   P' = (P + X[16:1]) mod 2^16
+
+This is the fractional part of ``F*T + S*T^2/2``, the integral of the chirp's frequency over its dwell, with the quadratic term rounded toward minus infinity. Only the low 17 bits of the products are needed, so ``csc_ramp_phase`` forms them with one 17-bit adder in 26 shift-and-add steps (13 for ``(F << 9) + S * T`` and 13 for the product with ``T``) while the next strobe is awaited.
+
+Strobe schedule
+~~~~~~~~~~~~~~~
+
+Every chirp follows the same schedule, counted from the cycle in which ``syn_strobe`` is high at the pin (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - 0
+     - ``syn_strobe`` into the pin register
+   * - 1
+     - strobe accepted, gated clock requested
+   * - 2
+     - first gated edge at the end of the cycle. Frame start if this is chirp 0. Entry read issued.
+   * - 3
+     - macro output
+   * - 4
+     - entry in the capture register, word and record formed and issued
+   * - 5
+     - ``syn_valid``, ``chirp_start`` and ``window_start`` high. Record in the FIFO. LFSR stepped. Phase accumulation starts.
+   * - 31
+     - start phase of the next chirp ready
+
+Two of the five cycles open the unit clock gate. The entry is read after the strobe rather than prefetched because the swap and the candidate in force change at the strobe of the first chirp of a frame. ``window_start`` keeps the same offset from the strobe, which ``RX_LATENCY`` absorbs.
+
+The phase accumulation occupies the sequencer for 26 cycles after each issue, so the next entry can be read 27 cycles after the previous issue. Strobes at least 29 cycles apart therefore always meet the schedule above. An earlier strobe is served when the sequencer is free, later than 5 cycles, and under a sustained shorter spacing the delay grows from chirp to chirp.
+
+Frame start
+~~~~~~~~~~~
+
+A strobe starts a frame when the next chirp index is 0, or when ``CTRL.run`` has been 0 since the last frame start. In cycle 2 of that strobe the sequencer:
+
+* swaps the tables if a swap is pending, and reads entry 0 from the new active table,
+* puts the search result in force if a search finished since the previous frame start and ``result_valid`` is 1, and otherwise keeps the candidate in force,
+* latches ``CENTER[c]``, ``SLOPE[s]`` and ``OFFSET[o]`` of the candidate in force,
+* seeds the LFSR with the candidate's LFSR state, or with ``LFSR_SEED`` before any result, replacing 0 by 0xACE1,
+* clears the phase, sets the chirp index to 0 and toggles the frame parity.
+
+``frame_start`` pulses in cycle 3. The first frame after reset has parity 1. The candidate in force after reset is ``c = s = o = 0``. The chirp index advances after each chirp and returns to 0 after the chirp whose index is at least ``FRAME_CFG``.
+
+Output stages and FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``syn_word``, ``syn_valid``, ``dop_tdata`` and ``dop_tvalid`` come straight from flops. ``syn_ready`` and ``dop_tready`` drive the hold select of their stage without a register, so a word or record moves in every cycle in which valid and ready are both high and the stage reloads in that cycle. Records enter a 4-record FIFO in front of the ``dop_`` output register, so up to 5 records can wait while ``dop_tready`` is low. The word is never delayed by the Doppler side.
+
+Clocking
+~~~~~~~~
+
+``clock_request`` is the D input of the ramp gate's enable flop, passed through frame control. It is high while a strobe, a chirp request, the sequencer, the phase accumulator or a bus access is active. Every gated action is preceded by a cycle in which it was high. After the phase accumulation the gated clock stops until the next strobe or bus access. ``window_start_next`` is high in cycle 4 of a listen chirp, and frame control uses it to open the sensing filter's gate one cycle before ``window_start``.
+
+Special cases
+~~~~~~~~~~~~~
+
+* A strobe that arrives while the previous strobe has not yet been served is ignored, and the strobe overrun is counted and flagged.
+* A chirp whose word is issued while the previous word is still pending (``syn_valid`` high and ``syn_ready`` low in cycle 4) is dropped. Its word and its record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts, so the chirp index, the LFSR, the phase and ``chirp_start`` advance and the receiver sees a gap in the record indices.
+* A record that finds the FIFO full is discarded, and the drop is counted and flagged.
+* While ``CTRL.run`` is 0, strobes are ignored.
+* A search result or a swap request that arrives in the frame-start cycle counts toward the following frame.
+
+Frame control
+-------------
+
+Frame control follows the frames that the ramp sequencer starts, runs the gap work between them, and drives the D inputs of the four unit clock-gate enable flops. It runs on the ungated core clock and is one of the few parts of the block that toggle in standby.
+
+Phases
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 52
+
+   * - Phase
+     - Code
+     - Entered
+     - Left
+   * - idle
+     - 0
+     - reset, or ``CTRL.run`` cleared
+     - ``frame_start``
+   * - frame
+     - 1
+     - ``frame_start``
+     - ``chirp_start`` of a chirp with index at least ``FRAME_CFG`` (to gap), or ``CTRL.run`` cleared (to idle)
+   * - gap
+     - 2
+     - last chirp started
+     - ``frame_start`` (to frame), or ``CTRL.run`` cleared once the gap work and the search have ended (to idle)
+
+``frame_start`` comes from the ramp sequencer and is the only frame start in the block.
+
+Gap work
+~~~~~~~~
+
+When the last chirp starts, frame control waits until ``window_busy``, ``vote_busy`` and ``clear_busy`` are all 0, beginning in the cycle after ``chirp_start``, when a listen window on the last chirp already shows as ``window_busy``. It then sends ``peak_start``. When ``peak_done`` follows and ``CTRL.search_en`` is 1 it sends ``search_start``. The search result goes into force at the next frame start.
+
+A ``frame_start`` cancels gap work that has not started. ``search_overrun`` pulses in the cycle after a ``frame_start`` that finds the search busy or still to be started, which with ``search_en`` set includes a peak pass that has not finished. The search aborts on it and the previous result stays in force. A peak pass that is already running finishes, and its ``peak_done`` is then ignored.
+
+Commands to gated units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``peak_start``, ``search_start``, ``map_clear`` and ``seed_load`` are sent only in a cycle whose end has a gated edge in the receiving unit. Each request is held in a flag that also raises the unit's enable. A copy of the enable flop shows when the gate is open, and the pulse is sent then. A map clear and a seed load from the registers are taken in this way and reach the track map and the search 2 cycles after the request from the registers.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Each enable is the D input of a flop beside its gate. A D input that is high in cycle ``k`` opens the gate for the edge at the end of cycle ``k + 1``. Every enable is therefore raised one cycle before its unit must act, and held one cycle after its cause falls so that a pulse that the unit raises on its last edge is cleared. A bus request pending at a unit also opens its gate, so an access to a macro completes in standby.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Enable
+     - Unit
+     - Cause (held one extra cycle, except for the ramp)
+   * - ``en_sense``
+     - sensing filter
+     - ``window_start_next``, ``window_busy``
+   * - ``en_map``
+     - track map and hit image
+     - ``window_busy``, ``clear_busy``, ``vote_busy``, ``peak_busy``, peak start or map clear pending, track map bus request
+   * - ``en_search``
+     - candidate search and lanes
+     - ``search_busy``, search start or seed load pending, search bus request
+   * - ``en_ramp``
+     - ramp sequencer tables and word logic
+     - ``clock_request`` of the ramp sequencer, unchanged
+
+The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0, so only frame control, the AHB side, the ramp sequencer's free-running stages and the clock tree above the gates toggle.
+
+Bus and registers
+-----------------
+
+The AHB-Lite slave ``csc_ahb`` runs on ``hclk`` and is reset by ``hresetn`` directly. It decodes the address phase from the pins, checks the transfer size and alignment, and passes every other access over a four-phase request and acknowledge handshake to ``csc_regs`` on the ungated core clock. ``csc_regs`` holds the registers, answers register accesses itself and forwards accesses to the memory windows to the bus port of the owning unit. The transfer rules and wait states seen at the pins are given in the Interface document.
+
+Crossing
+~~~~~~~~
+
+The AHB side drives the request level ``xreq`` with ``xaddr``, ``xwrite`` and ``xwdata``, and the core side drives the acknowledge level ``xack`` with ``xrdata`` and ``xerr``. The AHB side holds its payload stable from one ``hclk`` cycle before it raises ``xreq`` until it lowers it. A read raises ``xreq`` at the end of the first data-phase cycle, and a write one cycle later, once ``ahb_hwdata`` has been captured. ``xreq`` waits until the synchronized acknowledge of the previous transfer is low.
+
+The core side synchronizes ``xreq`` in two flops. In the first cycle in which it sees the request while idle, it captures the payload into its own registers, so the unsynchronized payload reaches only these capture registers. In the next cycle it performs a register access and raises ``xack`` with ``xrdata`` and ``xerr``, or raises ``bus_req`` at the owning unit and waits for ``bus_ack``. It lowers ``xack`` in the cycle after it sees ``xreq`` low. The AHB side synchronizes ``xack`` in two flops, completes the data phase in the cycle after it sees it, and lowers ``xreq`` at the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Latency
+   * - ``xreq`` to ``xack``, register access
+     - 3 to 4 ``clk`` periods (26.1 to 34.8 ns)
+   * - ``xreq`` to ``xack``, memory window
+     - 4 + ``U`` to 5 + ``U`` ``clk`` periods
+   * - ``xack`` to the OKAY or ERROR cycle
+     - 2 to 3 ``hclk`` periods
+   * - ``xreq`` low to ``xack`` low
+     - 2 to 3 ``clk`` periods
+   * - ``xack`` low to the next ``xreq``
+     - 2 to 3 ``hclk`` periods
+
+``U`` is the number of ``clk`` edges from the rise of ``bus_req`` to the rise of ``bus_ack`` at the unit port. At 115 MHz and 80 MHz the register latency always falls within the fourth ``hclk`` period after ``xreq``, which fixes the wait states of a register access on an idle crossing.
+
+Unit bus ports
+~~~~~~~~~~~~~~
+
+Each unit port is a request level ``bus_req``, held until the one-cycle ``bus_ack`` that carries the read data, with the unit-local address, the write flag and the write data. The requester lowers ``bus_req`` in the cycle after ``bus_ack``. Frame control adds a pending ``bus_req`` to the unit's gate enable, so a stopped unit clock passes its first edge 2 cycles after ``bus_req`` rises. That time is part of ``U``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Unit
+     - Address
+     - Wait at the unit port
+   * - track map
+     - {region[2:0], slot[8:0], half}, region 0 the hit image and 1 to 4 the map banks
+     - read at the addressed bank's next bus phase (phase 1 for banks 1 and 3 while voting, phase 8 otherwise and for the hit image), ``bus_ack`` at most 11 cycles after the request is sampled
+   * - candidate search
+     - reciprocal entry {s, k}
+     - issued in the first cycle in which the loader does not read, after at most ``LANES`` cycles. A write is acknowledged 1 cycle and a read 2 cycles after issue, at most ``LANES`` + 3 cycles after a request that directly follows the previous acknowledge.
+   * - ramp sequencer
+     - {entry[7:0], half} of the shadow table
+     - with the unit clock stopped, ``bus_ack`` 2 cycles after ``bus_req`` rises for a write and 4 for a read. One cycle less while the clock runs and one more when the access meets a sequencer read.
+
+The bus side is specified against a unit port wait ``U`` of at most 16 cycles for the hit image, the map banks and the chirp tables, and ``LANES`` + 5 cycles for the reciprocals. The ramp sequencer holds the 32-bit staging register of the chirp window, and a write to half 1 writes the staged bits and ``bus_wdata[15:0]`` to the entry.
+
+Register access and events
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Every write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
+
+Each ``IRQ_STATUS`` bit is set by a one-cycle pulse from its unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
 
 Clocks
 ------
@@ -178,32 +783,50 @@ Clocks
 
 The two clocks are asynchronous. Setup uncertainty is 3% of each period (0.261 ns and 0.375 ns) and hold uncertainty 50 ps. Timing uses 5% derates, early and late, on cells and nets.
 
-The only crossings are the four-phase request and acknowledge handshake with its held address, write data, read data and response, the interrupt level, and each domain's view of the other's reset. Every crossing ends in a two-flop synchronizer or is qualified by one, and is bounded by ``set_max_delay`` of 8 ns with its hold check removed. No clock groups are used.
+The only crossings are the four-phase request and acknowledge handshake with its held address, write data, read data and response, the interrupt level, and each domain's view of the other's reset. Every crossing ends in a two-flop synchronizer or is read only once a synchronized level qualifies it, and is bounded by ``set_max_delay`` of 8 ns with its hold check removed. No clock groups are used.
 
-The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and sequencer sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree and set one cycle ahead of need, so the enable path holds no logic and reaches the gate about 5 ns before its setup edge. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
+The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree, so the enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
-In standby the clocks run, but no window or search is active. Only frame control, the AHB side and the tree above the unit gates then toggle. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates.
+In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are asserted asynchronously. ``rst_n`` is released through a two-flop synchronizer. ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB requires, and resets the AHB-side registers directly, so an access in the first ``hclk`` cycle after its release is served.
+``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are asserted asynchronously. ``rst_n`` is released through the two-flop core reset synchronizer, whose output resets every ``clk`` flop. ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB requires, and resets the AHB-side flops directly. Every register of the register map is on the core side and is reset by the core reset only.
+
+Each domain sees the other's reset through a two-flop synchronizer that reads 0 while either side is in reset. ``core_up_h`` is the core reset seen in ``hclk`` and ``ahb_up_c`` the AHB reset seen in ``clk``. Both handshake levels reset to 0. The AHB side trusts ``core_up_h`` and its synchronized acknowledge only from the second ``hclk`` edge after ``hresetn`` rises, because both synchronizers restart from 0. An address phase in the first cycle after the release is accepted and waits 1 or 2 extra cycles before it is launched, until it is known whether the core is up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 16 42 42
 
    * - Reset
-     - Minimum length
-     - Effect when asserted alone
-   * - ``rst_n``
-     - 50 ns (4 cycles of ``hclk``)
-     - The engine, the core registers and the core side of the handshake return to their reset state. An AHB transfer waiting on the core ends with an ERROR response and the AHB side drops its request. Every access gets ERROR while the core is in reset. After release the core takes no request until it has seen the request level low, so a request from before the reset is never performed.
-   * - ``hresetn``
-     - 50 ns (4 cycles of ``hclk``)
-     - The AHB side returns to idle with ``ahb_hreadyout`` high. The engine keeps running. The core completes an access in progress without performing it twice, and never acknowledges it. A request made after the release is served normally.
+     - AHB side
+     - Core side
+   * - ``hresetn`` alone
+     - The transfer in progress is abandoned together with the master, and ``xreq`` falls at once. The payload registers have no reset and keep the abandoned request.
+     - The engine runs on. A request already taken is completed once (a write lands) and gets no acknowledge. A request not yet taken is never performed. ``xack`` falls within 2 to 3 ``clk`` periods.
+   * - ``rst_n`` alone
+     - A transfer waiting on the core ends with ERROR as soon as ``core_up_h`` is 0, and ``xreq`` falls. Every access while ``core_up_h`` is 0 gets ERROR and is not passed on.
+     - The registers and units are reset, and the track map starts its clear pass. A write that the core took before the reset may have landed in a macro, which the reset does not clear. A register write is undone by the reset itself.
+   * - both
+     - as for ``hresetn`` alone
+     - as for ``rst_n`` alone
 
-The minimum length covers the two-flop view of the reset in the other domain and one handshake step in the slower clock. No port accepts a transfer while the logic behind it is in reset: ``rx_tready`` and ``ahb_hreadyout`` are held as :doc:`interface` states, and ``syn_valid`` and ``dop_tvalid`` are low.
+When ``core_up_h`` falls in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR. An AHB reset can also drop a request while a memory access is pending at a unit, and the next request can rise before the unit answers. The core side records that it has seen ``xreq`` low since it took the request, and in that case completes the old access without acknowledging it and then takes the new request.
+
+While the core is in reset, ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. While the AHB side is in reset, ``ahb_hreadyout`` is high and ``irq`` is low.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 50 ns, which is 4 ``hclk`` periods and 5.75 ``clk`` periods. ``hresetn`` is released at an ``hclk`` rising edge.
+
+For ``rst_n``, the AHB side must lower ``xreq`` before the core's request synchronizer leaves reset, or the core would take the same request a second time. ``core_up_h`` falls at most 2 ``hclk`` periods after the core reset, and ``xreq`` falls at the next edge, at most 37.5 ns after ``rst_n`` falls. The synchronizer leaves reset 1 to 2 ``clk`` periods after ``rst_n`` rises. With one ``hclk`` period added for metastable settling, ``rst_n`` must be low for 37.5 + 12.5 - 8.7 = 41.3 ns.
+
+For ``hresetn``, the core must lower ``xack`` before the AHB side trusts its acknowledge synchronizer again, or a stale acknowledge would complete a new transfer. ``xack`` falls at most 3 ``clk`` periods (26.1 ns) after ``hresetn`` falls, and the AHB side first trusts a value sampled at the first edge after the release. With one ``clk`` period added for metastable settling, ``hresetn`` must be low for 34.8 ns.
+
+Both figures are rounded up to 50 ns, which also covers the two-flop view of each reset in the other domain. The engine adds no requirement, because its control flops are reset asynchronously and the data flops without reset (the slot word, the filter delay line and the AHB payload) are written before they are used.
 
 Modes and scan
 --------------
@@ -219,15 +842,15 @@ Modes and scan
      - ``clk`` 115 MHz, ``hclk`` 80 MHz
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
-     - both 25 MHz, in phase
+     - both 25 MHz, in phase, driven by the tester
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-In ``shift`` mode the clock gates are forced open through their test input, and the reset synchronizer is bypassed, so the reset ports control every flop. Every flop is replaced by its scan twin after the floorplan. The flops are stitched by location into eight chains, balanced to within one flop, between ``scan_in[i]`` and ``scan_out[i]``. A chain holds one clock domain, or changes domain once behind a lockup latch. No chain ends on the first stage of a synchronizer. Scan ports are timed at 30% of the shift period.
+In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed, so the reset ports control every flop. Every flop is replaced by its scan equivalent after the floorplan, and the flops are stitched by location into eight chains, balanced to within one flop, between ``scan_in[i]`` and ``scan_out[i]``. A chain holds one clock domain, or changes domain once behind a lockup latch. No chain ends on the first stage of a synchronizer. Scan ports are timed at 30% of the shift period.
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is high. Its free area, the core less the macros, is twice the standard-cell area of the scan netlist at floorplan, which gives a starting utilization of 50%. The eight macros cover 920,339 um2:
+The outline is a rectangle 1.5 times as wide as it is high. Its free area, the core less the macros, is twice the standard-cell area of the scan netlist at floorplan, which gives a starting utilization of 50%. The eight macros cover 920,339 um2.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +873,7 @@ The outline is a rectangle 1.5 times as wide as it is high. Its free area, the c
      - 236.80 x 118.78
      - 28,127
 
-With a cell area ``S``, the core area is ``920,339 + 2S`` um2, its height ``H = sqrt((920,339 + 2S)/1.5)`` and its width ``1.5H``. The macro column stacks the five 512x64 macros with three channels of ``(H - 956.7)/3`` each, which must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 510,000 um2. A shorter core needs another arrangement, reviewed before it is built.
+With a cell area ``S`` the core area is ``920,339 + 2S`` um2, its height ``H = sqrt((920,339 + 2S) / 1.5)`` and its width ``1.5 H``. The macro column stacks the five 512x64 macros (956.7 um) with three channels of ``(H - 956.7) / 3`` each, which must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 510,000 um2. A shorter core needs another arrangement, reviewed before it is built. With 590,000 um2 of cells the core is about 1,775 by 1,183 um and each channel about 75 um.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +887,7 @@ With a cell area ``S``, the core area is ``920,339 + 2S`` um2, its height ``H = 
      - sensing filter, ``rx_`` and scan pins
    * - macro column
      - x 200 to 984.5 um
-     - ``u_map0`` and ``u_map1`` facing one channel, ``u_map2`` and ``u_map3`` facing another, ``u_hit`` at the south edge with its own channel, voter, bank ports and peak pass in the channels
+     - ``u_map0`` and ``u_map1`` facing one channel, ``u_map2`` and ``u_map3`` facing another, ``u_hit`` at the south edge with its own channel. Voter, bank ports and peak pass in the channels.
    * - lane field
      - east of the column, mid-height
      - candidate generator, broadcast, lanes, adder tree and best select, ``u_recip`` on its west side
@@ -275,9 +898,9 @@ With a cell area ``S``, the core area is ``920,339 + 2S`` um2, its height ``H = 
      - under the north edge
      - AHB slave, registers, ``ahb_``, ``irq``, clock and reset pins
 
-The SRAM pins lie on Metal2 along the bottom edge, so each macro is placed R0 (pins down) or MX (pins up), facing its logic. The channels are covered by soft blockages against filler logic, and the lanes never sit in them.
+The SRAM pins lie on Metal2 along the bottom edge, so each macro is placed R0 (pins down) or MX (pins up), facing its logic. The channels are covered by soft blockages against filler logic, and the lanes never sit in them. The floorplan script finds the macros by query and computes every position from the die size and these rules.
 
-The east neighbour may later take a full-height strip of 9% of the free area from the east edge. The base outline therefore keeps every macro and every north and south pin at least 20 um west of that strip, so that the narrower revision keeps them in place.
+The late change cedes a full-height east strip of 9% of the free area. With 590,000 um2 of cells that is 106,200 um2, a strip about 90 um wide, and the utilization of the narrower block rises to 0.50 / 0.91, about 55%. The base outline keeps every macro and every north and south pin at least 20 um west of the strip, so that the narrow revision keeps them in place.
 
 Power grid
 ----------
@@ -287,47 +910,38 @@ Signals route on Metal1 to Metal5. The grid is made of Metal1 rails, Metal5 hori
 Timing budget
 -------------
 
-Every port budget counts from the mean clock arrival at the port registers. Every input and output has a register beside its pin with no logic between, with two exceptions. The AHB address phase is decoded from the pins, and ``syn_ready`` and ``dop_tready`` drive the hold select of their output registers directly.
+Every port budget counts from the mean clock arrival at the port registers. Every input and output has a register beside its pin with no logic between, with two exceptions. The AHB address phase is decoded from the pins, and ``syn_ready`` and ``dop_tready`` drive the hold select of their output stage directly, because a registered ready would repeat or lose a word under valid/ready rules. The inside share of each port is the period less the setup uncertainty and the outside delay that the integration notes give for it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 18 34
+   :widths: 34 16 50
 
    * - Path
-     - Outside
      - Inside
-     - Note
+     - Placement
    * - ``rx_`` in and out
-     - 3.5 ns
      - 4.9 ns
-     - to or from the first flop
+     - to or from the pin register
    * - ``syn_strobe`` in
-     - 4.4 ns
      - 4.0 ns
      - to its pin register
    * - ``syn_ready`` in
-     - 4.4 ns
      - 4.0 ns
      - to the 65 flops of the output stage
    * - ``syn_word``, ``syn_valid`` out
-     - 4.7 ns
      - 3.7 ns
      - flops within about 300 um of the pins
    * - ``dop_tready`` in
-     - 3.9 ns
      - 4.5 ns
      - to the 65 flops of the output stage
    * - ``dop_tdata``, ``dop_tvalid`` out
-     - 3.5 ns
      - 4.9 ns
      - flops within about 300 um of the pins
-   * - ``ahb_`` and ``irq``
-     - 6.3 ns
+   * - ``ahb_`` in and out, ``irq``
      - 5.8 ns
-     - 12.5 ns period less 0.375 ns uncertainty
+     - address phase decode, response flops
    * - 512x64 macro read
-     - 
      - 1.0 to 1.3 ns
-     - to the capture register, with derate and scan-flop setup
+     - to the capture register, with derate and the scan flop's setup
 
-The inside figures are the period less the setup uncertainty and the outside delay.
+Placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty in, must reach within 5% of the period before a trial netlist is accepted.

@@ -1,0 +1,117 @@
+Integration notes
+=================
+
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Port
+     - Frequency
+     - Source
+     - Notes
+   * - ``clk``
+     - 115 MHz
+     - SoC system PLL
+     - core engine, ``rx_``, ``syn_`` and ``dop_`` ports
+   * - ``hclk``
+     - 80 MHz
+     - AHB fabric clock
+     - ``ahb_`` ports and ``irq``, asynchronous to ``clk``
+
+In scan shift the tester drives both clock ports at 25 MHz in phase. The block's own tree has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the slow corner. Every port budget counts from the mean clock arrival at the block's port registers, so the top balances the block's ``clk`` and ``hclk`` pins as sinks with that insertion delay.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the AHB domain. They are independent, and either may be asserted while the other domain runs.
+
+* ``rst_n`` may be asserted at any time without a clock. It is released through the block's own synchronizer, so the top may release it asynchronously to ``clk``.
+* ``hresetn`` must be released synchronously to ``hclk``, at a rising edge, as the AHB fabric does. The block does not synchronize its release.
+* Each reset must be held low for at least 50 ns, whether it is asserted alone or together with the other.
+* While the core is in reset every AHB access gets ERROR, and ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low. While the AHB side is in reset the core runs on.
+
+In scan shift ``test_mode`` is 1, the core reset synchronizer is bypassed, and both reset ports reach their flops directly.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, at the slow corner, counted from the mean clock arrival at the block's port registers. Inputs are driven by the equivalent of ``sg13g2_buf_4`` and outputs see a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 16 16
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``
+     - west
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``syn_strobe``, ``syn_ready``, ``syn_word``, ``syn_valid``
+     - south
+     - ``clk``
+     - 4.4 ns
+     - 4.7 ns
+   * - ``dop_tdata``, ``dop_tvalid``, ``dop_tready``
+     - east
+     - ``clk``
+     - 3.9 ns
+     - 3.5 ns
+   * - ``ahb_`` ports, ``hresetn``, ``irq``
+     - north
+     - ``hclk``
+     - 6.3 ns
+     - 6.3 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - west
+     - shift clock
+     - 30% of the period
+     - 30% of the period
+
+``rst_n`` is bounded by a maximum delay of 8 ns to the block's reset synchronizer and has no removal check. ``syn_ready`` and ``dop_tready`` reach the block's output stage without a register, which their inside share already allows for.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - west
+     - ``rx_tdata``, ``rx_tvalid`` and ``rx_tready`` at mid-height, ``scan_en``, ``test_mode``, and the pair ``scan_in[i]`` and ``scan_out[i]`` of each chain in the band of its chain
+   * - south
+     - ``syn_strobe``, ``syn_ready``, ``syn_valid`` and ``syn_word[63:0]`` under the chirp tables
+   * - east
+     - ``dop_tdata[63:0]``, ``dop_tvalid`` and ``dop_tready``
+   * - north
+     - ``hclk``, ``hresetn``, the ``ahb_`` ports and ``irq`` over the bus logic, ``clk`` and ``rst_n`` beside the macro column
+
+The east pin order and positions are recorded by the flow for each revision, with each pin's layer, position and offset from the first pin, and handed to the east neighbour.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and ``VSS``. TopMetal2 is left to the top level, which runs its own grid there and connects it to the TopMetal1 straps. The block meets a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal1 pins. The top's own drop to those pins adds to it, so the chip's limit less the block's 3% is the share left to the top.
+
+Late-change east strip
+----------------------
+
+The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), about 90 um wide. The base revision keeps every macro and every north and south pin at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. Every target of the base revision holds for it.
+
+Hand-off views
+--------------
+
+Each revision is handed over with its GDS, LEF abstract, Liberty timing model, gate-level netlist, SPEF, SDC for the ``func`` and ``shift`` modes, sign-off reports, and the east pin record for the neighbour.
