@@ -30,6 +30,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # floorplan
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -45,8 +46,8 @@ export CSC_EAST_CLEARANCE = 20
 export CSC_MIN_CHANNEL = 60
 export CSC_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
-export CSC_WEST_STRIP = 200
-export CSC_CHANNEL_DENSITY = 40
+export CSC_WEST_SHARE = 0.27
+export CSC_CHANNEL_DENSITY = 50
 export CSC_PIN_FILE = $(CSC_BUILD)/east_pins.txt
 
 # placement
@@ -54,6 +55,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CSC_SCAN_CHAINS = 8
 export CSC_CHAIN_FILE = $(CSC_BUILD)/scan_chains.txt
 export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/open_channels.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# cell area as scanned, macro area
+# Cell area as scanned, and macro area. Synthesis buffers are removed in
+# this step and placement buffers anew, so they are left out.
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -12,6 +13,19 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
     continue
+  }
+  if { [string match sg13g2_buf_* [$master getName]] } {
+    continue
+  }
+  # the floorplan step gives every tied pin a tie cell of its own
+  if { [string match sg13g2_tie* [$master getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" } {
+        set loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+        set area [expr { $area * max(1, $loads) }]
+      }
+    }
   }
   set twin [regsub {^sg13g2_df} [$master getName] {sg13g2_sdf}]
   if { $twin ne [$master getName] } {

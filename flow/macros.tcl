@@ -60,7 +60,8 @@ proc size_of { inst } {
 
 # macro column from the south edge: hit, channel, map0, channel, map1, map2, channel, map3
 lassign [size_of [dict get $macros u_hit]] column_width bank_height
-set column_left [snap [expr { $core_left + $::env(CSC_WEST_STRIP) }] $core_left $site_width]
+set west_strip [expr { $::env(CSC_WEST_SHARE) * $free_area / $core_height }]
+set column_left [snap [expr { $core_left + $west_strip }] $core_left $site_width]
 set column_right [expr { $column_left + $column_width }]
 set channel [expr { ($core_height - 5.0 * $bank_height) / 3.0 }]
 if { $channel < $min_channel } {
@@ -120,6 +121,15 @@ foreach {below above} {u_hit u_map0 u_map0 u_map1 u_map2 u_map3 u_chirp0 u_chirp
   set upper [[dict get $macros $above] getBBox]
   channel_blockage [microns [$lower xMin]] [expr { [microns [$lower yMax]] + $halo }] \
     [microns [$lower xMax]] [expr { [microns [$upper yMin]] - $halo }]
+}
+
+# The east mouths of the column channels carry the wires to the lane field
+# and would fill with lane logic, so a square of each is kept free of cells.
+foreach {below above} {u_hit u_map0 u_map0 u_map1 u_map2 u_map3} {
+  set lower [[dict get $macros $below] getBBox]
+  set upper [[dict get $macros $above] getBBox]
+  odb::dbBlockage_create $block [expr { [$lower xMax] - 2 * ([$upper yMin] - [$lower yMax]) }] [$lower yMax] \
+    [$lower xMax] [$upper yMin]
 }
 
 puts [format "macros: column x %.2f to %.2f um, channels %.2f um, east strip %.2f um, east limit x %.2f um" \

@@ -16,7 +16,7 @@ foreach lib [[ord::get_db] getLibs] {
 # core grid, the topmetal1 straps are the block pins
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 18.0 -spacing 34.6 \
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 151.2 -offset 18.0 -spacing 73.4 \
   -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
@@ -27,8 +27,9 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch [expr { 
   -offset [expr { 6.5 * $row_height - 0.5 * $strap_width }] -spacing [expr { 13 * $row_height - $strap_width }]
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
-# srams: metal5 across their metal4 supply pins
+# Metal5 across the sram supply pins on metal4. The offset keeps every strap
+# clear of the ends of the VDD! and VDDARRAY! pins in both orientations.
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 16.8 -offset 4.0 -spacing 6.4
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 16.8 -offset 7.0 -spacing 6.4
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}

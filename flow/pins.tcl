@@ -24,7 +24,8 @@ set core_height [expr { $core_top - $core_bottom }]
 set free_area [expr { ($core_right - $core_left) * $core_height - $macro_area }]
 set strip_width [expr { $::env(CSC_EAST_STRIP_SHARE) * $free_area / $core_height }]
 set east_limit [expr { $core_right - $strip_width - $::env(CSC_EAST_CLEARANCE) }]
-set column_right [expr { $core_left + $::env(CSC_WEST_STRIP) + $column_width }]
+set west_strip [expr { $::env(CSC_WEST_SHARE) * $free_area / $core_height }]
+set column_right [expr { $core_left + $west_strip + $column_width }]
 set east_middle [expr { ($column_right + $east_limit) / 2.0 }]
 
 proc bits { name width } {

@@ -288,6 +288,29 @@ foreach segments $chains {
     }
   }
 }
+
+# Clock gates that synthesis inferred have their test enable tied off. They
+# join the tree, so that every gate opens in shift.
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] \
+    && [[$inst findITerm SCE] getNet] ne $scan_enable } {
+    lassign [center $inst] x y
+    lappend gates [list $inst clock $x $y]
+  }
+}
+foreach gate $gates {
+  set enable [[lindex $gate 0] findITerm SCE]
+  set tie [$enable getNet]
+  $enable disconnect
+  remove_dangling $tie
+}
+if { [llength $gates] > 0 } {
+  foreach inst [serpentine $gates [expr { double([[$block getCoreArea] yMin]) / $dbu }] \
+    [expr { double([[$block getCoreArea] yMax]) / $dbu }]] {
+    lappend loads [$inst findITerm SCE]
+  }
+}
 set tree {}
 set level 0
 while { [llength $loads] > 8 } {
@@ -325,6 +348,9 @@ foreach buffer $tree {
   $buffer setDoNotTouch 1
 }
 
+# new cells join the supply nets
+global_connect
+
 set lengths [lmap segments $chains { tcl::mathop::+ {*}[lmap segment $segments { lindex $segment 0 }] }]
 puts "scan: $flop_count flops in $chain_count chains of [join $lengths {, }], $latch_count lockup latches,\
-  scan enable tree of $level levels"
+  [llength $gates] clock gates opened by scan enable, scan enable tree of $level levels"

@@ -35,3 +35,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped to scan flops"
+
+# the rebuilt flops lost their timing exceptions, so the constraints are read again
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -159,7 +159,7 @@ def box_of(component, masters):
 def overlap(first, second):
     width = min(first[2], second[2]) - max(first[0], second[0])
     height = min(first[3], second[3]) - max(first[1], second[1])
-    return max(0.0, width) * max(0.0, height)
+    return width * height if width > 1e-6 and height > 1e-6 else 0.0
 
 
 def check_outline(checks, layout, masters, config, floorplan_layout):
@@ -261,29 +261,43 @@ def check_macros(checks, layout, masters, config, boxes, found):
                       f"column at x {sorted(lefts)}, channels {', '.join(f'{gap:.2f}' for gap in gaps)} um "
                       f"(at least {min_channel:.0f}), map1/map2 abutted {abutted}, flush with core {flush}")
 
-    # partial blockages over the channels, no cell inside a halo
-    uncovered = []
+    # channels at capped density with free mouths, no lanes, no cell inside a halo
+    cap = float(config["CSC_CHANNEL_DENSITY"])
+    problems = []
+    densities = []
+    cells = [(name, box_of(component, masters)) for name, component in layout["components"].items()
+             if component["place"] and masters[component["master"]]["class"] != "BLOCK"]
     for lower, upper in CHANNELS:
         if lower not in boxes or upper not in boxes:
             continue
         channel = [boxes[lower][0], boxes[lower][3], boxes[lower][2], boxes[upper][1]]
         area = (channel[2] - channel[0]) * (channel[3] - channel[1])
-        covered = sum(overlap(channel, box) for box, density in layout["blockages"] if density < 100.0)
-        if covered < 0.8 * area:
-            uncovered.append(f"{lower}/{upper} {100.0 * covered / area:.0f}%")
+        density = 100.0 * sum(overlap(box, channel) for _, box in cells) / area
+        densities.append(f"{density:.0f}%")
+        if density > cap:
+            problems.append(f"{lower}/{upper} at {density:.0f}%")
+        if lower.startswith("u_chirp"):
+            continue
+        lanes = [name for name, box in cells if re.search(r"(^|[./])g_lane\\?\[", name)
+                 and channel[0] < (box[0] + box[2]) / 2 < channel[2] and channel[1] < (box[1] + box[3]) / 2 < channel[3]]
+        if lanes:
+            problems.append(f"{len(lanes)} lane cells in {lower}/{upper}")
+        height = channel[3] - channel[1]
+        mouth = [channel[2] - height, channel[1], channel[2], channel[3]]
+        if sum(overlap(mouth, box) for box, density in layout["blockages"] if density >= 100.0) < 0.99 * height * height:
+            problems.append(f"open mouth at {lower}/{upper}")
     halo = float(config["CSC_MACRO_HALO"])
     intruders = 0
-    for name, component in layout["components"].items():
-        if component["place"] is None or masters[component["master"]]["class"] == "BLOCK":
-            continue
-        box = box_of(component, masters)
+    for name, box in cells:
         for macro in boxes.values():
             grown = [macro[0] - halo + 0.01, macro[1] - halo + 0.01, macro[2] + halo - 0.01, macro[3] + halo - 0.01]
             if overlap(box, grown) > 0:
                 intruders += 1
                 break
-    checks.report("keep-outs", not uncovered and intruders == 0,
-                  f"channels without a partial blockage: {uncovered or 'none'}, cells within the {halo:g} um halos: {intruders}")
+    if intruders:
+        problems.append(f"{intruders} cells within the {halo:g} um halos")
+    checks.report("keep-outs", not problems, f"channel densities {', '.join(densities)} (at most {cap:g}%)"
+                  + (f"; {'; '.join(problems)}" if problems else ", mouths free, no lane cell in the column, halos clear"))
 
 
 def check_pins(checks, layout, config, boxes, pin_record):

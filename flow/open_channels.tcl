@@ -1,0 +1,9 @@
+# The legalizer takes a density-capped blockage for a full one and would push
+# the channel logic hundreds of microns away. The blockages have shaped the
+# global placement by now, so they are removed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if { $density > 0.0 && $density < 100.0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
