@@ -23,14 +23,14 @@ Clocks
      - AHB fabric clock
      - ``ahb_`` ports and ``irq``, asynchronous to ``clk``
 
-In scan shift the tester drives both clock ports at 25 MHz in phase. The block's own tree has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the slow corner. Every port budget counts from the mean clock arrival at the block's port registers, so the top balances the block's ``clk`` and ``hclk`` pins as sinks with that insertion delay.
+In scan shift the tester drives both clock ports at 25 MHz in phase. The block's own tree has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns at the slow corner. Port budgets count from the mean clock arrival at the block's port registers, and the top balances the block's ``clk`` and ``hclk`` pins as sinks with that insertion delay.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the AHB domain. They are independent, and either may be asserted while the other domain runs.
 
-* ``rst_n`` may be asserted at any time without a clock. It is released through the block's own synchronizer, so the top may release it asynchronously to ``clk``.
+* ``rst_n`` may be asserted at any time without a clock. It is released through the block's synchronizer, and the top may release it asynchronously to ``clk``.
 * ``hresetn`` must be released synchronously to ``hclk``, at a rising edge, as the AHB fabric does. The block does not synchronize its release.
 * Each reset must be held low for at least 50 ns, whether it is asserted alone or together with the other.
 * While the core is in reset every AHB access gets ERROR, and ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low. While the AHB side is in reset the core runs on.
@@ -109,7 +109,7 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and ``VSS``. 
 Late-change east strip
 ----------------------
 
-The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), about 90 um wide. The base revision keeps every macro and every north and south pin at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. Every target of the base revision holds for it.
+The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), about 90 um wide. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
 
 Hand-off views
 --------------

@@ -155,7 +155,7 @@ A listen window counts the samples transferred from the cycle in which the seque
 Synthesizer port
 ----------------
 
-``syn_strobe`` is a one-cycle pulse at the start of every chirp. While ``CTRL.run`` is 1 each strobe is answered with one synthesizer word. With strobes at least 29 cycles apart, ``syn_valid`` rises in the fifth cycle after the strobe cycle. A closer strobe is answered when the sequencer is free, later than that. The word stays valid until the synthesizer takes it, and ``syn_valid`` falls in the cycle after the transfer unless the next word is loaded in that cycle. While ``CTRL.run`` is 0 strobes are ignored.
+``syn_strobe`` is a one-cycle pulse at the start of each chirp. While ``CTRL.run`` is 1 each strobe is answered with one synthesizer word. With strobes at least 29 cycles apart, ``syn_valid`` rises in the fifth cycle after the strobe cycle. A closer strobe is answered when the sequencer is free, later than that. The word stays valid until the synthesizer takes it, and ``syn_valid`` falls in the cycle after the transfer unless the next word is loaded in that cycle. While ``CTRL.run`` is 0 strobes are ignored.
 
 .. list-table:: Synthesizer word (``syn_word``)
    :header-rows: 1
@@ -191,7 +191,7 @@ Synthesizer port
 Doppler port
 ------------
 
-Every chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register, so up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
+Each chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register. Up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
 
 .. list-table:: Doppler record (``dop_tdata``)
    :header-rows: 1
@@ -280,7 +280,7 @@ AHB-Lite slave
 
 An address phase is a cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, leave ``ahb_hreadyout`` high and ``ahb_hresp`` low. A burst is served as a sequence of single transfers, each with its own wait states. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
-Every accepted transfer holds ``ahb_hreadyout`` low from the cycle after its address phase until the core answers. The wait states are these cycles. The data phase then ends with one of two responses.
+An accepted transfer holds ``ahb_hreadyout`` low from the cycle after its address phase until the core answers. The wait states are these cycles. The data phase then ends with one of two responses.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Every accepted transfer holds ``ahb_hreadyout`` low from the cycle after its add
    * - ERROR
      - one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then one cycle with both high
 
-A transfer gets ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, when the address is not mapped, and when the core is in reset. Size and alignment are decided at the address phase, so the error response starts in the next cycle and the core never sees the access. An unmapped address is decided by the core and answered after the register latency. The address phase of the next transfer may coincide with the last cycle of a data phase, the second cycle of an ERROR response included.
+A transfer gets ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, when the address is not mapped, and when the core is in reset. Size and alignment are decided at the address phase. The error response then starts in the next cycle, and the core never sees the access. An unmapped address is decided by the core and answered after the register latency. The address phase of the next transfer may coincide with the last cycle of a data phase, the second cycle of an ERROR response included.
 
 Writes to read-only registers, to read-only bits and to the ``HIT`` and ``MAP`` windows complete with OKAY and change nothing. Reads of ``COMMAND`` and of ``TRACK`` entries at or above ``LANES`` return 0.
 
@@ -497,7 +497,7 @@ Registers are 32 bits wide and reset by the core reset only. Bits that the table
      - entry ``i`` below ``LANES``: [7:0] count, [12:8] class, [24:16] start slot, [31] valid. Higher entries read 0.
      - from the track map
 
-The band and slope limits reset to the full range, so every candidate is valid until software narrows them. ``DWELL_CFG`` values of 1 and 2 are accepted but let a dense window outrun the voter (see the track map in the specification).
+The band and slope limits reset to the full range, and all candidates are valid until software narrows them. ``DWELL_CFG`` values of 1 and 2 are accepted but let a dense window outrun the voter (see the track map in the specification).
 
 Memory windows
 --------------
@@ -527,7 +527,7 @@ Memory windows
      - RW
      - shadow table entry ``e`` at 0x8000 + 8e. A write to +0 holds bits 31:0 in a staging register, and a write to +4 writes bits 47:32 from its bits 15:0 together with the staged bits. Reads of +0 and +4 return bits 31:0 and, in bits 15:0, bits 47:32.
 
-Every macro access is one AHB transfer of one 32-bit half. The two halves of a 64-bit word are read by two transfers, which the engine can separate (see `Requests that meet`_).
+A macro access is one AHB transfer of one 32-bit half. The two halves of a 64-bit word are read by two transfers, which the engine can separate (see `Requests that meet`_).
 
 Requests that meet
 ------------------
@@ -546,7 +546,7 @@ Track map banks
 * **AHB read against votes.** A read sees in full every vote whose macro read was issued before it, and never a word between the read and the write of a vote. Votes issued after the read are not seen.
 * **AHB read against the clear pass.** A read returns zero for words already cleared and the old contents otherwise.
 * **AHB read against the peak pass.** A read returns the word either as it was before the pass or halved, depending on whether the pass has written it back.
-* **Votes to one word in flight.** Two votes to one word in consecutive cycles belong to different classes and write different bytes, so neither is lost. A vote of the same class reads its word at least 16 cycles after the previous write to that byte. No merging or forwarding takes place, and every vote counts once.
+* **Votes to one word in flight.** Two votes to one word in consecutive cycles belong to different classes and write different bytes, and neither is lost. A vote of the same class reads its word at least 16 cycles after the previous write to that byte. No merging or forwarding takes place, and each vote counts once.
 * **Peak pass or clear against queued votes.** A ``peak_start`` or map clear waits for the hit in the vote stage. Hits still queued are voted after the pass or clear, into the halved or cleared map.
 * **Clear against peak pass.** Whichever runs first completes, and the other follows it.
 * **AHB write.** The window is read only. A write ends with OKAY and changes nothing.
@@ -555,12 +555,12 @@ Reciprocal memory
 ~~~~~~~~~~~~~~~~~
 
 * **AHB access against the loader.** The loader has priority, and the access is issued in the first cycle in which the loader does not read. It waits at most ``LANES`` cycles.
-* **AHB write during a search.** A read returns the stored word. A write changes the result of the slopes loaded after it and not of those already loaded, so the order is free but the result depends on it. Software writes the reciprocals while ``STATUS.search busy`` is 0.
+* **AHB write during a search.** A read returns the stored word. A write changes the result of the slopes loaded after it and not of those already loaded. The order is free, but the result depends on it. Software writes the reciprocals while ``STATUS.search busy`` is 0.
 
 Chirp tables
 ~~~~~~~~~~~~
 
-* **AHB access against the sequencer's entry read.** The sequencer has priority, and the access waits one cycle. The bus addresses only the shadow table and the sequencer only the active table, so they meet on one macro only at a swap.
+* **AHB access against the sequencer's entry read.** The sequencer has priority, and the access waits one cycle. The bus addresses only the shadow table and the sequencer only the active table, and they meet on one macro only at a swap.
 * **AHB access against a swap.** An access presented in the frame-start cycle of a swap waits and then goes to the new shadow table, which is the table that was active in the ending frame. Accesses completed before that cycle went to the table that becomes active.
 * **Shadow-table writes against a swap.** The staging register is kept across the swap. A write to +0 before the swap followed by a write to +4 after it writes the staged bits into the new shadow table. Software waits until ``STATUS.swap pending`` is 0 before it loads the next table.
 * **COMMAND.swap against the frame start.** A swap request that arrives in the frame-start cycle counts toward the following frame.
@@ -569,7 +569,7 @@ Synthesizer and Doppler ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * **Strobe while the previous strobe waits.** A strobe that arrives before the sequencer has served the previous one is ignored. The strobe overrun is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``, and the chirp index does not advance.
-* **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts, so its index, LFSR step and phase are used up and the records show a gap.
+* **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. Its index, LFSR step and phase are used up, and the records show a gap.
 * **Doppler record against a full FIFO.** A record that finds the FIFO full is discarded, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed.
 * **Search result against the frame start.** A search that ends in the frame-start cycle counts toward the following frame. A search still running at a frame start is aborted, the search overrun is flagged, and the previous result stays in force.
 
@@ -584,14 +584,14 @@ Registers and commands
 * **CTRL.run cleared during a frame.** Frame control returns to idle at once, and from the gap once the gap work and the search have ended. Strobes are ignored while ``run`` is 0. The first strobe after ``run`` is set again starts a new frame at chirp 0.
 * **CTRL.vote_en and CTRL.search_en.** ``vote_en`` is sampled with each slot, and ``search_en`` when ``peak_done`` arrives.
 * **Configuration written during a window.** ``RX_LATENCY``, ``DWELL_CFG`` and ``SLOTS`` are captured at the window start and apply from the next window. ``THRESHOLD`` is read when a dwell ends and applies from the next dwell that ends.
-* **Configuration written during a frame.** ``CENTER``, ``SLOPE`` and ``OFFSET`` of the candidate in force are latched by the sequencer at the frame start. ``FRAME_CFG`` is compared with the chirp index at every chirp.
-* **Configuration written during a search.** The candidate tables, the limits, ``RX_BANDWIDTH`` and ``CHIRP_ACTIVE`` are read in every cycle of a search and must not change while ``STATUS`` search busy is 1. The tracks are held in the lanes from the start of the search, so a new track list does not affect it.
+* **Configuration written during a frame.** ``CENTER``, ``SLOPE`` and ``OFFSET`` of the candidate in force are latched by the sequencer at the frame start. ``FRAME_CFG`` is compared with the chirp index at each chirp.
+* **Configuration written during a search.** The candidate tables, the limits, ``RX_BANDWIDTH`` and ``CHIRP_ACTIVE`` are read in each cycle of a search and must not change while ``STATUS`` search busy is 1. The tracks are held in the lanes from the start of the search, and a new track list does not affect it.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* **hresetn during a transfer.** The master is reset with the slave, so the transfer is abandoned. If the core had already taken the request, it completes it once (a write lands) and does not acknowledge it. If not, the request is never performed. The engine runs on, and an access in the first ``hclk`` cycle after the release is served.
-* **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A write that the core had already taken may have landed in a macro, which the reset does not clear. A register write is undone by the reset. Every access gets ERROR until the AHB side sees the core out of reset, which happens after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges, so an access in the first cycle after the release gets ERROR.
+* **hresetn during a transfer.** The master is reset with the slave, and the transfer is abandoned. If the core had already taken the request, it completes it once (a write lands) and does not acknowledge it. If not, the request is never performed. The engine runs on, and an access in the first ``hclk`` cycle after the release is served.
+* **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A write that the core had already taken may have landed in a macro, which the reset does not clear. A register write is undone by the reset. Accesses get ERROR until the AHB side sees the core out of reset, after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges. An access in the first cycle after the release therefore gets ERROR.
 * **Both resets.** As for ``hresetn`` on the AHB side and as for ``rst_n`` on the core side.
 * **Reset against an acknowledge.** When the core is seen in reset in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR.
 * **Reset against samples, strobes and records.** While the core is in reset ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. Records waiting in the Doppler FIFO and a pending word are lost.

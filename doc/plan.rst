@@ -37,7 +37,7 @@ Units
      - ``csc_sram_*``, ``csc_clock_gate``, ``csc_sync``, ``csc_reset_sync``
      - SRAM macros with tie-offs and read capture register, integrated clock gate, two-flop synchronizers, core reset synchronizer
 
-The number of scoring lanes is the parameter ``LANES`` (6 to 10, 8 by default). Each lane scores one track, so ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
+The number of scoring lanes is the parameter ``LANES`` (6 to 10, 8 by default). Each lane scores one track, and ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
 
 Memories
 --------
@@ -69,7 +69,7 @@ Memories
 
 Each macro sits in a wrapper (``csc_sram_512x64``, ``csc_sram_256x48``, ``csc_sram_256x16``) whose macro instance is ``u_macro``. At the slow corner the clock-to-output is 6.4 to 6.7 ns for the 512x64 macro, 5.1 to 5.6 ns for the 256x48 and 4.9 to 5.3 ns for the 256x16, against an 8.695 ns period. Read data therefore goes only into a capture register inside the wrapper. The data of a read issued in cycle *n* is in the capture register from cycle *n* + 2. A write takes one cycle and writes the bits whose mask bit is 1. ``A_DLY`` is tied high and the BIST inputs are tied low. Each macro is clocked by the gated clock of its owning unit.
 
-The macros are not cleared by reset and no logic relies on their contents after reset. The track map is zeroed by a clear pass after every core reset, before the first vote.
+The macros are not cleared by reset and no logic relies on their contents after reset. The track map is zeroed by a clear pass after each core reset, before the first vote.
 
 Size
 ----
@@ -101,7 +101,7 @@ These units alone come to about 41,000 cells at ``LANES`` = 8, and to about 34,8
 Geometry and number formats
 ---------------------------
 
-Time is counted in slots. A slot is one staircase of the receive LO through the 64 frequency bins of a listen window. Frequency is counted in bins. A track of slope class ``k`` lies on the line ``b = sigma_k * (t - t0)``, so it passes bin 0 at its start slot ``t0``.
+Time is counted in slots. A slot is one staircase of the receive LO through the 64 frequency bins of a listen window. Frequency is counted in bins. A track of slope class ``k`` lies on the line ``b = sigma_k * (t - t0)`` and passes bin 0 at its start slot ``t0``.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +156,12 @@ A lane that holds a track ``(k, t0, count)`` scores the candidate in integer ari
                                 collide = (tx + hw >= 0) and (tx - hw <= A)
    lane score = count if the track is valid and collide, else 0
 
-``d0`` is the frequency offset of the track at chirp start, ``tx`` the crossing time relative to chirp start, and ``hw`` the half-width of the interval in which the track lies within the receive bandwidth. The candidate score is the sum of the lane scores. The valid candidate with the lowest score wins, and the first one found wins a tie. The datapath is wide enough that no intermediate value overflows, so the model may use unbounded integers.
+``d0`` is the frequency offset of the track at chirp start, ``tx`` the crossing time relative to chirp start, and ``hw`` the half-width of the interval in which the track lies within the receive bandwidth. The candidate score is the sum of the lane scores. The valid candidate with the lowest score wins, and the first one found wins a tie. No intermediate value of the datapath overflows, and the model may use unbounded integers.
 
 Frame sequence
 --------------
 
-A frame is the chirp table played from entry 0 to entry ``FRAME_CFG``. Every chirp begins with a one-cycle ``syn_strobe`` from the synthesizer. The ramp sequencer answers each strobe with a synthesizer word and a Doppler record. The strobe of entry 0 starts a frame while ``CTRL.run`` is set. At a frame start the sequencer swaps the chirp tables if a swap was requested, and puts the last finished search result in force.
+A frame is the chirp table played from entry 0 to entry ``FRAME_CFG``. Each chirp begins with a one-cycle ``syn_strobe`` from the synthesizer. The ramp sequencer answers each strobe with a synthesizer word and a Doppler record. The strobe of entry 0 starts a frame while ``CTRL.run`` is set. At a frame start the sequencer swaps the chirp tables if a swap was requested, and puts the last finished search result in force.
 
 A table entry marked as listen opens a listen window. The synthesizer steps the receive LO through the 64 bins, one bin per dwell, and repeats the staircase once per slot for ``SLOTS`` slots. The sensing filter turns the window into one 64-bit slot word per slot, and the track map stores each word in the hit image and votes its hits into the track counters while the window runs.
 
@@ -170,21 +170,21 @@ The gap begins when the frame's last chirp starts. Once no window is open and no
 Sensing filter
 --------------
 
-The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that every enable of the delay line starts at a flop of the gated clock and can become a clock gate.
+The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that the enables of the delay line start at flops of the gated clock and can become clock gates.
 
 Sample counting
 ~~~~~~~~~~~~~~~
 
-A window begins with the ``window_start`` pulse from the ramp sequencer and takes the samples transferred in that cycle and after it. At ``window_start`` the unit clears the delay line, loads the skip count from ``RX_LATENCY``, and captures ``dwell``, ``settle`` and ``SLOTS`` for the whole window. With the window's samples numbered from 0 and ``L = RX_LATENCY``, decimated output ``j`` is computed from samples ``L + 4j + 3`` back to ``L + 4j - 44``. Samples before the window start count as zero. Every sample of the window enters the delay line, the skipped ones included.
+A window begins with the ``window_start`` pulse from the ramp sequencer and takes the samples transferred in that cycle and after it. At ``window_start`` the unit clears the delay line, loads the skip count from ``RX_LATENCY``, and captures ``dwell``, ``settle`` and ``SLOTS`` for the whole window. With the window's samples numbered from 0 and ``L = RX_LATENCY``, decimated output ``j`` is computed from samples ``L + 4j + 3`` back to ``L + 4j - 44``. Samples before the window start count as zero. The skipped samples enter the delay line like the others.
 
 Output ``j`` belongs to dwell ``d = j div dwell`` at position ``j mod dwell``. Dwell ``d`` is bin ``d mod 64`` of slot ``d div 64``. The outputs at positions ``settle`` and above are counted into the dwell energy. The window ends after the last output of slot ``SLOTS - 1``, and later samples are dropped until the next ``window_start``.
 
-The filter spans 48 samples (12 outputs) and its group delay is 23.5 samples (5.875 outputs). An output at position ``p`` of its dwell reaches back to sample ``4p - 44`` of the dwell, so the outputs from position 11 on see only samples of their own dwell. A ``settle`` of 11 or more keeps the previous bin out of the energy entirely, and the reset value of 12 leaves one output of margin for receive-path latency that ``RX_LATENCY`` does not cover. With a smaller ``settle`` the early outputs carry a little of the previous bin, weighted by the outer taps.
+The filter spans 48 samples (12 outputs) and its group delay is 23.5 samples (5.875 outputs). An output at position ``p`` of its dwell reaches back to sample ``4p - 44`` of the dwell. The outputs from position 11 on therefore see only samples of their dwell. A ``settle`` of 11 or more keeps the previous bin out of the energy entirely, and the reset value of 12 leaves one output of margin for receive-path latency that ``RX_LATENCY`` does not cover. With a smaller ``settle`` the early outputs carry a little of the previous bin, weighted by the outer taps.
 
 Filter design
 ~~~~~~~~~~~~~
 
-The filter is a weighted least-squares, even-length linear-phase low-pass design at the input rate fs. The passband reaches 0.04 fs and the stopband starts at 0.125 fs, the Nyquist frequency of the decimated output, so no stopband signal aliases into the output band. The stopband is weighted ten times the passband. The script ``model/csc_model/fir_design.py`` derives and quantizes the taps.
+The filter is a weighted least-squares, even-length linear-phase low-pass design at the input rate fs. The passband reaches 0.04 fs and the stopband starts at 0.125 fs, the Nyquist frequency of the decimated output, and no stopband signal aliases into the output band. The stopband is weighted ten times the passband. The script ``model/csc_model/fir_design.py`` derives and quantizes the taps.
 
 The coefficients are rounded to 13 fraction bits, and the centre tap is trimmed so that the taps sum to 8,192, a DC gain of 1. Twelve fraction bits give only 57.9 dB of stopband attenuation against the 60 dB design goal.
 
@@ -210,11 +210,11 @@ The 24 distinct coefficients ``h0`` to ``h23`` in units of 2^-13, with ``h0`` th
 Multiply-accumulate arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The filter is one faithfully rounded truncated multiple-constant multiply-accumulate, after "Low Power FIR Filter Design Using Truncated Multiplier", sections IV and V. Every partial-product bit of an output enters one carry-save matrix with a single carry-propagate adder at the end. Bits of low weight are deleted, and a constant compensates for them so that the result stays within one unit of the last place. The carry-save form follows the adder comparison in "Design and Analysis of Efficient Adder for Reconfigurable FIR Filter".
+The filter is one faithfully rounded truncated multiple-constant multiply-accumulate, after "Low Power FIR Filter Design Using Truncated Multiplier", sections IV and V. All partial-product bits of an output enter one carry-save matrix with a single carry-propagate adder at the end. Bits of low weight are deleted, and a constant compensates for them so that the result stays within one unit of the last place. The carry-save form follows the adder comparison in "Design and Analysis of Efficient Adder for Reconfigurable FIR Filter".
 
 The delay line holds 48 samples of 32 bits. Samples are collected in a three-sample staging register, and the fourth sample of a group shifts the line by four positions at once. The line then stays still for the 8 cycles in which the output is computed. Taps at or beyond the count of samples received in the window read as zero, which replaces a clear of the 1,536 line flops.
 
-I and Q have a multiply-accumulate each. In each of the 8 cycles three pre-adders form the 17-bit sums of the symmetric tap pairs (``k``, ``47 - k``), and three radix-4 Booth multipliers take them with the pairs' coefficients. The 24 pairs are sorted by coefficient magnitude and dealt to the three multipliers in groups of eight, so each multiplier needs only the Booth digits of its largest coefficient.
+I and Q have a multiply-accumulate each. In each of the 8 cycles three pre-adders form the 17-bit sums of the symmetric tap pairs (``k``, ``47 - k``), and three radix-4 Booth multipliers take them with the pairs' coefficients. The 24 pairs are sorted by coefficient magnitude and dealt to the three multipliers in groups of eight. Each multiplier then needs only the Booth digits of its largest coefficient.
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +241,11 @@ I and Q have a multiply-accumulate each. In each of the 8 cycles three pre-adder
      - 6
      - 6
 
-Columns are counted in units of 2^-13 input steps. Booth row ``i`` of a multiplier holds the 18-bit value ``m`` (0, ``x`` or ``2x`` of the pair sum ``x``), inverted when the digit is negative and with its top bit inverted, placed at column ``2i``, and its negate bit also sits at column ``2i``. Inverting the top bit replaces sign extension by a constant of ``-2^17 * 4^i`` per row. Partial-product bits below a multiplier's cut column are deleted. The accumulator is a carry-save pair of 25 bits (columns 5 to 29) that starts each output from the constant 0x24100F80, which holds the sign constants of every row over the 8 cycles modulo 2^30, the compensation and the rounding half unit.
+Columns are counted in units of 2^-13 input steps. Booth row ``i`` of a multiplier holds the 18-bit value ``m`` (0, ``x`` or ``2x`` of the pair sum ``x``), inverted when the digit is negative and with its top bit inverted, placed at column ``2i``, and its negate bit also sits at column ``2i``. Inverting the top bit replaces sign extension by a constant of ``-2^17 * 4^i`` per row. Partial-product bits below a multiplier's cut column are deleted. The accumulator is a carry-save pair of 25 bits (columns 5 to 29) that starts each output from the constant 0x24100F80, which holds the sign constants of all rows over the 8 cycles modulo 2^30, the compensation and the rounding half unit.
 
-The error bound follows from the cuts. A row whose least significant column lies below the cut loses at most ``2^cut``, which over one output is ``8 * (3 * 32 + 3 * 64 + 3 * 64) = 3,840`` units, and the compensation adds 1,920 of them back. The output keeps columns 12 to 29, an 18-bit two's complement value in units of half an input step, and the half unit of 2,048 rounds it. Against the exact sum with the quantized coefficients the error is at most 1,920 + 2,048 = 3,968 units, less than the 4,096 units of one output step, so the output is faithfully rounded. Because the tap magnitudes sum to 1.38, every output lies within plus or minus 90,500 half steps and the 18-bit range is never exceeded. The extra fraction bit is kept because decimation lowers the quantization noise below one input step.
+The error bound follows from the cuts. A row whose least significant column lies below the cut loses at most ``2^cut``, which over one output is ``8 * (3 * 32 + 3 * 64 + 3 * 64) = 3,840`` units, and the compensation adds 1,920 of them back. The output keeps columns 12 to 29, an 18-bit two's complement value in units of half an input step, and the half unit of 2,048 rounds it. Against the exact sum with the quantized coefficients the error is at most 1,920 + 2,048 = 3,968 units, less than the 4,096 units of one output step, which makes the output faithfully rounded. Because the tap magnitudes sum to 1.38, the outputs lie within plus or minus 90,500 half steps and the 18-bit range is never exceeded. The extra fraction bit is kept because decimation lowers the quantization noise below one input step.
 
-The model computes the partial products, the deletion, the constant and the rounding in the same way, so model and RTL agree bit for bit.
+The model computes the partial products, the deletion, the constant and the rounding in the same way, and model and RTL agree bit for bit.
 
 Pipeline
 ~~~~~~~~
@@ -278,24 +278,24 @@ A sample transferred at clock edge ``e`` that completes a group of four gives it
 Dwell energy and slot word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power of an output is ``I^2 + Q^2``, with I and Q in half input steps. The dwell energy ``E`` is 40 bits wide and unsigned, and is set to 0 at the first output of each dwell. Every counted output adds its ``I^2`` and then its ``Q^2``. ``E`` saturates at ``2^40 - 1``, so it is the sum of the counted powers or ``2^40 - 1``, whichever is smaller. A full-scale DC input gives about 8.6 x 10^9 per output and reaches saturation after 128 outputs. The register holds ``E`` as two 20-bit halves and the carry between them, which enters the upper half with the next addition, so that no carry chain is longer than 21 bits. A carry out of the top sets a flag that stays set for the rest of the dwell and counts as a saturated energy. The cycle after the last addition of a dwell adds the pending carry in, and the compare follows one cycle later. The bin's bit is set when ``E > THRESHOLD * 256``, a strict compare of two 40-bit unsigned values, and ``THRESHOLD`` is read at that moment.
+The power of an output is ``I^2 + Q^2``, with I and Q in half input steps. The dwell energy ``E`` is 40 bits wide and unsigned, and is set to 0 at the first output of each dwell. Each counted output adds its ``I^2`` and then its ``Q^2``. ``E`` is the sum of the counted powers or ``2^40 - 1``, whichever is smaller. A full-scale DC input gives about 8.6 x 10^9 per output and reaches saturation after 128 outputs. The register holds ``E`` as two 20-bit halves and the carry between them, which enters the upper half with the next addition. No carry chain is then longer than 21 bits. A carry out of the top sets a flag that stays set for the rest of the dwell and counts as a saturated energy. The cycle after the last addition of a dwell adds the pending carry in, and the compare follows one cycle later. The bin's bit is set when ``E > THRESHOLD * 256``, a strict compare of two 40-bit unsigned values, and ``THRESHOLD`` is read at that moment.
 
-The slot word is a 64-bit shift register that takes each dwell's bit at its top, so after 64 dwells bit ``b`` holds bin ``b``. ``slot_valid`` is high for one cycle when the word is complete, with ``slot_index`` counting slots from 0 within the window. ``slot_word`` and ``slot_index`` then stay unchanged for at least 23 cycles, until the next dwell ends. ``window_busy`` rises in the cycle after ``window_start`` and falls in the cycle after the ``slot_valid`` of slot ``SLOTS - 1``.
+The slot word is a 64-bit shift register that takes each dwell's bit at its top. After 64 dwells bit ``b`` holds bin ``b``. ``slot_valid`` is high for one cycle when the word is complete, with ``slot_index`` counting slots from 0 within the window. ``slot_word`` and ``slot_index`` then stay unchanged for at least 23 cycles, until the next dwell ends. ``window_busy`` rises in the cycle after ``window_start`` and falls in the cycle after the ``slot_valid`` of slot ``SLOTS - 1``.
 
 Special cases
 ~~~~~~~~~~~~~
 
 * A ``window_start`` during a window abandons it. Outputs and slot words still in the pipeline are discarded and counting starts again.
 * ``dwell`` = 0 counts as 256 outputs and ``SLOTS`` = 0 as 512 slots.
-* With ``settle`` not less than ``dwell`` no output is counted, every energy is 0 and no bit is set.
-* The multiply-accumulate needs 8 cycles for each group of 4 samples, so the source must leave at least one idle cycle between samples. A faster source corrupts the filter outputs.
-* A sample whose following cycle falls while the unit's clock gate is closed is lost. The gate is open throughout a window, so this happens only outside windows, where samples are dropped anyway.
+* With ``settle`` not less than ``dwell`` no output is counted, the energies are 0 and no bit is set.
+* The source must leave at least one idle cycle between samples, because the multiply-accumulate needs 8 cycles for each group of 4 samples. A faster source corrupts the filter outputs.
+* A sample whose following cycle falls while the unit's clock gate is closed is lost. The gate is open throughout a window, and this happens only outside windows, where samples are dropped anyway.
 * After reset ``window_busy``, ``slot_valid`` and ``slot_index`` are 0. ``slot_word`` is not reset and is defined only with ``slot_valid``.
 
 Track map
 ---------
 
-The track map counts, for every slope class and start slot, the hits that lie on the interferer track starting there. ``u_hit`` holds the hit image. ``u_map0`` to ``u_map3`` hold the counters, and bank ``j`` holds classes ``8j`` to ``8j + 7``, one word per start slot and one byte per class (byte ``i`` is class ``8j + i``). The unit votes each hit into the four banks in parallel, halves every counter in a peak pass between frames, and keeps a sorted list of the ``LANES`` strongest tracks for the candidate search. Every macro read is used only from its capture register.
+The track map counts, for each slope class and start slot, the hits that lie on the interferer track starting there. ``u_hit`` holds the hit image. ``u_map0`` to ``u_map3`` hold the counters, and bank ``j`` holds classes ``8j`` to ``8j + 7``, one word per start slot and one byte per class (byte ``i`` is class ``8j + i``). The unit votes each hit into the four banks in parallel, halves the counters in a peak pass between frames, and keeps a sorted list of the ``LANES`` strongest tracks for the candidate search. Macro reads are used only from the capture registers.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -342,14 +342,14 @@ A free-running phase counter divides time into rounds of nine cycles. The even b
      - bus
      - bus
 
-Every bank leaves one phase in nine to the bus in every schedule, whether or not a request waits. While voting, the odd bank runs two phases behind the even one, so that both banks of a pair share one start-slot multiplier.
+Each bank leaves one phase in nine to the bus in all three schedules, whether or not a request waits. While voting, the odd bank runs two phases behind the even one to let both banks of a pair share one start-slot multiplier.
 
 Hit image and voting
 ~~~~~~~~~~~~~~~~~~~~
 
-``slot_valid`` loads the slot word and index into the slot register. The register is written to ``u_hit`` at the first following cycle whose phase is not taken by a bus read of the hit image, at most two cycles after the pulse. When ``vote_en`` is high with ``slot_valid`` the slot is also queued for voting. The voter reads the word from the slot register, not from ``u_hit``, so the register is the one slot of buffering.
+``slot_valid`` loads the slot word and index into the slot register. The register is written to ``u_hit`` at the first following cycle whose phase is not taken by a bus read of the hit image, at most two cycles after the pulse. When ``vote_en`` is high with ``slot_valid`` the slot is also queued for voting. The voter reads the word from the slot register, not from ``u_hit``, and the register is the one slot of buffering.
 
-The voter scans the queued word from bin 0 upwards at one bin a cycle and hands each hit (``t``, ``b``) to the vote stage at the end of a round. A hit occupies two rounds (18 cycles). In the first round each bank votes its classes 0 to 3, and in the second its classes 4 to 7. Each vote is a read and a byte-masked write of the same word two cycles later, so a hit costs 16 port cycles per bank plus two bus phases. The start slot is computed in three pipeline stages ahead of the read (class coefficient, product ``b * CLASS_COEF[k]``, then ``t0``), and the write reuses the address of its read. A vote whose ``t0`` lies outside 0 to 511 leaves the bank idle in both of its cycles. The counter is incremented from the capture register and saturates at 255.
+The voter scans the queued word from bin 0 upwards at one bin a cycle and hands each hit (``t``, ``b``) to the vote stage at the end of a round. A hit occupies two rounds (18 cycles). In the first round each bank votes its classes 0 to 3, and in the second its classes 4 to 7. Each vote is a read and a byte-masked write of the same word two cycles later. A hit therefore costs 16 port cycles per bank plus two bus phases. The start slot is computed in three pipeline stages ahead of the read (class coefficient, product ``b * CLASS_COEF[k]``, then ``t0``), and the write reuses the address of its read. A vote whose ``t0`` lies outside 0 to 511 leaves the bank idle in both of its cycles. The counter is incremented from the capture register and saturates at 255.
 
 Votes need no merging or forwarding. Two votes to one word in consecutive cycles always belong to different classes, so each write changes only its own byte. The next vote of the same class belongs to the next hit and reads its word at least 16 cycles after the write.
 
@@ -360,14 +360,14 @@ A slot in which all 64 bins hit takes 64 x 18 = 1,152 cycles plus a few cycles o
 Clear pass
 ~~~~~~~~~~
 
-A clear pass runs after every core reset and after every ``map_clear``. It writes zero to every word of the four banks at phases 0 to 7, which takes 64 rounds (576 cycles). ``clear_busy`` is high from reset, or from the cycle after ``map_clear``, until the last word is written. The hit image and the track list are not cleared.
+A clear pass runs after each core reset and each ``map_clear``. It writes zero to all words of the four banks at phases 0 to 7, which takes 64 rounds (576 cycles). ``clear_busy`` is high from reset, or from the cycle after ``map_clear``, until the last word is written. The hit image and the track list are not cleared.
 
 Peak pass
 ~~~~~~~~~
 
-``peak_start`` starts the pass once the hit in the vote stage is done and no clear is pending. The track list is emptied in the first cycle of the pass. The pass reads words 0 to 511 of the four banks at phases 0, 1, 4 and 5, with the same address in every bank. When a word arrives in the capture registers it is written back with every byte halved (``count >> 1``), and it becomes the window word, from which the offers of the word before it are decided.
+``peak_start`` starts the pass once the hit in the vote stage is done and no clear is pending. The track list is emptied in the first cycle of the pass. The pass reads words 0 to 511 of the four banks at phases 0, 1, 4 and 5, with the same address in all banks. When a word arrives in the capture registers it is written back with each byte halved (``count >> 1``), and it becomes the window word, from which the offers of the word before it are decided.
 
-A class offers its count when, before halving, the count is at least ``TRACK_CFG``, greater than the count of the same class one slot earlier, and at least the count one slot later. The neighbours of slots 0 and 511 count as zero. Every qualifying class is offered, so a bank word can offer up to eight tracks. A flat run offers only its first slot, and so do two neighbouring slots saturated at 255. A class cannot qualify at two consecutive slots, because the later slot would have to exceed the earlier one while the earlier one is at least the later one.
+A class offers its count when, before halving, the count is at least ``TRACK_CFG``, greater than the count of the same class one slot earlier, and at least the count one slot later. The neighbours of slots 0 and 511 count as zero. All qualifying classes are offered, up to eight tracks from one bank word. A flat run offers only its first slot, and so do two neighbouring slots saturated at 255. A class cannot qualify at two consecutive slots, because the later slot would have to exceed the earlier one while the earlier one is at least the later one.
 
 The offers of one word drain at two a cycle, one from banks 0 and 1 and one from banks 2 and 3, and the window must not change while they drain. The word that revealed them is therefore not written back, the reads after it are discarded, and the read address returns to that word. Reading resumes once the offers have drained, and the word is then written back and accepted without offering the previous word again. Without offers the pass takes 128 rounds. Each word that offers pauses the pass for its drain time (up to 16 cycles) plus the time to read the next word again (about one round).
 
@@ -386,7 +386,7 @@ The offers of one word drain at two a cycle, one from banks 0 and 1 and one from
    * - every class qualifying at every second slot (8,192 offers)
      - 6,918
 
-The pause is bounded by the offer count. A class cannot offer at two consecutive slots, so it offers at most 256 times in a pass, and each of the two drain streams (16 classes) takes at most 4,096 offers at one a cycle. The drain therefore adds at most 4,096 cycles, and reading the word again costs about one round (9 cycles) for each offering word, of which there are at most 512. The pass lasts at most about 1,156 + 4,096 + 512 x 9 = 9,860 cycles. The last row of the table has the full drain but only 256 offering words, and a map in which every word offers (even classes peaking at even slots and odd classes at odd slots) has not been run.
+The pause is bounded by the offer count. A class cannot offer at two consecutive slots and offers at most 256 times in a pass, and each of the two drain streams (16 classes) takes at most 4,096 offers at one a cycle. The drain therefore adds at most 4,096 cycles, and reading the word again costs about one round (9 cycles) for each offering word, of which there are at most 512. The pass lasts at most about 1,156 + 4,096 + 512 x 9 = 9,860 cycles. The last row of the table has the full drain but only 256 offering words, and a map in which all words offer (even classes peaking at even slots and odd classes at odd slots) has not been run.
 
 Track list
 ~~~~~~~~~~
@@ -418,31 +418,31 @@ The gap work starts when the frame's last chirp has started and its window, if i
      - 4,425
      - 13,098
 
-The command hand-overs in frame control add a few cycles to each step. At 115 MHz the typical gap work lasts about 38.5 us and the worst case about 113.9 us. The typical column assumes a last slot in which every bin hit and a map with a few tracks, and the worst case the bound on the peak pass above. A chirp table whose gap is shorter than the work that the map needs makes a search overrun, which leaves the previous result in force.
+The command hand-overs in frame control add a few cycles to each step. At 115 MHz the typical gap work lasts about 38.5 us and the worst case about 113.9 us. The typical column assumes a last slot in which all bins hit and a map with a few tracks, and the worst case the bound on the peak pass above. A chirp table whose gap is shorter than the work that the map needs makes a search overrun, which leaves the previous result in force.
 
 Special cases
 ~~~~~~~~~~~~~
 
 * A slot that arrives while the previous one is still queued replaces the queued word, and the votes of the replaced slot are lost. This needs a dwell below 3 outputs or a source faster than one sample per two cycles.
-* A ``peak_start`` or ``map_clear`` that arrives while hits are queued is held until the hit in the vote stage is done. The remaining hits are voted after the pass or clear, into the halved or cleared map. Frame control sends ``peak_start`` only while ``vote_busy`` is low, so in normal operation every vote of a frame is counted before its pass.
+* A ``peak_start`` or ``map_clear`` that arrives while hits are queued is held until the hit in the vote stage is done. The remaining hits are voted after the pass or clear, into the halved or cleared map. Frame control sends ``peak_start`` only while ``vote_busy`` is low, and in normal operation all votes of a frame are counted before its pass.
 * A clear requested during a peak pass runs after it, and a peak pass requested during a clear runs after the clear. A clear waits for the hit in the vote stage, and no vote starts until the clear is done.
 
 Candidate search
 ----------------
 
-The candidate search scores the 2,048 candidates of one search against the ``LANES`` strongest tracks, one candidate a cycle, and keeps the valid candidate with the lowest score. It contains the candidate generator, the reciprocal loader with ``u_recip``, one ``csc_lane`` per track, the adder tree and the best select. Every figure below holds for ``LANES`` from 6 to 10.
+The candidate search scores the 2,048 candidates of one search against the ``LANES`` strongest tracks, one candidate a cycle, and keeps the valid candidate with the lowest score. It contains the candidate generator, the reciprocal loader with ``u_recip``, one ``csc_lane`` per track, the adder tree and the best select. The figures below hold for ``LANES`` from 6 to 10.
 
 Operation
 ~~~~~~~~~
 
-A search starts in the cycle in which ``search_start`` is high while the unit is idle. The start cycle sets ``search_busy``, and the following launch cycle makes the wide loads. In the launch cycle the lanes take their tracks from the track list, an invalid track being held with count 0, and the LFSR start state is chosen. The loader then reads slope 0's reciprocal for every lane, one lane a cycle, and in the same cycles writes each lane's track slope ``CLASS_SLOPE[class]``. The generator starts in the cycle after the last of these reads and emits candidates 0 to 2047 in order, one a cycle. A candidate outside the band or slope limits takes its cycle and is marked invalid. The tracks are held in the lanes, so the track list may change during a search. The candidate tables, the limits, ``W`` and ``A`` are read in every cycle and must not change during a search.
+A search starts in the cycle in which ``search_start`` is high while the unit is idle. The start cycle sets ``search_busy``, and the following launch cycle makes the wide loads. In the launch cycle the lanes take their tracks from the track list, an invalid track being held with count 0, and the LFSR start state is chosen. The loader then reads slope 0's reciprocal for each lane, one lane a cycle, and in the same cycles writes each lane's track slope ``CLASS_SLOPE[class]``. The generator starts in the cycle after the last of these reads and emits candidates 0 to 2047 in order, one a cycle. A candidate outside the band or slope limits takes its cycle and is marked invalid. The tracks are held in the lanes, and the track list may change during a search. The candidate tables, the limits, ``W`` and ``A`` are read in each cycle and must not change during a search.
 
 The LFSR start state is the seed (``LFSR_SEED``, with 0xACE1 for zero) for the first search after reset and for the first search after a write to ``LFSR_SEED``. Otherwise it is the state on which the last completed search ended, 2,048 steps on from its start.
 
 Pipeline
 ~~~~~~~~
 
-Candidate ``n`` is in the generator registers in cycle ``g`` and reaches the input of the best select in cycle ``g + 7 + F``, as the table counts. ``F`` is the number of adder tree register stages, ``ceil(log2(LANES) / 2)``, which is 2 for every ``LANES`` from 5 to 16.
+Candidate ``n`` is in the generator registers in cycle ``g`` and reaches the input of the best select in cycle ``g + 7 + F``, as the table counts. ``F`` is the number of adder tree register stages, ``ceil(log2(LANES) / 2)``, which is 2 for ``LANES`` from 5 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +495,7 @@ Candidate ``n`` is in the generator registers in cycle ``g`` and reaches the inp
 
 The split products are exact. Because ``dt[7:0]`` and ``d0[8:0]`` are taken as unsigned, ``floor(sigma * dt / 256)`` equals ``product_high`` plus ``product_low``, and ``floor(d0 * R / 128)`` equals ``4 * cross_high`` plus ``cross_low``. With ``q = floor(d0 * R / 128)`` the lane tests ``hw - q >= 0`` and ``q + hw + A >= 0``, which is the collision rule with ``tx = -q``.
 
-The select keeps no LFSR state per candidate. A second LFSR starts from the same state and steps once for every candidate that reaches the select, and a counter counts them, so the winner's state and index are taken from these two registers. The compare-and-select is the only one-cycle loop of the search.
+The select keeps no LFSR state per candidate. A second LFSR starts from the same state and steps once for each candidate that reaches the select, and a counter counts them. The winner's state and index are taken from these two registers. The compare-and-select is the only one-cycle loop of the search.
 
 Cycle count
 ~~~~~~~~~~~
@@ -515,14 +515,14 @@ With the start cycle counted as cycle 0, ``search_done`` is high in cycle ``LANE
    * - 10
      - 2,070
 
-Nothing in the unit stalls, so every completed search takes this number of cycles and ``SEARCH_CYCLES`` reads it. ``search_done`` is a one-cycle pulse, and the result registers are already updated in its cycle.
+Nothing in the unit stalls. A completed search always takes this number of cycles, and ``SEARCH_CYCLES`` reads it. ``search_done`` is a one-cycle pulse, and the result registers are already updated in its cycle.
 
 Reciprocal loader
 ~~~~~~~~~~~~~~~~~
 
 Each lane holds the current slope's reciprocal ``R``, its half width ``hw = (|R| * W) >> 7`` and a parallel flag (``R`` = 0x8000), and a second set for the next slope. The loader reads ``u_recip`` at {slope, track class} for lanes 0 to ``LANES - 1`` in consecutive cycles. The capture register holds the word two cycles after the read. One cycle later the loader registers the word, its magnitude and its parallel flag, and in the next cycle it writes the word, the half width and the flag into the lane's next set. A lane moves its next set into the current set when the first candidate of a slope reaches it, the reciprocal one cycle before the half width and the flag, because they are used in successive stages.
 
-Slope 0 is loaded in cycles 2 to ``LANES + 1`` after the start cycle. Slope ``s + 1`` is loaded when the generator emits candidate ``256 s + 16``, for ``s`` = 0 to 6. The lanes have then already moved slope ``s`` into the current set, and the loads end long before candidate ``256 (s + 1)`` arrives. Bus accesses to ``u_recip`` yield to the loader, so the loader holds the memory for at most ``LANES`` consecutive cycles, once at the start and once per slope.
+Slope 0 is loaded in cycles 2 to ``LANES + 1`` after the start cycle. Slope ``s + 1`` is loaded when the generator emits candidate ``256 s + 16``, for ``s`` = 0 to 6. The lanes have then already moved slope ``s`` into the current set, and the loads end long before candidate ``256 (s + 1)`` arrives. Bus accesses to ``u_recip`` yield to the loader, which holds the memory for at most ``LANES`` consecutive cycles, once at the start and once per slope.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -532,12 +532,12 @@ Special cases
 * The start state is chosen in the launch cycle. A seed load up to and including the start cycle applies to the search that starts, and one in the launch cycle or later applies to the next search.
 * A search that finds no valid candidate raises ``search_done`` and sets ``no_candidate``. The result registers keep the last result that had a valid candidate. ``result_valid`` is low after reset until the first search finds a candidate.
 * ``search_start`` while the unit is busy, and ``abort`` while it is idle, are ignored.
-* ``search_done`` and the bus acknowledge are pulses from flops on the gated clock, so the unit's gate stays open for one edge after either pulse.
+* ``search_done`` and the bus acknowledge are pulses from flops on the gated clock. The unit's gate stays open for one edge after either pulse to return them to 0.
 
 Ramp sequencer
 --------------
 
-The ramp sequencer plays the active chirp table through the synthesizer. For every accepted ``syn_strobe`` it reads one entry from the active table, combines it with the candidate in force, and issues a 64-bit synthesizer word on ``syn_`` and a 64-bit record on ``dop_``. The start phase of each chirp is accumulated from the chirps before it in the frame, so the word needs no multiply after its strobe. ``u_chirp0`` and ``u_chirp1`` alternate as active and shadow table. Software loads the shadow table over the bus and requests a swap, which takes effect at the next frame start.
+The ramp sequencer plays the active chirp table through the synthesizer. For each accepted ``syn_strobe`` it reads one entry from the active table, combines it with the candidate in force, and issues a 64-bit synthesizer word on ``syn_`` and a 64-bit record on ``dop_``. The start phase of each chirp is accumulated from the chirps before it in the frame, and the word needs no multiply after its strobe. ``u_chirp0`` and ``u_chirp1`` alternate as active and shadow table. Software loads the shadow table over the bus and requests a swap, which takes effect at the next frame start.
 
 The strobe register, the pending-event flags, both output stages, the Doppler FIFO and the event pulses run on the ungated core clock, because a strobe and the ready inputs can arrive at any time. The tables, the sequencer state, the candidate in force, the jitter LFSR, the phase accumulator and the bus port run on the gated unit clock, which stops between chirps.
 
@@ -565,12 +565,12 @@ The phase ``P`` is an unsigned 16-bit fraction of a cycle in bin-slot units, 0 f
    X  = (T * ((F << 9) + S * T)) mod 2^17
    P' = (P + X[16:1]) mod 2^16
 
-This is the fractional part of ``F*T + S*T^2/2``, the integral of the chirp's frequency over its dwell, with the quadratic term rounded toward minus infinity. Only the low 17 bits of the products are needed, so ``csc_ramp_phase`` forms them with one 17-bit adder in 26 shift-and-add steps (13 for ``(F << 9) + S * T`` and 13 for the product with ``T``) while the next strobe is awaited.
+This is the fractional part of ``F*T + S*T^2/2``, the integral of the chirp's frequency over its dwell, with the quadratic term rounded toward minus infinity. Only the low 17 bits of the products are needed. ``csc_ramp_phase`` forms them with one 17-bit adder in 26 shift-and-add steps (13 for ``(F << 9) + S * T`` and 13 for the product with ``T``) while the next strobe is awaited.
 
 Strobe schedule
 ~~~~~~~~~~~~~~~
 
-Every chirp follows the same schedule, counted from the cycle in which ``syn_strobe`` is high at the pin (cycle 0).
+Each chirp follows the same schedule, counted from the cycle in which ``syn_strobe`` is high at the pin (cycle 0).
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +595,7 @@ Every chirp follows the same schedule, counted from the cycle in which ``syn_str
 
 Two of the five cycles open the unit clock gate. The entry is read after the strobe rather than prefetched because the swap and the candidate in force change at the strobe of the first chirp of a frame. ``window_start`` keeps the same offset from the strobe, which ``RX_LATENCY`` absorbs.
 
-The phase accumulation occupies the sequencer for 26 cycles after each issue, so the next entry can be read 27 cycles after the previous issue. Strobes at least 29 cycles apart therefore always meet the schedule above. An earlier strobe is served when the sequencer is free, later than 5 cycles, and under a sustained shorter spacing the delay grows from chirp to chirp.
+The phase accumulation occupies the sequencer for 26 cycles after each issue, and the next entry can be read 27 cycles after the previous issue. Strobes at least 29 cycles apart therefore always meet the schedule above. An earlier strobe is served when the sequencer is free, later than 5 cycles, and under a sustained shorter spacing the delay grows from chirp to chirp.
 
 Frame start
 ~~~~~~~~~~~
@@ -613,18 +613,18 @@ A strobe starts a frame when the next chirp index is 0, or when ``CTRL.run`` has
 Output stages and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``syn_word``, ``syn_valid``, ``dop_tdata`` and ``dop_tvalid`` come straight from flops. ``syn_ready`` and ``dop_tready`` drive the hold select of their stage without a register, so a word or record moves in every cycle in which valid and ready are both high and the stage reloads in that cycle. Records enter a 4-record FIFO in front of the ``dop_`` output register, so up to 5 records can wait while ``dop_tready`` is low. The word is never delayed by the Doppler side.
+``syn_word``, ``syn_valid``, ``dop_tdata`` and ``dop_tvalid`` come straight from flops. ``syn_ready`` and ``dop_tready`` drive the hold select of their stage without a register. A word or record moves in each cycle in which valid and ready are both high, and the stage reloads in that cycle. Records enter a 4-record FIFO in front of the ``dop_`` output register, and up to 5 records can wait while ``dop_tready`` is low. The word is never delayed by the Doppler side.
 
 Clocking
 ~~~~~~~~
 
-``clock_request`` is the D input of the ramp gate's enable flop, passed through frame control. It is high while a strobe, a chirp request, the sequencer, the phase accumulator or a bus access is active. Every gated action is preceded by a cycle in which it was high. After the phase accumulation the gated clock stops until the next strobe or bus access. ``window_start_next`` is high in cycle 4 of a listen chirp, and frame control uses it to open the sensing filter's gate one cycle before ``window_start``.
+``clock_request`` is the D input of the ramp gate's enable flop, passed through frame control. It is high while a strobe, a chirp request, the sequencer, the phase accumulator or a bus access is active. Each gated action is preceded by a cycle in which it was high. After the phase accumulation the gated clock stops until the next strobe or bus access. ``window_start_next`` is high in cycle 4 of a listen chirp, and frame control uses it to open the sensing filter's gate one cycle before ``window_start``.
 
 Special cases
 ~~~~~~~~~~~~~
 
 * A strobe that arrives while the previous strobe has not yet been served is ignored, and the strobe overrun is counted and flagged.
-* A chirp whose word is issued while the previous word is still pending (``syn_valid`` high and ``syn_ready`` low in cycle 4) is dropped. Its word and its record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts, so the chirp index, the LFSR, the phase and ``chirp_start`` advance and the receiver sees a gap in the record indices.
+* A chirp whose word is issued while the previous word is still pending (``syn_valid`` high and ``syn_ready`` low in cycle 4) is dropped. Its word and its record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. The chirp index, the LFSR, the phase and ``chirp_start`` advance, and the receiver sees a gap in the record indices.
 * A record that finds the FIFO full is discarded, and the drop is counted and flagged.
 * While ``CTRL.run`` is 0, strobes are ignored.
 * A search result or a swap request that arrives in the frame-start cycle counts toward the following frame.
@@ -675,7 +675,7 @@ Commands to gated units
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
 
-Each enable is the D input of a flop beside its gate. A D input that is high in cycle ``k`` opens the gate for the edge at the end of cycle ``k + 1``. Every enable is therefore raised one cycle before its unit must act, and held one cycle after its cause falls so that a pulse that the unit raises on its last edge is cleared. A bus request pending at a unit also opens its gate, so an access to a macro completes in standby.
+Each enable is the D input of a flop beside its gate. A D input that is high in cycle ``k`` opens the gate for the edge at the end of cycle ``k + 1``. An enable is therefore raised one cycle before its unit must act, and held one cycle after its cause falls so that a pulse that the unit raises on its last edge is cleared. A bus request pending at a unit also opens its gate, which lets an access to a macro complete in standby.
 
 .. list-table::
    :header-rows: 1
@@ -697,19 +697,19 @@ Each enable is the D input of a flop beside its gate. A D input that is high in 
      - ramp sequencer tables and word logic
      - ``clock_request`` of the ramp sequencer, unchanged
 
-The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0, so only frame control, the AHB side, the ramp sequencer's free-running stages and the clock tree above the gates toggle.
+The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the ramp sequencer's free-running stages and the clock tree above the gates toggle.
 
 Bus and registers
 -----------------
 
-The AHB-Lite slave ``csc_ahb`` runs on ``hclk`` and is reset by ``hresetn`` directly. It decodes the address phase from the pins, checks the transfer size and alignment, and passes every other access over a four-phase request and acknowledge handshake to ``csc_regs`` on the ungated core clock. ``csc_regs`` holds the registers, answers register accesses itself and forwards accesses to the memory windows to the bus port of the owning unit. The transfer rules and wait states seen at the pins are given in the Interface document.
+The AHB-Lite slave ``csc_ahb`` runs on ``hclk`` and is reset by ``hresetn`` directly. It decodes the address phase from the pins, checks the transfer size and alignment, and passes the other accesses over a four-phase request and acknowledge handshake to ``csc_regs`` on the ungated core clock. ``csc_regs`` holds the registers, answers register accesses itself and forwards accesses to the memory windows to the bus port of the owning unit. The transfer rules and wait states seen at the pins are given in the Interface document.
 
 Crossing
 ~~~~~~~~
 
 The AHB side drives the request level ``xreq`` with ``xaddr``, ``xwrite`` and ``xwdata``, and the core side drives the acknowledge level ``xack`` with ``xrdata`` and ``xerr``. The AHB side holds its payload stable from one ``hclk`` cycle before it raises ``xreq`` until it lowers it. A read raises ``xreq`` at the end of the first data-phase cycle, and a write one cycle later, once ``ahb_hwdata`` has been captured. ``xreq`` waits until the synchronized acknowledge of the previous transfer is low.
 
-The core side synchronizes ``xreq`` in two flops. In the first cycle in which it sees the request while idle, it captures the payload into its own registers, so the unsynchronized payload reaches only these capture registers. In the next cycle it performs a register access and raises ``xack`` with ``xrdata`` and ``xerr``, or raises ``bus_req`` at the owning unit and waits for ``bus_ack``. It lowers ``xack`` in the cycle after it sees ``xreq`` low. The AHB side synchronizes ``xack`` in two flops, completes the data phase in the cycle after it sees it, and lowers ``xreq`` at the same time.
+The core side synchronizes ``xreq`` in two flops. In the first cycle in which it sees the request while idle, it captures the payload into capture registers, which are the only flops that the unsynchronized payload reaches. In the next cycle it performs a register access and raises ``xack`` with ``xrdata`` and ``xerr``, or raises ``bus_req`` at the owning unit and waits for ``bus_ack``. It lowers ``xack`` in the cycle after it sees ``xreq`` low. The AHB side synchronizes ``xack`` in two flops, completes the data phase in the cycle after it sees it, and lowers ``xreq`` at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +733,7 @@ The core side synchronizes ``xreq`` in two flops. In the first cycle in which it
 Unit bus ports
 ~~~~~~~~~~~~~~
 
-Each unit port is a request level ``bus_req``, held until the one-cycle ``bus_ack`` that carries the read data, with the unit-local address, the write flag and the write data. The requester lowers ``bus_req`` in the cycle after ``bus_ack``. Frame control adds a pending ``bus_req`` to the unit's gate enable, so a stopped unit clock passes its first edge 2 cycles after ``bus_req`` rises. That time is part of ``U``.
+Each unit port is a request level ``bus_req``, held until the one-cycle ``bus_ack`` that carries the read data, with the unit-local address, the write flag and the write data. The requester lowers ``bus_req`` in the cycle after ``bus_ack``. Frame control adds a pending ``bus_req`` to the unit's gate enable, and a stopped unit clock passes its first edge 2 cycles after ``bus_req`` rises. That time is part of ``U``.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +757,7 @@ The bus side is specified against a unit port wait ``U`` of at most 16 cycles fo
 Register access and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Every write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
+A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Each write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
 
 Each ``IRQ_STATUS`` bit is set by a one-cycle pulse from its unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
 
@@ -783,16 +783,16 @@ Clocks
 
 The two clocks are asynchronous. Setup uncertainty is 3% of each period (0.261 ns and 0.375 ns) and hold uncertainty 50 ps. Timing uses 5% derates, early and late, on cells and nets.
 
-The only crossings are the four-phase request and acknowledge handshake with its held address, write data, read data and response, the interrupt level, and each domain's view of the other's reset. Every crossing ends in a two-flop synchronizer or is read only once a synchronized level qualifies it, and is bounded by ``set_max_delay`` of 8 ns with its hold check removed. No clock groups are used.
+The only crossings are the four-phase request and acknowledge handshake with its held address, write data, read data and response, the interrupt level, and each domain's view of the other's reset. Each crossing ends in a two-flop synchronizer or is read only once a synchronized level qualifies it, and is bounded by ``set_max_delay`` of 8 ns with its hold check removed. No clock groups are used.
 
-The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree, so the enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
+The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
 In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are asserted asynchronously. ``rst_n`` is released through the two-flop core reset synchronizer, whose output resets every ``clk`` flop. ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB requires, and resets the AHB-side flops directly. Every register of the register map is on the core side and is reset by the core reset only.
+``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are asserted asynchronously. ``rst_n`` is released through the two-flop core reset synchronizer, whose output resets the ``clk`` flops. ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB requires, and resets the AHB-side flops directly. The registers of the register map are on the core side and are reset by the core reset only.
 
 Each domain sees the other's reset through a two-flop synchronizer that reads 0 while either side is in reset. ``core_up_h`` is the core reset seen in ``hclk`` and ``ahb_up_c`` the AHB reset seen in ``clk``. Both handshake levels reset to 0. The AHB side trusts ``core_up_h`` and its synchronized acknowledge only from the second ``hclk`` edge after ``hresetn`` rises, because both synchronizers restart from 0. An address phase in the first cycle after the release is accepted and waits 1 or 2 extra cycles before it is launched, until it is known whether the core is up.
 
@@ -807,7 +807,7 @@ Each domain sees the other's reset through a two-flop synchronizer that reads 0 
      - The transfer in progress is abandoned together with the master, and ``xreq`` falls at once. The payload registers have no reset and keep the abandoned request.
      - The engine runs on. A request already taken is completed once (a write lands) and gets no acknowledge. A request not yet taken is never performed. ``xack`` falls within 2 to 3 ``clk`` periods.
    * - ``rst_n`` alone
-     - A transfer waiting on the core ends with ERROR as soon as ``core_up_h`` is 0, and ``xreq`` falls. Every access while ``core_up_h`` is 0 gets ERROR and is not passed on.
+     - A transfer waiting on the core ends with ERROR as soon as ``core_up_h`` is 0, and ``xreq`` falls. An access while ``core_up_h`` is 0 gets ERROR and is not passed on.
      - The registers and units are reset, and the track map starts its clear pass. A write that the core took before the reset may have landed in a macro, which the reset does not clear. A register write is undone by the reset itself.
    * - both
      - as for ``hresetn`` alone
@@ -845,7 +845,7 @@ Modes and scan
      - both 25 MHz, in phase, driven by the tester
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed, so the reset ports control every flop. Every flop is replaced by its scan equivalent after the floorplan, and the flops are stitched by location into eight chains, balanced to within one flop, between ``scan_in[i]`` and ``scan_out[i]``. A chain holds one clock domain, or changes domain once behind a lockup latch. No chain ends on the first stage of a synchronizer. Scan ports are timed at 30% of the shift period.
+In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed to let the reset ports control all flops. The flops are replaced by their scan equivalents after the floorplan, and the flops are stitched by location into eight chains, balanced to within one flop, between ``scan_in[i]`` and ``scan_out[i]``. A chain holds one clock domain, or changes domain once behind a lockup latch. No chain ends on the first stage of a synchronizer. Scan ports are timed at 30% of the shift period.
 
 Floorplan
 ---------
@@ -898,9 +898,9 @@ With a cell area ``S`` the core area is ``920,339 + 2S`` um2, its height ``H = s
      - under the north edge
      - AHB slave, registers, ``ahb_``, ``irq``, clock and reset pins
 
-The SRAM pins lie on Metal2 along the bottom edge, so each macro is placed R0 (pins down) or MX (pins up), facing its logic. The channels are covered by soft blockages against filler logic, and the lanes never sit in them. The floorplan script finds the macros by query and computes every position from the die size and these rules.
+The SRAM pins lie on Metal2 along the bottom edge. Each macro is placed R0 (pins down) or MX (pins up), facing its logic. The channels are covered by soft blockages against filler logic, and the lanes never sit in them. The floorplan script finds the macros by query and computes the positions from the die size and these rules.
 
-The late change cedes a full-height east strip of 9% of the free area. With 590,000 um2 of cells that is 106,200 um2, a strip about 90 um wide, and the utilization of the narrower block rises to 0.50 / 0.91, about 55%. The base outline keeps every macro and every north and south pin at least 20 um west of the strip, so that the narrow revision keeps them in place.
+The late change cedes a full-height east strip of 9% of the free area. With 590,000 um2 of cells that is 106,200 um2, a strip about 90 um wide, and the utilization of the narrower block rises to 0.50 / 0.91, about 55%. The base outline keeps every macro and every north and south pin at least 20 um west of the strip, and the narrow revision keeps them in place.
 
 Power grid
 ----------
@@ -910,7 +910,7 @@ Signals route on Metal1 to Metal5. The grid is made of Metal1 rails, Metal5 hori
 Timing budget
 -------------
 
-Every port budget counts from the mean clock arrival at the port registers. Every input and output has a register beside its pin with no logic between, with two exceptions. The AHB address phase is decoded from the pins, and ``syn_ready`` and ``dop_tready`` drive the hold select of their output stage directly, because a registered ready would repeat or lose a word under valid/ready rules. The inside share of each port is the period less the setup uncertainty and the outside delay that the integration notes give for it.
+Port budgets count from the mean clock arrival at the port registers. Each input and output has a register beside its pin with no logic between, with two exceptions. The AHB address phase is decoded from the pins, and ``syn_ready`` and ``dop_tready`` drive the hold select of their output stage directly, because a registered ready would repeat or lose a word under valid/ready rules. The inside share of each port is the period less the setup uncertainty and the outside delay that the integration notes give for it.
 
 .. list-table::
    :header-rows: 1
