@@ -879,15 +879,11 @@ def case_bins(rng):
     return steps
 
 
-# longest waits of the units' bus ports in core cycles, beyond a register
-# access: a map or hit read waits for phase 8 of the bank round and is
-# acknowledged 11 cycles after its request at the latest, a reciprocal access
-# waits out a loader burst of LANES reads, and a chirp-table read meets one
-# sequencer read; each adds two cycles for the request and acknowledge
-# registers between the registers and the unit
-BANK_WAIT = 11 + 2
-RECIP_WAIT = LANES + 3 + 2
-CHIRP_WAIT = 5 + 2
+# longest waits at the unit ports in core cycles, as the specification gives
+# them for the memory windows (Interface, Wait states)
+BANK_WAIT = 16
+RECIP_WAIT = LANES + 5
+CHIRP_WAIT = 16
 
 
 def case_bus_wait(rng):

@@ -52,9 +52,10 @@ module csc_tb;
   // minimum reset length of either domain
   localparam real RESET_NS = 50.0;
 
-  // longest ahb wait on a busy bank, in hclk cycles: 16 core cycles of
-  // bank arbitration plus the crossing there and back
-  localparam int BANK_WAIT_LIMIT = 24;
+  // wait states of a register read on an idle crossing, and the most that
+  // the acknowledge of a directly preceding transfer adds
+  localparam int REGISTER_WAIT = 6;
+  localparam int RETURN_WAIT = 2;
 
   localparam int CASE_WORDS = 1 << 18;
 
@@ -392,6 +393,12 @@ module csc_tb;
     end
   endtask
 
+  // a memory window read waits for the crossing and for the unit port,
+  // whose own wait is unit_wait core cycles
+  function automatic int memory_wait_bound(input int unit_wait);
+    return REGISTER_WAIT + int'($ceil((unit_wait + 1) * period_ns / hclk_period_ns)) + RETURN_WAIT;
+  endfunction
+
   // case files
 
   localparam int OP_END = 8'h00;
@@ -626,23 +633,13 @@ module csc_tb;
           end
         end
         OP_HAMMER: begin
-          int extra;
-          int baseline;
+          int unit_wait;
           int bound;
           int longest;
           result_t result;
-          extra = int'(case_words[position]);
+          unit_wait = int'(case_words[position]);
           position = position + 1;
-
-          // the bound is a register access plus the unit's own wait
-          baseline = 0;
-          repeat (6) begin
-            u_ahb.read(CTRL, result);
-            if (result.waits > baseline) begin
-              baseline = result.waits;
-            end
-          end
-          bound = baseline + int'($ceil(extra * period_ns / hclk_period_ns)) + 1;
+          bound = memory_wait_bound(unit_wait);
           longest = 0;
           repeat (argument) begin
             u_ahb.read(case_words[position][15:0], result);
@@ -654,8 +651,8 @@ module csc_tb;
             end
             position = position + 1;
           end
-          $display("%t longest wait of %0d reads from %h: %0d hclk cycles, bound %0d (register access %0d)",
-                   $realtime, argument, case_words[position - 1][15:0], longest, bound, baseline);
+          $display("%t longest wait of %0d reads from %h: %0d hclk cycles, bound %0d", $realtime, argument,
+                   case_words[position - 1][15:0], longest, bound);
           if (longest > bound) begin
             fail($sformatf("an access waited %0d hclk cycles, bound %0d", longest, bound));
           end
@@ -790,6 +787,21 @@ module csc_tb;
     end
     u_ahb.write(MAP + 16'h1000 + 16'h40, 32'hFFFF_FFFF, result);
     check_read(MAP + 16'h1000 + 16'h40, 0);
+
+    // register wait states, after an idle gap and back to back
+    repeat (8) begin
+      repeat (5) @(posedge hclk);
+      u_ahb.read(CTRL, result);
+      if (result.waits > REGISTER_WAIT) begin
+        fail($sformatf("register read after an idle gap waited %0d cycles", result.waits));
+      end
+    end
+    repeat (8) begin
+      u_ahb.read(FRAME_CFG, result);
+      if (result.waits > REGISTER_WAIT + RETURN_WAIT) begin
+        fail($sformatf("register read after another waited %0d cycles", result.waits));
+      end
+    end
 
     // back-to-back transfers with the address phase under the data phase
     begin
@@ -989,17 +1001,20 @@ module csc_tb;
   // hclk edges after the release, so later refusals are faults
   localparam int CORE_UP_HCLK = 6;
 
-  task automatic access_after_core_reset(input int point);
+  // released is the hclk cycle of the release; an access whose address
+  // phase falls in the first cycle after it must be refused
+  task automatic access_after_core_reset(input int point, input longint released);
     result_t result;
-    longint released;
     int id;
     logic served;
     served = 1'b0;
-    released = u_ahb.cycle;
     while (!served && u_ahb.cycle < released + 10 * CORE_UP_HCLK) begin
       id = u_ahb.post(DWELL_CFG, 1'b0, '0);
       u_ahb.wait_for(id);
       result = u_ahb.result_of(id);
+      if (result.start_cycle <= released + 2 && !result.error) begin
+        fail($sformatf("point %0d: access in the first cycle after the core reset was served", point));
+      end
       if (result.aborted) begin
         fail($sformatf("point %0d: access after the core reset aborted", point));
       end else if (!result.error) begin
@@ -1028,6 +1043,7 @@ module csc_tb;
     for (int point = 0; point < points; point++) begin
       logic [31:0] value_a;
       result_t result;
+      longint released;
       int id;
       int during;
       value_a = 32'h0000_0204 | (32'(point % 64) << 2);
@@ -1041,6 +1057,7 @@ module csc_tb;
           begin
             #(RESET_NS * 1ns);
             rst_n = 1'b1;
+            released = u_ahb.cycle;
           end
         join_none
         u_ahb.wait_for(id);
@@ -1065,8 +1082,9 @@ module csc_tb;
         end
         #(RESET_NS * 1ns);
         rst_n = 1'b1;
+        released = u_ahb.cycle;
       end
-      access_after_core_reset(point);
+      access_after_core_reset(point, released);
       repeat (4) @(posedge clk);
       core_judge = 1'b1;
 
@@ -1095,6 +1113,7 @@ module csc_tb;
 
     for (int point = 0; point < points; point++) begin
       result_t result;
+      longint released;
       int id;
       int first;
       id = u_ahb.post(DWELL_CFG, 1'b1, 32'h0000_0305);
@@ -1107,12 +1126,13 @@ module csc_tb;
       release_ahb_reset();
       #(point * 1.3ns);
       rst_n = 1'b1;
+      released = u_ahb.cycle;
       u_ahb.wait_for(first);
       result = u_ahb.result_of(first);
-      if (result.aborted) begin
-        fail($sformatf("point %0d: first access after both resets aborted", point));
+      if (result.aborted || !result.error) begin
+        fail($sformatf("point %0d: first access after both resets aborted or served", point));
       end
-      access_after_core_reset(point);
+      access_after_core_reset(point, released);
       repeat (4) @(posedge clk);
       core_judge = 1'b1;
       repeat (30) @(posedge hclk);
