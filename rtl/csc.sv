@@ -325,12 +325,15 @@ module csc #(
   logic clk_search;
   logic clk_ramp;
 
+  // The gates stay open in reset, so that every flop behind them is clocked
+  // while its reset is low. A simulator that starts with the reset already
+  // low sees no reset edge and would otherwise leave those flops unset.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      en_sense_q <= 1'b0;
-      en_map_q <= 1'b0;
-      en_search_q <= 1'b0;
-      en_ramp_q <= 1'b0;
+      en_sense_q <= 1'b1;
+      en_map_q <= 1'b1;
+      en_search_q <= 1'b1;
+      en_ramp_q <= 1'b1;
     end else begin
       en_sense_q <= en_sense;
       en_map_q <= en_map;

@@ -68,6 +68,8 @@ The ramp's strobe register, output stages and Doppler FIFO are on the free clock
 
 The units must keep their busy outputs high until their last gated action, and ``window_busy`` must be high in the cycle after ``window_start``.
 
+The enable flops reset to 1, so every unit clock runs while the core reset is asserted and the gates follow their enables from the second edge after the release. A flop behind a gate is then clocked with its reset low. This matters in a two-state simulation that starts with the reset already low, because the reset has no edge there and the track map would otherwise keep its initial phase counters and skip its clear pass.
+
 Ports
 -----
 
