@@ -20,8 +20,6 @@ module csc_tb;
   localparam logic [15:0] RX_BANDWIDTH = 16'h038;
   localparam logic [15:0] CHIRP_ACTIVE = 16'h03C;
   localparam logic [15:0] LFSR_SEED = 16'h040;
-  localparam logic [15:0] BEST_PARAMS = 16'h044;
-  localparam logic [15:0] BEST_SCORE = 16'h048;
   localparam logic [15:0] SEARCH_CYCLES = 16'h04C;
   localparam logic [15:0] COUNTS = 16'h050;
   localparam logic [15:0] FRAME_COUNT = 16'h054;
@@ -30,23 +28,13 @@ module csc_tb;
   localparam logic [15:0] OFFSET = 16'h180;
   localparam logic [15:0] CLASS = 16'h200;
   localparam logic [15:0] TRACK = 16'h300;
-  localparam logic [15:0] HIT = 16'h1000;
   localparam logic [15:0] MAP = 16'h2000;
   localparam logic [15:0] RECIP = 16'h6000;
   localparam logic [15:0] CHIRP = 16'h8000;
 
   localparam logic [31:0] ID_VALUE = 32'h4353_4301;
   localparam logic [31:0] DWELL_RESET = 32'h0000_0C10;
-  localparam int LANES = 8;
-
-  // status and interrupt bits
-  localparam int PHASE_BITS = 32'h3;
   localparam int CLEAR_BUSY = 1 << 4;
-  localparam int IRQ_DOP_DROP = 1 << 0;
-  localparam int IRQ_SYN_OVERRUN = 1 << 1;
-  localparam int IRQ_SEARCH_OVERRUN = 1 << 2;
-  localparam int IRQ_SEARCH_DONE = 1 << 3;
-  localparam int IRQ_NO_CANDIDATE = 1 << 4;
   localparam int IRQ_FRAME_START = 1 << 5;
 
   // minimum reset length of either domain
@@ -65,9 +53,7 @@ module csc_tb;
   logic   verbose;
   string  test;
   int     errors;
-  longint cycle;
   logic   core_judge;
-  logic   ahb_judge;
   logic   started;
 
   logic        clk;
@@ -225,10 +211,6 @@ module csc_tb;
       #(half_low * 1ps) hclk = 1'b1;
       #(half_high * 1ps) hclk = 1'b0;
     end
-  end
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
   end
 
   // reporting
@@ -404,8 +386,6 @@ module csc_tb;
   localparam int OP_END = 8'h00;
   localparam int OP_WRITE = 8'h01;
   localparam int OP_READ = 8'h02;
-  localparam int OP_READ_ERROR = 8'h03;
-  localparam int OP_WRITE_ERROR = 8'h04;
   localparam int OP_POLL = 8'h05;
   localparam int OP_WAIT = 8'h06;
   localparam int OP_WINDOW = 8'h07;
@@ -420,8 +400,6 @@ module csc_tb;
   localparam int OP_BURST_READ = 8'h10;
   localparam int OP_BURST_WRITE = 8'h11;
   localparam int OP_CHECK_COUNTS = 8'h12;
-  localparam int OP_CORE_RESET = 8'h13;
-  localparam int OP_MARK = 8'h14;
   localparam int OP_WAIT_SENT = 8'h15;
   localparam int OP_HAMMER = 8'h16;
 
@@ -471,12 +449,6 @@ module csc_tb;
           check_read(word[15:0], case_words[position], case_words[position + 1]);
           position = position + 2;
         end
-        OP_READ_ERROR: begin
-          check_error(word[15:0], 1'b0);
-        end
-        OP_WRITE_ERROR: begin
-          check_error(word[15:0], 1'b1);
-        end
         OP_POLL: begin
           logic matched;
           poll(word[15:0], case_words[position], case_words[position + 1], int'(case_words[position + 2]), matched);
@@ -516,7 +488,6 @@ module csc_tb;
         end
         OP_EXPECT_SYN: begin
           u_syn.checking = 1'b1;
-          u_syn.gaps_allowed = word[23];
           repeat (word[15:0]) begin
             u_syn.expect_word({case_words[position], case_words[position + 1]});
             position = position + 2;
@@ -524,7 +495,6 @@ module csc_tb;
         end
         OP_EXPECT_DOP: begin
           u_dop.checking = 1'b1;
-          u_dop.gaps_allowed = word[23];
           repeat (word[15:0]) begin
             u_dop.expect_record({case_words[position], case_words[position + 1]});
             position = position + 2;
@@ -622,11 +592,6 @@ module csc_tb;
             fail($sformatf("COUNTS gives %0d strobe overruns, %0d seen at the port", data[31:16], overruns));
           end
         end
-        OP_CORE_RESET: begin
-          assert_core_reset();
-          #(RESET_NS * 1ns);
-          release_core_reset();
-        end
         OP_WAIT_SENT: begin
           while (u_source.strobes_sent < sent_base + argument) begin
             @(posedge clk);
@@ -655,11 +620,6 @@ module csc_tb;
                    case_words[position - 1][15:0], longest, bound);
           if (longest > bound) begin
             fail($sformatf("an access waited %0d hclk cycles, bound %0d", longest, bound));
-          end
-        end
-        OP_MARK: begin
-          if (verbose) begin
-            $display("%t case %s step %0d", $realtime, name, argument);
           end
         end
         default: begin
@@ -1153,14 +1113,12 @@ module csc_tb;
 
   initial begin
     errors = 0;
-    cycle = 0;
     started = 1'b0;
     rst_n_seen = 1'b0;
     hresetn_seen = 1'b0;
     traffic_on = 1'b0;
     traffic_strobes = 0;
     core_judge = 1'b0;
-    ahb_judge = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     scan_en = 1'b0;

@@ -28,7 +28,6 @@ module csc_tb_ahb
   int     issued;
   int     finished;
   longint cycle;
-  int     longest_wait;
 
   // let the reset task release hresetn and start a transfer at the same edge
   logic   release_armed;
@@ -48,7 +47,6 @@ module csc_tb_ahb
     issued = 0;
     finished = 0;
     cycle = 0;
-    longest_wait = 0;
     release_armed = 1'b0;
     address_busy = 1'b0;
     data_busy = 1'b0;
@@ -70,11 +68,7 @@ module csc_tb_ahb
     result.aborted = aborted;
     result.waits = waits;
     result.start_cycle = start_cycle;
-    result.end_cycle = cycle;
     results[request.id % RESULTS] = result;
-    if (!aborted && waits > longest_wait) begin
-      longest_wait = waits;
-    end
     finished = finished + 1;
   endtask
 
@@ -156,11 +150,6 @@ module csc_tb_ahb
     while (finished < issued) begin
       @(posedge hclk);
     end
-  endtask
-
-  task automatic drop_queue();
-    requests.delete();
-    issued = finished + (address_busy ? 1 : 0) + (data_busy ? 1 : 0);
   endtask
 
   function automatic result_t result_of(input int id);

@@ -12,8 +12,6 @@ module csc_tb_dop (
   localparam int HOLD = 2;
 
   logic [63:0] expected[$];
-  logic [63:0] taken_records[$];
-  logic        gaps_allowed;
   logic        checking;
   logic        quiet;
 
@@ -21,20 +19,17 @@ module csc_tb_dop (
   int          percent;
   int          errors;
   int          records;
-  int          skipped;
   logic        was_stalled;
   logic [63:0] stalled_data;
 
   initial begin
     dop_tready = 1'b1;
-    gaps_allowed = 1'b0;
     checking = 1'b0;
     quiet = 1'b0;
     mode = ALWAYS;
     percent = 100;
     errors = 0;
     records = 0;
-    skipped = 0;
     was_stalled = 1'b0;
     stalled_data = '0;
   end
@@ -81,28 +76,11 @@ module csc_tb_dop (
 
       if (taken) begin
         records = records + 1;
-        taken_records.push_back(dop_tdata);
         if (checking) begin
           if (expected.size() == 0) begin
             fail($sformatf("record %h taken with none expected", dop_tdata));
           end else if (dop_tdata === expected[0]) begin
             void'(expected.pop_front());
-          end else if (gaps_allowed) begin
-            int match;
-            match = -1;
-            foreach (expected[index]) begin
-              if (match < 0 && expected[index] === dop_tdata) begin
-                match = index;
-              end
-            end
-            if (match < 0) begin
-              fail($sformatf("record %h matches no expected record, next %h", dop_tdata, expected[0]));
-            end else begin
-              skipped = skipped + match;
-              repeat (match + 1) begin
-                void'(expected.pop_front());
-              end
-            end
           end else begin
             fail($sformatf("record %h, expected %h", dop_tdata, expected[0]));
             void'(expected.pop_front());

@@ -15,7 +15,6 @@ package csc_tb_pkg;
     logic        aborted;
     int          waits;
     longint      start_cycle;
-    longint      end_cycle;
   } result_t;
 
   typedef struct {

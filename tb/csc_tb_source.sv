@@ -12,10 +12,7 @@ module csc_tb_source
 
   strobe_t     strobes[$];
   int          since_strobe;
-  longint      cycle;
-  longint      last_strobe_cycle;
   int          strobes_sent;
-  logic        running;
 
   // window plans wait here for their listen strobes
   segment_t    plan_segments[$];
@@ -26,23 +23,16 @@ module csc_tb_source
   logic [15:0] lfsr;
   int          segment;
   int          segment_used;
-  longint      accepted;
-  int          windows;
 
   initial begin
     rx_tdata = '0;
     rx_tvalid = 1'b0;
     syn_strobe = 1'b0;
     since_strobe = 0;
-    cycle = 0;
-    last_strobe_cycle = 0;
     strobes_sent = 0;
-    running = 1'b1;
     lfsr = 16'h1;
     segment = 0;
     segment_used = 0;
-    accepted = 0;
-    windows = 0;
   end
 
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);
@@ -99,23 +89,17 @@ module csc_tb_source
     end
   endtask
 
-  task automatic drop_strobes();
-    strobes.delete();
-  endtask
-
   // a strobe is sent in a cycle that presents a fresh sample, so a listen
   // strobe and sample 0 of its window are taken at the same edge
   always @(posedge clk) begin
     logic taken;
     logic strobe_now;
 
-    cycle = cycle + 1;
     since_strobe = since_strobe + 1;
     taken = rx_tvalid && rx_tready === 1'b1;
-    strobe_now = running && !rx_tvalid && strobes.size() > 0 && since_strobe >= strobes[0].gap;
+    strobe_now = !rx_tvalid && strobes.size() > 0 && since_strobe >= strobes[0].gap;
 
     if (taken) begin
-      accepted = accepted + 1;
       lfsr = lfsr_step(lfsr);
       if (segment < plan.size()) begin
         segment_used = segment_used + 1;
@@ -129,7 +113,6 @@ module csc_tb_source
       strobe = strobes.pop_front();
       syn_strobe <= 1'b1;
       since_strobe = 0;
-      last_strobe_cycle = cycle;
       strobes_sent = strobes_sent + 1;
       if (strobe.listen && plan_sizes.size() > 0) begin
         int size;
@@ -142,7 +125,6 @@ module csc_tb_source
         segment = 0;
         segment_used = 0;
         skip_empty();
-        windows = windows + 1;
       end
     end
 

@@ -13,7 +13,6 @@ module csc_tb_syn (
   localparam int HOLD = 2;
 
   logic [63:0] expected[$];
-  logic        gaps_allowed;
   logic        checking;
   logic        quiet;
 
@@ -21,7 +20,6 @@ module csc_tb_syn (
   int          percent;
   int          errors;
   int          words;
-  int          skipped;
   int          strobes;
   int          pending_strobes;
   int          longest_latency;
@@ -34,18 +32,12 @@ module csc_tb_syn (
 
   initial begin
     syn_ready = 1'b1;
-    gaps_allowed = 1'b0;
     checking = 1'b0;
     quiet = 1'b0;
     mode = ALWAYS;
     percent = 100;
     errors = 0;
-    clear_counts();
-  end
-
-  function automatic void clear_counts();
     words = 0;
-    skipped = 0;
     strobes = 0;
     pending_strobes = 0;
     longest_latency = 0;
@@ -55,7 +47,7 @@ module csc_tb_syn (
     old_pending = 1'b0;
     was_stalled = 1'b0;
     stalled_word = '0;
-  endfunction
+  end
 
   function automatic void fail(input string text);
     errors = errors + 1;
@@ -130,22 +122,6 @@ module csc_tb_syn (
             fail($sformatf("word %h taken with none expected", syn_word));
           end else if (syn_word === expected[0]) begin
             void'(expected.pop_front());
-          end else if (gaps_allowed) begin
-            int match;
-            match = -1;
-            foreach (expected[index]) begin
-              if (match < 0 && expected[index] === syn_word) begin
-                match = index;
-              end
-            end
-            if (match < 0) begin
-              fail($sformatf("word %h matches no expected word, next %h", syn_word, expected[0]));
-            end else begin
-              skipped = skipped + match;
-              repeat (match + 1) begin
-                void'(expected.pop_front());
-              end
-            end
           end else begin
             fail($sformatf("word %h, expected %h", syn_word, expected[0]));
             void'(expected.pop_front());
