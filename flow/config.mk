@@ -48,6 +48,7 @@ export CSC_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
 export CSC_WEST_SHARE = 0.27
 export CSC_CHANNEL_DENSITY = 50
+export CSC_MOUTH_DENSITY = 10
 export CSC_PIN_FILE = $(CSC_BUILD)/east_pins.txt
 
 # placement

@@ -89,8 +89,8 @@ if { $table_left < $column_right + $min_channel } {
     $table_left $min_channel]
 }
 place_at [dict get $macros u_chirp0] $table_left $table_bottom MX
-place_at [dict get $macros u_chirp1] $table_left [expr { $table_bottom + $table_height + $channel }] R0
-set table_top [expr { $table_bottom + 2.0 * $table_height + $channel }]
+place_at [dict get $macros u_chirp1] $table_left [expr { $table_bottom + $table_height + $min_channel }] R0
+set table_top [expr { $table_bottom + 2.0 * $table_height + $min_channel }]
 
 # reciprocal table on the west side of the lane field
 lassign [size_of [dict get $macros u_recip]] recip_width recip_height
@@ -109,27 +109,30 @@ foreach role [dict keys $macros] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # channels take their own logic only, at a capped density
-proc channel_blockage { x1 y1 x2 y2 } {
+proc channel_blockage { x1 y1 x2 y2 density } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] [expr { round($x1 * $dbu) }] \
     [expr { round($y1 * $dbu) }] [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]]
-  $blockage setMaxDensity $::env(CSC_CHANNEL_DENSITY)
+  $blockage setMaxDensity $density
 }
 
+# The east mouths of the column channels face the lane field, whose logic
+# would spill into them, so a square at each mouth takes a lower density.
+set density $::env(CSC_CHANNEL_DENSITY)
 foreach {below above} {u_hit u_map0 u_map0 u_map1 u_map2 u_map3 u_chirp0 u_chirp1} {
   set lower [[dict get $macros $below] getBBox]
   set upper [[dict get $macros $above] getBBox]
-  channel_blockage [microns [$lower xMin]] [expr { [microns [$lower yMax]] + $halo }] \
-    [microns [$lower xMax]] [expr { [microns [$upper yMin]] - $halo }]
-}
-
-# The east mouths of the column channels carry the wires to the lane field
-# and would fill with lane logic, so a square of each is kept free of cells.
-foreach {below above} {u_hit u_map0 u_map0 u_map1 u_map2 u_map3} {
-  set lower [[dict get $macros $below] getBBox]
-  set upper [[dict get $macros $above] getBBox]
-  odb::dbBlockage_create $block [expr { [$lower xMax] - 2 * ([$upper yMin] - [$lower yMax]) }] [$lower yMax] \
-    [$lower xMax] [$upper yMin]
+  set left [microns [$lower xMin]]
+  set right [microns [$lower xMax]]
+  set bottom [expr { [microns [$lower yMax]] + $halo }]
+  set top [expr { [microns [$upper yMin]] - $halo }]
+  if { $below eq "u_chirp0" } {
+    channel_blockage $left $bottom $right $top $density
+    continue
+  }
+  set mouth [expr { $right - ($top - $bottom) }]
+  channel_blockage $left $bottom $mouth $top $density
+  channel_blockage $mouth $bottom $right $top $::env(CSC_MOUTH_DENSITY)
 }
 
 puts [format "macros: column x %.2f to %.2f um, channels %.2f um, east strip %.2f um, east limit x %.2f um" \

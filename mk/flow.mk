@@ -74,6 +74,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 layout-picture: $(FLOW_BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=runs/$(DESIGN)_placed.png \
 		openroad -exit flow/picture.tcl
+	convert runs/$(DESIGN)_placed.png -colors 64 PNG8:runs/$(DESIGN)_placed.png
 
 # floorplan and scan rules on the placed design
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \

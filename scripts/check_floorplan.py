@@ -278,14 +278,12 @@ def check_macros(checks, layout, masters, config, boxes, found):
             problems.append(f"{lower}/{upper} at {density:.0f}%")
         if lower.startswith("u_chirp"):
             continue
+        # the square at the east mouth is the edge of the lane field
+        mouth = channel[2] - (channel[3] - channel[1])
         lanes = [name for name, box in cells if re.search(r"(^|[./])g_lane\\?\[", name)
-                 and channel[0] < (box[0] + box[2]) / 2 < channel[2] and channel[1] < (box[1] + box[3]) / 2 < channel[3]]
+                 and channel[0] < (box[0] + box[2]) / 2 < mouth and channel[1] < (box[1] + box[3]) / 2 < channel[3]]
         if lanes:
             problems.append(f"{len(lanes)} lane cells in {lower}/{upper}")
-        height = channel[3] - channel[1]
-        mouth = [channel[2] - height, channel[1], channel[2], channel[3]]
-        if sum(overlap(mouth, box) for box, density in layout["blockages"] if density >= 100.0) < 0.99 * height * height:
-            problems.append(f"open mouth at {lower}/{upper}")
     halo = float(config["CSC_MACRO_HALO"])
     intruders = 0
     for name, box in cells:
@@ -297,7 +295,7 @@ def check_macros(checks, layout, masters, config, boxes, found):
     if intruders:
         problems.append(f"{intruders} cells within the {halo:g} um halos")
     checks.report("keep-outs", not problems, f"channel densities {', '.join(densities)} (at most {cap:g}%)"
-                  + (f"; {'; '.join(problems)}" if problems else ", mouths free, no lane cell in the column, halos clear"))
+                  + (f"; {'; '.join(problems)}" if problems else ", no lane cell in the column channels, halos clear"))
 
 
 def check_pins(checks, layout, config, boxes, pin_record):
