@@ -549,6 +549,7 @@ Track map banks
 * **Votes to one word in flight.** Two votes to one word in consecutive cycles belong to different classes and write different bytes, and neither is lost. A vote of the same class reads its word at least 16 cycles after the previous write to that byte. No merging or forwarding takes place, and each vote counts once.
 * **Peak pass or clear against queued votes.** A ``peak_start`` or map clear waits for the hit in the vote stage. Hits still queued are voted after the pass or clear, into the halved or cleared map.
 * **Clear against peak pass.** Whichever runs first completes, and the other follows it.
+* **TRACK read against a peak pass.** The track list is emptied in the first cycle of a pass and filled during it. A read during the pass returns the list as far as it is built, and the list is final once the pass has ended.
 * **AHB write.** The window is read only. A write ends with OKAY and changes nothing.
 
 Reciprocal memory
@@ -586,6 +587,7 @@ Registers and commands
 * **Configuration written during a window.** ``RX_LATENCY``, ``DWELL_CFG`` and ``SLOTS`` are captured at the window start and apply from the next window. ``THRESHOLD`` is read when a dwell ends and applies from the next dwell that ends.
 * **Configuration written during a frame.** ``CENTER``, ``SLOPE`` and ``OFFSET`` of the candidate in force are latched by the sequencer at the frame start. ``FRAME_CFG`` is compared with the chirp index at each chirp.
 * **Configuration written during a search.** The candidate tables, the limits, ``RX_BANDWIDTH`` and ``CHIRP_ACTIVE`` are read in each cycle of a search and must not change while ``STATUS`` search busy is 1. The tracks are held in the lanes from the start of the search, and a new track list does not affect it.
+* **Result read against a search end.** ``BEST_PARAMS``, ``BEST_SCORE`` and ``SEARCH_CYCLES`` change at the end of a search, and ``STATUS`` bit 10 one cycle later. They are separate reads, and two of them read across the end of a search can belong to different searches. ``IRQ_STATUS`` bit 3 marks the end.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~

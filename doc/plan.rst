@@ -697,6 +697,8 @@ Each enable is the D input of a flop beside its gate. A D input that is high in 
      - ramp sequencer tables and word logic
      - ``clock_request`` of the ramp sequencer, unchanged
 
+The enable flops reset to 1, so the unit clocks run while the core reset is asserted and the gates follow their enables from the second edge after the release. The flops behind a gate are then clocked while their reset is low, which a two-state simulation that starts with the reset already low needs because it sees no reset edge.
+
 The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the ramp sequencer's free-running stages and the clock tree above the gates toggle.
 
 Bus and registers
