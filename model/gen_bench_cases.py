@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top-level testbench cases into tests/cases/bench_*.hex.
-
-Each case is a step list that tb/csc_tb.sv plays: bus accesses with their
-expected read data, receive windows, strobe schedules, and the synthesizer
-words and Doppler records that the whole chain of unit models predicts.
-"""
+"""Write the top-level testbench cases into tests/cases/bench_*.hex."""
 
 import argparse
 import copy
@@ -104,11 +99,11 @@ CYCLES_PER_SAMPLE = 2
 # a frame start this long after the last strobe meets a running search
 OVERRUN_GAP = 2400
 
-# The bench sends sample 0 in the strobe cycle and one sample every two
-# cycles. window_start is high in cycle 5, and the window takes the samples
+# the bench sends sample 0 in the strobe cycle and one sample every two
+# cycles; window_start is high in cycle 5 and the window takes the samples
 # transferred from that cycle on, so it begins with sample 3 (cycle 6).
-# PATH_SAMPLES is the receive path delay that the bench puts in front of every
-# window, and RX_LATENCY covers it and the filter delay.
+# PATH_SAMPLES is the receive path delay put in front of every window, and
+# RX_LATENCY covers it and the filter delay
 WINDOW_START_SAMPLES = 3
 PATH_SAMPLES = 8
 
@@ -874,8 +869,7 @@ def case_bins(rng):
     return steps
 
 
-# longest waits at the unit ports in core cycles, as the specification gives
-# them for the memory windows (Interface, Wait states)
+# longest waits at the unit ports of the memory windows, in core cycles
 BANK_WAIT = 16
 RECIP_WAIT = LANES + 5
 CHIRP_WAIT = 16
