@@ -57,6 +57,7 @@ export CSC_SCAN_CHAINS = 8
 export CSC_CHAIN_FILE = $(CSC_BUILD)/scan_chains.txt
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/open_channels.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
