@@ -117,7 +117,7 @@ def random_case():
         samples = staircase(config, count, bins, case.rng.uniform(300.0, 30000.0), case.rng, noise=800.0)
         config.threshold = threshold_for(config, samples)
         case.start(config, gap=case.rng.randint(1, 40))
-        case.samples(samples, gaps=(1, 6))
+        case.samples(samples, gaps=(0, 6))
         case.drain()
     return case.write()
 

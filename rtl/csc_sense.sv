@@ -21,6 +21,9 @@ module csc_sense (
 );
 
   // input port registers on the ungated clock
+  // Ready drops for the cycle after each transfer, which holds the source to
+  // the filter's rate of one sample in two cycles. rx_tvalid therefore passes
+  // one gate on its way to the ready flop.
   logic [31:0] rx_data;
   logic rx_valid;
   logic ready_seen;
@@ -36,7 +39,7 @@ module csc_sense (
       ready_seen <= 1'b0;
     end else begin
       rx_valid <= rx_tvalid;
-      rx_tready <= 1'b1;
+      rx_tready <= !(rx_tvalid && rx_tready);
       ready_seen <= rx_tready;
     end
   end

@@ -39,7 +39,7 @@ Ports
    * - ``rx_tready``
      - out
      - 1
-     - 0 in reset, 1 from the first ``clk_free`` edge after reset release
+     - 0 in reset and in the cycle after each transfer, 1 otherwise
    * - ``window_start``
      - in
      - 1
@@ -80,9 +80,11 @@ Ports
 Input port and clocking
 -----------------------
 
-``rx_tdata`` and ``rx_tvalid`` go straight into registers clocked by ``clk_free``, and ``rx_tready`` is a flop on ``clk_free`` with ``rst_n`` as asynchronous reset and 1 as its input. A sample is transferred at a ``clk_free`` edge where ``rx_tvalid`` and ``rx_tready`` are both 1, and ``rx_tready`` stays 1 outside windows, so samples outside a window are accepted and dropped. A second flop holds the ``rx_tready`` value of the previous cycle and qualifies the registered ``rx_tvalid``, because a sample offered at the first edge after reset release is not transferred.
+``rx_tdata`` and ``rx_tvalid`` go straight into registers clocked by ``clk_free``. ``rx_tready`` is a flop on ``clk_free`` with ``rst_n`` as asynchronous reset. A sample is transferred at a ``clk_free`` edge where ``rx_tvalid`` and ``rx_tready`` are both 1. ``rx_tready`` becomes 1 at the first edge after reset release, so a sample offered at that edge is not transferred. After that it is 0 for exactly the cycle that follows each transfer and 1 in every other cycle, inside and outside windows, so samples outside a window are accepted and dropped. A second flop holds the ``rx_tready`` value of the previous cycle and qualifies the registered ``rx_tvalid``.
 
-The rest of the unit runs on the gated ``clk``. The sample and its valid flag are registered once more on ``clk`` in the cycle after the transfer, so that every enable of the delay line starts at a flop of the gated clock and synthesis can turn the enables into clock gates. The gate must therefore be open from the ``window_start`` cycle until ``window_busy`` falls. A sample whose cycle after transfer falls in a closed gate is lost, which is harmless outside windows. The source must leave at least one idle cycle between samples, because the multiply-accumulate needs 8 cycles for each group of 4 samples. A faster source corrupts the filter outputs.
+The multiply-accumulate needs 8 cycles for each group of 4 samples, so the filter takes at most one sample every two cycles, and ``rx_tready`` enforces that rate. A source that holds ``rx_tvalid`` high is served every second cycle. A source that leaves at least one cycle without ``rx_tvalid`` after each transfer never sees ``rx_tready`` low. To drop ``rx_tready`` in the very next cycle, ``rx_tvalid`` passes one gate (an inverted AND with ``rx_tready``) before the ``rx_tready`` flop. That fits the 4.9 ns that the ``rx_`` inputs leave inside the block, and it is the one ``rx_`` input with logic before its first flop. The random case of the unit testbench offers some samples back to back.
+
+The rest of the unit runs on the gated ``clk``. The sample and its valid flag are registered once more on ``clk`` in the cycle after the transfer, so that every enable of the delay line starts at a flop of the gated clock and synthesis can turn the enables into clock gates. The gate must therefore be open from the ``window_start`` cycle until ``window_busy`` falls. A sample whose cycle after transfer falls in a closed gate is lost, which is harmless outside windows.
 
 Sample counting
 ---------------

@@ -166,8 +166,9 @@ def run_stream(events):
 def accepted_transfers(reset_active, valid):
     """Cycles in which a sample is taken, given per-cycle reset and rx_tvalid.
 
-    rx_tready is a flop that is 0 while the reset is asserted and becomes 1 at
-    the first clock edge after its release.
+    rx_tready is a flop that is 0 while the reset is asserted, becomes 1 at
+    the first clock edge after its release, and is 0 for the cycle after each
+    transfer.
     """
     ready = 0
     taken = []
@@ -177,5 +178,7 @@ def accepted_transfers(reset_active, valid):
             continue
         if ready and offered:
             taken.append(cycle)
-        ready = 1
+            ready = 0
+        else:
+            ready = 1
     return taken

@@ -149,6 +149,17 @@ def test_register_wrap_values():
 def test_ready_after_reset():
     reset = [1, 1, 1, 0, 0, 0, 0]
     valid = [1] * 7
-    assert sense.accepted_transfers(reset, valid) == [4, 5, 6]
+    assert sense.accepted_transfers(reset, valid) == [4, 6]
     reset = [0, 0, 1, 0, 0]
     assert sense.accepted_transfers(reset, valid[:5]) == [1, 4]
+
+
+def test_ready_paces_a_fast_source():
+    valid = [1] * 20
+    assert sense.accepted_transfers([0] * 20, valid) == list(range(1, 20, 2))
+
+    # a source at the specified rate is never held up
+    offered = [cycle % 2 == 1 for cycle in range(20)]
+    assert sense.accepted_transfers([0] * 20, offered) == list(range(1, 20, 2))
+    offered = [cycle % 3 == 1 for cycle in range(20)]
+    assert sense.accepted_transfers([0] * 20, offered) == list(range(1, 20, 3))

@@ -56,14 +56,18 @@ module csc_sense_tb;
   longint last_transfer = 0;
   longint slot_delay = 0;
 
-  // delay from the last transfer to the slot word, ready held high
+  // ready low exactly in the cycle after a transfer, and the delay from the
+  // last transfer to the slot word
+  logic transferred = 1'b0;
+
   always @(posedge clk) begin
     cycle_count++;
-    if (rst_n && cycle_count > 8 && rx_tready !== 1'b1) begin
-      $display("ERROR rx_tready low out of reset");
+    if (rst_n && cycle_count > 8 && rx_tready !== !transferred) begin
+      $display("ERROR rx_tready %b with a transfer %0s the edge before", rx_tready, transferred ? "at" : "not at");
       errors++;
     end
-    if (rx_tvalid && rx_tready) begin
+    transferred = rx_tvalid && rx_tready;
+    if (transferred) begin
       last_transfer = cycle_count;
     end
     if (slot_valid) begin
@@ -118,11 +122,16 @@ module csc_sense_tb;
     end
   endtask
 
+  // a sample stays offered until it is taken, so a gap of 0 offers it in the
+  // cycle after the previous transfer
   task automatic send(input int gap, input logic [31:0] data);
     idle(gap);
     @(negedge clk);
     rx_tvalid = 1'b1;
     rx_tdata = data;
+    while (rx_tready !== 1'b1) begin
+      @(negedge clk);
+    end
   endtask
 
   initial begin
