@@ -649,7 +649,7 @@ module csc_tb;
     check_read(COUNTS, 0);
     check_read(FRAME_COUNT, 0);
     for (int index = 0; index < 16; index++) begin
-      check_read(TRACK + 16'(4 * index), 0, 32'h8000_0000);
+      check_read(TRACK + 16'(4 * index), 0, index < 8 ? 32'h8000_0000 : 32'hFFFF_FFFF);
     end
 
     // read and write fields
@@ -680,11 +680,13 @@ module csc_tb;
     end
     check_register(CTRL, 32'h7, 32'hFFFF_FFF8);
 
-    // read-only and write-only words
-    u_ahb.write(ID, 32'h0, result);
+    // read-only and write-only words take writes with OKAY and keep their value
+    write_ok(ID, 32'h0);
     check_read(ID, ID_VALUE);
-    u_ahb.write(FRAME_COUNT, 32'hFFFF_FFFF, result);
+    write_ok(FRAME_COUNT, 32'hFFFF_FFFF);
     check_read(FRAME_COUNT, 0);
+    write_ok(TRACK + 16'h20, 32'hFFFF_FFFF);
+    check_read(TRACK + 16'h20, 0);
     check_read(COMMAND, 0);
 
     // refused accesses
@@ -745,7 +747,7 @@ module csc_tb;
         check_read(MAP + 16'(16'h1000 * bank + 8 * index + 4), 0);
       end
     end
-    u_ahb.write(MAP + 16'h1000 + 16'h40, 32'hFFFF_FFFF, result);
+    write_ok(MAP + 16'h1000 + 16'h40, 32'hFFFF_FFFF);
     check_read(MAP + 16'h1000 + 16'h40, 0);
 
     // register wait states, after an idle gap and back to back
