@@ -82,7 +82,7 @@ The budgets are the delays outside the block, at the slow corner, counted from t
 Pins
 ----
 
-Signal pins are on Metal3 on the west and east edges and on Metal4 on the north and south edges.
+Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -91,25 +91,27 @@ Signal pins are on Metal3 on the west and east edges and on Metal4 on the north 
    * - Edge
      - Pins
    * - west
-     - ``rx_tdata``, ``rx_tvalid`` and ``rx_tready`` at mid-height, ``scan_en``, ``test_mode``, and the pair ``scan_in[i]`` and ``scan_out[i]`` of each chain in the band of its chain
+     - ``rx_tdata``, ``rx_tvalid`` and ``rx_tready`` centred on the core height, ``scan_en`` and ``test_mode``, and the ``scan_in[i]`` and ``scan_out[i]`` pair of each chain beside its chain
    * - south
-     - ``syn_strobe``, ``syn_ready``, ``syn_valid`` and ``syn_word[63:0]`` under the chirp tables
+     - ``syn_strobe``, ``syn_ready``, ``syn_valid`` and ``syn_word[63:0]``, between the macro column and the east strip
    * - east
      - ``dop_tdata[63:0]``, ``dop_tvalid`` and ``dop_tready``
    * - north
-     - ``hclk``, ``hresetn``, the ``ahb_`` ports and ``irq`` over the bus logic, ``clk`` and ``rst_n`` beside the macro column
+     - ``hclk``, ``hresetn``, the ``ahb_`` ports and ``irq`` between the macro column and the east strip, ``clk`` and ``rst_n`` 30 um east of the macro column
 
-The east pin order and positions are recorded by the flow for each revision, with each pin's layer, position and offset from the first pin, and handed to the east neighbour.
+The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]``, ``dop_tvalid`` and ``dop_tready``, 3.36 um (eight Metal3 tracks) apart. In the current layout the first lies at y 73.08 um and the last at 291.48 um. The flow writes the pin record (name, layer, position and offset from the first pin) with each layout, and that record is handed to the neighbour.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and ``VSS``. TopMetal2 is left to the top level, which runs its own grid there and connects it to the TopMetal1 straps. The block meets a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal1 pins. The top's own drop to those pins adds to it, so the chip's limit less the block's 3% is the share left to the top.
+The block's supply pins are its TopMetal1 vertical straps (``VDD`` and ``VSS``, 2.2 um wide, one of each net every 151.2 um), which run the full height of the die. TopMetal2 is left to the top level, which joins the straps from there. The top must feed each strap along its length, because a strap fed only at its north and south ends adds about 10 mV (0.8%) at mid-height.
+
+The block's share of the static IR drop is 3% of the supply (36 mV) on each rail, counted from its TopMetal1 pins. The drop of the top's grid down to those pins adds to it and belongs to the top's share of the chip limit.
 
 Late-change east strip
 ----------------------
 
-The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), about 90 um wide. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
+The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), 126 um wide for the current netlist. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
 
 Hand-off views
 --------------

@@ -57,7 +57,7 @@ Ports
      - 1
      - ``clk``
      - west
-     - sample ready
+     - sample ready, low in reset and in the cycle after each transfer
    * - ``syn_strobe``
      - in
      - 1
@@ -148,7 +148,7 @@ Every output comes from a flop. A transfer on ``rx_``, ``syn_`` and ``dop_`` tak
 Receive samples
 ---------------
 
-``rx_tready`` is low while the core is in reset and high from the first ``clk`` edge after the core reset is released. A sample offered at that edge is not transferred. ``rx_tready`` then stays high, and samples outside a listen window are taken and discarded. The source must offer at most one sample every two cycles.
+``rx_tready`` is low while the core is in reset and rises at the first ``clk`` edge after the core reset is released, so a sample offered at that edge is not transferred. After that ``rx_tready`` is low for the cycle that follows each transfer and high in all other cycles, inside and outside listen windows. A source that holds ``rx_tvalid`` high is therefore served every second cycle. Samples outside a listen window are taken and discarded.
 
 A listen window counts the samples transferred from the cycle in which the sequencer raises ``window_start`` for its chirp, cycle 5 of the strobe schedule in the specification and the cycle in which ``syn_valid`` rises for a chirp served on time. It skips the first ``RX_LATENCY`` of them before its first decimated output. The bin and slot of each output follow from the sample counting of the sensing filter in the specification.
 

@@ -96,7 +96,7 @@ The unit figures below come from trial syntheses of single units at the slow cor
      - 214
      - no clock gates
 
-These units alone come to about 41,000 cells at ``LANES`` = 8, and to about 34,800 at ``LANES`` = 6, above the planned 32,000 instances before the track map, the ramp sequencer and frame control are counted. ``LANES`` is set within 6 to 10 from the trial synthesis of the whole block.
+These units alone come to about 41,000 cells at ``LANES`` = 8, and to about 34,800 at ``LANES`` = 6, above the planned 32,000 instances before the track map, the ramp sequencer and frame control are counted. The whole netlist at ``LANES`` = 8 holds 960,491 um2 of cells with 8,143 flops at floorplan, and the outline follows from it (see `Floorplan`_). ``LANES`` is set within 6 to 10 from the trial synthesis of the whole block.
 
 Geometry and number formats
 ---------------------------
@@ -170,7 +170,7 @@ The gap begins when the frame's last chirp starts. Once no window is open and no
 Sensing filter
 --------------
 
-The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that the enables of the delay line start at flops of the gated clock and can become clock gates.
+The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. ``rx_tready`` is low for the cycle after each transfer, which limits the source to one sample every two cycles, the rate at which the multiply-accumulate takes them. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that the enables of the delay line start at flops of the gated clock and can become clock gates.
 
 Sample counting
 ~~~~~~~~~~~~~~~
@@ -288,7 +288,7 @@ Special cases
 * A ``window_start`` during a window abandons it. Outputs and slot words still in the pipeline are discarded and counting starts again.
 * ``dwell`` = 0 counts as 256 outputs and ``SLOTS`` = 0 as 512 slots.
 * With ``settle`` not less than ``dwell`` no output is counted, the energies are 0 and no bit is set.
-* The source must leave at least one idle cycle between samples, because the multiply-accumulate needs 8 cycles for each group of 4 samples. A faster source corrupts the filter outputs.
+* The multiply-accumulate needs 8 cycles for each group of 4 samples. A source that holds ``rx_tvalid`` high is served every second cycle, and a source that leaves a cycle without ``rx_tvalid`` after each transfer never sees ``rx_tready`` low.
 * A sample whose following cycle falls while the unit's clock gate is closed is lost. The gate is open throughout a window, and this happens only outside windows, where samples are dropped anyway.
 * After reset ``window_busy``, ``slot_valid`` and ``slot_index`` are 0. ``slot_word`` is not reset and is defined only with ``slot_valid``.
 
@@ -423,7 +423,7 @@ The command hand-overs in frame control add a few cycles to each step. At 115 MH
 Special cases
 ~~~~~~~~~~~~~
 
-* A slot that arrives while the previous one is still queued replaces the queued word, and the votes of the replaced slot are lost. This needs a dwell below 3 outputs or a source faster than one sample per two cycles.
+* A slot that arrives while the previous one is still queued replaces the queued word, and the votes of the replaced slot are lost. This needs a dwell below 3 outputs, because ``rx_tready`` holds the source to one sample every two cycles.
 * A ``peak_start`` or ``map_clear`` that arrives while hits are queued is held until the hit in the vote stage is done. The remaining hits are voted after the pass or clear, into the halved or cleared map. Frame control sends ``peak_start`` only while ``vote_busy`` is low, and in normal operation all votes of a frame are counted before its pass.
 * A clear requested during a peak pass runs after it, and a peak pass requested during a clear runs after the clear. A clear waits for the hit in the vote stage, and no vote starts until the clear is done.
 
@@ -847,14 +847,46 @@ Modes and scan
      - both 25 MHz, in phase, driven by the tester
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed to let the reset ports control all flops. The flops are replaced by their scan equivalents after the floorplan, and the flops are stitched by location into eight chains, balanced to within one flop, between ``scan_in[i]`` and ``scan_out[i]``. A chain holds one clock domain, or changes domain once behind a lockup latch. No chain ends on the first stage of a synchronizer. Scan ports are timed at 30% of the shift period.
+In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed to let the reset ports control all flops. Scan ports are timed at 30% of the shift period.
+
+After the floorplan each flop is replaced by its scan equivalent, and the constraints are read again because the rebuilt flops lose their timing exceptions. After a first global placement the flops are stitched by location into eight chains between ``scan_in[i]`` and ``scan_out[i]``, balanced to within one flop (1,017 and 1,018 flops in the current netlist). Chain ``i`` takes the ``i``-th eighth of the flops counted from the south, so that its pins on the west edge sit beside it. Inside a chain the flops of each clock follow a boustrophedon of an even number of rows, and the chain begins and ends at the west edge.
+
+A chain that holds flops of both clocks takes the larger group first and changes clock once, behind a ``sg13g2_dllrq_1`` lockup latch that the launching clock opens while low. No chain ends on the first stage of a synchronizer. The tie-low on each ``scan_out`` port is replaced by the last flop of its chain. ``scan_en`` drives a buffer tree of fanout 8 at most, grouped along the chains and kept from optimization. The clock gates that synthesis inferred join that tree through their test enable, so that every gate opens in shift. The flow writes a chain list with the chain, shift position, instance, clock and kind (flop, first synchronizer stage or lockup latch) of each element.
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is high. Its free area, the core less the macros, is twice the standard-cell area of the scan netlist at floorplan, which gives a starting utilization of 50%. The eight macros cover 920,339 um2.
+The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below are those of the current netlist at ``LANES`` = 8 and move with it.
+
+Outline
+~~~~~~~
+
+The free area, the core less the macros, is twice the standard-cell area ``S`` of the netlist as the floorplan holds it, which gives a starting utilization of 50%. ``S`` counts each flop as its scan equivalent and one tie cell for each tied pin, because the floorplan step gives each tied pin a tie cell of its own. Synthesis buffers are left out, because the floorplan step removes them and placement buffers anew.
+
+The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the die at the sides and 11.34 um at the top and bottom, which puts its corner on the site grid (0.48 um), the row grid (3.78 um) and the routing tracks. With die height ``h`` and macro area ``M`` the core area solves ``(1.5 h - 2 x 10.08) (h - 2 x 11.34) = M + 2 S``, and the core height and width are then rounded to whole rows and sites.
 
 .. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Current netlist
+   * - flops, all counted as scan flops
+     - 8,143
+   * - cell area ``S``
+     - 960,491 um2
+   * - macro area ``M``
+     - 920,339 um2
+   * - die
+     - 2,091.36 x 1,394.82 um
+   * - core
+     - 2,071.20 x 1,372.14 um
+   * - free area
+     - 1,921,637 um2
+   * - starting utilization
+     - 50.0%
+
+.. list-table:: Macro sizes
    :header-rows: 1
    :widths: 30 14 28 28
 
@@ -875,44 +907,213 @@ The outline is a rectangle 1.5 times as wide as it is high. Its free area, the c
      - 236.80 x 118.78
      - 28,127
 
-With a cell area ``S`` the core area is ``920,339 + 2S`` um2, its height ``H = sqrt((920,339 + 2S) / 1.5)`` and its width ``1.5 H``. The macro column stacks the five 512x64 macros (956.7 um) with three channels of ``(H - 956.7) / 3`` each, which must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 510,000 um2. A shorter core needs another arrangement, reviewed before it is built. With 590,000 um2 of cells the core is about 1,775 by 1,183 um and each channel about 75 um.
+Macros
+~~~~~~
+
+The five 512x64 macros stack into one column, 784.48 um wide and 956.7 um high without its channels. Each of the three channels is ``(H - 956.7) / 3`` high for a core height ``H``, here 138.48 um, and must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
+
+The west strip holds the sensing filter. Its width is the filter's share of the cell area (27% in the trial synthesis by unit) applied to the free area over the core height, here 378 um, and the column starts there on the site grid. The lane field lies east of the column at mid-height, the ramp sequencer and the chirp tables in the south-east, and the AHB slave and the registers under the north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 56
+   :widths: 16 10 22 52
 
-   * - Region
+   * - Instance
+     - Orient
+     - Lower left (um)
      - Place
-     - Contents
-   * - west strip
-     - x 0 to 200 um
-     - sensing filter, ``rx_`` and scan pins
-   * - macro column
-     - x 200 to 984.5 um
-     - ``u_map0`` and ``u_map1`` facing one channel, ``u_map2`` and ``u_map3`` facing another, ``u_hit`` at the south edge with its own channel. Voter, bank ports and peak pass in the channels.
-   * - lane field
-     - east of the column, mid-height
-     - candidate generator, broadcast, lanes, adder tree and best select, ``u_recip`` on its west side
-   * - south-east
-     - below the lane field
-     - ``u_chirp0`` and ``u_chirp1`` facing a shared channel, ramp sequencer, ``syn_`` pins on the south edge, ``dop_`` pins on the east edge
-   * - north-east
-     - under the north edge
-     - AHB slave, registers, ``ahb_``, ``irq``, clock and reset pins
+   * - ``u_hit``
+     - MX
+     - 387.84, 11.34
+     - south edge of the column, pins up into its own channel
+   * - ``u_map0``
+     - MX
+     - 387.84, 341.16
+     - pins up into the channel that it shares with ``u_map1``
+   * - ``u_map1``
+     - R0
+     - 387.84, 670.98
+     - pins down into the same channel
+   * - ``u_map2``
+     - MX
+     - 387.84, 862.32
+     - abuts ``u_map1``, pins up into the channel that it shares with ``u_map3``
+   * - ``u_map3``
+     - R0
+     - 387.84, 1,192.14
+     - north edge of the column, pins down
+   * - ``u_recip``
+     - R0
+     - 1,232.16, 812.70
+     - west side of the lane field, 60 um east of the column, centred in the height above the chirp tables
+   * - ``u_chirp0``
+     - MX
+     - 1,338.72, 68.04
+     - south-east, 60 um above the core edge, east edge on the strip limit
+   * - ``u_chirp1``
+     - R0
+     - 1,338.72, 246.82
+     - above ``u_chirp0``, the two facing a shared channel of 60 um
 
-The SRAM pins lie on Metal2 along the bottom edge. Each macro is placed R0 (pins down) or MX (pins up), facing its logic. The channels are covered by soft blockages against filler logic, and the lanes never sit in them. The floorplan script finds the macros by query and computes the positions from the die size and these rules.
+The shared channel of the chirp tables is kept at the least height, because every vertical wire between the lane field and the south-east passes beside the pair. With that channel at the column's 138 um, global routing overflowed on 938 tracks, most of them beside ``u_chirp1``, and at 60 um on 628.
 
-The late change cedes a full-height east strip of 9% of the free area. With 590,000 um2 of cells that is 106,200 um2, a strip about 90 um wide, and the utilization of the narrower block rises to 0.50 / 0.91, about 55%. The base outline keeps every macro and every north and south pin at least 20 um west of the strip, and the narrow revision keeps them in place.
+Keep-outs
+~~~~~~~~~
+
+No rows lie within 4 um of a macro. During global placement the channels carry partial placement blockages of 50% over the column channels and the chirp channel, and of 10% over a square at the east mouth of each column channel, where the lane field would otherwise spill in. The legalizer treats a partial blockage as a full one and moved channel cells up to 1,070 um away, so the blockages are removed after the last global placement. The placed channels hold 17% to 29% of their area in cells, and no lane cell lies in a column channel west of its mouth.
+
+East strip
+~~~~~~~~~~
+
+The late change cedes a full-height east strip of 9% of the free area, here 126.04 um wide. Every macro, and every north and south pin, ends at least 20 um west of it, at x 1,935.24 um or less, so that the narrow revision keeps them in place. The utilization of the narrower block rises to 0.50 / 0.91, about 55%. The east pins keep their order and spacing on the new edge.
+
+Pins
+~~~~
+
+Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north and south edges, each row centred on the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - west
+     - Metal3
+     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, ``scan_en``, ``test_mode``, ``scan_in[i]``, ``scan_out[i]``
+     - samples centred on the core height at a pitch of 3.36 um. The scan pins of chain ``i`` at the middle of the ``i``-th eighth of the core height from the south, moved 40 um clear of the samples where they would meet.
+   * - south
+     - Metal4
+     - ``syn_strobe``, ``syn_ready``, ``syn_valid``, ``syn_word``
+     - centred between the column and the strip limit, pitch 3.84 um
+   * - east
+     - Metal3
+     - ``dop_tdata``, ``dop_tvalid``, ``dop_tready``
+     - from 60 um above the core edge, pitch 3.36 um
+   * - north
+     - Metal4
+     - ``hclk``, ``hresetn``, ``ahb_`` ports, ``irq``, ``clk``, ``rst_n``
+     - bus centred between the column and the strip limit at a pitch of 2.88 um, the core clock and reset 30 um east of the column
+
+Floorplan rules
+~~~~~~~~~~~~~~~
+
+The floorplan check holds the placed design, the floorplan and the flow settings to these rules and fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Passes when
+   * - outline
+     - the die is 1.5 times as wide as high, within 1%
+   * - utilization
+     - cells cover 49.5% to 51.5% of the free area at the floorplan, and 49% to 56% once placed
+   * - macros
+     - all eight are placed inside the core without overlap
+   * - orientation
+     - each macro has the orientation above, with at least 60 um of free space in front of its pins
+   * - channels
+     - the column is one x position, flush with the core's south and north edges, with three equal channels of 60 um or more
+   * - keep-outs
+     - each channel holds at most 50% cells, no lane cell lies in a column channel west of its mouth, and no cell lies within a halo
+   * - pin sides
+     - each port lies on its edge and layer
+   * - east strip
+     - each macro and north or south pin lies west of the strip limit
+   * - east pin order
+     - the ``dop_`` pins follow the pin record in order and offsets, at one pitch
+   * - routing layers
+     - the flow routes Metal1 to Metal5, no signal shape lies above Metal5 and the grid does not use TopMetal2
+   * - scan chains
+     - no plain flop is left, eight chains within one flop of each other, each changing clock at most once behind a lockup latch and none ending on a first stage
+   * - chain wiring
+     - tracing the placed netlist from each ``scan_out`` back to its ``scan_in``, through buffers and inverter pairs, gives the listed order
+   * - scan enable tree
+     - no net drives more than 8 scan enables, and each scan flop is reached from ``scan_en`` through buffers
 
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid is made of Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, and the TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the top level and is not used. Metal5 straps cross the Metal4 supply pins of the SRAMs in a macro grid. The static IR drop must stay within 3% of the supply on each rail.
+Signals route on Metal1 to Metal5. The grid is made of Metal1 rails along the rows, Metal5 horizontal straps and TopMetal1 vertical straps. The TopMetal1 straps run the full height of the die and are the block's supply pins, which the top level joins from TopMetal2. The block itself uses no TopMetal2. Each SRAM gets a macro grid of Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined to the TopMetal1 straps above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Nets
+     - Joined to
+   * - Metal1 rails
+     - 0.44
+     - 3.78
+     - VDD and VSS alternate
+     - TopMetal1, by via stacks at each crossing
+   * - Metal5 straps, core
+     - 1.2
+     - 105.84
+     - one VDD and one VSS a pitch
+     - TopMetal1
+   * - Metal5 straps, SRAMs
+     - 2.0
+     - 16.8
+     - one VDD and one VSS a pitch
+     - SRAM Metal4 pins, TopMetal1
+   * - TopMetal1 straps
+     - 2.2
+     - 151.2
+     - one VDD and one VSS a pitch, 75.6 um apart
+     - block pins
+
+The core Metal5 straps lie midway between two rails and may be no wider than 1.2 um. A wider strap covers the via stacks that join the rails beside it to TopMetal1, and the grid then leaves those rails unconnected. The SRAM straps start 7.0 um into each macro, which keeps them clear of the ends of the ``VDD!`` and ``VDDARRAY!`` pins in both orientations.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the block's TopMetal1 pins. The power figures below are estimates from the placed netlist at a toggle rate of 20% on every net, typical corner, before the clock tree. They are to be replaced by the power of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Estimate
+     - Value
+   * - registers and logic
+     - 41.8 mW
+   * - clock nets and gates
+     - 6.7 mW
+   * - SRAMs (4.85 mW for each 512x64)
+     - 30.8 mW
+   * - total at placement
+     - 79.3 mW
+   * - allowed for the grid, with the clock tree
+     - 100 mW
+   * - standard-cell current (100 mW less the SRAMs, at 1.2 V)
+     - 57.7 mA
+   * - current density over the 1,921,637 um2 free area
+     - 30 mA/mm2
+
+A VDD rail runs every 7.56 um and carries ``j = 30 mA/mm2 x 7.56 um = 0.23 uA/um``. A 0.44 um Metal1 rail (0.135 ohm per square) has ``r = 0.31 ohm/um``. Fed from both ends of a span ``L`` between two VDD straps, its largest drop is
+
+.. code-block:: text
+
+   V = r j L^2 / 8 = 0.31 x 0.23e-6 x 151.2^2 / 8 = 0.2 mV
+
+Each via stack carries ``j L = 34 uA``, which adds well under 1 mV. Fed at the north and south ends alone, a 2.2 um TopMetal1 strap (0.021 ohm per square) that serves 151.2 um of width would drop 10 mV at mid-height (0.8%), so the top level feeds the straps along their length. An SRAM draws its current through the Metal5 straps above it. At 8 mW, well above the estimate's 4.85 mW, 6.7 mA shared by the eleven VDD straps across a 512x64 macro drops 0.1 mV between two TopMetal1 straps, and 0.3 mV where the two or three straps over the 38.8 um of ``VDD!`` pins carry the periphery's current alone.
+
+The drop is therefore far below the limit at these pitches, and the TopMetal1 pitch is set by routing instead. At each rail a via stack blocks the Metal2 and Metal4 tracks under its 2.2 um strap. A pitch of 151.2 um costs 2.9% of the vertical tracks, against 5.8% at 75.6 um, and still crosses each macro with at least one strap of each net, the narrowest macro being ``u_recip`` at 236.8 um.
+
+The grid analysis of the placed design, fed at the TopMetal1 pins at the estimated power, gives an average drop of 1.0 mV on VDD and 0.7 mV on VSS. Its worst points, 107 mV on VDD and 57 mV on VSS, lie at the unit clock gates of the track map and the search, each of which drives its whole gated clock net (about a thousand clock pins) from one cell before the clock tree is built. Those points exceed the limit, and the figure is to be taken again once the tree is built. Both nets pass the connectivity check.
 
 Timing budget
 -------------
 
-Port budgets count from the mean clock arrival at the port registers. Each input and output has a register beside its pin with no logic between, with two exceptions. The AHB address phase is decoded from the pins, and ``syn_ready`` and ``dop_tready`` drive the hold select of their output stage directly, because a registered ready would repeat or lose a word under valid/ready rules. The inside share of each port is the period less the setup uncertainty and the outside delay that the integration notes give for it.
+Port budgets count from the mean clock arrival at the port registers. Each input and output has a register beside its pin with no logic between, with three exceptions. The AHB address phase is decoded from the pins. ``syn_ready`` and ``dop_tready`` drive the hold select of their output stage directly, because a registered ready would repeat or lose a word under valid/ready rules. ``rx_tvalid`` passes one gate (an inverted AND with ``rx_tready``) before the ``rx_tready`` flop, so that ready drops in the cycle after a transfer. The inside share of each port is the period less the setup uncertainty and the outside delay that the integration notes give for it.
 
 .. list-table::
    :header-rows: 1
@@ -923,7 +1124,7 @@ Port budgets count from the mean clock arrival at the port registers. Each input
      - Placement
    * - ``rx_`` in and out
      - 4.9 ns
-     - to or from the pin register
+     - to or from the pin register, through one gate into ``rx_tready``
    * - ``syn_strobe`` in
      - 4.0 ns
      - to its pin register
