@@ -86,7 +86,7 @@ FRAME_START = 1 << 5
 SWAP_PENDING = 1 << 3
 STATUS_NO_CANDIDATE = 1 << 10
 
-LANES = 8
+LANES = 6
 SEARCH_BOUND = 2100
 
 # search_done comes in cycle LANES + 2058 + F of the search, with two adder
@@ -829,7 +829,7 @@ def case_tracks(rng):
     # first only slope 2 may win, then every slope
     for frame in range(2):
         chain.write(SLOPE_LIMITS, (slope[2] << 16) | slope[2] if frame == 0 else 0x7FF0800)
-        hits = {(t, b) for t in (0, 2) for b in range(BINS)} | {(1, b) for b in range(0, BINS, 3)}
+        hits = {(0, b) for b in range(BINS)} | {(2, b) for b in range(0, BINS, 2)} | {(1, b) for b in range(0, BINS, 3)}
         tuned = []
         chain.frame(1500, {0: hits}, actions={1: [(0, Chain.tune_window),
                                                   (0, lambda chain: tuned.append(chain.scores(chain.coming_tracks())))]})

@@ -1,5 +1,5 @@
 module csc #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
