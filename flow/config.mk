@@ -46,6 +46,7 @@ export CSC_EAST_CLEARANCE = 20
 export CSC_MIN_CHANNEL = 60
 export CSC_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
+# the sensing filter's share of the cell area sets the west strip
 export CSC_WEST_SHARE = 0.27
 export CSC_CHANNEL_DENSITY = 50
 export CSC_MOUTH_DENSITY = 10
