@@ -99,7 +99,7 @@ Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north 
    * - north
      - ``hclk``, ``hresetn``, the ``ahb_`` ports and ``irq`` between the macro column and the east strip, ``clk`` and ``rst_n`` 30 um east of the macro column
 
-The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]``, ``dop_tvalid`` and ``dop_tready``, 3.36 um (eight Metal3 tracks) apart. In the current layout the first lies at y 73.08 um and the last at 291.48 um. The flow writes the pin record (name, layer, position and offset from the first pin) with each layout, and that record is handed to the neighbour.
+The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]``, ``dop_tvalid`` and ``dop_tready``, 3.36 um (eight Metal3 tracks) apart. In the layout of the netlist with 8 lanes the first lies at y 73.08 um and the last at 291.48 um. The flow writes the pin record (name, layer, position and offset from the first pin) with each layout, and that record is handed to the neighbour.
 
 Power
 -----
@@ -111,7 +111,7 @@ The block's share of the static IR drop is 3% of the supply (36 mV) on each rail
 Late-change east strip
 ----------------------
 
-The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), 126 um wide for the current netlist. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
+The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), 126 um wide for the netlist with 8 lanes. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
 
 Hand-off views
 --------------

@@ -337,9 +337,9 @@ An idle crossing is one whose previous transfer has fully returned to idle. A tr
      - 18
      - 7 (ignored)
    * - ``RECIP``
-     - ``LANES`` + 5, 13 at ``LANES`` = 8
+     - ``LANES`` + 5, 11 at ``LANES`` = 6
+     - 15
      - 16
-     - 17
    * - ``CHIRP``
      - 16
      - 18
@@ -537,7 +537,7 @@ This section gives the outcome wherever two requests can meet on one address or 
 Hit image
 ~~~~~~~~~
 
-* **AHB read against a slot write.** The slot word is written to ``u_hit`` within two cycles of the end of its slot, at a phase that the bus does not use. A read of the slot being written returns the old or the new 64-bit word, in the order in which the two reach the macro. The two halves of a word are separate transfers, so while a window runs they can come from different windows. Software reads the hit image while ``STATUS.window busy`` and ``STATUS.vote busy`` are 0.
+* **AHB read against a slot write.** The slot word is written to ``u_hit`` within two cycles of the end of its slot, at a phase that the bus does not use. A read of the slot being written returns the old or the new 64-bit word, in the order in which the two reach the macro. The two halves of a word are separate transfers, so while a window runs they can come from different windows. Software reads the hit image while the window busy and vote busy bits of ``STATUS`` are 0.
 * **AHB write.** The window is read only. A write ends with OKAY and changes nothing.
 
 Track map banks
@@ -556,14 +556,14 @@ Reciprocal memory
 ~~~~~~~~~~~~~~~~~
 
 * **AHB access against the loader.** The loader has priority, and the access is issued in the first cycle in which the loader does not read. It waits at most ``LANES`` cycles.
-* **AHB write during a search.** A read returns the stored word. A write changes the result of the slopes loaded after it and not of those already loaded. The order is free, but the result depends on it. Software writes the reciprocals while ``STATUS.search busy`` is 0.
+* **AHB write during a search.** A read returns the stored word. A write changes the result of the slopes loaded after it and not of those already loaded. The order is free, but the result depends on it. Software writes the reciprocals while the search busy bit of ``STATUS`` is 0.
 
 Chirp tables
 ~~~~~~~~~~~~
 
 * **AHB access against the sequencer's entry read.** The sequencer has priority, and the access waits one cycle. The bus addresses only the shadow table and the sequencer only the active table, and they meet on one macro only at a swap.
 * **AHB access against a swap.** An access presented in the frame-start cycle of a swap waits and then goes to the new shadow table, which is the table that was active in the ending frame. Accesses completed before that cycle went to the table that becomes active.
-* **Shadow-table writes against a swap.** The staging register is kept across the swap. A write to +0 before the swap followed by a write to +4 after it writes the staged bits into the new shadow table. Software waits until ``STATUS.swap pending`` is 0 before it loads the next table.
+* **Shadow-table writes against a swap.** The staging register is kept across the swap. A write to +0 before the swap followed by a write to +4 after it writes the staged bits into the new shadow table. Software waits until the swap pending bit of ``STATUS`` is 0 before it loads the next table.
 * **COMMAND.swap against the frame start.** A swap request that arrives in the frame-start cycle counts toward the following frame.
 
 Synthesizer and Doppler ports

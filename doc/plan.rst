@@ -37,7 +37,7 @@ Units
      - ``csc_sram_*``, ``csc_clock_gate``, ``csc_sync``, ``csc_reset_sync``
      - SRAM macros with tie-offs and read capture register, integrated clock gate, two-flop synchronizers, core reset synchronizer
 
-The number of scoring lanes is the parameter ``LANES`` (6 to 10, 8 by default). Each lane scores one track, and ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
+The number of scoring lanes is the parameter ``LANES``, which may be 6 to 10 and is 6 in the top (see `Size`_). Each lane scores one track, and ``LANES`` is also the length of the track list. The search rate is one candidate per cycle at any lane count.
 
 Memories
 --------
@@ -74,7 +74,36 @@ The macros are not cleared by reset and no logic relies on their contents after 
 Size
 ----
 
-The unit figures below come from trial syntheses of single units at the slow corner, before placement and scan insertion, and are estimates.
+The trial synthesis of the whole block sets ``LANES``. Its run record (Trial synthesis) gives these figures at the slow corner, with clock-gate inference and before placement. Cells are standard cells and clock gates without the macros, and the scan area counts each flop as its scan equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 18 18
+
+   * - ``LANES``
+     - Cells
+     - Area with scan flops (um2)
+     - Flops
+     - Behind clock gates
+   * - 6
+     - 41,033
+     - 867,911
+     - 7,607
+     - 96.6%
+   * - 8
+     - 47,094
+     - 959,698
+     - 8,143
+     - 96.8%
+   * - 10
+     - 53,254
+     - 1,054,077
+     - 8,699
+     - 97.0%
+
+A lane costs about 3,055 cells and the rest of the design about 22,700. Each lane count lies above the planned 32,000 instances, and ``LANES`` = 6 comes nearest at 41,033 cells, 28% over. The top therefore sets ``LANES`` to 6.
+
+Single units synthesized alone gave these estimates:
 
 .. list-table::
    :header-rows: 1
@@ -88,15 +117,13 @@ The unit figures below come from trial syntheses of single units at the slow cor
      - inferred clock gates, 1,890 of 2,256 flops (84%) behind 317 gates, 187,526 um2
    * - candidate search
      - 27,009
-     - ``LANES`` = 8, Booth multipliers, no clock gates. About 2,700 cells plus 3,040 per lane.
+     - ``LANES`` = 8, Booth multipliers, no clock gates, about 2,700 cells plus 3,040 per lane
    * - ``csc_regs``
      - 4,175
      - inferred clock gates, 92% of its 1,510 flops behind 266 gates
    * - ``csc_ahb``
      - 214
      - no clock gates
-
-These units alone come to about 41,000 cells at ``LANES`` = 8, and to about 34,800 at ``LANES`` = 6, above the planned 32,000 instances before the track map, the ramp sequencer and frame control are counted. The whole netlist at ``LANES`` = 8 holds 960,491 um2 of cells with 8,143 flops at floorplan, and the outline follows from it (see `Floorplan`_). ``LANES`` is set within 6 to 10 from the trial synthesis of the whole block.
 
 Geometry and number formats
 ---------------------------
@@ -411,12 +438,12 @@ The gap work starts when the frame's last chirp has started and its window, if i
    * - peak pass
      - 1,191
      - 9,860
-   * - candidate search (``LANES`` = 8)
-     - 2,068
-     - 2,068
+   * - candidate search (``LANES`` = 6)
+     - 2,066
+     - 2,066
    * - total
-     - 4,425
-     - 13,098
+     - 4,423
+     - 13,096
 
 The command hand-overs in frame control add a few cycles to each step. At 115 MHz the typical gap work lasts about 38.5 us and the worst case about 113.9 us. The typical column assumes a last slot in which all bins hit and a map with a few tracks, and the worst case the bound on the peak pass above. A chirp table whose gap is shorter than the work that the map needs makes a search overrun, which leaves the previous result in force.
 
@@ -856,7 +883,7 @@ A chain that holds flops of both clocks takes the larger group first and changes
 Floorplan
 ---------
 
-The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below are those of the current netlist at ``LANES`` = 8 and move with it.
+The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below come from the floorplan of the netlist with ``LANES`` = 8, made before the top was set to 6 lanes, and they move with the netlist.
 
 Outline
 ~~~~~~~
