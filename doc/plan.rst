@@ -982,7 +982,7 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - 1,338.72, 246.82
      - above ``u_chirp0``, the two facing a shared channel of 60 um
 
-The shared channel of the chirp tables is kept at the least height, because every vertical wire between the lane field and the south-east passes beside the pair. With that channel at the column's 138 um, global routing overflowed on 938 tracks, most of them beside ``u_chirp1``, and at 60 um on 628.
+The shared channel of the chirp tables is kept at the least height, because every vertical wire between the lane field and the south-east passes beside the pair. In the placement trials (run record Placement trials), global routing overflowed on 938 tracks with that channel at the column's 138 um, most of them beside ``u_chirp1``, and on 628 at 60 um.
 
 Keep-outs
 ~~~~~~~~~
