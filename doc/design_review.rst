@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - A track parallel to a candidate has no reciprocal. Any finite table entry scores a full-length collision as zero, so the worst candidate can win.
      - serious
      - Software writes a reserved code (0x8000) for parallel pairs, which collide when the frequency offset at chirp start lies within the receive bandwidth. Large reciprocals saturate, and a collision is the overlap of the in-band interval with the active window.
-     - model tests ``test_search``; search unit bench, vector set ``search_parallel``; bench run ``test=geometry``
+     - model tests ``test_search``; search unit bench, vector set ``search_parallel``; bench run ``test=tracks`` (parallel and one-step-off tracks)
    * - 5
      - A vote on a single-port macro is a read and a write, so a hit costs 16 port cycles per bank, not 8. With one output per dwell a dense window leaves milliseconds of votes, and AHB reads of the map wait behind them.
      - serious
-     - 16 cycles are counted, a dwell holds at least 3 outputs so that voting keeps pace with the window, every schedule leaves one bank cycle in 16 to the bus, and the longest wait is stated.
-     - bench run ``test=busybank`` (dense window, longest AHB wait measured); bus unit bench (wait states at the longest unit port wait)
+     - 16 cycles are counted, a dwell holds at least 3 outputs so that voting keeps pace with the window, every schedule leaves one bank cycle in 9 to the bus, and the longest wait is stated.
+     - bench run ``test=bus_wait`` (longest AHB wait measured while the engine uses the banks); bus unit bench (wait states at the longest unit port wait)
    * - 6
      - Toggle request and acknowledge with separate resets. After ``rst_n`` alone the core replays a write that the master was told had failed, and after ``hresetn`` alone the core sees a new request made of reset values.
      - serious
