@@ -48,8 +48,8 @@ export CSC_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
 # the sensing filter's share of the cell area sets the west strip
 export CSC_WEST_SHARE = 0.27
-export CSC_CHANNEL_DENSITY = 50
-export CSC_MOUTH_DENSITY = 10
+export CSC_CHANNEL_DENSITY = 35
+export CSC_MOUTH_DENSITY = 25
 export CSC_PIN_FILE = $(CSC_BUILD)/east_pins.txt
 
 # placement

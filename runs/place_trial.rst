@@ -94,7 +94,58 @@ The last run holds 50.6% of the free area in cells after placement (67.0% of the
    Total          1642617        455164           27.71%            10 /  4 / 360
    [INFO GRT-9011] Tightest area (331.2, 662.4) (360.0, 691.2) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
+Six lanes
+---------
+
+With ``LANES`` set to 6 the core is 2,005.44 x 1,326.78 um and the channels 123.36 um. The trial route then overflowed on about 2,700 to 3,000 tracks, almost all horizontal, at the west ends of the two channels that face two macros each (between ``u_map0`` and ``u_map1``, and between ``u_map2`` and ``u_map3``). Of the 400 nets most often named there, three quarters ran between the west half of the channel and the west strip: the track map's logic had gathered at those ends. The mouths no longer mattered, since no lane cell reached the channels at any mouth density. A lower channel cap spread that logic along the channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel cap
+     - Mouth cap
+     - Route overflow (tracks)
+     - Tightest spot (of what detailed routing can fill)
+     - Route, functional (ns)
+   * - 50%
+     - 10%
+     - 2,973
+     - 99%
+     - +1.09
+   * - 50%
+     - 25%
+     - 2,724
+     - 95%
+     - +0.99
+   * - 70%
+     - 25%
+     - 3,185
+     - 102%
+     - +0.76
+   * - 25%
+     - 15%
+     - 194
+     - 102%
+     - +1.07
+   * - 35%
+     - 35%
+     - 683
+     - 98%
+     - +0.96
+   * - 35%
+     - 25%
+     - 32
+     - 99%
+     - +0.71
+
+The flow now uses 35% and 25%. Its placed design holds 50.8% of the free area in cells, 19% to 23% in the channels, and meets setup on every functional path with +0.77 ns placed and +0.71 ns at route::
+
+   Total          1506878        425224           28.22%             3 /  5 / 32
+   [INFO GRT-9011] Tightest area (302.4, 979.2) (331.2, 1008.0) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The spread between runs of equal settings (683 and 32 overflow at a 35% channel cap) shows that the last figures carry noise of a few hundred tracks.
+
 Not done
 --------
 
-The remaining -3.33 ns is the path from an ``hclk`` flop at the end of a chain to its ``scan_out`` port, which the functional constraints time against ``clk``. The clock tree, detailed routing and the final figures are not run here. The early sign-off run on the placed DEF passed its lock, constraint, exception and SDC checks.
+The remaining -3.36 ns is the path from an ``hclk`` flop at the end of a chain to its ``scan_out`` port, which the functional constraints time against ``clk``. The clock tree, detailed routing and the final figures are not run here. The early sign-off run on the placed DEF passed its lock, constraint, exception and SDC checks.
