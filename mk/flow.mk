@@ -69,6 +69,8 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(FLOW_MAKE) do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
+		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
 # the router draws no pictures, so the open tool does
 layout-picture: $(FLOW_BUILD)/3_place.def

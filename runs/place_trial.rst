@@ -143,7 +143,7 @@ The flow now uses 35% and 25%. Its placed design holds 50.8% of the free area in
    Total          1506878        425224           28.22%             3 /  5 / 32
    [INFO GRT-9011] Tightest area (302.4, 979.2) (331.2, 1008.0) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
-The spread between runs of equal settings (683 and 32 overflow at a 35% channel cap) shows that the last figures carry noise of a few hundred tracks.
+The 683 tracks at a 35% mouth cap against 32 at 25% are more apart than the mouth cap explains, so these figures carry noise of some hundreds of tracks from run to run.
 
 Not done
 --------
