@@ -89,10 +89,9 @@ The functional slack leaves out the paths that only shift data: from the lockup 
 
 The functional path at -0.84 ns before the repair was the register read multiplexer of ``u_regs`` (``cap_addr`` to ``xrdata``), whose long nets had been left on single-drive cells.
 
-The last run holds 50.6% of the free area in cells after placement (67.0% of the placement rows, whose area leaves out the macros, halos and cut rows). The route's tightest spot is at the west mouth of the channel between ``u_map0`` and ``u_map1``, where both macros face the channel::
+The last run holds 50.6% of the free area in cells after placement (67.0% of the placement rows, whose area leaves out the macros, halos and cut rows). The route's tightest spot, at 99% of the capacity that detailed routing can use, is at the west mouth of the channel between ``u_map0`` and ``u_map1``, where both macros face the channel::
 
    Total          1642617        455164           27.71%            10 /  4 / 360
-   [INFO GRT-9011] Tightest area (331.2, 662.4) (360.0, 691.2) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 Six lanes
 ---------
@@ -105,7 +104,7 @@ With ``LANES`` set to 6 the core is 2,005.44 x 1,326.78 um and the channels 123.
    * - Channel cap
      - Mouth cap
      - Route overflow (tracks)
-     - Tightest spot (of what detailed routing can fill)
+     - Tightest spot (share of the capacity that detailed routing can use)
      - Route, functional (ns)
    * - 50%
      - 10%
@@ -138,10 +137,9 @@ With ``LANES`` set to 6 the core is 2,005.44 x 1,326.78 um and the channels 123.
      - 99%
      - +0.71
 
-The flow now uses 35% and 25%. Its placed design holds 50.8% of the free area in cells, 19% to 23% in the channels, and meets setup on every functional path with +0.77 ns placed and +0.71 ns at route::
+The flow now uses 35% and 25%. Its placed design holds 50.8% of the free area in cells, 19% to 23% in the channels, and meets setup on every functional path with +0.77 ns placed and +0.71 ns at route. Its tightest spot, at 99%, lies west of the column beside ``u_map2``::
 
    Total          1506878        425224           28.22%             3 /  5 / 32
-   [INFO GRT-9011] Tightest area (302.4, 979.2) (331.2, 1008.0) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 The 683 tracks at a 35% mouth cap against 32 at 25% are more apart than the mouth cap explains, so these figures carry noise of some hundreds of tracks from run to run.
 
