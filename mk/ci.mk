@@ -1,0 +1,32 @@
+CI_OUT := $(BUILD)/ci
+GATE_LOG := $(CI_OUT)/gate
+PLACED_DEF := $(FLOW_BUILD)/3_place.def
+
+.PHONY: ci-function ci-place ci-eqcheck ci-early flow-gate flow-gate-bad
+
+# mutants from the first passing bench on, coverage from RTL freeze on
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-place: synth place flow-gate
+
+ci-eqcheck: PLACED_NETLIST = $(FLOW_BUILD)/placed.v
+ci-eqcheck: eqcheck-placed
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_OUT)/early
+
+flow-gate: $(PLACED_DEF)
+	scripts/flow_gate.sh $< $(FLOW_SDC) $(GATE_LOG)/placed.log
+
+# each bad case must fail the gate
+flow-gate-bad: $(PLACED_DEF)
+	mkdir -p $(GATE_LOG)
+	sed -f tests/cases/gate_unmatched.sed $(FLOW_SDC) > $(GATE_LOG)/unmatched.sdc
+	! scripts/flow_gate.sh $< $(GATE_LOG)/unmatched.sdc $(GATE_LOG)/unmatched.log
+	sed -f tests/cases/gate_unconstrained.sed $(FLOW_SDC) > $(GATE_LOG)/unconstrained.sdc
+	! scripts/flow_gate.sh $< $(GATE_LOG)/unconstrained.sdc $(GATE_LOG)/unconstrained.log
+	sed -f tests/cases/gate_macro_outside.sed $< > $(GATE_LOG)/macro_outside.def
+	! scripts/flow_gate.sh $(GATE_LOG)/macro_outside.def $(FLOW_SDC) $(GATE_LOG)/macro_outside.log
+	sed -f tests/cases/gate_supply.sed $< > $(GATE_LOG)/supply.def
+	! scripts/flow_gate.sh $(GATE_LOG)/supply.def $(FLOW_SDC) $(GATE_LOG)/supply.log

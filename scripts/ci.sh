@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# each step runs even when an earlier one failed, so a landing shows every miss at once
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step model make model-test
+step units make unit-tests
+step function make ci-function
+step flow make ci-place
+step equivalence make ci-eqcheck
+step early make ci-early
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+step flow-gate-bad make flow-gate-bad
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1 @@
+s/^set_output_delay .*dop_tdata.*$//
