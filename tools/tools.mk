@@ -42,3 +42,9 @@ define prove_equal
 		tail -5 run.log; \
 		[ $$status -eq 0 ] || { echo "equivalence: exit $$status in $(1)"; exit 1; }
 endef
+
+# $(call four_state_run,TOP,FILES,LOG): exits non-zero on an error of the run;
+# FUNCTIONAL picks the kit's cell models without timing
+define four_state_run
+nice $(SIM_TOOL) sim --top $(1) -DFUNCTIONAL -nospecify $(2) > $(3) 2>&1
+endef
