@@ -1,0 +1,231 @@
+CHECK_BUILD := $(BUILD)/checks
+PYTHON ?= python3
+
+# stage databases, their DEF and netlist; the checks read the final stage
+CHECK_STAGE ?= final
+stage_placed := 3_place.odb 3_place.def placed.v
+stage_cts := 4_cts.odb 4_cts.def
+stage_final := 6_final.odb final.def final.v
+CHECK_LAYOUT ?= $(FLOW_BUILD)/$(word 1,$(stage_$(CHECK_STAGE)))
+CHECK_DEF ?= $(FLOW_BUILD)/$(word 2,$(stage_$(CHECK_STAGE)))
+CHECK_NETLIST ?= $(FLOW_BUILD)/$(word 3,$(stage_$(CHECK_STAGE)))
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+STAGE_CHECKS = $(CHECK_BUILD)/$(CHECK_STAGE)
+
+# limits of the specification
+GATED_FLOPS_MIN_PERCENT := 90
+STANDBY_MAX_PERCENT := 15
+INSERTION_MAX_NS := 2.7
+SKEW_MAX_NS := 0.6
+# the kit's fanout limit, so a built tree leaves the clock port with a few root buffers
+CLOCK_ROOT_FANOUT := 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+TYPICAL_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+LAYOUT_ENV = LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(DESIGN)_func.sdc
+
+# gate-level models for the two-state simulator: logic cells from the Liberty
+# functions, the clock gates from the project, the SRAMs from the kit
+GATE_MODELS := $(CHECK_BUILD)/cells.v tests/gate/clock_gate_cells.v \
+	$(SRAM_MACROS:%=$(KIT_REF)/sg13g2_sram/verilog/%.v) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GATE_SIM = verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --timescale 1ns/1ps
+GATE_RUN_ARGS := +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: own-checks ci-own-checks check-force \
+	check-scan check-scan-bad check-xprop check-xprop-final check-xprop-bad \
+	check-standby check-standby-bad check-gating check-gating-bad check-clock check-clock-bad \
+	check-util check-util-bad check-pins check-pins-bad east-pins-record
+
+check-force:
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+$(CHECK_BUILD)/cells.v: $(firstword $(TYPICAL_LIBS)) | $(CHECK_BUILD)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@.new"
+	mv $@.new $@
+
+# a stage netlist copied only when its content changes, so the simulator builds stay
+$(CHECK_BUILD)/%/netlist.v: check-force
+	@mkdir -p $(@D)
+	@test -f $(CHECK_NETLIST) || { echo "checks: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@cmp -s $(CHECK_NETLIST) $@ || cp $(CHECK_NETLIST) $@
+
+# scan shift through every chain
+
+$(CHECK_BUILD)/%/scan/scan: tests/gate/csc_scan_tb.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v
+	nice $(GATE_SIM) --top-module csc_scan_tb -Mdir $(@D) -o scan $^ > $(@D).build.log 2>&1 \
+		|| { tail -20 $(@D).build.log; exit 1; }
+
+# $(call scan_shift,CHAIN_LIST,OUT): the chains traced against their list, then shifted
+define scan_shift
+	rm -f $(2).args; \
+		$(PYTHON) scripts/check_scan.py --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) \
+		--plusargs $(2).args $(TYPICAL_LIBS:%=--liberty %) > $(2).log; \
+		status=$$?; cat $(2).log; \
+		$(STAGE_CHECKS)/scan/scan $$(cat $(2).args) $(GATE_RUN_ARGS) > $(2).run.log 2>&1; \
+		grep -v "^- " $(2).run.log; \
+		[ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2).run.log | tail -1)" = "SCAN PASS" ]
+endef
+
+check-scan: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
+	$(call scan_shift,$(CHECK_CHAINS),$(STAGE_CHECKS)/scan_chains)
+
+# a chain list one flop short must fail in the list and in the shift
+check-scan-bad: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
+	sed -f tests/cases/scan_short_chain.sed $(CHECK_CHAINS) > $(STAGE_CHECKS)/scan_short_chain.txt
+	! { $(call scan_shift,$(STAGE_CHECKS)/scan_short_chain.txt,$(STAGE_CHECKS)/scan_short_chain); }
+	grep -q "^FAIL chain 3" $(STAGE_CHECKS)/scan_short_chain.log
+	grep -q "^SCAN FAIL" $(STAGE_CHECKS)/scan_short_chain.run.log
+
+# four-state run with no unknown control output after reset
+
+XPROP_NETLIST ?= $(SYNTH_DIR)/synth.v
+
+# $(call xprop,DESIGN_FILES,LOG)
+define xprop
+	$(call four_state_run,csc_xprop_tb,$(SIM_MODELS) $(1) tests/gate/csc_xprop_tb.sv,$(2)); \
+		status=$$?; tail -3 $(2); \
+		[ $$status -eq 0 ] && grep -q "^XPROP PASS" $(2)
+endef
+
+check-xprop: | $(CHECK_BUILD)
+	$(call xprop,$(RTL_FILES),$(CHECK_BUILD)/xprop_rtl.log)
+	$(call xprop,$(XPROP_NETLIST),$(CHECK_BUILD)/xprop_synth.log)
+
+check-xprop-final: $(STAGE_CHECKS)/netlist.v
+	$(call xprop,$<,$(STAGE_CHECKS)/xprop.log)
+
+# a valid flag left without reset must show as unknown
+check-xprop-bad: | $(CHECK_BUILD)
+	sed -f tests/cases/xprop_valid_unreset.sed rtl/csc_ramp.sv > $(CHECK_BUILD)/csc_ramp_unreset.sv
+	! { $(call xprop,$(filter-out rtl/csc_ramp.sv,$(RTL_FILES)) $(CHECK_BUILD)/csc_ramp_unreset.sv,$(CHECK_BUILD)/xprop_bad.log); }
+	grep -q "XPROP FAIL" $(CHECK_BUILD)/xprop_bad.log
+
+# standby power against full load, from the bench's own runs on the netlist
+
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v
+	nice $(GATE_SIM) --trace-saif --trace-underscore -Itb --top-module csc_power_top \
+		-Mdir $(@D) -o power $^ > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
+
+$(STAGE_CHECKS)/power/%.saif: $(STAGE_CHECKS)/power/power
+	$< +test=$* +activity=$@ $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
+	grep -h "^FIGURE\|^BENCH" $(basename $@).log
+	grep -qx "BENCH PASS" $(basename $@).log
+
+# $(call power_report,SAIF,REPORT)
+define power_report
+	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(TYPICAL_LIBS)" SAIF=$(1) \
+		SAIF_SCOPE=csc_power_top/bench/dut REPORT=$(2) \
+		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/power_report.tcl > $(2).log 2>&1 \
+		|| { tail -20 $(2).log; exit 1; }
+endef
+
+$(STAGE_CHECKS)/power/%.json: $(STAGE_CHECKS)/power/%.saif scripts/power_report.tcl
+	$(call power_report,$<,$@)
+
+check-standby: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.json
+	$(PYTHON) scripts/check_standby.py --full $< --standby $(word 2,$^) --max-percent $(STANDBY_MAX_PERCENT)
+
+# ten times the standby activity must fail
+check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.saif
+	sed -f tests/cases/standby_busy.sed $(word 2,$^) > $(STAGE_CHECKS)/power/standby_busy.saif
+	$(call power_report,$(STAGE_CHECKS)/power/standby_busy.saif,$(STAGE_CHECKS)/power/standby_busy.json)
+	! $(PYTHON) scripts/check_standby.py --full $< --standby $(STAGE_CHECKS)/power/standby_busy.json \
+		--max-percent $(STANDBY_MAX_PERCENT) > $(STAGE_CHECKS)/power/standby_busy.txt
+	cat $(STAGE_CHECKS)/power/standby_busy.txt
+	grep -q "^FAIL standby power" $(STAGE_CHECKS)/power/standby_busy.txt
+
+# flops behind clock gates
+
+check-gating: $(STAGE_CHECKS)/netlist.v
+	$(PYTHON) scripts/check_gating.py --netlist $< --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+
+check-gating-bad: | $(CHECK_BUILD)
+	! $(PYTHON) scripts/check_gating.py --netlist tests/cases/gating_ungated.v \
+		--min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %) > $(CHECK_BUILD)/gating_bad.log
+	grep "^FAIL gated flops" $(CHECK_BUILD)/gating_bad.log
+
+# insertion delay and skew of the core clock at the slow corner
+
+# $(call clock_tree,EDIT,LOG)
+define clock_tree
+	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(SLOW_LIBS)" CLOCK_EDIT=$(1) CLOCK_NAME=clk \
+		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
+		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
+		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^earliest\|^latest" $(2); \
+		[ $$status -eq 0 ] && [ $$(grep -c "^PASS" $(2)) -eq 2 ]
+endef
+
+check-clock: | $(CHECK_BUILD)
+	mkdir -p $(STAGE_CHECKS)
+	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
+
+# one register four delay cells late must fail on skew
+check-clock-bad: | $(CHECK_BUILD)
+	mkdir -p $(STAGE_CHECKS)
+	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
+	grep -q "^FAIL skew" $(STAGE_CHECKS)/clock_bad.log
+
+# utilization at the floorplan, and as placed and finished
+
+UTIL_STAGES = --stage floorplan $(FLOW_BUILD)/2_floorplan.def --stage placed $(FLOW_BUILD)/3_place.def \
+	$(if $(filter placed,$(CHECK_STAGE)),,--stage $(CHECK_STAGE) $(CHECK_DEF))
+UTIL_CHECK = $(PYTHON) scripts/check_util.py --config flow/config.mk $(LEF_FILES:%=--lef %)
+
+check-util:
+	$(UTIL_CHECK) $(UTIL_STAGES)
+
+# a floorplan that lost its macros must fail
+check-util-bad: | $(CHECK_BUILD)
+	sed -f tests/cases/util_no_macros.sed $(FLOW_BUILD)/2_floorplan.def > $(CHECK_BUILD)/util_no_macros.def
+	! $(UTIL_CHECK) --stage floorplan $(CHECK_BUILD)/util_no_macros.def > $(CHECK_BUILD)/util_bad.log
+	grep "^FAIL utilization floorplan" $(CHECK_BUILD)/util_bad.log
+
+# pin sides and layers, and the east pin order handed to the neighbour
+
+EAST_PINS := signoff/$(DESIGN)_east_pins.txt
+PIN_CHECK = $(PYTHON) scripts/check_pins.py --def $(CHECK_DEF) --config flow/config.mk \
+	--committed $(EAST_PINS) $(LEF_FILES:%=--lef %)
+
+check-pins:
+	$(PIN_CHECK) --east-pins $(FLOW_BUILD)/east_pins.txt
+
+# two east pins swapped must fail against the committed record
+check-pins-bad: | $(CHECK_BUILD)
+	sed -f tests/cases/east_pins_swapped.sed $(FLOW_BUILD)/east_pins.txt > $(CHECK_BUILD)/east_pins_swapped.txt
+	! $(PIN_CHECK) --east-pins $(CHECK_BUILD)/east_pins_swapped.txt > $(CHECK_BUILD)/pins_bad.log
+	grep "^FAIL east pin record" $(CHECK_BUILD)/pins_bad.log
+
+east-pins-record:
+	{ echo "# generated: the floorplan step (flow/pins.tcl) writes this record, and make east-pins-record copies it here"; \
+		cat $(FLOW_BUILD)/east_pins.txt; } > $(EAST_PINS)
+
+# every check on the final stage, each run even when one before it failed
+OWN_CHECKS := check-scan check-xprop check-xprop-final check-standby check-gating check-clock check-util check-pins
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+# the checks that the placed design allows, each beside its bad case
+CI_CHECKS := check-scan check-scan-bad check-xprop check-xprop-bad check-gating check-gating-bad \
+	check-util check-util-bad check-pins check-pins-bad
+
+ci-own-checks:
+	@failed=""; \
+	for check in $(CI_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory CHECK_STAGE=placed $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }

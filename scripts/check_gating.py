@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+from netlist import Netlist, ParseError, read_liberty
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Counts the flops whose clock passes a clock gate.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--min-percent", type=float, required=True)
+    args = parser.parse_args()
+
+    for path in [args.netlist, *args.liberty]:
+        if not Path(path).is_file():
+            print(f"FAIL inputs: {path} is missing")
+            return 1
+    try:
+        cells = {}
+        for path in args.liberty:
+            cells.update(read_liberty(path))
+        netlist = Netlist(args.netlist, cells)
+    except ParseError as error:
+        print(f"FAIL inputs: {error}")
+        return 1
+    if netlist.unknown:
+        print(f"FAIL inputs: cells without a Liberty view: {', '.join(sorted(netlist.unknown))}")
+        return 1
+
+    # trace each clock pin through buffers and inverters
+    gated = 0
+    roots = Counter()
+    strays = []
+    flops = [name for name in netlist.instances if netlist.kind(name) == "flop"]
+    for name in flops:
+        root = netlist.clock_root(name)
+        if root is None:
+            strays.append(f"{name} (undriven)")
+        elif root[0] == "PORT":
+            roots[root[1]] += 1
+        elif netlist.kind(root[0]) == "gate":
+            gated += 1
+        else:
+            strays.append(f"{name} (from {root[0]})")
+
+    if not flops:
+        print("FAIL inputs: the netlist holds no flop")
+        return 1
+    share = 100.0 * gated / len(flops)
+    ungated = ", ".join(f"{count} on {port}" for port, count in sorted(roots.items()))
+    print(f"flops behind clock gates: {gated} of {len(flops)}, ungated: {ungated or 'none'}")
+    if strays:
+        print(f"FAIL clock paths: {len(strays)} flops reach neither a gate nor a clock port: {', '.join(strays[:5])}")
+    passed = share >= args.min_percent and not strays
+    print(f"{'PASS' if passed else 'FAIL'} gated flops: {share:.1f}% (at least {args.min_percent:g}%)")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
