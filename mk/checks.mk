@@ -64,7 +64,7 @@ $(CHECK_BUILD)/%/scan/scan: tests/gate/csc_scan_tb.sv $(GATE_MODELS) $(CHECK_BUI
 # $(call scan_shift,CHAIN_LIST,OUT): the chains traced against their list, then shifted
 define scan_shift
 	rm -f $(2).args; \
-		$(PYTHON) scripts/check_scan.py --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) \
+		$(PYTHON) -B scripts/check_scan.py --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) \
 		--plusargs $(2).args $(TYPICAL_LIBS:%=--liberty %) > $(2).log; \
 		status=$$?; cat $(2).log; \
 		$(STAGE_CHECKS)/scan/scan $$(cat $(2).args) $(GATE_RUN_ARGS) > $(2).run.log 2>&1; \
@@ -131,13 +131,13 @@ $(STAGE_CHECKS)/power/%.json: $(STAGE_CHECKS)/power/%.saif scripts/power_report.
 	$(call power_report,$<,$@)
 
 check-standby: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.json
-	$(PYTHON) scripts/check_standby.py --full $< --standby $(word 2,$^) --max-percent $(STANDBY_MAX_PERCENT)
+	$(PYTHON) -B scripts/check_standby.py --full $< --standby $(word 2,$^) --max-percent $(STANDBY_MAX_PERCENT)
 
 # ten times the standby activity must fail
 check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.saif
 	sed -f tests/cases/standby_busy.sed $(word 2,$^) > $(STAGE_CHECKS)/power/standby_busy.saif
 	$(call power_report,$(STAGE_CHECKS)/power/standby_busy.saif,$(STAGE_CHECKS)/power/standby_busy.json)
-	! $(PYTHON) scripts/check_standby.py --full $< --standby $(STAGE_CHECKS)/power/standby_busy.json \
+	! $(PYTHON) -B scripts/check_standby.py --full $< --standby $(STAGE_CHECKS)/power/standby_busy.json \
 		--max-percent $(STANDBY_MAX_PERCENT) > $(STAGE_CHECKS)/power/standby_busy.txt
 	cat $(STAGE_CHECKS)/power/standby_busy.txt
 	grep -q "^FAIL standby power" $(STAGE_CHECKS)/power/standby_busy.txt
@@ -145,10 +145,10 @@ check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/sta
 # flops behind clock gates
 
 check-gating: $(STAGE_CHECKS)/netlist.v
-	$(PYTHON) scripts/check_gating.py --netlist $< --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+	$(PYTHON) -B scripts/check_gating.py --netlist $< --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
 
 check-gating-bad: | $(CHECK_BUILD)
-	! $(PYTHON) scripts/check_gating.py --netlist tests/cases/gating_ungated.v \
+	! $(PYTHON) -B scripts/check_gating.py --netlist tests/cases/gating_ungated.v \
 		--min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %) > $(CHECK_BUILD)/gating_bad.log
 	grep "^FAIL gated flops" $(CHECK_BUILD)/gating_bad.log
 
@@ -177,7 +177,7 @@ check-clock-bad: | $(CHECK_BUILD)
 
 UTIL_STAGES = --stage floorplan $(FLOW_BUILD)/2_floorplan.def --stage placed $(FLOW_BUILD)/3_place.def \
 	$(if $(filter placed,$(CHECK_STAGE)),,--stage $(CHECK_STAGE) $(CHECK_DEF))
-UTIL_CHECK = $(PYTHON) scripts/check_util.py --config flow/config.mk $(LEF_FILES:%=--lef %)
+UTIL_CHECK = $(PYTHON) -B scripts/check_util.py --config flow/config.mk $(LEF_FILES:%=--lef %)
 
 check-util:
 	$(UTIL_CHECK) $(UTIL_STAGES)
@@ -191,7 +191,7 @@ check-util-bad: | $(CHECK_BUILD)
 # pin sides and layers, and the east pin order handed to the neighbour
 
 EAST_PINS := signoff/$(DESIGN)_east_pins.txt
-PIN_CHECK = $(PYTHON) scripts/check_pins.py --def $(CHECK_DEF) --config flow/config.mk \
+PIN_CHECK = $(PYTHON) -B scripts/check_pins.py --def $(CHECK_DEF) --config flow/config.mk \
 	--committed $(EAST_PINS) $(LEF_FILES:%=--lef %)
 
 check-pins:

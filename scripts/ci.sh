@@ -31,6 +31,7 @@ step early make ci-early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 step flow-gate-bad make flow-gate-bad
+step own-checks make ci-own-checks
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
