@@ -38,7 +38,7 @@ foreach pin $sinks {
 set insertion [lindex $latest 0]
 set skew [expr { $insertion - [lindex $earliest 0] }]
 
-puts "parasitics $parasitics, [llength $sinks] clock pins of $::env(CLOCK_NAME)"
+puts "parasitics $parasitics, latest rising arrival at [llength $sinks] register and macro clock pins of $::env(CLOCK_NAME)"
 puts [format "earliest %.3f ns at %s" {*}$earliest]
 puts [format "latest %.3f ns at %s" {*}$latest]
 
@@ -48,7 +48,8 @@ if { $root_pins > $::env(MAX_ROOT_PINS) + 1 } {
   puts "FAIL clock tree: the $::env(CLOCK_NAME) port drives [expr { $root_pins - 1 }] pins, so no tree is built"
   incr failed
 }
-foreach { name value limit } [list "insertion delay" $insertion $::env(MAX_INSERTION_NS) skew $skew $::env(MAX_SKEW_NS)] {
+foreach { name value limit } [list "insertion delay" $insertion $::env(MAX_INSERTION_NS) \
+  "skew, latest minus earliest" $skew $::env(MAX_SKEW_NS)] {
   set status [expr { $value <= $limit ? "PASS" : "FAIL" }]
   puts [format "%s %s: %.3f ns (at most %s ns)" $status $name $value $limit]
   incr failed [expr { $status eq "FAIL" }]
