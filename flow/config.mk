@@ -10,6 +10,7 @@ export PLATFORM = ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(CSC_BUILD)/synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/csc_func.sdc
 export CSC_SDC_FILE = $(SDC_FILE)
+export CSC_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/csc_shift.sdc
 
 # sram views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -63,8 +64,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_root.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# the layout program's own options for the tree come in CSC_CTS_OPTIONS, and
+# CTS_ARGS then replaces the cluster size, so it is given again
+ifneq ($(CSC_CTS_OPTIONS),)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CSC_CTS_OPTIONS)
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -72,6 +78,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_guard.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -13,7 +13,8 @@ FLOW_THREADS := 4
 FLOW_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) CSC_BUILD=$(FLOW_BUILD) \
-	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	CSC_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 
 .PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad flow-force
 
@@ -72,11 +73,51 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
+$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl tools/tools.mk))
+$(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_BUILD)/3_place.def
+$(eval $(call flow_step,5_1_grt,4_1_cts,flow/fastroute.tcl flow/route_guard.tcl))
+$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_BUILD)/4_cts.def
+$(eval $(call flow_step,5_2_route,5_1_grt,))
+$(eval $(call flow_step,5_3_fillcell,5_2_route,))
+
+$(FLOW_BUILD)/4_cts.def: $(FLOW_RESULTS)/4_1_cts.odb
+	$(FLOW_MAKE) do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/
+	ODB_FILE=$(FLOW_BUILD)/4_cts.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_BUILD)/5_1_grt.def: $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/
+	ODB_FILE=$(FLOW_BUILD)/5_1_grt.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_BUILD)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb | $(FLOW_BUILD)/5_1_grt.def
+	$(FLOW_MAKE) do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/
+	ODB_FILE=$(FLOW_BUILD)/5_route.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# final database, DEF, netlist and GDS, under the names that sign-off reads
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.def
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+.PHONY: cts grt route layout route-picture
+cts: $(FLOW_BUILD)/4_cts.def
+grt: $(FLOW_BUILD)/5_1_grt.def
+route: $(FLOW_BUILD)/5_route.def
+layout: $(FLOW_BUILD)/final.gds
+
 # the router draws no pictures, so the open tool does
 layout-picture: $(FLOW_BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=runs/$(DESIGN)_placed.png \
 		openroad -exit flow/picture.tcl
 	convert runs/$(DESIGN)_placed.png -colors 64 PNG8:runs/$(DESIGN)_placed.png
+
+route-picture: $(FLOW_BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW_BUILD)/final.def PICTURE=runs/$(DESIGN)_routed.png \
+		openroad -exit flow/route_picture.tcl
+	convert runs/$(DESIGN)_routed.png -colors 64 PNG8:runs/$(DESIGN)_routed.png
 
 # floorplan and scan rules on the placed design
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \

@@ -2,10 +2,13 @@ include = "signoff/csc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/csc"
+
 [files]
 synth = "build/csc/synth.v"
-def = "build/csc/final.def"
-gds = "build/csc/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
