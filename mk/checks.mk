@@ -114,6 +114,9 @@ $(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_
 	nice $(GATE_SIM) --trace-saif --trace-underscore -Itb --top-module csc_power_top \
 		-Mdir $(@D) -o power $^ > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
+# the activity of a run is kept for the bad case and for a look at it
+.PRECIOUS: $(STAGE_CHECKS)/power/%.saif
+
 $(STAGE_CHECKS)/power/%.saif: $(STAGE_CHECKS)/power/power
 	$< +test=$* +activity=$@ $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
 	grep -h "^FIGURE\|^BENCH" $(basename $@).log
