@@ -2,9 +2,8 @@
 import argparse
 import sys
 from collections import Counter
-from pathlib import Path
 
-from netlist import Netlist, ParseError, read_liberty
+from netlist import load
 
 
 def main():
@@ -14,20 +13,8 @@ def main():
     parser.add_argument("--min-percent", type=float, required=True)
     args = parser.parse_args()
 
-    for path in [args.netlist, *args.liberty]:
-        if not Path(path).is_file():
-            print(f"FAIL inputs: {path} is missing")
-            return 1
-    try:
-        cells = {}
-        for path in args.liberty:
-            cells.update(read_liberty(path))
-        netlist = Netlist(args.netlist, cells)
-    except ParseError as error:
-        print(f"FAIL inputs: {error}")
-        return 1
-    if netlist.unknown:
-        print(f"FAIL inputs: cells without a Liberty view: {', '.join(sorted(netlist.unknown))}")
+    netlist = load(args.netlist, args.liberty)
+    if netlist is None:
         return 1
 
     # trace each clock pin through buffers and inverters

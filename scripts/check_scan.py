@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import Netlist, ParseError, read_liberty
+from netlist import ParseError, load
 
 
 def read_chains(path):
@@ -59,21 +59,13 @@ def main():
     parser.add_argument("--plusargs", required=True, help="file for the lengths of the shift run")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains, *args.liberty]:
-        if not Path(path).is_file():
-            print(f"FAIL inputs: {path} is missing")
-            return 1
+    netlist = load(args.netlist, args.liberty, [args.chains])
+    if netlist is None:
+        return 1
     try:
-        cells = {}
-        for path in args.liberty:
-            cells.update(read_liberty(path))
-        netlist = Netlist(args.netlist, cells)
         listed = read_chains(args.chains)
     except ParseError as error:
         print(f"FAIL inputs: {error}")
-        return 1
-    if netlist.unknown:
-        print(f"FAIL inputs: cells without a Liberty view: {', '.join(sorted(netlist.unknown))}")
         return 1
 
     count = sum(1 for port in netlist.ports if re.fullmatch(r"scan_out\[\d+\]", port))

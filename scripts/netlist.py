@@ -225,3 +225,23 @@ class Netlist:
                 return None
             root = self.clock_root(root[0])
         return root[1] if root is not None and root[0] == "PORT" else None
+
+
+# the netlist with its cells, or None once the reason is printed
+def load(netlist_path, liberty_paths, other_paths=()):
+    for path in [netlist_path, *liberty_paths, *other_paths]:
+        if not Path(path).is_file():
+            print(f"FAIL inputs: {path} is missing")
+            return None
+    try:
+        cells = {}
+        for path in liberty_paths:
+            cells.update(read_liberty(path))
+        netlist = Netlist(netlist_path, cells)
+    except ParseError as error:
+        print(f"FAIL inputs: {error}")
+        return None
+    if netlist.unknown:
+        print(f"FAIL inputs: cells without a Liberty view: {', '.join(sorted(netlist.unknown))}")
+        return None
+    return netlist
