@@ -210,8 +210,10 @@ east-pins-record:
 	{ echo "# generated: the floorplan step (flow/pins.tcl) writes this record, and make east-pins-record copies it here"; \
 		cat $(FLOW_BUILD)/east_pins.txt; } > $(EAST_PINS)
 
-# every check on the final stage, each run even when one before it failed
-OWN_CHECKS := check-scan check-xprop check-xprop-final check-standby check-gating check-clock check-util check-pins
+# every check on the final stage, each run even when one before it failed; the
+# bad cases of standby power and the clock tree need a tree, so they run here
+OWN_CHECKS := check-scan check-xprop check-xprop-final check-standby check-standby-bad check-gating \
+	check-clock check-clock-bad check-util check-pins
 
 own-checks:
 	@failed=""; \
