@@ -9,6 +9,9 @@ EQUIV_WALL_S ?= 3600
 # 0.9 ns of skew and 3.2 ns of insertion delay at the slow corner.
 LAYOUT_CTS_OPTIONS ?= -max_skew 0.4 -no_timing
 
+# repair of the routed design, run at the end of detailed routing
+LAYOUT_ROUTE_ECO ?= $(abspath tools/route_eco.tcl)
+
 PDK_ROOT ?= /opt/pdk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
