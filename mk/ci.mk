@@ -1,6 +1,6 @@
 CI_OUT := $(BUILD)/ci
 GATE_LOG := $(CI_OUT)/gate
-PLACED_DEF := $(FLOW_BUILD)/3_place.def
+PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
 .PHONY: ci-function ci-place ci-eqcheck ci-early flow-gate flow-gate-bad
 

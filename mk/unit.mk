@@ -23,6 +23,7 @@ unit-tests: $(addprefix unit-,$(UNIT_BENCHES))
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	rm -rf $(UNIT_BUILD)/$*
+	mkdir -p $(UNIT_BUILD)
 	verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 		-DFUNCTIONAL --top-module $* -Mdir $(UNIT_BUILD)/$* -o $* \
 		tests/unit/$*.sv $(UNIT_RTL) $(SIM_MODELS) > $(UNIT_BUILD)/$*.build.log 2>&1 \
