@@ -79,6 +79,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_guard.tcl
+# the last violations are repaired on the routed design by the layout
+# program's own script, which comes in CSC_ROUTE_ECO
+ifneq ($(CSC_ROUTE_ECO),)
+export POST_DETAIL_ROUTE_TCL = $(CSC_ROUTE_ECO)
+endif
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

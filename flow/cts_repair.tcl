@@ -1,22 +1,4 @@
-# Port budgets count from the built tree, so the constraints are read again,
-# into a functional mode of their own. Naming the first mode replaces the
-# default one and clears its constraints.
-set ::clock_tree_built 1
-set_mode func
-source $::env(CSC_SDC_FILE)
-
-# shift mode at both corners, so that its hold checks are repaired too
-read_sdc -mode shift $::env(CSC_SHIFT_SDC_FILE)
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-
-# The fabric reset reaches the core synchronizer within an 8 ns bound in
-# functional mode, 6.3 ns of it outside the block. Hold padding on that path
-# for shift mode would break the bound, so the repair leaves it alone.
-set_mode shift
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-set_mode func
-
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -14,7 +14,7 @@ FLOW_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) CSC_BUILD=$(FLOW_BUILD) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
-	CSC_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+	CSC_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" CSC_ROUTE_ECO=$(LAYOUT_ROUTE_ECO)
 
 .PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad flow-force
 
@@ -73,11 +73,11 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
-$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl tools/tools.mk))
+$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/modes.tcl tools/tools.mk))
 $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_BUILD)/3_place.def
 $(eval $(call flow_step,5_1_grt,4_1_cts,flow/fastroute.tcl flow/route_guard.tcl))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_BUILD)/4_cts.def
-$(eval $(call flow_step,5_2_route,5_1_grt,))
+$(eval $(call flow_step,5_2_route,5_1_grt,$(LAYOUT_ROUTE_ECO)))
 $(eval $(call flow_step,5_3_fillcell,5_2_route,))
 
 $(FLOW_BUILD)/4_cts.def: $(FLOW_RESULTS)/4_1_cts.odb

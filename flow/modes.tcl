@@ -1,0 +1,22 @@
+# Functional and shift modes at both corners. Port budgets count from the
+# built tree, so the constraints are read again. Naming the first mode
+# replaces the default one and clears its constraints.
+set ::clock_tree_built 1
+set_mode func
+source $::env(CSC_SDC_FILE)
+read_sdc -mode shift $::env(CSC_SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+
+# The fabric reset reaches the core synchronizer within an 8 ns bound in
+# functional mode, 6.3 ns of it outside the block. Hold padding on that path
+# for shift mode would break the bound, so the repairs leave it alone.
+set_mode shift
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+
+# The lockup latches and the scan outputs carry shift data only, and a chain
+# that ends on an hclk flop is timed against clk in functional mode. Setup
+# repair there would trade away their hold padding for shift mode.
+set_mode func
+set_false_path -setup -from [get_cells scan_lockup_*]
+set_false_path -setup -to [get_ports {scan_out[*]}]
