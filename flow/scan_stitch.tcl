@@ -27,6 +27,19 @@ proc driver_of { net } {
   return "NULL"
 }
 
+# a reset pin tied off means a flop without reset
+proc has_reset { inst } {
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set driver [driver_of $net]
+  if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  return [expr { [llength [$net getBTerms]] > 0 || $driver ne "NULL" }]
+}
+
 # clock root port of a register, through buffers, inverters and clock gates
 proc clock_root { net } {
   global clock_roots
@@ -141,15 +154,16 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set segments [lsort -integer -decreasing -index 0 $segments]
 
-  # the chain must not end on a first stage
+  # the chain must not end on a first stage, and ends on a flop with a
+  # reset so that scan_out is known from reset on in functional mode
   set last [lindex $segments end 2]
   set end [expr { [llength $last] - 1 }]
   set swap $end
-  while { $swap >= 0 && $first_stage([lindex $last $swap]) } {
+  while { $swap >= 0 && ($first_stage([lindex $last $swap]) || ![has_reset [lindex $last $swap]]) } {
     incr swap -1
   }
   if { $swap < 0 } {
-    utl::error FLW 733 "chain $chain has only first synchronizer stages in its last clock"
+    utl::error FLW 733 "chain $chain has no flop with a reset outside the first synchronizer stages in its last clock"
   }
   if { $swap != $end } {
     set moved [lindex $last $swap]
