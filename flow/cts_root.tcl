@@ -69,8 +69,8 @@ proc place_near { inst x y } {
 # The root buffer stands at the centre of the flop mass. It drives the four
 # unit gates and one trunk buffer for every ungated sink, so that each gate
 # sits one level below the root.
-set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_root]
-set trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_trunk]
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_root_buf]
+set trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_trunk_buf]
 set root_net [odb::dbNet_create $block clk_root]
 set trunk_net [odb::dbNet_create $block clk_trunk]
 foreach iterm [$clock_net getITerms] {
