@@ -51,12 +51,28 @@ set_input_delay {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 6.3 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
-# test ports, 30% of the period
+# test ports, 30% of the period of the clock at their end of the chain
+# every chain starts in clk, and chains 6 and 7 end in hclk flops because the
+# chains are cut into bands from the south and the bus side lies under the
+# north edge
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core -max 2.61 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 2.61 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set fabric_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 2.61 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$fabric -max 3.75 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
+
+# scan lockup latches
+set lockups [get_cells -filter {ref_name == sg13g2_dllrq_1} scan_lockup_*]
+# a latch passes only shift data from a clk flop to the scan input of an hclk
+# flop, as scan_en is 0 here, but the timer keeps the setup check of that
+# input, so the hop is bounded like the other crossings
+set_max_delay 8.0 -ignore_clock_latency -from $lockups -to [get_clocks hclk]
+# unrelated clocks, so no hold check
+set_false_path -hold -from $lockups -to [get_clocks hclk]
 
 # core reset
 # asserted without a clock and released through its synchronizer, so only the

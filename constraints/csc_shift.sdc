@@ -26,9 +26,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# core side ports and test ports, 30% of the period
-set core_inputs [get_ports {rx_tdata[*] rx_tvalid syn_strobe syn_ready dop_tready scan_in[*] scan_en test_mode}]
-set core_outputs [get_ports {rx_tready syn_word[*] syn_valid dop_tdata[*] dop_tvalid scan_out[*]}]
+# core side ports, 30% of the period
+set core_inputs [get_ports {rx_tdata[*] rx_tvalid syn_strobe syn_ready dop_tready}]
+set core_outputs [get_ports {rx_tready syn_word[*] syn_valid dop_tdata[*] dop_tvalid}]
 set_input_delay {*}$core -max 12.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 12.0 $core_outputs
@@ -41,6 +41,20 @@ set_input_delay {*}$fabric -max 12.0 $ahb_inputs
 set_input_delay {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 12.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# test ports, 30% of the period of the clock at their end of the chain
+# every chain starts in clk, and chains 6 and 7 end in hclk flops because the
+# chains are cut into bands from the south and the bus side lies under the
+# north edge
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set fabric_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 12.0 $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max 12.0 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$fabric -max 12.0 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
 
 # core reset
 # with the synchronizer bypassed the port clears every core flop directly, and
