@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 repair_timing_helper

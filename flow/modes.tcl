@@ -13,10 +13,4 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 # for shift mode would break the bound, so the repairs leave it alone.
 set_mode shift
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-
-# The lockup latches and the scan outputs carry shift data only, and a chain
-# that ends on an hclk flop is timed against clk in functional mode. Setup
-# repair there would trade away their hold padding for shift mode.
 set_mode func
-set_false_path -setup -from [get_cells scan_lockup_*]
-set_false_path -setup -to [get_ports {scan_out[*]}]
