@@ -3,9 +3,12 @@
 
 import argparse
 import copy
+import math
 import random
 import sys
 from pathlib import Path
+
+import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
@@ -35,6 +38,7 @@ BURST_WRITE = 0x11
 CHECK_COUNTS = 0x12
 WAIT_SENT = 0x15
 HAMMER = 0x16
+STROBE_BURST = 0x17
 
 READY_DOP = 1 << 16
 READY_ALWAYS = 0
@@ -76,6 +80,7 @@ RUN = 1
 SEARCH_EN = 2
 VOTE_EN = 4
 SWAP = 1
+MAP_CLEAR = 2
 
 DOP_DROP = 1 << 0
 SYN_OVERRUN = 1 << 1
@@ -83,7 +88,9 @@ SEARCH_OVERRUN = 1 << 2
 SEARCH_DONE = 1 << 3
 NO_CANDIDATE = 1 << 4
 FRAME_START = 1 << 5
+PHASE = 3
 SWAP_PENDING = 1 << 3
+CLEAR_BUSY = 1 << 4
 STATUS_NO_CANDIDATE = 1 << 10
 
 LANES = 6
@@ -287,12 +294,13 @@ class Chain:
 
     # one frame: strobes, windows and their votes, then the gap
 
-    def frame(self, chirp_gap, windows, actions=None, gap_timeout_us=200, overrun=False, gap_steps=None):
+    def frame(self, chirp_gap, windows, actions=None, gap_timeout_us=200, overrun=False, gap_steps=None, seeds=None):
         """Play one frame of the chirp table.
 
         windows maps a chirp index to a set of (slot, bin) hits or to a list of
         segments. actions maps a chirp index to a list of (delay, callable)
         that run on model and steps once that chirp's strobe has been sent.
+        seeds maps a chirp index to the noise seed of its window.
         """
         actions = actions or {}
         self.sync_ramp()
@@ -309,6 +317,10 @@ class Chain:
         for index in range(last + 1):
             pending = self.syn_held and self.syn_waiting
             chirp = self.ramp.strobe(word_pending=pending)
+            if chirp is None:
+                # run is clear and the strobe is ignored
+                schedule.append((chirp_gap, 0))
+                continue
             assert chirp.index == index
             if chirp.frame_start:
                 self.frames += 1
@@ -333,7 +345,7 @@ class Chain:
             if chirp.listen:
                 plan = windows.get(index, set())
                 segments = self.plan(plan, config) if isinstance(plan, (set, frozenset)) else plan
-                seed = self.rng.randrange(1, 1 << 16)
+                seed = seeds[index] if seeds and index in seeds else self.rng.randrange(1, 1 << 16)
                 self.vote_window(segments, seed, config)
                 plans.append((segments, seed))
             for delay, action in actions.get(index, []):
@@ -501,6 +513,122 @@ class Chain:
         _, slope_lo, slope_hi, band_lo, band_hi = best
         self.write(BAND_LIMITS, (band_hi << 16) | band_lo)
         self.write(SLOPE_LIMITS, ((slope_hi & 0xFFF) << 16) | (slope_lo & 0xFFF))
+
+    def tune_edges(self, target, kind, flat=False, rounds=8):
+        """Tables, limits, bandwidth and chirp length under which lanes decide the search at their collision edge.
+
+        A lane decision is at its edge when one of the collision inequalities
+        holds with a margin of 0 or fails by 1 (|d0| against W for a parallel
+        pair), so that an error of one unit in q (in d0) turns it, and it
+        decides the search when turning it changes the best candidate or its
+        score. kind names the error that the edges are to catch: a rise or a
+        fall of q ("q+", "q-") or of d0 ("d0+", "d0-"). The configuration kept
+        has the most deciding edges of the target lane that such an error
+        turns, then the most lanes with such edges, then the most deciding
+        edges. With flat set the listed
+        classes get a slope of 0, so that d0 and the decision of a lane depend
+        on the center and slope of the candidate alone and every lane meets its
+        edge at the same candidates. Only the reciprocals of the listed classes
+        are rewritten.
+        """
+        rng = self.rng
+        tracks = self.coming_tracks()
+        counts = np.array([track.count if track.valid else 0 for track in tracks], dtype=np.int64)
+        classes = sorted({track.klass for track in tracks if track.valid})
+        state = self.search.start_state()
+        states = []
+        for _ in range(search.CANDIDATES):
+            states.append(state)
+            state = search.lfsr_step(state)
+        best = None
+        for _ in range(rounds):
+            center = [rng.randrange(0, 1024) for _ in range(16)]
+            slope = [rng.randrange(-512, 512) & 0xFFF for _ in range(8)]
+            offset = [rng.randrange(0, 1024) for _ in range(16)]
+            class_slope = list(self.class_slope)
+            for k in classes:
+                class_slope[k] = 0 if flat else rng.randrange(-512, 512) & 0xFFF
+            slope_values = [signed(slope[s], 12) for s in rng.sample(range(8), rng.randrange(1, 3))]
+            center_values = [center[c] for c in rng.sample(range(16), rng.randrange(2, 5))]
+            config = search.Config(
+                class_slope=class_slope, center=center, slope=slope, offset=offset,
+                band_lo=min(center_values), band_hi=max(center_values),
+                slope_lo=min(slope_values) & 0xFFF, slope_hi=max(slope_values) & 0xFFF)
+            recip = list(self.recip)
+            for s in range(8):
+                for k in classes:
+                    recip[search.recip_address(s, k)] = search.recip_value(signed(class_slope[k], 12), signed(slope[s], 12))
+            candidates = [n for n in range(search.CANDIDATES) if search.candidate_valid(config, *search.candidate_fields(n)[:2])]
+            order = np.arange(len(candidates))
+
+            # d0, the reciprocal and q = (d0 * R) >>> 7 of every lane and candidate
+            d0 = np.zeros((len(tracks), len(candidates)), dtype=np.int64)
+            reciprocal = np.zeros_like(d0)
+            for lane, track in enumerate(tracks):
+                for index, n in enumerate(candidates):
+                    s, c, o = search.candidate_fields(n)
+                    word = recip[search.recip_address(s, track.klass)]
+                    d0[lane, index] = search.lane_terms(config, track, word, s, c, o, states[n])["d0"]
+                    reciprocal[lane, index] = signed(word, 16)
+            parallel = reciprocal == signed(search.PARALLEL, 16)
+            magnitude = np.abs(reciprocal)
+            q = (d0 * reciprocal) >> 7
+            distance = np.abs(d0)
+
+            widths = {rng.randrange(0, 1024) for _ in range(6)}
+            fits = sorted(set(np.where(parallel | (q < 0), -1, -(-128 * q // np.maximum(magnitude, 1))).ravel().tolist()))
+            widths |= set(rng.sample(fits, min(12, len(fits))))
+            widths |= set(rng.sample(sorted(set(distance[parallel].tolist())), min(4, int(parallel.sum()))))
+            for width in sorted(value for value in widths if 0 <= value < 1024):
+                half = (magnitude * width) >> 7
+                before = half - q
+                starts = -(q + half)
+                actives = {rng.randrange(0, 8192) for _ in range(4)}
+                pool = sorted(set(starts[(before >= 0) & ~parallel].tolist()) | set((starts - 1)[(before >= 0) & ~parallel].tolist()))
+                actives |= set(rng.sample(pool, min(40, len(pool))))
+                for active in sorted(value for value in actives if 0 <= value < 8192):
+                    after = q + half + active
+                    collide = np.where(parallel, distance <= width, (before >= 0) & (after >= 0))
+                    # edges that a rise or a fall of q turns, and of d0 for a parallel pair
+                    q_rise = (collide & (before == 0)) | (~collide & (after == -1) & (before >= 0))
+                    q_fall = (collide & (after == 0)) | (~collide & (before == -1) & (after >= 0))
+                    d0_rise = ((distance == width) & (d0 >= 0)) | ((distance == width + 1) & (d0 < 0))
+                    d0_fall = ((distance == width) & (d0 <= 0)) | ((distance == width + 1) & (d0 > 0))
+                    turned = {
+                        "q+": np.where(parallel, d0_rise, q_rise),
+                        "q-": np.where(parallel, d0_fall, q_fall),
+                        "d0+": np.where(parallel, d0_rise, np.where(reciprocal > 0, q_rise, q_fall)),
+                        "d0-": np.where(parallel, d0_fall, np.where(reciprocal > 0, q_fall, q_rise)),
+                    }[kind]
+                    scores = counts @ collide
+                    winner = int(np.argmin(scores))
+                    lowered = scores[None, :] - counts[:, None]
+                    deciding = (counts[:, None] > 0) & ((order == winner)[None, :] | (collide & (
+                        (lowered < scores[winner]) | ((lowered == scores[winner]) & (order < winner)[None, :]))))
+                    wanted = (turned & deciding).sum(axis=1)
+                    rating = (int(wanted[target]), int((wanted > 0).sum()), int(wanted.sum()))
+                    if best is None or rating > best[0]:
+                        best = (rating, config, recip, width, active, class_slope)
+
+        _, config, recip, width, active, class_slope = best
+        for index in range(16):
+            self.write(CENTER + 4 * index, config.center[index])
+            self.write(OFFSET + 4 * index, config.offset[index])
+        for index in range(8):
+            self.write(SLOPE + 4 * index, config.slope[index])
+        for k in classes:
+            self.write(CLASS + 4 * k, (class_slope[k] << 16) | self.class_coef[k])
+        writes = []
+        for s in range(8):
+            for k in classes:
+                address = search.recip_address(s, k)
+                self.recip[address] = recip[address]
+                writes.append((RECIP + 4 * address, recip[address]))
+        self.steps.burst_write(writes)
+        self.write(BAND_LIMITS, (config.band_hi << 16) | config.band_lo)
+        self.write(SLOPE_LIMITS, (config.slope_hi << 16) | config.slope_lo)
+        self.write(RX_BANDWIDTH, width)
+        self.write(CHIRP_ACTIVE, active)
 
     def overrun_gap(self):
         """The gap whose search the next frame start abandons."""
@@ -734,6 +862,17 @@ def case_errors(rng):
     readout(chain, 1, map_words=0)
     chain.frame(1200, {0: hits})
     chain.read_irq()
+
+    # run cleared after the second chirp: frame control returns to idle at
+    # once, the third strobe is ignored and no gap work follows; once run is
+    # set again the next strobe starts a frame at chirp 0
+    chain.frame(1200, {0: hits}, actions={1: [(100, lambda chain: chain.write(CTRL, SEARCH_EN | VOTE_EN))]},
+                gap_timeout_us=0)
+    steps.read(STATUS, 0, PHASE)
+    steps.read(IRQ_STATUS, chain.irq_status, SEARCH_DONE | FRAME_START)
+    chain.write(CTRL, RUN | SEARCH_EN | VOTE_EN)
+    chain.frame(1200, {0: hits})
+    readout(chain, 1, map_words=0)
     chain.write(CTRL, 0)
     return steps
 
@@ -801,6 +940,35 @@ def case_peaks(rng):
     assert chain.map.tracks[0].count == 191 and chain.map.tracks[0].t0 == 0
     readout(chain, 2)
     chain.write(CTRL, 0)
+
+    # map clear while idle: every counter that held a vote reads zero
+    held = [(bank, t) for bank in range(4) for t in range(512) if chain.map.bank_word(bank, t)]
+    steps.poll(STATUS, PHASE, 0, 20)
+    chain.write(COMMAND_REG, MAP_CLEAR)
+    chain.map.clear()
+    steps.poll(STATUS, CLEAR_BUSY, 0, 20)
+    reads = []
+    for bank, t in rng.sample(held, min(16, len(held))):
+        reads += [(MAP + 0x1000 * bank + 8 * t, 0, 0xFFFFFFFF), (MAP + 0x1000 * bank + 8 * t + 4, 0, 0xFFFFFFFF)]
+    steps.burst_read(reads)
+
+    # class 14 collects 32 votes on start slot 0 and offers alone there;
+    # classes 0, 26 and 29 see only bins 6 and 7, at start slots 176 to 217,
+    # where two offers a cycle move listed entries down by two places at
+    # every position from 2 on. a map clear written during the frame is
+    # ignored.
+    for k in range(32):
+        coef = {14: 0, 0: -496, 26: -496, 29: -469}.get(k, 500)
+        chain.write(CLASS + 4 * k, (class_slope[k] << 16) | (coef & 0x3FF))
+    chain.write(TRACK_CFG, 1)
+    chain.write(CTRL, RUN | SEARCH_EN | VOTE_EN)
+    bins = {6, 7} | set(range(34, BINS))
+    chain.frame(window, {0: {(0, b) for b in bins}, 1: set(), 2: set(), 3: set()},
+                actions={0: [(100, lambda chain: chain.steps.write(COMMAND_REG, MAP_CLEAR))]})
+    listed = [(entry.klass, entry.t0, entry.count) for entry in chain.map.tracks if entry.valid]
+    assert listed == [(14, 0, 32), (0, 186, 1), (0, 217, 1), (26, 186, 1), (26, 217, 1), (29, 176, 1)], listed
+    readout(chain, 2)
+    chain.write(CTRL, 0)
     return steps
 
 
@@ -839,8 +1007,71 @@ def case_tracks(rng):
         readout(chain, 4, map_words=4)
 
         assert len(set(scores)) >= 5 and (frame or scores.count(min(scores)) <= 4), (frame, min(scores), scores.count(min(scores)))
+
+    # six tracks of other classes on a cleared map, voted again in every
+    # frame; after the votes of each frame the candidate tables and limits are
+    # set so that the search is decided at the collision edge of one lane
+    chain.write(CTRL, 0)
+    steps.poll(STATUS, PHASE, 0, 20)
+    chain.write(COMMAND_REG, MAP_CLEAR)
+    chain.map.clear()
+    steps.poll(STATUS, CLEAR_BUSY, 0, 20)
+    for k in range(32):
+        chain.write(CLASS + 4 * k, (class_slope_of((k - 16) * 3) << 16) | (((k - 16) * 3) & 0x3FF))
+    chain.write(FRAME_CFG, 2)
+    chain.load_chirps(random_entries(rng, 3, {0}))
+    chain.write(TRACK_CFG, 2)
+    chain.write(CTRL, RUN | SEARCH_EN | VOTE_EN)
+    hits = track_hits(4, [(0, 0), (3, 0), (0, 3), (1, 6), (3, -3), (2, 9)])
+    for frame in range(4 * LANES):
+        kind = ("q+", "q-", "d0+", "d0-")[frame // LANES]
+        chain.frame(3000, {0: hits}, actions={1: [(0, lambda chain, lane=frame % LANES, kind=kind, flat=frame % 2 == 0:
+                                                   chain.tune_edges(lane, kind, flat))]})
+        chain.read_best()
     chain.write(CTRL, 0)
     return steps
+
+
+def edge_window(rng, dwell, seed):
+    """A window of one slot whose every bin lies within one threshold step of the threshold.
+
+    The window runs with RX_LATENCY = PATH_SAMPLES and settle = dwell - 1, so
+    the one counted output of each dwell sees only samples of its own bin.
+    Bin 0 holds a DC level whose power lies exactly on THRESHOLD * 256. The
+    other even bins lie at most 256 below it and the odd bins at most 256
+    above it, with noise, so that the rounding of the output differs from
+    bin to bin. Returns the threshold and the segments.
+    """
+    lead = WINDOW_START_SAMPLES + PATH_SAMPLES
+    per_dwell = SAMPLES_PER_OUTPUT * dwell
+    noise = window_samples([(lead + BINS * per_dwell, 1, 0, 0)], seed, lead + BINS * per_dwell)
+
+    def output(b, i, q):
+        newest = WINDOW_START_SAMPLES + PATH_SAMPLES + SAMPLES_PER_OUTPUT * (dwell * b + dwell - 1) + 3
+        line = [(signed(i + noise[newest - tap][0], 16), signed(q + noise[newest - tap][1], 16))
+                for tap in range(sense.TAPS)]
+        return sense.filter_output(line)
+
+    i0, q0 = 8 * rng.randrange(500, 700), 8 * rng.randrange(40, 120)
+    target = 4 * (i0 * i0 + q0 * q0)
+    segments = [(lead, 1, 0, 0), (per_dwell, 0, i0, q0)]
+    for b in range(1, BINS):
+        low, high = (target + 1, target + 256) if b % 2 else (target - 255, target)
+        found = None
+        while found is None:
+            i = rng.choice((1, -1)) * rng.randrange(math.isqrt(target - 3000 ** 2) // 2, math.isqrt(target - 300 ** 2) // 2)
+            level_i, noise_q = output(b, i, 0)
+            wanted = math.isqrt(max(low - level_i * level_i, 0))
+            for sign in rng.sample((1, -1), 2):
+                for q in range((sign * wanted - noise_q) // 2 - 1, (sign * wanted - noise_q) // 2 + 2):
+                    if found is None and low <= square_sum_of(output(b, i, q)) <= high:
+                        found = (i, q)
+        segments.append((per_dwell, 1) + found)
+    return target // 256, segments
+
+
+def square_sum_of(output):
+    return output[0] * output[0] + output[1] * output[1]
 
 
 def case_bins(rng):
@@ -865,6 +1096,34 @@ def case_bins(rng):
         got = {(0, b) for b in range(BINS) if chain.last_window.words[0][1] >> b & 1}
         assert got == wanted, (dwell, settle, sorted(got ^ wanted))
         chain.read_hits([0])
+
+    # every bin within one threshold step of the edge, so that an error of one
+    # unit in the counted filter output changes the slot word; RX_LATENCY puts
+    # the outputs from position 11 on inside their own bin, and one is counted
+    chain.write(RX_LATENCY, PATH_SAMPLES)
+    for dwell in (12, 13):
+        chain.write(DWELL_CFG, ((dwell - 1) << 8) | dwell)
+        seed = rng.randrange(1, 1 << 16)
+        threshold, segments = edge_window(rng, dwell, seed)
+        chain.write(THRESHOLD, threshold)
+        chain.frame(1000, {0: segments}, seeds={0: seed})
+        assert chain.last_window.words[0][1] == sum(1 << b for b in range(1, BINS, 2))
+        assert chain.last_window.energies[0] == threshold << 8
+        chain.read_hits([0])
+
+    # a loud window leaves its samples in the delay line, and the next window,
+    # without latency, must read the taps before its start as zero
+    chain.write(RX_LATENCY, PATH_SAMPLES + 22)
+    chain.write(DWELL_CFG, (1 << 8) | 3)
+    chain.write(THRESHOLD, 400000)
+    chain.level = 8000
+    chain.frame(1000, {0: {(0, b) for b in range(BINS)}})
+    chain.write(RX_LATENCY, 0)
+    chain.write(DWELL_CFG, 3)
+    chain.write(THRESHOLD, 10000)
+    chain.frame(1000, {0: set()})
+    assert chain.last_window.words[0][1] == 0
+    chain.read_hits([0])
     chain.write(CTRL, 0)
     return steps
 

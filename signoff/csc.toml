@@ -51,3 +51,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[coverage.exclude]]
+module = "csc_ahb"
+text = ["default: begin"]
+reason = "the transfer state resets to READY and is only ever given one of its five named codes, so the default arm of its case is never taken"
+
+[[coverage.exclude]]
+module = "csc_trackmap"
+text = ["bus_accept && bus_direct"]
+reason = "the registers forward only reads of the hit image and of the four map banks (regions 0 to 4) to this port and end map writes themselves, so a write or a higher region never reaches it"

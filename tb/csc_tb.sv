@@ -312,6 +312,40 @@ module csc_tb;
     end
   end
 
+  // the core reset synchronizer releases at the second clk edge after rst_n
+  // rises and rx_tready rises at the next edge, while test_mode bypasses the
+  // synchronizer. a release in the same step as a clk edge races the edge and
+  // is not judged.
+  realtime clk_edge_time;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    realtime risen;
+    int ready_edge;
+    risen = $realtime;
+    ready_edge = test_mode ? 1 : 3;
+    for (int count = 1; count <= ready_edge + 1 && rst_n && risen != clk_edge_time; count++) begin
+      @(posedge clk);
+      if (rst_n && $realtime != risen && rx_tready !== (count > ready_edge)) begin
+        fail($sformatf("rx_tready %b at clk edge %0d after the core reset release, test mode %b", rx_tready,
+                       count, test_mode));
+      end
+    end
+  end
+
+  // rx_tready is low in the cycle after each transfer and high otherwise
+  logic rx_taken;
+
+  always @(posedge clk) begin
+    if (core_judge && rst_n && rx_tready !== !rx_taken) begin
+      fail($sformatf("rx_tready %b in a cycle %s a transfer", rx_tready, rx_taken ? "after" : "not after"));
+    end
+    rx_taken <= rx_tvalid && rx_tready === 1'b1;
+  end
+
   // accesses
 
   task automatic write_ok(input logic [15:0] addr, input logic [31:0] data);
@@ -402,6 +436,7 @@ module csc_tb;
   localparam int OP_CHECK_COUNTS = 8'h12;
   localparam int OP_WAIT_SENT = 8'h15;
   localparam int OP_HAMMER = 8'h16;
+  localparam int OP_STROBE_BURST = 8'h17;
 
   task automatic load_case(input string name);
     string path;
@@ -597,6 +632,12 @@ module csc_tb;
             @(posedge clk);
           end
         end
+        OP_STROBE_BURST: begin
+          repeat (argument) begin
+            u_source.add_strobe(int'(case_words[position]), 1'b0);
+          end
+          position = position + 1;
+        end
         OP_HAMMER: begin
           int unit_wait;
           int bound;
@@ -725,6 +766,27 @@ module csc_tb;
     end
     check_read(THRESHOLD, 32'hA5C3_3C5A);
 
+    // every register keeps its value while the others are written
+    begin
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      logic [31:0] masks[$];
+      addresses = '{IRQ_ENABLE, FRAME_CFG, RX_LATENCY, DWELL_CFG, SLOTS, THRESHOLD, TRACK_CFG, BAND_LIMITS,
+                    SLOPE_LIMITS, RX_BANDWIDTH, CHIRP_ACTIVE, LFSR_SEED, CTRL};
+      values = '{32'h15, 32'hC3, 32'hB19, 32'hA2E, 32'h137, 32'h1234_5608, 32'h5D, 32'h02A1_0112, 32'h0345_0C21,
+                 32'h13A, 32'hE24, 32'hBEEF, 32'h6};
+      masks = '{32'h3F, 32'hFF, 32'hFFF, 32'hFFFF, 32'h3FF, 32'hFFFF_FFFF, 32'hFF, 32'h03FF_03FF, 32'h0FFF_0FFF,
+                32'h3FF, 32'h1FFF, 32'hFFFF, 32'h7};
+      foreach (addresses[index]) begin
+        write_ok(addresses[index], values[index]);
+      end
+      foreach (addresses[index]) begin
+        check_read(addresses[index], values[index] & masks[index]);
+      end
+      write_ok(IRQ_ENABLE, 0);
+      write_ok(CTRL, 0);
+    end
+
     // reciprocals and chirp table
     for (int index = 0; index < 256; index += 17) begin
       check_register(RECIP + 16'(4 * index), 32'hFFFF, 32'hDEAD_0000 | 32'(index * 4099));
@@ -783,6 +845,24 @@ module csc_tb;
       end
     end
 
+    // an incrementing burst is served beat by beat
+    begin
+      int ids[$];
+      for (int index = 0; index < 8; index++) begin
+        void'(u_ahb.post(OFFSET + 16'(4 * index), 1'b1, 32'(index * 1009 + 3), 3'd2, index == 0 ? 2'b10 : 2'b11));
+      end
+      for (int index = 0; index < 8; index++) begin
+        ids.push_back(u_ahb.post(OFFSET + 16'(4 * index), 1'b0, '0, 3'd2, index == 0 ? 2'b10 : 2'b11));
+      end
+      u_ahb.flush();
+      foreach (ids[index]) begin
+        result = u_ahb.result_of(ids[index]);
+        if (result.error || result.rdata !== 32'(index * 1009 + 3)) begin
+          fail($sformatf("burst read of OFFSET[%0d] gave %h", index, result.rdata));
+        end
+      end
+    end
+
     // frame start interrupt, masked and unmasked, and its clear
     write_ok(CHIRP, 32'h0200_0040);
     write_ok(CHIRP + 4, 32'h0);
@@ -829,9 +909,6 @@ module csc_tb;
       if (irq !== 1'b0) begin
         fail("irq in standby");
       end
-      if (rx_tready !== 1'b1) begin
-        fail("rx_tready low in standby");
-      end
     end
     check_read(IRQ_STATUS, 0);
     check_read(FRAME_COUNT, 0);
@@ -877,6 +954,14 @@ module csc_tb;
     traffic_on = 1'b0;
     u_source.wait_strobes();
     repeat (4000) @(posedge clk);
+  endtask
+
+  // returns in the cycle whose closing edge takes the address phase
+  task automatic wait_address_driven();
+    do begin
+      @(posedge hclk);
+      #1ps;
+    end while (!(ahb_htrans == 2'b10 && ahb_hsel && ahb_hready === 1'b1));
   endtask
 
   task automatic wait_address_taken();
@@ -998,7 +1083,7 @@ module csc_tb;
     int cycles;
     int points;
     measure_access(cycles);
-    points = 3 * cycles + 3;
+    points = 3 * cycles + 6;
     $display("core reset at %0d points over an access of %0d hclk cycles", points, cycles);
     start_traffic();
 
@@ -1010,8 +1095,11 @@ module csc_tb;
       int during;
       value_a = 32'h0000_0204 | (32'(point % 64) << 2);
 
+      // the first points fall before the address phase, so the write meets
+      // the reset while it waits for its data
+      @(negedge hclk);
       id = u_ahb.post(DWELL_CFG, 1'b1, value_a);
-      wait_address_taken();
+      wait_address_driven();
       #(point * hclk_period_ns / 3.0 * 1ns);
       assert_core_reset();
       if (point % 2 == 0) begin
@@ -1058,10 +1146,13 @@ module csc_tb;
       program_traffic();
     end
 
+    // in test mode the reset port drives the core reset directly
     stop_traffic();
+    test_mode = 1'b1;
     assert_core_reset();
     #(RESET_NS * 1ns);
     release_core_reset();
+    test_mode = 1'b0;
     wait_clear_done();
     run_case("smoke");
   endtask
@@ -1089,9 +1180,12 @@ module csc_tb;
       #(point * 1.3ns);
       rst_n = 1'b1;
       released = u_ahb.cycle;
+      // the first access waits until the ahb side trusts its view of the
+      // core, two hclk edges after the release; it may be served only when
+      // the core reset left its synchronizer before the first of them
       u_ahb.wait_for(first);
       result = u_ahb.result_of(first);
-      if (result.aborted || !result.error) begin
+      if (result.aborted || (!result.error && point * 1.3 + period_ns >= hclk_period_ns)) begin
         fail($sformatf("point %0d: first access after both resets aborted or served", point));
       end
       access_after_core_reset(point, released);
@@ -1118,6 +1212,8 @@ module csc_tb;
     started = 1'b0;
     rst_n_seen = 1'b0;
     hresetn_seen = 1'b0;
+    rx_taken = 1'b0;
+    clk_edge_time = 0.0;
     traffic_on = 1'b0;
     traffic_strobes = 0;
     core_judge = 1'b0;
@@ -1171,6 +1267,8 @@ module csc_tb;
     case (name)
       "registers": return 400;
       "standby": return 200;
+      "tracks": return 6000;
+      "backpressure": return 4000;
       default: return 2000;
     endcase
   endfunction
