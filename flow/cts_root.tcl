@@ -41,8 +41,9 @@ while { [llength $pending] > 0 } {
     }
   }
 }
-if { [llength $unit_gates] != 4 } {
-  utl::error FLW 741 "found [llength $unit_gates] of the four unit clock gates"
+# four unit gates and the register file gate
+if { [llength $unit_gates] != 5 } {
+  utl::error FLW 741 "found [llength $unit_gates] of the five clock gates below the root"
 }
 set center_x [expr { $sum_x / $flop_count }]
 set center_y [expr { $sum_y / $flop_count }]
@@ -66,9 +67,9 @@ proc place_near { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# The root buffer stands at the centre of the flop mass. It drives the four
-# unit gates and one trunk buffer for every ungated sink, so that each gate
-# sits one level below the root.
+# The root buffer stands at the centre of the flop mass. It drives the five
+# gates and one trunk buffer for every ungated sink, so that each gate sits
+# one level below the root.
 set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_root_buf]
 set trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clk_trunk_buf]
 set root_net [odb::dbNet_create $block clk_root]

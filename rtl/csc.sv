@@ -186,11 +186,33 @@ module csc #(
   logic                bus_we;
   logic [31:0]         bus_wdata;
 
+  // register clock, gated near the root beside its own enable flop
+  logic regs_clock_request;
+  logic en_regs_q;
+  logic clk_regs;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      en_regs_q <= 1'b1;
+    end else begin
+      en_regs_q <= regs_clock_request;
+    end
+  end
+
+  csc_clock_gate u_gate_regs (
+    .clk         (clk),
+    .enable      (en_regs_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_regs)
+  );
+
   csc_regs #(
     .LANES (LANES)
   ) u_regs (
     .clk                (clk),
+    .clk_regs           (clk_regs),
     .rst_n              (core_rst_n),
+    .clock_request      (regs_clock_request),
     .ahb_up_c           (ahb_up_c),
     .xreq               (xreq),
     .xaddr              (xaddr),

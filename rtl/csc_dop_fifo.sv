@@ -1,5 +1,6 @@
 module csc_dop_fifo (
   input  logic        clk,
+  input  logic        clk_write,
   input  logic        core_rst_n,
   input  logic        push,
   input  logic [41:0] record,
@@ -23,8 +24,8 @@ module csc_dop_fifo (
   assign read = count != 3'd0 && (!dop_tvalid || dop_tready);
   assign head = storage[read_pointer];
 
-  // storage
-  always_ff @(posedge clk) begin
+  // storage, on a clock that runs whenever a record can be pushed
+  always_ff @(posedge clk_write) begin
     if (write) begin
       storage[write_pointer] <= record;
     end

@@ -298,7 +298,8 @@ module csc_ramp (
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  // words and records are loaded only on issue, when the unit clock runs
+  always_ff @(posedge clk) begin
     if (syn_load) begin
       syn_word <= word;
     end
@@ -306,6 +307,7 @@ module csc_ramp (
 
   csc_dop_fifo u_dop_fifo (
     .clk        (clk_free),
+    .clk_write  (clk),
     .core_rst_n (core_rst_n),
     .push       (syn_load),
     .record     (record),

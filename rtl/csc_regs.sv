@@ -2,7 +2,9 @@ module csc_regs #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
+  input  logic                clk_regs,
   input  logic                rst_n,
+  output logic                clock_request,
   input  logic                ahb_up_c,
 
   input  logic                xreq,
@@ -208,7 +210,7 @@ module csc_regs #(
   assign irq_clear = (write_strobe & hit_scalar & (scalar_index == 5'd4)) ? cap_wdata[5:0] : 6'd0;
 
   // scalar registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_regs or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= '0;
       irq_enable <= '0;
@@ -284,31 +286,49 @@ module csc_regs #(
     end
   end
 
-  // event counters
+  // the counters run on the register clock and count each event one cycle
+  // late, because an event comes too late to open the gate for its own edge
+  logic dop_drop_q;
+  logic syn_overrun_q;
+  logic frame_start_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_count <= '0;
-      overrun_count <= '0;
-      frame_count <= '0;
+      dop_drop_q <= 1'b0;
+      syn_overrun_q <= 1'b0;
+      frame_start_q <= 1'b0;
       search_empty <= 1'b0;
     end else begin
-      if (dop_drop && (drop_count != 16'hFFFF)) begin
-        drop_count <= drop_count + 16'd1;
-      end
-      if (syn_overrun && (overrun_count != 16'hFFFF)) begin
-        overrun_count <= overrun_count + 16'd1;
-      end
-      if (frame_start) begin
-        frame_count <= frame_count + 32'd1;
-      end
+      dop_drop_q <= dop_drop;
+      syn_overrun_q <= syn_overrun;
+      frame_start_q <= frame_start;
       if (search_done) begin
         search_empty <= no_candidate;
       end
     end
   end
 
+  // event counters
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      overrun_count <= '0;
+      frame_count <= '0;
+    end else begin
+      if (dop_drop_q && (drop_count != 16'hFFFF)) begin
+        drop_count <= drop_count + 16'd1;
+      end
+      if (syn_overrun_q && (overrun_count != 16'hFFFF)) begin
+        overrun_count <= overrun_count + 16'd1;
+      end
+      if (frame_start_q) begin
+        frame_count <= frame_count + 32'd1;
+      end
+    end
+  end
+
   // candidate and class tables
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_regs or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         center_table[i] <= '0;
@@ -418,6 +438,36 @@ module csc_regs #(
     end
   end
 
+  // the register clock runs from the cycle that takes a request until the
+  // access ends, and for the edge after each counted event
+  assign clock_request = req_c || (state != IDLE) || dop_drop || syn_overrun || frame_start;
+
+  // response and unit requests
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      xrdata <= '0;
+      xerr <= 1'b0;
+      trackmap_bus_req <= 1'b0;
+      search_bus_req <= 1'b0;
+      ramp_bus_req <= 1'b0;
+    end else if (state == EXEC) begin
+      if (is_memory) begin
+        trackmap_bus_req <= in_trackmap;
+        search_bus_req <= in_recip;
+        ramp_bus_req <= in_chirp;
+      end else begin
+        xerr <= ~hit_register & ~in_trackmap;
+        xrdata <= cap_write ? 32'd0 : read_data;
+      end
+    end else if (state == BUS && bus_done) begin
+      trackmap_bus_req <= 1'b0;
+      search_bus_req <= 1'b0;
+      ramp_bus_req <= 1'b0;
+      xerr <= 1'b0;
+      xrdata <= cap_write ? 32'd0 : (({32{trackmap_bus_req}} & trackmap_bus_rdata) | ({32{search_bus_req}} & search_bus_rdata) | ({32{ramp_bus_req}} & ramp_bus_rdata));
+    end
+  end
+
   // request sequence
   assign finish = ((state == EXEC) & ~is_memory) | ((state == BUS) & bus_done);
 
@@ -425,52 +475,17 @@ module csc_regs #(
     if (!rst_n) begin
       state <= IDLE;
       xack <= 1'b0;
-      xrdata <= '0;
-      xerr <= 1'b0;
-      trackmap_bus_req <= 1'b0;
-      search_bus_req <= 1'b0;
-      ramp_bus_req <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (take) begin
-            state <= EXEC;
-          end
-        end
-
-        EXEC: begin
-          if (is_memory) begin
-            trackmap_bus_req <= in_trackmap;
-            search_bus_req <= in_recip;
-            ramp_bus_req <= in_chirp;
-            state <= BUS;
-          end else begin
-            xerr <= ~hit_register & ~in_trackmap;
-            xrdata <= cap_write ? 32'd0 : read_data;
-          end
-        end
-
-        BUS: begin
-          if (bus_done) begin
-            trackmap_bus_req <= 1'b0;
-            search_bus_req <= 1'b0;
-            ramp_bus_req <= 1'b0;
-            xerr <= 1'b0;
-            xrdata <= cap_write ? 32'd0 : (({32{trackmap_bus_req}} & trackmap_bus_rdata) | ({32{search_bus_req}} & search_bus_rdata) | ({32{ramp_bus_req}} & ramp_bus_rdata));
-          end
-        end
-
-        ACK: begin
-          if (!req_c || !ahb_up_c) begin
-            xack <= 1'b0;
-            state <= IDLE;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if (take) begin
+        state <= EXEC;
+      end
+      if (state == EXEC && is_memory) begin
+        state <= BUS;
+      end
+      if (state == ACK && (!req_c || !ahb_up_c)) begin
+        xack <= 1'b0;
+        state <= IDLE;
+      end
 
       // an access whose request fell meanwhile completes without acknowledge
       if (finish) begin

@@ -20,7 +20,7 @@ module csc_sense (
   output logic [63:0] slot_word
 );
 
-  // input port registers on the ungated clock
+  // input port registers
   // Ready drops for the cycle after each transfer, which holds the source to
   // the filter's rate of one sample in two cycles. rx_tvalid therefore passes
   // one gate on its way to the ready flop.
@@ -28,7 +28,9 @@ module csc_sense (
   logic rx_valid;
   logic ready_seen;
 
-  always_ff @(posedge clk_free) begin
+  // the sample register runs on the unit clock, which is open at the end of
+  // the window_start cycle and so takes the first sample of the window
+  always_ff @(posedge clk) begin
     rx_data <= rx_tdata;
   end
 

@@ -165,11 +165,33 @@ module csc_ahb_tb;
     assign track_t0[i*9 +: 9] = 9'(37 * i + 1);
   end
 
+  // register clock gate with its enable flop, as in the top
+  logic regs_clock_request;
+  logic regs_enable;
+  logic clk_regs;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      regs_enable <= 1'b1;
+    end else begin
+      regs_enable <= regs_clock_request;
+    end
+  end
+
+  csc_clock_gate u_gate_regs (
+    .clk         (clk),
+    .enable      (regs_enable),
+    .test_enable (1'b0),
+    .gated_clk   (clk_regs)
+  );
+
   csc_regs #(
     .LANES (LANES)
   ) u_regs (
     .clk                (clk),
+    .clk_regs           (clk_regs),
     .rst_n              (core_rst_n),
+    .clock_request      (regs_clock_request),
     .ahb_up_c           (ahb_up_c),
     .xreq               (xreq),
     .xaddr              (xaddr),
