@@ -28,10 +28,13 @@ define synthesize
 	cat $(1)/summary.txt
 endef
 
-# $(call prove_equal,WORK,NETLIST,HINTS,LANES,SCAN)
+# $(call prove_equal,WORK,NETLIST,HINTS,LANES,SCAN[,DIFFERENT])
 # the checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down; with SCAN set the
-# scan outputs leave both designs, as the chains rewire them
+# scan outputs leave both designs, as the chains rewire them; with DIFFERENT
+# set only a difference found passes, for a netlist that is broken on purpose
+# the job takes an x of the reference (a read past the end of an array) as any
+# value, as sign-off does, so the findings that name such places are printed
 define prove_equal
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -39,15 +42,18 @@ define prove_equal
 		$(if $(4),-G LANES=$(4)) $(if $(5),--remove-port scan_out) \
 		--findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 		|| { tail -20 $(1)/ref.log; exit 1; }
+	grep "^warning\|^x \|^undriven " $(1)/in/ref.found || true
 	$(if $(5),tclsh scripts/drop_ports.tcl $(DESIGN) scan_out < $(2) > $(1)/in/netlist.v,cp $(2) $(1)/in/netlist.v)
 	cp -r $(3) $(1)/in/hints
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|g' \
 		-e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 		tools/eqcheck/job.yaml.in > $(1)/job.yaml
 	work=$$(realpath $(1)) && cd $$work || exit 1; \
+		start=$$(date +%s); \
 		nice $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; \
-		[ $$status -eq 0 ] || { echo "equivalence: exit $$status in $(1)"; exit 1; }
+		echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s in $(1)"; \
+		[ $$status -eq $(if $(6),1,0) ] || { echo "equivalence: exit $(if $(6),1,0) expected"; exit 1; }
 endef
 
 # $(call four_state_run,TOP,FILES,LOG): exits non-zero on an error of the run;
