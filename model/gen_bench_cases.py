@@ -901,6 +901,27 @@ def case_backpressure(rng):
     steps.ready(True, READY_ALWAYS)
     steps.read(COUNTS, (chain.ramp.syn_overruns << 16) | chain.ramp.dop_drops)
     chain.read_irq()
+
+    # strobes two cycles apart while the synthesizer holds its ready low: the
+    # first is served, and every later one is an overrun, ignored while the
+    # one before it waits or dropped at its issue, until the count saturates.
+    # only the first chirp's word and record come out, so the burst ends the
+    # case
+    chain.write(CTRL, RUN)
+    chain.hold_syn()
+    chain.sync_ramp()
+    chirp = chain.ramp.strobe()
+    steps.expect_syn([chirp.word])
+    steps.expect_dop([chirp.record])
+    overruns = chain.ramp.syn_overruns
+    for count in (200, 0x10000):
+        steps.add(STROBE_BURST, count, 2)
+        steps.add(WAIT_STROBES)
+        overruns = min(overruns + count - (1 if count == 200 else 0), 0xFFFF)
+        steps.read(COUNTS, (overruns << 16) | chain.ramp.dop_drops)
+    steps.read(IRQ_STATUS, SYN_OVERRUN, SYN_OVERRUN | DOP_DROP)
+    chain.release_syn()
+    steps.add(WAIT_SINKS, 2000)
     chain.write(CTRL, 0)
     return steps
 
