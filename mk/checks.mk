@@ -117,10 +117,22 @@ $(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_
 # the activity of a run is kept for the bad case and for a look at it
 .PRECIOUS: $(STAGE_CHECKS)/power/%.saif
 
-$(STAGE_CHECKS)/power/%.saif: $(STAGE_CHECKS)/power/power
-	$< +test=$* +activity=$@ $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
+# Power counts from a time that the run prints to its end: full load from the
+# first strobe of the workload, standby from the end of the clear pass. The
+# activity before that time comes from a second run cut short there.
+POWER_START_workload := active_start_ns
+POWER_START_standby := standby_start_ns
+
+$(STAGE_CHECKS)/power/%.saif: $(STAGE_CHECKS)/power/power scripts/saif_window.py
+	$< +test=$* +activity=$(basename $@).whole.saif $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
 	grep -h "^FIGURE\|^BENCH" $(basename $@).log
 	grep -qx "BENCH PASS" $(basename $@).log
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "$(POWER_START_$*)" { print $$3 }' $(basename $@).log); \
+		[ -n "$$start" ] || { echo "checks: the $* run printed no FIGURE $(POWER_START_$*)"; exit 1; }; \
+		$< +test=$* +activity=$(basename $@).head.saif +activity_until_ns=$$start $(GATE_RUN_ARGS) \
+		> $(basename $@).head.log 2>&1
+	$(PYTHON) -B scripts/saif_window.py --whole $(basename $@).whole.saif --head $(basename $@).head.saif --out $@
+	rm $(basename $@).whole.saif $(basename $@).head.saif
 
 # $(call power_report,SAIF,REPORT)
 define power_report
@@ -136,8 +148,11 @@ $(STAGE_CHECKS)/power/%.json: $(STAGE_CHECKS)/power/%.saif scripts/power_report.
 check-standby: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.json
 	$(PYTHON) -B scripts/check_standby.py --full $< --standby $(word 2,$^) --max-percent $(STANDBY_MAX_PERCENT)
 
-# ten times the standby activity must fail
+# ten times the standby activity must fail, and so must a window of no length
 check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/standby.saif
+	! $(PYTHON) -B scripts/saif_window.py --whole $(word 2,$^) --head $(word 2,$^) \
+		--out $(STAGE_CHECKS)/power/standby_empty.saif > $(STAGE_CHECKS)/power/standby_empty.txt
+	grep -q "^FAIL activity window" $(STAGE_CHECKS)/power/standby_empty.txt
 	sed -f tests/cases/standby_busy.sed $(word 2,$^) > $(STAGE_CHECKS)/power/standby_busy.saif
 	$(call power_report,$(STAGE_CHECKS)/power/standby_busy.saif,$(STAGE_CHECKS)/power/standby_busy.json)
 	! $(PYTHON) -B scripts/check_standby.py --full $< --standby $(STAGE_CHECKS)/power/standby_busy.json \

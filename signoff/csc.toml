@@ -39,6 +39,7 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "active_start_ns"
 
 [decks]
 extra_rules = false

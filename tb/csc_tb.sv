@@ -226,10 +226,25 @@ module csc_tb;
 
   localparam int STROBE_TO_WORD_LIMIT = 6;
 
+  // power is taken from the first strobe of the workload, and in standby
+  // from the end of the clear pass after reset, to the end of the run
+  realtime first_strobe_time = 0.0;
+  realtime standby_start_time = 0.0;
+
+  always @(posedge clk) begin
+    if (syn_strobe === 1'b1 && first_strobe_time == 0.0) begin
+      first_strobe_time = $realtime;
+    end
+  end
+
   task automatic finish_run();
     int total;
     if (test == "workload") begin
       $display("FIGURE strobe_to_word_cycles %0d", u_syn.longest_latency);
+      $display("FIGURE active_start_ns %0d", longint'(first_strobe_time));
+    end
+    if (test == "standby") begin
+      $display("FIGURE standby_start_ns %0d", longint'(standby_start_time));
     end
     if (u_syn.longest_latency > STROBE_TO_WORD_LIMIT) begin
       fail($sformatf("a word came %0d cycles after its strobe", u_syn.longest_latency));
@@ -895,6 +910,7 @@ module csc_tb;
 
   task automatic test_standby();
     logic [31:0] data;
+    standby_start_time = $realtime;
     u_syn.quiet = 1'b1;
     u_dop.quiet = 1'b1;
     write_ok(CTRL, 32'h6);
