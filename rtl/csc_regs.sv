@@ -438,9 +438,9 @@ module csc_regs #(
     end
   end
 
-  // the register clock runs from the cycle that takes a request until the
-  // access ends, and for the edge after each counted event
-  assign clock_request = req_c || (state != IDLE) || dop_drop || syn_overrun || frame_start;
+  // the register clock passes the edges that end EXEC and BUS, and the edge
+  // after each counted event
+  assign clock_request = take || (state == EXEC) || (state == BUS) || dop_drop || syn_overrun || frame_start;
 
   // response and unit requests
   always_ff @(posedge clk_regs or negedge rst_n) begin
