@@ -197,7 +197,7 @@ The gap begins when the frame's last chirp starts. Once no window is open and no
 Sensing filter
 --------------
 
-The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_`` port registers and ``rx_tready`` run on the ungated core clock. ``rx_tready`` is low for the cycle after each transfer, which limits the source to one sample every two cycles, the rate at which the multiply-accumulate takes them. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that the enables of the delay line start at flops of the gated clock and can become clock gates.
+The sensing filter takes the I/Q samples of one receive channel, filters and decimates them by 4 with a 48-tap linear-phase low-pass filter, and sums the squared magnitude of the decimated outputs over each dwell. A dwell whose energy exceeds the threshold sets its bin's bit in the slot word, and the slot word goes to the track map once 64 dwells are done. The ``rx_tvalid`` register and ``rx_tready`` run on the ungated core clock. The ``rx_tdata`` register runs on the unit clock, which is open at the end of the ``window_start`` cycle, so it takes every sample that a window counts and stops between windows. ``rx_tready`` is low for the cycle after each transfer, which limits the source to one sample every two cycles, the rate at which the multiply-accumulate takes them. The rest of the unit runs on its gated clock, which frame control opens from the cycle of ``window_start`` until ``window_busy`` falls. The sample and its valid flag are registered once more on the gated clock in the cycle after the transfer, so that the enables of the delay line start at flops of the gated clock and can become clock gates.
 
 Sample counting
 ~~~~~~~~~~~~~~~
@@ -566,7 +566,7 @@ Ramp sequencer
 
 The ramp sequencer plays the active chirp table through the synthesizer. For each accepted ``syn_strobe`` it reads one entry from the active table, combines it with the candidate in force, and issues a 64-bit synthesizer word on ``syn_`` and a 64-bit record on ``dop_``. The start phase of each chirp is accumulated from the chirps before it in the frame, and the word needs no multiply after its strobe. ``u_chirp0`` and ``u_chirp1`` alternate as active and shadow table. Software loads the shadow table over the bus and requests a swap, which takes effect at the next frame start.
 
-The strobe register, the pending-event flags, both output stages, the Doppler FIFO and the event pulses run on the ungated core clock, because a strobe and the ready inputs can arrive at any time. The tables, the sequencer state, the candidate in force, the jitter LFSR, the phase accumulator and the bus port run on the gated unit clock, which stops between chirps.
+The strobe register, the pending-event flags, the valid flags of both output stages, the pointers and output register of the Doppler FIFO and the event pulses run on the ungated core clock, because a strobe and the ready inputs can arrive at any time. ``syn_word`` and the FIFO storage are loaded only when a chirp is issued, which happens on an edge of the unit clock, so they run on that clock as well. The tables, the sequencer state, the candidate in force, the jitter LFSR, the phase accumulator and the bus port run on the gated unit clock, which stops between chirps.
 
 Word and record contents
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,7 +726,9 @@ Each enable is the D input of a flop beside its gate. A D input that is high in 
 
 The enable flops reset to 1, so the unit clocks run while the core reset is asserted and the gates follow their enables from the second edge after the release. The flops behind a gate are then clocked while their reset is low, which a two-state simulation that starts with the reset already low needs because it sees no reset edge.
 
-The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the ramp sequencer's free-running stages and the clock tree above the gates toggle.
+The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the request synchronizer, sequence and interrupt flags of the registers, the ramp sequencer's strobe register and valid flags, and the clock tree above the gates toggle.
+
+The register file has a gate of its own, ``u_gate_regs``, one level below the root beside the unit gates, with its enable flop beside it. The flop resets to 1 like the others and takes ``clock_request`` of ``csc_regs`` directly, not through frame control. That signal is high in the cycle in which a request is taken, in the EXEC and BUS states of the access, and in the cycle of each ``dop_drop``, ``syn_overrun`` and ``frame_start`` pulse. The gate therefore passes the edges that end EXEC and BUS, and stays shut while the acknowledge waits for the request to fall. The configuration registers, the tables, the event counters, the response and the unit bus requests run on the register clock. The request synchronizer, the sequence state, the acknowledge, the payload capture, the command pulses and the interrupt status stay on the ungated clock, because a request or an event can arrive in any cycle. The payload capture is loaded in the cycle in which the request is first seen, one cycle too early for the gate. A counted pulse is likewise known too late to open the gate for its own edge, so each counter counts a registered copy of its pulse, one cycle late.
 
 Bus and registers
 -----------------
@@ -788,7 +790,7 @@ Register access and events
 
 A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Each write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
 
-Each ``IRQ_STATUS`` bit is set by a one-cycle pulse from its unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
+Each ``IRQ_STATUS`` bit is set by a one-cycle pulse from its unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse, one cycle after it. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
 
 Clocks
 ------
@@ -814,9 +816,11 @@ The two clocks are asynchronous. Setup uncertainty is 3% of each period (0.261 n
 
 The only crossings are the four-phase request and acknowledge handshake with its held address, write data, read data and response, the interrupt level, and each domain's view of the other's reset. Each crossing ends in a two-flop synchronizer or is read only once a synchronized level qualifies it, and is bounded by ``set_max_delay`` of 8 ns with its hold check removed. No clock groups are used.
 
-The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
+The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer and the gate of the register file sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
 In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
+
+Full load is the engine at work: listen windows with voting, the peak pass and the search in each gap, and chirps issued. It is measured on the workload run of the testbench from its first chirp strobe (the figure ``active_start_ns`` that the run prints) to its end, which takes in three frames with their gaps and readouts and leaves out reset, the clear pass and the programming before the first frame. Standby is measured on the standby run from the end of the clear pass after reset (``standby_start_ns``) to its end, while the bus reads two registers every 200 cycles. Both figures take the run's activity on the netlist, the layout's parasitics and the typical corner, and count the standard cells without the macros. The power of sign-off uses the same interval of the workload run.
 
 Resets
 ------
