@@ -917,6 +917,9 @@ def case_backpressure(rng):
     for count in (200, 0x10000):
         steps.add(STROBE_BURST, count, 2)
         steps.add(WAIT_STROBES)
+        # the last strobe taken is dropped only at its issue, up to 31 cycles
+        # after it, behind the phase computation of the word before
+        steps.add(WAIT, 64)
         overruns = min(overruns + count - (1 if count == 200 else 0), 0xFFFF)
         steps.read(COUNTS, (overruns << 16) | chain.ramp.dop_drops)
     steps.read(IRQ_STATUS, SYN_OVERRUN, SYN_OVERRUN | DOP_DROP)

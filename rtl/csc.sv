@@ -165,7 +165,7 @@ module csc #(
   logic [LANES*5-1:0]  track_class;
   logic [LANES*9-1:0]  track_t0;
   logic                dop_drop;
-  logic                syn_overrun;
+  logic [1:0]          syn_overrun;
   logic                search_overrun;
   logic                search_done;
   logic                frame_start;

@@ -39,7 +39,7 @@ module csc_ramp (
   output logic         chirp_listen,
   output logic         window_start,
   output logic         window_start_next,
-  output logic         syn_overrun,
+  output logic [1:0]   syn_overrun,
   output logic         dop_drop,
   output logic         active_table,
   output logic         swap_pending,
@@ -327,12 +327,12 @@ module csc_ramp (
       chirp_index <= '0;
       chirp_listen <= 1'b0;
       window_start <= 1'b0;
-      syn_overrun <= 1'b0;
+      syn_overrun <= '0;
     end else begin
       frame_start <= frame_now;
       chirp_start <= issue;
       window_start <= window_start_next;
-      syn_overrun <= early || word_drop;
+      syn_overrun <= {early && word_drop, early ^ word_drop};
       if (issue) begin
         chirp_index <= index;
         chirp_listen <= entry[24];

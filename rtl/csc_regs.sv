@@ -63,7 +63,7 @@ module csc_regs #(
   input  logic [LANES*9-1:0]  track_t0,
 
   input  logic                dop_drop,
-  input  logic                syn_overrun,
+  input  logic [1:0]          syn_overrun,
   input  logic                search_overrun,
   input  logic                search_done,
   input  logic                no_candidate,
@@ -206,7 +206,7 @@ module csc_regs #(
 
   assign write_strobe = (state == EXEC) & cap_write;
 
-  assign irq_events = {frame_start, search_done & no_candidate, search_done, search_overrun, syn_overrun, dop_drop};
+  assign irq_events = {frame_start, search_done & no_candidate, search_done, search_overrun, |syn_overrun, dop_drop};
   assign irq_clear = (write_strobe & hit_scalar & (scalar_index == 5'd4)) ? cap_wdata[5:0] : 6'd0;
 
   // scalar registers
@@ -289,13 +289,13 @@ module csc_regs #(
   // the counters run on the register clock and count each event one cycle
   // late, because an event comes too late to open the gate for its own edge
   logic dop_drop_q;
-  logic syn_overrun_q;
+  logic [1:0] syn_overrun_q;
   logic frame_start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dop_drop_q <= 1'b0;
-      syn_overrun_q <= 1'b0;
+      syn_overrun_q <= '0;
       frame_start_q <= 1'b0;
       search_empty <= 1'b0;
     end else begin
@@ -318,8 +318,11 @@ module csc_regs #(
       if (dop_drop_q && (drop_count != 16'hFFFF)) begin
         drop_count <= drop_count + 16'd1;
       end
-      if (syn_overrun_q && (overrun_count != 16'hFFFF)) begin
-        overrun_count <= overrun_count + 16'd1;
+      // two overruns can meet in one cycle: an early strobe and a dropped word
+      if (overrun_count > 16'hFFFF - 16'(syn_overrun_q)) begin
+        overrun_count <= 16'hFFFF;
+      end else begin
+        overrun_count <= overrun_count + 16'(syn_overrun_q);
       end
       if (frame_start_q) begin
         frame_count <= frame_count + 32'd1;
@@ -440,7 +443,7 @@ module csc_regs #(
 
   // the register clock passes the edges that end EXEC and BUS, and the edge
   // after each counted event
-  assign clock_request = take || (state == EXEC) || (state == BUS) || dop_drop || syn_overrun || frame_start;
+  assign clock_request = take || (state == EXEC) || (state == BUS) || dop_drop || (|syn_overrun) || frame_start;
 
   // response and unit requests
   always_ff @(posedge clk_regs or negedge rst_n) begin

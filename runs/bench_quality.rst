@@ -165,6 +165,8 @@ The backpressure run now fails, and stays in ``tb/pending`` until the RTL is fix
 
 After the first burst of 200 strobes, 191 of the 199 overruns were counted, and after 65,536 more the count stood at 0xF7EC instead of the saturated 0xFFFF. A probe in a separate build counted 65,736 overrun events in the run, 2,267 of them in the same cycle as another. This needs strobes closer than the minimum spacing of 29 cycles. Both simulators give the same counts. While the run fails, sign-off cannot judge coverage and mutants, and those two checks are listed in ``tb/pending`` with the figures above.
 
+The sequencer now passes the number of overruns of a cycle (0, 1 or 2) to the registers, which add it to ``COUNTS`` and saturate at 0xFFFF. The bench then showed a second, smaller miss (199 of 200) that was its own: it read ``COUNTS`` right after the last strobe of the burst, while the last strobe taken is dropped only at its issue, up to 31 cycles later. The case now waits 64 cycles before the read. All twelve runs pass, and ``tb/pending`` is removed.
+
 Not checked
 -----------
 

@@ -246,7 +246,7 @@ module csc_ahb_tb;
     .track_class        (track_class),
     .track_t0           (track_t0),
     .dop_drop           (events[0]),
-    .syn_overrun        (events[1]),
+    .syn_overrun        ({1'b0, events[1]}),
     .search_overrun     (events[2]),
     .search_done        (events[3] | collide_pulse),
     .no_candidate       (no_candidate),

@@ -61,7 +61,7 @@ module csc_ramp_tb;
   logic         chirp_listen;
   logic         window_start;
   logic         window_start_next;
-  logic         syn_overrun;
+  logic [1:0]   syn_overrun;
   logic         dop_drop;
   logic         active_table;
   logic         swap_pending;
@@ -168,8 +168,8 @@ module csc_ramp_tb;
       end
       record_count++;
     end
-    if (syn_overrun) begin
-      overrun_count++;
+    if (syn_overrun != 0) begin
+      overrun_count += int'(syn_overrun);
     end
     if (dop_drop) begin
       drop_count++;
