@@ -52,18 +52,29 @@ set_output_delay {*}$fabric -max 6.3 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # test ports, 30% of the period of the clock at their end of the chain
-# every chain starts in clk, and chains 6 and 7 end in hclk flops because the
-# chains are cut into bands from the south and the bus side lies under the
-# north edge
+# every chain starts in clk, and the stitch puts the smaller clock group last,
+# so a chain that holds hclk flops ends in one; the tie cells that stand for
+# the chains before stitching count as clk
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core -max 2.61 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set fabric_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
+set core_scan_outputs {}
+set fabric_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  set last [lmap cell [get_fanin -to $port -flat -startpoints_only -only_cells] { get_full_name $cell }]
+  if { [llength $last] == 1 && [lindex $last 0] in $fabric_flops } {
+    lappend fabric_scan_outputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
 set_output_delay {*}$core -max 2.61 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_output_delay {*}$fabric -max 3.75 $fabric_scan_outputs
-set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
+if { [llength $fabric_scan_outputs] } {
+  set_output_delay {*}$fabric -max 3.75 $fabric_scan_outputs
+  set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
+}
 
 # scan lockup latches
 set lockups [get_cells -filter {ref_name == sg13g2_dllrq_1} scan_lockup_*]
