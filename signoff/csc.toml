@@ -6,7 +6,7 @@ patience = 4
 layout = "build/csc"
 
 [files]
-synth = "build/csc/synth.v"
+synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
