@@ -100,4 +100,4 @@ Of the 1.25 mW that remain, the ungated core tree takes 0.63 mW in 44 buffers, o
 Not checked
 -----------
 
-The change was not taken through routing here, so the routed ratio is still to be measured. Over the whole run the older tree's full load was 11.5 mW at the tree stage and 10.4 mW routed, so the two stages differ by about a tenth. The margin of 2.4 points rests mostly on the ungated tree, which the tree builder sizes. The bench's backpressure run fails on the current bench with and without these changes, because coincident overruns share one pulse in the ramp sequencer. Every other run of the twelve passes, and so do the unit benches.
+The change was not taken through routing here, so the routed ratio is still to be measured. Over the whole run the older tree's full load was 11.5 mW at the tree stage and 10.4 mW routed, so the two stages differ by about a tenth. The margin of 2.4 points rests mostly on the ungated tree, which the tree builder sizes. With f25b5dc, which also counts coincident strobe overruns, all twelve bench runs and the unit benches pass. The routed layout of the older tree was taken apart by kind only, and the tree-stage figures rest on estimated wires.
