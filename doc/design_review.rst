@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,18 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - serious
      - Every qualifying class of a word is offered. The list takes two offers a cycle and the pass pauses while offers wait. The worst-case pause is part of the gap budget.
      - model tests ``test_trackmap``; bench run ``test=peaks`` (two classes peaking in one bank word)
+   * - 15
+     - Standby power. The register file's 1,384 flops sat behind 265 gates that synthesis inferred on the ungated clock, so in standby those gates and the 409 buffers that balanced them toggled every cycle: 40.0% of full load on a routed layout, against 15%.
+     - serious
+     - The register file gets a fifth gate beside the root with its own enable flop, raised one cycle ahead by a taken bus request or a counted event, and opened only for the edges that end an access. Event counters count one cycle after their pulse. The synthesizer word, the Doppler FIFO storage and the sample register move behind their unit gates.
+     - standby check ``check-standby`` (run record ``runs/standby_power.rst``); bench runs ``test=registers`` and ``test=backpressure``
+   * - 16
+     - A receive source faster than one sample every two cycles corrupts the filter's delay line without any sign at the port.
+     - minor
+     - ``rx_tready`` falls for the cycle after every transfer, so the port enforces the rate. ``rx_tvalid`` then passes one gate before its flop, a third exception to the rule of no logic at the pins, inside its 4.9 ns budget.
+     - sense unit bench (back-to-back offers); bench check of ``rx_tready`` in every cycle; port timing at sign-off
+   * - 17
+     - Two strobe overruns in one cycle (a strobe ignored while the previous one waits, and a word dropped at its issue) raised one event, so ``COUNTS`` fell short of the interface's count.
+     - minor
+     - The sequencer passes the number of overruns of a cycle, and the register adds it with saturation.
+     - bench run ``test=backpressure`` (strobes two cycles apart, count checked exactly and at saturation)
