@@ -18,7 +18,7 @@ handoff: $(FLOW_BUILD)/final.gds
 	ls -l $(HANDOFF_DIR)
 
 # the whole sign-off from a clean checkout: layout, the command and the own checks
-signoff: layout handoff
+signoff: synth layout handoff
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
 		$(MAKE) --no-print-directory own-checks; checks=$$?; \
 		[ $$status -eq 0 ] && [ $$checks -eq 0 ]
