@@ -155,7 +155,8 @@ module csc_search #(
   logic [7:0]  recip_addr;
   logic [15:0] recip_rdata;
 
-  assign load_class = lane_class[load_lane];
+  // the lane counter runs one past the last lane when the load ends
+  assign load_class = ({1'b0, load_lane} < (LANE_BITS + 1)'(LANES)) ? lane_class[load_lane] : 5'd0;
   assign bus_issue = bus_req && !bus_pending && !load_active;
   assign recip_en = load_active || bus_issue;
   assign recip_we = !load_active && bus_we;
