@@ -75,9 +75,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # fabric reset into the core's view of it
-# the view's synchronizer takes the port as an asynchronous input in every
-# mode, so its path keeps the bound of a crossing instead of a hold check
-# against the core clock's tree
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-# asynchronous to the core clock, so no hold check
+# the view's synchronizer takes the port as an asynchronous input, so the
+# path keeps its setup check at the shift period but no hold check against
+# the core clock's tree
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
