@@ -818,6 +818,8 @@ The only crossings are the four-phase request and acknowledge handshake with its
 
 The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer and the gate of the register file sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
+The flow places the root buffer at the centre of the placed flops of ``clk``, moves the unit gates and the register file's gate, with their enable flops, beside it, and hangs every ungated sink from one trunk buffer next to the root. The tree builder then balances the branches behind the gates against the trunk, in clusters of at most 8 sinks for the kit's fanout limit, and bounds the skew at 0.4 ns, which leaves 0.2 ns for routing. It spends no skew on data paths. ``hclk`` gets a tree of its own from its pin. Shift mode runs both clocks in phase, so the crossings between them meet hold checks there, and the tree stage repairs hold in the functional and shift modes together. In the routed layout of Route 4 the core clock reaches its registers and macros between 1.19 and 1.64 ns at the slow corner, a skew of 0.44 ns, and the fabric tree adds 0.62 ns at the tree stage.
+
 In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
 
 Full load is the engine at work: listen windows with voting, the peak pass and the search in each gap, and chirps issued. It is measured on the workload run of the testbench from its first chirp strobe (the figure ``active_start_ns`` that the run prints) to its end, which takes in three frames with their gaps and readouts and leaves out reset, the clear pass and the programming before the first frame. Standby is measured on the standby run from the end of the clear pass after reset (``standby_start_ns``) to its end, while the bus reads two registers every 200 cycles. Both figures take the run's activity on the netlist, the layout's parasitics and the typical corner, and count the standard cells without the macros. The power of sign-off uses the same interval of the workload run.
@@ -1098,15 +1100,22 @@ Signals route on Metal1 to Metal5. The grid is made of Metal1 rails along the ro
    * - TopMetal1 straps
      - 2.2
      - 151.2
-     - one VDD and one VSS a pitch, 75.6 um apart
+     - one VDD and one VSS a pitch, 75.6 um apart, VSS first at 18 um from the core edge
+     - block pins
+   * - TopMetal1 edge straps
+     - 2.2
+     - one at an edge
+     - a net whose outermost strap stands over half a pitch from that core edge
      - block pins
 
 The core Metal5 straps lie midway between two rails and may be no wider than 1.2 um. A wider strap covers the via stacks that join the rails beside it to TopMetal1, and the grid then leaves those rails unconnected. The SRAM straps start 7.0 um into each macro, which keeps them clear of the ends of the ``VDD!`` and ``VDDARRAY!`` pins in both orientations.
 
+A rail takes its current only where a strap of its net crosses it. Between two straps of its net it is fed from both ends, but beyond the outermost strap it hangs from one side. The grid script therefore measures the core width and adds a strap 6 um inside each core edge for a net whose outermost regular strap stands more than half a pitch from that edge, so that no rail end is longer than half a pitch. In the six-lane floorplan the VDD straps start 93.6 um from the west edge and end 97.4 um from the east edge, and VDD gets a strap at each edge. The outermost VSS straps stand 18 and 22 um from the edges and need none.
+
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the block's TopMetal1 pins. The power figures below are estimates from the placed netlist at a toggle rate of 20% on every net, typical corner, before the clock tree. They are to be replaced by the power of the workload run.
+The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the block's TopMetal1 pins. The grid is sized for the full-load budget below. The first three figures are estimates from the placed netlist at a toggle rate of 20% on every net, typical corner, before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -1129,17 +1138,66 @@ The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the bloc
    * - current density over the 1,921,637 um2 free area
      - 30 mA/mm2
 
-A VDD rail runs every 7.56 um and carries ``j = 30 mA/mm2 x 7.56 um = 0.23 uA/um``. A 0.44 um Metal1 rail (0.135 ohm per square) has ``r = 0.31 ohm/um``. Fed from both ends of a span ``L`` between two VDD straps, its largest drop is
+The resistances are the kit's. A 0.44 um Metal1 rail (0.135 ohm per square) has ``r = 0.31 ohm/um``. The via stack at each crossing of a rail and a TopMetal1 strap holds five cuts on each of Via1 to Via4 (20 ohm a cut) and two TopVia1 cuts (4 ohm a cut), about 18 ohm in all. A VDD rail runs every 7.56 um and carries ``j = 30 mA/mm2 x 7.56 um = 0.23 uA/um`` at the mean density. For a span ``L = 151.2 um`` between two straps of its net:
 
 .. code-block:: text
 
-   V = r j L^2 / 8 = 0.31 x 0.23e-6 x 151.2^2 / 8 = 0.2 mV
+   rail, fed from both ends       V = r j L^2 / 8      = 0.31 x 0.23e-6 x 151.2^2 / 8  = 0.2 mV
+   via stack, carrying j L        V = 18 x 0.23e-6 x 151.2                          = 0.6 mV
+   rail end of length S, one side V = r j S^2 / 2,  which equals the span's drop at S = L / 2
 
-Each via stack carries ``j L = 34 uA``, which adds well under 1 mV. Fed at the north and south ends alone, a 2.2 um TopMetal1 strap (0.021 ohm per square) that serves 151.2 um of width would drop 10 mV at mid-height (0.8%), so the top level feeds the straps along their length. An SRAM draws its current through the Metal5 straps above it. At 8 mW, well above the estimate's 4.85 mW, 6.7 mA shared by the eleven VDD straps across a 512x64 macro drops 0.1 mV between two TopMetal1 straps, and 0.3 mV where the two or three straps over the 38.8 um of ``VDD!`` pins carry the periphery's current alone.
+The drop scales with the local current density, and the mean hides most of it. The sensing filter in the west strip and the clock buffers draw several times the mean, and there the stack and the rail span give the worst points. A rail end longer than half a pitch adds its own drop on top, which is why the edge straps exist.
 
-The drop is therefore far below the limit at these pitches, and the TopMetal1 pitch is set by routing instead. At each rail a via stack blocks the Metal2 and Metal4 tracks under its 2.2 um strap. A pitch of 151.2 um costs 2.9% of the vertical tracks, against 5.8% at 75.6 um, and still crosses each macro with at least one strap of each net, the narrowest macro being ``u_recip`` at 236.8 um.
+The grid was analysed on the routed layouts, fed over the TopMetal1 straps, with the power that each row names. The timer's default activity gives about 91 mW at the typical corner, close to the full-load budget. The sign-off run uses the activity of the bench's workload.
 
-The grid analysis of the placed design, fed at the TopMetal1 pins at the estimated power, gives an average drop of 1.0 mV on VDD and 0.7 mV on VSS. Its worst points, 107 mV on VDD and 57 mV on VSS, lie at the unit clock gates of the track map and the search, each of which drives its whole gated clock net (about a thousand clock pins) from one cell before the clock tree is built. Those points exceed the limit, and the figure is to be taken again once the tree is built. Both nets pass the connectivity check.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 12 28
+
+   * - Layout and activity
+     - Power
+     - VDD
+     - VSS
+     - Worst point
+   * - placed, before the tree, 20% toggle (Placement trials)
+     - 79.3 mW
+     - 107 mV
+     - 57 mV
+     - unit clock gates, each driving a thousand clock pins
+   * - Route 1, 20% toggle
+     - 109 mW
+     - 13.9 mV
+     - 13.8 mV
+     - clock buffers of the ramp sequencer's gated tree
+   * - Route 2, default activity
+     - 90.2 mW
+     - 33.8 mV
+     - 22.2 mV
+     - VDD rail ends beyond the outermost straps, west and east edges
+   * - Route 3, default activity
+     - 90.9 mW
+     - 16.9 mV
+     - 28.0 mV
+     - VSS span in the west strip, 60 um from the nearest strap
+   * - Route 4, default activity
+     - 111 mW
+     - 20.6 mV
+     - 21.7 mV
+     - bus and register rows under the north edge
+   * - Route 1, sign-off workload
+     - 15.6 mW
+     - 0.78 mV
+     - 0.82 mV
+     - not given by the sign-off run
+   * - Route 4, sign-off workload
+     - 13.2 mW
+     - 0.93 mV
+     - 1.02 mV
+     - not given by the sign-off run
+
+The pre-tree figures came from single clock gates that drove whole gated nets, and the tree removed them. The edge straps took the VDD worst point from 33.8 to 16.9 mV. The worst point of Route 3, 28.0 mV (2.3%), lies in the sensing filter's rows and scales to about 31 mV at the 100 mW budget. The netlist of Route 4, with the register file behind its own gate, draws 111 mW at the same activity and drops at most 21.7 mV (1.8%). Both lie within the limit. The TopMetal1 pitch is therefore set by routing. At each rail a via stack blocks the Metal2 and Metal4 tracks under its 2.2 um strap. A pitch of 151.2 um costs 2.9% of the vertical tracks, against 5.8% at 75.6 um, which would roughly halve the stack drop and quarter the span drop, and it still crosses each macro with at least one strap of each net, the narrowest macro being ``u_recip`` at 236.8 um.
+
+Fed at the north and south ends alone, a 2.2 um TopMetal1 strap (0.021 ohm per square) that serves 151.2 um of width would drop 10 mV at mid-height (0.8%), so the top level feeds the straps along their length. An SRAM draws its current through the Metal5 straps above it. At 8 mW, well above the estimate's 4.85 mW, 6.7 mA shared by the eleven VDD straps across a 512x64 macro drops 0.1 mV between two TopMetal1 straps, and 0.3 mV where the two or three straps over the 38.8 um of ``VDD!`` pins carry the periphery's current alone.
 
 Timing budget
 -------------

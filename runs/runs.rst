@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file. The slack columns are at the slow corner. A dash marks a figure that the run did not produce. The area of the trials is their cell area, and that of the routed runs the flow's design area, cells and macros together, on a core of 2,660,778 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 10 12 12 8 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - Trial synthesis, 6 lanes
+     - 49dffc9
+     - synthesis
+     - -1.40
+     - -173.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - 716,093
+   * - Placement trials, last
+     - 3a78398
+     - placement, trial route
+     - +0.77 functional
+     - ``-``
+     - ``-``
+     - 32
+     - ``-``
+     - 50.8% of free area
+   * - Route 1
+     - c7271aa
+     - GDS, whole sign-off
+     - -3.62 (shift-only path)
+     - -7.11
+     - -2.12 (shift)
+     - 67, all with free tracks
+     - 1
+     - 1,858,465
+   * - Route 2
+     - a328e22
+     - GDS, slack sign-off
+     - -2.06 (shift-only path)
+     - -4.02
+     - -0.40 (shift)
+     - 59, all with free tracks
+     - ``-``
+     - 1,846,381
+   * - Route 3, last layout
+     - f050b87
+     - GDS, sign-off stopped after timing
+     - +0.50
+     - 0
+     - -0.91 (shift)
+     - 799, all with free tracks
+     - 0 on its first layout
+     - 1,841,109
+   * - Route 4
+     - c1e66ab
+     - GDS, whole sign-off
+     - -6.03 (scan output), +0.27 registers
+     - -6.03
+     - -1.16 (shift)
+     - 62, all with free tracks
+     - 0
+     - 1,842,774
