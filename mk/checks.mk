@@ -185,7 +185,9 @@ check-clock: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
 
-# one register four delay cells late must fail on skew
+# one register four delay cells late must fail on skew; the cells go into
+# the tree stage's database, since on a routed one they would sit on wires
+check-clock-bad: CHECK_LAYOUT = $(FLOW_BUILD)/$(word 1,$(stage_cts))
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
