@@ -7,10 +7,4 @@ source $::env(CSC_SDC_FILE)
 read_sdc -mode shift $::env(CSC_SHIFT_SDC_FILE)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-
-# The fabric reset reaches the core synchronizer within an 8 ns bound in
-# functional mode, 6.3 ns of it outside the block. Hold padding on that path
-# for shift mode would break the bound, so the repairs leave it alone.
-set_mode shift
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 set_mode func
