@@ -70,3 +70,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 62, all with free tracks
      - 0
      - 1,842,774
+   * - Sign-off 1
+     - 1a12df8 (layout), 25cc906 (run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.090
+     - 0
+     - +0.046
+     - 698, all with free tracks
+     - 0
+     - 923,595 cells
