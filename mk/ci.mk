@@ -4,9 +4,9 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
 .PHONY: ci-function ci-place ci-eqcheck ci-early flow-gate flow-gate-bad
 
-# mutants from the first passing bench on, coverage from RTL freeze on
+# mutants from the first passing bench on, coverage since the RTL freeze
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-place: synth place flow-gate
 
