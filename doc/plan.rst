@@ -903,21 +903,21 @@ The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the di
    :widths: 50 50
 
    * - Quantity
-     - Current netlist
+     - Netlist of the RTL freeze (1a12df8)
    * - flops, all counted as scan flops
-     - 8,143
+     - 7,613
    * - cell area ``S``
-     - 960,491 um2
+     - 872,070 um2
    * - macro area ``M``
      - 920,339 um2
    * - die
-     - 2,091.36 x 1,394.82 um
+     - 2,026.08 x 1,349.46 um
    * - core
-     - 2,071.20 x 1,372.14 um
+     - 2,005.92 x 1,326.78 um
    * - free area
-     - 1,921,637 um2
+     - 1,741,076 um2
    * - starting utilization
-     - 50.0%
+     - 50.1%
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -943,7 +943,7 @@ The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the di
 Macros
 ~~~~~~
 
-The five 512x64 macros stack into one column, 784.48 um wide and 956.7 um high without its channels. Each of the three channels is ``(H - 956.7) / 3`` high for a core height ``H``, here 138.48 um, and must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
+The five 512x64 macros stack into one column, 784.48 um wide and 956.7 um high without its channels. Each of the three channels is ``(H - 956.7) / 3`` high for a core height ``H``, here 123.36 um, and must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
 
 The west strip holds the sensing filter. Its width is the filter's share of the cell area (27% in the trial synthesis by unit) applied to the free area over the core height, here 378 um, and the column starts there on the site grid. The lane field lies east of the column at mid-height, the ramp sequencer and the chirp tables in the south-east, and the AHB slave and the registers under the north edge.
 
@@ -998,7 +998,7 @@ No rows lie within 4 um of a macro. During global placement the channels carry p
 East strip
 ~~~~~~~~~~
 
-The late change cedes a full-height east strip of 9% of the free area, here 126.04 um wide. Every macro, and every north and south pin, ends at least 20 um west of it, at x 1,935.24 um or less, so that the narrow revision keeps them in place. The utilization of the narrower block rises to 0.50 / 0.91, about 55%. The east pins keep their order and spacing on the new edge.
+The late change cedes a full-height east strip of 9% of the free area, here 118.10 um wide. Every macro, and every north and south pin, ends at least 20 um west of it, at x 1,877.90 um or less, so that the narrow revision keeps them in place. The utilization of the narrower block rises to 0.50 / 0.91, about 55%. The east pins keep their order and spacing on the new edge.
 
 Pins
 ~~~~
