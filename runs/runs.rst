@@ -79,3 +79,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 698, all with free tracks
      - 0
      - 923,595 cells
+   * - Route 5
+     - d4e416d
+     - GDS, whole sign-off
+     - +0.23
+     - 0
+     - +0.03
+     - 105, all with free tracks
+     - 0 router violations
+     - 1,844,028
