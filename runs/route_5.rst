@@ -41,4 +41,9 @@ Every timing item passed in both modes at all three corners::
 
 The block is flat, so timing across a hierarchy of hardened parts does not arise and no flat-timing script applies.
 
-The gate-level runs failed on the bench's backpressure case, on the synthesized and the final netlist alike, while the same case passes on the RTL. That points between the RTL and synthesis, and it stands in ``signoff/pending``. Lock, design, size, structure, bench, coverage, mutants, placement, antenna, grid, crossings, equivalence, parasitics, electrical, corners, exceptions, constraints, clocks, sdc, routing and power passed. The ir, drc, lvs, rtl and record checks of this run had not finished when this record was written.
+The netlist was synthesized before three RTL fixes (c0ce8a3, ab1b917, 1a12df8) that landed while the flow ran. The rtl check therefore found 17 registers and five address inputs of ``u_recip`` that differ from the RTL, and the gate-level runs failed the backpressure case, which expects ab1b917's count of two strobe overruns in one cycle::
+
+   fail registers: 17 of 7617 registers' next states differ from the RTL: en_regs_q, u_regs.overrun_count[0], ...
+   fail synth/test=backpressure: ... read of 0050 gave 00c10002, expected 00c80002
+
+Both stand in ``signoff/pending`` until a layout from a new synthesis. Every other check that finished passed: lock, design, size, structure, bench, coverage, mutants, placement, antenna, grid, crossings, equivalence, parasitics, electrical, corners, exceptions, constraints, clocks, sdc, routing, power, ir and drc. The lvs and record checks had not finished when this record was written.
