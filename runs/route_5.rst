@@ -46,4 +46,4 @@ The netlist was synthesized before three RTL fixes (c0ce8a3, ab1b917, 1a12df8) t
    fail registers: 17 of 7617 registers' next states differ from the RTL: en_regs_q, u_regs.overrun_count[0], ...
    fail synth/test=backpressure: ... read of 0050 gave 00c10002, expected 00c80002
 
-Both stand in ``signoff/pending`` until a layout from a new synthesis. Every other check that finished passed: lock, design, size, structure, bench, coverage, mutants, placement, antenna, grid, crossings, equivalence, parasitics, electrical, corners, exceptions, constraints, clocks, sdc, routing, power, ir and drc. The lvs and record checks had not finished when this record was written.
+Both stand in ``signoff/pending`` until a layout from a new synthesis. Every other check that finished passed: lock, design, size, structure, bench, coverage, mutants, placement, antenna, grid, crossings, equivalence, parasitics, electrical, corners, exceptions, constraints, clocks, sdc, routing, power, ir and drc. LVS passed as well. The run wrote its figures to ``runs/signoff.csv`` and ended with SIGNOFF FAIL on the rtl and gatesim checks alone (27 passed).
