@@ -104,7 +104,7 @@ The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]`
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps (``VDD`` and ``VSS``, 2.2 um wide, one of each net every 151.2 um), which run the full height of the die. TopMetal2 is left to the top level, which joins the straps from there. The top must feed each strap along its length, because a strap fed only at its north and south ends adds about 10 mV (0.8%) at mid-height.
+The block's supply pins are its TopMetal1 vertical straps (``VDD`` and ``VSS``, 2.2 um wide, one of each net every 151.2 um, plus one more strap 6 um inside a core edge wherever a net's last strap stands over half a pitch from it), which run the full height of the die. TopMetal2 is left to the top level, which joins the straps from there. The top must feed each strap along its length, because a strap fed only at its north and south ends adds about 10 mV (0.8%) at mid-height.
 
 The block's share of the static IR drop is 3% of the supply (36 mV) on each rail, counted from its TopMetal1 pins. The drop of the top's grid down to those pins adds to it and belongs to the top's share of the chip limit.
 
