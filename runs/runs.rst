@@ -88,3 +88,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 105, all with free tracks
      - 0 router violations
      - 1,844,028
+   * - Sign-off 1, rebuilt
+     - baa7b74
+     - GDS, whole sign-off, SIGNOFF PASS, record within 2%
+     - +0.106
+     - 0
+     - +0.050
+     - ``-``
+     - 0
+     - 919,770 cells

@@ -79,3 +79,10 @@ The project's own checks ran on the same layout with ``make own-checks``:
 The clock bad case failed to run on the routed database, where its delay cells shorted routed wires and stopped the extraction. It now runs on the tree stage's database and fails on skew (2.467 ns) as it should.
 
 Not checked: the kit's extra DRC rules (off over 10,000 cells), metal density, and the IR drop with the top level's own feed points, since sign-off feeds each net over all of its TopMetal1 straps. The SRAM macros are black boxes in DRC and LVS.
+
+A rebuild with the flow of commit baa7b74, whose repair no longer carries its own hold exception on the fabric reset path, and the same RTL was judged without ``--record`` (``build/lead/so_head``)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS csc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its setup slack was +0.106 ns and its hold slack +0.050 ns, within 2% of the recorded figures.
