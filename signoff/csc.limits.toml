@@ -78,3 +78,8 @@ max = 2100
 [[goal]]
 figure = "bench_strobe_to_word_cycles"
 max = 6
+
+# outline at the RTL freeze: 1.5:1, 50% of the free area taken by the scan netlist's cells
+[[goal]]
+figure = "die_area_um2"
+max = 2735000
