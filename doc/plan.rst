@@ -51,16 +51,16 @@ Memories
      - Owner
      - Contents
    * - ``u_hit``
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - track map
+     - MX
+     - 364.32, 11.34
      - hit image, one word per slot, one bit per bin
    * - ``u_map0`` to ``u_map3``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - track map
      - track counters, one word per start slot, one byte per slope class
    * - ``u_recip``
-     - RM_IHPSG13_1P_256x16_c2_bm_bist
-     - candidate search
+     - R0
+     - 1,208.64, 790.02
      - reciprocals of slope differences, written by software
    * - ``u_chirp0``, ``u_chirp1``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -889,7 +889,7 @@ A chain that holds flops of both clocks takes the larger group first and changes
 Floorplan
 ---------
 
-The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below come from the floorplan of the netlist with ``LANES`` = 8, made before the top was set to 6 lanes, and they move with the netlist.
+The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below come from the floorplan of the netlist of the RTL freeze (1a12df8), and they move with the netlist.
 
 Outline
 ~~~~~~~
@@ -945,7 +945,7 @@ Macros
 
 The five 512x64 macros stack into one column, 784.48 um wide and 956.7 um high without its channels. Each of the three channels is ``(H - 956.7) / 3`` high for a core height ``H``, here 123.36 um, and must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
 
-The west strip holds the sensing filter. Its width is the filter's share of the cell area (27% in the trial synthesis by unit) applied to the free area over the core height, here 378 um, and the column starts there on the site grid. The lane field lies east of the column at mid-height, the ramp sequencer and the chirp tables in the south-east, and the AHB slave and the registers under the north edge.
+The west strip holds the sensing filter. Its width is the filter's share of the cell area (27% in the trial synthesis by unit) applied to the free area over the core height, here 354.24 um, and the column starts there on the site grid. The lane field lies east of the column at mid-height, the ramp sequencer and the chirp tables in the south-east, and the AHB slave and the registers under the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -961,19 +961,19 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - south edge of the column, pins up into its own channel
    * - ``u_map0``
      - MX
-     - 387.84, 341.16
+     - 364.32, 326.04
      - pins up into the channel that it shares with ``u_map1``
    * - ``u_map1``
      - R0
-     - 387.84, 670.98
+     - 364.32, 640.74
      - pins down into the same channel
    * - ``u_map2``
      - MX
-     - 387.84, 862.32
+     - 364.32, 832.08
      - abuts ``u_map1``, pins up into the channel that it shares with ``u_map3``
    * - ``u_map3``
      - R0
-     - 387.84, 1,192.14
+     - 364.32, 1,146.78
      - north edge of the column, pins down
    * - ``u_recip``
      - R0
@@ -981,11 +981,11 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - west side of the lane field, 60 um east of the column, centred in the height above the chirp tables
    * - ``u_chirp0``
      - MX
-     - 1,338.72, 68.04
+     - 1,281.12, 68.04
      - south-east, 60 um above the core edge, east edge on the strip limit
    * - ``u_chirp1``
      - R0
-     - 1,338.72, 246.82
+     - 1,281.12, 246.82
      - above ``u_chirp0``, the two facing a shared channel of 60 um
 
 The shared channel of the chirp tables is kept at the least height, because every vertical wire between the lane field and the south-east passes beside the pair. In the placement trials (run record Placement trials), global routing overflowed on 938 tracks with that channel at the column's 138 um, most of them beside ``u_chirp1``, and on 628 at 60 um.
@@ -998,7 +998,7 @@ No rows lie within 4 um of a macro. During global placement the channels carry p
 East strip
 ~~~~~~~~~~
 
-The late change cedes a full-height east strip of 9% of the free area, here 118.10 um wide. Every macro, and every north and south pin, ends at least 20 um west of it, at x 1,877.90 um or less, so that the narrow revision keeps them in place. The utilization of the narrower block rises to 0.50 / 0.91, about 55%. The east pins keep their order and spacing on the new edge.
+The late change cedes a full-height east strip of 9% of the free area, here 118.10 um wide. Every macro, and every north and south pin, ends at least 20 um west of it, at x 1,877.90 um or less, so that the narrow revision keeps them in place. The narrow revision has its own section below.
 
 Pins
 ~~~~
@@ -1237,3 +1237,121 @@ Port budgets count from the mean clock arrival at the port registers. Each input
      - to the capture register, with derate and the scan flop's setup
 
 Placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty in, must reach within 5% of the period before a trial netlist is accepted.
+
+Narrow revision
+---------------
+
+The narrow revision (``csc_narrow``) cedes a full-height strip on the east side to the Doppler processing block. The strip is 9% of the base's free area, and everything else about the block stays as frozen in the base revision (``csc``). The change is made on the base's database, so the base remains buildable and signed off as it is.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Narrow revision
+   * - RTL and netlist
+     - frozen; only buffers, cell sizes and the scan order may differ, and the result is proved equivalent to the base's netlist
+   * - north, south and west pins
+     - same position and layer as in the base
+   * - east pins
+     - same order, layer (Metal3) and pitch (3.36 um), on the new east edge
+   * - SRAMs
+     - same positions and orientations, since each already ends at least 20 um west of the strip
+   * - standard-cell placement, clock tree, routing
+     - redone in the narrowed outline
+   * - power grid
+     - same straps, measured from the same core corner, cut at the new east edge
+   * - targets
+     - all of the base's: timing in both modes at every corner, port budgets, insertion delay and skew, standby power and gated flops, layers, static drop, scan chains, DRC, LVS and antennas
+
+Outline
+~~~~~~~
+
+The strip width is 9% of the base's free area over the core height, ``0.09 x 1,741,076 / 1,326.78 = 118.10 um``. The die and the core lose that width on the east side, and the core keeps its south-west corner and its margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Base
+     - Narrow
+   * - die
+     - 2,026.08 x 1,349.46 um
+     - 1,907.98 x 1,349.46 um
+   * - die area
+     - 2,734,114 um2
+     - 2,574,743 um2
+   * - core, x range
+     - 10.08 to 2,016.00 um
+     - 10.08 to 1,897.90 um
+   * - core
+     - 2,005.92 x 1,326.78 um
+     - 1,887.82 x 1,326.78 um
+   * - free area
+     - 1,741,076 um2
+     - 1,584,383 um2
+   * - cell area ``S`` at the floorplan
+     - 872,070 um2
+     - 872,070 um2
+   * - starting utilization
+     - 50.1%
+     - 55.0%
+   * - lane field width, column to core edge
+     - 867.20 um
+     - 749.10 um
+
+The rows end at the last whole site, at x 1,897.44 um. The die is 1.41 times as wide as high. The 1.5:1 rule of the outline applies to the base, and the narrow outline is the base's less the strip.
+
+Every cell of the lane field stays, so the lane field's mean density rises by a factor of 867.20 / 749.10 = 1.16. The lane field's routing is the main risk of the change. The base is therefore closed with no global-route overflow before the narrow revision is placed.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs stay where the base placed them. The chirp tables end at x 1,877.60 um, 20.30 um from the new core edge, which leaves a strip of 16.3 um of rows beside them once the 4 um halo is taken off. Cells placed there could reach the lane field only around the tables, so that strip carries a full placement blockage from the core's south edge to the halo above ``u_chirp1`` (y 369.60 um). Its routing tracks stay free for wires between the south-east corner and the lane field.
+
+The channel blockages of the base (50% over the column channels and the chirp channel, 10% at each column channel's east mouth) are made again by the same script on the narrowed core.
+
+East pins
+~~~~~~~~~
+
+The 66 east pins (``dop_tdata[63:0]``, ``dop_tvalid``, ``dop_tready``) keep their order, Metal3 and the pitch of 3.36 um, and stand on the new east edge at x 1,907.98 um. In the base the row runs from y 73.08 to 291.48 um and faces the 138 um between the chirp tables and the core edge, where the Doppler output stage is placed. In the narrow revision that space is the blocked 20 um strip, so the row is moved north until its first pin stands 60 um above the top edge of ``u_chirp1`` (365.60 um), on the Metal3 track grid. The row then runs from y 425.88 to 644.28 um and faces the lane field above the chirp tables, where the output stage is placed. The pin record ``signoff/csc_narrow_east_pins.txt`` gives the new positions, with the same offsets from the first pin as the base's record.
+
+Power grid
+~~~~~~~~~~
+
+The grid script runs unchanged on the narrowed core. The TopMetal1 straps keep their positions from the west core edge. The last regular VSS strap stands 53.2 um from the new east core edge and needs no edge strap. The last regular VDD strap stands 128.8 um from it, more than half a pitch, so VDD gets an edge strap 6 um inside the new core edge, as it does in the base. The top's TopMetal2 straps are assumed at the same pitch and offset as for the base, so the block is fed at the crossings that remain in the narrower outline.
+
+Placement, scan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells of the base's placed netlist are placed again from the start in the narrowed core, with the placement settings of the base, and the placement repair may add and size buffers. The scan chains keep the flops, ports and order that the base stitched. Restitching them by the new placement is allowed by the change but is not used unless shift timing needs it. The clock tree is removed and built again with the base's scripts, so the root moves with the centre of the flop mass and the unit gates follow it. The ``clk`` pin stays on the north edge, 30 um east of the column.
+
+Timing budgets, modes and constraints are the base's. Only the east ports' pins move, and their flops are placed beside the new row.
+
+Checks of the narrow revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's floorplan rules hold with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Passes when
+   * - outline
+     - the die is the base's less the strip, within one site, and the core keeps the base's south-west corner
+   * - utilization
+     - cells cover 54.5% to 55.5% of the free area at the floorplan
+   * - macros
+     - each SRAM has the base's position and orientation
+   * - pins
+     - each north, south and west pin has the base's position and layer
+   * - east pin order
+     - the ``dop_`` pins lie on the new east edge in the base's order, at the base's offsets from the first pin
+   * - east strip
+     - no cell, pin or wire lies east of the new die edge, and no cell lies in the blocked strip beside the chirp tables
