@@ -2,7 +2,7 @@ CI_OUT := $(BUILD)/ci
 GATE_LOG := $(CI_OUT)/gate
 PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci-function ci-place ci-eqcheck ci-early flow-gate flow-gate-bad
+.PHONY: ci-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad
 
 # mutants from the first passing bench on, coverage since the RTL freeze
 ci-function:
@@ -10,8 +10,8 @@ ci-function:
 
 ci-place: synth place flow-gate
 
-ci-eqcheck: PLACED_NETLIST = $(FLOW_BUILD)/placed.v
-ci-eqcheck: eqcheck-placed
+ci-equivalence: PLACED_NETLIST = $(FLOW_BUILD)/placed.v
+ci-equivalence: equivalence-placed
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_OUT)/early

@@ -3,7 +3,7 @@ LANES ?=
 SYNTH_DIR ?= $(BUILD)/$(DESIGN)
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 
-.PHONY: synth eqcheck-synth eqcheck-placed eqcheck-placed-bad
+.PHONY: synth equivalence-synth equivalence-placed equivalence-placed-bad
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -20,17 +20,17 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$(SYNTH_DIR)/synth,$(SYNTH_SDC),$(LANES))
 	cp $(SYNTH_DIR)/synth/netlist.v $@
 
-eqcheck-synth: $(SYNTH_DIR)/synth.v
-	$(call prove_equal,$(SYNTH_DIR)/eqcheck_synth,$<,$(SYNTH_DIR)/synth/hints,$(LANES),)
+equivalence-synth: $(SYNTH_DIR)/synth.v
+	$(call prove_equal,$(SYNTH_DIR)/equivalence_synth,$<,$(SYNTH_DIR)/synth/hints,$(LANES),)
 
 # the placed netlist carries stitched chains
 PLACED_NETLIST ?= $(SYNTH_DIR)/placed.v
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/synth.v
-	$(call prove_equal,$(SYNTH_DIR)/eqcheck_placed,$<,$(SYNTH_DIR)/synth/hints,$(LANES),scan)
+equivalence-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/synth.v
+	$(call prove_equal,$(SYNTH_DIR)/equivalence_placed,$<,$(SYNTH_DIR)/synth/hints,$(LANES),scan)
 
 # the placed netlist with the gate in front of the rx_tready flop turned from
 # NAND into NOR must fail the proof
-eqcheck-placed-bad: $(PLACED_NETLIST) $(SYNTH_DIR)/synth.v
+equivalence-placed-bad: $(PLACED_NETLIST) $(SYNTH_DIR)/synth.v
 	mkdir -p $(SYNTH_DIR)/cases
-	tclsh tests/cases/eqcheck_swapped_gate.tcl < $< > $(SYNTH_DIR)/cases/swapped_gate.v
-	$(call prove_equal,$(SYNTH_DIR)/eqcheck_bad,$(SYNTH_DIR)/cases/swapped_gate.v,$(SYNTH_DIR)/synth/hints,$(LANES),scan,different)
+	tclsh tests/cases/equivalence_swapped_gate.tcl < $< > $(SYNTH_DIR)/cases/swapped_gate.v
+	$(call prove_equal,$(SYNTH_DIR)/equivalence_bad,$(SYNTH_DIR)/cases/swapped_gate.v,$(SYNTH_DIR)/synth/hints,$(LANES),scan,different)

@@ -3,8 +3,8 @@ Sign-off 1: first whole pass
 
 The RTL of commit 1a12df8 (overrun count and search loader fixes on top of the register-file gate) was synthesized and taken through the unchanged flow in a build folder of its own::
 
-   make synth layout SYNTH_DIR=build/lead/final FLOW_BUILD=$PWD/build/lead/final
-   signoff run signoff/csc.toml -D layout=build/lead/final --record --out build/lead/so_record
+   make synth layout SYNTH_DIR=build/layout_1a12df8 FLOW_BUILD=$PWD/build/layout_1a12df8
+   signoff run signoff/csc.toml -D layout=build/layout_1a12df8 --record --out build/signoff/csc_1a12df8
 
 Synthesis gave 41,171 cells (7,613 flops, 98.3% behind 962 clock gates). The floorplan counted 872,070 um2 of scan cells against 920,339 um2 of macros and made a die of 2,026.08 x 1,349.46 um with 1,741,076 um2 of free area, 50.1%. The flow went from synthesis to GDS in about five minutes at four threads. Detailed routing ended with no violation.
 
@@ -80,7 +80,7 @@ The clock bad case failed to run on the routed database, where its delay cells s
 
 Not checked: the kit's extra DRC rules (off over 10,000 cells), metal density, and the IR drop with the top level's own feed points, since sign-off feeds each net over all of its TopMetal1 straps. The SRAM macros are black boxes in DRC and LVS.
 
-A rebuild with the flow of commit baa7b74, whose repair no longer carries its own hold exception on the fabric reset path, and the same RTL was judged without ``--record`` (``build/lead/so_head``)::
+A rebuild with the flow of commit baa7b74, whose repair no longer carries its own hold exception on the fabric reset path, and the same RTL was judged without ``--record`` (``build/signoff/csc_rebuild_baa7b74``)::
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS csc: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -7,7 +7,7 @@ The trial synthesis sizes the design before the floorplan and sets ``LANES``. It
 
    make synth LANES=8 SYNTH_DIR=build/synth/snap_8
 
-and the 8-lane netlist was then proved equal to the RTL with ``make eqcheck-synth``. The programs and their settings are listed in ``tools/README.rst``.
+and the 8-lane netlist was then proved equal to the RTL with ``make equivalence-synth``. The programs and their settings are listed in ``tools/README.rst``.
 
 Results
 -------

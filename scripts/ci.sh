@@ -26,7 +26,7 @@ step model make model-test
 step units make unit-tests
 step function make ci-function
 step flow make ci-place
-step equivalence make ci-eqcheck
+step equivalence make ci-equivalence
 step early make ci-early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
