@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,38 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - minor
      - The sequencer passes the number of overruns of a cycle, and the register adds it with saturation.
      - bench run ``test=backpressure`` (strobes two cycles apart, count checked exactly and at saturation)
+   * - 18
+     - The grid script run unchanged leaves VSS rail pieces unfed beside the chirp tables. The last VSS TopMetal1 strap of the narrow core (x 1,842.48 um) stands over the tables, and the row pieces between the halo (x 1,881.60 um) and the row end (1,897.44 um), cut off by the tables from the rest of their rows, cross no VSS strap.
+     - serious
+     - The narrowing step removes the rows in that strip up to the halo above ``u_chirp1``, so no cell or rail lies there.
+     - sign-off ``grid`` and ``placement`` on the narrow revision; narrow floorplan check, rule east strip
+   * - 19
+     - The lane field densifies by 1.20, not 1.16, because ``u_recip`` and the chirp tables stay in it, and it starts above the block's mean: an estimated 56% to 60% of its free area in the base becomes 67% to 72%.
+     - serious
+     - The plan gives the estimate. The base is closed with no global-route overflow first, the narrow placement is judged at global route over the lane field before detailed routing, and scan order and SRAM positions are the relief applied there.
+     - narrow run records (global-route overflow and congestion map); sign-off ``routing`` on the narrow revision
+   * - 20
+     - Moving the east pin row north of the chirp tables sends the 66-bit Doppler record across the passage beside the tables, whose vertical tracks the narrowing cuts from about 1,170 to 680 at y 306 um.
+     - serious
+     - The east pins keep their heights. The output stage moves into the east end of the chirp channel and under ``u_chirp0``, and the pins facing a table reach it through the row-free strip beside the tables.
+     - narrow pin check (heights, order and edge); sign-off ``slack`` for the ``dop_`` port budgets; narrow global-route record
+   * - 21
+     - Keeping the base's scan order after a fresh placement sends chains stitched by the base's locations back and forth across the passages beside the chirp tables, on up to 58 rows.
+     - serious
+     - The chains are stitched again by the narrow placement with the base's script and proved equivalent with ``scan_en`` at 0. The base's order stays only if sign-off's frozen-logic check rejects the new one.
+     - sign-off ``frozen`` and ``equiv``; equivalence proof of the narrow netlist against the base's; scan shift check on the narrow netlist
+   * - 22
+     - The narrow revision states no placed-utilization bound. The base's 56% would leave about 15,800 um2 for repair buffers and the tree.
+     - minor
+     - The placed range is 54% to 61%, the base's allowance of six points above the start.
+     - narrow utilization check
+   * - 23
+     - The grid's current-density estimate divides by 1,921,637 um2, an older netlist's free area, and the plan does not say which share of the drop limit the block takes while the levels' drops add.
+     - minor
+     - The density follows from the frozen free area (1,741,076 um2 in the base, 1,584,383 um2 in the narrow revision). The specification's 3% per rail is the block's share, counted from the top's TopMetal2 crossings, and the integration notes state that feed.
+     - sign-off ``ir`` with the crossings as sources, on both revisions
+   * - 24
+     - The plan's macro tables disagreed (``u_hit`` at two x positions, ``u_recip`` and the chirp tables at positions of an older floorplan), and strap distances were measured inconsistently, while the narrow checks compare against these positions.
+     - minor
+     - The tables give the frozen floorplan's positions, and the narrow section gives one set of distances.
+     - narrow floorplan check, rule macros (positions read from the base's database)

@@ -51,16 +51,16 @@ Memories
      - Owner
      - Contents
    * - ``u_hit``
-     - MX
-     - 364.32, 11.34
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - track map
      - hit image, one word per slot, one bit per bin
    * - ``u_map0`` to ``u_map3``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - track map
      - track counters, one word per start slot, one byte per slope class
    * - ``u_recip``
-     - R0
-     - 1,208.64, 790.02
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - candidate search
      - reciprocals of slope differences, written by software
    * - ``u_chirp0``, ``u_chirp1``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -957,7 +957,7 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - Place
    * - ``u_hit``
      - MX
-     - 387.84, 11.34
+     - 364.32, 11.34
      - south edge of the column, pins up into its own channel
    * - ``u_map0``
      - MX
@@ -977,12 +977,12 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - north edge of the column, pins down
    * - ``u_recip``
      - R0
-     - 1,232.16, 812.70
-     - west side of the lane field, 60 um east of the column, centred in the height above the chirp tables
+     - 1,208.64, 790.02
+     - west side of the lane field, 59.84 um east of the column (60 um on the site grid), centred in the height above the chirp tables
    * - ``u_chirp0``
      - MX
      - 1,281.12, 68.04
-     - south-east, 60 um above the core edge, east edge on the strip limit
+     - south-east, 56.70 um above the core edge (15 rows), east edge 20.30 um west of the strip
    * - ``u_chirp1``
      - R0
      - 1,281.12, 246.82
@@ -1257,10 +1257,10 @@ What stays and what changes
    * - north, south and west pins
      - same position and layer as in the base
    * - east pins
-     - same order, layer (Metal3) and pitch (3.36 um), on the new east edge
+     - same order, layer (Metal3), pitch (3.36 um) and heights, on the new east edge
    * - SRAMs
      - same positions and orientations, since each already ends at least 20 um west of the strip
-   * - standard-cell placement, clock tree, routing
+   * - standard-cell placement, scan order, clock tree, routing
      - redone in the narrowed outline
    * - power grid
      - same straps, measured from the same core corner, cut at the new east edge
@@ -1304,31 +1304,31 @@ The strip width is 9% of the base's free area over the core height, ``0.09 x 1,7
      - 867.20 um
      - 749.10 um
 
-The rows end at the last whole site, at x 1,897.44 um. The die is 1.41 times as wide as high. The 1.5:1 rule of the outline applies to the base, and the narrow outline is the base's less the strip.
+The rows end at the last whole site, at x 1,897.44 um. The die is 1.41 times as wide as high. The 1.5:1 rule of the outline applies to the base, and the narrow outline is the base's less the strip. Placement repair and the clock tree add cells, and the placed utilization may lie between 54% and 61%, the base's allowance of six points above its start.
 
-Every cell of the lane field stays, so the lane field's mean density rises by a factor of 867.20 / 749.10 = 1.16. The lane field's routing is the main risk of the change. The base is therefore closed with no global-route overflow before the narrow revision is placed.
+The lane field keeps every one of its cells and loses 118.10 um of its width, while ``u_recip`` and the chirp tables stay inside it. Its free area falls from about 980,800 to 818,400 um2, a factor of 1.20. With the sensing filter's 27% of the cell area in the west strip and 17% to 29% of the channel area filled, about 552,000 to 587,000 um2 of cells remain for the lane field, which is 56% to 60% of its free area in the base and 67% to 72% in the narrow revision. These are estimates from the unit shares, not from a placed database. The lane field's routing is therefore the main risk of the change. The base is closed with no global-route overflow before the narrow revision is placed, the narrow placement is judged at global route over the lane field before any detailed routing, and the relief that the change allows (scan order, SRAM positions) is applied there first.
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs stay where the base placed them. The chirp tables end at x 1,877.60 um, 20.30 um from the new core edge, which leaves a strip of 16.3 um of rows beside them once the 4 um halo is taken off. Cells placed there could reach the lane field only around the tables, so that strip carries a full placement blockage from the core's south edge to the halo above ``u_chirp1`` (y 369.60 um). Its routing tracks stay free for wires between the south-east corner and the lane field.
+The SRAMs stay where the base placed them. The chirp tables end at x 1,877.60 um, 20.30 um from the new core edge, which leaves row pieces 15.84 um long beside them, from the halo at x 1,881.60 um to the row end at 1,897.44 um. Cells placed there could reach the rest of the block only around the tables, and the rail pieces there would cross no VSS strap, because the last VSS TopMetal1 strap (x 1,842.48 um) stands over the tables, where there are no rails. The narrowing step therefore removes the rows in that strip, from the core's south edge to the halo above ``u_chirp1`` (y 369.60 um). The strip carries no cell and no rail, and its tracks are left to the wires between the east pins and the chirp channel.
 
 The channel blockages of the base (50% over the column channels and the chirp channel, 10% at each column channel's east mouth) are made again by the same script on the narrowed core.
 
 East pins
 ~~~~~~~~~
 
-The 66 east pins (``dop_tdata[63:0]``, ``dop_tvalid``, ``dop_tready``) keep their order, Metal3 and the pitch of 3.36 um, and stand on the new east edge at x 1,907.98 um. In the base the row runs from y 73.08 to 291.48 um and faces the 138 um between the chirp tables and the core edge, where the Doppler output stage is placed. In the narrow revision that space is the blocked 20 um strip, so the row is moved north until its first pin stands 60 um above the top edge of ``u_chirp1`` (365.60 um), on the Metal3 track grid. The row then runs from y 425.88 to 644.28 um and faces the lane field above the chirp tables, where the output stage is placed. The pin record ``signoff/csc_narrow_east_pins.txt`` gives the new positions, with the same offsets from the first pin as the base's record.
+The 66 east pins (``dop_tdata[63:0]``, ``dop_tvalid``, ``dop_tready``) keep their order, Metal3, the pitch of 3.36 um and their heights, from y 73.08 to 291.48 um, and stand on the new east edge at x 1,907.98 um. In the base the row faces the 138 um between the chirp tables and the core edge, where the Doppler output stage is placed. In the narrow revision the output stage moves into the east end of the chirp tables' shared channel (y 186.82 to 246.82 um) and the rows under ``u_chirp0``, within about 250 um of every pin. The pins that face a chirp table reach it through the row-free strip beside the tables, 30.38 um from the tables to the die edge, which holds about 60 vertical tracks on each of Metal2 and Metal4 for the 66 wires. Moving the row north of the chirp tables was considered and rejected, because the Doppler record would then cross the passage beside the chirp tables, whose vertical tracks the narrowing cuts by about 40%. The pin record ``signoff/csc_narrow_east_pins.txt`` gives the new positions, with the base's order and offsets.
 
 Power grid
 ~~~~~~~~~~
 
-The grid script runs unchanged on the narrowed core. The TopMetal1 straps keep their positions from the west core edge. The last regular VSS strap stands 53.2 um from the new east core edge and needs no edge strap. The last regular VDD strap stands 128.8 um from it, more than half a pitch, so VDD gets an edge strap 6 um inside the new core edge, as it does in the base. The top's TopMetal2 straps are assumed at the same pitch and offset as for the base, so the block is fed at the crossings that remain in the narrower outline.
+The grid script runs unchanged on the narrowed core. The TopMetal1 straps keep their positions from the west core edge. The last regular VSS strap (x 1,842.48 um) stands about 55 um from the new east core edge, less than half a pitch, and needs no edge strap, since the rows that it would not reach beside the chirp tables are removed. The last regular VDD strap stands about 130 um from the edge, more than half a pitch, so VDD gets an edge strap 6 um inside the new core edge, as it does in the base. The top's TopMetal2 straps are assumed at the same pitch and offset as for the base, so the block is fed at the crossings that remain in the narrower outline.
 
 Placement, scan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard cells of the base's placed netlist are placed again from the start in the narrowed core, with the placement settings of the base, and the placement repair may add and size buffers. The scan chains keep the flops, ports and order that the base stitched. Restitching them by the new placement is allowed by the change but is not used unless shift timing needs it. The clock tree is removed and built again with the base's scripts, so the root moves with the centre of the flop mass and the unit gates follow it. The ``clk`` pin stays on the north edge, 30 um east of the column.
+The standard cells of the base's placed netlist are placed again from the start in the narrowed core, with the placement settings of the base, and the placement repair may add and size buffers. The base stitched its chains by location, so the base's order would send chains back and forth across the passages beside the chirp tables once the cells move. The chains are therefore stitched again by the narrow placement with the base's stitch script, which keeps eight balanced chains, the scan ports, one change of clock behind a lockup latch and no chain ending on a synchronizer's first stage. The functional logic is unchanged, so the revision is proved equivalent to the base with ``scan_en`` held at 0, and the new chain list is handed over with the revision. Should the frozen-logic check of sign-off not accept a new order, the base's order is kept and the longer chain wires are accepted. The clock tree is removed and built again with the base's scripts, so the root moves with the centre of the flop mass and the unit gates follow it. The ``clk`` pin stays on the north edge, 30 um east of the column.
 
 Timing budgets, modes and constraints are the base's. Only the east ports' pins move, and their flops are placed beside the new row.
 
@@ -1346,12 +1346,12 @@ The base's floorplan rules hold with these changes:
    * - outline
      - the die is the base's less the strip, within one site, and the core keeps the base's south-west corner
    * - utilization
-     - cells cover 54.5% to 55.5% of the free area at the floorplan
+     - cells cover 54.5% to 55.5% of the free area at the floorplan, and 54% to 61% once placed
    * - macros
      - each SRAM has the base's position and orientation
    * - pins
      - each north, south and west pin has the base's position and layer
    * - east pin order
-     - the ``dop_`` pins lie on the new east edge in the base's order, at the base's offsets from the first pin
+     - the ``dop_`` pins lie on the new east edge in the base's order, at the base's heights
    * - east strip
-     - no cell, pin or wire lies east of the new die edge, and no cell lies in the blocked strip beside the chirp tables
+     - no cell, pin or wire lies east of the new die edge, and no row lies in the strip beside the chirp tables
