@@ -170,14 +170,21 @@ check-gating-bad: | $(CHECK_BUILD)
 		--min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %) > $(CHECK_BUILD)/gating_bad.log
 	grep "^FAIL gated flops" $(CHECK_BUILD)/gating_bad.log
 
-# insertion delay and skew of the core clock at the slow corner
+# insertion delay and skew of the core clock at the slow corner, on the
+# parasitics that sign-off extracted from the same layout
+CHECK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CLOCK_CORNER := slow_1p08V_125C
+# the flow's standard-cell view, which sign-off also reads
+CLOCK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_CORNER).lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(CLOCK_CORNER).lib)
 
-# $(call clock_tree,EDIT,LOG)
+# $(call clock_tree,EDIT,LOG[,PARASITICS])
 define clock_tree
-	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(SLOW_LIBS)" CLOCK_EDIT=$(1) CLOCK_NAME=clk \
+	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(CLOCK_LIBS)" CLOCK_EDIT=$(1) CLOCK_NAME=clk \
+		PARASITICS=$(or $(3),$(CHECK_PARASITICS))/$(CLOCK_CORNER).spef \
 		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
 		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
-		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^earliest\|^latest" $(2); \
+		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest" $(2); \
 		[ $$status -eq 0 ] && [ $$(grep -c "^PASS" $(2)) -eq 2 ]
 endef
 
@@ -185,13 +192,14 @@ check-clock: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
 
-# one register four delay cells late must fail on skew; the cells go into
-# the tree stage's database, since on a routed one they would sit on wires
-check-clock-bad: CHECK_LAYOUT = $(FLOW_BUILD)/$(word 1,$(stage_cts))
+# one register four delay cells late must fail on skew, and a layout without
+# its parasitics must fail to run
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
 	grep -q "^FAIL skew" $(STAGE_CHECKS)/clock_bad.log
+	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_no_parasitics.log,$(STAGE_CHECKS)/no_parasitics); }
+	grep -q "^FAIL inputs: no parasitics" $(STAGE_CHECKS)/clock_no_parasitics.log
 
 # utilization at the floorplan, and as placed and finished
 

@@ -1,4 +1,5 @@
-# one register of the core clock behind four delay cells, about 2 ns late
+# one register of the core clock behind four delay cells, about 2 ns late;
+# their new nets have no parasitics, so the cells alone make the delay
 set block [ord::get_db_block]
 foreach sink [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
   set flop [sta::sta_to_db_inst $sink]
