@@ -75,7 +75,8 @@ proc path_row { path_end side } {
     set previous $point
   }
   list [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
-    [get_property $path_end slack] [expr { [get_property [lindex $points end] arrival] - $start_time }] {*}$stage {*}$wire
+    [format %.3f [get_property $path_end slack]] [format %.3f [expr { [get_property [lindex $points end] arrival] - $start_time }]] \
+    [format %.3f [lindex $stage 0]] [lindex $stage 1] [format %.3f [lindex $wire 0]] [lindex $wire 1]
 }
 
 set path_ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
