@@ -98,6 +98,20 @@ foreach path_end [lrange $path_ends 0 [expr { $count - 1 }]] {
 close $table
 set worst [get_property [lindex $path_ends 0] slack]
 
+# worst path into the watched endpoints, which need not be among the worst
+if { [info exists ::env(WATCH_PINS)] && $::env(WATCH_PINS) ne "" } {
+  set watched [get_pins -quiet -hierarchical $::env(WATCH_PINS)]
+  if { [llength $watched] == 0 } {
+    puts "FAIL inputs: no pin matches $::env(WATCH_PINS)"
+    exit 1
+  }
+  set row [path_row [lindex [find_timing_paths -path_delay $side -to $watched] 0] $side]
+  puts [format "watched %s %s: slack %.3f ns, launch to end %.3f ns, stage %.3f ns at %s" \
+    $mode $check {*}[lrange $row 2 5]]
+  puts "  from [lindex $row 0] to [lindex $row 1]"
+}
+
+
 # the worst slack against sign-off's figure for this mode and corner
 set report [open $::env(SIGNOFF_DIR)/report.json]
 set figure ${check}_slack_${mode}_${corner}_ns
