@@ -111,7 +111,6 @@ if { [info exists ::env(WATCH_PINS)] && $::env(WATCH_PINS) ne "" } {
   puts "  from [lindex $row 0] to [lindex $row 1]"
 }
 
-
 # the worst slack against sign-off's figure for this mode and corner
 set report [open $::env(SIGNOFF_DIR)/report.json]
 set figure ${check}_slack_${mode}_${corner}_ns
