@@ -1,4 +1,4 @@
-include = "signoff/csc.limits.toml"
+include = ["signoff/csc.limits.toml", "signoff/csc_sources.toml"]
 design = "design.json"
 patience = 4
 
