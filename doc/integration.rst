@@ -104,9 +104,32 @@ The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]`
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps (``VDD`` and ``VSS``, 2.2 um wide, one of each net every 151.2 um, plus one more strap 6 um inside a core edge wherever a net's last strap stands over half a pitch from it), which run the full height of the die. TopMetal2 is left to the top level, which joins the straps from there. The top must feed each strap along its length, because a strap fed only at its north and south ends adds about 10 mV (0.8%) at mid-height.
+The block's supply pins are its TopMetal1 vertical straps (``VDD`` and ``VSS``, 2.2 um wide, one of each net every 151.2 um, plus one more strap 6 um inside a core edge wherever a net's last strap stands over half a pitch from it), which run the full height of the die. TopMetal2 is left to the top level, which joins the straps from there. The block is analysed with the top level's TopMetal2 grid below, fed only where a strap of that grid crosses a TopMetal1 strap of the same net.
 
-The block's share of the static IR drop is 3% of the supply (36 mV) on each rail, counted from its TopMetal1 pins. The drop of the top's grid down to those pins adds to it and belongs to the top's share of the chip limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TopMetal2 grid
+     - Assumed value
+   * - direction
+     - horizontal, across the block's TopMetal1 straps
+   * - nets and order
+     - ``VSS`` first from the die's south edge, then ``VDD``, alternating
+   * - strap width
+     - 6 um
+   * - pitch of each net
+     - 200 um, with ``VDD`` 100 um above each ``VSS``
+   * - offset from the die's south edge
+     - ``VSS`` at 100 um, ``VDD`` at 200 um (strap centres)
+   * - crossings on the base layout
+     - 7 on each full-height ``VSS`` strap and 6 on each ``VDD`` strap
+
+The flow's stock grid for this kit puts a 2.2 um strap of each net every 75.6 um on TopMetal2. The assumed grid is 2.6 times as coarse, as a top level that carries the whole chip's current on fewer and wider straps would use. Each crossing counts as one feed point at its centre, whatever the strap width, so a denser top grid can only add feed points. At this pitch the strap end beyond the outermost crossing is at most 200 um long. Any other offset at the same pitch gives each strap six or seven crossings as well, but the drop was measured at the offset above only. The top level must feed each TopMetal1 strap at least every 200 um along its length, because a strap fed only at its north and south ends adds about 11 mV (0.9%) at mid-height.
+
+The block's share of the static IR drop is 3% of the supply (36 mV) on each rail, counted from the crossings. The drop of the top's grid and of its TopVia2 cuts down to the crossings adds to it and belongs to the top's share of the chip limit.
+
+The narrow revision keeps the die height and the TopMetal1 straps from the west core edge, so the same TopMetal2 grid crosses it at the same heights, on the straps that remain and on its own VDD edge strap near the new east edge.
 
 Late-change east strip
 ----------------------

@@ -1071,7 +1071,7 @@ The floorplan check holds the placed design, the floorplan and the flow settings
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid is made of Metal1 rails along the rows, Metal5 horizontal straps and TopMetal1 vertical straps. The TopMetal1 straps run the full height of the die and are the block's supply pins, which the top level joins from TopMetal2. The block itself uses no TopMetal2. Each SRAM gets a macro grid of Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined to the TopMetal1 straps above.
+Signals route on Metal1 to Metal5. The grid is made of Metal1 rails along the rows, Metal5 horizontal straps and TopMetal1 vertical straps. The TopMetal1 straps run the full height of the die and are the block's supply pins. The top level joins them from its own TopMetal2 straps, which cross them horizontally (Integration notes, Power). The block itself uses no TopMetal2. Each SRAM gets a macro grid of Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), joined to the TopMetal1 straps above.
 
 .. list-table::
    :header-rows: 1
@@ -1115,7 +1115,7 @@ A rail takes its current only where a strap of its net crosses it. Between two s
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the block's TopMetal1 pins. The grid is sized for the full-load budget below. The first three figures are estimates from the placed netlist at a toggle rate of 20% on every net, typical corner, before the clock tree.
+The limit is 3% of the 1.2 V supply, 36 mV, on each rail. It is measured from the feed points alone, where the top level's TopMetal2 straps cross the block's TopMetal1 straps of the same net. The TopMetal2 grid is the one that the integration notes assume (Power), with a strap of each net every 200 um, and on the base layout it gives 99 ``VSS`` and 90 ``VDD`` feed points. The grid is sized for the full-load budget below. The first three figures are estimates from the placed netlist at a toggle rate of 20% on every net, typical corner, before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -1135,20 +1135,20 @@ The limit is 3% of the 1.2 V supply, 36 mV, on each rail, measured from the bloc
      - 100 mW
    * - standard-cell current (100 mW less the SRAMs, at 1.2 V)
      - 57.7 mA
-   * - current density over the 1,921,637 um2 free area
-     - 30 mA/mm2
+   * - current density over the 1,741,076 um2 free area
+     - 33 mA/mm2
 
-The resistances are the kit's. A 0.44 um Metal1 rail (0.135 ohm per square) has ``r = 0.31 ohm/um``. The via stack at each crossing of a rail and a TopMetal1 strap holds five cuts on each of Via1 to Via4 (20 ohm a cut) and two TopVia1 cuts (4 ohm a cut), about 18 ohm in all. A VDD rail runs every 7.56 um and carries ``j = 30 mA/mm2 x 7.56 um = 0.23 uA/um`` at the mean density. For a span ``L = 151.2 um`` between two straps of its net:
+The resistances are the kit's. A 0.44 um Metal1 rail (0.135 ohm per square) has ``r = 0.31 ohm/um``. The via stack at each crossing of a rail and a TopMetal1 strap holds five cuts on each of Via1 to Via4 (20 ohm a cut) and two TopVia1 cuts (4 ohm a cut), about 18 ohm in all. A VDD rail runs every 7.56 um and carries ``j = 33 mA/mm2 x 7.56 um = 0.25 uA/um`` at the mean density. For a span ``L = 151.2 um`` between two straps of its net:
 
 .. code-block:: text
 
-   rail, fed from both ends       V = r j L^2 / 8      = 0.31 x 0.23e-6 x 151.2^2 / 8  = 0.2 mV
-   via stack, carrying j L        V = 18 x 0.23e-6 x 151.2                          = 0.6 mV
+   rail, fed from both ends       V = r j L^2 / 8      = 0.31 x 0.25e-6 x 151.2^2 / 8  = 0.2 mV
+   via stack, carrying j L        V = 18 x 0.25e-6 x 151.2                          = 0.7 mV
    rail end of length S, one side V = r j S^2 / 2,  which equals the span's drop at S = L / 2
 
 The drop scales with the local current density, and the mean hides most of it. The sensing filter in the west strip and the clock buffers draw several times the mean, and there the stack and the rail span give the worst points. A rail end longer than half a pitch adds its own drop on top, which is why the edge straps exist.
 
-The grid was analysed on the routed layouts, fed over the TopMetal1 straps, with the power that each row names. The timer's default activity gives about 91 mW at the typical corner, close to the full-load budget. The sign-off run uses the activity of the bench's workload.
+The grid was analysed on the routed layouts with the power that each row names. Every row but the last was fed over the whole length of the TopMetal1 straps, and the last at the TopMetal2 crossings alone. The timer's default activity gives about 91 mW at the typical corner, close to the full-load budget. The sign-off run uses the activity of the bench's workload.
 
 .. list-table::
    :header-rows: 1
@@ -1194,10 +1194,28 @@ The grid was analysed on the routed layouts, fed over the TopMetal1 straps, with
      - 0.93 mV
      - 1.02 mV
      - not given by the sign-off run
+   * - RTL freeze rebuild, sign-off workload (Sign-off 1)
+     - 13.0 mW
+     - 0.83 mV
+     - 0.75 mV
+     - clock root and trunk buffers at the centre of the flop mass
+   * - RTL freeze rebuild, sign-off workload, fed at the crossings (Top-level feed)
+     - 13.0 mW
+     - 0.84 mV
+     - 0.78 mV
+     - clock root and trunk buffers at the centre of the flop mass
 
 The pre-tree figures came from single clock gates that drove whole gated nets, and the tree removed them. The edge straps took the VDD worst point from 33.8 to 16.9 mV. The worst point of Route 3, 28.0 mV (2.3%), lies in the sensing filter's rows and scales to about 31 mV at the 100 mW budget. The netlist of Route 4, with the register file behind its own gate, draws 111 mW at the same activity and drops at most 21.7 mV (1.8%). Both lie within the limit. The TopMetal1 pitch is therefore set by routing. At each rail a via stack blocks the Metal2 and Metal4 tracks under its 2.2 um strap. A pitch of 151.2 um costs 2.9% of the vertical tracks, against 5.8% at 75.6 um, which would roughly halve the stack drop and quarter the span drop, and it still crosses each macro with at least one strap of each net, the narrowest macro being ``u_recip`` at 236.8 um.
 
-Fed at the north and south ends alone, a 2.2 um TopMetal1 strap (0.021 ohm per square) that serves 151.2 um of width would drop 10 mV at mid-height (0.8%), so the top level feeds the straps along their length. An SRAM draws its current through the Metal5 straps above it. At 8 mW, well above the estimate's 4.85 mW, 6.7 mA shared by the eleven VDD straps across a 512x64 macro drops 0.1 mV between two TopMetal1 straps, and 0.3 mV where the two or three straps over the 38.8 um of ``VDD!`` pins carry the periphery's current alone.
+A 2.2 um TopMetal1 strap (0.021 ohm per square, ``r = 9.5 mohm/um``) that serves 151.2 um of width carries ``j = 33 mA/mm2 x 151.2 um = 5.0 uA/um``. With crossings 200 um apart:
+
+.. code-block:: text
+
+   strap between two crossings    V = r j L^2 / 8,  L = 200 um    = 0.24 mV
+   strap end beyond a crossing    V = r j S^2 / 2,  S = 200 um    = 0.95 mV
+   strap fed at its ends alone    V = r j H^2 / 8,  H = 1,349 um  = 11 mV
+
+The feed therefore adds little to the rail and via stack drop, while a strap fed only at its north and south ends would add 0.9%, so the top level must feed the straps along their length. On the layout of the RTL freeze, at the sign-off workload, feeding at the crossings instead of over the whole straps raised the worst drop by 0.01 mV on VDD and 0.03 mV on VSS. The largest rise at any cell, 0.15 mV, lies at the south end of the sensing filter's strip, where the VDD straps run 200 um below their first crossing. Scaled linearly to the 100 mW budget this is about 1.1 mV, an estimate, which would take the Route 4 figure of 21.7 mV to about 23 mV. An SRAM draws its current through the Metal5 straps above it. At 8 mW, well above the estimate's 4.85 mW, 6.7 mA shared by the eleven VDD straps across a 512x64 macro drops 0.1 mV between two TopMetal1 straps, and 0.3 mV where the two or three straps over the 38.8 um of ``VDD!`` pins carry the periphery's current alone.
 
 Timing budget
 -------------
