@@ -18,9 +18,10 @@ def statements(text, section):
 
 
 def wire_segments(words):
-    """Yield (layer, width, (x1, y1), (x2, y2)) for each straight piece of a special net's wires."""
     index = 0
     while index < len(words):
+        if words[index] in ("RECT", "POLYGON") and words[index + 1] == LAYER:
+            raise ValueError(f"a {LAYER} {words[index].lower()} is not read")
         if words[index] not in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
             index += 1
             continue
@@ -28,8 +29,12 @@ def wire_segments(words):
         width = float(words[index + 2])
         index += 3
         points = []
+        via = None
         while index < len(words) and words[index] not in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD"):
             if words[index] == "(":
+                # a via may change the layer, and the writers in use never continue a path past one
+                if via:
+                    raise ValueError(f"a {layer} path continues past via {via}")
                 close = words.index(")", index)
                 x, y = words[index + 1], words[index + 2]
                 last = points[-1] if points else (None, None)
@@ -39,8 +44,10 @@ def wire_segments(words):
                 index = close + 1
             elif words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
                 index += 3
+            elif words[index] == "+":
+                break
             else:
-                # a via name ends the straight run at that point
+                via = words[index]
                 index += 1
         for start, end in zip(points, points[1:]):
             yield layer, width, start, end
