@@ -97,3 +97,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 919,770 cells
+   * - Sign-off 2, clean checkout
+     - 2145441
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS and own checks pass
+     - +0.106
+     - 0
+     - +0.050
+     - 865 at global route (layer table of the stage log)
+     - 0
+     - 919,772 cells
