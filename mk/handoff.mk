@@ -1,21 +1,118 @@
-HANDOFF_DIR = $(BUILD)/handoff/$(DESIGN)
+HANDOFF_REVISIONS := csc csc_narrow
+HANDOFF_TOP := csc
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_BUILD = $(BUILD)/handoff
 
-.PHONY: handoff signoff
+# parasitics of the session: handoff (the delivered SPEF) or signoff (sign-off's own extraction)
+HANDOFF_STA_SPEF ?= handoff
 
-# GDS, abstract, timing views and parasitics per corner, netlist, constraints and the east pin order
-handoff: $(FLOW_BUILD)/final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
-	cp $(FLOW_BUILD)/east_pins.txt $(HANDOFF_DIR)/
-	grep -v set_driving_cell constraints/$(DESIGN)_func.sdc > $(HANDOFF_DIR)/views.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DEF=$(FLOW_BUILD)/final.def HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
-		HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc openroad -exit -no_init scripts/handoff.tcl \
-		> $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad signoff \
+	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-sta: $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
+
+# $(call layout_session,SCRIPT,LOG)
+define layout_session
+nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# $(call standalone_sdc,FILE): no helper, no path of this machine, every port delay resolved
+define standalone_sdc
+! grep -n "source\|at_mean_arrival\|mean_clock_arrival\|/opt/\|$(CURDIR)" $(1) && \
+	! grep "^set_\(input\|output\)_delay" $(1) | grep -v -- "-reference_pin" | head -5 | grep .
+endef
+
+# $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG): a name that the
+# session can't find is only a warning there, so it fails here
+define sta_session
+{ STA_FOLDER=$(1) STA_NAME=$(2) STA_TOP=$(HANDOFF_TOP) STA_MODE=$(3) STA_CORNER=$(4) STA_SPEF=$(5) \
+	nice sta -no_init -exit scripts/handoff_sta.tcl > $(6) 2>&1 || { tail -20 $(6); false; }; } && \
+	! grep -i "not found\|^error" $(6) | head -5 | grep .
+endef
+
+# GDS, abstract, timing views and parasitics per corner, netlist, resolved
+# constraints per mode, sign-off excerpt and the east pin order, from the
+# routed layout in $(BUILD)/REVISION and its sign-off in $(BUILD)/signoff/REVISION
+define handoff_revision
+handoff-$(1): HANDOFF_DIR = $(HANDOFF_BUILD)/$(1)
+handoff-$(1): HANDOFF_LOGS = $(HANDOFF_BUILD)/logs/$(1)
+handoff-$(1):
+	@test -f $(BUILD)/$(1)/final.def || { echo "handoff: no routed layout in $(BUILD)/$(1)"; exit 1; }
+	@test -f $(BUILD)/signoff/$(1)/report.json || { echo "handoff: no sign-off report in $(BUILD)/signoff/$(1)"; exit 1; }
+	rm -rf $$(HANDOFF_DIR) $$(HANDOFF_LOGS)
+	mkdir -p $$(HANDOFF_DIR) $$(HANDOFF_LOGS)
+	cp $(BUILD)/$(1)/final.gds $$(HANDOFF_DIR)/$(1).gds
+
+	HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_NAME=$(1) HANDOFF_OUT=$$(HANDOFF_DIR) \
+		$$(call layout_session,scripts/handoff_spef.tcl,$$(HANDOFF_LOGS)/spef.log)
+
+# the writer names the slow library in every driving cell once two corners
+# are loaded, which a session at another corner can't find, so it goes
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$$(HANDOFF_DIR)/$(1)_@CORNER@.spef \
+		HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_TOP)_$$$$mode.sdc HANDOFF_OUT=$$(HANDOFF_LOGS)/$$$$mode.sdc \
+		$$(call layout_session,scripts/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$$$$mode.log); \
+		sed -e '/^#/d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' \
+			$$(HANDOFF_LOGS)/$$$$mode.sdc > $$(HANDOFF_DIR)/$(1)_$$$$mode.sdc; \
 	done
-	ls -l $(HANDOFF_DIR)
+	$$(call standalone_sdc,$$(HANDOFF_DIR)/$(1)_func.sdc)
+	$$(call standalone_sdc,$$(HANDOFF_DIR)/$(1)_shift.sdc)
+
+	grep -v "^set_driving_cell" $$(HANDOFF_DIR)/$(1)_func.sdc > $$(HANDOFF_LOGS)/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_NAME=$(1) HANDOFF_CORNER=$$$$corner \
+		HANDOFF_SDC=$$(HANDOFF_LOGS)/views.sdc HANDOFF_OUT=$$(HANDOFF_DIR) \
+		$$(call layout_session,scripts/handoff.tcl,$$(HANDOFF_LOGS)/views_$$$$corner.log); \
+	done
+
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$(1)/report.json \
+		--layout $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds > $$(HANDOFF_DIR)/$(1)_signoff.txt \
+		|| { cat $$(HANDOFF_DIR)/$(1)_signoff.txt; exit 1; }
+	head -3 $$(HANDOFF_DIR)/$(1)_signoff.txt
+	ls -l $$(HANDOFF_DIR)
+
+# setup at the slow corner and hold at the fast one, in a session each
+handoff-sta-$(1): HANDOFF_DIR = $(HANDOFF_BUILD)/$(1)
+handoff-sta-$(1): HANDOFF_LOGS = $(HANDOFF_BUILD)/logs/$(1)/sta_$(HANDOFF_STA_SPEF)
+handoff-sta-$(1):
+	@test -f $$(HANDOFF_DIR)/$(1).v || { echo "handoff: no hand-off of $(1), run make handoff-$(1)"; exit 1; }
+	rm -rf $$(HANDOFF_LOGS)
+	mkdir -p $$(HANDOFF_LOGS)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,slow,$$(call handoff_spef,$(1),slow),$$(HANDOFF_LOGS)/func_slow.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,fast,$$(call handoff_spef,$(1),fast),$$(HANDOFF_LOGS)/func_fast.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,slow,$$(call handoff_spef,$(1),slow),$$(HANDOFF_LOGS)/shift_slow.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,fast,$$(call handoff_spef,$(1),fast),$$(HANDOFF_LOGS)/shift_fast.log)
+	grep -H "^worst slack\|^tns" $$(HANDOFF_LOGS)/*.log
+endef
+
+# $(call handoff_spef,REVISION,CORNER)
+handoff_spef = $(if $(filter signoff,$(HANDOFF_STA_SPEF)),$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef,$(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef)
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# constraints that still source the helper, or name a register that the
+# netlist lacks, must fail the checks above
+handoff-sta-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/csc
+handoff-sta-bad:
+	@test -f $(HANDOFF_DIR)/csc.v || { echo "handoff: no hand-off of csc, run make handoff-csc"; exit 1; }
+	rm -rf $(HANDOFF_BUILD)/cases
+	mkdir -p $(HANDOFF_BUILD)/cases
+	cp $(HANDOFF_DIR)/csc.v $(HANDOFF_BUILD)/cases/
+	sed -e '1i source /opt/signoff/sdc.tcl' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+		$(HANDOFF_DIR)/csc_func.sdc > $(HANDOFF_BUILD)/cases/csc_func.sdc
+	! { $(call standalone_sdc,$(HANDOFF_BUILD)/cases/csc_func.sdc); }
+	sed 's/\(-reference_pin \[get_pins {\)[^}]*}/\1u_missing.flop\/CLK}/' \
+		$(HANDOFF_DIR)/csc_func.sdc > $(HANDOFF_BUILD)/cases/csc_func.sdc
+	$(call standalone_sdc,$(HANDOFF_BUILD)/cases/csc_func.sdc)
+	! { $(call sta_session,$(HANDOFF_BUILD)/cases,csc,func,slow,$(HANDOFF_DIR)/csc_slow.spef,$(HANDOFF_BUILD)/cases/sta.log); }
+	grep -m3 -i "not found" $(HANDOFF_BUILD)/cases/sta.log
+
+# an excerpt of another layout's sign-off must fail
+handoff-excerpt-bad:
+	! $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/csc/report.json \
+		--layout $(BUILD)/csc/east_pins.txt > /dev/null
 
 # the whole sign-off from a clean checkout: layout, the command and the own checks
 signoff: synth layout handoff

@@ -1,0 +1,33 @@
+set folder $::env(STA_FOLDER)
+set name $::env(STA_NAME)
+set mode $::env(STA_MODE)
+set corner $::env(STA_CORNER)
+array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+}
+read_verilog $folder/$name.v
+link_design $::env(STA_TOP)
+read_sdc $folder/${name}_$mode.sdc
+read_spef $::env(STA_SPEF)
+
+# on-chip variation of sign-off
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+report_parasitic_annotation
+if {$corner eq "slow"} {
+  set side max
+} else {
+  set side min
+}
+report_checks -path_delay $side -format full_clock_expanded -digits 4
+report_worst_slack -$side -digits 4
+report_tns -$side -digits 4
