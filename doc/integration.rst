@@ -116,4 +116,60 @@ The east neighbour, Doppler processing, may take a full-height strip of the bloc
 Hand-off views
 --------------
 
-Each revision is handed over with its GDS, LEF abstract, Liberty timing model, gate-level netlist, SPEF, SDC for the ``func`` and ``shift`` modes, sign-off reports, and the east pin record for the neighbour.
+Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is ``csc`` for the base revision and ``csc_narrow`` for the narrow one. In both, the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``REV.gds``
+     - The layout as signed off, with the SRAM macros merged in.
+   * - ``REV.lef``
+     - Abstract with the pins and the supply straps. Every layer that the block uses is blocked over the whole die, so the top routes over the block on TopMetal2 only.
+   * - ``REV.v``
+     - Gate-level netlist of the routed layout, including the antenna diodes. Fill and decap cells are left out.
+   * - ``REV_slow.lib``, ``REV_typ.lib``, ``REV_fast.lib``
+     - Timing model of the block for one corner each (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), in ns and pF.
+   * - ``REV_slow.spef``, ``REV_typ.spef``, ``REV_fast.spef``
+     - Parasitics of the routed wires, for the same corners.
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - Constraints of the functional and scan shift modes, resolved as described below.
+   * - ``REV_signoff.txt``
+     - The verdict line of the sign-off run, the count of its checks by result, the checksums that tie the run to the handed GDS and DEF, and its main figures (clocks, slack per mode and corner, clock tree, area, power, IR drop, DRC).
+   * - ``REV_east_pins.txt``
+     - The east pin record for the neighbour. One line per pin, from the south: name, layer, x of the east edge, y of the pin centre and offset from the first pin, all in um.
+
+Each timing model is written in a session that holds only its own corner, because a model written with several corners loaded takes the slow clock-to-output at every corner. The models are written from the functional constraints without their ``set_driving_cell`` lines, so that no arc includes the delay of the assumed driver. They do not carry exceptions that name a ``-to`` target. The models therefore give ``hresetn`` setup and hold checks against ``clk``, where the constraints bound that path by a maximum delay of 8 ns and check no hold. These checks are tighter than the constraints and can be waived at the top.
+
+The parasitics are extracted once with the kit's extraction rules, which hold a single nominal model. The slow file scales every capacitance by 1.12 and the fast file by 0.88, through the ``*C_UNIT`` line of the header, as the sign-off extraction does.
+
+Hand-off constraints
+--------------------
+
+The project's constraints count the port budgets from the mean clock arrival at the block's registers. They find that arrival when they are read on the routed layout, so they depend on the layout database and on a procedure of the sign-off installation. The hand-off files are resolved instead, so that any timer reads them with the netlist, the kit's Liberty and the SPEF alone.
+
+Each mode is resolved in a session with the routed layout and the Liberty and SPEF of the slow and fast corners. The mode's constraints are read as after the clock tree, both clocks are made propagated, and the constraints are written back as the timer holds them. The result has these properties:
+
+* Every input and output delay carries ``-reference_pin`` with the clock pin of one register, the one whose arrival lies nearest the mean arrival of its clock at both corners. The delay then counts from that register's arrival at whichever corner is timed.
+* Every object is named explicitly. The registers of the crossings are listed one by one, and each ``scan_out`` port is constrained to the clock of the last flop of its chain.
+* The clocks are propagated, and the 5% derates for on-chip variation, the ``sg13g2_buf_4`` driving cell and the 20 fF output load are included.
+* The comments that give the reason for each exception are lost in the writing. The reasons stand in the project's constraints, ``constraints/csc_func.sdc`` and ``constraints/csc_shift.sdc``.
+
+For the base revision the reference registers are these, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Reference pin
+   * - ``clk``
+     - ``u_regs.frame_count[16]$_DFFE_PP0P_/CLK``
+   * - ``hclk``
+     - ``u_ahb.xaddr[4]$_DFFE_PP_/CLK``
+
+Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the base revision the arrival of each reference register lies within 3.4 ps of the mean that sign-off measured, at the slow and at the fast corner.
+
+Two warnings of a plain session are expected. ``rst_n`` has no input delay, because it is bounded by a maximum delay to the reset synchronizer alone. The unread AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) drive no net and are reported as unannotated when the SPEF of sign-off is read.
