@@ -7,7 +7,7 @@ HANDOFF_BUILD = $(BUILD)/handoff
 # parasitics of the session: handoff (the delivered SPEF) or signoff (sign-off's own extraction)
 HANDOFF_STA_SPEF ?= handoff
 
-.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad signoff \
+.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad \
 	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -113,9 +113,3 @@ handoff-sta-bad:
 handoff-excerpt-bad:
 	! $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/csc/report.json \
 		--layout $(BUILD)/csc/east_pins.txt > /dev/null
-
-# the whole sign-off from a clean checkout: layout, the command and the own checks
-signoff: synth layout handoff
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
-		$(MAKE) --no-print-directory own-checks; checks=$$?; \
-		[ $$status -eq 0 ] && [ $$checks -eq 0 ]

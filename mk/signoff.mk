@@ -1,0 +1,69 @@
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_STEPS = $(SIGNOFF_OUT)/steps.txt
+RELEASE_OUT = $(BUILD)/release
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
+REVISION_CONFIG_csc := signoff/csc.toml
+REVISION_CONFIG_csc_narrow := signoff/csc_narrow.toml
+REVISION_VARS_csc :=
+REVISION_VARS_csc_narrow = -D base=$(BUILD)/$(DESIGN) -D layout=$(BUILD)/$(NARROW)
+
+# the clock check reads the parasitics of the revision's sign-off run, so it
+# waits for that run; the other own checks run beside the sign-off runs
+CLOCK_CHECKS := check-clock check-clock-bad
+EARLY_OWN_CHECKS = $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS))
+
+.PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-clock release
+
+# $(call timed,NAME,COMMAND,GO_ON): records the step's time and result; a
+# build step stops the run on a failure, a check goes on with GO_ON set
+define timed
+@start=$$(date +%s); echo "== step $(1)"; $(2); status=$$?; \
+	echo "step $(1): $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo pass || echo FAIL)" \
+	| tee -a $(SIGNOFF_STEPS); [ $$status -eq 0 ] $(if $(3),|| true)
+endef
+
+# both revisions from a clean checkout: the base's layout, the narrow
+# revision's ECO on it, sign-off and the own checks on each, and the hand-off
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_STEPS)
+	$(call timed,synthesis,$(MAKE) --no-print-directory synth)
+	$(call timed,layout csc,$(MAKE) --no-print-directory layout)
+	$(call timed,layout csc_narrow,$(MAKE) --no-print-directory narrow-layout)
+	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow
+	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
+	$(call timed,hand-off,$(MAKE) --no-print-directory handoff,go on)
+	@cat $(SIGNOFF_STEPS)
+	@! grep -q FAIL $(SIGNOFF_STEPS)
+
+# one sign-off run at a time
+signoff-runs:
+	$(call timed,sign-off csc,signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) $(SIGNOFF_FLAGS) \
+		--out $(SIGNOFF_OUT)/csc,go on)
+	$(call timed,sign-off csc_narrow,signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) \
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(NARROW),go on)
+
+signoff-checks-csc:
+	$(call timed,own checks csc,$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
+signoff-checks-csc_narrow:
+	$(call timed,equivalence csc_narrow,$(MAKE) --no-print-directory narrow-equivalence,go on)
+	$(call timed,own checks csc_narrow,$(MAKE) --no-print-directory narrow-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
+signoff-clock:
+	@failed=""; \
+	for check in $(CLOCK_CHECKS); do \
+		echo "== $$check csc"; \
+		$(MAKE) --no-print-directory $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/csc/parasitics || failed="$$failed $$check"; \
+		echo "== $$check csc_narrow"; \
+		$(NARROW_CHECKS) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/$(NARROW)/parasitics || failed="$$failed $$check/narrow"; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock checks failed:$$failed"; exit 1; }
+
+# the release bars on the signed-off layouts, one run at a time
+release:
+	signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) --release --out $(RELEASE_OUT)/csc; first=$$?; \
+		signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) --release --out $(RELEASE_OUT)/$(NARROW); \
+		second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
