@@ -32,6 +32,7 @@ step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 step flow-gate-bad make flow-gate-bad
 step own-checks make ci-own-checks
+step feed-points-bad make power-sources-bad POWER_DEF=build/csc/3_place.def
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
