@@ -102,7 +102,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.def
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-.PHONY: cts grt route layout route-picture
+.PHONY: cts grt route layout route-picture congestion-picture
 cts: $(FLOW_BUILD)/4_cts.def
 grt: $(FLOW_BUILD)/5_1_grt.def
 route: $(FLOW_BUILD)/5_route.def
@@ -118,6 +118,13 @@ route-picture: $(FLOW_BUILD)/final.gds
 	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW_BUILD)/final.def PICTURE=runs/$(DESIGN)_routed.png \
 		openroad -exit flow/route_picture.tcl
 	convert runs/$(DESIGN)_routed.png -colors 64 PNG8:runs/$(DESIGN)_routed.png
+
+# global-route congestion as the open tool's router sees it on the flow's
+# database, over the capacity that the flow adjusts
+congestion-picture: $(FLOW_BUILD)/5_1_grt.def
+	QT_QPA_PLATFORM=offscreen GLOBAL_ROUTE_DEF=$< PICTURE=runs/$(DESIGN)_congestion.png \
+		nice openroad -threads $(FLOW_THREADS) -exit flow/congestion_picture.tcl
+	convert runs/$(DESIGN)_congestion.png -colors 64 PNG8:runs/$(DESIGN)_congestion.png
 
 # floorplan and scan rules on the placed design
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
