@@ -62,6 +62,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/open_channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer put its hottest routes at 0.93 of capacity where global route
+# overflowed its adjusted capacity, so cells are swelled from 0.8 on.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_root.tcl
