@@ -97,3 +97,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 919,770 cells
+   * - Route 6
+     - 24045bf
+     - GDS, slack, electrical, routing and antenna sign-off
+     - +0.199
+     - 0
+     - +0.017
+     - 748, all with free tracks
+     - 0 router violations
+     - 1,839,561
