@@ -1,7 +1,7 @@
 Route 6: global-route congestion at the track-map channel mouths
 ================================================================
 
-The signed-off base revision gives its global-route overflow only as a count with free tracks. This run locates that overflow on the build of the current flow from the frozen netlist, explains it, and changes the placement so that the router has more room. The flow ran with ``make grt`` from a copy of that build and then ``make layout``, and the layout was judged by ``signoff run signoff/csc.toml -D layout=build/route/csc --only slack,electrical,routing,antenna --out build/route/so_check``.
+The signed-off base revision gives its global-route overflow only as a count with free tracks. This run locates that overflow on the build of the current flow from the frozen netlist, explains it, and changes the placement so that the router has more room. Of the two placement changes, the swelling of cells in hot areas stays, and the capped west mouths were taken back after they missed setup at sign-off. The flow ran with ``make grt`` from a copy of that build and then ``make layout``, and each layout was judged by ``signoff run signoff/csc.toml -D layout=build/route/csc --only slack,electrical,routing,antenna``.
 
 Congestion map
 --------------
@@ -13,30 +13,37 @@ The map is drawn by ``make congestion-picture`` on the global-route database of 
 Where the overflow lies
 -----------------------
 
-The router reports its overflow per gcell edge in ``congestion.rpt``. Grouped by place, the overflow at the end of the routing stage is this, before and after the fix below.
+The router reports its overflow per gcell edge in ``congestion.rpt``. Grouped by place, the overflow at the end of the routing stage is this, before and after each of the two changes below.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Before (tracks)
-     - After (tracks)
+     - Swelling (tracks)
+     - West mouths capped (tracks)
    * - west mouth of the ``u_map0``/``u_map1`` channel (x 364 to 600 um)
      - 675
      - 587
+     - 39
    * - west mouth of the ``u_map2``/``u_map3`` channel
      - 161
      - 156
+     - 57
    * - west strip beside those mouths
      - 16
      - 3
+     - 0
    * - lane field
      - 4
      - 1
+     - 0
    * - east edge, south of the lane field
      - 1
      - 1
+     - 1
    * - rest of the channels, chirp-table channel, port rows, clock root
+     - 0
      - 0
      - 0
 
@@ -54,7 +61,7 @@ The worst gcell edges sit at x 396 to 453 um and y 518 to 626 um, each about six
    comment: capacity:20 usage:28 congestion:8
    bbox = (396.0000, 532.8000) - (403.2000, 540.0000) on Layer -
 
-The peak pass causes it. Of the 481 flops of ``u_trackmap.u_peak``, 334 are placed west of the macro column (x below 364 um), beside the sensing filter, while the read-data capture registers of the four banks (``u_mapN.rdata``) are spread along the 784 um of their channels. The 128 read-data bits of the two banks of each channel therefore run west along the channel to the peak window, and because the macros block Metal1 to Metal4 above and below, they can only leave through the channel on horizontal layers. The channels are capped at 35% cell density and their east mouths at 25% during global placement, while the west strip beside the column is not capped, so the west mouth is the nearest free room for the peak logic. The nets in the overflowing gcells are read data, the peak window, scan-enable buffers, clock leaves, and unnamed logic and repair buffers of the same area.
+The peak pass causes it. Of the 481 flops of ``u_trackmap.u_peak``, 338 are placed west of the macro column (x below 364 um), beside the sensing filter, while the read-data capture registers of the four banks (``u_mapN.rdata``) are spread along the 784 um of their channels. The 128 read-data bits of the two banks of each channel therefore run west along the channel to the peak window, and because the macros block Metal1 to Metal4 above and below, they can only leave through the channel on horizontal layers. The channels are capped at 35% cell density and their east mouths at 25% during global placement, while the west strip beside the column is not capped, so the west mouth is the nearest free room for the peak logic. The nets in the overflowing gcells are read data, the peak window, scan-enable buffers, clock leaves, and unnamed logic and repair buffers of the same area.
 
 The overflow is not a shortage of tracks. The router first removes every edge that lacks real tracks and then accepts edges that are over the adjusted capacity only::
 
@@ -68,100 +75,142 @@ The "overflow of 110" in the same log is what the incremental update after the h
 Fix
 ---
 
-The placer judges routes from its own estimate, which put the hottest 1% of the die at 0.93 of capacity where the router later overflowed, so it never swelled a cell. The placement now sets ``-routability_target_rc_metric 0.8`` in ``GLOBAL_PLACEMENT_ARGS``, and cells are swelled wherever the estimate passes 0.8. The estimate then reads 1.13 instead of 0.93, and the swelling spreads the hot areas. Two other changes were tried at global route and dropped. Giving the placement step the router's layer adjustments (``PRE_GLOBAL_PLACE_TCL`` set to ``flow/fastroute.tcl``) left the estimate and the placement exactly as before. A target of 0.9 lowered the overflow only to 827 tracks.
+Two changes were made to the placement, and the second was taken back.
 
-The swelling does not move the peak logic into the channels (334 of its flops stay west of the column), so the west mouths keep most of the overflow. The cause lies in the channel blockages of the macro placement. A blockage of the same density at the west mouth of each column channel, or a region that holds ``u_trackmap.u_peak`` inside its channel, is expected to bring the peak logic to the read data. Neither was tried here, because the macro placement is kept as it was signed off.
+The placer judges routes from its own estimate, which put the hottest 1% of the die at 0.93 of capacity where the router later overflowed, so it never swelled a cell. The placement now sets ``-routability_target_rc_metric 0.8`` in ``GLOBAL_PLACEMENT_ARGS``, and cells are swelled wherever the estimate passes 0.8. The estimate then reads 1.13, and the overflow fell from 857 to 748 tracks, but 334 peak flops stayed west of the column.
+
+The second change went at the cause. After the global placement ``flow/open_channels.tcl`` put a square at the west mouth of each column channel, as wide on each side of the column edge as the channel is high and capped at the channel density (35%), and placed again incrementally before all capped blockages were removed. The peak logic then spread toward its read data (287 flops west of the column, 82 in the mouths and the column, against 338 and 37 before), and the overflow fell to 97 tracks, with 4% less global-route wire. Sign-off then found one functional setup path 0.094 ns short at the slow corner, from ``u_trackmap.u_map2.rdata[57]`` to the address pin ``A_ADDR[5]`` of ``u_trackmap.u_map1.u_macro``, which the routed repair had put at +0.405 ns. That path runs from the upper map channel around the abutted ``u_map1``/``u_map2`` pair into the lower one. The change was taken back (9baf267, reverted in 2640169).
+
+Two other changes were tried at global route and dropped. Giving the placement step the router's layer adjustments (``PRE_GLOBAL_PLACE_TCL`` set to ``flow/fastroute.tcl``) left the estimate and the placement exactly as before. A swelling target of 0.9 lowered the overflow only to 827 tracks.
+
+With the mouths capped, 97 tracks on 97 edges remained, at most three tracks over in any gcell, and only where the read data leaves the two map channels. The router cleared every edge that lacked real tracks before it stopped::
+
+   [INFO GRT-9038] Overflow: 136 tracks on 126 gcell edges, 5 edges short of tracks.
+   [INFO GRT-9038] Overflow: 139 tracks on 129 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9010] 102 gcell edges exceed the adjusted capacity by 102 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (273.6, 648.0) (302.4, 676.8) um: 92% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+Of the 102 tracks of that full route, before the repairs, the layer table put 52 on Metal3, 35 on Metal1 and 15 on Metal5, and none on the vertical layers.
 
 Results
 -------
 
-Slacks at global route were timed in a separate session on the stage database with global-route parasitics, in both modes with the flow's mode set-up. The routed figures are those of the repair inside the detailed-route stage.
+Slacks at global route were timed in a separate session on the stage database with global-route parasitics, in both modes with the flow's mode set-up. That session finds hold on the sample inputs (``rx_tdata`` into ``u_sense.rx_data``) a little lower than the stage's own repair, which ends at its 0.1 ns margin in all three runs. The routed figures are those of the repair inside the detailed-route stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before
-     - After
+     - Swelling (24045bf, kept)
+     - West mouths capped (9baf267, taken back)
    * - overflow of the first routes, tracks (edges short of tracks)
      - 15,751 (7,710)
      - 16,121 (8,607)
+     - 14,157 (8,076)
    * - overflow at the end of global route, tracks on edges
      - 857 on 618
      - 748 on 600
+     - 97 on 97
    * - tightest area, share that detailed routing can fill
      - 94%
      - 97%
+     - 92%
    * - global-route wire length
      - 4,257,567 um
      - 4,239,620 um
+     - 4,092,448 um
    * - lane-field gcells over 90% of adjusted capacity (open tool's map)
      - 6.4%
      - 6.3%
+     - 5.6%
    * - setup, functional, slow corner, at global route
      - +0.03 ns
      - +0.23 ns
+     - +0.38 ns
    * - hold, functional, fast corner, at global route
      - +0.08 ns
      - +0.03 ns
+     - -0.02 ns
    * - setup, shift, slow corner, at global route
      - +3.64 ns
      - +2.23 ns
+     - +1.82 ns
    * - hold, shift, fast corner, at global route
      - -0.01 ns
      - +0.03 ns
+     - -0.02 ns
    * - routed, after repair (setup, hold)
      - +0.176 ns, +0.059 ns
      - +0.257 ns, +0.053 ns
+     - +0.405 ns, +0.056 ns
    * - edges short of tracks in the routed repair (GRT-9014)
      - 3
      - 1
+     - 2
    * - detailed-route violations at the end
      - 0
      - 0
+     - 0
 
-The floorplan check passed on the new placement (channel densities 18% to 23%, no lane cell in a column channel) and still failed on its rotated-macro case.
+The floorplan check passed on both new placements (channel densities up to 23%, no lane cell in a column channel) and still failed on its rotated-macro case.
 
 Sign-off
 --------
 
-The slack, electrical, routing and antenna groups passed on the new layout::
+The slack, electrical, routing and antenna groups were run on each new layout (``build/route/so_check`` for the swelling, ``build/route/so_check2`` with the west mouths capped). The base figures come from the whole sign-off run on the build of the current flow before this change.
+
+With the swelling alone every group passed::
 
    PASS  antenna      1 of 1 items passed, 157 s
    PASS  electrical   19 of 19 items passed, 314 s
    PASS  slack        42 of 42 items passed, 317 s
    PASS  routing      6 of 6 items passed, 742 s
 
-The base figures come from the whole sign-off run on the build of the current flow before this change.
+With the west mouths capped antenna, electrical and routing passed, routing in 576 s, and one setup item failed::
+
+   FAIL  slack        41 of 42 items passed, 259 s
+           fail setup/func/slow_1p08V_125C: -0.094344 ns (at least 0), u_trackmap.u_map2.rdata[57]$_DFF_P_/Q to u_trackmap.u_map1.u_macro/A_ADDR[5]; 1 of 16947 endpoints miss, by 0.09434 ns in all
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before
-     - After
+     - Swelling
+     - West mouths capped
    * - setup, functional, slow corner
      - +0.106 ns
      - +0.199 ns
+     - -0.094 ns
    * - hold, functional, fast corner
      - +0.050 ns
      - +0.017 ns
+     - +0.042 ns
    * - setup, shift, slow corner
      - +3.850 ns
      - +2.450 ns
+     - +2.010 ns
    * - hold, shift, fast corner
      - +0.050 ns
      - +0.017 ns
+     - +0.042 ns
    * - routed wire length
      - 3,263,230 um
      - 3,253,051 um
+     - 3,123,589 um
    * - router violations
      - 0
      - 0
+     - 0
 
-The worst hold path now runs from ``u_trackmap.bus_slot[2]`` into the address pin ``A_ADDR[2]`` of ``u_trackmap.u_map2.u_macro``, at +0.017 ns in both modes.
+With the swelling alone the worst hold path runs from ``u_trackmap.bus_slot[2]`` into the address pin ``A_ADDR[2]`` of ``u_trackmap.u_map2.u_macro``, at +0.017 ns in both modes.
 
 Open points
 -----------
 
-Global route still ends 748 tracks over its adjusted capacity, all on edges with free tracks, so the target of no overflow is not met. The swelling gains no margin in the lane field, where the open tool's map puts 6.3% of the gcells over 90% of the adjusted capacity against 6.4% before, so the narrow revision cannot count on it. Hold is lower than before in both modes, by 0.05 ns at global route and by 0.033 ns at sign-off, where the path into the ``u_map2`` address keeps +0.017 ns. The stage's hold repair reaches its 0.1 ns margin in both runs, so the loss arises in the routed design. DRC, LVS, IR drop and the other sign-off groups were not run on this layout. The narrow revision's lane field was not placed or routed here. The router's own Metal1 resource (133,036 tracks) is already 23% of that of Metal3 at the same pitch and direction, because the rails and cell shapes are taken out, and the 80% adjustment then removes four fifths of what is left. That adjustment may therefore count the rails twice, but lowering it would only hide the overflow, and it was left as it is.
+Global route of the kept flow still ends 748 tracks over its adjusted capacity, all on edges with free tracks, so the target of no overflow is not met. The capped west mouths showed where the rest comes from and brought it to 97 tracks, and they can return once the path from the upper map channel into the address of ``u_map1`` meets timing with them. The swelling gains no margin in the lane field for the narrow revision. The open tool's map puts 6.3% of the lane-field gcells over 90% of the adjusted capacity against 6.4% before (5.6% with the mouths capped), and the narrow revision's lane field was not placed or routed here.
+
+Hold is lower than before. Sign-off of the kept layout gives +0.017 ns on the path into the ``u_map2`` address against +0.050 ns before, and the separate timing session at global route finds the sample inputs lower than the stage's own repair does.
+
+The router's own Metal1 resource (133,036 tracks) is already 23% of that of Metal3 at the same pitch and direction, because the rails and cell shapes are taken out, and the 80% adjustment then removes four fifths of what is left. That adjustment may count the rails twice, but lowering it would only hide the overflow, and it was left as it is. DRC, LVS, IR drop and the other sign-off groups were not run on these layouts. The layout in ``build/route/csc`` is rebuilt from the kept flow after the trial.
