@@ -103,6 +103,15 @@ Each row is a run that decided something, with its record beside this file. The 
      - +0.106
      - 0
      - +0.050
-     - 865 at global route (layer table of the stage log)
+     - 857 on 618 edges, 0 short of tracks (Route 6)
      - 0
      - 919,772 cells
+   * - Route 6, swelling (not kept)
+     - 24045bf
+     - GDS, slack, electrical, routing and antenna sign-off
+     - +0.199
+     - 0
+     - +0.017
+     - 748 on edges with free tracks (0 short of tracks)
+     - 0 router violations
+     - 1,839,561
