@@ -726,6 +726,10 @@ Each enable is the D input of a flop beside its gate. A D input that is high in 
 
 The enable flops reset to 1, so the unit clocks run while the core reset is asserted and the gates follow their enables from the second edge after the release. The flops behind a gate are then clocked while their reset is low, which a two-state simulation that starts with the reset already low needs because it sees no reset edge.
 
+For the ramp sequencer this gives the following clock. While the core reset is asserted, ``clk_ramp`` passes all edges of ``clk``. At the first edge after the release ``en_ramp_q`` is still 1 and the edge is passed, and ``en_ramp_q`` takes ``en_ramp``. All causes of ``clock_request`` reset to 0 and none can rise before that edge, so ``clk_ramp`` stops from the second edge after the release until the first strobe is registered or a bus access reaches the chirp tables.
+
+No port or register shows these edges. The state of the ramp sequencer (sequencer and bus states, table select, parity, chirp index, in-force candidate, staged half word and phase step) resets asynchronously to 0. Its other flops load only on a frame start, a chirp issue or a table access, and none of these can occur in reset or in the first cycle after it, because ``CTRL.run`` resets to 0 and the AHB side refuses accesses until it sees the core out of reset. The table read data registers reload at each edge, but each is loaded again by a table read before it is used. With the reset value of ``en_ramp_q`` removed, ``syn_word``, ``syn_valid``, ``dop_tdata``, ``dop_tvalid`` and the bus reads are therefore unchanged in all cycles of any simulation that either sees the fall of the core reset or starts with all flops at 0 or all at 1. At a start of 0 the ramp flops already hold their reset values, and at a start of 1 the sequencer state is nonzero and raises ``clock_request``, which opens the gate by itself. The reset value matters only to a two-state simulation from an arbitrary start in which the core reset is low from the start, all causes of ``clock_request`` start at 0 and another ramp flop starts at 1. The top-level testbench cannot set up that start, and the removal of this reset is a known survivor of the mutant check.
+
 The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the request synchronizer, sequence and interrupt flags of the registers, the ramp sequencer's strobe register and valid flags, and the clock tree above the gates toggle.
 
 The register file has a gate of its own, ``u_gate_regs``, one level below the root beside the unit gates, with its enable flop beside it. The flop resets to 1 like the others and takes ``clock_request`` of ``csc_regs`` directly, not through frame control. That signal is high in the cycle in which a request is taken, in the EXEC and BUS states of the access, and in the cycle of each ``dop_drop``, ``syn_overrun`` and ``frame_start`` pulse. The gate therefore passes the edges that end EXEC and BUS, and stays shut while the acknowledge waits for the request to fall. The configuration registers, the tables, the event counters, the response and the unit bus requests run on the register clock. The request synchronizer, the sequence state, the acknowledge, the payload capture, the command pulses and the interrupt status stay on the ungated clock, because a request or an event can arrive in any cycle. The payload capture is loaded in the cycle in which the request is first seen, one cycle too early for the gate. A counted pulse is likewise known too late to open the gate for its own edge, so each counter counts a registered copy of its pulse, one cycle late.
