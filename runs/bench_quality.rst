@@ -167,9 +167,73 @@ After the first burst of 200 strobes, 191 of the 199 overruns were counted, and 
 
 The sequencer now passes the number of overruns of a cycle (0, 1 or 2) to the registers, which add it to ``COUNTS`` and saturate at 0xFFFF. The bench then showed a second, smaller miss (199 of 200) that was its own: it read ``COUNTS`` right after the last strobe of the burst, while the last strobe taken is dropped only at its issue, up to 31 cycles later. The case now waits 64 cycles before the read. All twelve runs pass, and ``tb/pending`` is removed.
 
+Mutant 15 and the ramp clock in reset
+-------------------------------------
+
+The mutant check of the current base revision, and again of this branch, catches 28 of the 30 mutants over all modules and 20 of 20 in control logic. The survivors are mutant 15 and mutant 27::
+
+   all       93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+   control   100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 15 (all): rtl/csc.sv:353: en_ramp_q is never reset
+   note: survivor 27 (all): rtl/csc_fir.sv:76: bit 1 of a constant inverted in 'end else if (clear) begin', in the logic of u_sense.u_fir.line_fill (Yosys's $mux, pin B, bit 1 of 6)
+
+Mutant 27 was caught at commit b2c1bab and survives now. It was not looked into here.
+
+Mutant 15 removes the reset of ``en_ramp_q``. In the mutant the flop follows ``en_ramp``, which is 0 in reset, so the ramp clock is stopped during the core reset and at the first edge after the release, where the design passes those edges. The specification (Frame control, Clock-gate enables) now states the ramp clock in both periods and why no port shows it. The ramp state resets asynchronously to 0, its other flops load only on a frame start, a chirp issue or a table access, and none of these can happen in reset or in the first cycle after it. A start of all zeros leaves the ramp flops at their reset values, and a start of all ones raises ``clock_request`` through the sequencer state and opens the gate without the reset. The difference needs a two-state start with the core reset low from the beginning, all causes of ``clock_request`` at 0 and another ramp flop at 1. The testbench may use only the ports, without DPI or references into the design, so it cannot set up that start, and no assertion was added.
+
+The following runs of the mutant were made to confirm this. None failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run of mutant 15
+     - Runs
+     - Result
+   * - sign-off mutant check, last run (tracks, start of all ones)
+     - 1
+     - BENCH PASS
+   * - sign-off bench binary with the mutant selected, starts of all zeros and all ones
+     - 24
+     - all BENCH PASS
+   * - copy of the RTL without the reset, simulator of ``tools/``, four states
+     - 12
+     - all BENCH PASS
+   * - the same copy, simulator of ``tools/``, random two-state starts 1 to 8 of the design, workload
+     - 8
+     - all BENCH PASS
+   * - the same copy in Verilator, random starts with seeds 1 to 4, workload
+     - 4
+     - all BENCH PASS
+
+The random starts reached none of the rare starts that would show the mutant. The survivor stays listed as a weakness of the bench. The mutant check still passes its bars with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base revision
+     - This branch
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - mutant 15
+     - survived
+     - survived
+   * - lock, design, bench
+     - pass
+     - pass, 12 of 12 runs
+
+The base figures come from the sign-off run of the base revision. This branch was run with ``signoff run signoff/csc.toml --only lock,design,bench,coverage,mutants`` and with ``--only lock,design,bench``. Coverage passed at 100% of lines and branches with the exclusions above. The bench was not changed, so the gate-level runs were not repeated.
+
 Not checked
 -----------
 
 * Saturation of the Doppler drop count. Each drop needs an issued chirp, at least 27 cycles apart, so 65,535 drops take about 1.8 million cycles, beyond the run time.
 * The wrap of ``FRAME_COUNT``, which needs 2^32 frames.
-* Mutant 15, which no port shows.
+* Mutant 15, which no port shows in any start that the testbench can set up.
+* Mutant 27, which survives again.
