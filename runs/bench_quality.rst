@@ -177,7 +177,7 @@ The mutant check of the current base revision, and again of this branch, catches
    note: survivor 15 (all): rtl/csc.sv:353: en_ramp_q is never reset
    note: survivor 27 (all): rtl/csc_fir.sv:76: bit 1 of a constant inverted in 'end else if (clear) begin', in the logic of u_sense.u_fir.line_fill (Yosys's $mux, pin B, bit 1 of 6)
 
-Mutant 27 was caught at commit b2c1bab and survives now. It was not looked into here.
+Mutant 27 is described in `Mutant 27 and the fill count at window start`_.
 
 Mutant 15 removes the reset of ``en_ramp_q``. In the mutant the flop follows ``en_ramp``, which is 0 in reset, so the ramp clock is stopped during the core reset and at the first edge after the release, where the design passes those edges. The specification (Frame control, Clock-gate enables) now states the ramp clock in both periods and why no port shows it. The ramp state resets asynchronously to 0, its other flops load only on a frame start, a chirp issue or a table access, and none of these can happen in reset or in the first cycle after it. A start of all zeros leaves the ramp flops at their reset values, and a start of all ones raises ``clock_request`` through the sequencer state and opens the gate without the reset. The difference needs a two-state start with the core reset low from the beginning, all causes of ``clock_request`` at 0 and another ramp flop at 1. The testbench may use only the ports, without DPI or references into the design, so it cannot set up that start, and no assertion was added.
 
@@ -230,10 +230,76 @@ The random starts reached none of the rare starts that would show the mutant. Th
 
 The base figures come from the sign-off run of the base revision. This branch was run with ``signoff run signoff/csc.toml --only lock,design,bench,coverage,mutants`` and with ``--only lock,design,bench``. Coverage passed at 100% of lines and branches with the exclusions above. The bench was not changed, so the gate-level runs were not repeated.
 
+Mutant 27 and the fill count at window start
+--------------------------------------------
+
+Mutant 27 loads ``line_fill`` with 2 instead of 0 when ``clear`` (the ``window_start`` pulse) restarts the delay line of ``csc_fir``. The taps at 0 and 1, which still hold samples of the previous window, are then marked as valid. The mutant check at commit b2c1bab did not catch it by a run. Its proof showed that no output changes, and the mutant was replaced in the draw::
+
+   27,all,equivalent,,"rtl/csc_fir.sv:76: bit 1 of a constant inverted in 'end else if (clear) begin', ..."
+
+The first whole sign-off run, on the layout of commit 1a12df8, gave the same verdict. The later runs, the base revision and this branch included, report no mutant as proved equivalent. The proof of mutant 27 ends there without a result (its log is empty), so it counts as a survivor, and no run of the bench fails on it.
+
+No port can show the mutant. ``line_fill`` only masks the taps that the sequencer reads while it sums an output (``busy``). A clear stops the sequencer, and a sum starts only on the fourth sample of a group with the receive latency passed (``sample_valid``, ``block_end`` and ``compute``). That same edge loads ``line_fill`` from the sample count, which the clear sets to 0 in both designs. Between the clear and that edge the masked taps reach only the pre-add registers, and the accumulator takes those only in the cycle after a summing cycle (``read_valid``). The value that the clear writes into ``line_fill`` is therefore never summed, and any constant there gives the same outputs. The rule of the specification that samples before the window start count as zero (Sensing filter) holds in the mutant, and the stale-line window of the bins run passes.
+
+The following runs of the mutant were made. The copy of the RTL differs from the frozen RTL only in the clear value of ``line_fill``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Run of mutant 27
+     - Runs
+     - Result
+   * - sign-off bench binary with the mutant selected, starts of all zeros, all ones and random, every run
+     - 36
+     - all BENCH PASS
+   * - the same binary with mutant 24 or 28 selected, bins run
+     - 2
+     - both BENCH FAIL
+   * - copy of the RTL with the mutant in Verilator, random starts with seeds 1 to 4, every run
+     - 48
+     - all BENCH PASS
+   * - the same copy, simulator of ``tools/``, four states, every run
+     - 12
+     - all BENCH PASS
+   * - the same copy, simulator of ``tools/``, random two-state starts 1 to 4 of the design, every run
+     - 48
+     - all BENCH PASS
+   * - filter alone, frozen and mutant side by side on the same random inputs, outputs compared in every cycle, simulator of ``tools/``, four states, seeds 1 to 4
+     - 1,700,000 cycles
+     - no difference in 51,891 outputs
+   * - the same pair in Verilator, starts of all zeros and all ones
+     - 2,000,000 cycles
+     - no difference
+   * - the same pair with ``fill`` cleared to 4 instead, as a bad case, simulator of ``tools/``
+     - 200,000 cycles
+     - outputs differ in 194,919 cycles
+
+The random inputs of the pair place clears at random points of the sample groups and of the sums, with a clear in 1 of 24 cycles, a sample in 1 of 2, ``block_end`` in 1 of 3, ``compute`` in 3 of 4 and a one-cycle reset in 1 of 5,000. ``line_fill`` differed between the two filters in 354,387 of the 1.7 million cycles and never while the sequencer was summing. With random starts in Verilator each filter powers up with its own contents in the output registers, which have no reset, so their outputs differ before the first result. The pair was therefore compared there only from equal starts.
+
+Mutant 27 is equivalent at the ports, so no test can catch it. It stays a survivor of the mutant check and counts against its bar as mutant 15 does, and it is listed under `Not checked`_. The bench was not changed, so sign-off was not run again. The figures are those of the earlier run of this branch, with the same RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - mutant 27
+     - survived, not examined
+     - survived, changes no port
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+
 Not checked
 -----------
 
 * Saturation of the Doppler drop count. Each drop needs an issued chirp, at least 27 cycles apart, so 65,535 drops take about 1.8 million cycles, beyond the run time.
 * The wrap of ``FRAME_COUNT``, which needs 2^32 frames.
 * Mutant 15, which no port shows in any start that the testbench can set up.
-* Mutant 27, which survives again.
+* Mutant 27, which changes no port but stays a survivor, because the proof of the mutant check gives no answer for it.
