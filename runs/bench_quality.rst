@@ -303,3 +303,4 @@ Not checked
 * The wrap of ``FRAME_COUNT``, which needs 2^32 frames.
 * Mutant 15, which no port shows in any start that the testbench can set up.
 * Mutant 27, which changes no port but stays a survivor, because the proof of the mutant check gives no answer for it.
+* A proof of mutant 27. An induction in Yosys over up to 16 cycles of the filter beside its mutant, with the fill count, the tap reads, the pre-add and the partial products left free in each copy, had proved 3,796 of 3,890 matched bits by direct steps but not the accumulators, and it was stopped after 22 minutes without a result. The mutant rests on the reasoning and the runs above.
