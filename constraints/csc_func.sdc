@@ -111,8 +111,7 @@ set response [get_cells {u_regs.xack* u_regs.xrdata* u_regs.xerr*}]
 set_max_delay 8.0 -ignore_clock_latency -from $response -to [get_clocks hclk]
 # unrelated clocks, so no hold check
 set_false_path -hold -from $response -to [get_clocks hclk]
-# the interrupt flop alone, not its enable and status registers
-set interrupt [get_cells {u_regs.irq$*}]
+set interrupt [get_cells u_regs.irq*]
 # the interrupt level enters a two-flop synchronizer ahead of the irq register
 set_max_delay 8.0 -ignore_clock_latency -from $interrupt -to [get_clocks hclk]
 # unrelated clocks, so no hold check
