@@ -197,7 +197,10 @@ check-clock-bad: | $(CHECK_BUILD)
 
 UTIL_STAGES = --stage floorplan $(FLOW_BUILD)/2_floorplan.def --stage placed $(FLOW_BUILD)/3_place.def \
 	$(if $(filter placed,$(CHECK_STAGE)),,--stage $(CHECK_STAGE) $(CHECK_DEF))
-UTIL_CHECK = $(PYTHON) -B scripts/check_util.py --config flow/config.mk $(LEF_FILES:%=--lef %)
+# a revision may hold the layout to its own targets
+UTIL_OPTIONS ?=
+PIN_OPTIONS ?=
+UTIL_CHECK = $(PYTHON) -B scripts/check_util.py --config flow/config.mk $(LEF_FILES:%=--lef %) $(UTIL_OPTIONS)
 
 check-util:
 	$(UTIL_CHECK) $(UTIL_STAGES)
@@ -212,7 +215,7 @@ check-util-bad: | $(CHECK_BUILD)
 
 EAST_PINS := signoff/$(DESIGN)_east_pins.txt
 PIN_CHECK = $(PYTHON) -B scripts/check_pins.py --def $(CHECK_DEF) --config flow/config.mk \
-	--committed $(EAST_PINS) $(LEF_FILES:%=--lef %)
+	--committed $(EAST_PINS) $(LEF_FILES:%=--lef %) $(PIN_OPTIONS)
 
 check-pins:
 	$(PIN_CHECK) --east-pins $(FLOW_BUILD)/east_pins.txt

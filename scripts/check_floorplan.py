@@ -43,6 +43,11 @@ class Checks:
             self.failed += 1
 
 
+class Quiet(Checks):
+    def report(self, rule, passed, detail):
+        self.failed += not passed
+
+
 def read_config(path):
     values = {}
     for line in Path(path).read_text().splitlines():
@@ -128,6 +133,10 @@ def read_def(path):
         box = [float(words[rect + i]) / scale for i in (2, 3, 6, 7)]
         layout["blockages"].append((box, density))
 
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    points = re.findall(r"\( (-?\d+) (?:-?\d+|\*)", nets.group(1)) if nets else []
+    layout["wire_right"] = max((float(x) / scale for x in points), default=None)
+
     for words in statements(text, "NETS"):
         name = words[1]
         terminals = []
@@ -162,29 +171,39 @@ def overlap(first, second):
     return width * height if width > 1e-6 and height > 1e-6 else 0.0
 
 
-def check_outline(checks, layout, masters, config, floorplan_layout):
-    die = layout["die"]
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    target = float(config["CSC_ASPECT_RATIO"])
-    checks.report("outline", abs(aspect - target) <= 0.01 * target,
-                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f} for {target}")
+def cell_area(layout, masters, scan_twins):
+    cells = macros = 0.0
+    for component in layout["components"].values():
+        width, height = masters[component["master"]]["size"]
+        if masters[component["master"]]["class"] == "BLOCK":
+            macros += width * height
+        elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            # the outline is sized with every flop counted as its scan twin
+            if scan_twins:
+                twin = re.sub(r"^sg13g2_df", "sg13g2_sdf", component["master"])
+                width, height = masters.get(twin, masters[component["master"]])["size"]
+            cells += width * height
+    return cells, macros
 
-    share = 100.0 / float(config["CSC_FREE_AREA_RATIO"])
+
+def check_outline(checks, layout, masters, config, floorplan_layout, share=None, floorplan_range=None,
+                  floorplan_cells=None, own_outline=True):
+    die = layout["die"]
+    if own_outline:
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        target = float(config["CSC_ASPECT_RATIO"])
+        checks.report("outline", abs(aspect - target) <= 0.01 * target,
+                      f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f} for {target}")
+
+    share = share or 100.0 / float(config["CSC_FREE_AREA_RATIO"])
     for label, source, (low, high) in (("placed", layout, PLACED_UTILIZATION_RANGE),
-                                       ("floorplan", floorplan_layout, FLOORPLAN_UTILIZATION_RANGE)):
+                                       ("floorplan", floorplan_layout, floorplan_range or FLOORPLAN_UTILIZATION_RANGE)):
         if source is None:
             continue
         core = core_box(source)
-        cells = macros = 0.0
-        for component in source["components"].values():
-            width, height = masters[component["master"]]["size"]
-            if masters[component["master"]]["class"] == "BLOCK":
-                macros += width * height
-            elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-                if label == "floorplan":
-                    twin = re.sub(r"^sg13g2_df", "sg13g2_sdf", component["master"])
-                    width, height = masters.get(twin, masters[component["master"]])["size"]
-                cells += width * height
+        cells, macros = cell_area(source, masters, label == "floorplan")
+        if label == "floorplan" and floorplan_cells is not None:
+            cells, _ = cell_area(floorplan_cells, masters, True)
         free = (core[2] - core[0]) * (core[3] - core[1]) - macros
         utilization = 100.0 * cells / free
         checks.report(f"utilization {label}", share + low <= utilization <= share + high,
@@ -298,13 +317,14 @@ def check_macros(checks, layout, masters, config, boxes, found):
                   + (f"; {'; '.join(problems)}" if problems else ", no lane cell in the column channels, halos clear"))
 
 
-def check_pins(checks, layout, config, boxes, pin_record):
+def check_pins(checks, layout, config, boxes, pin_record, narrowed=False):
     die = layout["die"]
     core = core_box(layout)
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     strip = float(config["CSC_EAST_STRIP_SHARE"]) * free / (core[3] - core[1])
-    limit = core[2] - strip - float(config["CSC_EAST_CLEARANCE"])
+    # a narrowed layout has ceded its strip, so nothing may pass its own edge
+    limit = die[2] if narrowed else core[2] - strip - float(config["CSC_EAST_CLEARANCE"])
 
     late = [role for role, box in boxes.items() if box[2] > limit + 1e-3]
     misplaced = []
@@ -324,9 +344,10 @@ def check_pins(checks, layout, config, boxes, pin_record):
         if actual in ("north", "south") and x > limit + 1e-3:
             late.append(name)
     checks.report("pin sides", not misplaced, f"{len(misplaced)} misplaced" + (f": {', '.join(misplaced[:8])}" if misplaced else ""))
-    checks.report("east strip", not late,
-                  f"strip {strip:.2f} um, macros and north/south pins west of x {limit:.2f} um"
-                  + (f", beyond it: {', '.join(late[:8])}" if late else ""))
+    if not narrowed:
+        checks.report("east strip", not late,
+                      f"strip {strip:.2f} um, macros and north/south pins west of x {limit:.2f} um"
+                      + (f", beyond it: {', '.join(late[:8])}" if late else ""))
 
     # east pins in the recorded order at the recorded offsets
     recorded = []
@@ -342,6 +363,72 @@ def check_pins(checks, layout, config, boxes, pin_record):
     steps = {round(b - a, 3) for a, b in zip(offsets, offsets[1:])}
     checks.report("east pin order", order_ok and offsets_ok and len(steps) == 1,
                   f"{len(east)} pins, pitch {sorted(steps)} um, order {'as recorded' if order_ok else 'differs from the record'}")
+
+
+def check_narrowed(checks, layout, base, masters, config, boxes):
+    die, base_die = layout["die"], base["die"]
+    core, base_core = core_box(layout), core_box(base)
+    site = 0.48
+    base_boxes, _ = find_macros(Quiet(), base, masters)
+    base_free = (base_core[2] - base_core[0]) * (base_core[3] - base_core[1]) \
+        - sum((box[2] - box[0]) * (box[3] - box[1]) for box in base_boxes.values())
+    strip = float(config["CSC_EAST_STRIP_SHARE"]) * base_free / (base_core[3] - base_core[1])
+    width, base_width = die[2] - die[0], base_die[2] - base_die[0]
+    corner = abs(core[0] - base_core[0]) < 1e-3 and abs(core[1] - base_core[1]) < 1e-3
+    checks.report("outline", abs(width - (base_width - strip)) <= site and die[3] == base_die[3] and corner,
+                  f"die {width:.2f} x {die[3] - die[1]:.2f} um for {base_width - strip:.2f} x "
+                  f"{base_die[3] - base_die[1]:.2f} (base less a strip of {strip:.2f} um), "
+                  f"core corner {'kept' if corner else 'moved'}")
+
+    moved = [role for role, _, _ in MACROS if role not in boxes or role not in base_boxes
+             or any(abs(a - b) > 1e-3 for a, b in zip(boxes[role], base_boxes[role]))]
+    orientations = {name: component["place"][2] for name, component in layout["components"].items()
+                    if masters[component["master"]]["class"] == "BLOCK" and component["place"]}
+    turned = [name for name, component in base["components"].items()
+              if name in orientations and component["place"] and orientations[name] != component["place"][2]]
+    checks.report("macros as base", not moved and not turned,
+                  "every SRAM at the base's position and orientation" if not moved and not turned
+                  else f"moved: {moved or 'none'}, turned: {turned or 'none'}")
+
+
+def check_narrowed_pins(checks, layout, base, masters, config, boxes):
+    die, base_die = layout["die"], base["die"]
+    width, base_width = die[2] - die[0], base_die[2] - base_die[0]
+    core = core_box(layout)
+
+    # every pin at the base's place, the east row on the new edge at the base's heights
+    changed = []
+    for name, pin in base["pins"].items():
+        if pin["direction"] is None or name in ("VDD", "VSS") or pin["place"] is None:
+            continue
+        own = layout["pins"].get(name, {})
+        if not own.get("place") or own.get("layer") != pin["layer"]:
+            changed.append(name)
+        elif name.startswith("dop_"):
+            if abs(own["place"][1] - pin["place"][1]) > 1e-3 or abs(own["place"][0] - (pin["place"][0] - base_width + width)) > 1e-3:
+                changed.append(name)
+        elif any(abs(a - b) > 1e-3 for a, b in zip(own["place"], pin["place"])):
+            changed.append(name)
+    checks.report("pins as base", not changed,
+                  "north, south and west pins at the base's positions, east pins at its heights on the new edge"
+                  if not changed else f"{len(changed)} differ: {', '.join(changed[:8])}")
+
+    # nothing beyond the die, no row beside the chirp tables
+    beyond = [name for name, component in layout["components"].items()
+              if component["place"] and box_of(component, masters)[2] > die[2] + 1e-3]
+    beyond += [name for name, pin in layout["pins"].items() if pin["place"] and pin["place"][0] > die[2] + 1e-3]
+    wire = layout.get("wire_right")
+    problems = [f"{len(beyond)} cells or pins east of the die edge"] if beyond else []
+    if wire is not None and wire > die[2] + 1e-3:
+        problems.append(f"wiring reaches x {wire:.2f} um")
+    if "u_chirp1" in boxes:
+        strip_box = [boxes["u_chirp1"][2], core[1], die[2], boxes["u_chirp1"][3] + float(config["CSC_MACRO_HALO"])]
+        rows = [row for row in layout["rows"] if row[0] >= strip_box[0] - 1e-3 and strip_box[1] - 1e-3 <= row[1] < strip_box[3] - 1e-3]
+        if rows:
+            problems.append(f"{len(rows)} rows beside the chirp tables")
+    checks.report("east strip", not problems,
+                  f"die edge x {die[2]:.2f} um" + (f"; {'; '.join(problems)}" if problems else
+                                                   ", nothing beyond it, no row beside the chirp tables"))
 
 
 def check_layers(checks, layout, config):
@@ -454,6 +541,11 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written at stitching")
     parser.add_argument("--east-pins", required=True, help="east pin record written at the floorplan")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's cells and SRAMs")
+    parser.add_argument("--base-def", help="the base's layout, for a revision narrowed from it")
+    parser.add_argument("--floorplan-cells", help="DEF whose cells the outline was sized for, if not the floorplan's own")
+    parser.add_argument("--utilization", type=float, help="utilization target in percent, if not the settings'")
+    parser.add_argument("--floorplan-range", type=float, nargs=2, metavar=("BELOW", "ABOVE"),
+                        help="floorplan utilization range around the target, in points")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -461,7 +553,8 @@ def main():
         platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
         srams = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
         lefs = [platform / "sg13g2_stdcell.lef"] + [srams / f"{master}.lef" for master in sorted({m for _, m, _ in MACROS})]
-    for path in [args.layout, args.config, args.chains, args.east_pins, *lefs] + ([args.floorplan_def] if args.floorplan_def else []):
+    extra = [path for path in (args.floorplan_def, args.base_def, args.floorplan_cells) if path]
+    for path in [args.layout, args.config, args.chains, args.east_pins, *lefs, *extra]:
         if not Path(path).is_file():
             print(f"FAIL inputs: {path} is missing")
             return 1
@@ -475,11 +568,19 @@ def main():
         print(f"FAIL inputs: masters without a LEF: {', '.join(unknown[:5])}")
         return 1
 
+    base = read_def(args.base_def) if args.base_def else None
+    floorplan_cells = read_def(args.floorplan_cells) if args.floorplan_cells else None
+    low, high = args.floorplan_range or (None, None)
+
     checks = Checks()
-    check_outline(checks, layout, masters, config, floorplan_layout)
+    check_outline(checks, layout, masters, config, floorplan_layout, args.utilization,
+                  args.floorplan_range and (-low, high), floorplan_cells, base is None)
     boxes, found = find_macros(checks, layout, masters)
     check_macros(checks, layout, masters, config, boxes, found)
-    check_pins(checks, layout, config, boxes, args.east_pins)
+    check_pins(checks, layout, config, boxes, args.east_pins, base is not None)
+    if base:
+        check_narrowed(checks, layout, base, masters, config, boxes)
+        check_narrowed_pins(checks, layout, base, masters, config, boxes)
     check_layers(checks, layout, config)
     check_scan(checks, layout, masters, config, args.chains)
     print(f"floorplan check: {checks.failed} rules failed")

@@ -3,12 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_floorplan import Checks, check_pins, find_macros, read_config, read_def, read_lefs
-
-
-class Quiet(Checks):
-    def report(self, rule, passed, detail):
-        self.failed += not passed
+from check_floorplan import Checks, Quiet, check_narrowed_pins, check_pins, find_macros, read_config, read_def, read_lefs
 
 
 def read_record(path):
@@ -27,9 +22,10 @@ def main():
     parser.add_argument("--east-pins", required=True, help="east pin record written at the floorplan")
     parser.add_argument("--committed", required=True, help="east pin record handed to the neighbour")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--base-def", help="the base's layout, for a revision narrowed from it")
     args = parser.parse_args()
 
-    for path in [args.layout, args.config, args.east_pins, args.committed, *args.lef]:
+    for path in [args.layout, args.config, args.east_pins, args.committed, *args.lef] + ([args.base_def] if args.base_def else []):
         if not Path(path).is_file():
             print(f"FAIL inputs: {path} is missing")
             return 1
@@ -38,6 +34,7 @@ def main():
         layout = read_def(args.layout)
         built = read_record(args.east_pins)
         committed = read_record(args.committed)
+        base = read_def(args.base_def) if args.base_def else None
     except (OSError, ValueError, AttributeError) as error:
         print(f"FAIL inputs: {error}")
         return 1
@@ -45,7 +42,10 @@ def main():
     # sides, layers and the built record, as the floorplan rules state them
     checks = Checks()
     boxes, _ = find_macros(Quiet(), layout, masters)
-    check_pins(checks, layout, read_config(args.config), boxes, args.east_pins)
+    config = read_config(args.config)
+    check_pins(checks, layout, config, boxes, args.east_pins, base is not None)
+    if base:
+        check_narrowed_pins(checks, layout, base, masters, config, boxes)
 
     names = [pin[0] for pin in built] == [pin[0] for pin in committed]
     layers = [pin[1] for pin in built] == [pin[1] for pin in committed]
