@@ -38,20 +38,8 @@ set core_right [expr { [microns [$core xMax]] - $strip }]
 puts [format "outline: base free area %.0f um2, strip %.2f um, die %.2f x %.2f um" \
   $free_area $strip $die_right [microns [$die yMax]]]
 
-# The chains are stitched again after the first placement, so the lockup
-# latches and the scan enable tree of the base go. Placement buffers anew.
-foreach inst [$block getInsts] {
-  if { [regexp {^scan_(lockup_|en_buf_)} [$inst getName]] } {
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net ne "NULL" } {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-}
+# Placement buffers the nets anew. The base's scan chains stay, with their
+# lockup latches and the kept scan enable tree.
 remove_buffers
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -93,7 +81,7 @@ set strip_top [expr { [microns [$table yMax]] + $halo }]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [microns [$box xMin]] >= $strip_left && [microns [$box yMax]] <= $strip_top + 1e-3 } {
+  if { [microns [$box xMin]] >= $strip_left && [microns [$box yMin]] < $strip_top - 1e-3 } {
     odb::dbRow_destroy $row
     incr removed
   }

@@ -42,7 +42,7 @@ endef
 
 # the base's placed database, cut to the narrow outline
 $(NARROW_STAMPS)/2_floorplan.sum: $(FLOW_STAMPS)/3_5_place_dp.sum flow-force | $(NARROW_STAMPS)
-	@cat $< eco/outline.tcl flow/pdn.tcl flow/tracks.tcl $(FLOW_CONFIG) $(NARROW_CONFIG) | sha256sum > $@.new
+	@cat $< eco/outline.tcl flow/pdn.tcl flow/tracks.tcl $(FLOW_CONFIG) $(NARROW_CONFIG) $(FLOW_BUILD)/scan_chains.txt | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "narrow: outline inputs changed"; fi
 
 $(NARROW_RESULTS)/2_floorplan.odb: $(NARROW_STAMPS)/2_floorplan.sum $(FLOW_BUILD)/3_place.def | $(NARROW_RESULTS)
@@ -51,18 +51,19 @@ $(NARROW_RESULTS)/2_floorplan.odb: $(NARROW_STAMPS)/2_floorplan.sum $(FLOW_BUILD
 		> $(NARROW_WORK)/logs/outline.log 2>&1 || { tail -20 $(NARROW_WORK)/logs/outline.log; exit 1; }
 	grep "^outline:" $(NARROW_WORK)/logs/outline.log
 	cp $(FLOW_BUILD)/3_place.sdc $(NARROW_RESULTS)/2_floorplan.sdc
+	cp $(FLOW_BUILD)/scan_chains.txt $(NARROW_BUILD)/
 
 $(NARROW_BUILD)/2_floorplan.def: $(NARROW_RESULTS)/2_floorplan.odb
 	cp $(NARROW_RESULTS)/2_floorplan.odb $(NARROW_RESULTS)/2_floorplan.sdc $(NARROW_BUILD)/
 	ODB_FILE=$(NARROW_BUILD)/2_floorplan.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-# placement anew with the base's hooks, the chains stitched again
-$(eval $(call narrow_step,3_1_place_gp_skip_io,2_floorplan,flow/scan_stitch.tcl))
+# placement anew with the base's hooks and chains
+$(eval $(call narrow_step,3_1_place_gp_skip_io,2_floorplan,))
 $(NARROW_RESULTS)/3_1_place_gp_skip_io.odb: | $(NARROW_BUILD)/2_floorplan.def
 $(eval $(call narrow_step,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call narrow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl))
 $(eval $(call narrow_step,3_4_place_resized,3_3_place_gp,))
-$(eval $(call narrow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl))
+$(eval $(call narrow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl eco/place_repair.tcl))
 
 $(NARROW_BUILD)/3_place.def: $(NARROW_RESULTS)/3_5_place_dp.odb
 	$(NARROW_MAKE) do-3_place do-3_place.sdc
