@@ -17,7 +17,7 @@ NARROW_OUTLINE_ENV = $(foreach name,$(NARROW_SETTINGS),$(name)=$(shell sed -n 's
 	CSC_PIN_FILE=$(NARROW_BUILD)/east_pins.txt OUTLINE_LAYOUT=$(NARROW_RESULTS)/2_floorplan.odb
 
 .PHONY: narrow narrow-outline narrow-place narrow-cts narrow-grt narrow-route narrow-layout \
-	narrow-picture narrow-east-pins-record
+	narrow-picture narrow-east-pins-record narrow-congestion-map
 
 narrow: narrow-layout
 narrow-outline: $(NARROW_BUILD)/2_floorplan.def
@@ -173,3 +173,9 @@ signoff-narrow: $(NARROW_BUILD)/final.gds
 		$(MAKE) --no-print-directory narrow-equivalence; proof=$$?; \
 		$(MAKE) --no-print-directory narrow-own-checks; checks=$$?; \
 		[ $$status -eq 0 ] && [ $$proof -eq 0 ] && [ $$checks -eq 0 ]
+
+# the global router's overflowing cells over the die, for the run records
+narrow-congestion-map: $(NARROW_BUILD)/5_1_grt.def
+	$(PYTHON) -B eco/congestion_map.py --def $(NARROW_BUILD)/3_place.def \
+		--report $(NARROW_WORK)/reports/ihp-sg13g2/$(DESIGN)/narrow/congestion.rpt --out $(NARROW_BUILD)/congestion.ppm
+	convert $(NARROW_BUILD)/congestion.ppm -colors 32 PNG8:runs/$(NARROW)_congestion.png
