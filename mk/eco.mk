@@ -6,8 +6,9 @@ NARROW_STAMPS := $(NARROW_BUILD)/stamps
 
 # the base's settings and hooks with the revision's own, in a folder and variant of its own
 NARROW_CONFIG := $(abspath eco/config.mk)
+NARROW_ROUTE_ECO := $(abspath tools/route_eco_narrow.tcl)
 NARROW_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(NARROW_CONFIG) WORK_HOME=$(NARROW_WORK) CSC_BUILD=$(NARROW_BUILD) \
-	FLOW_VARIANT=narrow
+	FLOW_VARIANT=narrow CSC_ROUTE_ECO=$(NARROW_ROUTE_ECO)
 
 NARROW_SETTINGS = CSC_EAST_STRIP_SHARE CSC_MACRO_HALO CSC_CHANNEL_DENSITY CSC_MOUTH_DENSITY \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -77,7 +78,7 @@ $(eval $(call narrow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair
 $(NARROW_RESULTS)/4_1_cts.odb: | $(NARROW_BUILD)/3_place.def
 $(eval $(call narrow_step,5_1_grt,4_1_cts,flow/route_guard.tcl eco/route_strip.tcl))
 $(NARROW_RESULTS)/5_1_grt.odb: | $(NARROW_BUILD)/4_cts.def
-$(eval $(call narrow_step,5_2_route,5_1_grt,$(LAYOUT_ROUTE_ECO)))
+$(eval $(call narrow_step,5_2_route,5_1_grt,$(NARROW_ROUTE_ECO)))
 $(eval $(call narrow_step,5_3_fillcell,5_2_route,))
 
 $(NARROW_BUILD)/4_cts.def: $(NARROW_RESULTS)/4_1_cts.odb
