@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record beside this file. The slack columns are at the slow corner. A dash marks a figure that the run did not produce. The area of the trials is their cell area, and that of the routed runs the flow's design area, cells and macros together, on a core of 2,660,778 um2.
+Each row is a run that decided something, with its record beside this file. The slack columns are at the slow corner. A dash marks a figure that the run did not produce. The area of the trials is their cell area, and that of the routed runs the flow's design area, cells and macros together, on a core of 2,660,778 um2. The narrow revision's runs (``csc_narrow``) have a core of 2,504,112 um2.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,30 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 919,770 cells
+   * - Narrow 1
+     - before d29694d
+     - global route
+     - +0.26
+     - 0
+     - ``-``
+     - 2,153, 0.1% of the die above 100%
+     - ``-``
+     - 55.75% of free area
+   * - Narrow 2
+     - d29694d
+     - GDS, slack sign-off
+     - +0.238
+     - 0
+     - +0.046
+     - 1,296
+     - 0 router violations
+     - 1,845,260
+   * - Narrow 3
+     - d29694d, pin order kept
+     - GDS, frozen and equivalence sign-off
+     - +0.303 (routed repair)
+     - 0
+     - +0.056 (routed repair)
+     - 1,546
+     - 0 router violations
+     - ``-``
