@@ -124,3 +124,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 1,546
      - 0 router violations
      - ``-``
+   * - Narrow 4
+     - 392d21f
+     - GDS, slack, electrical, frozen and equivalence sign-off
+     - +0.188
+     - 0
+     - +0.038
+     - 2,096, 0.4% of the die above 100%
+     - 0 router violations
+     - 1,847,630
