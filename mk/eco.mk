@@ -46,7 +46,7 @@ $(NARROW_STAMPS)/2_floorplan.sum: $(FLOW_STAMPS)/3_5_place_dp.sum flow-force | $
 	@cat $< eco/outline.tcl flow/pdn.tcl flow/tracks.tcl $(FLOW_CONFIG) $(NARROW_CONFIG) $(FLOW_BUILD)/scan_chains.txt | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "narrow: outline inputs changed"; fi
 
-$(NARROW_RESULTS)/2_floorplan.odb: $(NARROW_STAMPS)/2_floorplan.sum $(FLOW_BUILD)/3_place.def | $(NARROW_RESULTS)
+$(NARROW_RESULTS)/2_floorplan.odb: $(NARROW_STAMPS)/2_floorplan.sum | $(FLOW_BUILD)/3_place.def $(NARROW_RESULTS)
 	mkdir -p $(NARROW_WORK)/logs
 	$(NARROW_OUTLINE_ENV) nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/outline.tcl \
 		> $(NARROW_WORK)/logs/outline.log 2>&1 || { tail -20 $(NARROW_WORK)/logs/outline.log; exit 1; }

@@ -125,7 +125,7 @@ Each row is a run that decided something, with its record beside this file. The 
      - 0 router violations
      - ``-``
    * - Narrow 4
-     - 392d21f
+     - 558d838
      - GDS, slack, electrical, frozen and equivalence sign-off
      - +0.188
      - 0
