@@ -17,7 +17,7 @@ workload = "test=workload"
 from_ns = "active_start_ns"
 
 # The revision is cut from the base's placed database, whose netlist it keeps
-# apart from buffers, sizes and the scan order.
+# apart from buffers and sizes, with the base's scan chains.
 [frozen]
 start = "$base/3_place.def"
 keep = ["logic", "pins", "pin_order"]
