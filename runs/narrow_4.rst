@@ -82,6 +82,51 @@ Sign-off
      - 1,845,260 um2
      - 1,847,630 um2
 
+Equivalence and own checks
+--------------------------
+
+``make narrow-equivalence BUILD=build/eco`` proved the final netlist equal to the RTL with ``scan_en`` held at 0, as the base's placed netlist is proved::
+
+   equivalence: exit 0 after 265 s in /work/wt/eco/build/eco/csc_narrow/equivalence
+
+``make narrow-own-checks BUILD=build/eco`` ran the base's own checks on the revision's folder with its targets, each beside its bad case, which failed as it must in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Narrow 4
+     - Target
+   * - utilization at the floorplan, base's cells over the narrow free area
+     - 55.06%
+     - 54.5% to 55.5%
+   * - utilization placed
+     - 55.8%
+     - 54% to 61%
+   * - scan shift through the eight chains
+     - pass, 951 to 952 flops a chain
+     - every chain
+   * - unknown control outputs after reset (RTL, synthesized and final netlist)
+     - none
+     - none
+   * - standby power of the standard cells
+     - 13.5% of full load
+     - at most 15%
+   * - flops behind clock gates
+     - 98.3%
+     - at least 90%
+   * - core insertion delay, slow
+     - 1.439 ns
+     - at most 2.7 ns
+   * - core skew, slow
+     - 0.545 ns
+     - at most 0.6 ns
+   * - pins against the base, east pin record
+     - pass
+     - every pin
+
+The gate-level workload of the standby check measured 2,066 cycles for a search and 5 cycles from strobe to word on the final netlist.
+
 Not run
 -------
 
