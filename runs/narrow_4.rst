@@ -28,7 +28,7 @@ The three pins left are over the repair's own margin, not over the limit.
 Sign-off
 --------
 
-``signoff run signoff/csc_narrow.toml -D base=build/eco/csc -D layout=build/eco/runs/narrow_7 --only slack,electrical`` passed both checks (42 of 42 timing items and 19 of 19 electrical items). On the same layout ``--only placement,routing,antenna,frozen,equiv,grid,goals`` passed placement, antenna, the grid (7 of 7), equivalence with the base's synthesized netlist (6 of 6, with ``scan_en`` and ``test_mode`` at 0) and the frozen netlist and pins (4 of 4, with the 66 ``dop_`` pins allowed to move). The first layout of this run, before the routed repair was changed, had passed routing as well.
+``signoff run signoff/csc_narrow.toml -D base=build/eco/csc -D layout=build/eco/runs/narrow_7 --only slack,electrical`` passed both checks (42 of 42 timing items and 19 of 19 electrical items). On the same layout ``--only placement,routing,antenna,frozen,equiv,grid,goals`` passed placement, routing (6 of 6), antenna, the grid (7 of 7), equivalence with the base's synthesized netlist (6 of 6, with ``scan_en`` and ``test_mode`` at 0) and the frozen netlist and pins (4 of 4, with the 66 ``dop_`` pins allowed to move). Of the goals the two on die area passed (2,574,743 um2), and the two bench figures ended as errors because that run left the bench out.
 
 .. list-table::
    :header-rows: 1
