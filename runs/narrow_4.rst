@@ -89,6 +89,8 @@ Equivalence and own checks
 
    equivalence: exit 0 after 265 s in /work/wt/eco/build/eco/csc_narrow/equivalence
 
+Its bad case, ``make narrow-equivalence-bad``, turns the gate in front of the ``rx_tready`` flop of the final netlist from NAND into NOR, and the checker reported the difference (exit 1 after 108 s).
+
 ``make narrow-own-checks BUILD=build/eco`` ran the base's own checks on the revision's folder with its targets, each beside its bad case, which failed as it must in every case.
 
 .. list-table::
