@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
    * - 21
      - Keeping the base's scan order after a fresh placement sends chains stitched by the base's locations back and forth across the passages beside the chirp tables, on up to 58 rows.
      - serious
-     - The chains are stitched again by the narrow placement with the base's script and proved equivalent with ``scan_en`` at 0. The base's order stays only if sign-off's frozen-logic check rejects the new one.
+     - The chains were stitched again by the narrow placement, and sign-off's frozen-logic check rejected the new order (6,566 changed connections), so the base's order is kept, as the plan allows, and its longer chain wires are accepted (run record Narrow 3).
      - sign-off ``frozen`` and ``equiv``; equivalence proof of the narrow netlist against the base's; scan shift check on the narrow netlist
    * - 22
      - The narrow revision states no placed-utilization bound. The base's 56% would leave about 15,800 um2 for repair buffers and the tree.
@@ -132,3 +132,13 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - minor
      - The tables give the frozen floorplan's positions, and the narrow section gives one set of distances.
      - narrow floorplan check, rule macros (positions read from the base's database)
+   * - 25
+     - ``u_map1`` and ``u_map2`` abutted put their Metal2 0.05 um apart and their nwells together. The kit's DRC deck reports 1,292 M2.b and 258 NW.b1 markers along the shared edge, which sign-off does not count because they lie inside the macro outlines (run record of the extra DRC rules).
+     - serious
+     - One row (3.78 um, above the 1.8 um of NW.b1) lies between the two macros, and the three channels give up a third of it each (122.10 um). The floorplan check holds the gap.
+     - floorplan check, rule channels; the kit's DRC markers inside the macro outlines counted on the rebuilt base (run record Sign-off 3)
+   * - 26
+     - In the narrow revision the Doppler output stage and the chirp-table logic must fit into the chirp channel and under ``u_chirp0``. With the base's 35% cap on that channel they spread above and beside the tables, and global routing overflowed beside ``u_chirp1`` at 129% of what detailed routing can fill (run record Narrow 1).
+     - serious
+     - The narrow revision leaves the chirp channel without a cap, and its floorplan check reports that channel's density without a limit. The channel's routing is judged at global and detailed routing (57% cells, routed with no violation in Narrow 4).
+     - narrow run records Narrow 2 and Narrow 4; sign-off ``routing`` on the narrow revision

@@ -947,7 +947,7 @@ The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the di
 Macros
 ~~~~~~
 
-The five 512x64 macros stack into one column, 784.48 um wide and 956.7 um high without its channels. Each of the three channels is ``(H - 956.7) / 3`` high for a core height ``H``, here 123.36 um, and must be at least 60 um. That holds for a core of 1,137 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
+The five 512x64 macros stack into one column, 784.48 um wide and 960.48 um high without its channels. ``u_map1`` and ``u_map2`` face each other with one row (3.78 um) between them. Abutted, the two macros put their Metal2 0.05 um apart and their nwells together, which breaks the kit's rules M2.b (0.21 um) and NW.b1 (1.8 um) inside the macro outlines, where the sign-off DRC does not count markers. Each of the three channels is ``(H - 960.48) / 3`` high for a core height ``H``, here 122.10 um, and must be at least 60 um. That holds for a core of 1,141 um or more, which needs ``S`` of at least about 517,000 um2. The flow stops with an error on a shorter core, and another arrangement would need a new review. The SRAM pins lie on Metal2 along the bottom edge. Each macro is therefore placed R0 (pins down) or MX (pins up), facing a channel.
 
 The west strip holds the sensing filter. Its width is the filter's share of the cell area (27% in the trial synthesis by unit) applied to the free area over the core height, here 354.24 um, and the column starts there on the site grid. The lane field lies east of the column at mid-height, the ramp sequencer and the chirp tables in the south-east, and the AHB slave and the registers under the north edge.
 
@@ -965,16 +965,16 @@ The west strip holds the sensing filter. Its width is the filter's share of the 
      - south edge of the column, pins up into its own channel
    * - ``u_map0``
      - MX
-     - 364.32, 326.04
+     - 364.32, 324.78
      - pins up into the channel that it shares with ``u_map1``
    * - ``u_map1``
      - R0
-     - 364.32, 640.74
+     - 364.32, 638.22
      - pins down into the same channel
    * - ``u_map2``
      - MX
-     - 364.32, 832.08
-     - abuts ``u_map1``, pins up into the channel that it shares with ``u_map3``
+     - 364.32, 833.34
+     - one row above ``u_map1``, pins up into the channel that it shares with ``u_map3``
    * - ``u_map3``
      - R0
      - 364.32, 1,146.78
@@ -997,7 +997,7 @@ The shared channel of the chirp tables is kept at the least height, because ever
 Keep-outs
 ~~~~~~~~~
 
-No rows lie within 4 um of a macro. During global placement the channels carry partial placement blockages of 50% over the column channels and the chirp channel, and of 10% over a square at the east mouth of each column channel, where the lane field would otherwise spill in. The legalizer treats a partial blockage as a full one and moved channel cells up to 1,070 um away, so the blockages are removed after the last global placement. The placed channels hold 17% to 29% of their area in cells, and no lane cell lies in a column channel west of its mouth.
+No rows lie within 4 um of a macro. During global placement the channels carry partial placement blockages that cap the cell density at 35% over the column channels and the chirp channel, and at 25% over a square at the east mouth of each column channel, where the lane field would otherwise spill in. The legalizer treats a partial blockage as a full one and moved channel cells up to 1,070 um away, so the blockages are removed after the last global placement. The placed channels hold 17% to 29% of their area in cells, and no lane cell lies in a column channel west of its mouth.
 
 East strip
 ~~~~~~~~~~
@@ -1054,9 +1054,9 @@ The floorplan check holds the placed design, the floorplan and the flow settings
    * - orientation
      - each macro has the orientation above, with at least 60 um of free space in front of its pins
    * - channels
-     - the column is one x position, flush with the core's south and north edges, with three equal channels of 60 um or more
+     - the column is one x position, flush with the core's south and north edges, with three equal channels of 60 um or more and at least 1.8 um between ``u_map1`` and ``u_map2``
    * - keep-outs
-     - each channel holds at most 50% cells, no lane cell lies in a column channel west of its mouth, and no cell lies within a halo
+     - each channel holds at most 35% cells, no lane cell lies in a column channel west of its mouth, and no cell lies within a halo
    * - pin sides
      - each port lies on its edge and layer
    * - east strip
@@ -1275,15 +1275,15 @@ What stays and what changes
    * - Item
      - Narrow revision
    * - RTL and netlist
-     - frozen; only buffers, cell sizes and the scan order may differ, and the result is proved equivalent to the base's netlist
+     - frozen; only buffers and cell sizes differ, the scan chains keep the base's order, and the result is proved equivalent to the base's netlist
    * - north, south and west pins
      - same position and layer as in the base
    * - east pins
      - same order, layer (Metal3), pitch (3.36 um) and heights, on the new east edge
    * - SRAMs
      - same positions and orientations, since each already ends at least 20 um west of the strip
-   * - standard-cell placement, scan order, clock tree, routing
-     - redone in the narrowed outline
+   * - standard-cell placement, clock tree, routing
+     - redone in the narrowed outline, with the base's scan chains
    * - power grid
      - same straps, measured from the same core corner, cut at the new east edge
    * - targets
@@ -1335,7 +1335,7 @@ Macros and keep-outs
 
 The SRAMs stay where the base placed them. The chirp tables end at x 1,877.60 um, 20.30 um from the new core edge, which leaves row pieces 15.84 um long beside them, from the halo at x 1,881.60 um to the row end at 1,897.44 um. Cells placed there could reach the rest of the block only around the tables, and the rail pieces there would cross no VSS strap, because the last VSS TopMetal1 strap (x 1,842.48 um) stands over the tables, where there are no rails. The narrowing step therefore removes the rows in that strip, from the core's south edge to the halo above ``u_chirp1`` (y 369.60 um). The strip carries no cell and no rail, and its tracks are left to the wires between the east pins and the chirp channel.
 
-The channel blockages of the base (50% over the column channels and the chirp channel, 10% at each column channel's east mouth) are made again by the same script on the narrowed core.
+The column channels' blockages of the base (35% over each channel, 25% at its east mouth) are made again on the narrowed core. The chirp channel gets none. With the strip east of the tables gone, the Doppler output stage and the chirp-table logic must fit into that channel and under ``u_chirp0``, and with the base's cap they spread above and beside the tables, where global routing overflowed (run record Narrow 1). The narrow floorplan check therefore reports the chirp channel's density without capping it, and the channel's routing is judged by global and detailed routing.
 
 East pins
 ~~~~~~~~~
@@ -1350,7 +1350,7 @@ The grid script runs unchanged on the narrowed core. The TopMetal1 straps keep t
 Placement, scan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard cells of the base's placed netlist are placed again from the start in the narrowed core, with the placement settings of the base, and the placement repair may add and size buffers. The base stitched its chains by location, so the base's order would send chains back and forth across the passages beside the chirp tables once the cells move. The chains are therefore stitched again by the narrow placement with the base's stitch script, which keeps eight balanced chains, the scan ports, one change of clock behind a lockup latch and no chain ending on a synchronizer's first stage. The functional logic is unchanged, so the revision is proved equivalent to the base with ``scan_en`` held at 0, and the new chain list is handed over with the revision. Should the frozen-logic check of sign-off not accept a new order, the base's order is kept and the longer chain wires are accepted. The clock tree is removed and built again with the base's scripts, so the root moves with the centre of the flop mass and the unit gates follow it. The ``clk`` pin stays on the north edge, 30 um east of the column.
+The standard cells of the base's placed netlist are placed again from the start in the narrowed core, with the placement settings of the base, and the placement repair may add and size buffers. The base stitched its chains by location, so the base's order sends chains back and forth across the passages beside the chirp tables once the cells move. Stitching them again by the narrow placement would shorten those wires, but sign-off's frozen-logic check counts a new order as a change of the netlist (6,566 connections in run record Narrow 3), so the chains keep the flops, ports and order that the base stitched, and their longer wires are accepted. The clock tree is removed and built again with the base's scripts, so the root moves with the centre of the flop mass and the unit gates follow it. The ``clk`` pin stays on the north edge, 30 um east of the column.
 
 Timing budgets, modes and constraints are the base's. Only the east ports' pins move, and their flops are placed beside the new row.
 

@@ -46,6 +46,8 @@ export CSC_EAST_STRIP_SHARE = 0.09
 export CSC_EAST_CLEARANCE = 20
 export CSC_MIN_CHANNEL = 60
 export CSC_MACRO_HALO = 4
+# nwell spacing of the kit (NW.b1), the least gap between two facing banks
+export CSC_BANK_SPACING = 1.8
 export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
 # the sensing filter's share of the cell area sets the west strip
 export CSC_WEST_SHARE = 0.27

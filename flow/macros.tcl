@@ -58,25 +58,29 @@ proc size_of { inst } {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# macro column from the south edge: hit, channel, map0, channel, map1, map2, channel, map3
+# macro column from the south edge: hit, channel, map0, channel, map1, gap, map2, channel, map3
 lassign [size_of [dict get $macros u_hit]] column_width bank_height
 set west_strip [expr { $::env(CSC_WEST_SHARE) * $free_area / $core_height }]
 set column_left [snap [expr { $core_left + $west_strip }] $core_left $site_width]
 set column_right [expr { $column_left + $column_width }]
-set channel [expr { ($core_height - 5.0 * $bank_height) / 3.0 }]
+
+# Abutted, map1 and map2 put their Metal2 0.05 um apart and their nwells
+# together, against the kit's rules M2.b and NW.b1, so one row lies between.
+set bank_gap [expr { ceil($::env(CSC_BANK_SPACING) / $row_height - 1e-6) * $row_height }]
+set channel [expr { ($core_height - 5.0 * $bank_height - $bank_gap) / 3.0 }]
 if { $channel < $min_channel } {
   utl::error FLW 712 [format "macro channels of %.1f um are under %s um" $channel $min_channel]
 }
 
 set stack {
-  u_hit  0 0 MX
-  u_map0 1 1 MX
-  u_map1 2 2 R0
-  u_map2 3 2 MX
-  u_map3 4 3 R0
+  u_hit  0 0 0 MX
+  u_map0 1 1 0 MX
+  u_map1 2 2 0 R0
+  u_map2 3 2 1 MX
+  u_map3 4 3 1 R0
 }
-foreach {role banks_below channels_below orientation} $stack {
-  set y [expr { $core_bottom + $banks_below * $bank_height + $channels_below * $channel }]
+foreach {role banks_below channels_below gaps_below orientation} $stack {
+  set y [expr { $core_bottom + $banks_below * $bank_height + $channels_below * $channel + $gaps_below * $bank_gap }]
   place_at [dict get $macros $role] $column_left $y $orientation
 }
 

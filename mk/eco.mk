@@ -122,11 +122,12 @@ narrow-equivalence-bad: $(NARROW_BUILD)/final.gds $(SYNTH_DIR)/synth.v
 	tclsh tests/cases/equivalence_swapped_gate.tcl < $(NARROW_BUILD)/final.v > $(NARROW_BUILD)/cases/swapped_gate.v
 	$(call prove_equal,$(NARROW_BUILD)/equivalence_bad,$(NARROW_BUILD)/cases/swapped_gate.v,$(SYNTH_DIR)/synth/hints,$(LANES),scan,different)
 
-# floorplan rules of the revision on its placed design
+# floorplan rules of the revision on its placed design; the chirp channel
+# holds the Doppler output stage here, so its density is reported, not capped
 NARROW_FLOORPLAN_CHECK = $(PYTHON) -B scripts/check_floorplan.py --config flow/config.mk \
 	--chains $(NARROW_BUILD)/scan_chains.txt --east-pins $(NARROW_BUILD)/east_pins.txt \
 	--floorplan-def $(NARROW_BUILD)/2_floorplan.def --floorplan-cells $(FLOW_BUILD)/2_floorplan.def \
-	--utilization $(NARROW_UTILIZATION) --floorplan-range 0.5 0.5
+	--utilization $(NARROW_UTILIZATION) --floorplan-range 0.5 0.5 --uncapped u_chirp0
 
 # the base's outline over the free area of the narrowed core
 NARROW_UTILIZATION := 55

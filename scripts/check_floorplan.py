@@ -231,7 +231,7 @@ def find_macros(checks, layout, masters):
     return {role: box_of(component, masters) for role, component in found.items() if component["place"]}, found
 
 
-def check_macros(checks, layout, masters, config, boxes, found):
+def check_macros(checks, layout, masters, config, boxes, found, uncapped=()):
     core = core_box(layout)
     min_channel = float(config["CSC_MIN_CHANNEL"])
 
@@ -273,12 +273,14 @@ def check_macros(checks, layout, masters, config, boxes, found):
         lefts = {round(boxes[role][0], 3) for role in column}
         gaps = [boxes["u_map0"][1] - boxes["u_hit"][3], boxes["u_map1"][1] - boxes["u_map0"][3],
                 boxes["u_map3"][1] - boxes["u_map2"][3]]
-        abutted = abs(boxes["u_map2"][1] - boxes["u_map1"][3]) < 1e-3
+        bank_gap = boxes["u_map2"][1] - boxes["u_map1"][3]
+        spaced = float(config["CSC_BANK_SPACING"]) - 1e-3 <= bank_gap < min_channel
         flush = abs(boxes["u_hit"][1] - core[1]) < 1e-3 and abs(boxes["u_map3"][3] - core[3]) < 1e-3
         even = max(gaps) - min(gaps) <= 3.78
-        checks.report("channels", len(lefts) == 1 and abutted and flush and even and min(gaps) >= min_channel,
+        checks.report("channels", len(lefts) == 1 and spaced and flush and even and min(gaps) >= min_channel,
                       f"column at x {sorted(lefts)}, channels {', '.join(f'{gap:.2f}' for gap in gaps)} um "
-                      f"(at least {min_channel:.0f}), map1/map2 abutted {abutted}, flush with core {flush}")
+                      f"(at least {min_channel:.0f}), map1/map2 {bank_gap:.2f} um apart "
+                      f"(at least {config['CSC_BANK_SPACING']}), flush with core {flush}")
 
     # channels at capped density with free mouths, no lanes, no cell inside a halo
     cap = float(config["CSC_CHANNEL_DENSITY"])
@@ -292,8 +294,8 @@ def check_macros(checks, layout, masters, config, boxes, found):
         channel = [boxes[lower][0], boxes[lower][3], boxes[lower][2], boxes[upper][1]]
         area = (channel[2] - channel[0]) * (channel[3] - channel[1])
         density = 100.0 * sum(overlap(box, channel) for _, box in cells) / area
-        densities.append(f"{density:.0f}%")
-        if density > cap:
+        densities.append(f"{density:.0f}%" + (" (not capped)" if lower in uncapped else ""))
+        if density > cap and lower not in uncapped:
             problems.append(f"{lower}/{upper} at {density:.0f}%")
         if lower.startswith("u_chirp"):
             continue
@@ -546,6 +548,8 @@ def main():
     parser.add_argument("--utilization", type=float, help="utilization target in percent, if not the settings'")
     parser.add_argument("--floorplan-range", type=float, nargs=2, metavar=("BELOW", "ABOVE"),
                         help="floorplan utilization range around the target, in points")
+    parser.add_argument("--uncapped", action="append", default=[], metavar="MACRO",
+                        help="channel above this macro whose density is reported but not capped")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -576,7 +580,7 @@ def main():
     check_outline(checks, layout, masters, config, floorplan_layout, args.utilization,
                   args.floorplan_range and (-low, high), floorplan_cells, base is None)
     boxes, found = find_macros(checks, layout, masters)
-    check_macros(checks, layout, masters, config, boxes, found)
+    check_macros(checks, layout, masters, config, boxes, found, args.uncapped)
     check_pins(checks, layout, config, boxes, args.east_pins, base is not None)
     if base:
         check_narrowed(checks, layout, base, masters, config, boxes)
