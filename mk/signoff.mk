@@ -32,6 +32,8 @@ signoff:
 	$(call timed,synthesis,$(MAKE) --no-print-directory synth)
 	$(call timed,layout csc,$(MAKE) --no-print-directory layout)
 	$(call timed,layout csc_narrow,$(MAKE) --no-print-directory narrow-layout)
+	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check && $(MAKE) --no-print-directory \
+		power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml,go on)
 	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
 	$(call timed,hand-off,$(MAKE) --no-print-directory handoff,go on)

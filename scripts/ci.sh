@@ -33,6 +33,8 @@ step floorplan-bad make check-floorplan-bad
 step flow-gate-bad make flow-gate-bad
 step own-checks make ci-own-checks
 step feed-points-bad make power-sources-bad POWER_DEF=build/csc/3_place.def
+step feed-points make power-sources-check POWER_DEF=build/csc/3_place.def
+step feed-points-stale make power-sources-check-bad POWER_DEF=build/csc/3_place.def
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
