@@ -79,6 +79,12 @@ Main deck markers between the abutted SRAMs
 
 The main deck's reports hold 1,292 ``M2.b`` markers (Metal2 space 0.21 um) and 258 ``NW.b1`` markers (PWell width 1.8 um between NWells of different nets) along y = 832.08 um, where ``u_map2`` abuts ``u_map1``. The base sign-off run has the same markers. The check counts none of them (``drc_violations`` is 0), since they lie inside the outlines of the kit's SRAMs, which it takes as black boxes. The deck itself flags them because the checked GDS holds the SRAMs' layout. The Metal2 of each SRAM comes within 0.025 um of its outline, so the two SRAMs' Metal2 stand 0.05 um apart, and their NWells meet at the shared edge. The fix is a gap of at least 1.8 um between ``u_map1`` and ``u_map2`` in the macro placement.
 
+The macro placement now leaves one row (3.78 um) between the two banks (commit 18e792d). The base rebuilt with it was judged with ``--only slack,electrical,routing,antenna,drc``, which passed, and the main deck's reports then held no marker at all::
+
+   back.lyrdb {}     front.lyrdb {}     wells.lyrdb {}
+
+against ``back.lyrdb {'M2.b': 1292}`` and ``wells.lyrdb {'NW.b1': 258}`` on the layout before. The marker counts come from the categories of the deck's report files, which the check does not judge inside the macros. The extra rules were not run again on the rebuilt layout.
+
 Not checked
 -----------
 
