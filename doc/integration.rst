@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. It comes in two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
 
 Clocks
 ------
@@ -99,7 +99,7 @@ Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north 
    * - north
      - ``hclk``, ``hresetn``, the ``ahb_`` ports and ``irq`` between the macro column and the east strip, ``clk`` and ``rst_n`` 30 um east of the macro column
 
-The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]``, ``dop_tvalid`` and ``dop_tready``, 3.36 um (eight Metal3 tracks) apart. In the layout of the netlist with 8 lanes the first lies at y 73.08 um and the last at 291.48 um. The flow writes the pin record (name, layer, position and offset from the first pin) with each layout, and that record is handed to the neighbour.
+The east pins are ordered from the south as ``dop_tdata[0]`` to ``dop_tdata[63]``, ``dop_tvalid`` and ``dop_tready``, 3.36 um (eight Metal3 tracks) apart. The first lies at y 73.08 um and the last at 291.48 um, in both revisions. The flow writes the pin record (name, layer, position and offset from the first pin) with each layout, and that record is handed to the neighbour.
 
 Power
 -----
@@ -131,10 +131,38 @@ The block's share of the static IR drop is 3% of the supply (36 mV) on each rail
 
 The narrow revision keeps the die height and the TopMetal1 straps from the west core edge, so the same TopMetal2 grid crosses it at the same heights, on the straps that remain and on its own VDD edge strap near the new east edge.
 
-Late-change east strip
-----------------------
+Narrow revision
+---------------
 
-The east neighbour, Doppler processing, may take a full-height strip of the block's east side once its area change is approved. The strip is 9% of the block's free area (core less macros), 126 um wide for the netlist with 8 lanes. The base revision keeps all macros and all north and south pins at least 20 um west of the strip. The narrow revision ``csc_narrow`` keeps the netlist apart from buffering, resizing and scan reordering, proved equivalent, and keeps the north, south and west pins in position and layer. Its east pins keep their order and spacing on the new east edge. The targets of the base revision hold for it.
+The narrow revision ``csc_narrow`` gives the east neighbour a full-height strip of 9% of the base's free area, 118.10 um wide. Its netlist is the base's apart from buffers and cell sizes, proved equivalent, with the same scan chains. Everything the top level connects to is the base's except the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``csc``
+     - ``csc_narrow``
+   * - die
+     - 2,026.08 x 1,349.46 um
+     - 1,907.98 x 1,349.46 um
+   * - core
+     - x 10.08 to 2,016.00 um, y 11.34 to 1,338.12 um
+     - x 10.08 to 1,897.90 um, y 11.34 to 1,338.12 um
+   * - north, south and west pins
+     - as listed above
+     - the base's positions and layers
+   * - east pins
+     - on x 2,026.08 um, y 73.08 to 291.48 um
+     - on x 1,907.98 um, the same order, layer and heights
+   * - supply pins
+     - TopMetal1 straps as above
+     - the same straps from the west core edge up to the new edge, and a VDD strap 6 um inside the new core edge
+   * - clocks, resets, port budgets, modes
+     - as above
+     - the same
+
+The die's south-west corner is the origin of both revisions, so the two layouts place the same north, south and west pins at the same coordinates. The top level's TopMetal2 grid assumed above crosses the narrow revision at the same heights, and the narrow revision's sign-off feeds it at those crossings. The east neighbour receives the pin record of the revision that is built, with the x of the new east edge, and abuts the block there.
 
 Hand-off views
 --------------
