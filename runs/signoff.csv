@@ -3,16 +3,33 @@ csc,bench_active_start_ns,53105
 csc,bench_search_cycles,2066
 csc,bench_standby_start_ns,5277
 csc,bench_strobe_to_word_cycles,5
-csc,cell_area_um2,923595
+csc,cell_area_um2,919609
 csc,core_area_um2,2.66141e+06
 csc,die_area_um2,2.73411e+06
-csc,excepted_endpoints,4609
+csc,excepted_endpoints,4607
 csc,exceptions,21
-csc,hold_slack_ns,0.046239
+csc,hold_slack_ns,0.056713
 csc,max_delays_ns,8
 csc,period_ns,8.695
-csc,power_mw,12.9988
-csc,setup_slack_ns,0.089881
+csc,power_mw,12.8299
+csc,setup_slack_ns,0.103748
 csc,synth_cells,41171
-csc,timed_endpoints,38711
-csc,wire_length_um,3.24178e+06
+csc,timed_endpoints,38709
+csc,wire_length_um,3.21847e+06
+csc_narrow,bench_active_start_ns,53105
+csc_narrow,bench_search_cycles,2066
+csc_narrow,bench_standby_start_ns,5277
+csc_narrow,bench_strobe_to_word_cycles,5
+csc_narrow,cell_area_um2,924558
+csc_narrow,core_area_um2,2.50411e+06
+csc_narrow,die_area_um2,2.57474e+06
+csc_narrow,excepted_endpoints,4607
+csc_narrow,exceptions,21
+csc_narrow,hold_slack_ns,0.034801
+csc_narrow,max_delays_ns,8
+csc_narrow,period_ns,8.695
+csc_narrow,power_mw,13.1879
+csc_narrow,setup_slack_ns,0.190889
+csc_narrow,synth_cells,41171
+csc_narrow,timed_endpoints,38709
+csc_narrow,wire_length_um,3.38481e+06
