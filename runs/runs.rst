@@ -151,3 +151,30 @@ Each row is a run that decided something, with its record beside this file. The 
      - 2,096, 0.4% of the die above 100%
      - 0 router violations
      - 1,847,630
+   * - Narrow, first whole run
+     - ed70ca5 (layout of Narrow 4)
+     - whole sign-off, every check passed but record, which had no row yet
+     - +0.188
+     - 0
+     - +0.038
+     - 2,096, 0.4% of the die above 100%
+     - 0
+     - 927,291 cells
+   * - Sign-off 3, ``csc``
+     - f8130e4
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS, own checks pass, hand-off built
+     - +0.104
+     - 0
+     - +0.057
+     - 269 on 246 edges, all with free tracks
+     - 0
+     - 919,609 cells
+   * - Sign-off 3, ``csc_narrow``
+     - f8130e4
+     - the same run, SIGNOFF PASS, own checks and equivalence pass, hand-off built
+     - +0.191
+     - 0
+     - +0.035
+     - 1,085 on 461 edges, all with free tracks
+     - 0
+     - 924,558 cells
