@@ -178,3 +178,21 @@ Each row is a run that decided something, with its record beside this file. The 
      - 1,085 on 461 edges, all with free tracks
      - 0
      - 924,558 cells
+   * - Release 1.0, ``csc``
+     - 92e677e (layout of f8130e4)
+     - ``signoff run --release``, SIGNOFF PASS, record within 2%
+     - +0.104
+     - 0
+     - +0.057
+     - as Sign-off 3
+     - 0
+     - 919,609 cells
+   * - Release 1.0, ``csc_narrow``
+     - 92e677e (layout of f8130e4)
+     - ``signoff run --release``, SIGNOFF PASS, record within 2%
+     - +0.191
+     - 0
+     - +0.035
+     - as Sign-off 3
+     - 0
+     - 924,558 cells

@@ -1,57 +1,78 @@
 # Blandford-CSC
 
-Blandford-CSC is the chirp-sequence randomization and interference-avoidance controller of a 77 GHz automotive FMCW radar SoC. In listen windows it filters one receive channel through a 48-tap decimating FIR, marks the time slots and frequency bins that hold energy, and votes each mark into a map of interferer tracks. In the gap between frames it scores 2,048 candidate chirp sequences against the strongest tracks, one candidate per cycle, and keeps the best. During the frame it plays the chirp table to the synthesizer and reports each chirp's jitter, offset and phase to Doppler processing. The block `csc` is flat, in IHP SG13G2, with a 115 MHz core clock, an 80 MHz AHB-Lite slave and eight SRAM macros.
+Blandford-CSC is the chirp-sequence randomization and interference-avoidance controller of a 77 GHz automotive FMCW radar SoC. In listen windows it filters one receive channel through a 48-tap decimating FIR, marks the time slots and frequency bins that hold energy, and votes each mark into a map of interferer tracks. In the gap between frames it scores 2,048 candidate chirp sequences against the strongest tracks, one candidate per cycle, and keeps the best. During the frame it plays the chirp table to the synthesizer and reports each chirp's jitter, offset and phase to Doppler processing. The block `csc` is flat, in IHP SG13G2, with a 115 MHz core clock, an 80 MHz AHB-Lite slave and eight SRAM macros. The narrow revision `csc_narrow` is the same netlist in an outline that cedes a 118.10 um strip on the east side to the Doppler processing block.
 
-![routed layout](runs/csc_routed.png)
+![routed layout of the base revision](runs/csc_routed.png)
 
 ## Status
 
-The base revision `csc` is signed off: the whole sign-off run gave **SIGNOFF PASS** (29 checks passed, none open) on the layout built from the RTL of commit `1a12df8`, run at commit `25cc906`, and the project's own checks passed on the same layout. The record is `runs/signoff_1.rst`, and the figures below come from it. A rebuild from the flow of commit `baa7b74` with the same RTL (`make synth layout`, then the whole run) also gave **SIGNOFF PASS**, 30 checks with the recorded figures within 2% (setup +0.106 ns, hold +0.050 ns). The RTL is frozen at `1a12df8` (see below).
+Both revisions are signed off, and release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). Every figure below comes from Sign-off 3 on the layouts of commit `f8130e4`.
 
-The narrower revision `csc_narrow` for the late east-strip change has not been started. It needs its own sign-off configuration with a `[frozen]` table and the ECO scripts, so the hand-over is not complete until it signs off too.
-
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV, extracted | 8.695 ns, setup slack >= 0 | +0.090 ns (both modes, every corner) | sign-off `slack` |
-| hold, fast corner | >= 0 | +0.046 ns | sign-off `slack` |
-| port budgets (west 3.5, south 4.4/4.7, east 3.5/3.9, north 6.3 ns) | met | met; port registers within 0.10 ns of the mean arrival | sign-off `slack`, `clocks` |
-| chirp-start strobe to `syn_valid` | <= 6 cycles | 5 cycles | bench run `test=workload` |
-| candidate search | <= 2,100 cycles | 2,066 cycles (6 lanes) | bench run `test=workload` |
-| standby standard-cell power | <= 15% of full load | 13.9% | `make check-standby` on the routed layout |
-| flops behind clock gates | >= 90% | 98.3% | `make check-gating` |
-| core insertion delay, skew | <= 2.7 ns, <= 0.6 ns | 2.00 ns and 0.30 ns (sign-off); 1.52 ns and 0.46 ns over the latest arrivals (`make check-clock`) | sign-off `clocks`, own check |
-| outline | 1.5:1, 50% starting utilization | die 2,026.08 x 1,349.46 um, 50.1% of the free area | `make check-util` |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as required, no wire on TopMetal1 or TopMetal2 | sign-off `routing`, floorplan check |
-| static IR drop | <= 3% per rail | 0.07% (0.83 mV), fed over the TopMetal1 straps | sign-off `ir` |
-| scan | eight balanced chains | 8 chains of 951 to 952 flops, shifted through | `make check-scan` |
-| DRC, LVS, antennas | clean | 0 markers, clean, clean | sign-off `drc`, `lvs`, `antenna` |
-| testbench quality | 90% lines and branches, mutant bars | 100% and 100%, 29 of 30 and 20 of 20 mutants | sign-off `coverage`, `mutants` |
-| size | 32,000 instances planned | 41,171 cells at `LANES` = 6 | synthesis |
+| Target (specification) | Limit | `csc` | `csc_narrow` | Source |
+|---|---|---|---|---|
+| setup slack, core clock, slow corner with 5% OCV, extracted | >= 0 at 8.695 ns, both modes | +0.104 ns | +0.191 ns | sign-off `slack` |
+| hold slack, fast corner | >= 0 | +0.057 ns | +0.035 ns | sign-off `slack` |
+| port budgets (west 3.5, south 4.4/4.7, east 3.5/3.9, north 6.3 ns) | met | met | met | sign-off `slack`, `clocks` |
+| chirp-start strobe to `syn_valid` | <= 6 cycles | 5 cycles | 5 cycles | bench run `test=workload` |
+| candidate search | <= 2,100 cycles | 2,066 cycles (6 lanes) | 2,066 cycles | bench run `test=workload` |
+| standby standard-cell power | <= 15% of full load | 13.9% | 14.0% | `make check-standby` on the routed netlist |
+| flops behind clock gates | >= 90% | 98.3% | 98.3% | `make check-gating` |
+| core insertion delay and skew, slow corner with OCV, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.062 ns, 0.380 ns | 2.061 ns, 0.411 ns | `make check-clock` on sign-off's parasitics (`runs/clock_figures.rst`); sign-off's mean over the registers: 1.865/0.249 and 1.838/0.212 ns |
+| outline | 1.5:1 at 50%; narrow: the base less a 9% east strip, 55% | 2,026.08 x 1,349.46 um, 50.09% | 1,907.98 x 1,349.46 um, 55.06% | floorplan and utilization checks |
+| die area (goal) | <= 2,735,000 um2; narrow <= 2,575,000 um2 | 2,734,114 um2 | 2,574,743 um2 | sign-off `goals` |
+| frozen netlist of the narrow revision | buffers and sizes only, proved equal | | frozen and equivalence pass | sign-off `frozen`, `equiv`; equivalence proof |
+| pins | narrow: north, south, west kept; east order and spacing | as planned | as the base; east pins on the new edge at the base's heights | pin and floorplan checks |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as required | as required | sign-off `routing`, floorplan check |
+| static IR drop, fed at the top's TopMetal2 crossings | <= 3% per rail | 0.084% (1.01 mV) | 0.088% (1.05 mV) | sign-off `ir` (`runs/ir_feed.rst`) |
+| scan | eight balanced chains | 8 chains of 951 to 952 flops, shifted through | the base's chains, shifted through | `make check-scan` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| testbench quality | 90% lines and branches, mutant bars | 100% and 100%, 29 of 30 and 20 of 20 mutants | the same | sign-off `coverage`, `mutants` |
+| size | 32,000 instances planned | 41,171 cells at `LANES` = 6 | the same netlist | synthesis |
 
 `LANES` is 6, the count of 6 to 10 that comes nearest the planned 32,000 instances in the trial synthesis (`runs/synth_trial.rst`). Every unit came out larger than planned, so the planned size is corrected in `doc/plan.rst`.
 
-What is not checked: the kit's extra DRC rules and metal density, and an IR drop with the top level's real feed points. Sign-off feeds each supply over all of its TopMetal1 straps.
+## Release 1.0
+
+Release 1.0 holds both revisions. Its layouts were built by Sign-off 3 from commit `f8130e4`, and commit `92e677e` adds only the figures that run recorded in `runs/signoff.csv`. `make release` ran `signoff run --release` on each configuration on those layouts, one after the other:
+
+| Revision | Release run | Result |
+|---|---|---|
+| `csc` | `signoff run signoff/csc.toml --release` | SIGNOFF PASS, 30 passed, record within 2% |
+| `csc_narrow` | `signoff run signoff/csc_narrow.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
+
+The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes both revisions and what the top level and the neighbour receive, and `runs/handoff.rst` shows a plain timer session on the hand-off files against sign-off's slack. Commits after `92e677e` change only documents and records.
+
+## What is open
+
+- Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either.
+- The kit's extra DRC rules passed on the base layout before the row between `u_map1` and `u_map2` was added (`runs/drc_extra.rst`) and were not run again on the final layouts, since a release of over 10,000 cells leaves them out. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
+- Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
+- The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
+- The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
+- The hand-off timing models carry setup and hold checks of `hresetn` against `clk` that are tighter than the constraints' 8 ns bound, and the LEF and Liberty views were not read back into a top-level design.
+- The rtl check of sign-off rests 469 of 24,951 compare points of the base on random cycles rather than on proof, as its report says.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1a12df8`. The standard-cell area of the scan netlist at floorplan is 872,070 um2, which with the 920,339 um2 of the macros gives a core of 2,005.92 x 1,326.78 um and a die of 2,026.08 x 1,349.46 um at 50.1% starting utilization. A later RTL change needs a reason from a report, a review row or a failing test, written in its commit.
+The RTL is frozen at commit `1a12df8`. The standard-cell area of the scan netlist at floorplan is 872,070 um2, which with the 920,339 um2 of the macros gives a core of 2,005.92 x 1,326.78 um and a die of 2,026.08 x 1,349.46 um at 50.1% starting utilization. The locked limits hold that die area as a goal. A later RTL change needs a reason from a report, a review row or a failing test, written in its commit.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review |
+| `doc/` | specification (`plan.rst`, with the narrow revision's floorplan), ports and registers (`interface.rst`), integration notes for both revisions, design review |
 | `rtl/` | SystemVerilog, one module per file, top `csc` |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | bit-exact Python reference model, its tests and the case generators |
 | `tests/unit/`, `tests/cases/`, `tests/gate/` | unit testbenches, generated test inputs and bad cases, gate-level harnesses |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock and routing hooks and settings |
-| `scripts/` | the project's own checks, the flow gate, hand-off views |
+| `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock and routing hooks and settings of the base |
+| `eco/` | the narrow revision: the step that cuts the base's placed database to the narrow outline, and its own settings |
+| `scripts/` | the project's own checks, the flow gate, hand-off views and constraints, feed points, worst paths |
 | `mk/`, `Makefile` | build targets |
-| `signoff/` | sign-off configuration, locked limits, the east pin record |
+| `signoff/` | sign-off configurations of both revisions, their common part, the locked limits, the generated feed points and east pin records |
 | `runs/` | run table (`runs.rst`), run records and the recorded sign-off figures |
-| `tools/` | the programs that run synthesis, layout, simulation and equivalence, with versions (see `tools/README.rst`) |
+| `tools/` | the programs that run synthesis, layout, simulation and equivalence, with versions and notes (see `tools/README.rst`) |
 
 ## Building and testing
 
@@ -59,11 +80,14 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, synthesis and placement with the flow gate, equivalence of the placed netlist with the RTL, the early sign-off checks, the floorplan check and the own checks that the placed design allows, each beside its bad case |
-| `make signoff` | synthesis, layout to GDS, the hand-off views, the whole sign-off run and the own checks |
-| `make handoff` | GDS, abstract LEF, timing views and parasitics for the slow, typical and fast corners, netlist, constraints and the east pin order in `build/handoff/csc/` |
-| `make synth`, `make place`, `make layout` | synthesis, placement, layout to GDS |
-| `make own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization and pins on the final layout |
+| `make ci` | the test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, synthesis and placement with the flow gate, equivalence of the placed netlist with the RTL, the early sign-off checks, the floorplan check, the own checks that the placed design allows and the feed points, each beside its bad case |
+| `make signoff` | synthesis, the base's layout to GDS, the narrow revision's ECO on it, one whole sign-off run for each revision beside the own checks and the narrow revision's equivalence proof, the clock checks, and the hand-off of both; step times in `build/signoff/steps.txt` |
+| `make release` | `signoff run --release` on both revisions' layouts |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, resolved constraints per mode, sign-off excerpt and east pin record of each revision in `build/handoff/REVISION/` |
+| `make synth`, `make place`, `make layout` | synthesis, placement and layout to GDS of the base |
+| `make narrow-layout` | the narrow revision from the base's placed database |
+| `make own-checks`, `make narrow-own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization, pins and floorplan rules of each revision |
+| `make worst-paths`, `make handoff-sta` | the five worst paths of each mode, and a plain timer session on the hand-off files |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
 CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`.
