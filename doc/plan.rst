@@ -822,7 +822,7 @@ The only crossings are the four-phase request and acknowledge handshake with its
 
 The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer and the gate of the register file sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
-The flow places the root buffer at the centre of the placed flops of ``clk``, moves the unit gates and the register file's gate, with their enable flops, beside it, and hangs every ungated sink from one trunk buffer next to the root. The tree builder then balances the branches behind the gates against the trunk, in clusters of at most 8 sinks for the kit's fanout limit, and bounds the skew at 0.4 ns, which leaves 0.2 ns for routing. It spends no skew on data paths. ``hclk`` gets a tree of its own from its pin. Shift mode runs both clocks in phase, so the crossings between them meet hold checks there, and the tree stage repairs hold in the functional and shift modes together. The core clock's insertion delay is its latest late arrival at any register or macro clock pin, counted from the ``clk`` port at the slow corner with the 5% derates and sign-off's extracted parasitics, and its skew is that arrival less the earliest early arrival at those pins. On the rebuilt base layout of Sign-off 1 they are 2.23 ns and 0.43 ns (run record Clock figures). Sign-off's own figures on that layout, 1.98 ns and 0.27 ns, take each register midway between its early and late arrival, leave the macros out and give the mean arrival as latency. The fabric tree adds 0.62 ns at the tree stage (Route 4).
+The flow places the root buffer at the centre of the placed flops of ``clk``, moves the unit gates and the register file's gate, with their enable flops, beside it, and hangs every ungated sink from one trunk buffer next to the root. The tree builder then balances the branches behind the gates against the trunk, in clusters of at most 8 sinks for the kit's fanout limit, and bounds the skew at 0.4 ns, which leaves 0.2 ns for routing. It spends no skew on data paths. ``hclk`` gets a tree of its own from its pin. Shift mode runs both clocks in phase, so the crossings between them meet hold checks there, and the tree stage repairs hold in the functional and shift modes together. The core clock's insertion delay is its latest late arrival at any register or macro clock pin, counted from the ``clk`` port at the slow corner with the 5% derates and sign-off's extracted parasitics, and its skew is that arrival less the earliest early arrival at those pins. In Sign-off 3 they are 2.06 ns and 0.38 ns on the base and 2.06 ns and 0.41 ns on the narrow revision. Sign-off's own figures on those layouts, 1.87 ns and 0.25 ns, and 1.84 ns and 0.21 ns, take each register midway between its early and late arrival, leave the macros out and give the mean arrival as latency (run record Clock figures). The fabric tree adds 0.62 ns at the tree stage (Route 4).
 
 In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
 
