@@ -208,19 +208,22 @@ Each mode is resolved in a session with the routed layout and the Liberty and SP
 * The clocks are propagated, and the 5% derates for on-chip variation, the ``sg13g2_buf_4`` driving cell and the 20 fF output load are included.
 * The comments that give the reason for each exception are lost in the writing. The reasons stand in the project's constraints, ``constraints/csc_func.sdc`` and ``constraints/csc_shift.sdc``.
 
-For the base revision the reference registers are these, in both modes.
+The reference registers of the released layouts (Sign-off 3) are these, in both modes. They follow the layout, and each hand-off file names its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 42 42
 
    * - Clock
-     - Reference pin
+     - ``csc``
+     - ``csc_narrow``
    * - ``clk``
-     - ``u_regs.frame_count[16]$_DFFE_PP0P_/CLK``
+     - ``u_sense.u_fir.line[33][0]$_DFFE_PP_/CLK``
+     - ``u_regs.offset_table[12][6]$_DFFE_PP0P_/CLK``
    * - ``hclk``
-     - ``u_ahb.xaddr[4]$_DFFE_PP_/CLK``
+     - ``u_ahb.state[0]$_DFFE_PN0P_/CLK``
+     - ``u_ahb.ahb_hrdata[10]$_DFFE_PN0P_/CLK``
 
-Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the base revision the arrival of each reference register lies within 3.4 ps of the mean that sign-off measured, at the slow and at the fast corner.
+Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the base layout of Sign-off 2 the arrival of each reference register lay within 3.4 ps of the mean that sign-off measured, at the slow and at the fast corner (run record Hand-off).
 
 Two warnings of a plain session are expected. ``rst_n`` has no input delay, because it is bounded by a maximum delay to the reset synchronizer alone. The unread AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) drive no net and are reported as unannotated when the SPEF of sign-off is read.
