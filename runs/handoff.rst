@@ -77,4 +77,40 @@ Checks
 Open points
 -----------
 
-The narrow revision's half of ``make handoff`` (``handoff-csc_narrow``) was not run, because its layout and its sign-off output do not exist yet. It reads the functional and shift constraints of the base. The timing models were not read back into a timer. The abstract, the netlist and the GDS were checked only for their cell name, their blocked layers and their cell count (49,929 cells, the 49,925 of the flow's netlist and four antenna diodes).
+The timing models were not read back into a timer. The abstract, the netlist and the GDS were checked only for their cell name, their blocked layers and their cell count (49,929 cells, the 49,925 of the flow's netlist and four antenna diodes).
+
+Released layouts
+----------------
+
+Sign-off 3 built the hand-off of both revisions with ``make handoff``, and ``make handoff-sta`` then timed each in plain sessions on the delivered netlist, Liberty, SPEF and resolved constraints. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - ``csc``, hand-off
+     - ``csc``, sign-off
+     - ``csc_narrow``, hand-off
+     - ``csc_narrow``, sign-off
+   * - func setup, slow
+     - 0.1021
+     - 0.1037
+     - 0.1003
+     - 0.1909
+   * - func hold, fast
+     - 0.0555
+     - 0.0567
+     - 0.0328
+     - 0.0348
+   * - shift setup, slow
+     - 4.5867
+     - 4.6065
+     - 3.1432
+     - 3.1777
+   * - shift hold, fast
+     - 0.0555
+     - 0.0567
+     - 0.0328
+     - 0.0348
+
+The hand-off files read pessimistic against sign-off in every session, by 2 to 20 ps on the base. On the narrow revision the functional setup reads 91 ps lower. That difference was not traced further. The hand-off SPEF comes from the layout program's single extraction, the constraints use one reference register for both corners, and the narrow revision's worst path (``u_regs.track_threshold[1]`` into the bank addresses) carries long wires that an extraction difference moves most. Both readings are positive.
