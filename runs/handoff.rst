@@ -113,4 +113,4 @@ Sign-off 3 built the hand-off of both revisions with ``make handoff``, and ``mak
      - 0.0328
      - 0.0348
 
-The hand-off files read pessimistic against sign-off in every session, by 2 to 20 ps on the base. On the narrow revision the functional setup reads 91 ps lower. That difference was not traced further. The hand-off SPEF comes from the layout program's single extraction, the constraints use one reference register for both corners, and the narrow revision's worst path (``u_regs.track_threshold[1]`` into the bank addresses) carries long wires that an extraction difference moves most. Both readings are positive.
+The hand-off files read pessimistic against sign-off in every session, by 2 to 20 ps on the base. On the narrow revision the functional setup reads 91 ps lower. That difference was not traced. The hand-off SPEF comes from the layout program's single extraction and the constraints use one reference register for both corners, and either may account for it, but neither was checked on this path. Every reading is positive.
