@@ -50,6 +50,7 @@ The hand-off of each revision (`make handoff`, which `make signoff` also runs) h
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
 - The hand-off timing models carry setup and hold checks of `hresetn` against `clk` that are tighter than the constraints' 8 ns bound, and the LEF and Liberty views were not read back into a top-level design.
+- A plain timer session on the narrow revision's hand-off files reads functional setup at +0.100 ns against sign-off's +0.191 ns (`runs/handoff.rst`). The difference was not traced.
 - The rtl check of sign-off rests 469 of 24,951 compare points of the base on random cycles rather than on proof, as its report says.
 
 ## RTL freeze
