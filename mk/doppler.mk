@@ -24,3 +24,90 @@ $(DOPPLER_SRC)/done: $(DOPPLER_BUILD)/src.sum
 	touch $@
 
 doppler-src: $(DOPPLER_SRC)/done
+
+# synthesis of the patched copy
+DOPPLER_RTL := $(patsubst rtl/%,$(DOPPLER_SRC)/rtl/%,$(RTL_FILES))
+DOPPLER_NETLIST := $(DOPPLER_BUILD)/synth.v
+DOPPLER_PATCH := $(DOPPLER_BUILD)/patch.tcl
+
+.PHONY: doppler-synth doppler-patch
+doppler-synth: $(DOPPLER_SRC)/done
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DOPPLER_BUILD) RTL_FILES="$(DOPPLER_RTL)"
+
+# the patch is the difference between the release's netlist and the patched one
+doppler-patch: doppler-synth $(SYNTH_DIR)/synth.v
+	@mkdir -p $(DOPPLER_BUILD)
+	$(PYTHON) -B scripts/eco_patch.py $(SYNTH_DIR)/synth.v $(DOPPLER_NETLIST) $(DOPPLER_PATCH).new
+	@if cmp -s $(DOPPLER_PATCH).new $(DOPPLER_PATCH); then rm $(DOPPLER_PATCH).new; else mv $(DOPPLER_PATCH).new $(DOPPLER_PATCH); fi
+
+# The ECO of one released revision: its routed database brought to the
+# patched netlist by eco/doppler.tcl, then the flow's final steps on it.
+DOPPLER_REVISIONS := csc csc_narrow
+DOPPLER_CONFIG_csc = $(FLOW_CONFIG)
+DOPPLER_CONFIG_csc_narrow = $(NARROW_CONFIG)
+DOPPLER_FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+DOPPLER_ECO_ENV = LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(DOPPLER_FAST_LIBS)" FASTROUTE_TCL=flow/fastroute.tcl \
+	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	ECO_PATCH=$(abspath $(DOPPLER_PATCH)) ECO_HOLD_MARGIN=0.1
+
+define doppler_revision
+$(1)_DOPPLER := $(abspath $(BUILD))/$(1)_doppler
+$(1)_DOPPLER_RESULTS = $$($(1)_DOPPLER)/flow/results/ihp-sg13g2/$(DESIGN)/doppler
+$(1)_DOPPLER_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$(DOPPLER_CONFIG_$(1)) WORK_HOME=$$($(1)_DOPPLER)/flow NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) CSC_BUILD=$$($(1)_DOPPLER) FLOW_VARIANT=doppler \
+	SYNTH_NETLIST_FILES=$(abspath $(DOPPLER_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+
+.PHONY: $(1)-doppler $(1)-doppler-layout
+$(1)-doppler: $(1)-doppler-layout
+
+# the released routed database, the patch and the script decide the result
+$$($(1)_DOPPLER)/eco.sum: doppler-patch flow-force
+	@mkdir -p $$(@D)
+	@cat $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/scan_chains.txt $(DOPPLER_PATCH) \
+		eco/doppler.tcl flow/fastroute.tcl tools/tools.mk | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) doppler: ECO inputs changed"; fi
+
+$$($(1)_DOPPLER)/5_route.odb: $$($(1)_DOPPLER)/eco.sum
+	$(DOPPLER_ECO_ENV) ECO_START=$(BUILD)/$(1)/6_final.odb ECO_SDC=$(BUILD)/$(1)/6_final.sdc \
+		ECO_CHAINS_IN=$(BUILD)/$(1)/scan_chains.txt ECO_CHAINS_OUT=$$($(1)_DOPPLER)/scan_chains.txt \
+		ECO_OUT=$$($(1)_DOPPLER) ECO_FREE_RADIUS=10 \
+		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/doppler.tcl > $$($(1)_DOPPLER)/eco.log 2>&1 \
+		|| { tail -20 $$($(1)_DOPPLER)/eco.log; exit 1; }
+	grep "^eco:" $$($(1)_DOPPLER)/eco.log
+
+# final database, DEF, netlist and GDS under the names that sign-off reads
+$$($(1)_DOPPLER)/final.gds: $$($(1)_DOPPLER)/5_route.odb
+	mkdir -p $$($(1)_DOPPLER_RESULTS)
+	cp $$($(1)_DOPPLER)/5_route.odb $$($(1)_DOPPLER_RESULTS)/5_route.odb
+	cp $(BUILD)/$(1)/6_final.sdc $$($(1)_DOPPLER_RESULTS)/5_route.sdc
+	$$($(1)_DOPPLER_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $$($(1)_DOPPLER_RESULTS)/6_final.odb $$($(1)_DOPPLER_RESULTS)/6_final.sdc $$($(1)_DOPPLER)/
+	cp $$($(1)_DOPPLER_RESULTS)/6_final.def $$($(1)_DOPPLER)/final.def
+	cp $$($(1)_DOPPLER_RESULTS)/6_final.v $$($(1)_DOPPLER)/final.v
+	cp $(BUILD)/$(1)/east_pins.txt $$($(1)_DOPPLER)/
+	cp $(DOPPLER_NETLIST) $$($(1)_DOPPLER)/synth.v
+	cp $$($(1)_DOPPLER_RESULTS)/6_final.gds $$@
+
+$(1)-doppler-layout: $$($(1)_DOPPLER)/final.gds
+endef
+$(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_revision,$(revision))))
+
+# The start cells that the ECO removed (the tie cells of the outputs that
+# now carry data, and the fillers under the new cells) as the [frozen]
+# exceptions of the revision's configuration.
+define doppler_frozen_record
+.PHONY: $(1)-doppler-frozen-record
+$(1)-doppler-frozen-record: $$($(1)_DOPPLER)/final.gds
+	{ echo "# generated: eco/doppler.tcl lists the start cells that the ECO removes, and make $(1)-doppler-frozen-record writes this file"; \
+		echo "[frozen]"; \
+		echo 'start = "$$$$release/final.def"'; \
+		echo 'keep = ["pins", "pin_order", "outline", "placement"]'; \
+		echo 'reason = "the ECO removes the tie cells of dop_tdata[54:42], which now carry the record fields, and the filler cells under the new cells give way"'; \
+		echo "except = ["; \
+		awk '$$$$1 == "removed" || $$$$1 == "filler" { printf "  \"%s\",\n", $$$$2 }' $$($(1)_DOPPLER)/eco_changes.txt; \
+		echo "]"; } > signoff/$(1)_doppler_frozen.toml
+endef
+$(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_frozen_record,$(revision))))
