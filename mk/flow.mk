@@ -21,12 +21,15 @@ FLOW_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place.def
 
+flow-force:
+
+# The layout rules belong to the base's own folder. The own checks of other
+# revisions point FLOW_BUILD at their folders, whose rules live with them.
+ifeq ($(FLOW_BUILD),$(abspath $(BUILD))/$(DESIGN))
 # A step reruns when the checksum of its inputs changes. Each checksum file
 # is rewritten only on a change, so its date moves with its content.
 $(FLOW_STAMPS) $(FLOW_RESULTS):
 	mkdir -p $@
-
-flow-force:
 
 # $(call flow_step,STEP,PREVIOUS,INPUTS)
 define flow_step
@@ -101,6 +104,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.def
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
 	cp $(FLOW_RESULTS)/6_final.gds $@
+
+endif
 
 .PHONY: cts grt route layout route-picture congestion-picture
 cts: $(FLOW_BUILD)/4_cts.def
