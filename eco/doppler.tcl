@@ -700,12 +700,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 filler_placement -prefix ECO_FILL_ {sg13g2_fill_[12]}
-dict for { name status } $statuses {
-  set inst [$block findInst $name]
-  if { $inst ne "NULL" } {
-    $inst setPlacementStatus $status
-  }
-}
 global_connect
 check_placement
 
@@ -772,6 +766,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $late] cells added by the router"
 filler_placement -prefix ECO_ROUTE_FILL_ {sg13g2_fill_[12]}
+
+# start cells stay locked through routing, so that the router's diodes push none aside
+dict for { name status } $statuses {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus $status
+  }
+}
 global_connect
 check_placement
 

@@ -95,9 +95,9 @@ $(1)-doppler-layout: $$($(1)_DOPPLER)/final.gds
 endef
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_revision,$(revision))))
 
-# The start cells that the ECO removed (the tie cells of the outputs that
-# now carry data, and the fillers under the new cells) as the [frozen]
-# exceptions of the revision's configuration.
+# The start cells that the ECO removed, the tie cells of the outputs that
+# now carry data, as the [frozen] exceptions of the revision's configuration.
+# Filler cells that give way to new cells are not counted as changes.
 define doppler_frozen_record
 .PHONY: $(1)-doppler-frozen-record
 $(1)-doppler-frozen-record: $$($(1)_DOPPLER)/final.gds
@@ -105,9 +105,9 @@ $(1)-doppler-frozen-record: $$($(1)_DOPPLER)/final.gds
 		echo "[frozen]"; \
 		echo 'start = "$$$$release/final.def"'; \
 		echo 'keep = ["pins", "pin_order", "outline", "placement"]'; \
-		echo 'reason = "the ECO removes the tie cells of dop_tdata[54:42], which now carry the record fields, and the filler cells under the new cells give way"'; \
+		echo 'reason = "the ECO removes the tie cells of dop_tdata[54:42], which now carry the record fields"'; \
 		echo "except = ["; \
-		awk '$$$$1 == "removed" || $$$$1 == "filler" { printf "  \"%s\",\n", $$$$2 }' $$($(1)_DOPPLER)/eco_changes.txt; \
+		awk '$$$$1 == "removed" { printf "  \"%s\",\n", $$$$2 }' $$($(1)_DOPPLER)/eco_changes.txt; \
 		echo "]"; } > signoff/$(1)_doppler_frozen.toml
 endef
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_frozen_record,$(revision))))
