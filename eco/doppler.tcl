@@ -105,10 +105,17 @@ foreach entry $eco_registers {
       set port_net [[$block findBTerm [lindex $port_entry 0]] getNet]
     }
   }
-  set q_net [expr { $port_net ne "" ? $port_net : [new_net $q_name] }]
+  set q_net [new_net [expr { $port_net eq "" ? $q_name : "eco_doppler_record_[llength $added]" }]]
   [$inst findITerm Q] connect $q_net
   touch $q_net
   dict set q_nets $name $q_net
+
+  # an output reaches its register through a buffer beside the pin, as every other output does
+  if { $port_net ne "" } {
+    set buffer [new_inst sg13g2_buf_1 eco_doppler_output_[llength $added]]
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $port_net
+  }
 }
 
 # logic cells and their outputs

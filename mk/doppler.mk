@@ -111,3 +111,15 @@ $(1)-doppler-frozen-record: $$($(1)_DOPPLER)/final.gds
 		echo "]"; } > signoff/$(1)_doppler_frozen.toml
 endef
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_frozen_record,$(revision))))
+
+# the changed area of each ECO layout, with the added cells in red
+DOPPLER_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+define doppler_picture
+.PHONY: $(1)-doppler-picture
+$(1)-doppler-picture: $$($(1)_DOPPLER)/final.gds
+	$(PYTHON) -B eco/eco_map.py --def $$($(1)_DOPPLER)/final.def --start $(BUILD)/$(1)/final.def \
+		--lef $(DOPPLER_LEFS) --out $$($(1)_DOPPLER)/eco_map.ppm
+	convert $$($(1)_DOPPLER)/eco_map.ppm -colors 32 PNG8:runs/$(1)_doppler_eco.png
+endef
+$(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_picture,$(revision))))

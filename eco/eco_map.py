@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+
+
+def sizes_from_lef(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draws the cells that an ECO added over the area that it changed.")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF after the ECO")
+    parser.add_argument("--start", required=True, help="DEF before the ECO")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="picture in PPM, for convert")
+    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--margin", type=float, default=30.0)
+    args = parser.parse_args()
+
+    sizes = sizes_from_lef(args.lef)
+    text = Path(args.layout).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start_names = {match.group(1) for match in COMPONENT.finditer(Path(args.start).read_text())}
+    cells = []
+    for name, master, x, y, orient in COMPONENT.findall(text):
+        if master not in sizes:
+            print(f"FAIL inputs: no size for {master}")
+            return 1
+        width, height = sizes[master]
+        cells.append((name, master, int(x) / scale, int(y) / scale, width, height))
+    added = [cell for cell in cells if cell[0] not in start_names and "FILL" not in cell[0]]
+    if not added:
+        print("FAIL inputs: no added cells")
+        return 1
+
+    # the area of the added cells and a margin
+    x1 = min(cell[2] for cell in added) - args.margin
+    y1 = min(cell[3] for cell in added) - args.margin
+    x2 = max(cell[2] + cell[4] for cell in added) + args.margin
+    y2 = max(cell[3] + cell[5] for cell in added) + args.margin
+    pixel = args.width / (x2 - x1)
+    height = int((y2 - y1) * pixel) + 1
+    image = [[(16, 16, 16)] * args.width for _ in range(height)]
+
+    def fill(box, color):
+        bx1, by1, bx2, by2 = (int((box[0] - x1) * pixel), int((box[1] - y1) * pixel),
+                              int((box[2] - x1) * pixel), int((box[3] - y1) * pixel))
+        for y in range(max(0, by1), min(height, by2 + 1)):
+            row = image[height - 1 - y]
+            for x in range(max(0, bx1), min(args.width, bx2 + 1)):
+                row[x] = color
+
+    # fillers dark, start cells grey, macros blue, added cells red
+    for name, master, x, y, width, height_um in cells:
+        if x + width < x1 or x > x2 or y + height_um < y1 or y > y2:
+            continue
+        if master.startswith("RM_"):
+            color = (60, 70, 120)
+        elif "fill" in master:
+            color = (40, 40, 40)
+        elif name in start_names:
+            color = (120, 120, 120)
+        else:
+            color = (255, 40, 40)
+        fill((x, y, x + width - 0.1, y + height_um - 0.1), color)
+
+    with open(args.out, "wb") as out:
+        out.write(f"P6 {args.width} {height} 255\n".encode())
+        for row in image:
+            out.write(bytes(v for color in row for v in color))
+    print(f"eco map: {len(added)} added cells in {x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
