@@ -108,10 +108,11 @@ check-xprop-bad: | $(CHECK_BUILD)
 
 # standby power against full load, from the bench's own runs on the netlist
 
+BENCH_DIR ?= tb
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 $(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v
-	nice $(GATE_SIM) --trace-saif --trace-underscore -Itb --top-module csc_power_top \
+	nice $(GATE_SIM) --trace-saif --trace-underscore -I$(BENCH_DIR) --top-module csc_power_top \
 		-Mdir $(@D) -o power $^ > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 # the activity of a run is kept for the bad case and for a look at it

@@ -123,3 +123,32 @@ $(1)-doppler-picture: $$($(1)_DOPPLER)/final.gds
 	convert $$($(1)_DOPPLER)/eco_map.ppm -colors 32 PNG8:runs/$(1)_doppler_eco.png
 endef
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_picture,$(revision))))
+
+# The own checks of an ECO revision: its final layout, chains and netlist,
+# the patched sources and bench, the floorplan and placement of its release.
+DOPPLER_BENCH_FILES = $(patsubst tb/%,$(DOPPLER_SRC)/tb/%,$(BENCH_FILES))
+DOPPLER_PIN_OPTIONS_csc :=
+DOPPLER_PIN_OPTIONS_csc_narrow = --base-def $(BUILD)/csc/final.def
+DOPPLER_UTIL_OPTIONS_csc :=
+DOPPLER_UTIL_OPTIONS_csc_narrow = --target $(NARROW_UTILIZATION) --range 0.5 0.5 --cells-from $(BUILD)/csc/2_floorplan.def
+DOPPLER_BAD_CASES := check-scan-bad check-gating-bad check-util-bad check-pins-bad
+
+define doppler_checks
+$(1)_DOPPLER_CHECKS = $(MAKE) --no-print-directory FLOW_BUILD=$$($(1)_DOPPLER) CHECK_BUILD=$(BUILD)/checks_$(1)_doppler \
+	CHECK_PARASITICS=$(BUILD)/signoff/$(1)_doppler/parasitics EAST_PINS=signoff/$(1)_east_pins.txt \
+	RTL_FILES="$(DOPPLER_RTL)" XPROP_NETLIST=$(DOPPLER_NETLIST) BENCH_DIR=$(DOPPLER_SRC)/tb \
+	BENCH_FILES="$(DOPPLER_BENCH_FILES)" \
+	UTIL_STAGES="--stage floorplan $(BUILD)/$(1)/2_floorplan.def --stage placed $(BUILD)/$(1)/3_place.def \
+		--stage final $$($(1)_DOPPLER)/final.def" \
+	UTIL_OPTIONS="$$(DOPPLER_UTIL_OPTIONS_$(1))" PIN_OPTIONS="$$(DOPPLER_PIN_OPTIONS_$(1))"
+
+.PHONY: $(1)-doppler-own-checks
+$(1)-doppler-own-checks: $$($(1)_DOPPLER)/final.gds
+	@failed=""; \
+	for check in $$(OWN_CHECKS) $(DOPPLER_BAD_CASES); do \
+		echo "== $$$$check $(1)_doppler"; \
+		$$($(1)_DOPPLER_CHECKS) $$$$check || failed="$$$$failed $$$$check"; \
+	done; \
+	[ -z "$$$$failed" ] || { echo "$(1)_doppler own checks failed:$$$$failed"; exit 1; }
+endef
+$(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_checks,$(revision))))
