@@ -193,7 +193,9 @@ Doppler port
 
 Each chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register. Up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
 
-.. list-table:: Doppler record (``dop_tdata``)
+The record has one layout in each release. Release 1.0 (revisions ``csc`` and ``csc_narrow``) carries the chirp's jitter, start offset, start phase, index and parity in bits 41:0. Release 1.1 (revisions ``csc_doppler`` and ``csc_narrow_doppler``) keeps these bits and adds three fields of the chirp's table entry, with which Doppler processing skips the chirps that were not transmitted and corrects each chirp's frequency offset.
+
+.. list-table:: Doppler record (``dop_tdata``), release 1.0
    :header-rows: 1
    :widths: 12 88
 
@@ -211,6 +213,30 @@ Each chirp that is issued writes one record into a 4-record FIFO in front of the
      - frame parity, toggled at each frame start, 1 in the first frame after reset
    * - 63:42
      - zero
+
+.. list-table:: Doppler record (``dop_tdata``), release 1.1
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 41:0
+     - as in release 1.0
+   * - 52:42
+     - frequency offset of the entry (entry bits 10:0), signed Q6.4 bins
+   * - 53
+     - transmit flag of the entry (entry bit 25)
+   * - 54
+     - listen flag of the entry (entry bit 24)
+   * - 63:55
+     - zero
+
+In release 1.1 the entry fields of a record come from the same entry read as its chirp's word, that is the entry of the chirp's index in the table that is active in the chirp's frame. The fields therefore always travel with the index, phase and parity of their own chirp, also in these cases:
+
+* **Table swap.** Records of the ending frame that still wait in the FIFO at the frame start keep the entries of the table that was active in that frame. The first record of the new frame carries entry 0 of the new active table.
+* **Strobe overrun.** An ignored strobe issues no chirp and uses up no entry. A chirp dropped because its word found the previous word pending uses up its index, and its record is discarded whole. The next record carries the entry of its own index.
+* **Full FIFO.** A record that finds the FIFO full is discarded whole. The records already waiting keep their fields, and the next record that enters carries the entry of its own chirp.
+* **Core reset.** Records waiting in the FIFO are lost. The first record after the reset carries the entry of the first chirp issued after it, read from the table that is active then.
 
 A record whose index is not the previous index plus one, or 0 after the last chirp, follows a lost record. A change of parity marks a new frame even when the record of chirp 0 was lost.
 

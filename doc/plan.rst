@@ -578,7 +578,7 @@ The layouts of the chirp-table entry, the synthesizer word and the Doppler recor
 * the start delay ``OFFSET[o] + L[3:0]``, the same start time that the search scored for the candidate,
 * the entry's listen and transmit flags and the top 11 bits of the start phase ``P``.
 
-The record carries ``L[3:0]``, ``OFFSET[o]``, the full start phase ``P``, the chirp index and the frame parity.
+The record carries ``L[3:0]``, ``OFFSET[o]``, the full start phase ``P``, the chirp index and the frame parity. In release 1.1 it also carries the entry's frequency offset and its transmit and listen flags, taken from the capture register that forms the word, so the record of a chirp holds the fields of its own entry wherever it waits or is discarded. The FIFO storage is 55 bits wide, and bits 63:55 of ``dop_tdata`` are tied to 0.
 
 The LFSR is seeded at each frame start and steps once per chirp with the search polynomial. ``CENTER[c]``, ``SLOPE[s]`` and ``OFFSET[o]`` of the candidate in force are latched at the frame start and hold for the whole frame.
 
