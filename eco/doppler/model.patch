@@ -41,6 +41,31 @@
      def write_second(chain):
          for index, entry in enumerate(second):
              packed = entry.pack()
+--- a/model/gen_ramp_vectors.py
++++ b/model/gen_ramp_vectors.py
+@@ -130,9 +130,12 @@
+     for _ in range(3):
+         script.strobe()
+ 
+-    # second table loaded and swap requested during the frame
++    # second table loaded and swap requested during the frame, with Doppler
++    # processing stalled from the last three chirps of the frame to the
++    # second of the next, so that records of both tables wait in the FIFO
+     script.load_table(8)
+     script.swap()
++    script.dop_stall(True)
+     for _ in range(3):
+         script.strobe()
+ 
+@@ -140,6 +143,8 @@
+     script.result(1, 5, 3, 9, 0x4A5B)
+     for chirp in range(6):
+         script.strobe(hold_word=(chirp == 2))
++        if chirp == 1:
++            script.dop_stall(False)
+ 
+     # doppler stall over three strobes, then over seven
+     script.dop_stall(True)
 --- a/model/tests/test_ramp.py
 +++ b/model/tests/test_ramp.py
 @@ -10,6 +10,17 @@
