@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Rows 27 to 31 come from the review of the Doppler record change of release 1.1, given the requirements, the plan and the change, before the patch was written. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,28 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - serious
      - The narrow revision leaves the chirp channel without a cap, and its floorplan check reports that channel's density without a limit. The channel's routing is judged at global and detailed routing (57% cells, routed with no violation in Narrow 4).
      - narrow run records Narrow 2 and Narrow 4; sign-off ``routing`` on the narrow revision
+   * - 27
+     - Bringing a released layout to a fresh synthesis of the patched RTL replaces most of it. Synthesis is deterministic, but with the patch the netlist grows from 41,179 to 41,572 cells and only 3,977 of the 32,596 numbered gates keep their name and cell, so about 28,600 placed cells would change.
+     - serious
+     - The ECO takes from the patched netlist only the cones of the registers that the release lacks, traced back to registers, ports and macros that both netlists share (65 registers and 75 logic cells), and adds them to the released routed database. Sign-off's ``equiv`` compares the result with the patched netlist.
+     - sign-off ``equiv``, ``frozen`` and ``goals`` on both ECO revisions; equivalence proofs against the patched netlist and against the release
+   * - 28
+     - Synthesis of the patched RTL puts the new flops behind 14 new inferred clock gates (962 to 976), since it gives a gate at most six flops. The change asks for the existing gates and counts neither the gates nor their clock leaves.
+     - minor
+     - Each new flop joins a gated clock net of the existing gates of its enable that has fewer than eight sinks, the tree's cluster limit, so no gate and no clock buffer is added.
+     - gating and standby checks, clock checks (insertion and skew) on both ECO revisions
+   * - 29
+     - Eight balanced chains take 8 or 9 of the 65 new flops each, but only chain 0 passes the FIFO. The other chains come 250 to 1,010 um from it, so stitching each share locally adds about 8,800 um of scan wire.
+     - minor
+     - Each chain takes its share where it passes nearest the new flops, and the long scan nets are accepted. They carry only shift data at 25 MHz, and the hold repair of the ECO covers them.
+     - scan shift check through all eight chains of 959 to 960 flops on both ECO netlists; sign-off ``slack`` in shift mode
+   * - 30
+     - In the narrow revision the room near the new cells' connections is short. About 5,400 um2 is needed, the chirp area has 78 gaps that take a flop, and only one lies within 100 um of the pins of bits 42 to 54.
+     - serious
+     - New cells take the nearest run of filler sites that is wide enough, the widest cells first, so no start cell moves and only fillers give way. The distance from each cell's target is reported (run record of the narrow ECO) and the new paths are judged by sign-off's timing.
+     - run records of both ECOs; sign-off ``placement``, ``routing``, ``slack`` on the narrow ECO revision
+   * - 31
+     - The RTL patch alone fails the bench, because the model still gives bits 63:42 as zero and the bench compares whole records.
+     - minor
+     - The model, its generated test inputs and the bench are patched with the RTL in ``eco/doppler``, and the bench checks the new fields on every record.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` on the patched copy; bench bad cases of the change
