@@ -2,11 +2,15 @@ CI_OUT := $(BUILD)/ci
 GATE_LOG := $(CI_OUT)/gate
 PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad
+.PHONY: ci-function ci-doppler-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad
 
 # mutants from the first passing bench on, coverage since the RTL freeze
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# the patched copy of release 1.1 with its own bench; both ECO revisions share it
+ci-doppler-function: doppler-src
+	signoff run signoff/csc_doppler.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/doppler_function
 
 ci-place: synth place flow-gate
 

@@ -4,17 +4,25 @@ RELEASE_OUT = $(BUILD)/release
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
+REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler
 REVISION_CONFIG_csc := signoff/csc.toml
 REVISION_CONFIG_csc_narrow := signoff/csc_narrow.toml
+REVISION_CONFIG_csc_doppler := signoff/csc_doppler.toml
+REVISION_CONFIG_csc_narrow_doppler := signoff/csc_narrow_doppler.toml
 REVISION_VARS_csc :=
 REVISION_VARS_csc_narrow = -D base=$(BUILD)/$(DESIGN) -D layout=$(BUILD)/$(NARROW)
+REVISION_VARS_csc_doppler = -D release=$(BUILD)/csc -D layout=$(BUILD)/csc_doppler
+REVISION_VARS_csc_narrow_doppler = -D release=$(BUILD)/csc_narrow -D layout=$(BUILD)/csc_narrow_doppler
+# the ECO revisions of release 1.1
+DOPPLER_RELEASE_REVISIONS := csc_doppler csc_narrow_doppler
 
 # the clock check reads the parasitics of the revision's sign-off run, so it
 # waits for that run; the other own checks run beside the sign-off runs
 CLOCK_CHECKS := check-clock check-clock-bad
 EARLY_OWN_CHECKS = $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS))
 
-.PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-clock release
+.PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-checks-csc_doppler \
+	signoff-checks-csc_narrow_doppler signoff-clock release release-doppler
 
 # $(call timed,NAME,COMMAND,GO_ON): records the step's time and result; a
 # build step stops the run on a failure, a check goes on with GO_ON set
@@ -24,19 +32,28 @@ define timed
 	| tee -a $(SIGNOFF_STEPS); [ $$status -eq 0 ] $(if $(3),|| true)
 endef
 
-# both revisions from a clean checkout: the base's layout, the narrow
-# revision's ECO on it, sign-off and the own checks on each, and the hand-off
+# every revision from a clean checkout: the base's layout, the narrow
+# revision's ECO on it, the Doppler ECO on each, sign-off and the own checks
+# on each, and the hand-off
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STEPS)
 	$(call timed,synthesis,$(MAKE) --no-print-directory synth)
 	$(call timed,layout csc,$(MAKE) --no-print-directory layout)
 	$(call timed,layout csc_narrow,$(MAKE) --no-print-directory narrow-layout)
-	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check && $(MAKE) --no-print-directory \
-		power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml,go on)
-	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow
+	$(call timed,layout csc_doppler,$(MAKE) --no-print-directory csc-doppler-layout)
+	$(call timed,layout csc_narrow_doppler,$(MAKE) --no-print-directory csc_narrow-doppler-layout)
+	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_doppler/final.def \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_narrow_doppler/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml,go on)
+	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow \
+		signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
-	$(call timed,hand-off,$(MAKE) --no-print-directory handoff,go on)
+	$(call timed,hand-off csc,$(MAKE) --no-print-directory handoff-csc,go on)
+	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
+	$(call timed,hand-off csc_doppler,$(MAKE) --no-print-directory handoff-csc_doppler,go on)
+	$(call timed,hand-off csc_narrow_doppler,$(MAKE) --no-print-directory handoff-csc_narrow_doppler,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
@@ -46,6 +63,10 @@ signoff-runs:
 		--out $(SIGNOFF_OUT)/csc,go on)
 	$(call timed,sign-off csc_narrow,signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) \
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(NARROW),go on)
+	$(call timed,sign-off csc_doppler,signoff run $(REVISION_CONFIG_csc_doppler) $(REVISION_VARS_csc_doppler) \
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_doppler,go on)
+	$(call timed,sign-off csc_narrow_doppler,signoff run $(REVISION_CONFIG_csc_narrow_doppler) \
+		$(REVISION_VARS_csc_narrow_doppler) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_narrow_doppler,go on)
 
 signoff-checks-csc:
 	$(call timed,own checks csc,$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
@@ -54,6 +75,11 @@ signoff-checks-csc_narrow:
 	$(call timed,equivalence csc_narrow,$(MAKE) --no-print-directory narrow-equivalence,go on)
 	$(call timed,own checks csc_narrow,$(MAKE) --no-print-directory narrow-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
+signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler: signoff-checks-%: signoff-checks-csc signoff-checks-csc_narrow
+	$(call timed,equivalence $*,$(MAKE) --no-print-directory doppler-equivalence-$(patsubst %_doppler,%,$*),go on)
+	$(call timed,own checks $*,$(MAKE) --no-print-directory $(patsubst %_doppler,%,$*)-doppler-own-checks \
+		OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
 signoff-clock:
 	@failed=""; \
 	for check in $(CLOCK_CHECKS); do \
@@ -61,6 +87,10 @@ signoff-clock:
 		$(MAKE) --no-print-directory $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/csc/parasitics || failed="$$failed $$check"; \
 		echo "== $$check csc_narrow"; \
 		$(NARROW_CHECKS) $$check CHECK_PARASITICS=$(SIGNOFF_OUT)/$(NARROW)/parasitics || failed="$$failed $$check/narrow"; \
+		echo "== $$check csc_doppler"; \
+		$(csc_DOPPLER_CHECKS) $$check || failed="$$failed $$check/csc_doppler"; \
+		echo "== $$check csc_narrow_doppler"; \
+		$(csc_narrow_DOPPLER_CHECKS) $$check || failed="$$failed $$check/csc_narrow_doppler"; \
 	done; \
 	[ -z "$$failed" ] || { echo "clock checks failed:$$failed"; exit 1; }
 
@@ -69,3 +99,10 @@ release:
 	signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) --release --out $(RELEASE_OUT)/csc; first=$$?; \
 		signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) --release --out $(RELEASE_OUT)/$(NARROW); \
 		second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
+
+# the release bars on the ECO revisions of release 1.1, one run at a time
+release-doppler:
+	signoff run $(REVISION_CONFIG_csc_doppler) $(REVISION_VARS_csc_doppler) --release --out $(RELEASE_OUT)/csc_doppler; \
+		first=$$?; \
+		signoff run $(REVISION_CONFIG_csc_narrow_doppler) $(REVISION_VARS_csc_narrow_doppler) --release \
+		--out $(RELEASE_OUT)/csc_narrow_doppler; second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
