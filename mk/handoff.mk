@@ -4,8 +4,10 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_BUILD = $(BUILD)/handoff
 
-# parasitics of the session: handoff (the delivered SPEF) or signoff (sign-off's own extraction)
-HANDOFF_STA_SPEF ?= handoff
+# sign-off's extraction of each corner
+HANDOFF_EXTRACTION_slow := slow_1p08V_125C
+HANDOFF_EXTRACTION_typ := typ_1p20V_25C
+HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
 .PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad \
 	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
@@ -45,8 +47,10 @@ handoff-$(1):
 	mkdir -p $$(HANDOFF_DIR) $$(HANDOFF_LOGS)
 	cp $(BUILD)/$(1)/final.gds $$(HANDOFF_DIR)/$(1).gds
 
-	HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_NAME=$(1) HANDOFF_OUT=$$(HANDOFF_DIR) \
-		$$(call layout_session,scripts/handoff_spef.tcl,$$(HANDOFF_LOGS)/spef.log)
+# the parasitics are sign-off's own, because the router's extraction with the
+# same rules reads 2% more capacitance, and 91 ps of setup on the narrow layout
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(HANDOFF_EXTRACTION_$(corner)).spef $$(HANDOFF_DIR)/$(1)_$(corner).spef
+	)
 
 # the writer names the slow library in every driving cell once two corners
 # are loaded, which a session at another corner can't find, so it goes
@@ -75,20 +79,17 @@ handoff-$(1):
 
 # setup at the slow corner and hold at the fast one, in a session each
 handoff-sta-$(1): HANDOFF_DIR = $(HANDOFF_BUILD)/$(1)
-handoff-sta-$(1): HANDOFF_LOGS = $(HANDOFF_BUILD)/logs/$(1)/sta_$(HANDOFF_STA_SPEF)
+handoff-sta-$(1): HANDOFF_LOGS = $(HANDOFF_BUILD)/logs/$(1)/sta
 handoff-sta-$(1):
 	@test -f $$(HANDOFF_DIR)/$(1).v || { echo "handoff: no hand-off of $(1), run make handoff-$(1)"; exit 1; }
 	rm -rf $$(HANDOFF_LOGS)
 	mkdir -p $$(HANDOFF_LOGS)
-	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,slow,$$(call handoff_spef,$(1),slow),$$(HANDOFF_LOGS)/func_slow.log)
-	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,fast,$$(call handoff_spef,$(1),fast),$$(HANDOFF_LOGS)/func_fast.log)
-	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,slow,$$(call handoff_spef,$(1),slow),$$(HANDOFF_LOGS)/shift_slow.log)
-	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,fast,$$(call handoff_spef,$(1),fast),$$(HANDOFF_LOGS)/shift_fast.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,slow,$$(HANDOFF_DIR)/$(1)_slow.spef,$$(HANDOFF_LOGS)/func_slow.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,fast,$$(HANDOFF_DIR)/$(1)_fast.spef,$$(HANDOFF_LOGS)/func_fast.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,slow,$$(HANDOFF_DIR)/$(1)_slow.spef,$$(HANDOFF_LOGS)/shift_slow.log)
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,fast,$$(HANDOFF_DIR)/$(1)_fast.spef,$$(HANDOFF_LOGS)/shift_fast.log)
 	grep -H "^worst slack\|^tns" $$(HANDOFF_LOGS)/*.log
 endef
-
-# $(call handoff_spef,REVISION,CORNER)
-handoff_spef = $(if $(filter signoff,$(HANDOFF_STA_SPEF)),$(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef,$(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef)
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
