@@ -9,11 +9,17 @@ HANDOFF_EXTRACTION_slow := slow_1p08V_125C
 HANDOFF_EXTRACTION_typ := typ_1p20V_25C
 HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
-.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad \
-	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
+# read-back of the timing model and the abstract
+HANDOFF_READBACK_AGREE_NS := 0.020
+HANDOFF_READBACK_MARGIN_UM := 40
+
+.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad handoff-readback handoff-readback-bad \
+	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS)) \
+	$(addprefix handoff-readback-,$(HANDOFF_REVISIONS))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff-sta: $(addprefix handoff-sta-,$(HANDOFF_REVISIONS))
+handoff-readback: $(addprefix handoff-readback-,$(HANDOFF_REVISIONS))
 
 # $(call layout_session,SCRIPT,LOG)
 define layout_session
@@ -26,12 +32,35 @@ define standalone_sdc
 	! grep "^set_\(input\|output\)_delay" $(1) | grep -v -- "-reference_pin" | head -5 | grep .
 endef
 
-# $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG): a name that the
-# session can't find is only a warning there, so it fails here
+# $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG[,PORTS]): a name that
+# the session can't find is only a warning there, so it fails here
 define sta_session
-{ STA_FOLDER=$(1) STA_NAME=$(2) STA_TOP=$(HANDOFF_TOP) STA_MODE=$(3) STA_CORNER=$(4) STA_SPEF=$(5) \
+{ STA_FOLDER=$(1) STA_NAME=$(2) STA_TOP=$(HANDOFF_TOP) STA_MODE=$(3) STA_CORNER=$(4) STA_SPEF=$(5) $(if $(7),STA_PORTS=$(7)) \
 	nice sta -no_init -exit scripts/handoff_sta.tcl > $(6) 2>&1 || { tail -20 $(6); false; }; } && \
 	! grep -i "not found\|^error" $(6) | head -5 | grep .
+endef
+
+# $(call model_session,FOLDER,REVISION,CORNER,DIR): the timing model in its
+# wrapper, beside the block's own session of DIR/block_CORNER.txt
+define model_session
+{ MODEL_FOLDER=$(1) MODEL_NAME=$(2) MODEL_CORNER=$(3) MODEL_WRAPPER=$(4)/wrapper.v MODEL_TOP=$(HANDOFF_TOP)_readback \
+	MODEL_BLOCK_PORTS=$(4)/block_$(3).txt MODEL_PORTS=$(4)/model_$(3).txt \
+	nice sta -no_init -exit scripts/handoff_model.tcl > $(4)/model_$(3).log 2>&1 || { tail -20 $(4)/model_$(3).log; false; }; } && \
+	! grep -i "not found\|^error" $(4)/model_$(3).log | head -5 | grep .
+endef
+
+# $(call compare_ports,DIR,CORNER)
+define compare_ports
+{ $(PYTHON) scripts/compare_ports.py --block $(1)/block_$(2).txt --model $(1)/model_$(2).txt \
+	--agree $(HANDOFF_READBACK_AGREE_NS) > $(1)/compare_$(2).txt || { grep -m20 "^FAIL" $(1)/compare_$(2).txt; false; }; } && \
+	grep "^bound\|compared" $(1)/compare_$(2).txt
+endef
+
+# $(call floorplan_session,LEF,LIBERTY,DIR)
+define floorplan_session
+READBACK_LEF=$(1) READBACK_LIBERTY=$(2) READBACK_WRAPPER=$(3)/wrapper.v READBACK_TOP=$(HANDOFF_TOP)_readback \
+	READBACK_MARGIN=$(HANDOFF_READBACK_MARGIN_UM) READBACK_OUT=$(3) \
+	nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/handoff_floorplan.tcl > $(3)/floorplan.log 2>&1
 endef
 
 # GDS, abstract, timing views and parasitics per corner, netlist, resolved
@@ -89,6 +118,25 @@ handoff-sta-$(1):
 	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,slow,$$(HANDOFF_DIR)/$(1)_slow.spef,$$(HANDOFF_LOGS)/shift_slow.log)
 	$$(call sta_session,$$(HANDOFF_DIR),$(1),shift,fast,$$(HANDOFF_DIR)/$(1)_fast.spef,$$(HANDOFF_LOGS)/shift_fast.log)
 	grep -H "^worst slack\|^tns" $$(HANDOFF_LOGS)/*.log
+
+# the timing model in a wrapper against the block's own session, setup at the
+# slow corner and hold at the fast one, and the abstract in a top-level
+# floorplan that routes every pin from outside the block
+handoff-readback-$(1): HANDOFF_DIR = $(HANDOFF_BUILD)/$(1)
+handoff-readback-$(1): READBACK_DIR = $(HANDOFF_BUILD)/logs/$(1)/readback
+handoff-readback-$(1):
+	@test -f $$(HANDOFF_DIR)/$(1)_slow.lib || { echo "handoff: no hand-off of $(1), run make handoff-$(1)"; exit 1; }
+	rm -rf $$(READBACK_DIR)
+	mkdir -p $$(READBACK_DIR)
+	$(PYTHON) scripts/readback_wrapper.py $$(HANDOFF_DIR)/$(1).v --block $(HANDOFF_TOP) --top $(HANDOFF_TOP)_readback \
+		> $$(READBACK_DIR)/wrapper.v
+	$(foreach corner,slow fast,$$(call sta_session,$$(HANDOFF_DIR),$(1),func,$(corner),$$(HANDOFF_DIR)/$(1)_$(corner).spef,$$(READBACK_DIR)/block_$(corner).log,$$(READBACK_DIR)/block_$(corner).txt)
+	$$(call model_session,$$(HANDOFF_DIR),$(1),$(corner),$$(READBACK_DIR))
+	$$(call compare_ports,$$(READBACK_DIR),$(corner))
+	)
+	$$(call floorplan_session,$$(HANDOFF_DIR)/$(1).lef,$$(HANDOFF_DIR)/$(1)_slow.lib,$$(READBACK_DIR)) \
+		|| { tail -20 $$(READBACK_DIR)/floorplan.log; exit 1; }
+	grep "^floorplan:" $$(READBACK_DIR)/floorplan.log
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
@@ -114,3 +162,22 @@ handoff-sta-bad:
 handoff-excerpt-bad:
 	! $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/csc/report.json \
 		--layout $(BUILD)/csc/east_pins.txt > /dev/null
+
+# a model with a check that the constraints do not make (the fabric reset's
+# checks moved from hclk to clk), and an abstract with a pin buried inside
+# the block, must fail the read-back
+handoff-readback-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/csc
+handoff-readback-bad: READBACK_DIR = $(HANDOFF_BUILD)/logs/csc/readback
+handoff-readback-bad: CASES = $(HANDOFF_BUILD)/cases/readback
+handoff-readback-bad:
+	@test -f $(READBACK_DIR)/block_slow.txt || { echo "handoff: no read-back of csc, run make handoff-readback-csc"; exit 1; }
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	cp $(HANDOFF_DIR)/csc_func.sdc $(READBACK_DIR)/wrapper.v $(READBACK_DIR)/block_slow.txt $(CASES)/
+	sed -f tests/cases/model_reset_check.sed $(HANDOFF_DIR)/csc_slow.lib > $(CASES)/csc_slow.lib
+	$(call model_session,$(CASES),csc,slow,$(CASES))
+	! { $(call compare_ports,$(CASES),slow); }
+	grep -m3 "^FAIL" $(CASES)/compare_slow.txt
+	sed -f tests/cases/lef_buried_pin.sed $(HANDOFF_DIR)/csc.lef > $(CASES)/csc.lef
+	! $(call floorplan_session,$(CASES)/csc.lef,$(HANDOFF_DIR)/csc_slow.lib,$(CASES))
+	grep -m2 "ERROR\|^FAIL" $(CASES)/floorplan.log

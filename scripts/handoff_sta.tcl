@@ -31,3 +31,31 @@ if {$corner eq "slow"} {
 report_checks -path_delay $side -format full_clock_expanded -digits 4
 report_worst_slack -$side -digits 4
 report_tns -$side -digits 4
+
+# port slacks, and the clock edge at each clock port and reference register,
+# for the read-back of the timing model
+if {[info exists ::env(STA_PORTS)]} {
+  source [file dirname [info script]]/port_slacks.tcl
+  port_slacks $side $::env(STA_PORTS)
+
+  set file [open $folder/${name}_$mode.sdc]
+  set references [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\] [^\n]*-reference_pin \[get_pins \{([^\}]*)\}\]} [read $file]]
+  close $file
+  set out [open $::env(STA_PORTS) a]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set load [lindex [get_pins -of_objects [get_nets [get_full_name $source]] -filter "direction==input"] 0]
+      puts $out [format "source %s %.4f %.4f %.4f %.4f" [get_full_name $clock] [get_property $load arrival_min_rise] \
+        [get_property $load arrival_max_rise] [get_property $load slew_min_rise] [get_property $load slew_max_rise]]
+    }
+  }
+  foreach {- clock pin} $references {
+    if {[info exists reference($clock)]} {
+      continue
+    }
+    set reference($clock) $pin
+    puts $out [format "reference %s %.4f %.4f %s" $clock [get_property [get_pins $pin] arrival_min_rise] \
+      [get_property [get_pins $pin] arrival_max_rise] $pin]
+  }
+  close $out
+}

@@ -1,0 +1,1 @@
+/^    pin("hresetn") {$/,/^    }$/s/related_pin : "hclk";/related_pin : "clk";/
