@@ -131,6 +131,53 @@ The block's share of the static IR drop is 3% of the supply (36 mV) on each rail
 
 The narrow revision keeps the die height and the TopMetal1 straps from the west core edge, so the same TopMetal2 grid crosses it at the same heights, on the straps that remain and on its own VDD edge strap near the new east edge.
 
+Fill
+----
+
+The block is delivered without density fill, and the top level fills it. The flow places only the standard-cell fillers ``sg13g2_fill_1`` and ``sg13g2_fill_2`` in the empty row sites (``FILL_CELLS``). Its fill step copies the routed layout unchanged, because ``USE_FILL`` is not set. The GDS of both revisions holds no shape on a filler or no-fill datatype (22 or 23) of any layer, and the SRAM views carry no no-fill marker either. The block was signed off in this state, and the hand-off SPEF holds no fill.
+
+The kit's density rules apply to the chip, and the block alone does not meet them on every layer. Its TopMetal1 holds only the supply straps, two 2.2 um straps every 151.2 um or about 3% of the area against the 25% of TM1.c, and its TopMetal2 holds nothing. The top's fill therefore covers the block as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layer
+     - Over the standard-cell area
+     - Over the SRAM outlines
+   * - Activ, GatPoly
+     - filled (AFil.g to AFil.g3, GFil.g)
+     - kept out
+   * - Metal1 to Metal4
+     - filled (M1.j, M1.k, Mn.j, Mn.k, MFil.h, MFil.k)
+     - kept out
+   * - Metal5
+     - filled
+     - filled
+   * - TopMetal1, TopMetal2
+     - filled (TM1.c, TM1.d, TM2.c, TM2.d)
+     - filled
+
+The SRAM arrays are drawn on Activ, GatPoly and Metal1 to Metal4 at their own density, and were verified and timed without fill, so the top must keep its fill of those layers out of the eight SRAM outlines. They stand at the same place in both revisions (die coordinates in um, lower left corner, width and height):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Lower left corners
+     - Size
+   * - ``u_trackmap.u_hit``, ``u_map0``, ``u_map1``, ``u_map2``, ``u_map3``
+     - (364.32, 11.34), (364.32, 324.78), (364.32, 638.22), (364.32, 833.34), (364.32, 1146.78)
+     - 784.48 x 191.34
+   * - ``u_ramp.u_chirp0``, ``u_ramp.u_chirp1``
+     - (1281.12, 68.04), (1281.12, 246.82)
+     - 596.48 x 118.78
+   * - ``u_search.u_recip``
+     - (1208.64, 790.02)
+     - 236.8 x 118.78
+
+No other keep-out is needed. Fill shapes keep the kit's spacing to the block's own shapes (MFil.c, TM1Fil.c, TM2Fil.c, AFil.c1, GFil.d), which also keeps them off the pins and the TopMetal1 straps. Fill adds capacitance to the block's wires that sign-off did not see, so a top that fills over the block must extract the block again with its fill and time it with that extraction.
+
 Narrow revision
 ---------------
 
@@ -184,7 +231,7 @@ Each revision is handed over as one folder of files, written by ``make handoff``
    * - ``REV_slow.lib``, ``REV_typ.lib``, ``REV_fast.lib``
      - Timing model of the block for one corner each (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), in ns and pF.
    * - ``REV_slow.spef``, ``REV_typ.spef``, ``REV_fast.spef``
-     - Parasitics of the routed wires, for the same corners.
+     - Parasitics of the routed wires for the same corners, as the sign-off run extracted them.
    * - ``REV_func.sdc``, ``REV_shift.sdc``
      - Constraints of the functional and scan shift modes, resolved as described below.
    * - ``REV_signoff.txt``
@@ -192,9 +239,63 @@ Each revision is handed over as one folder of files, written by ``make handoff``
    * - ``REV_east_pins.txt``
      - The east pin record for the neighbour. One line per pin, from the south: name, layer, x of the east edge, y of the pin centre and offset from the first pin, all in um.
 
-Each timing model is written in a session that holds only its own corner, because a model written with several corners loaded takes the slow clock-to-output at every corner. The models are written from the functional constraints without their ``set_driving_cell`` lines, so that no arc includes the delay of the assumed driver. They do not carry exceptions that name a ``-to`` target. The models therefore give ``hresetn`` setup and hold checks against ``clk``, where the constraints bound that path by a maximum delay of 8 ns and check no hold. These checks are tighter than the constraints and can be waived at the top.
+The SPEF files are those that the sign-off run extracted from the same layout with the kit's extraction rules, which hold a single nominal model. The slow file scales every capacitance by 1.12 and the fast file by 0.88 through the ``*C_UNIT`` line of its header. A timer that reads the hand-off netlist, Liberty, SPEF and constraints therefore sees the block as sign-off saw it.
 
-The parasitics are extracted once with the kit's extraction rules, which hold a single nominal model. The slow file scales every capacitance by 1.12 and the fast file by 0.88, through the ``*C_UNIT`` line of the header, as the sign-off extraction does.
+Timing models
+-------------
+
+Each timing model is written in a session that holds only its own corner, because a model written with several corners loaded takes the slow clock-to-output at every corner. The models are written from the resolved functional constraints without their ``set_driving_cell`` lines, so that no arc includes the delay of the assumed driver. They describe the functional mode only. Scan shift is timed at the top with the netlist, the SPEF and ``REV_shift.sdc``.
+
+The arcs of a model count from the block's clock pins and contain the clock tree, and the 5% derates for on-chip variation are part of them. The top level must not derate the model again. A top that times the model with the clock at the block's pin adds, to each input budget, the arrival of the clock at the reference register of the port's clock (see Hand-off constraints), and subtracts that arrival from each output budget. The late arrival applies at the slow corner and the early one at the fast corner.
+
+The constraints' exceptions are treated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Exception in the functional constraints
+     - In the model
+   * - ``scan_en`` and ``test_mode`` held at 0
+     - The model is written under the same case analysis. The two ports have no arcs.
+   * - 8 ns maximum delay from ``rst_n``, no hold check
+     - No check. The bound lies between the port and the core reset synchronizer, inside the block, where sign-off has met it. The top drives ``rst_n`` asynchronously.
+   * - 8 ns maximum delay from ``hresetn`` to ``clk``, no hold check
+     - No check against ``clk``. ``hresetn`` keeps its setup and hold checks against ``hclk`` (the recovery and removal of the AHB registers), and a top that meets the 6.3 ns budget of ``hresetn`` meets the bound, which sign-off checked with that budget.
+   * - 8 ns maximum delays and hold false paths of the crossings between ``clk`` and ``hclk``, and of the scan lockup latches
+     - Not in the model. These paths run from register to register inside the block and reach no port.
+   * - clock uncertainty
+     - Not in the model. The top sets its own.
+
+The model writer leaves out exceptions with a ``-to`` target and times a bounded port as a plain path, which gave ``hresetn`` setup and hold checks against ``clk`` and ``rst_n`` a setup check against ``clk``. ``scripts/handoff.tcl`` therefore cuts the checks of every port that a maximum delay bounds at the registers that the port alone reaches, and stops if another path reaches such a register. It also scales the clock-to-output arcs by the derates, which the writer leaves out of them.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads each revision's views back. The model is instantiated in a wrapper netlist that brings every port out, and timed in a plain OpenSTA session with the hand-off clocks, port budgets, driving cell and load at the boundary. Each clock pin gets the arrival and slew that the block's own session has at its clock port. The worst setup slack at the slow corner and hold slack at the fast corner of every port against each clock must agree with the block's own session on the netlist and SPEF within 20 ps, every check of one session must exist in the other, and a maximum-delay bound of the block must not appear as a check of the model. The abstract is read with the kit's technology LEF into a top-level floorplan that leaves 40 um around the block, and every signal pin must be routed from a top-level pin without a violation. ``make handoff-readback-bad`` passes only when a model whose ``hresetn`` checks name ``clk`` instead of ``hclk`` (``tests/cases/model_reset_check.sed``) and an abstract with a pin moved under the block's obstructions (``tests/cases/lef_buried_pin.sed``) both fail.
+
+On the released layouts (run record Hand-off 2) the read-back gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Port checks compared per corner
+     - Largest difference, slow (setup)
+     - Largest difference, fast (hold)
+     - Floorplan
+   * - ``csc``
+     - 252
+     - 10.9 ps
+     - 10.9 ps
+     - 287 pins routed, 0 violations
+   * - ``csc_narrow``
+     - 252
+     - 18.3 ps
+     - 17.1 ps
+     - 287 pins routed, 0 violations
+
+The differences have one sign per clock and direction. At both corners the model places the internal clock later than the block does, by 5 to 8 ps on ``clk`` and 10 to 18 ps on ``hclk``, so inputs read that much optimistic for setup and outputs that much pessimistic, and the reverse for hold. The model's arcs depend on the clock pin's slew more steeply than the block's tree does. A top that times hold at the block's inputs from the model should keep that margin.
 
 Hand-off constraints
 --------------------
@@ -208,7 +309,7 @@ Each mode is resolved in a session with the routed layout and the Liberty and SP
 * The clocks are propagated, and the 5% derates for on-chip variation, the ``sg13g2_buf_4`` driving cell and the 20 fF output load are included.
 * The comments that give the reason for each exception are lost in the writing. The reasons stand in the project's constraints, ``constraints/csc_func.sdc`` and ``constraints/csc_shift.sdc``.
 
-The reference registers of the released layouts (Sign-off 3) are these, in both modes. They follow the layout, and each hand-off file names its own.
+The reference registers of the released layouts (Sign-off 3), chosen on sign-off's parasitics, are these, in both modes. They follow the layout, and each hand-off file names its own.
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +319,12 @@ The reference registers of the released layouts (Sign-off 3) are these, in both 
      - ``csc``
      - ``csc_narrow``
    * - ``clk``
-     - ``u_sense.u_fir.line[33][0]$_DFFE_PP_/CLK``
-     - ``u_regs.offset_table[12][6]$_DFFE_PP0P_/CLK``
+     - ``u_search.g_lane[3].u_lane.cross_high[8]$_DFF_P_/CLK``
+     - ``u_ramp.u_dop_fifo.storage[3][33]$_DFFE_PP_/CLK``
    * - ``hclk``
      - ``u_ahb.state[0]$_DFFE_PN0P_/CLK``
      - ``u_ahb.ahb_hrdata[10]$_DFFE_PN0P_/CLK``
 
-Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the base layout of Sign-off 2 the arrival of each reference register lay within 3.4 ps of the mean that sign-off measured, at the slow and at the fast corner (run record Hand-off).
+Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the released layouts the clock arrives at each hand-off reference register within 1.6 ps of the register that sign-off chose at the same corner (run record Hand-off 2). This is the only difference between a plain session on the hand-off files and sign-off.
 
 Two warnings of a plain session are expected. ``rst_n`` has no input delay, because it is bounded by a maximum delay to the reset synchronizer alone. The unread AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) drive no net and are reported as unannotated when the SPEF of sign-off is read.
