@@ -26,6 +26,7 @@ endef
 
 # both revisions from a clean checkout: the base's layout, the narrow
 # revision's ECO on it, sign-off and the own checks on each, and the hand-off
+# with its read-back
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STEPS)
@@ -37,6 +38,7 @@ signoff:
 	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
 	$(call timed,hand-off,$(MAKE) --no-print-directory handoff,go on)
+	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
