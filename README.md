@@ -40,7 +40,7 @@ Release 1.0 holds both revisions. Its layouts were built by Sign-off 3 from comm
 | `csc` | `signoff run signoff/csc.toml --release` | SIGNOFF PASS, 30 passed, record within 2% |
 | `csc_narrow` | `signoff run signoff/csc_narrow.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
 
-The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes both revisions and what the top level and the neighbour receive, and `runs/handoff.rst` shows a plain timer session on the hand-off files against sign-off's slack. Commits after `92e677e` change only documents and records.
+The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes both revisions and what the top level and the neighbour receive, and `runs/handoff_2.rst` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts. Commits after `92e677e` change documents, records and the hand-off recipe, which reads the layouts and does not change them.
 
 ## What is open
 
@@ -49,8 +49,9 @@ The hand-off of each revision (`make handoff`, which `make signoff` also runs) h
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
-- The hand-off timing models carry setup and hold checks of `hresetn` against `clk` that are tighter than the constraints' 8 ns bound, and the LEF and Liberty views were not read back into a top-level design.
-- A plain timer session on the narrow revision's hand-off files reads functional setup at +0.100 ns against sign-off's +0.191 ns (`runs/handoff.rst`). The difference was not traced.
+- The hand-off timing models agree with the block's own sessions port by port within 10.9 ps on the base and 18.3 ps on the narrow revision, not within a few ps. The models place the internal clock 5 to 8 ps (`clk`) and 10 to 18 ps (`hclk`) later than the block, because their arcs depend on the clock pin's slew more steeply than the tree does (`runs/handoff_2.rst`).
+- A plain timer session on the base's hand-off files reads functional setup 1.5 ps better than sign-off, on the `hresetn` bound, because the hand-off uses one `hclk` reference register for both corners.
+- The block is delivered without fill. The fill that the integration notes describe for the top was not drawn or checked against the kit's density rules.
 - The rtl check of sign-off rests 469 of 24,951 compare points of the base on random cycles rather than on proof, as its report says.
 
 ## RTL freeze
@@ -89,6 +90,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make narrow-layout` | the narrow revision from the base's placed database |
 | `make own-checks`, `make narrow-own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization, pins and floorplan rules of each revision |
 | `make worst-paths`, `make handoff-sta` | the five worst paths of each mode, and a plain timer session on the hand-off files |
+| `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
 CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`.
