@@ -136,7 +136,7 @@ Fill
 
 The block is delivered without density fill, and the top level fills it. The flow places only the standard-cell fillers ``sg13g2_fill_1`` and ``sg13g2_fill_2`` in the empty row sites (``FILL_CELLS``). Its fill step copies the routed layout unchanged, because ``USE_FILL`` is not set. The GDS of both revisions holds no shape on a filler or no-fill datatype (22 or 23) of any layer, and the SRAM views carry no no-fill marker either. The block was signed off in this state, and the hand-off SPEF holds no fill.
 
-The kit's density rules apply to the chip, and the block alone does not meet them on every layer. Its TopMetal1 holds only the supply straps, two 2.2 um straps every 151.2 um or about 3% of the area against the 25% of TM1.c, and its TopMetal2 holds nothing. The top's fill therefore covers the block as follows.
+The kit's density rules apply to the chip, and the block alone does not meet them on every layer. Activ covers 33.1% of the narrow revision's die, below the 35% of AFil.g (run record Hand-off 2). TopMetal1 holds only the supply straps, two 2.2 um straps every 151.2 um or about 3% of the area against the 25% of TM1.c, and TopMetal2 holds nothing. The top's fill therefore covers the block as follows.
 
 .. list-table::
    :header-rows: 1

@@ -151,12 +151,12 @@ and the abstract with ``dop_tdata[0]`` moved under the block's obstructions stop
 Fill
 ----
 
-Neither GDS holds a shape on datatype 22 (filler) or 23 (no fill) of any layer, the SRAM cells included. The narrow layout holds 10,645 ``sg13g2_fill_1`` and 158,345 ``sg13g2_fill_2`` cells in its rows. The flow leaves ``USE_FILL`` unset, so its fill step copies the routed layout. The layers that the SRAM cells draw were read from the GDS: Activ, GatPoly and Metal1 to Metal4 with their pin and text datatypes, and no Metal5 or TopMetal. ``doc/integration.rst`` gives the top's fill from these and the kit's density rules.
+Neither GDS holds a shape on datatype 22 (filler) or 23 (no fill) of any layer, the SRAM cells included. The narrow layout holds 10,645 ``sg13g2_fill_1`` and 158,345 ``sg13g2_fill_2`` cells in its rows. The flow leaves ``USE_FILL`` unset, so its fill step copies the routed layout. The layers that the SRAM cells draw were read from the GDS: Activ, GatPoly and Metal1 to Metal4 with their pin and text datatypes, and no Metal5 or TopMetal. The merged Activ of the narrow GDS, read with KLayout, covers 33.1% of the die, below the 35% of AFil.g. The same script was stopped on GatPoly after Activ had taken 136 s. ``doc/integration.rst`` gives the top's fill from these and the kit's density rules.
 
 Not checked
 -----------
 
-- The fill that ``doc/integration.rst`` describes was not drawn or run through the kit's density deck. The block's own densities were not measured, except that TopMetal1 and TopMetal2 follow from the straps.
+- The fill that ``doc/integration.rst`` describes was not drawn or run through the kit's density deck. Of the block's own densities only Activ was measured, and TopMetal1 and TopMetal2 follow from the straps.
 - The read-back covers the functional mode at the slow and fast corners. The typical models and the shift mode have no model comparison.
 - The floorplan read-back routes the signal pins only. The supply pins were not joined from TopMetal2.
 - The clock tree path values of the models (``min_clock_tree_path``, ``max_clock_tree_path``), which a top with ideal clocks reads, were not compared with the block.
