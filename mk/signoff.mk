@@ -34,7 +34,7 @@ endef
 
 # every revision from a clean checkout: the base's layout, the narrow
 # revision's ECO on it, the Doppler ECO on each, sign-off and the own checks
-# on each, and the hand-off
+# on each, and the hand-off with its read-back
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STEPS)
@@ -54,6 +54,7 @@ signoff:
 	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
 	$(call timed,hand-off csc_doppler,$(MAKE) --no-print-directory handoff-csc_doppler,go on)
 	$(call timed,hand-off csc_narrow_doppler,$(MAKE) --no-print-directory handoff-csc_narrow_doppler,go on)
+	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
