@@ -349,31 +349,6 @@ foreach { value loads } $tie_loads {
   }
 }
 
-# clocks: each register joins the gated clock net of its enable that is
-# nearest and has room, so it stays behind the gate that synthesis chose
-foreach entry $eco_registers {
-  lassign $entry name master data reset q_name siblings
-  set inst [$block findInst $name]
-  lassign [dict get $position $name] x y
-  set best ""
-  foreach sibling $siblings {
-    set net [[[$block findInst $sibling] findITerm CLK] getNet]
-    if { [llength [sinks $net]] >= $fanout_limit } {
-      continue
-    }
-    lassign [center [$block findInst $sibling]] sx sy
-    set distance [expr { hypot($sx - $x, $sy - $y) }]
-    if { $best eq "" || $distance < [lindex $best 1] } {
-      set best [list $net $distance]
-    }
-  }
-  if { $best eq "" } {
-    utl::error ECO 8 "no gated clock of $name has room for another register"
-  }
-  [$inst findITerm CLK] connect [lindex $best 0]
-  touch [lindex $best 0]
-}
-
 # scan enable: a buffer for each group of new flops, fed from the top of the tree
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_loads [lmap entry $eco_registers { [$block findInst [lindex $entry 0]] findITerm SCE }]
@@ -538,63 +513,6 @@ puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size 
 
 global_connect
 
-# Repair of the added logic only: every start cell and every net that the
-# change left alone is held, and so are the clock nets.
-set held_before [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    dict set held_before [$inst getName] 1
-  }
-  if { [dict exists $start_insts [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
-set nets_held_before [dict create]
-foreach net [$block getNets] {
-  if { [$net isDoNotTouch] } {
-    dict set nets_held_before [$net getName] 1
-  }
-  if { ![dict exists $touched [$net getName]] || [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
-    $net setDoNotTouch 1
-  }
-}
-foreach entry $eco_registers {
-  set clock_net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
-  $clock_net setDoNotTouch 1
-}
-$scan_enable setDoNotTouch 1
-estimate_parasitics -placement
-repair_design
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch [dict exists $held_before [$inst getName]]
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch [dict exists $nets_held_before [$net getName]]
-}
-set added {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $start_insts [$inst getName]] } {
-    lappend added $inst
-    if { ![dict exists $position [$inst getName]] } {
-      dict set position [$inst getName] [center $inst]
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { ![dict exists $start_insts [[$iterm getInst] getName]] } {
-      touch $net
-      break
-    }
-  }
-}
-puts "eco: [llength $added] cells after repair"
-write_db $::env(ECO_OUT)/eco_edit.odb
-
 # Placement: each new cell, the widest first, takes the free run of
 # filler sites nearest its target that is wide enough, so that only the
 # fillers under it give way and no start cell moves.
@@ -636,50 +554,187 @@ dict for { y pieces } $by_row {
 puts "eco: [llength $runs] runs of filler sites"
 
 set distances {}
-set ordered [lsort -integer -decreasing -index 1 [lmap inst $added { list $inst [[$inst getMaster] getWidth] }]]
 set taken {}
-foreach pair $ordered {
-  lassign $pair inst width
-  lassign [dict get $position [$inst getName]] target_x target_y
-  set best ""
-  set index 0
-  foreach run $runs {
-    lassign $run y x1 x2
-    if { $x2 - $x1 >= $width } {
-      set row_height [[$inst getMaster] getHeight]
-      set x [expr { min(max($target_x - $width / 2, $x1), $x2 - $width) }]
-      set x [expr { $x1 + (($x - $x1) / $site_width) * $site_width }]
-      set distance [expr { abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y) }]
-      if { $best eq "" || $distance < [lindex $best 1] } {
-        set best [list $index $distance $x]
+set legal [dict create]
+proc place_in_runs { cells } {
+  global runs rows site_width dbu position distances taken legal
+  set ordered [lsort -integer -decreasing -index 1 [lmap inst $cells { list $inst [[$inst getMaster] getWidth] }]]
+  foreach pair $ordered {
+    lassign $pair inst width
+    lassign [dict get $position [$inst getName]] target_x target_y
+    set best ""
+    set index 0
+    foreach run $runs {
+      lassign $run y x1 x2
+      if { $x2 - $x1 >= $width } {
+        set row_height [[$inst getMaster] getHeight]
+        set x [expr { min(max($target_x - $width / 2, $x1), $x2 - $width) }]
+        set x [expr { $x1 + (($x - $x1) / $site_width) * $site_width }]
+        set distance [expr { abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y) }]
+        if { $best eq "" || $distance < [lindex $best 1] } {
+          set best [list $index $distance $x]
+        }
       }
+      incr index
     }
-    incr index
+    if { $best eq "" } {
+      utl::error ECO 10 "no free run wide enough for [$inst getName]"
+    }
+    lassign $best index distance x
+    lappend distances [list [$inst getName] [expr { $distance / double($dbu) }]]
+    lassign [lindex $runs $index] y x1 x2 names
+    $inst setOrient [[dict get $rows $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set position [$inst getName] [center $inst]
+    dict set legal [$inst getName] 1
+    lappend taken [list $y $x [expr { $x + $width }]]
+    set remaining {}
+    if { $x - $x1 > 0 } {
+      lappend remaining [list $y $x1 $x $names]
+    }
+    if { $x2 - $x - $width > 0 } {
+      lappend remaining [list $y [expr { $x + $width }] $x2 $names]
+    }
+    set runs [lreplace $runs $index $index {*}$remaining]
   }
-  if { $best eq "" } {
-    utl::error ECO 10 "no free run wide enough for [$inst getName]"
-  }
-  lassign $best index distance x
-  lappend distances [list [$inst getName] [expr { $distance / double($dbu) }]]
-  lassign [lindex $runs $index] y x1 x2 names
-  $inst setOrient [[dict get $rows $y] getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend taken [list $y $x [expr { $x + $width }]]
-  set remaining {}
-  if { $x - $x1 > 0 } {
-    lappend remaining [list $y $x1 $x $names]
-  }
-  if { $x2 - $x - $width > 0 } {
-    lappend remaining [list $y [expr { $x + $width }] $x2 $names]
-  }
-  set runs [lreplace $runs $index $index {*}$remaining]
 }
-
+place_in_runs $added
 set farthest [lindex [lsort -real -decreasing -index 1 $distances] 0]
 set mean [expr { [tcl::mathop::+ {*}[lmap pair $distances { lindex $pair 1 }]] / [llength $distances] }]
 puts [format "eco: new cells placed %.1f um from their targets on average, at most %.1f um (%s)" \
   $mean [lindex $farthest 1] [lindex $farthest 0]]
+
+# Clocks: each register joins the gated clock net of its enable whose
+# registers are nearest and that has room, so it stays behind the gate that
+# synthesis chose. A register far from every such net gets a clock buffer
+# of its own beside that net's, so the net and its registers keep their
+# arrival.
+set clock_reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
+set far [dict create]
+foreach entry $eco_registers {
+  lassign $entry name master data reset q_name siblings
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  set best ""
+  set nearest ""
+  foreach net [lsort -unique [lmap sibling $siblings { [[$block findInst $sibling] findITerm CLK] getNet }]] {
+    set loads [sinks $net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] sx sy
+      set sum_x [expr { $sum_x + $sx }]
+      set sum_y [expr { $sum_y + $sy }]
+    }
+    set distance [expr { hypot($sum_x / [llength $loads] - $x, $sum_y / [llength $loads] - $y) }]
+    if { $nearest eq "" || $distance < [lindex $nearest 1] } {
+      set nearest [list $net $distance]
+    }
+    if { [llength $loads] < $::fanout_limit && ($best eq "" || $distance < [lindex $best 1]) } {
+      set best [list $net $distance]
+    }
+  }
+  if { $best ne "" && [lindex $best 1] <= $clock_reach } {
+    [$inst findITerm CLK] connect [lindex $best 0]
+    touch [lindex $best 0]
+  } else {
+    dict lappend far [[lindex $nearest 0] getName] [$inst findITerm CLK]
+  }
+}
+set clock_buffers 0
+dict for { leaf_name clock_pins } $far {
+  set leaf [$block findNet $leaf_name]
+  set leaf_driver [[driver_of $leaf] getInst]
+  set source [[$leaf_driver findITerm A] getNet]
+  foreach group [groups_of $clock_pins $fanout_limit] {
+    set buffer [new_inst [[$leaf_driver getMaster] getName] eco_doppler_clock_buffer_$clock_buffers]
+    set net [new_net eco_doppler_clock_net_$clock_buffers]
+    incr clock_buffers
+    $net setSigType [$leaf getSigType]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    dict set position [$buffer getName] [group_center $group]
+    place_in_runs [list $buffer]
+    touch $net
+    touch $source
+  }
+}
+puts "eco: $clock_buffers clock buffers for registers beyond $::env(ECO_CLOCK_REACH) um of their gated nets"
+
+# Repair of the added logic only: every start cell and every net that the
+# change left alone is held, and so are the clock nets.
+set held_before [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    dict set held_before [$inst getName] 1
+  }
+  if { [dict exists $start_insts [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+set nets_held_before [dict create]
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    dict set nets_held_before [$net getName] 1
+  }
+  if { ![dict exists $touched [$net getName]] || [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
+    $net setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    $net setDoNotTouch 1
+  }
+}
+foreach entry $eco_registers {
+  set clock_net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+  $clock_net setDoNotTouch 1
+}
+$scan_enable setDoNotTouch 1
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -skip_cell_moves
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [dict exists $held_before [$inst getName]]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [dict exists $nets_held_before [$net getName]]
+}
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_insts [$inst getName]] } {
+    lappend added $inst
+    if { ![dict exists $position [$inst getName]] } {
+      dict set position [$inst getName] [center $inst]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $start_insts [[$iterm getInst] getName]] } {
+      touch $net
+      break
+    }
+  }
+}
+set repaired {}
+foreach inst $added {
+  if { ![dict exists $legal [$inst getName]] } {
+    lappend repaired $inst
+  }
+}
+place_in_runs $repaired
+puts "eco: [llength $added] cells after repair, [llength $repaired] of them from the repair"
+write_db $::env(ECO_OUT)/eco_edit.odb
+
 
 # fillers under the new cells give way, the gaps beside them are filled again
 set given_way {}
@@ -733,6 +788,11 @@ puts "eco: [llength $removed] start cells removed, [llength $given_way] fillers 
 # routes: the touched nets lose their wires and are routed again
 set rerouted 0
 dict for { name net } $touched {
+  # the repair may have merged a touched net into another
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }

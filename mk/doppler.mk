@@ -53,7 +53,7 @@ DOPPLER_FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40
 DOPPLER_ECO_ENV = LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(DOPPLER_FAST_LIBS)" FASTROUTE_TCL=flow/fastroute.tcl \
 	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	ECO_PATCH=$(abspath $(DOPPLER_PATCH)) ECO_HOLD_MARGIN=0.1
+	ECO_PATCH=$(abspath $(DOPPLER_PATCH)) ECO_HOLD_MARGIN=0.1 ECO_CLOCK_REACH=40
 
 define doppler_revision
 $(1)_DOPPLER := $(abspath $(BUILD))/$(1)_doppler
@@ -90,7 +90,7 @@ $$($(1)_DOPPLER)/final.gds: $$($(1)_DOPPLER)/5_route.odb
 	cp $$($(1)_DOPPLER_RESULTS)/6_final.odb $$($(1)_DOPPLER_RESULTS)/6_final.sdc $$($(1)_DOPPLER)/
 	cp $$($(1)_DOPPLER_RESULTS)/6_final.def $$($(1)_DOPPLER)/final.def
 	cp $$($(1)_DOPPLER_RESULTS)/6_final.v $$($(1)_DOPPLER)/final.v
-	cp $(BUILD)/$(1)/east_pins.txt $$($(1)_DOPPLER)/
+	cp $(BUILD)/$(1)/east_pins.txt $(BUILD)/$(1)/2_floorplan.def $$($(1)_DOPPLER)/
 	cp $(DOPPLER_NETLIST) $$($(1)_DOPPLER)/synth.v
 	cp $$($(1)_DOPPLER_RESULTS)/6_final.gds $$@
 

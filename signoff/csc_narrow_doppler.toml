@@ -13,7 +13,7 @@ gds = "$layout/final.gds"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "+test=workload +cases=build/doppler/src/tests/cases"
 from_ns = "active_start_ns"
 
 # Targets of the ECO, from the patch between the release's netlist and the
