@@ -5,17 +5,25 @@
 # as_enables folds each into the enable of its flops where the layout regates
 ECO_CLOCK_GATES ?= as_cells
 
+SCAN_LOCKUP_CELL := sg13g2_dllrq_1
+
+# $(call clean_netlist,IN,OUT,PORTS,BITS)
+# the whole ports PORTS and the bit ranges BITS go, and so do the lockup
+# latches, whose two loads in a chain would stay without partner in a pairing
+define clean_netlist
+	tclsh scripts/drop_ports.tcl $(DESIGN) $(3) < $(1) > $(2).ports
+	tclsh scripts/drop_port_bits.tcl $(DESIGN) $(foreach bits,$(4),'$(bits)') < $(2).ports > $(2).bits
+	tclsh scripts/bypass_lockups.tcl $(SCAN_LOCKUP_CELL) < $(2).bits > $(2)
+	rm $(2).ports $(2).bits
+endef
+
 # $(call prove_netlists,WORK,GOLDEN,NETLIST,PORTS,BITS,JOB[,DIFFERENT])
-# both netlists lose the whole ports PORTS and the bit ranges BITS; the checker
-# refuses links and inputs in its own folder, as in prove_equal
+# the checker refuses links and inputs in its own folder, as in prove_equal
 define prove_netlists
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	tclsh scripts/drop_ports.tcl $(DESIGN) $(4) < $(2) > $(1)/golden_ports.v
-	tclsh scripts/drop_port_bits.tcl $(DESIGN) $(foreach bits,$(5),'$(bits)') < $(1)/golden_ports.v > $(1)/in/golden.v
-	tclsh scripts/drop_ports.tcl $(DESIGN) $(4) < $(3) > $(1)/netlist_ports.v
-	tclsh scripts/drop_port_bits.tcl $(DESIGN) $(foreach bits,$(5),'$(bits)') < $(1)/netlist_ports.v > $(1)/in/netlist.v
-	rm $(1)/golden_ports.v $(1)/netlist_ports.v
+	$(call clean_netlist,$(2),$(1)/in/golden.v,$(4),$(5))
+	$(call clean_netlist,$(3),$(1)/in/netlist.v,$(4),$(5))
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|g' \
 		-e 's|@CLOCK_GATES@|$(ECO_CLOCK_GATES)|g' \
 		-e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' \
