@@ -59,11 +59,12 @@ doppler-release-equivalence-$(1)-bad: $$(DOPPLER_RELEASE_NETLIST_$(1)) $$(DOPPLE
 		< $$(DOPPLER_ECO_NETLIST_$(1)) > $(DOPPLER_EQUIV_BUILD)/$(1)/cases/register_gate.v
 	$$(call prove_netlists,$(DOPPLER_EQUIV_BUILD)/$(1)/release_bad,$$(DOPPLER_RELEASE_NETLIST_$(1)),$(DOPPLER_EQUIV_BUILD)/$(1)/cases/register_gate.v,scan_out,$(DOPPLER_FIELD),eco_release,different)
 
-# until the layout of the change exists: the release with the tie cells of the
-# new field replaced by flops, for the release proof (DOPPLER_NEW_FLOPS=13)
-doppler-standin-$(1): $$(DOPPLER_RELEASE_NETLIST_$(1))
+# until the layout of the change exists: the release with the new flops and
+# their logic taken from the patched netlist, behind the release's clock gates
+doppler-standin-$(1): doppler-synth $$(DOPPLER_RELEASE_NETLIST_$(1))
 	mkdir -p $(DOPPLER_EQUIV_BUILD)/standin/$(1)
-	tclsh tests/cases/doppler_record_flops.tcl < $$< > $(DOPPLER_EQUIV_BUILD)/standin/$(1)/final.v
+	$(PYTHON) -B tests/cases/doppler_graft.py --release $$(DOPPLER_RELEASE_NETLIST_$(1)) --patched $$(DOPPLER_NETLIST) \
+		> $(DOPPLER_EQUIV_BUILD)/standin/$(1)/final.v
 endef
 
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_proofs,$(revision))))
