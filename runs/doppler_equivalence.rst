@@ -57,13 +57,13 @@ and the same for ``csc_narrow``. The recipes printed::
      - exit 0, 2 s, 0 and 65 unpaired
      - exit 0, 2 s, 0 and 65 unpaired
    * - netlist bad case
-     - exit 1, 61 s, at ``dop_tdata[50]``
-     - exit 1, 47 s, at ``dop_tdata[50]``
+     - exit 1, 61 s and 42 s, at ``dop_tdata[50]``
+     - exit 1, 47 s and 42 s, at ``dop_tdata[50]``
    * - release bad case
      - exit 1, 3 s, at ``dop_tdata[41]``
      - exit 1, 2 s, at ``dop_tdata[41]``
 
-Every make target ended with exit 0. No run took more than 0.4 GB. The proofs of the released netlists against the RTL took 4 to 9 minutes, so the 5 to 10 minutes per proof that were planned for are not needed.
+The targets ran twice, the second time after a change of white space in the stand-in script, and every make target ended with exit 0 both times. The bad cases of the netlist proof took 42 to 61 s, the other runs 1 to 5 s. No run took more than 0.4 GB. The proofs of the released netlists against the RTL took 4 to 9 minutes, so the 5 to 10 minutes per proof that were planned for are not needed.
 
 Free registers in the netlist proof
 -----------------------------------

@@ -23,7 +23,7 @@ def parse(text):
     cells = []
     for match in INSTANCE.finditer(text):
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
-        cells.append((match.group(1), match.group(2).strip(), pins, match.span()))
+        cells.append((match.group(1), match.group(2).strip(), pins))
     inputs = set()
     for high, low, name in INPUT.findall(text):
         if high:
@@ -34,7 +34,7 @@ def parse(text):
 
 
 def escaped(name):
-    return f"\\{name} "
+    return f"\\{name}"
 
 
 def spaced(net):
@@ -48,11 +48,11 @@ args = parser.parse_args()
 
 release_text = open(args.release).read()
 patched_text = open(args.patched).read()
-release_cells, release_inputs = parse(release_text)
+release_cells, _ = parse(release_text)
 patched_cells, patched_inputs = parse(patched_text)
 
 # flops of the release by register, and the nets that it declares
-release_flops = {register(name): pins for kind, name, pins, _ in release_cells if "Q" in pins and "CLK" in pins}
+release_flops = {register(name): pins for kind, name, pins in release_cells if "Q" in pins and "CLK" in pins}
 release_nets = set(re.findall(r"^\s*wire\s+(\\\S+\s|\S+)\s*;", release_text, re.M))
 release_nets = {net.strip() for net in release_nets}
 
@@ -100,7 +100,7 @@ while pending:
             sys.exit(f"graft: {net} has no driver and is not a net of the release")
         mapped[net] = net
         continue
-    kind, name, pins, _ = cell
+    kind, name, pins = cell
     if "CLK" in pins:
         base = register(name)
         if base in new_flops:
@@ -119,13 +119,13 @@ lines = []
 for net in sorted(set(renamed.values())):
     if net.startswith("\\"):
         lines.append(f" wire {spaced(net)};")
-for kind, name, pins, _ in copied:
+for kind, name, pins in copied:
     connections = ", ".join(f".{pin}({spaced(mapped[net])})" for pin, net in pins.items())
-    lines.append(f" {kind} {escaped('eco.' + bare(name))} ({connections});")
+    lines.append(f" {kind} {spaced(escaped('eco.' + bare(name)))} ({connections});")
 
 scan_data = release_flops[f"{FIFO}.dop_tdata[41]"]["Q"]
 for base in sorted(new_flops):
-    kind, name, pins, _ = new_flops[base]
+    kind, name, pins = new_flops[base]
     row = re.match(rf"{re.escape(FIFO)}\.storage\[(\d)\]", base)
     reference = release_flops[f"{FIFO}.storage[{row.group(1)}][0]" if row else f"{FIFO}.dop_tdata[0]"]
     output = mapped.get(pins["Q"], graft_net(pins["Q"]))
