@@ -63,7 +63,7 @@ and the same for ``csc_narrow``. The recipes printed::
      - exit 1, 3 s, at ``dop_tdata[41]``
      - exit 1, 2 s, at ``dop_tdata[41]``
 
-The targets ran twice, the second time after a change of white space in the stand-in script, and every make target ended with exit 0 both times. The bad cases of the netlist proof took 42 to 61 s, the other runs 1 to 5 s. No run took more than 0.4 GB. The proofs of the released netlists against the RTL took 4 to 9 minutes, so the 5 to 10 minutes per proof that were planned for are not needed.
+The targets ran twice, the second time after a change of white space in the stand-in script, and every make target ended with exit 0 both times. The bad cases of the netlist proof took 42 to 61 s, the other runs 1 to 5 s. No run took more than 0.4 GB. The proofs of the released netlists against the RTL took 4 to 9 minutes.
 
 Free registers in the netlist proof
 -----------------------------------
