@@ -9,12 +9,15 @@ SCAN_LOCKUP_CELL := sg13g2_dllrq_1
 
 # $(call clean_netlist,IN,OUT,PORTS,BITS)
 # the whole ports PORTS and the bit ranges BITS go, and so do the lockup
-# latches, whose two loads in a chain would stay without partner in a pairing
+# latches, whose two loads in a chain would stay without partner in a
+# pairing; the scan data pins are tied low, since the ECO splices new flops
+# into the chains and a pairing compares every pin
 define clean_netlist
 	tclsh scripts/drop_ports.tcl $(DESIGN) $(3) < $(1) > $(2).ports
 	tclsh scripts/drop_port_bits.tcl $(DESIGN) $(foreach bits,$(4),'$(bits)') < $(2).ports > $(2).bits
-	tclsh scripts/bypass_lockups.tcl $(SCAN_LOCKUP_CELL) < $(2).bits > $(2)
-	rm $(2).ports $(2).bits
+	tclsh scripts/bypass_lockups.tcl $(SCAN_LOCKUP_CELL) < $(2).bits > $(2).scan
+	tclsh scripts/tie_scan_data.tcl < $(2).scan > $(2)
+	rm $(2).ports $(2).bits $(2).scan
 endef
 
 # $(call prove_netlists,WORK,GOLDEN,NETLIST,PORTS,BITS,JOB[,DIFFERENT])
