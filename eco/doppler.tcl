@@ -556,8 +556,9 @@ puts "eco: [llength $runs] runs of filler sites"
 set distances {}
 set taken {}
 set legal [dict create]
+set spans [dict create]
 proc place_in_runs { cells } {
-  global runs rows site_width dbu position distances taken legal
+  global runs rows site_width dbu position distances taken legal spans
   set ordered [lsort -integer -decreasing -index 1 [lmap inst $cells { list $inst [[$inst getMaster] getWidth] }]]
   foreach pair $ordered {
     lassign $pair inst width
@@ -587,7 +588,8 @@ proc place_in_runs { cells } {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict set position [$inst getName] [center $inst]
-    dict set legal [$inst getName] 1
+    dict set legal [$inst getName] $width
+    dict set spans [$inst getName] [list $y $x [expr { $x + $width }]]
     lappend taken [list $y $x [expr { $x + $width }]]
     set remaining {}
     if { $x - $x1 > 0 } {
@@ -607,9 +609,9 @@ puts [format "eco: new cells placed %.1f um from their targets on average, at mo
 
 # Clocks: each register joins the gated clock net of its enable whose
 # registers are nearest and that has room, so it stays behind the gate that
-# synthesis chose. A register far from every such net gets a clock buffer
-# of its own beside that net's, so the net and its registers keep their
-# arrival.
+# synthesis chose. Registers beyond reach of every such net get a strong
+# clock buffer of their own, placed among the registers of the nearest net
+# with room and fed from it, so that their long wire does not load that net.
 set clock_reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
 set far [dict create]
 foreach entry $eco_registers {
@@ -617,53 +619,113 @@ foreach entry $eco_registers {
   set inst [$block findInst $name]
   lassign [center $inst] x y
   set best ""
-  set nearest ""
-  foreach net [lsort -unique [lmap sibling $siblings { [[$block findInst $sibling] findITerm CLK] getNet }]] {
+  set leaves [lsort -unique [lmap sibling $siblings { [[$block findInst $sibling] findITerm CLK] getNet }]]
+  foreach net $leaves {
     set loads [sinks $net]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [center [$iterm getInst]] sx sy
-      set sum_x [expr { $sum_x + $sx }]
-      set sum_y [expr { $sum_y + $sy }]
+    if { [llength $loads] >= $::fanout_limit } {
+      continue
     }
-    set distance [expr { hypot($sum_x / [llength $loads] - $x, $sum_y / [llength $loads] - $y) }]
-    if { $nearest eq "" || $distance < [lindex $nearest 1] } {
-      set nearest [list $net $distance]
-    }
-    if { [llength $loads] < $::fanout_limit && ($best eq "" || $distance < [lindex $best 1]) } {
+    set point [group_center $loads]
+    set distance [expr { hypot([lindex $point 0] - $x, [lindex $point 1] - $y) }]
+    if { $best eq "" || $distance < [lindex $best 1] } {
       set best [list $net $distance]
     }
   }
-  if { $best ne "" && [lindex $best 1] <= $clock_reach } {
+  if { $best eq "" } {
+    utl::error ECO 8 "no gated clock of $name has room for another register"
+  }
+  if { [lindex $best 1] <= $clock_reach } {
     [$inst findITerm CLK] connect [lindex $best 0]
     touch [lindex $best 0]
   } else {
-    dict lappend far [[lindex $nearest 0] getName] [$inst findITerm CLK]
+    dict lappend far [lmap net $leaves { $net getName }] [$inst findITerm CLK]
   }
 }
 set clock_buffers 0
-dict for { leaf_name clock_pins } $far {
-  set leaf [$block findNet $leaf_name]
-  set leaf_driver [[driver_of $leaf] getInst]
-  set source [[$leaf_driver findITerm A] getNet]
+dict for { leaf_names clock_pins } $far {
   foreach group [groups_of $clock_pins $fanout_limit] {
-    set buffer [new_inst [[$leaf_driver getMaster] getName] eco_doppler_clock_buffer_$clock_buffers]
+    lassign [group_center $group] x y
+    set best ""
+    foreach leaf_name $leaf_names {
+      set leaf [$block findNet $leaf_name]
+      set loads [sinks $leaf]
+      if { [llength $loads] >= $fanout_limit } {
+        continue
+      }
+      set point [group_center $loads]
+      set distance [expr { hypot([lindex $point 0] - $x, [lindex $point 1] - $y) }]
+      if { $best eq "" || $distance < [lindex $best 1] } {
+        set best [list $leaf $distance $point]
+      }
+    }
+    if { $best eq "" } {
+      utl::error ECO 11 "no gated clock net of [[lindex $group 0] getInst] has room for a buffer"
+    }
+    lassign $best leaf distance point
+    set buffer [new_inst $::env(ECO_CLOCK_BUFFER) eco_doppler_clock_buffer_$clock_buffers]
     set net [new_net eco_doppler_clock_net_$clock_buffers]
     incr clock_buffers
     $net setSigType [$leaf getSigType]
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect $leaf
     [$buffer findITerm X] connect $net
     foreach iterm $group {
       $iterm connect $net
     }
-    dict set position [$buffer getName] [group_center $group]
+    dict set position [$buffer getName] $point
     place_in_runs [list $buffer]
     touch $net
-    touch $source
+    touch $leaf
   }
 }
 puts "eco: $clock_buffers clock buffers for registers beyond $::env(ECO_CLOCK_REACH) um of their gated nets"
+
+# Long nets: where the data loads that the change added lie far from their
+# driver, they move behind a strong buffer beside the driver, so a small new
+# cell or a start register never drives the long wire itself.
+set long_reach [expr { $::env(ECO_LONG_NET) * $dbu }]
+set drivers_added 0
+dict for { name net } [expr { $long_reach > 0 ? $touched : {} }] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || $net eq $scan_enable } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+    || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [center [$driver getInst]] dx dy
+  set far_loads {}
+  foreach iterm [sinks $net] {
+    if { [dict exists $start_insts [[$iterm getInst] getName]] && [dict exists $start_insts [[$driver getInst] getName]] } {
+      continue
+    }
+    # scan data, scan enable and held inputs do not count
+    if { [[$iterm getMTerm] getName] in {SCD SCE RESET_B} } {
+      continue
+    }
+    lassign [center [$iterm getInst]] x y
+    if { abs($x - $dx) + abs($y - $dy) > $long_reach } {
+      lappend far_loads $iterm
+    }
+  }
+  if { [llength $far_loads] == 0 } {
+    continue
+  }
+  set buffer [new_inst sg13g2_buf_4 eco_doppler_driver_$drivers_added]
+  set out [new_net eco_doppler_driver_net_$drivers_added]
+  incr drivers_added
+  [$buffer findITerm X] connect $out
+  foreach iterm $far_loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  dict set position [$buffer getName] [list $dx $dy]
+  place_in_runs [list $buffer]
+  touch $out
+}
+puts "eco: $drivers_added strong buffers for loads beyond $::env(ECO_LONG_NET) um of their drivers"
 
 # Repair of the added logic only: every start cell and every net that the
 # change left alone is held, and so are the clock nets.
@@ -696,9 +758,44 @@ foreach entry $eco_registers {
 }
 $scan_enable setDoNotTouch 1
 estimate_parasitics -placement
-repair_design -match_cell_footprint
-repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -skip_cell_moves
+# Margins cover the estimate's distance from extracted wires. Hold repair
+# may also buffer the data nets of start registers whose clock net the
+# change loaded, though every start cell stays as it is.
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -skip_cell_moves -skip_gate_cloning -skip_remap -skip_pin_swap
+set clock_nets_touched [dict create]
+dict for { name net } $touched {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    dict set clock_nets_touched $name 1
+  }
+}
+foreach entry $eco_registers {
+  set clock_net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+  dict set clock_nets_touched [$clock_net getName] 1
+}
+set freed 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if { $clock eq "NULL" || ![dict exists $start_insts [$inst getName]] || [$clock getNet] eq "NULL"
+    || ![dict exists $clock_nets_touched [[$clock getNet] getName]] } {
+    continue
+  }
+  foreach pin {D SCD} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $nets_held_before [[$iterm getNet] getName]] } {
+      [$iterm getNet] setDoNotTouch 0
+      incr freed
+    }
+  }
+}
+puts "eco: $freed data nets of start registers on changed clock nets open to hold repair"
+foreach entry $eco_registers {
+  set clock_net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+  $clock_net setDoNotTouch 1
+}
+$scan_enable setDoNotTouch 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [dict exists $held_before [$inst getName]]
 }
@@ -725,9 +822,17 @@ foreach net [$block getNets] {
     }
   }
 }
+# cells that the repair added, and new cells that it resized, take runs anew
 set repaired {}
 foreach inst $added {
-  if { ![dict exists $legal [$inst getName]] } {
+  set name [$inst getName]
+  if { ![dict exists $legal $name] } {
+    lappend repaired $inst
+  } elseif { [dict get $legal $name] != [[$inst getMaster] getWidth] } {
+    lassign [dict get $spans $name] y x1 x2
+    set taken [lsearch -all -inline -not -exact $taken [list $y $x1 $x2]]
+    lappend runs [list $y $x1 $x2 {}]
+    dict unset legal $name
     lappend repaired $inst
   }
 }
@@ -785,18 +890,14 @@ foreach name $given_way {
 close $record
 puts "eco: [llength $removed] start cells removed, [llength $given_way] fillers gave way"
 
-# routes: the touched nets lose their wires and are routed again
+# Routes: the global router updates the nets that the edits touched and
+# takes off the detailed wires of those whose pins changed; the detailed
+# router goes on from what is left.
 set rerouted 0
 dict for { name net } $touched {
-  # the repair may have merged a touched net into another
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
+  if { [$block findNet $name] ne "NULL" } {
+    incr rerouted
   }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
 }
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1

@@ -46,6 +46,11 @@ doppler-patch: doppler-synth $(SYNTH_DIR)/synth.v
 # The ECO of one released revision: its routed database brought to the
 # patched netlist by eco/doppler.tcl, then the flow's final steps on it.
 DOPPLER_REVISIONS := csc csc_narrow
+# Loads of a new net farther than this from their driver move behind a
+# strong buffer (0: none). The narrow revision's new cells lie about twice as
+# far from their targets as the base's, which left slew misses there.
+DOPPLER_LONG_NET_csc := 0
+DOPPLER_LONG_NET_csc_narrow := 150
 DOPPLER_CONFIG_csc = $(FLOW_CONFIG)
 DOPPLER_CONFIG_csc_narrow = $(NARROW_CONFIG)
 DOPPLER_FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -53,7 +58,7 @@ DOPPLER_FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40
 DOPPLER_ECO_ENV = LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(DOPPLER_FAST_LIBS)" FASTROUTE_TCL=flow/fastroute.tcl \
 	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	ECO_PATCH=$(abspath $(DOPPLER_PATCH)) ECO_HOLD_MARGIN=0.1 ECO_CLOCK_REACH=40
+	ECO_PATCH=$(abspath $(DOPPLER_PATCH)) ECO_HOLD_MARGIN=0.1 ECO_CLOCK_REACH=40 ECO_CLOCK_BUFFER=sg13g2_buf_8
 
 define doppler_revision
 $(1)_DOPPLER := $(abspath $(BUILD))/$(1)_doppler
@@ -70,13 +75,13 @@ $(1)-doppler: $(1)-doppler-layout
 $$($(1)_DOPPLER)/eco.sum: doppler-patch flow-force
 	@mkdir -p $$(@D)
 	@cat $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/scan_chains.txt $(DOPPLER_PATCH) \
-		eco/doppler.tcl flow/fastroute.tcl tools/tools.mk | sha256sum > $$@.new
+		eco/doppler.tcl mk/doppler.mk flow/fastroute.tcl tools/tools.mk | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) doppler: ECO inputs changed"; fi
 
 $$($(1)_DOPPLER)/5_route.odb: $$($(1)_DOPPLER)/eco.sum
 	$(DOPPLER_ECO_ENV) ECO_START=$(BUILD)/$(1)/6_final.odb ECO_SDC=$(BUILD)/$(1)/6_final.sdc \
 		ECO_CHAINS_IN=$(BUILD)/$(1)/scan_chains.txt ECO_CHAINS_OUT=$$($(1)_DOPPLER)/scan_chains.txt \
-		ECO_OUT=$$($(1)_DOPPLER) ECO_FREE_RADIUS=10 \
+		ECO_OUT=$$($(1)_DOPPLER) ECO_FREE_RADIUS=10 ECO_LONG_NET=$(DOPPLER_LONG_NET_$(1)) \
 		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/doppler.tcl > $$($(1)_DOPPLER)/eco.log 2>&1 \
 		|| { tail -20 $$($(1)_DOPPLER)/eco.log; exit 1; }
 	grep "^eco:" $$($(1)_DOPPLER)/eco.log
