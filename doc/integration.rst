@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. It comes in two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.0 has two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. Release 1.1 adds ``csc_doppler`` and ``csc_narrow_doppler``, the same two outlines after an ECO that fills bits 54:42 of the Doppler record (Release 1.1 revisions below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
 
 Clocks
 ------
@@ -211,10 +211,34 @@ The narrow revision ``csc_narrow`` gives the east neighbour a full-height strip 
 
 The die's south-west corner is the origin of both revisions, so the two layouts place the same north, south and west pins at the same coordinates. The top level's TopMetal2 grid assumed above crosses the narrow revision at the same heights, and the narrow revision's sign-off feeds it at those crossings. The east neighbour receives the pin record of the revision that is built, with the x of the new east edge, and abuts the block there.
 
+Release 1.1 revisions
+---------------------
+
+The revisions ``csc_doppler`` and ``csc_narrow_doppler`` are the routed layouts of ``csc`` and ``csc_narrow`` brought to the Doppler record of release 1.1 by an ECO, in which each record carries its chirp's frequency offset and transmit and listen flags in bits 54:42 (Interface document, Doppler port). To the top level and the east neighbour they are their release 1.0 revision with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 revision against its release 1.0 revision
+   * - ``dop_tdata[54:42]``
+     - Driven by registers through output buffers, with the east port budget of the other ``dop_tdata`` bits. In release 1.0 they are tied low.
+   * - ``dop_tdata[63:55]``
+     - Still tied low.
+   * - die, core, pins, supply pins
+     - Unchanged. The pins keep their shapes and order, and the east pin record of each release 1.1 revision equals its release 1.0 record.
+   * - clocks, resets, port budgets, modes
+     - Unchanged. The 65 new flops sit behind the existing clock gates of the Doppler FIFO and join the eight scan chains, which hold 959 or 960 flops each.
+   * - hand-off views
+     - A folder of its own, with the files listed below under the revision's name.
+
+A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
+
 Hand-off views
 --------------
 
-Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is ``csc`` for the base revision and ``csc_narrow`` for the narrow one. In both, the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
+Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler`` or ``csc_narrow_doppler``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
 
 .. list-table::
    :header-rows: 1
