@@ -40,8 +40,9 @@ doppler-synth: $(DOPPLER_SRC)/done
 # the patch is the difference between the release's netlist and the patched one
 doppler-patch: doppler-synth $(SYNTH_DIR)/synth.v
 	@mkdir -p $(DOPPLER_BUILD)
-	$(PYTHON) -B scripts/eco_patch.py $(SYNTH_DIR)/synth.v $(DOPPLER_NETLIST) $(DOPPLER_PATCH).new
-	@if cmp -s $(DOPPLER_PATCH).new $(DOPPLER_PATCH); then rm $(DOPPLER_PATCH).new; else mv $(DOPPLER_PATCH).new $(DOPPLER_PATCH); fi
+	$(PYTHON) -B scripts/eco_patch.py $(SYNTH_DIR)/synth.v $(DOPPLER_NETLIST) $(DOPPLER_PATCH).$$$$ \
+		&& if cmp -s $(DOPPLER_PATCH).$$$$ $(DOPPLER_PATCH); then rm $(DOPPLER_PATCH).$$$$; \
+		else mv $(DOPPLER_PATCH).$$$$ $(DOPPLER_PATCH); fi
 
 # The ECO of one released revision: its routed database brought to the
 # patched netlist by eco/doppler.tcl, then the flow's final steps on it.
@@ -151,7 +152,10 @@ $(1)_DOPPLER_CHECKS = $(MAKE) --no-print-directory FLOW_BUILD=$$($(1)_DOPPLER) C
 	UTIL_OPTIONS="$$(DOPPLER_UTIL_OPTIONS_$(1))" PIN_OPTIONS="$$(DOPPLER_PIN_OPTIONS_$(1))"
 
 .PHONY: $(1)-doppler-own-checks
-$(1)-doppler-own-checks: $$($(1)_DOPPLER)/final.gds
+# the layout is built first (make $(1)-doppler-layout), not here, since two
+# revisions' checks run side by side in a whole sign-off
+$(1)-doppler-own-checks:
+	@test -f $$($(1)_DOPPLER)/final.gds || { echo "$(1)_doppler: no layout, run make $(1)-doppler-layout"; exit 1; }
 	@failed=""; \
 	for check in $$(OWN_CHECKS) $(DOPPLER_CHECK_BAD_CASES); do \
 		echo "== $$$$check $(1)_doppler"; \
