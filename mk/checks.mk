@@ -109,6 +109,8 @@ check-xprop-bad: | $(CHECK_BUILD)
 # standby power against full load, from the bench's own runs on the netlist
 
 BENCH_DIR ?= tb
+# plusargs that every run of the bench on the netlist gets
+BENCH_PLUSARGS ?=
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 $(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v
@@ -125,12 +127,12 @@ POWER_START_workload := active_start_ns
 POWER_START_standby := standby_start_ns
 
 $(STAGE_CHECKS)/power/%.saif: $(STAGE_CHECKS)/power/power scripts/saif_window.py
-	$< +test=$* +activity=$(basename $@).whole.saif $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
+	$< +test=$* $(BENCH_PLUSARGS) +activity=$(basename $@).whole.saif $(GATE_RUN_ARGS) > $(basename $@).log 2>&1
 	grep -h "^FIGURE\|^BENCH" $(basename $@).log
 	grep -qx "BENCH PASS" $(basename $@).log
 	start=$$(awk '$$1 == "FIGURE" && $$2 == "$(POWER_START_$*)" { print $$3 }' $(basename $@).log); \
 		[ -n "$$start" ] || { echo "checks: the $* run printed no FIGURE $(POWER_START_$*)"; exit 1; }; \
-		$< +test=$* +activity=$(basename $@).head.saif +activity_until_ns=$$start $(GATE_RUN_ARGS) \
+		$< +test=$* $(BENCH_PLUSARGS) +activity=$(basename $@).head.saif +activity_until_ns=$$start $(GATE_RUN_ARGS) \
 		> $(basename $@).head.log 2>&1
 	$(PYTHON) -B scripts/saif_window.py --whole $(basename $@).whole.saif --head $(basename $@).head.saif --out $@
 	rm $(basename $@).whole.saif $(basename $@).head.saif

@@ -146,7 +146,7 @@ define doppler_checks
 $(1)_DOPPLER_CHECKS = $(MAKE) --no-print-directory FLOW_BUILD=$$($(1)_DOPPLER) CHECK_BUILD=$(BUILD)/checks_$(1)_doppler \
 	CHECK_PARASITICS=$(BUILD)/signoff/$(1)_doppler/parasitics EAST_PINS=signoff/$(1)_east_pins.txt \
 	RTL_FILES="$(DOPPLER_RTL)" XPROP_NETLIST=$(DOPPLER_NETLIST) BENCH_DIR=$(DOPPLER_SRC)/tb \
-	BENCH_FILES="$(DOPPLER_BENCH_FILES)" \
+	BENCH_FILES="$(DOPPLER_BENCH_FILES)" BENCH_PLUSARGS=+cases=$(DOPPLER_SRC)/tests/cases \
 	UTIL_STAGES="--stage floorplan $(BUILD)/$(1)/2_floorplan.def --stage placed $(BUILD)/$(1)/3_place.def \
 		--stage final $$($(1)_DOPPLER)/final.def" \
 	UTIL_OPTIONS="$$(DOPPLER_UTIL_OPTIONS_$(1))" PIN_OPTIONS="$$(DOPPLER_PIN_OPTIONS_$(1))"
