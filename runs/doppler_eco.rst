@@ -1,0 +1,64 @@
+Doppler record ECO
+==================
+
+Release 1.1 fills bits 54:42 of the Doppler record with the chirp's frequency offset and flags. The RTL change (``eco/doppler/rtl.patch``) widens the FIFO's record from 42 to 55 bits. ``make csc-doppler-layout`` and ``make csc_narrow-doppler-layout`` bring each released routed database to the patched netlist with ``eco/doppler.tcl``, and the flow's final steps write the GDS.
+
+The patch
+---------
+
+A fresh synthesis of the patched copy is not a small difference from the release: the netlist grows from 41,179 to 41,572 cells, and only about 4,000 of the numbered gates keep their name and cell (design review, row 27). ``scripts/eco_patch.py`` therefore takes from the patched netlist only the fan-in cones of the registers that the release lacks, traced back to registers, ports and macros that both netlists share, and the outputs that change from a constant to logic::
+
+   patch: 65 new registers, 75 logic cells, 13 outputs from constants to logic
+
+The 65 registers are ``u_ramp.u_dop_fifo.storage[0..3][54:42]`` and ``u_ramp.u_dop_fifo.dop_tdata[54:42]``. Synthesis put them behind 14 new clock gates. The ECO joins them to the existing gated clock nets of their enable instead (row 28). The ECO's goals were written from this patch (at most 350 cells added and 350 nets rerouted, no start cell moved) and committed in 5c66b57, before the first layout of the narrow revision. Development runs of the script on the base layout came before that commit.
+
+The script
+----------
+
+``eco/doppler.tcl`` runs in one session of the layout program on the release's ``6_final.odb``:
+
+#. It opens an incremental global-route session, removes the 13 tie cells of ``dop_tdata[54:42]``, and creates the patch's registers (as scan flops, under the names that synthesis gave them), logic cells, an output buffer for each of the 13 outputs, tie cells for the held resets and scan enable buffers.
+#. Each new cell gets a target at the mean of what it connects to. The new flops join the chains where each chain passes nearest to them, so that all eight stay balanced (959 or 960 flops), and nets that exceed the fanout limit of 8 are split with buffers.
+#. Placement: each new cell, the widest first, takes the run of filler sites nearest its target that is wide enough. Only fillers give way, and every start cell is locked from here to the end of routing.
+#. Each new register joins the gated clock net of its enable whose registers are nearest and that has room for another sink. A register more than 40 um from every such net gets a ``sg13g2_buf_8`` of its own, placed among that net's registers and fed from it.
+#. On the narrow revision, data loads more than 150 um from their driver move behind a ``sg13g2_buf_4`` beside the driver.
+#. The repair of the added logic holds every start cell, every untouched net and every clock net. Hold repair may also buffer the data nets of start registers whose clock net gained loads.
+#. The repair's buffers take free runs too, the covered fillers go, the remaining gaps are filled, and the global and detailed routers update the touched nets.
+
+The script writes ``eco_changes.txt`` (start cells removed, fillers that gave way) and the new chain list. ``make REV-doppler-frozen-record`` writes the 13 removed tie cells into ``signoff/REV_doppler_frozen.toml`` as the ``[frozen]`` exceptions. Filler cells that give way are not counted as changes by sign-off's frozen check, which listed them as matching no change when they were named.
+
+Development runs
+----------------
+
+Each line below is a run that decided the next change. Figures are from ``signoff run --only`` on the layout named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Finding
+     - Change
+   * - base, first legalization
+     - ``DPL-0038``: 702 sites short. The fillers freed within 10 um of the targets were scattered one- and two-site gaps, too narrow for a flop.
+     - Placement in whole runs of filler sites.
+   * - base, first routed layout
+     - ``frozen``: four start cells beside the east pins moved by 1.92 um when the router placed an antenna diode. ``electrical``: ``dop_tdata[42]`` and ``[47]`` met logic (scan data) without a port buffer.
+     - Start cells locked through routing; an output buffer for each new output.
+   * - narrow, first routed layout
+     - Setup -1.50 ns (``read_pointer[1]`` to ``dop_tdata[51]``), hold -0.89 ns on start scan paths, clock slew 1,110 ps. The new flops were placed 100 um from their targets on average and loaded their gated clock nets with long wires.
+     - Placement before the clocks are joined, a clock buffer of their own for far registers, repair on placed wires.
+   * - narrow, hold repair on all start nets
+     - 139 hold buffers on start paths that only the estimate showed as failing, 637 nets rerouted.
+     - Hold repair opens only the data nets of start registers on loaded clock nets.
+   * - narrow, wire length limit of 120 um
+     - 1,040 buffers in 155 nets.
+     - Strong buffers for data loads beyond 150 um instead, on the narrow revision only.
+   * - both, two buffers per far register group
+     - Narrow port skew 0.78 ns at ``dop_tdata[51]``, base rerouted nets 371.
+     - Taken back: one strong buffer per group.
+
+Results
+-------
+
+The final layouts are those of the clean ``make signoff`` run recorded in ``runs/signoff_4.rst``.
