@@ -16,6 +16,23 @@ csc,setup_slack_ns,0.103748
 csc,synth_cells,41171
 csc,timed_endpoints,38709
 csc,wire_length_um,3.21847e+06
+csc_doppler,bench_active_start_ns,53105
+csc_doppler,bench_search_cycles,2066
+csc_doppler,bench_standby_start_ns,5277
+csc_doppler,bench_strobe_to_word_cycles,5
+csc_doppler,cell_area_um2,924858
+csc_doppler,core_area_um2,2.66141e+06
+csc_doppler,die_area_um2,2.73411e+06
+csc_doppler,excepted_endpoints,4607
+csc_doppler,exceptions,21
+csc_doppler,hold_slack_ns,0.056712
+csc_doppler,max_delays_ns,8
+csc_doppler,period_ns,8.695
+csc_doppler,power_mw,12.8321
+csc_doppler,setup_slack_ns,0.103748
+csc_doppler,synth_cells,41564
+csc_doppler,timed_endpoints,38995
+csc_doppler,wire_length_um,3.25966e+06
 csc_narrow,bench_active_start_ns,53105
 csc_narrow,bench_search_cycles,2066
 csc_narrow,bench_standby_start_ns,5277
@@ -33,3 +50,20 @@ csc_narrow,setup_slack_ns,0.190889
 csc_narrow,synth_cells,41171
 csc_narrow,timed_endpoints,38709
 csc_narrow,wire_length_um,3.38481e+06
+csc_narrow_doppler,bench_active_start_ns,53105
+csc_narrow_doppler,bench_search_cycles,2066
+csc_narrow_doppler,bench_standby_start_ns,5277
+csc_narrow_doppler,bench_strobe_to_word_cycles,5
+csc_narrow_doppler,cell_area_um2,930829
+csc_narrow_doppler,core_area_um2,2.50411e+06
+csc_narrow_doppler,die_area_um2,2.57474e+06
+csc_narrow_doppler,excepted_endpoints,4607
+csc_narrow_doppler,exceptions,21
+csc_narrow_doppler,hold_slack_ns,0.037104
+csc_narrow_doppler,max_delays_ns,8
+csc_narrow_doppler,period_ns,8.695
+csc_narrow_doppler,power_mw,13.2029
+csc_narrow_doppler,setup_slack_ns,0.183146
+csc_narrow_doppler,synth_cells,41564
+csc_narrow_doppler,timed_endpoints,38995
+csc_narrow_doppler,wire_length_um,3.5251e+06
