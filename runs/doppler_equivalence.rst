@@ -94,3 +94,24 @@ What was not run
 ----------------
 
 No ECO layout existed, so neither proof has run on ``build/csc_doppler/final.v`` or ``build/csc_narrow_doppler/final.v``. Without them ``make doppler-equivalence-csc`` stops at the missing file. The bad-case scripts find the flops ``u_ramp.u_dop_fifo.dop_tdata[41]``, ``[49]`` and ``[50]`` by the names that synthesis gives them, and the gate in front of ``dop_tdata[41]`` past any buffers. A layout that renames these flops or rebuilds that gate stops the bad case with a message. Scan mode is left to the chain checks. In the netlist proof the folded clock gates count as unpaired on both sides, so its counts are not judged.
+
+On the ECO netlists
+-------------------
+
+Sign-off 4 (``runs/signoff_4.rst``) ran both proofs on the routed ECO netlists of both revisions. The scan data pins are tied low in both copies (``scripts/tie_scan_data.tcl``), since the ECO splices the new flops into the chains and a pairing compares every pin. Without that, the release proof ended undecided (exit 2) with 8 points resting on the new flops, one per chain splice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - ``csc_doppler``
+     - ``csc_narrow_doppler``
+   * - ECO netlist against the patched copy's synthesized netlist
+     - exit 0, 3 s
+     - exit 0, 3 s
+   * - ECO netlist against the release's netlist, functional mode, ``dop_tdata[54:42]`` left out
+     - exit 0, 2 s; 8,575 registers paired, 0 of the release and 65 of the ECO netlist unpaired
+     - exit 0, 2 s; the same counts
+   * - bad cases (``make doppler-equivalence-REV-bad``, run after Sign-off 4 on the same netlists)
+     - both exit 1 (NOT-EQUIVALENT)
+     - both exit 1
