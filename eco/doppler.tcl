@@ -265,7 +265,7 @@ foreach inst $added {
 }
 
 # loads in groups of at most the fanout limit, nearest first
-proc groups_of { iterms size } {
+proc groups_of { iterms size { reach 0 } } {
   set groups {}
   set left $iterms
   while { [llength $left] > 0 } {
@@ -274,8 +274,15 @@ proc groups_of { iterms size } {
       lassign [pin_point $iterm] x y
       list $iterm [expr { hypot($x - $seed_x, $y - $seed_y) }]
     }]]
-    lappend groups [lmap pair [lrange $ranked 0 [expr { $size - 1 }]] { lindex $pair 0 }]
-    set left [lmap pair [lrange $ranked $size end] { lindex $pair 0 }]
+    set count 0
+    foreach pair $ranked {
+      if { $count == $size || ($reach > 0 && $count > 0 && [lindex $pair 1] > $reach) } {
+        break
+      }
+      incr count
+    }
+    lappend groups [lmap pair [lrange $ranked 0 [expr { $count - 1 }]] { lindex $pair 0 }]
+    set left [lmap pair [lrange $ranked $count end] { lindex $pair 0 }]
   }
   return $groups
 }
@@ -609,10 +616,20 @@ puts [format "eco: new cells placed %.1f um from their targets on average, at mo
 
 # Clocks: each register joins the gated clock net of its enable whose
 # registers are nearest and that has room, so it stays behind the gate that
-# synthesis chose. Registers beyond reach of every such net get a strong
-# clock buffer of their own, placed among the registers of the nearest net
-# with room and fed from it, so that their long wire does not load that net.
+# synthesis chose. Registers beyond reach of every such net, and those whose
+# nearest net is driven by one of the weakest buffers (which a register's
+# wire would slow beyond the clock slew limit), get a strong clock buffer of
+# their own, placed among the registers of the nearest net with room and fed
+# from it, so that their long wire does not load that net. The registers of
+# one buffer lie within a reach of each other, so that no group spans the
+# bank between the two channels.
 set clock_reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
+# a leaf net whose buffer is among the weakest takes no register of its own
+# wire, only a clock buffer's input beside its registers
+proc weak_clock { net } {
+  set driver [driver_of $net]
+  return [expr { $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $::env(ECO_WEAK_CLOCK_DRIVERS) }]
+}
 set far [dict create]
 foreach entry $eco_registers {
   lassign $entry name master data reset q_name siblings
@@ -622,7 +639,7 @@ foreach entry $eco_registers {
   set leaves [lsort -unique [lmap sibling $siblings { [[$block findInst $sibling] findITerm CLK] getNet }]]
   foreach net $leaves {
     set loads [sinks $net]
-    if { [llength $loads] >= $::fanout_limit } {
+    if { [llength $loads] >= $::fanout_limit || [weak_clock $net] } {
       continue
     }
     set point [group_center $loads]
@@ -631,10 +648,7 @@ foreach entry $eco_registers {
       set best [list $net $distance]
     }
   }
-  if { $best eq "" } {
-    utl::error ECO 8 "no gated clock of $name has room for another register"
-  }
-  if { [lindex $best 1] <= $clock_reach } {
+  if { $best ne "" && [lindex $best 1] <= $clock_reach } {
     [$inst findITerm CLK] connect [lindex $best 0]
     touch [lindex $best 0]
   } else {
@@ -643,7 +657,7 @@ foreach entry $eco_registers {
 }
 set clock_buffers 0
 dict for { leaf_names clock_pins } $far {
-  foreach group [groups_of $clock_pins $fanout_limit] {
+  foreach group [groups_of $clock_pins $fanout_limit [expr { $::env(ECO_CLOCK_GROUP) * $dbu }]] {
     lassign [group_center $group] x y
     set best ""
     foreach leaf_name $leaf_names {
@@ -654,14 +668,16 @@ dict for { leaf_names clock_pins } $far {
       }
       set point [group_center $loads]
       set distance [expr { hypot([lindex $point 0] - $x, [lindex $point 1] - $y) }]
-      if { $best eq "" || $distance < [lindex $best 1] } {
-        set best [list $leaf $distance $point]
+      # a weak leaf only where no other has room
+      set rank [expr { $distance + ([weak_clock $leaf] ? 1e12 : 0) }]
+      if { $best eq "" || $rank < [lindex $best 3] } {
+        set best [list $leaf $distance $point $rank]
       }
     }
     if { $best eq "" } {
       utl::error ECO 11 "no gated clock net of [[lindex $group 0] getInst] has room for a buffer"
     }
-    lassign $best leaf distance point
+    lassign $best leaf distance point rank
     set buffer [new_inst $::env(ECO_CLOCK_BUFFER) eco_doppler_clock_buffer_$clock_buffers]
     set net [new_net eco_doppler_clock_net_$clock_buffers]
     incr clock_buffers
@@ -900,7 +916,16 @@ dict for { name net } $touched {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
+# the untouched nets are routed first and give way last, so that the router
+# moves the new wires round them rather than their wires round the new ones
+set held_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} } {
+    lappend held_nets [$net getName]
+  }
+}
+puts "eco: [llength $held_nets] untouched nets routed first"
+detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1 -first_nets $held_nets
 check_antennas -report_file $::env(ECO_OUT)/eco_antennas.log
 puts "eco: $rerouted nets touched and routed again"
 
