@@ -134,6 +134,14 @@ $(1)-doppler-picture: $$($(1)_DOPPLER)/final.gds
 endef
 $(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_picture,$(revision))))
 
+# the nets that the ECO added or whose wires it changed, against its release
+define doppler_net_changes
+.PHONY: $(1)-doppler-net-changes
+$(1)-doppler-net-changes: $$($(1)_DOPPLER)/final.gds
+	$(PYTHON) -B scripts/net_changes.py $(BUILD)/$(1)/final.def $$($(1)_DOPPLER)/final.def
+endef
+$(foreach revision,$(DOPPLER_REVISIONS),$(eval $(call doppler_net_changes,$(revision))))
+
 # The own checks of an ECO revision: its final layout, chains and netlist,
 # the patched sources and bench, the floorplan and placement of its release.
 DOPPLER_BENCH_FILES = $(patsubst tb/%,$(DOPPLER_SRC)/tb/%,$(BENCH_FILES))

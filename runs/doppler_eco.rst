@@ -20,17 +20,17 @@ The script
 #. It opens an incremental global-route session, removes the 13 tie cells of ``dop_tdata[54:42]``, and creates the patch's registers (as scan flops, under the names that synthesis gave them), logic cells, an output buffer for each of the 13 outputs, tie cells for the held resets and scan enable buffers.
 #. Each new cell gets a target at the mean of what it connects to. The new flops join the chains where each chain passes nearest to them, so that all eight stay balanced (959 or 960 flops), and nets that exceed the fanout limit of 8 are split with buffers.
 #. Placement: each new cell, the widest first, takes the run of filler sites nearest its target that is wide enough. Only fillers give way, and every start cell is locked from here to the end of routing.
-#. Each new register joins the gated clock net of its enable whose registers are nearest and that has room for another sink. A register more than 40 um from every such net gets a ``sg13g2_buf_8`` of its own, placed among that net's registers and fed from it.
+#. Each new register joins the gated clock net of its enable whose registers are nearest and that has room for another sink, unless a ``sg13g2_buf_1`` drives that net. A register more than 40 um from every such net gets a ``sg13g2_buf_8`` of its own, placed among the registers of the nearest net with room (one driven by a stronger buffer where there is one) and fed from it. The registers of one such buffer lie within 100 um of each other.
 #. On the narrow revision, data loads more than 150 um from their driver move behind a ``sg13g2_buf_4`` beside the driver.
 #. The repair of the added logic holds every start cell, every untouched net and every clock net. Hold repair may also buffer the data nets of start registers whose clock net gained loads.
-#. The repair's buffers take free runs too, the covered fillers go, the remaining gaps are filled, and the global and detailed routers update the touched nets.
+#. The repair's buffers take free runs too, the covered fillers go, the remaining gaps are filled, and the global and detailed routers update the touched nets. The detailed router routes every untouched net first, so that those give way last.
 
 The script writes ``eco_changes.txt`` (start cells removed, fillers that gave way) and the new chain list. ``make REV-doppler-frozen-record`` writes the 13 removed tie cells into ``signoff/REV_doppler_frozen.toml`` as the ``[frozen]`` exceptions. Filler cells that give way are not counted as changes by sign-off's frozen check, which listed them as matching no change when they were named.
 
 Development runs
 ----------------
 
-Each line below is a run that decided the next change. Figures are from ``signoff run --only`` on the layout named.
+Each line below is a run that decided the next change. Timing, clock and frozen figures are from ``signoff run --only`` on the layout named; the counts of new, changed and neighbouring nets are from ``scripts/net_changes.py`` on its DEF against the release's (``make REV-doppler-net-changes``), whose total equals sign-off's ``nets_rerouted`` to within one net. The runs from the rebuilt layout of Sign-off 4 onwards ran the script of each row on the released databases of a rebuild of commit b7c49e7, whose layouts are those of the release.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,29 @@ Each line below is a run that decided the next change. Figures are from ``signof
    * - both, two buffers per far register group
      - Narrow port skew 0.78 ns at ``dop_tdata[51]``, base rerouted nets 371.
      - Taken back: one strong buffer per group.
+   * - narrow, Sign-off 4 (``runs/signoff_4.rst``)
+     - Clock slew 195 ps at 11 new flops, own check skew 0.703 ns, 679 nets rerouted.
+     - Traced below.
+   * - narrow, the layout of Sign-off 4 rebuilt, its DEF against the release's
+     - Sign-off's ``nets_rerouted`` equals the new nets plus the start nets whose wires changed (283 + 397 = 680 in the DEF, 679 by sign-off, which does not count one). Of the 397, 71 changed their pins and 326 are neighbours that the routers moved.
+     - Find which router moves the neighbours.
+   * - narrow, no strong buffers (``ECO_LONG_NET`` 0)
+     - 193 new nets, 386 changed; setup -0.440 ns from ``read_pointer[1]`` to ``dop_tdata[51]``, where a ``sg13g2_inv_1`` and a ``sg13g2_a22oi_1`` of the read multiplexer drive 237 and 249 fF.
+     - The strong buffers stay.
+   * - narrow, incremental global route without congestion passes
+     - 383 changed: the global router's passes round the congestion move few nets. The detailed router's first pass leaves 1,277 violations and its second clears them by moving neighbours.
+     - Taken back.
+   * - narrow, untouched nets routed first (``detailed_route -first_nets``)
+     - 232 changed (193 new without strong buffers); of the 161 neighbours still moved, 124 change within 10 um of a new cell.
+     - Kept, on both revisions.
+   * - narrow, far registers grouped within 60 and 30 um
+     - Slew 211 and 263 ps. The pins over the limit are on leaf nets driven by ``sg13g2_buf_1`` that took new registers directly (``storage[0][47]`` to ``[49]`` at 217 ps, and a start register of the same net), not on the far groups.
+     - No register joins a net driven by ``sg13g2_buf_1``; such registers get a clock buffer.
+   * - both, the changes of 5bb72b4 (weakest leaf nets kept free, groups within 100 um, untouched nets first)
+     - Narrow: slew within 150 ps, setup +0.183 ns, hold +0.037 ns, own check skew 0.595 ns, 510 nets rerouted (278 new, 69 with changed pins, 163 neighbours, 141 of them within 10 um of a new cell). Base: 334 nets rerouted, setup +0.104 ns, hold +0.057 ns, frozen and clocks pass.
+     - The script of Sign-off 5.
 
 Results
 -------
 
-The final layouts are those of the clean ``make signoff`` run recorded in ``runs/signoff_4.rst``.
+The final layouts are those of the clean ``make signoff`` run recorded in ``runs/signoff_5.rst``.
