@@ -9,11 +9,13 @@ DOPPLER_PATCHES := $(sort $(wildcard eco/doppler/*.patch))
 doppler-force:
 
 # the copy is redone when the content of the sources or the patches changes,
-# and its test inputs are generated again from the patched model
+# and its test inputs are generated again from the patched model; each make
+# sums into a file of its own, since the checks of both ECO revisions run
+# side by side and each asks for the copy
 $(DOPPLER_BUILD)/src.sum: doppler-force
 	@mkdir -p $(@D)
-	@{ find $(DOPPLER_COPIED) -type f | sort | xargs cat; cat $(DOPPLER_PATCHES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "doppler: sources changed"; fi
+	@{ find $(DOPPLER_COPIED) -type f | sort | xargs cat; cat $(DOPPLER_PATCHES); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "doppler: sources changed"; fi
 
 $(DOPPLER_SRC)/done: $(DOPPLER_BUILD)/src.sum
 	rm -rf $(DOPPLER_SRC)

@@ -7,14 +7,16 @@ SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 
 synth: $(SYNTH_DIR)/synth.v
 
-# synthesis reruns when the content of its inputs changes, not their dates
+# synthesis reruns when the content of its inputs changes, not their dates;
+# each make sums into a file of its own, since the checks of both ECO
+# revisions ask for the patched copy's synthesis side by side
 .PHONY: synth-force
 synth-force:
 
 $(SYNTH_DIR)/synth.sum: synth-force
 	@mkdir -p $(SYNTH_DIR)
-	@{ cat $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk; echo "lanes $(LANES)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+	@{ cat $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk; echo "lanes $(LANES)"; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "synthesis: inputs changed"; fi
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$(SYNTH_DIR)/synth,$(SYNTH_SDC),$(LANES))
