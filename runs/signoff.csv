@@ -20,19 +20,19 @@ csc_doppler,bench_active_start_ns,53105
 csc_doppler,bench_search_cycles,2066
 csc_doppler,bench_standby_start_ns,5277
 csc_doppler,bench_strobe_to_word_cycles,5
-csc_doppler,cell_area_um2,924858
+csc_doppler,cell_area_um2,924880
 csc_doppler,core_area_um2,2.66141e+06
 csc_doppler,die_area_um2,2.73411e+06
 csc_doppler,excepted_endpoints,4607
 csc_doppler,exceptions,21
-csc_doppler,hold_slack_ns,0.056712
+csc_doppler,hold_slack_ns,0.056713
 csc_doppler,max_delays_ns,8
 csc_doppler,period_ns,8.695
-csc_doppler,power_mw,12.8321
+csc_doppler,power_mw,12.8322
 csc_doppler,setup_slack_ns,0.103748
 csc_doppler,synth_cells,41564
 csc_doppler,timed_endpoints,38995
-csc_doppler,wire_length_um,3.25966e+06
+csc_doppler,wire_length_um,3.26003e+06
 csc_narrow,bench_active_start_ns,53105
 csc_narrow,bench_search_cycles,2066
 csc_narrow,bench_standby_start_ns,5277
@@ -54,16 +54,16 @@ csc_narrow_doppler,bench_active_start_ns,53105
 csc_narrow_doppler,bench_search_cycles,2066
 csc_narrow_doppler,bench_standby_start_ns,5277
 csc_narrow_doppler,bench_strobe_to_word_cycles,5
-csc_narrow_doppler,cell_area_um2,930829
+csc_narrow_doppler,cell_area_um2,930840
 csc_narrow_doppler,core_area_um2,2.50411e+06
 csc_narrow_doppler,die_area_um2,2.57474e+06
 csc_narrow_doppler,excepted_endpoints,4607
 csc_narrow_doppler,exceptions,21
-csc_narrow_doppler,hold_slack_ns,0.037104
+csc_narrow_doppler,hold_slack_ns,0.036932
 csc_narrow_doppler,max_delays_ns,8
 csc_narrow_doppler,period_ns,8.695
-csc_narrow_doppler,power_mw,13.2029
-csc_narrow_doppler,setup_slack_ns,0.183146
+csc_narrow_doppler,power_mw,13.2024
+csc_narrow_doppler,setup_slack_ns,0.182878
 csc_narrow_doppler,synth_cells,41564
 csc_narrow_doppler,timed_endpoints,38995
-csc_narrow_doppler,wire_length_um,3.5251e+06
+csc_narrow_doppler,wire_length_um,3.52267e+06
