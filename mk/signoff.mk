@@ -58,16 +58,20 @@ signoff:
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
-# one sign-off run at a time
+# one sign-off run at a time; a run that ends OPEN exits 0, so the step
+# passes only on the verdict PASS in the run's report
+signed_off = grep -q '"verdict": "PASS"' $(1)/report.json || { echo "sign-off: $(1) is not signed off"; false; }
+
 signoff-runs:
 	$(call timed,sign-off csc,signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) $(SIGNOFF_FLAGS) \
-		--out $(SIGNOFF_OUT)/csc,go on)
+		--out $(SIGNOFF_OUT)/csc && $(call signed_off,$(SIGNOFF_OUT)/csc),go on)
 	$(call timed,sign-off csc_narrow,signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) \
-		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(NARROW),go on)
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(NARROW) && $(call signed_off,$(SIGNOFF_OUT)/$(NARROW)),go on)
 	$(call timed,sign-off csc_doppler,signoff run $(REVISION_CONFIG_csc_doppler) $(REVISION_VARS_csc_doppler) \
-		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_doppler,go on)
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_doppler && $(call signed_off,$(SIGNOFF_OUT)/csc_doppler),go on)
 	$(call timed,sign-off csc_narrow_doppler,signoff run $(REVISION_CONFIG_csc_narrow_doppler) \
-		$(REVISION_VARS_csc_narrow_doppler) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_narrow_doppler,go on)
+		$(REVISION_VARS_csc_narrow_doppler) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_narrow_doppler \
+		&& $(call signed_off,$(SIGNOFF_OUT)/csc_narrow_doppler),go on)
 
 signoff-checks-csc:
 	$(call timed,own checks csc,$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
