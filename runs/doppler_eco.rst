@@ -30,7 +30,7 @@ The script writes ``eco_changes.txt`` (start cells removed, fillers that gave wa
 Development runs
 ----------------
 
-Each line below is a run that decided the next change. Timing, clock and frozen figures are from ``signoff run --only`` on the layout named; the counts of new, changed and neighbouring nets are from ``scripts/net_changes.py`` on its DEF against the release's (``make REV-doppler-net-changes``), whose total equals sign-off's ``nets_rerouted`` to within one net. The runs from the rebuilt layout of Sign-off 4 onwards ran the script of each row on the released databases of a rebuild of commit b7c49e7, whose layouts are those of the release.
+Each line below is a run that decided the next change. Timing, clock and frozen figures are from ``signoff run --only`` on the layout named; the counts of new, changed and neighbouring nets are from ``scripts/net_changes.py`` on its DEF against the release's (``make REV-doppler-net-changes``), whose total equals sign-off's ``nets_rerouted`` to within one net. The runs from the rebuilt layout of Sign-off 4 onwards ran the script of each row on the released databases of a rebuild of commit b7c49e7. That rebuild's narrow final DEF has the sha256 of the released one (``34c541da6a0bc965``, hand-off record 2); for the base no checksum of the release was kept, and a later rebuild with the same base DEF (``be99dc1b232c07dc``) gave all 17 figures that ``runs/signoff.csv`` holds for ``csc``, wire length and power included, in a sign-off run of the stopped first attempt at Sign-off 5 (``runs/signoff_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Each line below is a run that decided the next change. Timing, clock and frozen 
    * - narrow, incremental global route without congestion passes
      - 383 changed: the global router's passes round the congestion move few nets. The detailed router's first pass leaves 1,277 violations and its second clears them by moving neighbours.
      - Taken back.
-   * - narrow, untouched nets routed first (``detailed_route -first_nets``)
+   * - narrow, untouched nets routed first (the detailed router's list of nets that go first and give way last)
      - 232 changed (193 new without strong buffers); of the 161 neighbours still moved, 124 change within 10 um of a new cell.
      - Kept, on both revisions.
    * - narrow, far registers grouped within 60 and 30 um
@@ -78,6 +78,11 @@ Each line below is a run that decided the next change. Timing, clock and frozen 
    * - both, the changes of 5bb72b4 (weakest leaf nets kept free, groups within 100 um, untouched nets first)
      - Narrow: slew within 150 ps, setup +0.183 ns, hold +0.037 ns, own check skew 0.595 ns, 510 nets rerouted (278 new, 69 with changed pins, 163 neighbours, 141 of them within 10 um of a new cell). Base: 334 nets rerouted, setup +0.104 ns, hold +0.057 ns, frozen and clocks pass.
      - The script of Sign-off 5.
+
+Why the narrow revision misses its rerouted-net goal
+----------------------------------------------------
+
+The goal of 350 rerouted nets was set from the patch (two and a half times its 140 cells) before the first ECO layout and is kept. On the narrow layout of the final script, the nets that the change itself makes already come to 347: 278 new nets and 69 start nets whose pins changed. The new nets are many because the chirp channel has few free runs wide enough for a flop near the FIFO: the script's log of Sign-off 5 places the new cells 103.2 um from their targets on average (49.6 um on the base), which takes 93 strong buffers for loads beyond 150 um of their drivers and 85 cells of repair (32 on the base). The 163 neighbours that the detailed router moves come on top. Routing every untouched net first cut the neighbours from 326 to 163. The goal would need the router to move at most three neighbours. A probe that also marked every untouched net as not to be touched during the detailed route, on the same start, gave a final DEF equal to the byte to that of the script (sha256 ``668321b67791fc7e``): the detailed router moves such nets' wires all the same. Wires marked fixed in the database were not tried. Room for the new cells would have had to be kept free in the narrow revision's placement, which release 1.0 fixed before the change was known. The goal therefore stays open (``signoff/pending``).
 
 Results
 -------
