@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.0 has two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. Release 1.1 adds ``csc_doppler`` and ``csc_narrow_doppler``, the same two outlines after an ECO that fills bits 54:42 of the Doppler record (Release 1.1 revisions below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.0 has two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. Release 1.1 adds ``csc_doppler``, the base outline after an ECO that fills bits 54:42 of the Doppler record; ``csc_narrow_doppler``, the same ECO on the narrow outline, is built and handed over in the same way but is not signed off (Release 1.1 revisions below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
 
 Clocks
 ------
@@ -233,7 +233,7 @@ The revisions ``csc_doppler`` and ``csc_narrow_doppler`` are the routed layouts 
    * - hand-off views
      - A folder of its own, with the files listed below under the revision's name.
 
-A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
+Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign-off check but the ECO's own bound on the nets that it routes again, so it is not released, and a top level that needs the narrow outline stays on ``csc_narrow`` of release 1.0, whose record has bits 54:42 tied low. A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
 
 Hand-off views
 --------------

@@ -196,3 +196,93 @@ Each row is a run that decided something, with its record beside this file. The 
      - as Sign-off 3
      - 0
      - 924,558 cells
+   * - Extra DRC rules, both released layouts
+     - f8130e4 (layouts of Release 1.0)
+     - the kit's extra rules, 862 rules, no marker (``runs/drc_extra_2.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+   * - Doppler ECO development runs
+     - up to 5bb72b4
+     - ECO layouts, ``signoff run --only`` on each (``runs/doppler_eco.rst``)
+     - see record
+     - ``-``
+     - see record
+     - ``-``
+     - 0 router violations
+     - ``-``
+   * - Sign-off 4, ``csc_doppler``
+     - 1c3dff5
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS (``runs/signoff_4.rst``)
+     - +0.104
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 924,858 cells
+   * - Sign-off 4, ``csc_narrow_doppler``
+     - 1c3dff5
+     - the same run, SIGNOFF OPEN: clock slew and rerouted nets
+     - +0.183
+     - 0
+     - +0.037
+     - ``-``
+     - 0
+     - 930,829 cells
+   * - Sign-off 5, ``csc`` and ``csc_narrow``
+     - b3a2279
+     - ``make signoff`` from a fresh clone, both SIGNOFF PASS with the figures of Sign-off 3 (``runs/signoff_5.rst``)
+     - +0.104, +0.191
+     - 0
+     - +0.057, +0.035
+     - as Sign-off 3
+     - 0
+     - 919,609 and 924,558 cells
+   * - Sign-off 5, ``csc_doppler``
+     - b3a2279
+     - the same run, SIGNOFF PASS, 30 passed, own checks and both proofs pass
+     - +0.104
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 924,880 cells
+   * - Sign-off 5, ``csc_narrow_doppler``
+     - b3a2279
+     - the same run, SIGNOFF OPEN, 29 passed; open: ``nets_rerouted`` 510 against the goal of 350
+     - +0.183
+     - 0
+     - +0.037
+     - ``-``
+     - 0
+     - 930,840 cells
+   * - Extra DRC rules, both ECO layouts
+     - 2f3b8f0 (layouts equal to Sign-off 5's)
+     - the kit's extra rules, 862 rules, no marker (``runs/drc_extra_3.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+   * - Release 1.1, ``csc_doppler``
+     - 4ed4420 (layout of b3a2279)
+     - ``signoff run --release``, SIGNOFF PASS, 31 passed, record within 2% (``runs/release_2.rst``)
+     - +0.104
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 924,880 cells
+   * - Release run, ``csc_narrow_doppler``
+     - 4ed4420 (layout of b3a2279)
+     - ``signoff run --release``, SIGNOFF FAIL on ``nets_rerouted`` alone, 30 passed; not released
+     - +0.183
+     - 0
+     - +0.037
+     - ``-``
+     - 0
+     - 930,840 cells

@@ -1,12 +1,21 @@
 # Blandford-CSC
 
-Blandford-CSC is the chirp-sequence randomization and interference-avoidance controller of a 77 GHz automotive FMCW radar SoC. In listen windows it filters one receive channel through a 48-tap decimating FIR, marks the time slots and frequency bins that hold energy, and votes each mark into a map of interferer tracks. In the gap between frames it scores 2,048 candidate chirp sequences against the strongest tracks, one candidate per cycle, and keeps the best. During the frame it plays the chirp table to the synthesizer and reports each chirp's jitter, offset and phase to Doppler processing. The block `csc` is flat, in IHP SG13G2, with a 115 MHz core clock, an 80 MHz AHB-Lite slave and eight SRAM macros. The narrow revision `csc_narrow` is the same netlist in an outline that cedes a 118.10 um strip on the east side to the Doppler processing block.
+Blandford-CSC is the chirp-sequence randomization and interference-avoidance controller of a 77 GHz automotive FMCW radar SoC. In listen windows it filters one receive channel through a 48-tap decimating FIR, marks the time slots and frequency bins that hold energy, and votes each mark into a map of interferer tracks. In the gap between frames it scores 2,048 candidate chirp sequences against the strongest tracks, one candidate per cycle, and keeps the best. During the frame it plays the chirp table to the synthesizer and reports each chirp's jitter, offset and phase to Doppler processing. The block `csc` is flat, in IHP SG13G2, with a 115 MHz core clock, an 80 MHz AHB-Lite slave and eight SRAM macros. The narrow revision `csc_narrow` is the same netlist in an outline that cedes a 118.10 um strip on the east side to the Doppler processing block. Release 1.1 adds `csc_doppler` and `csc_narrow_doppler`: the two released layouts brought by an ECO to a Doppler record that carries each chirp's frequency offset and transmit and listen flags in bits 54:42.
 
 ![routed layout of the base revision](runs/csc_routed.png)
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). Every figure below comes from Sign-off 3 on the layouts of commit `f8130e4`.
+| Revision | Release | State | Run |
+|---|---|---|---|
+| `csc` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | Sign-off 3 and release run 1.0; rebuilt with the same figures in Sign-off 5 |
+| `csc_narrow` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | the same |
+| `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1 |
+| `csc_narrow_doppler` | not released | **SIGNOFF OPEN**: every check passes but the ECO's own goal of at most 350 rerouted nets (510); its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1 |
+
+Release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). The table below gives the figures of Sign-off 3 on the layouts of commit `f8130e4`; Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each.
+
+Release 1.1 holds `csc_doppler` only (section Release 1.1). The narrow ECO revision is built and checked by every `make signoff` but stays open, and `make signoff` fails for it since commit `e8dc2ff`.
 
 | Target (specification) | Limit | `csc` | `csc_narrow` | Source |
 |---|---|---|---|---|
@@ -40,16 +49,56 @@ Release 1.0 holds both revisions. Its layouts were built by Sign-off 3 from comm
 | `csc` | `signoff run signoff/csc.toml --release` | SIGNOFF PASS, 30 passed, record within 2% |
 | `csc_narrow` | `signoff run signoff/csc_narrow.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
 
-The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes both revisions and what the top level and the neighbour receive, and `runs/handoff_2.rst` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts. Commits after `92e677e` change documents, records and the hand-off recipe, which reads the layouts and does not change them.
+The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes the revisions and what the top level and the neighbour receive, and `runs/handoff_2.rst` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts. Commits after `92e677e` leave release 1.0's RTL, constraints, flow scripts and configurations as they are (they add the ECO revisions, make targets, documents, records and hand-off steps), and Sign-off 5 rebuilt both released layouts with the narrow revision's final DEF of the release and the base's 17 recorded sign-off figures unchanged.
+
+## Release 1.1
+
+Release 1.1 changes the Doppler record only: bits 52:42 carry the chirp's frequency offset (signed Q6.4 bins, bits 10:0 of its chirp-table entry), bit 53 its transmit flag and bit 54 its listen flag (Interface document, Doppler port). The release 1.0 RTL, scripts and configurations stay as they are; the change is a patch in `eco/doppler/` that make applies to a copy of the RTL, the model and the testbench. `eco/doppler.tcl` brings each released routed database to the patched copy's synthesized netlist: 65 new scan flops behind the existing clock gates of the Doppler FIFO and stitched into the eight chains, their logic, placed in free sites only, with every start cell in place and only the touched nets routed again (`runs/doppler_eco.rst`). Pins, outline, grid and placement of each release stay, and each ECO revision's east pin record equals its release's.
+
+Sign-off 5 (`runs/signoff_5.rst`) built and checked both ECO revisions from a clean checkout of commit `b3a2279`:
+
+| Target (specification or ECO goal) | Limit | `csc_doppler` | `csc_narrow_doppler` | Source |
+|---|---|---|---|---|
+| setup slack, slow corner with 5% OCV, both modes | >= 0 at 8.695 ns | +0.104 ns | +0.183 ns | sign-off `slack` |
+| hold slack, fast corner | >= 0 | +0.057 ns | +0.037 ns | sign-off `slack` |
+| port budgets | met | met | met | sign-off `slack`, `clocks` |
+| clock-pin slew, typical corner | <= 150 ps | 93 ps | 113 ps | sign-off `clocks` |
+| insertion delay and skew, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.176 ns, 0.494 ns | 2.245 ns, 0.595 ns | `make check-clock` on sign-off's parasitics |
+| strobe to Doppler word; candidate search | 5 cycles; <= 2,100 cycles | 5; 2,066 | 5; 2,066 | bench run `test=workload` of the patched copy |
+| standby standard-cell power | <= 15% of full load | 13.9% | 14.0% | own check on the routed netlist |
+| flops behind clock gates | >= 90% | 98.3% | 98.3% | own check |
+| scan | eight balanced chains | 8 chains of 959 to 960 flops, shifted through | the same | own check |
+| static IR drop, same feed | <= 3% per rail | 0.084% | 0.088% | sign-off `ir` |
+| layers, DRC, LVS, antennas | as release 1.0, clean | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
+| DRC with the kit's extra rules | clean | 862 rules, no marker | 862 rules, no marker | `runs/drc_extra_3.rst` |
+| frozen pins, order, outline, placement | kept, except the 13 removed tie cells | pass | pass | sign-off `frozen` |
+| equivalence with the patched copy's netlist; with the release except `dop_tdata[54:42]` | proved | proved, both | proved, both | sign-off `equiv`; `runs/doppler_equivalence.rst` |
+| cells added (goal) | <= 350 | 201 | 291 | sign-off `goals` |
+| cells moved (goal) | 0 | 0 | 0 | sign-off `goals` |
+| nets rerouted (goal) | <= 350 | 334 | **510, open** | sign-off `goals` |
+| testbench quality on the patched copy | 90% lines and branches, mutant bars | 100%, 100%, 96.7% of mutants | the same | sign-off `coverage`, `mutants` |
+
+Release 1.1 is commit `4ed4420`, which adds the figures that Sign-off 5 recorded to the commit that built the layouts, `b3a2279` (`runs/release_2.rst`):
+
+| Revision | Release run | Result |
+|---|---|---|
+| `csc_doppler` | `signoff run signoff/csc_doppler.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
+| `csc_narrow_doppler` | `signoff run signoff/csc_narrow_doppler.toml --release` | SIGNOFF FAIL on `goals` (`nets_rerouted` 510, at most 350), 30 passed; not released |
+
+Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`), documents and records, and leave the layouts as they are.
+
+`make handoff` writes the hand-off of all four revisions; `doc/integration.rst` (Release 1.1 revisions) gives what changes for the top level and the east neighbour. The narrow ECO revision's hand-off is built, but that revision is not released.
 
 ## What is open
 
-- Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either.
-- The kit's extra DRC rules passed on the base layout before the row between `u_map1` and `u_map2` was added (`runs/drc_extra.rst`) and were not run again on the final layouts, since a release of over 10,000 cells leaves them out. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
+- **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells in the narrow placement, which release 1.0 fixed. Release 1.1 therefore holds `csc_doppler` alone.
+- The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
+- Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and on the patched copy. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either.
+- The kit's extra DRC rules ran on all four final layouts with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
-- The hand-off timing models agree with the block's own sessions port by port within 10.9 ps on the base and 18.3 ps on the narrow revision, not within a few ps. The models place the internal clock 5 to 8 ps (`clk`) and 10 to 18 ps (`hclk`) later than the block, because their arcs depend on the clock pin's slew more steeply than the tree does (`runs/handoff_2.rst`).
+- The hand-off timing models agree with the block's own sessions port by port within 10.9 ps on the base outline and 18.3 ps on the narrow one (Sign-off 5, all four revisions), not within a few ps. The models place the internal clock 5 to 8 ps (`clk`) and 10 to 18 ps (`hclk`) later than the block, because their arcs depend on the clock pin's slew more steeply than the tree does (`runs/handoff_2.rst`).
 - A plain timer session on the base's hand-off files reads functional setup 1.5 ps better than sign-off, on the `hresetn` bound, because the hand-off uses one `hclk` reference register for both corners.
 - The block is delivered without fill. The fill that the integration notes describe for the top was not drawn or checked against the kit's density rules.
 - The rtl check of sign-off rests 469 of 24,951 compare points of the base on random cycles rather than on proof, as its report says.
@@ -69,10 +118,10 @@ The RTL is frozen at commit `1a12df8`. The standard-cell area of the scan netlis
 | `tests/unit/`, `tests/cases/`, `tests/gate/` | unit testbenches, generated test inputs and bad cases, gate-level harnesses |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock and routing hooks and settings of the base |
-| `eco/` | the narrow revision: the step that cuts the base's placed database to the narrow outline, and its own settings |
+| `eco/` | the narrow revision: the step that cuts the base's placed database to the narrow outline, and its own settings; the Doppler change of release 1.1: the patches (`eco/doppler/`) and the ECO script on a routed database |
 | `scripts/` | the project's own checks, the flow gate, hand-off views and constraints, feed points, worst paths |
 | `mk/`, `Makefile` | build targets |
-| `signoff/` | sign-off configurations of both revisions, their common part, the locked limits, the generated feed points and east pin records |
+| `signoff/` | sign-off configurations of the four revisions, their common parts, the locked limits, the frozen records of the ECO revisions, the generated feed points and east pin records, and the pending row |
 | `runs/` | run table (`runs.rst`), run records and the recorded sign-off figures |
 | `tools/` | the programs that run synthesis, layout, simulation and equivalence, with versions and notes (see `tools/README.rst`) |
 
@@ -83,11 +132,13 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, synthesis and placement with the flow gate, equivalence of the placed netlist with the RTL, the early sign-off checks, the floorplan check, the own checks that the placed design allows and the feed points, each beside its bad case |
-| `make signoff` | synthesis, the base's layout to GDS, the narrow revision's ECO on it, one whole sign-off run for each revision beside the own checks and the narrow revision's equivalence proof, the clock checks, and the hand-off of both; step times in `build/signoff/steps.txt` |
-| `make release` | `signoff run --release` on both revisions' layouts |
+| `make signoff` | synthesis, the base's layout to GDS, the narrow revision's ECO on it, the Doppler ECO on each released layout, one whole sign-off run for each of the four revisions beside the own checks and the equivalence proofs, the clock checks, and the hand-off of all four; step times in `build/signoff/steps.txt`; fails unless every step passes and every run ends SIGNOFF PASS |
+| `make release`, `make release-doppler` | `signoff run --release` on the layouts of release 1.0, and on those of the two ECO revisions |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, resolved constraints per mode, sign-off excerpt and east pin record of each revision in `build/handoff/REVISION/` |
 | `make synth`, `make place`, `make layout` | synthesis, placement and layout to GDS of the base |
 | `make narrow-layout` | the narrow revision from the base's placed database |
+| `make csc-doppler-layout`, `make csc_narrow-doppler-layout` | the Doppler ECO on each released routed database |
+| `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make own-checks`, `make narrow-own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization, pins and floorplan rules of each revision |
 | `make worst-paths`, `make handoff-sta` | the five worst paths of each mode, and a plain timer session on the hand-off files |
 | `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, and its abstract routed in a top-level floorplan |
