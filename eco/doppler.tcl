@@ -253,6 +253,80 @@ for { set round 0 } { $round < 30 } { incr round } {
     }
   }
 }
+# Grouped placement. Where the free runs near each target lie scattered,
+# cells placed one by one end up far from each other and most new nets
+# become long. With a window size in ECO_GROUP_WINDOW, the new cells go as
+# one group into the nearest square window of that size whose filler sites
+# hold ECO_GROUP_ROOM times their width; their targets keep the arrangement
+# that the connections gave them, shrunk to fit the window.
+if { $::env(ECO_GROUP_WINDOW) > 0 } {
+  set window [expr { round($::env(ECO_GROUP_WINDOW) * $dbu) }]
+  set tiles 8
+  set tile [expr { $window / $tiles }]
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+      lassign [$inst getLocation] x y
+      dict incr free "[expr { $x / $tile }] [expr { $y / $tile }]" [[$inst getMaster] getWidth]
+    }
+  }
+  set needed 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $added {
+    incr needed [[$inst getMaster] getWidth]
+    lassign [dict get $position [$inst getName]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set group_x [expr { $sum_x / [llength $added] }]
+  set group_y [expr { $sum_y / [llength $added] }]
+  set die [$block getDieArea]
+  set best ""
+  for { set tx 0 } { ($tx + $tiles) * $tile <= [$die xMax] } { incr tx } {
+    for { set ty 0 } { ($ty + $tiles) * $tile <= [$die yMax] } { incr ty } {
+      set room 0
+      for { set i 0 } { $i < $tiles } { incr i } {
+        for { set j 0 } { $j < $tiles } { incr j } {
+          set key "[expr { $tx + $i }] [expr { $ty + $j }]"
+          if { [dict exists $free $key] } {
+            incr room [dict get $free $key]
+          }
+        }
+      }
+      if { $room < $::env(ECO_GROUP_ROOM) * $needed } {
+        continue
+      }
+      set x [expr { ($tx * $tile) + $window / 2 }]
+      set y [expr { ($ty * $tile) + $window / 2 }]
+      set distance [expr { abs($x - $group_x) + abs($y - $group_y) }]
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $x $y $room]
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error ECO 12 "no window of $::env(ECO_GROUP_WINDOW) um holds the new cells"
+  }
+  lassign $best distance window_x window_y room
+  # the arrangement shrinks until the cells' mean distance from their centre
+  # is a quarter of the window
+  set spread 0.0
+  foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    set spread [expr { $spread + abs($x - $group_x) + abs($y - $group_y) }]
+  }
+  set spread [expr { $spread / [llength $added] }]
+  set scale [expr { min(1.0, $window / 4.0 / max($spread, 1.0)) }]
+  foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    dict set position [$inst getName] [list [expr { round($window_x + ($x - $group_x) * $scale) }] \
+      [expr { round($window_y + ($y - $group_y) * $scale) }]]
+  }
+  puts [format "eco: new cells grouped round (%.1f, %.1f) um, %.1f um from their mean target, scaled by %.2f;\
+    free sites %.0f um for %.0f um of cells" [microns $window_x] [microns $window_y] [microns $distance] $scale \
+    [microns $room] [microns $needed]]
+}
 proc place_at { inst point } {
   lassign $point x y
   set master [$inst getMaster]
@@ -560,10 +634,129 @@ dict for { y pieces } $by_row {
 }
 puts "eco: [llength $runs] runs of filler sites"
 
+# Pin access. A new cell under existing wires on Metal1 or Metal2 makes the
+# detailed router move those nets to reach its pins. With a weight in
+# ECO_PIN_ACCESS (um of distance for each such wire shape or via over the
+# cell), placement weighs the wires over a candidate site against its
+# distance from the target. Only the wires within ECO_PIN_ACCESS_REACH um
+# of the targets are read.
+set access_weight [expr { $::env(ECO_PIN_ACCESS) * $dbu }]
+set access_bin [expr { 5 * $dbu }]
+set access_shapes [dict create]
+if { $access_weight > 0 } {
+  set reach [expr { $::env(ECO_PIN_ACCESS_REACH) * $dbu }]
+  set area_x0 ""
+  foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    if { $area_x0 eq "" } {
+      lassign [list $x $y $x $y] area_x0 area_y0 area_x1 area_y1
+    }
+    set area_x0 [expr { min($area_x0, $x - $reach) }]
+    set area_y0 [expr { min($area_y0, $y - $reach) }]
+    set area_x1 [expr { max($area_x1, $x + $reach) }]
+    set area_y1 [expr { max($area_y1, $y + $reach) }]
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set shape_count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    $iterator begin $wire
+    while { [$iterator next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer ni {Metal1 Metal2} } {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if { $x1 < $area_x0 || $x0 > $area_x1 || $y1 < $area_y0 || $y0 > $area_y1 } {
+        continue
+      }
+      incr shape_count
+      for { set bx [expr { $x0 / $access_bin }] } { $bx <= $x1 / $access_bin } { incr bx } {
+        for { set by [expr { $y0 / $access_bin }] } { $by <= $y1 / $access_bin } { incr by } {
+          dict lappend access_shapes "$bx $by" [list $shape_count $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  puts "eco: $shape_count wire shapes on Metal1 and Metal2 near the targets weighed for pin access"
+}
+# wire shapes on Metal1 and Metal2 that overlap a box
+proc access_cost { x0 y0 x1 y1 } {
+  set seen [dict create]
+  for { set bx [expr { $x0 / $::access_bin }] } { $bx <= $x1 / $::access_bin } { incr bx } {
+    for { set by [expr { $y0 / $::access_bin }] } { $by <= $y1 / $::access_bin } { incr by } {
+      if { ![dict exists $::access_shapes "$bx $by"] } {
+        continue
+      }
+      foreach entry [dict get $::access_shapes "$bx $by"] {
+        lassign $entry id sx0 sy0 sx1 sy1
+        if { $sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1 } {
+          dict set seen $id 1
+        }
+      }
+    }
+  }
+  return [dict size $seen]
+}
+
 set distances {}
 set taken {}
 set legal [dict create]
 set spans [dict create]
+# The nearest runs, each at positions along it, scored by distance and the
+# wires over the site
+proc access_choice { inst width target_x target_y } {
+  global runs site_width
+  set row_height [[$inst getMaster] getHeight]
+  set candidates {}
+  set index 0
+  foreach run $runs {
+    lassign $run y x1 x2
+    if { $x2 - $x1 >= $width } {
+      set x [expr { min(max($target_x - $width / 2, $x1), $x2 - $width) }]
+      set x [expr { $x1 + (($x - $x1) / $site_width) * $site_width }]
+      lappend candidates [list $index [expr { abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y) }] $x]
+    }
+    incr index
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 39] {
+    lassign $candidate index distance x
+    lassign [lindex $runs $index] y x1 x2
+    set sites [expr { ($x2 - $x1 - $width) / $site_width }]
+    set steps [expr { min(16, $sites) }]
+    set positions [list $x]
+    for { set step 0 } { $step <= $steps && $steps > 0 } { incr step } {
+      lappend positions [expr { $x1 + ($sites * $step / $steps) * $site_width }]
+    }
+    foreach position_x [lsort -unique -integer $positions] {
+      set distance [expr { abs($position_x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y) }]
+      set score [expr { $distance + $::access_weight * [access_cost $position_x $y [expr { $position_x + $width }] [expr { $y + $row_height }]] }]
+      if { $best eq "" || $score < [lindex $best 3] } {
+        set best [list $index $distance $position_x $score]
+      }
+    }
+  }
+  return [lrange $best 0 2]
+}
 proc place_in_runs { cells } {
   global runs rows site_width dbu position distances taken legal spans
   set ordered [lsort -integer -decreasing -index 1 [lmap inst $cells { list $inst [[$inst getMaster] getWidth] }]]
@@ -587,6 +780,9 @@ proc place_in_runs { cells } {
     }
     if { $best eq "" } {
       utl::error ECO 10 "no free run wide enough for [$inst getName]"
+    }
+    if { $::access_weight > 0 } {
+      set best [access_choice $inst $width $target_x $target_y]
     }
     lassign $best index distance x
     lappend distances [list [$inst getName] [expr { $distance / double($dbu) }]]
