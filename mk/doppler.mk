@@ -54,6 +54,15 @@ DOPPLER_REVISIONS := csc csc_narrow
 # far from their targets as the base's, which left slew misses there.
 DOPPLER_LONG_NET_csc := 0
 DOPPLER_LONG_NET_csc_narrow := 150
+# Grouped placement (a window in um) and pin-access weighing (um for each
+# wire shape over a site) are off on both revisions (0). On the narrow
+# revision they brought the rerouted nets under the goal but put the new
+# registers too far from their clock gates for the clock skew target
+# (runs/doppler_eco.rst).
+DOPPLER_GROUP_WINDOW_csc := 0
+DOPPLER_GROUP_WINDOW_csc_narrow := 0
+DOPPLER_PIN_ACCESS_csc := 0
+DOPPLER_PIN_ACCESS_csc_narrow := 0
 DOPPLER_CONFIG_csc = $(FLOW_CONFIG)
 DOPPLER_CONFIG_csc_narrow = $(NARROW_CONFIG)
 DOPPLER_FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -75,8 +84,9 @@ $(1)_DOPPLER_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: $(1)-doppler $(1)-doppler-layout
 $(1)-doppler: $(1)-doppler-layout
 
-# the released routed database, the patch and the script decide the result
-$$($(1)_DOPPLER)/eco.sum: doppler-patch flow-force
+# the released routed database, the patch and the script decide the result;
+# the released layout is built first where it is missing
+$$($(1)_DOPPLER)/eco.sum: doppler-patch flow-force $(abspath $(BUILD))/$(1)/final.gds
 	@mkdir -p $$(@D)
 	@cat $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/scan_chains.txt $(DOPPLER_PATCH) \
 		eco/doppler.tcl mk/doppler.mk flow/fastroute.tcl tools/tools.mk | sha256sum > $$@.new
@@ -86,6 +96,8 @@ $$($(1)_DOPPLER)/5_route.odb: $$($(1)_DOPPLER)/eco.sum
 	$(DOPPLER_ECO_ENV) ECO_START=$(BUILD)/$(1)/6_final.odb ECO_SDC=$(BUILD)/$(1)/6_final.sdc \
 		ECO_CHAINS_IN=$(BUILD)/$(1)/scan_chains.txt ECO_CHAINS_OUT=$$($(1)_DOPPLER)/scan_chains.txt \
 		ECO_OUT=$$($(1)_DOPPLER) ECO_FREE_RADIUS=10 ECO_LONG_NET=$(DOPPLER_LONG_NET_$(1)) \
+		ECO_GROUP_WINDOW=$(DOPPLER_GROUP_WINDOW_$(1)) ECO_GROUP_ROOM=1.0 \
+		ECO_PIN_ACCESS=$(DOPPLER_PIN_ACCESS_$(1)) ECO_PIN_ACCESS_REACH=60 \
 		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/doppler.tcl > $$($(1)_DOPPLER)/eco.log 2>&1 \
 		|| { tail -20 $$($(1)_DOPPLER)/eco.log; exit 1; }
 	grep "^eco:" $$($(1)_DOPPLER)/eco.log
