@@ -114,7 +114,11 @@ Why the narrow revision misses its rerouted-net goal
 
 The goal of 350 rerouted nets was set from the patch (two and a half times its 140 cells) before the first ECO layout and is kept. On the narrow layout of the final script, the nets that the change itself makes already come to 347: 278 new nets and 69 start nets whose pins changed. The new nets are many because the chirp channel has few free runs wide enough for a flop near the FIFO: the script's log of Sign-off 5 places the new cells 103.2 um from their targets on average (49.6 um on the base), which takes 93 strong buffers for loads beyond 150 um of their drivers and 85 cells of repair (32 on the base). The 163 neighbours that the detailed router moves come on top. Routing every untouched net first cut the neighbours from 326 to 163. The goal would need the router to move at most three neighbours. A probe that also marked every untouched net as not to be touched during the detailed route, on the same start, gave a final DEF equal to the byte to that of the script (sha256 ``668321b67791fc7e``): the detailed router moves such nets' wires all the same. Wires marked fixed in the database were not tried.
 
-The only free room near the FIFO is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires, brings the rerouted nets to about 300 (284 to 364 over the settings tried, 441 and 447 with the trunk rule), and a whole sign-off run of one such layout passed every check apart from the figures recorded for Sign-off 5's layout. But the corner lies far from the FIFO's clock gates in the chirp channel: the route round the table is 260 to 570 um, and the new registers' clock arrives 14 ps or more after the latest arrival that the clock skew target allows (best 0.614 ns against 0.6 ns). The gates themselves are too weak to drive more loads, and every other clock path tried was slower. The narrow ECO therefore keeps the placement of Sign-off 5, which meets every target of the specification, and the goal stays open (``signoff/pending``). Room for the new cells near the FIFO would have had to be kept free in the narrow revision's placement, which release 1.0 fixed before the change was known.
+The only free room near the FIFO is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires, brings the rerouted nets to about 300 (284 to 364 over the settings tried, 441 and 447 with the trunk rule), and a whole sign-off run of one such layout passed every check but two: ``record``, which holds Sign-off 5's figures, and ``goals``, which asked for the pending row of ``nets_rerouted`` to be removed since it no longer failed. But the corner lies far from the FIFO's clock gates in the chirp channel: the route round the table is 260 to 570 um, and the new registers' clock arrives 14 ps or more after the latest arrival that the clock skew target allows (best 0.614 ns against 0.6 ns). The gates themselves are too weak to drive more loads, and every other clock path tried was slower.
+
+The picture ``runs/csc_narrow_doppler_grouped.png`` (drawn by ``eco/eco_map.py`` from the final DEF of the best of those layouts, skew 0.614 ns and 312 nets rerouted, against the release's) shows the changed area: the new cells in red, most of them in the corner above the upper chirp table (blue), and the clock buffers and write multiplexers in the chirp channel below it.
+
+The narrow ECO therefore keeps the placement of Sign-off 5, which meets every target of the specification, and the goal stays open (``signoff/pending``). Room for the new cells near the FIFO would have had to be kept free in the narrow revision's placement, which release 1.0 fixed before the change was known.
 
 Results
 -------

@@ -286,3 +286,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 930,840 cells
+   * - Grouped placement trials, ``csc_narrow_doppler``
+     - 27609d0 to bb90122 (release databases rebuilt, final DEF as released)
+     - new cells as one group in the free corner above the upper chirp table, sites weighed by the start wires over them, and clock paths for the far registers: 284 to 447 nets rerouted, own clock check skew 0.614 to 1.048 ns against 0.6 ns on sign-off's parasitics; not kept (``runs/doppler_eco.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
