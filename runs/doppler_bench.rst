@@ -81,24 +81,31 @@ Neither draw put a mutant into bits 54:42 of the record path, so the bad cases b
      - Reason it survives
    * - 5, 28
      - ``csc_lane``: the parallel-track test of lane 5 inverted, and a band bit of lane 0 stuck at 1 in it
-     - not analysed
+     - no search of any run gives lane 5 a valid track parallel to a candidate: parallel pairs occur only in lanes 0 and 4 of the first two frames of ``tracks``, and most runs use a bandwidth of 600, where bit 9 is set anyway
    * - 6
      - ``csc_fir``: one bit of the older tap line stuck at 1
-     - not analysed
+     - it takes 32 units (1/128 of an output step) off the Q sum of tap 1 in slot 0; no port or register shows the filter output, and no hit bit moves in any run
    * - 15
      - ``csc_clock_gate``: ``en_ramp_q`` stuck at 1 at the ramp gate
      - the ramp clock held on, the same class as the known survivor
    * - 101
      - ``csc_regs``: ``dop_drop_q`` without its reset
-     - not analysed
+     - it samples ``dop_drop`` during reset, and the core reset holds ``dop_drop`` at 0 for longer than a clock period, so it is 0 at every release; only a reset shorter than the specification's 50 ns minimum could show it
    * - 103
      - ``csc_ramp``: ``chirp_index`` loaded in every cycle but the issue
      - ``chirp_index`` is read only with ``chirp_start``, when both forms hold the issued index, so no port can show it
    * - 107
      - ``csc_frame``: a pending seed load held at 0
-     - not analysed
+     - every run writes ``LFSR_SEED`` only before its first search after reset, when the search unit reads the register directly; a seed written between two searches is never tried
 
-These survivors lie in logic that the change does not touch, and the seed 2 figures still meet both bars. They remain open for the bench of release 1.0.
+These survivors lie in logic that the change does not touch, and the seed 2 figures still meet both bars.
+
+The reasons in the table come from a later reading of the five survivors that had not been analysed. The mutant run of seed 2 was repeated on the ECO revision's configuration with the same seven survivors. Copies of the model counted the cases over all 52 searches of the eight generated cases, and an instrumented simulation of the unmutated RTL counted the same events in all twelve runs. Neither copy is kept in the project. Trial cases, written outside the project under the names of existing runs and played on sign-off's mutant build, showed two better tests:
+
+* A frame in which the candidate slope equals the class slope of the sixth track, with a bandwidth under 512 and centres chosen so that lane 5's collisions decide the best candidate, fails with mutant 5 and with mutant 28 and passes without them (``BEST_PARAMS`` read 4019002b and ded00100 against d5a10000).
+* A second search after a new ``LFSR_SEED`` has been written fails with mutant 107 and passes without it (``BEST_PARAMS`` read 8b6b0000 against 5a3c0000).
+
+No trial case caught mutant 6. A window would need its counted Q outputs within 32 units of a truncation step while its odd bins sit just above the threshold, and none was found in 20,000 tries a bin. Mutant 101 needs a reset outside the specification. The two better tests are not yet in the bench, since a new bench run changes the functional checks of all four revisions and needs a whole ``make signoff``. All five remain open for the bench of release 1.0.
 
 Bad cases
 ---------
