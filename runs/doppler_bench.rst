@@ -100,7 +100,7 @@ Neither draw put a mutant into bits 54:42 of the record path, so the bad cases b
 
 These survivors lie in logic that the change does not touch, and the seed 2 figures still meet both bars.
 
-The reasons in the table come from a later reading of the five survivors that had not been analysed. The mutant run of seed 2 was repeated on the ECO revision's configuration with the same seven survivors. Copies of the model counted the cases over all 52 searches of the eight generated cases, and an instrumented simulation of the unmutated RTL counted the same events in all twelve runs. Neither copy is kept in the project. Trial cases, written outside the project under the names of existing runs and played on sign-off's mutant build, showed two better tests:
+The reasons in the table come from a later reading of the five survivors that had not been analysed. The mutant run of seed 2 was repeated on the ECO revision's configuration with the same seven survivors. A copy of the model counted, over the 52 searches of the eight generated cases, the events that each mutant changes and whether the chosen results change, and an instrumented simulation of the unmutated RTL counted the same events in all twelve runs. All twelve runs also passed again with each of the five mutants in sign-off's mutant build. Neither copy is kept in the project. Trial cases, written outside the project under the names of existing runs and played on sign-off's mutant build, showed two better tests:
 
 * A frame in which the candidate slope equals the class slope of the sixth track, with a bandwidth under 512 and centres chosen so that lane 5's collisions decide the best candidate, fails with mutant 5 and with mutant 28 and passes without them (``BEST_PARAMS`` read 4019002b and ded00100 against d5a10000).
 * A second search after a new ``LFSR_SEED`` has been written fails with mutant 107 and passes without it (``BEST_PARAMS`` read 8b6b0000 against 5a3c0000).
