@@ -144,4 +144,4 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `a8dd4dd` ended with `ci: 16 passed, 0 failed`.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `d8ad67f` ended with `ci: 16 passed, 0 failed`.
