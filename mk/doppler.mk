@@ -84,12 +84,15 @@ $(1)_DOPPLER_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: $(1)-doppler $(1)-doppler-layout
 $(1)-doppler: $(1)-doppler-layout
 
-# the released routed database, the patch and the script decide the result;
-# the released layout is built first where it is missing
+# the released routed database, the patch, the script and its settings
+# decide the result, settings given on make's command line included; the
+# released layout is built first where it is missing
 $$($(1)_DOPPLER)/eco.sum: doppler-patch flow-force $(abspath $(BUILD))/$(1)/final.gds
 	@mkdir -p $$(@D)
-	@cat $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/scan_chains.txt $(DOPPLER_PATCH) \
-		eco/doppler.tcl mk/doppler.mk flow/fastroute.tcl tools/tools.mk | sha256sum > $$@.new
+	@{ cat $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.sdc $(BUILD)/$(1)/scan_chains.txt $(DOPPLER_PATCH) \
+		eco/doppler.tcl mk/doppler.mk flow/fastroute.tcl tools/tools.mk; \
+		echo '$(DOPPLER_ECO_ENV) $(DOPPLER_LONG_NET_$(1)) $(DOPPLER_GROUP_WINDOW_$(1)) $(DOPPLER_PIN_ACCESS_$(1))'; \
+		echo '$(FLOW_THREADS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) doppler: ECO inputs changed"; fi
 
 $$($(1)_DOPPLER)/5_route.odb: $$($(1)_DOPPLER)/eco.sum

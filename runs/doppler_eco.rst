@@ -108,11 +108,14 @@ Each line below is a run that decided the next change. Timing, clock and frozen 
    * - narrow, each clock enable's registers drawn to their own centre by a factor of 0.3 inside the window; also moved halfway to the window's lower east corner; also the buffer beside the leaf's driver; also a pair of inverters (``sg13g2_inv_4`` or ``_8`` at the leaf, ``sg13g2_inv_8`` among the registers) in place of the buffer
      - Skew 0.614 and 0.635 ns (wire weights of 5 and 20 um), 0.617, 0.620 and 0.629, and 0.690, 0.647 and 0.685 ns. Rerouted nets 297 to 335 in all of them.
      - Both settings stay off: no tried clock path reaches the corner within the skew limit.
+   * - narrow, the script of Sign-off 5 up to the detailed route, then every untouched net held as special wiring (its wire shapes and vias copied unchanged) in a session of the layout program read from the DEF, with the 347 touched nets routed globally and in detail round them (a probe outside the project)
+     - The detailed router's rounds ended at 66 to 104 violations, and its final check counted 1,400, of which 1,394 are shorts and spacing on Metal1 and Metal2. 124 held nets take part: 55 run on Metal1 over 63 of the new cells, and the rest stand where the touched nets need to reach their pins.
+     - Holding the neighbours does not close the route: about 124 of them must give way, so the count stays near 470.
 
 Why the narrow revision misses its rerouted-net goal
 ----------------------------------------------------
 
-The goal of 350 rerouted nets was set from the patch (two and a half times its 140 cells) before the first ECO layout and is kept. On the narrow layout of the final script, the nets that the change itself makes already come to 347: 278 new nets and 69 start nets whose pins changed. The new nets are many because the chirp channel has few free runs wide enough for a flop near the FIFO: the script's log of Sign-off 5 places the new cells 103.2 um from their targets on average (49.6 um on the base), which takes 93 strong buffers for loads beyond 150 um of their drivers and 85 cells of repair (32 on the base). The 163 neighbours that the detailed router moves come on top. Routing every untouched net first cut the neighbours from 326 to 163. The goal would need the router to move at most three neighbours. A probe that also marked every untouched net as not to be touched during the detailed route, on the same start, gave a final DEF equal to the byte to that of the script (sha256 ``668321b67791fc7e``): the detailed router moves such nets' wires all the same. Wires marked fixed in the database were not tried.
+The goal of 350 rerouted nets was set from the patch (two and a half times its 140 cells) before the first ECO layout and is kept. On the narrow layout of the final script, the nets that the change itself makes already come to 347: 278 new nets and 69 start nets whose pins changed. The new nets are many because the chirp channel has few free runs wide enough for a flop near the FIFO: the script's log of Sign-off 5 places the new cells 103.2 um from their targets on average (49.6 um on the base), which takes 93 strong buffers for loads beyond 150 um of their drivers and 85 cells of repair (32 on the base). The 163 neighbours that the detailed router moves come on top. Routing every untouched net first cut the neighbours from 326 to 163. The goal would need the router to move at most three neighbours. A probe that also marked every untouched net as not to be touched during the detailed route, on the same start, gave a final DEF equal to the byte to that of the script (sha256 ``668321b67791fc7e``): the detailed router moves such nets' wires all the same. Held as special wiring, which the router cannot move, 124 of them stand in the way of the new cells and their nets, and the route leaves 1,400 violations.
 
 The only free room near the FIFO is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires, brings the rerouted nets to about 300 (284 to 364 over the settings tried, 441 and 447 with the trunk rule), and a whole sign-off run of one such layout passed every check but two: ``record``, which holds Sign-off 5's figures, and ``goals``, which asked for the pending row of ``nets_rerouted`` to be removed since it no longer failed. But the corner lies far from the FIFO's clock gates in the chirp channel: the route round the table is 260 to 570 um, and the new registers' clock arrives 14 ps or more after the latest arrival that the clock skew target allows (best 0.614 ns against 0.6 ns). The gates themselves are too weak to drive more loads, and every other clock path tried was slower.
 
