@@ -9,8 +9,13 @@ HANDOFF_EXTRACTION_slow := slow_1p08V_125C
 HANDOFF_EXTRACTION_typ := typ_1p20V_25C
 HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
-# read-back of the timing model and the abstract
+# read-back of the timing model and the abstract; with the constraints'
+# driving cells the block's session drives each port's distributed net and
+# the model only its pin's lumped capacitance, so the bound is looser than
+# with a ramp on every input, which both read alike
 HANDOFF_READBACK_AGREE_NS := 0.020
+HANDOFF_READBACK_RAMP_NS := 0.07
+HANDOFF_READBACK_RAMP_AGREE_NS := 0.008
 HANDOFF_READBACK_MARGIN_UM := 40
 
 .PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad handoff-readback handoff-readback-bad \
@@ -32,28 +37,32 @@ define standalone_sdc
 	! grep "^set_\(input\|output\)_delay" $(1) | grep -v -- "-reference_pin" | head -5 | grep .
 endef
 
-# $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG[,PORTS]): a name that
-# the session can't find is only a warning there, so it fails here
+# $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG[,PORTS[,RAMP]]): a
+# name that the session can't find is only a warning there, so it fails here
 define sta_session
 { STA_FOLDER=$(1) STA_NAME=$(2) STA_TOP=$(HANDOFF_TOP) STA_MODE=$(3) STA_CORNER=$(4) STA_SPEF=$(5) $(if $(7),STA_PORTS=$(7)) \
+	$(if $(8),STA_RAMP=$(8)) \
 	nice sta -no_init -exit scripts/handoff_sta.tcl > $(6) 2>&1 || { tail -20 $(6); false; }; } && \
 	! grep -i "not found\|^error" $(6) | head -5 | grep .
 endef
 
-# $(call model_session,FOLDER,REVISION,CORNER,DIR): the timing model in its
-# wrapper, beside the block's own session of DIR/block_CORNER.txt
+# $(call model_session,FOLDER,REVISION,CORNER,DIR[,RAMP]): the timing model in
+# its wrapper, beside the block's own session of DIR/block_CORNER.txt, or of
+# DIR/block_ramp_CORNER.txt with a ramp
 define model_session
 { MODEL_FOLDER=$(1) MODEL_NAME=$(2) MODEL_CORNER=$(3) MODEL_WRAPPER=$(4)/wrapper.v MODEL_TOP=$(HANDOFF_TOP)_readback \
-	MODEL_BLOCK_PORTS=$(4)/block_$(3).txt MODEL_PORTS=$(4)/model_$(3).txt \
-	nice sta -no_init -exit scripts/handoff_model.tcl > $(4)/model_$(3).log 2>&1 || { tail -20 $(4)/model_$(3).log; false; }; } && \
-	! grep -i "not found\|^error" $(4)/model_$(3).log | head -5 | grep .
+	MODEL_BLOCK_PORTS=$(4)/block_$(if $(5),ramp_)$(3).txt MODEL_PORTS=$(4)/model_$(if $(5),ramp_)$(3).txt \
+	$(if $(5),MODEL_RAMP=$(5)) nice sta -no_init -exit scripts/handoff_model.tcl > $(4)/model_$(if $(5),ramp_)$(3).log 2>&1 \
+	|| { tail -20 $(4)/model_$(if $(5),ramp_)$(3).log; false; }; } && \
+	! grep -i "not found\|^error" $(4)/model_$(if $(5),ramp_)$(3).log | head -5 | grep .
 endef
 
-# $(call compare_ports,DIR,CORNER)
+# $(call compare_ports,DIR,CORNER[,ramp_])
 define compare_ports
-{ $(PYTHON) scripts/compare_ports.py --block $(1)/block_$(2).txt --model $(1)/model_$(2).txt \
-	--agree $(HANDOFF_READBACK_AGREE_NS) > $(1)/compare_$(2).txt || { grep -m20 "^FAIL" $(1)/compare_$(2).txt; false; }; } && \
-	grep "^bound\|compared" $(1)/compare_$(2).txt
+{ $(PYTHON) scripts/compare_ports.py --block $(1)/block_$(3)$(2).txt --model $(1)/model_$(3)$(2).txt \
+	--agree $(if $(3),$(HANDOFF_READBACK_RAMP_AGREE_NS),$(HANDOFF_READBACK_AGREE_NS)) > $(1)/compare_$(3)$(2).txt \
+	|| { grep -m20 "^FAIL" $(1)/compare_$(3)$(2).txt; false; }; } && \
+	grep "^bound\|compared" $(1)/compare_$(3)$(2).txt
 endef
 
 # $(call floorplan_session,LEF,LIBERTY,DIR)
@@ -133,6 +142,9 @@ handoff-readback-$(1):
 	$(foreach corner,slow fast,$$(call sta_session,$$(HANDOFF_DIR),$(1),func,$(corner),$$(HANDOFF_DIR)/$(1)_$(corner).spef,$$(READBACK_DIR)/block_$(corner).log,$$(READBACK_DIR)/block_$(corner).txt)
 	$$(call model_session,$$(HANDOFF_DIR),$(1),$(corner),$$(READBACK_DIR))
 	$$(call compare_ports,$$(READBACK_DIR),$(corner))
+	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,$(corner),$$(HANDOFF_DIR)/$(1)_$(corner).spef,$$(READBACK_DIR)/block_ramp_$(corner).log,$$(READBACK_DIR)/block_ramp_$(corner).txt,$(HANDOFF_READBACK_RAMP_NS))
+	$$(call model_session,$$(HANDOFF_DIR),$(1),$(corner),$$(READBACK_DIR),$(HANDOFF_READBACK_RAMP_NS))
+	$$(call compare_ports,$$(READBACK_DIR),$(corner),ramp_)
 	)
 	$$(call floorplan_session,$$(HANDOFF_DIR)/$(1).lef,$$(HANDOFF_DIR)/$(1)_slow.lib,$$(READBACK_DIR)) \
 		|| { tail -20 $$(READBACK_DIR)/floorplan.log; exit 1; }
@@ -173,11 +185,15 @@ handoff-readback-bad:
 	@test -f $(READBACK_DIR)/block_slow.txt || { echo "handoff: no read-back of csc, run make handoff-readback-csc"; exit 1; }
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
-	cp $(HANDOFF_DIR)/csc_func.sdc $(READBACK_DIR)/wrapper.v $(READBACK_DIR)/block_slow.txt $(CASES)/
+	cp $(HANDOFF_DIR)/csc_func.sdc $(READBACK_DIR)/wrapper.v $(READBACK_DIR)/block_slow.txt \
+		$(READBACK_DIR)/block_ramp_slow.txt $(CASES)/
 	sed -f tests/cases/model_reset_check.sed $(HANDOFF_DIR)/csc_slow.lib > $(CASES)/csc_slow.lib
 	$(call model_session,$(CASES),csc,slow,$(CASES))
 	! { $(call compare_ports,$(CASES),slow); }
 	grep -m3 "^FAIL" $(CASES)/compare_slow.txt
+	$(call model_session,$(CASES),csc,slow,$(CASES),$(HANDOFF_READBACK_RAMP_NS))
+	! { $(call compare_ports,$(CASES),slow,ramp_); }
+	grep -m3 "^FAIL" $(CASES)/compare_ramp_slow.txt
 	sed -f tests/cases/lef_buried_pin.sed $(HANDOFF_DIR)/csc.lef > $(CASES)/csc.lef
 	! $(call floorplan_session,$(CASES)/csc.lef,$(HANDOFF_DIR)/csc_slow.lib,$(CASES))
 	grep -m2 "ERROR\|^FAIL" $(CASES)/floorplan.log

@@ -43,6 +43,9 @@ foreach line [split $constraints \n] {
       eval $line
     }
     set_driving_cell {
+      if {[info exists ::env(MODEL_RAMP)]} {
+        continue
+      }
       set clock_ports {}
       foreach clock [all_clocks] {
         lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
@@ -64,7 +67,12 @@ foreach line [split $constraints \n] {
 }
 
 # each clock pin gets the edge that the block's own clock port had, so that
-# the model's arcs are read at the same arrival and slew
+# the model's arcs are read at the same arrival and slew; with a ramp, every
+# input gets the transition that the block's session had
+if {[info exists ::env(MODEL_RAMP)]} {
+  set_input_transition $::env(MODEL_RAMP) [all_inputs]
+  array unset edge
+}
 foreach clock [array names edge] {
   lassign $edge($clock) early late slew
   set_clock_latency -source -early $early [get_clocks $clock]

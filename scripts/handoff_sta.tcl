@@ -11,7 +11,21 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
 }
 read_verilog $folder/$name.v
 link_design $::env(STA_TOP)
-read_sdc $folder/${name}_$mode.sdc
+# with a ramp in STA_RAMP, every input is driven by that transition in place
+# of the driving cells, as a timing model's pins are
+if {[info exists ::env(STA_RAMP)]} {
+  set file [open $folder/${name}_$mode.sdc]
+  set constraints [string map [list "\\\n" " "] [read $file]]
+  close $file
+  set ramp_sdc [file rootname $::env(STA_PORTS)].sdc
+  set file [open $ramp_sdc w]
+  puts $file [join [lsearch -all -inline -not -regexp [split $constraints \n] {^set_driving_cell }] \n]
+  close $file
+  read_sdc $ramp_sdc
+  set_input_transition $::env(STA_RAMP) [all_inputs]
+} else {
+  read_sdc $folder/${name}_$mode.sdc
+}
 read_spef $::env(STA_SPEF)
 
 # on-chip variation of sign-off
