@@ -296,30 +296,30 @@ The model writer leaves out exceptions with a ``-to`` target and times a bounded
 Read-back
 ~~~~~~~~~
 
-``make handoff-readback`` reads each revision's views back. The model is instantiated in a wrapper netlist that brings every port out, and timed in a plain OpenSTA session with the hand-off clocks, port budgets, driving cell and load at the boundary. Each clock pin gets the arrival and slew that the block's own session has at its clock port. The worst setup slack at the slow corner and hold slack at the fast corner of every port against each clock must agree with the block's own session on the netlist and SPEF within 20 ps, every check of one session must exist in the other, and a maximum-delay bound of the block must not appear as a check of the model. The abstract is read with the kit's technology LEF into a top-level floorplan that leaves 40 um around the block, and every signal pin must be routed from a top-level pin without a violation. ``make handoff-readback-bad`` passes only when a model whose ``hresetn`` checks name ``clk`` instead of ``hclk`` (``tests/cases/model_reset_check.sed``) and an abstract with a pin moved under the block's obstructions (``tests/cases/lef_buried_pin.sed``) both fail.
+``make handoff-readback`` reads each revision's views back. The model is instantiated in a wrapper netlist that brings every port out, and timed in a plain OpenSTA session with the hand-off clocks, port budgets, driving cell and load at the boundary. Each clock pin gets the arrival and slew that the block's own session has at its clock port. The worst setup slack at the slow corner and hold slack at the fast corner of every port against each clock must agree with the block's own session on the netlist and SPEF within 20 ps, every check of one session must exist in the other, and a maximum-delay bound of the block must not appear as a check of the model. Both sessions are then repeated with a 0.07 ns ramp on every input in place of the driving cells, and agree within 8 ps. The abstract is read with the kit's technology LEF into a top-level floorplan that leaves 40 um around the block, and every signal pin must be routed from a top-level pin without a violation. ``make handoff-readback-bad`` passes only when a model whose ``hresetn`` checks name ``clk`` instead of ``hclk`` (``tests/cases/model_reset_check.sed``) and an abstract with a pin moved under the block's obstructions (``tests/cases/lef_buried_pin.sed``) both fail.
 
-On the released layouts (run record Hand-off 2) the read-back gave:
+The read-back of the layouts of Sign-off 5 (run record Hand-off 3) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Port checks compared per corner
-     - Largest difference, slow (setup)
-     - Largest difference, fast (hold)
+     - Driving cells, slow (setup) / fast (hold)
+     - Ramp, slow / fast
      - Floorplan
-   * - ``csc``
-     - 252
-     - 10.9 ps
-     - 10.9 ps
+   * - ``csc``, ``csc_doppler``
+     - 252, 265
+     - 10.9 / 10.9 ps
+     - 5.8 / 1.4 ps
      - 287 pins routed, 0 violations
-   * - ``csc_narrow``
-     - 252
-     - 18.3 ps
-     - 17.1 ps
+   * - ``csc_narrow``, ``csc_narrow_doppler``
+     - 252, 265
+     - 18.3 / 17.1 ps
+     - 3.4 / 2.2 ps
      - 287 pins routed, 0 violations
 
-The differences have one sign per clock and direction. At both corners the model places the internal clock later than the block does, by 5 to 8 ps on ``clk`` and 10 to 18 ps on ``hclk``, so inputs read that much optimistic for setup and outputs that much pessimistic, and the reverse for hold. The model's arcs depend on the clock pin's slew more steeply than the block's tree does. A top that times hold at the block's inputs from the model should keep that margin.
+With a ramp at its pins the model follows the block's own session. The larger difference with the driving cells comes from the driver, not from the model. In the block's session the ``sg13g2_buf_4`` drives the port's distributed net, while a timer that uses the model sees only the pin's lumped capacitance, and the model's arcs were written for a ramp. On the clock ports this places the internal clock later in the model than in the block, by 5 to 8 ps on ``clk`` and 10 to 18 ps on ``hclk``, so inputs read that much optimistic for setup and outputs that much pessimistic, and the reverse for hold. A top that times hold at the block's outputs, or setup at its inputs, from the model should keep that margin, or time the block with its netlist and SPEF. The remaining difference with ramps is on the AHB address-phase inputs of the base outline at the slow corner, where the model reads setup up to 6 ps worse than the block.
 
 Hand-off constraints
 --------------------

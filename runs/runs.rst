@@ -295,3 +295,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - ``-``
      - ``-``
+   * - Hand-off 3, all four revisions
+     - bbc6a35 (layouts of Sign-off 5)
+     - timing models read back with a 0.07 ns ramp on every input: within 5.8 ps (base) and 3.4 ps (narrow) of the block, against 10.9 and 18.3 ps with the driving cells (``runs/handoff_3.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``

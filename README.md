@@ -49,7 +49,7 @@ Release 1.0 holds both revisions. Its layouts were built by Sign-off 3 from comm
 | `csc` | `signoff run signoff/csc.toml --release` | SIGNOFF PASS, 30 passed, record within 2% |
 | `csc_narrow` | `signoff run signoff/csc_narrow.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
 
-The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes the revisions and what the top level and the neighbour receive, and `runs/handoff_2.rst` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts. Commits after `92e677e` leave release 1.0's RTL, constraints, flow scripts and configurations as they are (they add the ECO revisions, make targets, documents, records and hand-off steps), and Sign-off 5 rebuilt both released layouts with the narrow revision's final DEF of the release and the base's 17 recorded sign-off figures unchanged.
+The hand-off of each revision (`make handoff`, which `make signoff` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. `doc/integration.rst` describes the revisions and what the top level and the neighbour receive, and `runs/handoff_2.rst` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts, with `runs/handoff_3.rst` for the models' agreement under a ramp. Commits after `92e677e` leave release 1.0's RTL, constraints, flow scripts and configurations as they are (they add the ECO revisions, make targets, documents, records and hand-off steps), and Sign-off 5 rebuilt both released layouts with the narrow revision's final DEF of the release and the base's 17 recorded sign-off figures unchanged.
 
 ## Release 1.1
 
@@ -98,7 +98,7 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
-- The hand-off timing models agree with the block's own sessions port by port within 10.9 ps on the base outline and 18.3 ps on the narrow one (Sign-off 5, all four revisions), not within a few ps. The models place the internal clock 5 to 8 ps (`clk`) and 10 to 18 ps (`hclk`) later than the block, because their arcs depend on the clock pin's slew more steeply than the tree does (`runs/handoff_2.rst`).
+- With the constraints' driving cell on every input, the hand-off timing models agree with the block's own sessions port by port within 10.9 ps on the base outline and 18.3 ps on the narrow one, not within a few ps. The driver causes it: the block's session drives each port's distributed net, and the model only its pin's lumped capacitance, which places the internal clock 5 to 8 ps (`clk`) and 10 to 18 ps (`hclk`) later in the model. With a 0.07 ns ramp on every input instead, the models agree within 5.8 ps (base) and 3.4 ps (narrow), all four revisions of Sign-off 5 (`runs/handoff_3.rst`). The 5.8 ps are on the base's AHB address-phase inputs, pessimistic, and their cause was not found.
 - A plain timer session on the base's hand-off files reads functional setup 1.5 ps better than sign-off, on the `hresetn` bound, because the hand-off uses one `hclk` reference register for both corners.
 - The block is delivered without fill. The fill that the integration notes describe for the top was not drawn or checked against the kit's density rules.
 - The rtl check of sign-off rests 469 of 24,951 compare points of the base on random cycles rather than on proof, as its report says.
