@@ -630,6 +630,50 @@ class Chain:
         self.write(RX_BANDWIDTH, width)
         self.write(CHIRP_ACTIVE, active)
 
+    def tune_parallel(self, lane, rounds=400):
+        """Tables and limits under which every candidate runs parallel to the track of one lane, and that lane decides the search.
+
+        Every slope is set to the class slope of the lane's track, and the
+        centers, offsets, bandwidth and chirp length are drawn until the best
+        candidate changes both when the lane's parallel decision is inverted
+        and when its band reaches 512 further on the high side. The bandwidth
+        stays under 512 because the other runs mostly use 600, where bit 9 of
+        the band is set anyway.
+        """
+        rng = self.rng
+        tracks = self.coming_tracks()
+        track = tracks[lane]
+        assert track.valid and track.count
+        state = self.search.start_state()
+        slope = [self.class_slope[track.klass]] * 8
+        for _ in range(rounds):
+            center = [rng.randrange(0, 1024) for _ in range(16)]
+            offset = [rng.randrange(0, 1024) for _ in range(16)]
+            config = search.Config(
+                class_slope=list(self.class_slope), center=center, slope=slope, offset=offset,
+                band_lo=0, band_hi=1023, slope_lo=0x800, slope_hi=0x7FF,
+                bandwidth=rng.randrange(0, 512), active=rng.randrange(0, 2000))
+            recip = search.recip_image(config)
+            width = config.bandwidth
+            best = search_with_lane(config, tracks, recip, state, lane, lambda d0: -width <= d0 <= width)
+            inverted = search_with_lane(config, tracks, recip, state, lane, lambda d0: not -width <= d0 <= width)
+            wider = search_with_lane(config, tracks, recip, state, lane, lambda d0: -width <= d0 <= width + 512)
+            if inverted != best and wider != best:
+                break
+        else:
+            raise RuntimeError(f"no table in {rounds} rounds lets lane {lane} decide the search")
+
+        for index in range(16):
+            self.write(CENTER + 4 * index, center[index])
+            self.write(OFFSET + 4 * index, offset[index])
+        for index in range(8):
+            self.write(SLOPE + 4 * index, slope[index])
+        self.write(BAND_LIMITS, 1023 << 16)
+        self.write(SLOPE_LIMITS, 0x7FF0800)
+        self.write(RX_BANDWIDTH, config.bandwidth)
+        self.write(CHIRP_ACTIVE, config.active)
+        self.load_recip()
+
     def overrun_gap(self):
         """The gap whose search the next frame start abandons."""
         self.map.peak()
@@ -713,6 +757,27 @@ def window_samples(segments, seed, count):
                 position += 1
                 used = 0
     return samples
+
+
+def search_with_lane(config, tracks, recip, state, lane, collide):
+    """Best score, candidate and LFSR state when one lane, parallel to every candidate, decides by collide(d0)."""
+    best = None
+    for n in range(search.CANDIDATES):
+        s, c, o = search.candidate_fields(n)
+        if search.candidate_valid(config, s, c):
+            score = 0
+            for index, track in enumerate(tracks):
+                word = recip[search.recip_address(s, track.klass)]
+                if index == lane:
+                    terms = search.lane_terms(config, track, word, s, c, o, state)
+                    assert terms["parallel"]
+                    score += track.count if collide(terms["d0"]) else 0
+                else:
+                    score += search.lane_score(config, track, word, s, c, o, state)
+            if best is None or score < best[0]:
+                best = (score, n, state)
+        state = search.lfsr_step(state)
+    return best
 
 
 def random_entries(rng, count, listen):
@@ -1056,6 +1121,52 @@ def case_tracks(rng):
     return steps
 
 
+def case_parallel_lane(rng):
+    # the six tracks of the tracks run; after the votes every slope is made
+    # parallel to the track of lane 5
+    steps, chain = start(rng, slots=4, last=1, listen={0})
+    hits = track_hits(4, [(0, 0), (3, 0), (0, 3), (1, 6), (3, -3), (2, 9)])
+    chain.frame(3000, {0: hits}, actions={1: [(0, lambda chain: chain.tune_parallel(5))]})
+    chain.read_tracks()
+    chain.read_best()
+    chain.write(CTRL, 0)
+    return steps
+
+
+def case_seed_change(rng):
+    steps, chain = start(rng, slots=1, last=1, listen={0})
+    hits = track_hits(1, [(0, 0), (0, 5)])
+
+    def check_seed(chain, chained):
+        # the result must differ from that of a search that chained on
+        config = chain.search_config()
+        tracks = [search.Track(entry.count, entry.klass, entry.t0, entry.valid) for entry in chain.map.tracks]
+        assert search.search(config, tracks, chain.recip, chained)[0] != chain.search.result
+
+    chain.frame(1500, {0: hits})
+    readout(chain, 1, map_words=0)
+
+    # a seed written after a search, and a seed of 0 written during the next
+    # frame, each apply to the search that follows
+    chained = chain.search.next_state
+    chain.write(LFSR_SEED, rng.randrange(1, 1 << 16))
+    chain.frame(1500, {0: hits})
+    check_seed(chain, chained)
+    readout(chain, 1, map_words=0)
+
+    chained = chain.search.next_state
+    assert chained != search.LFSR_ZERO_SEED
+    chain.frame(1500, {0: hits}, actions={0: [(10, lambda chain: chain.write(LFSR_SEED, 0))]})
+    check_seed(chain, chained)
+    readout(chain, 1, map_words=0)
+
+    # no write, so the next search chains on
+    chain.frame(1500, {0: hits})
+    readout(chain, 1, map_words=0)
+    chain.write(CTRL, 0)
+    return steps
+
+
 def edge_window(rng, dwell, seed):
     """A window of one slot whose every bin lies within one threshold step of the threshold.
 
@@ -1200,6 +1311,8 @@ CASES = {
     "peaks": case_peaks,
     "tracks": case_tracks,
     "bins": case_bins,
+    "parallel_lane": case_parallel_lane,
+    "seed_change": case_seed_change,
 }
 
 
