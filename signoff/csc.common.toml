@@ -80,3 +80,11 @@ reason = "the transfer state resets to READY and is only ever given one of its f
 module = "csc_trackmap"
 text = ["bus_accept && bus_direct"]
 reason = "the registers forward only reads of the hit image and of the four map banks (regions 0 to 4) to this port and end map writes themselves, so a write or a higher region never reaches it"
+
+# Runs beyond the twelve that design.json may list. Coverage and mutants play
+# them, the bench check and a release run do not.
+[[extra_bench]]
+top = "csc_tb"
+files = ["tb/csc_tb_pkg.sv", "tb/csc_tb_ahb.sv", "tb/csc_tb_source.sv", "tb/csc_tb_syn.sv", "tb/csc_tb_dop.sv", "tb/csc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=parallel_lane", "+test=seed_change"]
