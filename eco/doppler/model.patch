@@ -29,7 +29,7 @@
              word = None
 --- a/model/gen_bench_cases.py
 +++ b/model/gen_bench_cases.py
-@@ -833,6 +833,11 @@
+@@ -898,6 +898,11 @@
      # halfway through the writes
      second = random_entries(rng, 3, {0})
  
