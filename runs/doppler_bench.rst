@@ -105,7 +105,102 @@ The reasons in the table come from a later reading of the five survivors that ha
 * A frame in which the candidate slope equals the class slope of the sixth track, with a bandwidth under 512 and centres chosen so that lane 5's collisions decide the best candidate, fails with mutant 5 and with mutant 28 and passes without them (``BEST_PARAMS`` read 4019002b and ded00100 against d5a10000).
 * A second search after a new ``LFSR_SEED`` has been written fails with mutant 107 and passes without it (``BEST_PARAMS`` read 8b6b0000 against 5a3c0000).
 
-No trial case caught mutant 6. A window would need its counted Q outputs within 32 units of a truncation step while its odd bins sit just above the threshold, and none was found in 20,000 tries a bin. Mutant 101 needs a reset outside the specification. The two better tests are not yet in the bench, since a new bench run changes the functional checks of all four revisions and needs a whole ``make signoff``. All five remain open for the bench of release 1.0.
+No trial case caught mutant 6. A window would need its counted Q outputs within 32 units of a truncation step while its odd bins sit just above the threshold, and none was found in 20,000 tries a bin. Mutant 101 needs a reset outside the specification. The two better tests are now bench runs (`Runs for the seed-2 survivors`_). Mutants 6 and 101 remain open for the bench.
+
+Runs for the seed-2 survivors
+-----------------------------
+
+Two bench runs answer mutants 5, 28 and 107. ``model/gen_bench_cases.py`` writes their cases to ``tests/cases/bench_parallel_lane.hex`` and ``tests/cases/bench_seed_change.hex``, and ``make doppler-src`` generates them again from the patched model, as it does the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Case
+     - Read back
+   * - ``parallel_lane``
+     - One frame votes the six tracks of the ``tracks`` run. After the votes every ``SLOPE`` entry is set to the class slope of the track in lane 5, so that every candidate is parallel to it. The centres, offsets, ``RX_BANDWIDTH`` (under 512) and ``CHIRP_ACTIVE`` are then drawn until the best candidate changes both when lane 5's parallel decision is inverted and when its band reaches 512 further on the high side. The committed case has a bandwidth of 36 and a chirp length of 361, and its best candidate 0 would become candidate 14 or candidate 3.
+     - track list, ``BEST_SCORE``, ``BEST_PARAMS``, ``STATUS``
+   * - ``seed_change``
+     - Four frames of the two tracks of the smoke case. ``LFSR_SEED`` is written after the first search, and written as 0 during the chirps of the third frame. The fourth frame writes no seed, so its search chains on. The generator checks that a search chained from the previous end state would have given another result in the second and third frames.
+     - after every search: track list, best result, hit image, interrupts and frame count
+
+``design.json`` and ``eco/doppler/design.json`` already list twelve runs, the most that sign-off's design check allows. With the two runs added there, the design check failed (``fail bench/runs: 14 runs (at most 12)``) and bench, coverage and mutants were not run. The two runs are therefore an extra bench of the same testbench, ``[[extra_bench]]`` in ``signoff/csc.common.toml`` and ``signoff/csc_doppler.common.toml``, which the coverage and mutant checks of every revision play (on the patched copy for the ECO revisions). The bench check still plays the twelve runs of ``design.json`` alone, and a release run leaves the extra bench out. The reports give both figures, so the seed-2 draw below reads 28 of 30 and 18 of 20 with the extra bench and 86.7% and 85% by the design's own bench alone.
+
+The new generator code moves the hunk of ``eco/doppler/model.patch`` in the case generator from line 833 to line 898. Its header was refreshed so that the patch applies without offset, and its content is unchanged, as are the other two patches. The eight existing case files regenerate byte-identical in ``tests/cases`` (sha256) and in the patched copy (compared with the copy of commit 5051eca). The model tests pass, 73 on the release and 76 on the patched copy.
+
+The runs after the change are of commit 5ed01df. The runs before it are of an export of commit 5051eca, with ``-j 3``:
+
+.. code-block:: sh
+
+   signoff run signoff/csc.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/csc_function
+   make doppler-src
+   signoff run signoff/csc_doppler.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/dop_function
+   signoff run signoff/csc_doppler.toml -j 4 --seed 2 --only design,bench,mutants --out build/signoff/dop_function_seed2
+
+Every run passed design, bench (twelve runs, search 2,066 cycles, strobe to word 5 cycles), coverage where run (100% of lines and of branches) and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 24
+
+   * - Configuration and draw
+     - Caught before
+     - Caught after
+     - Survivors before
+     - Survivors after
+   * - ``csc``, default
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 15
+     - 15
+   * - ``csc_doppler``, default
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 16
+     - 16
+   * - ``csc_doppler``, seed 2
+     - 26 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+     - 5, 6, 15, 28, 101, 103, 107
+     - 6, 15, 101, 103
+
+In the seed-2 draw the mutant check caught mutants 5 and 28 with ``parallel_lane`` and mutant 107 with ``seed_change``. Each new run was also played on its own with sign-off's mutant build of that draw, with its mutant and with mutant 150, which lies outside the draw and leaves the design unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Run
+     - Mutant
+     - Result
+   * - ``parallel_lane``
+     - 5
+     - BENCH FAIL, 1 mismatch (``BEST_PARAMS`` 10740e00, expected 85f00000)
+   * - ``parallel_lane``
+     - 28
+     - BENCH FAIL, 1 mismatch (``BEST_PARAMS`` 10be0300, expected 85f00000)
+   * - ``parallel_lane``
+     - none
+     - BENCH PASS
+   * - ``seed_change``
+     - 107
+     - BENCH FAIL, 11 mismatches (``BEST_PARAMS`` of the last three searches, and the jitter of 4 words and 4 records that follow them)
+   * - ``seed_change``
+     - none
+     - BENCH PASS
+
+The first lines of the failing reports::
+
+   156801.670 ns mismatch: read of 0044 gave 10740e00, expected 85f00000 under ffffffff
+   156801.670 ns mismatch: read of 0044 gave 10be0300, expected 85f00000 under ffffffff
+   165751.670 ns mismatch: read of 0044 gave ef710000, expected cd740000 under ffffffff
+   166670.108 ns mismatch: syn_ word 00082a0eea23346c, expected 00082a6eea23346c
+
+Both runs also passed on the release RTL in a simulator build of the released testbench, and in the mutant check's runs without a mutant on ``csc`` and ``csc_doppler``.
+
+Gate-level simulation was not run, so the new runs have not been played on a netlist. The configurations of the narrow revisions, which include the same common files, were not run. No whole ``make signoff`` was run with the new runs.
 
 Bad cases
 ---------
