@@ -304,3 +304,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - ``-``
      - ``-``
+   * - Sign-off 6, all four revisions
+     - 02ae9d6
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: SIGNOFF PASS for ``csc``, ``csc_narrow`` and ``csc_doppler``, OPEN for ``csc_narrow_doppler`` on ``nets_rerouted`` alone; the layouts and recorded figures of Sign-off 5 (``runs/signoff_6.rst``)
+     - +0.104
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - ``-``

@@ -8,10 +8,10 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 
 | Revision | Release | State | Run |
 |---|---|---|---|
-| `csc` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | Sign-off 3 and release run 1.0; rebuilt with the same figures in Sign-off 5 |
+| `csc` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | Sign-off 3 and release run 1.0; rebuilt with the same figures in Sign-off 5 and Sign-off 6 (`02ae9d6`) |
 | `csc_narrow` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | the same |
-| `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1 |
-| `csc_narrow_doppler` | not released | **SIGNOFF OPEN**: every check passes but the ECO's own goal of at most 350 rerouted nets (510); its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1 |
+| `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1; the same layout and figures in Sign-off 6 (`02ae9d6`) |
+| `csc_narrow_doppler` | not released | **SIGNOFF OPEN**: every check passes but the ECO's own goal of at most 350 rerouted nets (510); its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`) |
 
 Release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). The table below gives the figures of Sign-off 3 on the layouts of commit `f8130e4`; Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each.
 
@@ -85,7 +85,7 @@ Release 1.1 is commit `4ed4420`, which adds the figures that Sign-off 5 recorded
 | `csc_doppler` | `signoff run signoff/csc_doppler.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
 | `csc_narrow_doppler` | `signoff run signoff/csc_narrow_doppler.toml --release` | SIGNOFF FAIL on `goals` (`nets_rerouted` 510, at most 350), 30 passed; not released |
 
-Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`), documents and records, and leave the layouts as they are.
+Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`), add the grouped placement settings of the ECO script, off for both revisions (`9a2f79b`), two bench runs played as an extra bench (`3eb9536`, `f965e4e`), and the model read-back with a ramp (`bbc6a35`), besides documents and records. They leave the layouts as they are. Sign-off 6 (`runs/signoff_6.rst`) built all four revisions again from a clean checkout of `02ae9d6` with the same four final DEF files and recorded figures, the same verdicts, and every own check, proof, hand-off and read-back passing.
 
 `make handoff` writes the hand-off of all four revisions; `doc/integration.rst` (Release 1.1 revisions) gives what changes for the top level and the east neighbour. The narrow ECO revision's hand-off is built, but that revision is not released.
 
@@ -141,7 +141,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make own-checks`, `make narrow-own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization, pins and floorplan rules of each revision |
 | `make worst-paths`, `make handoff-sta` | the five worst paths of each mode, and a plain timer session on the hand-off files |
-| `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, and its abstract routed in a top-level floorplan |
+| `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, with the constraints' driving cells and with a ramp on every input, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `d8ad67f` ended with `ci: 16 passed, 0 failed`.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `02ae9d6` ended with `ci: 16 passed, 0 failed`.
