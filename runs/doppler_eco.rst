@@ -111,6 +111,9 @@ Each line below is a run that decided the next change. Timing, clock and frozen 
    * - narrow, the script of Sign-off 5 up to the detailed route, then every untouched net held as special wiring (its wire shapes and vias copied unchanged) in a session of the layout program read from the DEF, with the 347 touched nets routed globally and in detail round them (a probe outside the project)
      - The detailed router's rounds ended at 66 to 104 violations, and its final check counted 1,400, of which 1,394 are shorts and spacing on Metal1 and Metal2. 124 held nets take part: 55 run on Metal1 over 63 of the new cells, and the rest stand where the touched nets need to reach their pins.
      - Holding the neighbours does not close the route: about 124 of them must give way, so the count stays near 470.
+   * - narrow, pin-access weighing of 20 um a wire shape without grouped placement (``make csc_narrow-doppler-layout DOPPLER_PIN_ACCESS_csc_narrow=20`` at ``a507811``)
+     - New cells 109.5 um from their targets on average, 102 strong buffers and 103 repair cells, 359 nets touched before any neighbour moves.
+     - Not kept: in the chirp channel, sites clear of start wires lie farther away, and the change's own nets alone pass the goal.
 
 Why the narrow revision misses its rerouted-net goal
 ----------------------------------------------------
