@@ -298,6 +298,11 @@ Interrupt
    * - 5
      - frame start
      - a frame started
+   * - 6
+     - Doppler backlog full (release 1.2)
+     - five records wait, four in the FIFO and one in the ``dop_`` output register, so that the next record would be dropped
+
+Bit 6 is set at each ``clk`` edge that ends a cycle in which five records wait, so it stays set while the backlog is full and a clear written meanwhile has no effect. The FIFO's count and ``dop_tvalid`` are the only inputs of the event, and a drop (bit 0) can follow only once bit 6 is set. In releases 1.0 and 1.1 bit 6 reads as 0 and ignores writes.
 
 The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` 2 ``clk`` cycles plus 3 to 4 ``hclk`` cycles after it occurs, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act.
 
@@ -378,6 +383,34 @@ Register map
 
 Registers are 32 bits wide and reset by the core reset only. Bits that the table does not name read as 0 and ignore writes, and write-only bits read as 0.
 
+Releases
+~~~~~~~~
+
+The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The low byte of ``ID`` counts the metal revisions of the base layers, so software can tell a metal fix from the revision that it was made on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 18 34
+
+   * - Release
+     - Revisions
+     - ``ID``
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - 1.0
+     - ``csc``, ``csc_narrow``
+     - 0x4353_4301
+     - bits 5:0
+   * - 1.1
+     - ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare``
+     - 0x4353_4301
+     - bits 5:0
+   * - 1.2
+     - ``csc_metal``
+     - 0x4353_4302
+     - bits 6:0
+
+``csc_spare`` is ``csc_doppler`` with unused spare cells added, and has its function. ``csc_metal`` is made from ``csc_spare`` by a change of metal and vias alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 16 8 50 14
@@ -390,8 +423,8 @@ Registers are 32 bits wide and reset by the core reset only. Bits that the table
    * - 0x000
      - ``ID``
      - RO
-     - identification
-     - 0x4353_4301
+     - identification, see `Releases`_
+     - 0x4353_4301 or 0x4353_4302
    * - 0x004
      - ``CTRL``
      - RW
@@ -410,7 +443,7 @@ Registers are 32 bits wide and reset by the core reset only. Bits that the table
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
-     - [0] Doppler record dropped. [1] strobe overrun. [2] search overrun. [3] search done. [4] search done without a valid candidate. [5] frame start.
+     - [0] Doppler record dropped. [1] strobe overrun. [2] search overrun. [3] search done. [4] search done without a valid candidate. [5] frame start. [6] Doppler backlog full (release 1.2).
      - 0
    * - 0x014
      - ``IRQ_ENABLE``
@@ -597,13 +630,13 @@ Synthesizer and Doppler ports
 
 * **Strobe while the previous strobe waits.** A strobe that arrives before the sequencer has served the previous one is ignored. The strobe overrun is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``, and the chirp index does not advance.
 * **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. Its index, LFSR step and phase are used up, and the records show a gap.
-* **Doppler record against a full FIFO.** A record that finds the FIFO full is discarded, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed.
+* **Doppler record against a full FIFO.** A record that finds the FIFO full is discarded, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed. In release 1.2 ``IRQ_STATUS`` bit 6 is already set when the record arrives, since the backlog was full in the cycle before.
 * **Search result against the frame start.** A search that ends in the frame-start cycle counts toward the following frame. A search still running at a frame start is aborted, the search overrun is flagged, and the previous result stays in force.
 
 Registers and commands
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* **IRQ_STATUS clear against a new event on the same bit.** The event wins and the bit stays set. A bit whose write has a 0 in its position is left alone.
+* **IRQ_STATUS clear against a new event on the same bit.** The event wins and the bit stays set. A bit whose write has a 0 in its position is left alone. For bit 6 the event is the full backlog itself, so a clear written in a cycle in which five records wait has no effect.
 * **Counter read against an increment.** A read of ``COUNTS`` or ``FRAME_COUNT`` in the cycle of an increment returns the value before it.
 * **COMMAND.swap during a frame.** The swap stays pending (``STATUS`` swap pending) and takes effect at the next frame start.
 * **COMMAND.map_clear during a frame or gap.** The bit is taken only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. A clear taken while hits are queued waits for the hit in the vote stage.
@@ -622,6 +655,6 @@ Resets during a transfer
 * **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A write that the core had already taken may have landed in a macro, which the reset does not clear. A register write is undone by the reset. Accesses get ERROR until the AHB side sees the core out of reset, after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges. An access in the first cycle after the release therefore gets ERROR.
 * **Both resets.** As for ``hresetn`` on the AHB side and as for ``rst_n`` on the core side.
 * **Reset against an acknowledge.** When the core is seen in reset in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR.
-* **Reset against samples, strobes and records.** While the core is in reset ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. Records waiting in the Doppler FIFO and a pending word are lost.
+* **Reset against samples, strobes and records.** While the core is in reset ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. Records waiting in the Doppler FIFO and a pending word are lost. In release 1.2 the core reset clears ``IRQ_STATUS`` bit 6 with the FIFO, and ``hresetn`` alone leaves both.
 
 The minimum length of each reset is given in the specification (Resets).
