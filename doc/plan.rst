@@ -1377,3 +1377,123 @@ The base's floorplan rules hold with these changes:
      - the ``dop_`` pins lie on the new east edge in the base's order, at the base's heights
    * - east strip
      - no cell, pin or wire lies east of the new die edge, and no row lies in the strip beside the chirp tables
+
+Spare cells
+-----------
+
+The base revision ships first, and its base layers are frozen once it is taped out. A fix after that can change only metal and vias, so the base revision's tapeout database (``csc_spare``) carries unused spare cells spread over the block. ``csc_spare`` is ``csc_doppler`` of release 1.1 with the spare cells added by a scripted pre-tapeout ECO on its released routed database (``eco/spare.tcl``). No start cell moves, and only the nets that the script makes are routed, with the neighbours that the router moves to reach them.
+
+Fix size and cluster mix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized for a fix of up to about 20 gates and 4 registers. A fix of that size in this netlist is a change of register decode, status bits or a read-mux term, as release 1.2's change is: decodes and terms as NAND, NOR and AND-OR-invert gates, inverters for polarity, a multiplexer for a register that loads under an enable, and buffers where a new net crosses the block. The mix of one cluster is a quarter of such a fix, so that the two to four clusters within one pitch of any cell hold it with room for a mix that fits it badly.
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+   :widths: 22 10 40 14 14
+
+   * - Cell
+     - Count
+     - Use
+     - Inputs tied to
+     - Width (um)
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, small loads
+     - 0
+     - 1.44
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode, AND with an inverter
+     - 0
+     - 1.92
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode, OR with an inverter
+     - 1
+     - 1.92
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - set and hold terms
+     - 0
+     - 2.40
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - clear and hold terms
+     - 0
+     - 2.40
+   * - ``sg13g2_mux2_1``
+     - 1
+     - register with load enable, read select
+     - 0
+     - 4.80
+   * - ``sg13g2_buf_2``
+     - 1
+     - local fanout
+     - 1
+     - 2.40
+   * - ``sg13g2_buf_8``
+     - 1
+     - a net across the block, a new clock branch
+     - 1
+     - 6.24
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register, the design's scan flop with asynchronous reset
+     - 0
+     - 16.80
+   * - ``sg13g2_tielo``
+     - 4
+     - holds the inputs tied to 0
+     -
+     - 1.92
+   * - ``sg13g2_tiehi``
+     - 1
+     - holds the inputs tied to 1
+     -
+     - 1.92
+
+A cluster holds 18 cells in 72.0 um of row, 272 um2. Each input is tied to the level at which the cell leaks least at the slow corner (1.08 V, 125 C), where leakage is highest and where the block idles in its thermal budget. The Liberty leakage states give 0 for the inverter, both NAND inputs, the AND-OR-invert and OR-AND-invert gates and the multiplexer (the NAND's 0.05 nW against 0.96 nW at its worst state), 1 for both NOR inputs and the buffers. The flop leaks 2.781 nW with every input at 0 (clock, data, scan data, scan enable and reset), within 0.1% of its least state, which needs the clock and reset at 1. All its inputs are tied to 0, so it is held in reset and its output is a known 0 in a four-state simulation. The 25 inputs at 0 share four ``sg13g2_tielo`` and the 6 at 1 one ``sg13g2_tiehi``, at most 8 to a tie cell, the Liberty fanout limit. Outputs are left open.
+
+Instances are named ``spare_C_CELL_N`` and their tie nets ``spare_C_tie0_N`` and ``spare_C_tie1``, with ``C`` the cluster's number. The script marks every spare instance and tie net don't-touch, so repair, resizing and buffer removal leave them, and the frozen design keeps them until a fix takes one into use.
+
+Cluster grid
+~~~~~~~~~~~~
+
+The clusters stand on a regular grid over the core, 11 columns and 7 rows at a pitch of 182.36 um by 189.54 um, the largest pitch under 200 um that divides the core (2,005.92 x 1,326.78 um) into whole cells. Each grid point is the centre of one grid cell. Of the 77 points, 50 lie on standard-cell rows, and 27 lie over a macro. A point over a macro moves straight to the nearest row, unless a cluster already lies within 100 um of that spot, since it would only double it. That moves 15 points by 38 to 56 um (into the column channels and beside the chirp tables) and drops 12, which leaves 65 clusters, 1,170 cells in 4,680 um of row. Every row point then lies within 203 um (along x and y) of a cluster centre, the worst just above ``u_chirp1``.
+
+Each cluster's cells take the free runs of filler sites nearest its point, the widest cell first, as the release 1.1 ECO placed its cells, so only fillers give way. The free room is about half of the rows. In the chirp channel and its mouth the free room lies in gaps of a few sites, too short for a flop, and the cluster spreads to the nearest room beside the tables. The run record of ``csc_spare`` gives each cluster's spread from its point.
+
+Taking a spare into use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix connects spare inputs and outputs in metal and takes the tie connections off the used pins. A spare flop taken into use gets its clock from the nearest leaf net of the clock tree whose registers have the same kind of enable, the ungated core clock for a register that loads in every cycle and the leaf of the same clock gate for a register that loads with existing ones. One more sink on a leaf adds its pin and wire to that leaf's load. The release 1.1 ECO joined 65 registers to leaf nets within a reach of 40 um and kept the skew target. A flop farther from a leaf of its kind takes a spare ``sg13g2_buf_8`` as its own branch, which added 0.17 to 0.19 ns in the release 1.1 trials and must be checked against the skew target. Its reset pin joins the reset net of the registers beside it.
+
+A flop taken into use joins a scan chain in metal: the chain is cut between two flops near it, the first one's output drives its scan data input, its output drives the second one's scan data input, and its scan enable joins the scan enable net of its neighbours. The new flops go to the shortest chains, so the block keeps eight chains that differ by at most one flop. Unused spare flops stay out of the chains.
+
+Own checks on spares
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are flops of the netlist, so every own check that counts flops says how it counts them. They are named by the ``spare_`` prefix and have every input tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Spare flops
+   * - scan chains
+     - listed as spare and left out of the chains, each with its scan enable and scan data tied, and counted in the report
+   * - gated flops
+     - counted as flops that no clock gate drives, so they lower the gated share
+   * - standby power
+     - counted with their leakage, since they are in the netlist that is measured
+   * - clock tree
+     - listed as spare, with a tied clock pin and no arrival, and left out of insertion delay and skew
+   * - four-state run
+     - in the netlist, held in reset with their output at 0
+
+Room for a Doppler change in the narrow revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's change added 291 cells to the narrow revision, 65 of them flops, in 1,683 um of row (6,363 um2, final DEF ``668321b67791fc7e``). Its new registers must join the FIFO's gated leaf nets within the clock reach of 40 um, because a register clocked through a buffer of its own from 90 um or more arrives up to 2.288 ns, later than the 2.25 ns that the skew target leaves (run record Doppler ECO). Placed one by one into the scattered gaps of the chirp channel, the cells brought 510 nets rerouted. Placed as a group 90 um from the FIFO, they brought about 300 and missed the skew target. The narrow revision's own tapeout database therefore needs about 1,700 um of free row, 6,400 um2, in runs of at least 17 um (one flop), within 40 um of the FIFO's storage registers. A partial placement blockage over the FIFO's area, set before global placement of the narrow revision, would keep that room free. The narrow revision's released layout has no such room, and release 1.2 ships it as it stands.
