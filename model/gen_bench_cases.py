@@ -1263,6 +1263,88 @@ def case_bins(rng):
     return steps
 
 
+def stuck_tap(line):
+    """The line as multiplier 0 reads it with Q bit 3 of tap 1 stuck at 1."""
+    line = list(line)
+    i, q = line[1]
+    line[1] = (i, signed(q | 8, 16))
+    return line
+
+
+def rounding_bin(i, q, step):
+    """The 48 samples of a dwell of 12: a constant level whose first Q sample is offset by step."""
+    return [(i, q)] * (sense.TAPS - 1) + [(i, signed(q + step, 16))]
+
+
+def rounding_window(rng, target):
+    """A window of one slot, dwell 12, whose every counted Q sum lies less than 32 units above an output step.
+
+    Each bin holds a constant level, and its first sample, which meets the
+    outer tap of coefficient -1, carries a Q offset. The largest offset that
+    still gives the wanted output puts the Q sum of the counted output into
+    the lowest 32 units of its step, because the sum falls in whole columns
+    of 32. Odd bins take the smallest positive Q whose power exceeds target,
+    even bins the largest negative Q whose power does not, so that one unit
+    less on Q changes the bit of every bin. The level keeps Q bit 3 of tap 1
+    clear.
+    """
+    segments = [(WINDOW_START_SAMPLES + PATH_SAMPLES, 0, 0, 0)]
+    for b in range(BINS):
+        found = None
+        while found is None:
+            i = rng.choice((1, -1)) * rng.randrange(2000, 14000)
+            rest = target - 4 * i * i
+            wanted = math.isqrt(rest) + 1 if b % 2 else -math.isqrt(rest)
+            for q in range(wanted // 2 - 1, wanted // 2 + 2):
+                if q & 8:
+                    continue
+                low, high = -8192, 8192
+                while high - low > 1:
+                    middle = (low + high) // 2
+                    if sense.mac(rounding_bin(i, q, middle), 1) >= wanted:
+                        low = middle
+                    else:
+                        high = middle
+                line = rounding_bin(i, q, low)
+                if sense.mac(line, 1) == wanted and sense.mac(stuck_tap(line), 1) == wanted - 1:
+                    found = (i, q, low)
+                    break
+        i, q, step = found
+        segments += [(1, 0, i, signed(q + step, 16)), (sense.TAPS - 1, 0, i, q)]
+    return segments
+
+
+def case_rounding_edge(rng):
+    steps = Steps()
+    chain = Chain(rng, steps)
+    base_config(rng, chain, slots=1, last=0)
+    chain.load_tables(*default_tables(rng))
+    chain.load_recip()
+    chain.load_chirps([ramp.Entry(offset=5, dwell=100, listen=1, transmit=0)])
+    chain.write(CTRL, RUN | SEARCH_EN | VOTE_EN)
+
+    # one counted output a dwell, at position 11, which sees only its own bin
+    chain.write(RX_LATENCY, PATH_SAMPLES)
+    chain.write(DWELL_CFG, (11 << 8) | 12)
+    threshold = rng.randrange(5_000_000, 7_000_000)
+    chain.write(THRESHOLD, threshold)
+    segments = rounding_window(rng, threshold << 8)
+    chain.frame(1000, {0: segments})
+    window = chain.last_window
+    assert window.words[0][1] == sum(1 << b for b in range(1, BINS, 2))
+
+    # with the stuck tap every bin would change its bit
+    for b in range(BINS):
+        newest = PATH_SAMPLES + SAMPLES_PER_OUTPUT * (12 * b + 11) + 3
+        line = sense.taps_of(window.samples, newest)
+        i_out, q_out = sense.filter_output(line)
+        assert sense.mac(stuck_tap(line), 1) == q_out - 1
+        assert (i_out * i_out + (q_out - 1) ** 2 > threshold << 8) == (b % 2 == 0)
+    readout(chain, 1)
+    chain.write(CTRL, 0)
+    return steps
+
+
 # longest waits at the unit ports of the memory windows, in core cycles
 BANK_WAIT = 16
 RECIP_WAIT = LANES + 5
@@ -1313,6 +1395,7 @@ CASES = {
     "bins": case_bins,
     "parallel_lane": case_parallel_lane,
     "seed_change": case_seed_change,
+    "rounding_edge": case_rounding_edge,
 }
 
 

@@ -87,4 +87,4 @@ reason = "the registers forward only reads of the hit image and of the four map 
 top = "csc_tb"
 files = ["tb/csc_tb_pkg.sv", "tb/csc_tb_ahb.sv", "tb/csc_tb_source.sv", "tb/csc_tb_syn.sv", "tb/csc_tb_dop.sv", "tb/csc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=parallel_lane", "+test=seed_change"]
+plusargs = ["+test=parallel_lane", "+test=seed_change", "+test=rounding_edge"]

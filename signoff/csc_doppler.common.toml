@@ -87,4 +87,4 @@ reason = "the registers forward only reads of the hit image and of the four map 
 top = "csc_tb"
 files = ["build/doppler/src/tb/csc_tb_pkg.sv", "build/doppler/src/tb/csc_tb_ahb.sv", "build/doppler/src/tb/csc_tb_source.sv", "build/doppler/src/tb/csc_tb_syn.sv", "build/doppler/src/tb/csc_tb_dop.sv", "build/doppler/src/tb/csc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=parallel_lane +cases=build/doppler/src/tests/cases", "+test=seed_change +cases=build/doppler/src/tests/cases"]
+plusargs = ["+test=parallel_lane +cases=build/doppler/src/tests/cases", "+test=seed_change +cases=build/doppler/src/tests/cases", "+test=rounding_edge +cases=build/doppler/src/tests/cases"]

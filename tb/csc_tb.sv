@@ -1277,7 +1277,7 @@ module csc_tb;
   function automatic logic known_case(input string name);
     return name == "workload" || name == "errors" || name == "backpressure" || name == "peaks"
         || name == "tracks" || name == "bins" || name == "bus_wait" || name == "parallel_lane"
-        || name == "seed_change";
+        || name == "seed_change" || name == "rounding_edge";
   endfunction
 
   function automatic int watchdog_us(input string name);
