@@ -83,8 +83,8 @@ Neither draw put a mutant into bits 54:42 of the record path, so the bad cases b
      - ``csc_lane``: the parallel-track test of lane 5 inverted, and a band bit of lane 0 stuck at 1 in it
      - no search of any run gives lane 5 a valid track parallel to a candidate: parallel pairs occur only in lanes 0 and 4 of the first two frames of ``tracks``, and most runs use a bandwidth of 600, where bit 9 is set anyway
    * - 6
-     - ``csc_fir``: one bit of the older tap line stuck at 1
-     - it takes 32 units (1/128 of an output step) off the Q sum of tap 1 in slot 0; no port or register shows the filter output, and no hit bit moves in any run
+     - ``csc_fir``: Q bit 3 (bit 19) of tap 1 stuck at 1 where multiplier 0 reads it
+     - it takes 32 units (1/128 of an output step) off the Q sum of pair 1, which lowers the output only when the sum lies in the lowest 32 units of its step; no port or register shows the filter output, and no run put such an output into a bin at the edge of the threshold. Caught since by ``rounding_edge``
    * - 15
      - ``csc_clock_gate``: ``en_ramp_q`` stuck at 1 at the ramp gate
      - the ramp clock held on, the same class as the known survivor
@@ -105,7 +105,7 @@ The reasons in the table come from a later reading of the five survivors that ha
 * A frame in which the candidate slope equals the class slope of the sixth track, with a bandwidth under 512 and centres chosen so that lane 5's collisions decide the best candidate, fails with mutant 5 and with mutant 28 and passes without them (``BEST_PARAMS`` read 4019002b and ded00100 against d5a10000).
 * A second search after a new ``LFSR_SEED`` has been written fails with mutant 107 and passes without it (``BEST_PARAMS`` read 8b6b0000 against 5a3c0000).
 
-No trial case caught mutant 6. A window would need its counted Q outputs within 32 units of a truncation step while its odd bins sit just above the threshold, and none was found in 20,000 tries a bin. Mutant 101 needs a reset outside the specification. The two better tests are now bench runs (`Runs for the seed-2 survivors`_). Mutants 6 and 101 remain open for the bench.
+No trial case caught mutant 6. A window would need its counted Q outputs within 32 units of a truncation step while its odd bins sit just above the threshold, and none was found in 20,000 tries a bin. Mutant 101 needs a reset outside the specification. The two better tests are now bench runs (`Runs for the seed-2 survivors`_). A third run, which sets the threshold to the window rather than the window to the threshold, later caught mutant 6 (`Mutant 6`_). Mutant 101 remains open for the bench.
 
 Runs for the seed-2 survivors
 -----------------------------
@@ -201,6 +201,83 @@ The first lines of the failing reports::
 Both runs also passed on the release RTL in a simulator build of the released testbench, and in the mutant check's runs without a mutant on ``csc`` and ``csc_doppler``.
 
 Gate-level simulation was not run, so the new runs have not been played on a netlist. The configurations of the narrow revisions, which include the same common files, were not run. No whole ``make signoff`` was run with the new runs.
+
+Mutant 6
+--------
+
+Sign-off's mutant check of seed 2 on commit cd13706 reported::
+
+   note: survivor 6 (all): .../rtl/csc_fir.sv:148: u_sense.u_fir.g_read[0].newer[211] stuck at 1 (Yosys's $memrd_v2, pin DATA, bit 19 of 32)
+
+The stuck bit lies in the newer tap multiplexer of multiplier 0, on the read of line position 1, and not in the older tap line as the table first had it. It is Q bit 3 of the second newest sample, which multiplier 0 takes in cycle 1 as the newer tap of pair 1 (coefficient -4). Where that bit is 0 the fault adds 8 to the pair's Q sum. The coefficient is one Booth digit of -1 in row 1, and the row's bits below column 5 are deleted, so the row falls by exactly 32 units whatever the other bits are. The output keeps columns 12 to 29, so it drops by one step exactly when columns 5 to 11 of the good sum are all 0, and is unchanged otherwise. I is not touched.
+
+A constant level never shows the fault. Its exact sum is a multiple of 8,192 units, and the rounding half unit and the compensation add 3,968 units, of which the deleted bits take back at most 3,840. The low 12 bits of the sum therefore lie between 128 and 3,968 at every level. Random samples reach the lowest 32 units in about one output in 128, and the trial cases then also needed a fixed threshold to fall between the two energies of that output, which is why they missed it.
+
+The run ``rounding_edge`` turns this round. It plays one listen window of one slot with ``RX_LATENCY`` = 8, ``dwell`` = 12 and ``settle`` = 11, so each dwell counts one output, and that output sees exactly the 48 samples of its own bin. Each bin holds a constant level without noise, and its first sample, which meets the outer tap of coefficient -1, carries an offset on Q. The generator draws an I level, fixes the Q output that the bin needs, and takes the largest offset that still gives that output, which leaves the Q sum in the lowest 32 units of its step. Odd bins get the smallest positive Q whose power exceeds ``THRESHOLD * 256`` and even bins the largest negative Q whose power does not. One unit less on Q then clears every odd bin and sets every even one. Every level keeps Q bit 3 of tap 1 at 0. The generator checks the slot word (0xAAAAAAAAAAAAAAAA) and, with the stuck bit applied in the model, that every bin would change. The committed case has ``THRESHOLD`` = 5,638,761, Q levels of 12,855 to 18,880 in magnitude, I levels of up to 13,986 and offsets of -6,113 to 6,239. It reads the hit image, the track list, the best result, six words of each map bank and the interrupts.
+
+The run is a third plusarg of ``[[extra_bench]]`` in ``signoff/csc.common.toml`` and ``signoff/csc_doppler.common.toml``, because ``design.json`` and ``eco/doppler/design.json`` stay at twelve runs. The new generator code lies after the hunk of ``eco/doppler/model.patch`` and the testbench change after the last hunk of ``eco/doppler/tb.patch``, so all three patches apply without offset and are unchanged. The ten existing case files regenerate byte-identical in ``tests/cases`` and in the patched copy (compared with a patched export of commit cd13706). The model tests pass, 73 on the release and 76 on the patched copy.
+
+Four sign-off runs were made:
+
+.. code-block:: sh
+
+   signoff run signoff/csc_doppler.toml -j 4 --seed 2 --only design,bench,mutants --out build/signoff/m6
+   signoff run signoff/csc_doppler.toml -j 4 --seed 2 --only design,bench,mutants --out build/signoff/m6_after
+   signoff run signoff/csc.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/a2_csc
+   signoff run signoff/csc_doppler.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/a2_csc_doppler
+
+The first ran on commit cd13706 and the others on commit db4a9fc, each after ``make doppler-src``. Every run passed design, bench (twelve runs, search 2,066 cycles, strobe to word 5 cycles), coverage where run (100% of lines and of branches) and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 24
+
+   * - Configuration and draw
+     - Caught before
+     - Caught after
+     - Survivors before
+     - Survivors after
+   * - ``csc``, default
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 15
+     - 15
+   * - ``csc_doppler``, default
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 16
+     - 16
+   * - ``csc_doppler``, seed 2
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 6, 15, 101, 103
+     - 15, 101, 103
+
+The figures before for the default draws are those of the runs of commit 5ed01df above. In the seed-2 draw the mutant check now catches mutant 6 with ``rounding_edge`` (``mutants.csv``: ``6,all,caught,"csc_tb.test=rounding_edge,cases=cases"``). By the design's own bench alone that draw still reads 86.7% and 85%, since the bench check and a release run leave the extra bench out. The run was also played alone on the mutant build of the seed-2 run after the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Run
+     - Mutant
+     - Result
+   * - ``rounding_edge``
+     - 6
+     - BENCH FAIL, 12 mismatches (4 track entries, both words of the hit image, 6 map words)
+   * - ``rounding_edge``
+     - 150 (none)
+     - BENCH PASS
+
+Every bin of the hit image changed, as intended::
+
+   142289.170 ns mismatch: read of 0308 gave 80030f03, expected 80040f03 under ffffffff
+   143064.170 ns mismatch: read of 1000 gave 55555555, expected aaaaaaaa under ffffffff
+   143064.170 ns mismatch: read of 1004 gave 55555555, expected aaaaaaaa under ffffffff
+
+``rounding_edge`` also passed on the release RTL in the coverage and mutant checks of ``csc``, where the mutant check plays every run without a mutant. It simulates 149 us, in about 0.1 s.
+
+The seed-2 draw was not run on the ``csc`` configuration, and the narrow revisions' configurations were not run. Gate-level simulation of the new run was not run. No whole ``make signoff`` was run with it.
 
 Bad cases
 ---------
