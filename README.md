@@ -93,7 +93,7 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
-- Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and, numbered 16, on the patched copy of release 1.1. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either. A second mutant draw on the patched copy (seed 2) had left seven survivors in logic that the change does not touch. Two runs added since (`parallel_lane`, in which lane 5's parallel track decides the search, and `seed_change`, which writes `LFSR_SEED` between searches) catch three of them, so that draw now leaves four: mutant 6 (one bit of a filter tap, caught by no trial case), 15, 101 (shows only under a reset shorter than the specification allows) and 103 (`chirp_index` loaded in every cycle but the issue, which no port can show) (`runs/doppler_bench.rst`). The two runs stand as an extra bench in the configurations, which the mutant and coverage checks play and sign-off's bench check and release runs do not, since `design.json` may list twelve runs and lists twelve. The remaining survivors stay open for the bench.
+- Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and, numbered 16, on the patched copy of release 1.1. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either. A second mutant draw on the patched copy (seed 2) had left seven survivors in logic that the change does not touch. Three runs added since (`parallel_lane`, in which lane 5's parallel track decides the search, `seed_change`, which writes `LFSR_SEED` between searches, and `rounding_edge`, whose counted Q outputs lie at the bottom of their rounding step in bins on either side of the threshold) catch four of them, so that draw now leaves three: 15, 101 (shows only under a reset shorter than the specification allows) and 103 (`chirp_index` loaded in every cycle but the issue, which no port can show) (`runs/doppler_bench.rst`). The three runs stand as an extra bench in the configurations, which the mutant and coverage checks play and sign-off's bench check and release runs do not, since `design.json` may list twelve runs and lists twelve. The remaining survivors stay open for the bench.
 - The kit's extra DRC rules ran on all four final layouts with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
@@ -113,7 +113,7 @@ The RTL is frozen at commit `1a12df8`. The standard-cell area of the scan netlis
 |---|---|
 | `doc/` | specification (`plan.rst`, with the narrow revision's floorplan), ports and registers (`interface.rst`), integration notes for both revisions, design review |
 | `rtl/` | SystemVerilog, one module per file, top `csc` |
-| `tb/` | self-checking top-level testbench, fourteen runs: twelve in `design.json` and two more (`parallel_lane`, `seed_change`) as an extra bench of the configurations, since `design.json` may list twelve |
+| `tb/` | self-checking top-level testbench, fifteen runs: twelve in `design.json` and three more (`parallel_lane`, `seed_change`, `rounding_edge`) as an extra bench of the configurations, since `design.json` may list twelve |
 | `model/` | bit-exact Python reference model, its tests and the case generators |
 | `tests/unit/`, `tests/cases/`, `tests/gate/` | unit testbenches, generated test inputs and bad cases, gate-level harnesses |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
