@@ -8,25 +8,31 @@ DOPPLER_PATCHES := $(sort $(wildcard eco/doppler/*.patch))
 .PHONY: doppler-src doppler-force
 doppler-force:
 
-# the copy is redone when the content of the sources or the patches changes,
-# and its test inputs are generated again from the patched model; each make
-# sums into a file of its own, since the checks of both ECO revisions run
-# side by side and each asks for the copy
-$(DOPPLER_BUILD)/src.sum: doppler-force
-	@mkdir -p $(@D)
-	@{ find $(DOPPLER_COPIED) -type f | sort | xargs cat; cat $(DOPPLER_PATCHES); } | sha256sum > $@.$$$$; \
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "doppler: sources changed"; fi
+# $(call patched_copy,NAME,FOLDER,SOURCES,PATCHES,SUMMED): the SOURCES
+# folders copied into FOLDER/src with PATCHES applied in order, and its test
+# inputs generated again from the patched model. The copy is redone when the
+# output of the shell command SUMMED or the patches change. Each make sums
+# into a file of its own, since the checks of both ECO revisions run side by
+# side and each asks for the copy.
+define patched_copy
+$(2)/src.sum: $(1)-force
+	@mkdir -p $$(@D)
+	@{ $(5); cat $(4); } | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): sources changed"; fi
 
-$(DOPPLER_SRC)/done: $(DOPPLER_BUILD)/src.sum
-	rm -rf $(DOPPLER_SRC)
-	mkdir -p $(DOPPLER_SRC)
-	cp -r $(DOPPLER_COPIED) $(DOPPLER_SRC)/
-	for patch in $(abspath $(DOPPLER_PATCHES)); do \
-		patch -d $(DOPPLER_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+$(2)/src/done: $(2)/src.sum
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r $(3) $(2)/src/
+	for patch in $(abspath $(4)); do \
+		patch -d $(2)/src -p1 --no-backup-if-mismatch --forward < $$$$patch || exit 1; \
 	done
-	cd $(DOPPLER_SRC) && $(PYTHON) model/gen_bench_cases.py > ../cases.log
-	cd $(DOPPLER_SRC)/model && $(PYTHON) gen_ramp_vectors.py
-	touch $@
+	cd $(2)/src && $(PYTHON) model/gen_bench_cases.py > ../cases.log
+	cd $(2)/src/model && $(PYTHON) gen_ramp_vectors.py
+	touch $$@
+endef
+
+$(eval $(call patched_copy,doppler,$(DOPPLER_BUILD),$(DOPPLER_COPIED),$(DOPPLER_PATCHES),find $(DOPPLER_COPIED) -type f | sort | xargs cat))
 
 doppler-src: $(DOPPLER_SRC)/done
 
