@@ -642,6 +642,38 @@ Output stages and FIFO
 
 ``syn_word``, ``syn_valid``, ``dop_tdata`` and ``dop_tvalid`` come straight from flops. ``syn_ready`` and ``dop_tready`` drive the hold select of their stage without a register. A word or record moves in each cycle in which valid and ready are both high, and the stage reloads in that cycle. Records enter a 4-record FIFO in front of the ``dop_`` output register, and up to 5 records can wait while ``dop_tready`` is low. The word is never delayed by the Doppler side.
 
+Backlog event
+~~~~~~~~~~~~~
+
+Release 1.2 reports a full Doppler backlog in ``IRQ_STATUS`` bit 6. ``csc_dop_fifo`` drives ``backlog_full`` while its ``count`` is 4 and ``dop_tvalid`` is high, that is while five records wait. It is an AND of these two flops on the ungated core clock, without a register of its own. ``csc_ramp`` passes it on as ``dop_backlog_full``, and ``csc`` connects it to ``csc_regs``, where it is bit 6 of ``irq_events``. The path from the FIFO's flops to ``irq_status[6]`` is one core cycle, so the bit is set at each edge that ends a cycle with five records waiting, and a clear written in such a cycle loses. A record that finds the FIFO full sets bit 0 through the registered ``drop`` one cycle after it arrives, when bit 6 is already set.
+
+The count reaches 4 only while ``dop_tvalid`` is high, since the output register is loaded before the FIFO holds a second record. The AND is kept all the same, because the event is specified on both signals and an equivalence check that pairs the registers does not know the invariant.
+
+The change must fit the spare cells of ``csc_spare``, about 20 gates and 2 flops, in a change of metal and vias alone. No existing register is therefore renamed, and no other width changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Register
+     - Clock
+     - Release 1.2
+   * - ``u_regs.irq_status[6]``
+     - ``clk``
+     - new, ``(irq_status[6] & ~irq_clear[6]) | dop_backlog_full``
+   * - ``u_regs.irq_enable[6]``
+     - ``clk_regs``
+     - new, loaded from ``cap_wdata[6]`` by a write of ``IRQ_ENABLE``
+   * - ``u_regs.irq``
+     - ``clk``
+     - also set by ``irq_status[6] & irq_enable[6]``
+   * - ``u_regs.xrdata[6]``
+     - ``clk_regs``
+     - also returns bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - ``u_regs.xrdata[1:0]``
+     - ``clk_regs``
+     - ``ID_VALUE`` 0x4353_4302 in place of 0x4353_4301
+
 Clocking
 ~~~~~~~~
 
@@ -794,7 +826,7 @@ Register access and events
 
 A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Each write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
 
-Each ``IRQ_STATUS`` bit is set by a one-cycle pulse from its unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse, one cycle after it. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
+``IRQ_STATUS`` bits 0 to 5 are set by a one-cycle pulse from their unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. Bit 6 of release 1.2 follows the Doppler backlog level (Backlog event). ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse, one cycle after it. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
 
 Clocks
 ------
