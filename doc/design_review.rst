@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Rows 27 to 31 come from the review of the Doppler record change of release 1.1, given the requirements, the plan and the change, before the patch was written. Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Rows 27 to 31 come from the review of the Doppler record change of release 1.1, given the requirements, the plan and the change, before the patch was written. Rows 32 to 41 come from the review of the spare cells and the metal-only change of release 1.2 (revisions ``csc_spare`` and ``csc_metal``), given the requirements, the plan and the change, worked on the netlist, layout, chains and parasitics of the released ``csc_doppler``. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,53 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - minor
      - The model, its generated test inputs and the bench are patched with the RTL in ``eco/doppler``, and the bench checks the new fields on every record.
      - sign-off ``bench``, ``coverage`` and ``mutants`` on the patched copy; bench bad cases of the change
+   * - 32
+     - A new register that takes the clock of the registers beside it can land on the wrong clock, because flops of three clock roots lie mixed round the interrupt registers. ``irq_status[2]`` and ``irq_enable[2]`` stand 17 um apart, and the nearest leaf to the group belongs to the register clock, which passes an edge only on a bus access or a counted event. With five records waiting, ``dop_tready`` low and the bus idle, ``IRQ_STATUS`` bit 6 on that leaf stays 0 until the next record is dropped (27 cycles or more later), or forever if the backlog drains first. On the gate of ``coef_table[1]``, the next nearest, writes to ``IRQ_ENABLE`` bit 6 are lost.
+     - serious
+     - A register taken from the spares gets the clock root of its bit in the patched netlist: ``irq_status[6]`` an ungated trunk leaf, as bits 5:0 have, and ``irq_enable[6]`` a leaf of the register clock with a multiplexer that holds it outside writes of ``IRQ_ENABLE``. The plan states the rule.
+     - sign-off ``equiv`` (clock of each register) on ``csc_metal``; bench case with a full backlog under ``dop_tready`` low and no bus access
+   * - 33
+     - Written as ``count == 4 && dop_tvalid``, the backlog event synthesizes a four-input AND. A metal fix on ``count[2]`` alone or on a two-input gate differs from it only in states that never occur (a count of 5 to 7, or 4 without ``dop_tvalid``), but a comparison register by register from matching start states fails or stays undecided there.
+     - medium
+     - The RTL and the model write the event as the FIFO's ``full`` and ``dop_tvalid``. From reset a count of 4 always has a record in the output register, so the event is exactly five records waiting.
+     - sign-off ``equiv`` on ``csc_metal``; model test of the invariant; functional-mode proof against ``csc_spare``
+   * - 34
+     - Read bit 6 has the least setup slack of the read data, 0.624 ns at the slow corner. A spare NAND2 in place of its last inverter with 141 um of wire each way to its cluster gives -0.051 ns, and at 200 um -0.318 ns. A pitch of 200 um allows both.
+     - minor
+     - The new read term enters through a branch of the read multiplexer with slack (``_38508_`` input D, 3.03 ns), not at the flop's input. The run record of the metal ECO gives the slack of every spliced endpoint.
+     - sign-off ``slack`` on ``csc_metal``; metal ECO run record (worst paths)
+   * - 35
+     - The chains hold 960, 960, 960, 959, 959, 960, 960 and 960 elements, and every interrupt register lies on chain 2. Both new flops stitched beside their own bits give 962 against 959.
+     - minor
+     - One new flop goes into chain 3 and one into chain 4, which pass within about 100 um of the group, so every chain holds 960.
+     - own scan check and scan shift simulation on ``csc_metal``
+   * - 36
+     - The nearest net of a kind may already drive 8 loads, the kit's fanout limit. Every leaf scan-enable net within 200 um of the register file does (1,211 of 1,227), and so do 214 of the 1,465 register clock nets.
+     - minor
+     - A register taken from the spares joins the nearest net of its kind with fewer than 8 loads (here ``scan_en_3_0``, reset net ``net12250`` and clock leaves 14, 52 or 54).
+     - sign-off ``electrical``; own floorplan check, scan enable rule
+   * - 37
+     - The obvious cut and tap points run on Metal4 and Metal5. The net into the ``irq`` flop's D pin (``_26840_``) has 127.7 of its 133 um on Metal4, and the register clock leaf nearest the group has all of its wire on Metal4 and Metal5. An ECO that destroys and reroutes each touched net rewrites those layers, and sign-off's layer comparison counts a Via3 as a Metal4 shape.
+     - minor
+     - The metal ECO keeps every wire and via of Metal4 and above. It cuts and joins on Metal3 or below, puts the ``irq`` term in at ``_26839_`` (Metal2 and Metal3, one cell more) and clocks ``irq_enable[6]`` from leaf 54 (Metal1 to Metal3).
+     - sign-off ``frozen`` (layers) on ``csc_metal``
+   * - 38
+     - The router's antenna repair adds diodes. The base route needed four, and in the release 1.1 ECO a diode of the router moved start cells by 1.92 um. In a metal-only ECO any added cell fails the frozen base layers.
+     - minor
+     - The metal ECO inserts no diode. A gate-only Metal2 piece over the kit's ratio (from 181 um at a ``buf_1`` input to 242 um at an inverter) gets a Metal3 jumper or a spare buffer.
+     - sign-off ``frozen`` (base layers) and ``antenna`` on ``csc_metal``
+   * - 39
+     - The own gating check traces each flop's clock to a gate or a clock port, and a spare flop's clock ends at a tie cell, so the check fails whatever the gated share. The own floorplan check compares every placed scan flop with the chain list and fails on the spare flops too.
+     - minor
+     - Both checks count the spare flops, named by their prefix, apart: as ungated flops in the gated share and as spares outside the chains, each with a bad case in which a spare with a clock or a chain connection is a fault.
+     - own gating and floorplan checks on ``csc_spare``
+   * - 40
+     - Bit 6 is set in every cycle of a full backlog, so a clear during a ``dop_tready`` stall has no effect and ``irq`` stays high through the stall. A handler that clears the bit and returns is entered again at once.
+     - minor
+     - The interface gives the outcome: a clear written while five records wait has no effect. Software masks ``IRQ_ENABLE`` bit 6 until the backlog drains.
+     - bench case with a clear during a held backlog and one after the first record leaves
+   * - 41
+     - The tie levels are chosen at the slow corner, but standby power is judged at the typical corner, where the NAND2 leaks least with A at 1 and B at 0 (43 pW) rather than both at 0.
+     - minor
+     - None. The spares' leakage at the typical corner is about 0.4 uW for the whole block under either choice, far inside the standby margin (13.9% against 15%), while the slow corner sets the thermal budget.
+     - own standby check on ``csc_spare``

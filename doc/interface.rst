@@ -636,7 +636,7 @@ Synthesizer and Doppler ports
 Registers and commands
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* **IRQ_STATUS clear against a new event on the same bit.** The event wins and the bit stays set. A bit whose write has a 0 in its position is left alone. For bit 6 the event is the full backlog itself, so a clear written in a cycle in which five records wait has no effect.
+* **IRQ_STATUS clear against a new event on the same bit.** The event wins and the bit stays set. A bit whose write has a 0 in its position is left alone. For bit 6 the event is the full backlog itself, so a clear written in a cycle in which five records wait has no effect. Software that takes the interrupt masks ``IRQ_ENABLE`` bit 6 until the backlog drains, or ``irq`` stays high through the stall.
 * **Counter read against an increment.** A read of ``COUNTS`` or ``FRAME_COUNT`` in the cycle of an increment returns the value before it.
 * **COMMAND.swap during a frame.** The swap stays pending (``STATUS`` swap pending) and takes effect at the next frame start.
 * **COMMAND.map_clear during a frame or gap.** The bit is taken only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. A clear taken while hits are queued waits for the hit in the vote stage.

@@ -1499,7 +1499,9 @@ Each cluster's cells take the free runs of filler sites nearest its point, the w
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix connects spare inputs and outputs in metal and takes the tie connections off the used pins. A spare flop taken into use gets its clock from the nearest leaf net of the clock tree whose registers have the same kind of enable, the ungated core clock for a register that loads in every cycle and the leaf of the same clock gate for a register that loads with existing ones. One more sink on a leaf adds its pin and wire to that leaf's load. The release 1.1 ECO joined 65 registers to leaf nets within a reach of 40 um and kept the skew target. A flop farther from a leaf of its kind takes a spare ``sg13g2_buf_8`` as its own branch, which added 0.17 to 0.19 ns in the release 1.1 trials and must be checked against the skew target. Its reset pin joins the reset net of the registers beside it.
+A fix connects spare inputs and outputs in metal and takes the tie connections off the used pins. It keeps every wire and via of Metal4 and above and cuts and joins existing nets on Metal3 or below, so the upper layers stay as taped out. The router inserts no antenna diode, since a diode is a new cell. A gate-only piece of new Metal2 longer than the kit's ratio allows (181 um at a ``buf_1`` input, 226 um at a flop's data input, 242 um at an inverter or NAND input) gets a Metal3 jumper or a spare buffer. A new term enters the logic where its path has slack, not necessarily at the register's input.
+
+A spare flop taken into use gets its clock from a leaf net of the clock root that its register has in the patched netlist, the ungated core clock for a register that loads in every cycle and the leaf of the same clock gate for a register that loads with existing ones. Distance alone does not choose, because leaves of three roots lie mixed round the register file. The leaf must have fewer than 8 sinks, the kit's fanout limit, and so must the scan enable and reset nets that the flop joins. One more sink on a leaf adds its pin and wire to that leaf's load. The release 1.1 ECO joined 65 registers to leaf nets within a reach of 40 um and kept the skew target. A flop farther from a leaf of its kind takes a spare ``sg13g2_buf_8`` as its own branch, which added 0.17 to 0.19 ns in the release 1.1 trials and must be checked against the skew target. Its reset pin joins the reset net of the registers beside it.
 
 A flop taken into use joins a scan chain in metal: the chain is cut between two flops near it, the first one's output drives its scan data input, its output drives the second one's scan data input, and its scan enable joins the scan enable net of its neighbours. The new flops go to the shortest chains, so the block keeps eight chains that differ by at most one flop. Unused spare flops stay out of the chains.
 
