@@ -2,6 +2,9 @@ import re
 from pathlib import Path
 
 
+SPARE_PREFIX = "spare_"
+
+
 class ParseError(Exception):
     pass
 
@@ -80,6 +83,8 @@ def read_liberty(path):
                 cell["kind"] = "buffer"
             elif function in (f"!{inputs[0]}", f"{inputs[0]}'", f"!({inputs[0]})"):
                 cell["kind"] = "inverter"
+        if not inputs and len(outputs) == 1 and outputs[0].get("function") in ("0", "1"):
+            cell["tie"] = int(outputs[0]["function"])
     return cells
 
 
@@ -209,6 +214,22 @@ class Netlist:
             net = self.net(driver[0], pin)
         return None, inversions
 
+    def tied_low(self, net):
+        driver = self.driver.get(net)
+        return driver is not None and driver[0] != "PORT" and self.cells[self.instances[driver[0]][0]].get("tie") == 0
+
+    # inputs that no tie-low cell holds, and outputs that something reads
+    def live_pins(self, name):
+        cell, connections = self.instances[name]
+        live = []
+        for pin, entry in self.cells[cell]["pins"].items():
+            nets = connections.get(pin, [])
+            if entry.get("direction") == "input" and not (len(nets) == 1 and self.tied_low(nets[0])):
+                live.append(pin)
+            elif entry.get("direction") == "output" and any(self.loads.get(net) for net in nets):
+                live.append(pin)
+        return live
+
     # the clock port or clock gate behind a register's clock pin
     def clock_root(self, name):
         pin = self.cells[self.instances[name][0]]["clock"]
@@ -225,6 +246,30 @@ class Netlist:
                 return None
             root = self.clock_root(root[0])
         return root[1] if root is not None and root[0] == "PORT" else None
+
+
+# Flops named as spares, split into those held unused (every input on a
+# tie-low net, the output read by nothing) and those with live pins. A spare
+# with every pin live has been taken into use and counts as an ordinary flop.
+def spare_flops(netlist):
+    unused = []
+    partly = {}
+    in_use = []
+    for name in netlist.instances:
+        if not name.startswith(SPARE_PREFIX) or netlist.kind(name) != "flop":
+            continue
+        live = netlist.live_pins(name)
+        if not live:
+            unused.append(name)
+        elif len(live) < len(netlist.cells[netlist.instances[name][0]]["pins"]):
+            partly[name] = live
+        else:
+            in_use.append(name)
+    return unused, partly, in_use
+
+
+def describe_partly(partly):
+    return ", ".join(f"{name} ({' '.join(pins)} live)" for name, pins in list(partly.items())[:3])
 
 
 # the netlist with its cells, or None once the reason is printed
