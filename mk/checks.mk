@@ -165,13 +165,25 @@ check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/sta
 
 # flops behind clock gates
 
-check-gating: $(STAGE_CHECKS)/netlist.v
-	$(PYTHON) -B scripts/check_gating.py --netlist $< --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+GATING_CHECK = $(PYTHON) -B scripts/check_gating.py --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+SPARE_CASES = $(PYTHON) -B tests/cases/spare_flops.py
 
-check-gating-bad: | $(CHECK_BUILD)
-	! $(PYTHON) -B scripts/check_gating.py --netlist tests/cases/gating_ungated.v \
-		--min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %) > $(CHECK_BUILD)/gating_bad.log
+check-gating: $(STAGE_CHECKS)/netlist.v
+	$(GATING_CHECK) --netlist $<
+
+# Tied spare flops must pass as ungated flops. A spare on a clock leaf and a
+# register whose clock pin is tied must fail.
+check-gating-bad: $(STAGE_CHECKS)/netlist.v
+	! $(GATING_CHECK) --netlist tests/cases/gating_ungated.v > $(CHECK_BUILD)/gating_bad.log
 	grep "^FAIL gated flops" $(CHECK_BUILD)/gating_bad.log
+	$(SPARE_CASES) --netlist $< $(STAGE_CHECKS)/spare_tied.v
+	$(GATING_CHECK) --netlist $(STAGE_CHECKS)/spare_tied.v
+	$(SPARE_CASES) --fault clock --netlist $< $(STAGE_CHECKS)/spare_clock.v
+	! $(GATING_CHECK) --netlist $(STAGE_CHECKS)/spare_clock.v > $(STAGE_CHECKS)/gating_spare_clock.log
+	grep "^FAIL spare flops" $(STAGE_CHECKS)/gating_spare_clock.log
+	$(SPARE_CASES) --fault tied-clock --netlist $< $(STAGE_CHECKS)/register_tied_clock.v
+	! $(GATING_CHECK) --netlist $(STAGE_CHECKS)/register_tied_clock.v > $(STAGE_CHECKS)/gating_tied_clock.log
+	grep "^FAIL clock paths: .* (tied by " $(STAGE_CHECKS)/gating_tied_clock.log
 
 # insertion delay and skew of the core clock at the slow corner, on the
 # parasitics that sign-off extracted from the same layout
