@@ -11,6 +11,8 @@ CHECK_DEF ?= $(FLOW_BUILD)/$(word 2,$(stage_$(CHECK_STAGE)))
 CHECK_NETLIST ?= $(FLOW_BUILD)/$(word 3,$(stage_$(CHECK_STAGE)))
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 STAGE_CHECKS = $(CHECK_BUILD)/$(CHECK_STAGE)
+# copies of a stage's netlist or DEF with tied spare flops, or with a spare misused
+SPARE_CASES = $(PYTHON) -B tests/cases/spare_flops.py
 
 # limits of the specification
 GATED_FLOPS_MIN_PERCENT := 90
@@ -61,11 +63,12 @@ $(CHECK_BUILD)/%/scan/scan: tests/gate/csc_scan_tb.sv $(GATE_MODELS) $(CHECK_BUI
 	nice $(GATE_SIM) --top-module csc_scan_tb -Mdir $(@D) -o scan $^ > $(@D).build.log 2>&1 \
 		|| { tail -20 $(@D).build.log; exit 1; }
 
+SCAN_TRACE = $(PYTHON) -B scripts/check_scan.py $(TYPICAL_LIBS:%=--liberty %)
+
 # $(call scan_shift,CHAIN_LIST,OUT): the chains traced against their list, then shifted
 define scan_shift
 	rm -f $(2).args; \
-		$(PYTHON) -B scripts/check_scan.py --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) \
-		--plusargs $(2).args $(TYPICAL_LIBS:%=--liberty %) > $(2).log; \
+		$(SCAN_TRACE) --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) --plusargs $(2).args > $(2).log; \
 		status=$$?; cat $(2).log; \
 		$(STAGE_CHECKS)/scan/scan $$(cat $(2).args) $(GATE_RUN_ARGS) > $(2).run.log 2>&1; \
 		grep -v "^- " $(2).run.log; \
@@ -75,12 +78,23 @@ endef
 check-scan: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
 	$(call scan_shift,$(CHECK_CHAINS),$(STAGE_CHECKS)/scan_chains)
 
-# a chain list one flop short must fail in the list and in the shift
+# A chain list one flop short must fail in the list and in the shift. Tied
+# spare flops must trace, and a spare cut into a chain must fail.
 check-scan-bad: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
 	sed -f tests/cases/scan_short_chain.sed $(CHECK_CHAINS) > $(STAGE_CHECKS)/scan_short_chain.txt
 	! { $(call scan_shift,$(STAGE_CHECKS)/scan_short_chain.txt,$(STAGE_CHECKS)/scan_short_chain); }
 	grep -q "^FAIL chain 3" $(STAGE_CHECKS)/scan_short_chain.log
 	grep -q "^SCAN FAIL" $(STAGE_CHECKS)/scan_short_chain.run.log
+	$(SPARE_CASES) --netlist $< $(STAGE_CHECKS)/spare_tied.v
+	$(SCAN_TRACE) --netlist $(STAGE_CHECKS)/spare_tied.v --chains $(CHECK_CHAINS) \
+		--plusargs $(STAGE_CHECKS)/scan_spare_tied.args > $(STAGE_CHECKS)/scan_spare_tied.log \
+		|| { cat $(STAGE_CHECKS)/scan_spare_tied.log; exit 1; }
+	tail -2 $(STAGE_CHECKS)/scan_spare_tied.log
+	$(SPARE_CASES) --fault chain --netlist $< $(STAGE_CHECKS)/spare_chain.v
+	! $(SCAN_TRACE) --netlist $(STAGE_CHECKS)/spare_chain.v --chains $(CHECK_CHAINS) \
+		--plusargs $(STAGE_CHECKS)/scan_spare_chain.args > $(STAGE_CHECKS)/scan_spare_chain.log
+	grep "^FAIL spare flops" $(STAGE_CHECKS)/scan_spare_chain.log
+	grep -q "^FAIL chain" $(STAGE_CHECKS)/scan_spare_chain.log
 
 # four-state run with no unknown control output after reset
 
@@ -166,8 +180,6 @@ check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/sta
 # flops behind clock gates
 
 GATING_CHECK = $(PYTHON) -B scripts/check_gating.py --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
-SPARE_CASES = $(PYTHON) -B tests/cases/spare_flops.py
-
 check-gating: $(STAGE_CHECKS)/netlist.v
 	$(GATING_CHECK) --netlist $<
 

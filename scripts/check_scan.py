@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import ParseError, load
+from netlist import ParseError, describe_partly, load, spare_flops
 
 
 def read_chains(path):
@@ -75,9 +75,11 @@ def main():
         failed += 1
 
     lengths = []
+    chained = set()
     for chain in range(count):
         members = listed.get(chain, [])
         elements, problems = trace(netlist, chain)
+        chained.update(elements)
         flops = [name for name in elements if netlist.kind(name) == "flop"]
         length = sum(1 for _, kind in members if kind != "lockup")
         lengths.append(length)
@@ -115,6 +117,24 @@ def main():
     balanced = lengths and max(lengths) - min(lengths) <= 1
     failed += not balanced
     print(f"{'PASS' if balanced else 'FAIL'} balance: chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+
+    # every other flop is an unused spare, with scan enable and scan data tied
+    spares, partly, in_use = spare_flops(netlist)
+    names = {name for members in listed.values() for name, _ in members}
+    in_chain = [name for name in spares if name in chained or name in names]
+    problems = []
+    if partly:
+        problems.append(f"{len(partly)} partly live: {describe_partly(partly)}")
+    if in_chain:
+        problems.append(f"{len(in_chain)} in a chain: {', '.join(in_chain[:3])}")
+    failed += bool(problems)
+    print(f"{'FAIL' if problems else 'PASS'} spare flops: {len(spares)} unused outside the chains, every input tied low"
+          + (f", {len(in_use)} in use" if in_use else "") + (f"; {'; '.join(problems)}" if problems else ""))
+    loose = [name for name in netlist.instances
+             if netlist.kind(name) == "flop" and name not in chained and name not in spares and name not in partly]
+    failed += bool(loose)
+    print(f"{'FAIL' if loose else 'PASS'} unchained flops: {len(loose)} besides the spares"
+          + (f": {', '.join(loose[:5])}" if loose else ""))
 
     Path(args.plusargs).write_text(" ".join(f"+length{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
     return 1 if failed else 0
