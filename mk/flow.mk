@@ -138,9 +138,17 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	$(FLOORPLAN_CHECK) --def $< --floorplan-def $(FLOW_BUILD)/2_floorplan.def
 
-# a placed design with one bank turned must fail on orientation
+# A placed design with one bank turned must fail on orientation. Tied spare
+# flops must pass the chain rule, and a spare cut into a chain must fail it.
 check-floorplan-bad: $(FLOW_BUILD)/3_place.def
 	mkdir -p $(FLOW_BUILD)/cases
 	sed -f tests/cases/rotated_macro.sed $< > $(FLOW_BUILD)/cases/rotated_macro.def
 	! $(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/cases/rotated_macro.def > $(FLOW_BUILD)/cases/rotated_macro.log
 	grep "FAIL orientation" $(FLOW_BUILD)/cases/rotated_macro.log
+	$(SPARE_CASES) --def $< $(FLOW_BUILD)/cases/spare_tied.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/cases/spare_tied.def > $(FLOW_BUILD)/cases/spare_tied.log; \
+		grep "^floorplan check" $(FLOW_BUILD)/cases/spare_tied.log
+	grep "^PASS scan chains: .*, 6 unused spare flops" $(FLOW_BUILD)/cases/spare_tied.log
+	$(SPARE_CASES) --fault chain --def $< $(FLOW_BUILD)/cases/spare_chain.def
+	! $(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/cases/spare_chain.def > $(FLOW_BUILD)/cases/spare_chain.log
+	grep "^FAIL scan chains: .* partly live" $(FLOW_BUILD)/cases/spare_chain.log

@@ -25,6 +25,8 @@ SIDES = [
     ("north", "Metal4", ("ahb_", "irq", "clk", "rst_n", "hclk", "hresetn")),
 ]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SPARE_PREFIX = "spare_"
+TIE_LOW = "sg13g2_tielo"
 
 # The outline is sized on the scanned netlist as read. The floorplan step
 # sizes cells up after that, and placement adds repair buffers, so both
@@ -444,10 +446,60 @@ def check_layers(checks, layout, config):
                   f"supply layers {sorted(layout['supply_layers'])}")
 
 
+def connectivity(layout, masters):
+    components = layout["components"]
+    driver = {}
+    loads = {}
+    for net, terminals in layout["nets"].items():
+        for inst, pin in terminals:
+            if inst == "PIN":
+                direction = layout["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+            elif inst in components:
+                direction = masters[components[inst]["master"]]["pins"].get(pin)
+                if direction == "OUTPUT":
+                    driver[net] = (inst, pin)
+                else:
+                    loads.setdefault(net, []).append((inst, pin))
+    net_of = {terminal: net for net, terminals in layout["nets"].items() for terminal in terminals}
+    return driver, loads, net_of
+
+
+# Scan flops named as spares: unused with every input on a tie-low net and
+# the output unread, partly live, or in use with every pin live.
+def spare_flops(layout, masters, driver, loads, net_of):
+    components = layout["components"]
+    unused = []
+    partly = {}
+    for name, component in components.items():
+        if not name.startswith(SPARE_PREFIX) or not component["master"].startswith("sg13g2_sdf"):
+            continue
+        pins = {pin: direction for pin, direction in masters[component["master"]]["pins"].items()
+                if direction in ("INPUT", "OUTPUT")}
+        live = []
+        for pin, direction in pins.items():
+            net = net_of.get((name, pin))
+            source = driver.get(net)
+            if direction == "INPUT" and not (source and source[0] != "PIN" and components[source[0]]["master"] == TIE_LOW):
+                live.append(pin)
+            elif direction == "OUTPUT" and loads.get(net):
+                live.append(pin)
+        if not live:
+            unused.append(name)
+        elif len(live) < len(pins):
+            partly[name] = live
+    return unused, partly
+
+
 def check_scan(checks, layout, masters, config, chain_file):
     components = layout["components"]
+    driver, loads, net_of = connectivity(layout, masters)
+    spares, partly = spare_flops(layout, masters, driver, loads, net_of)
     plain = [name for name, c in components.items() if c["master"].startswith("sg13g2_df")]
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")} - set(spares)
 
     chains = {}
     for line in Path(chain_file).read_text().splitlines():
@@ -468,6 +520,9 @@ def check_scan(checks, layout, masters, config, chain_file):
         problems.append(f"lengths {min(lengths)} to {max(lengths)}")
     if set(listed) != scan_flops or len(listed) != len(set(listed)):
         problems.append(f"{len(scan_flops)} scan flops placed, {len(listed)} listed")
+    if partly:
+        problems.append(f"{len(partly)} spare flops partly live: "
+                        + ", ".join(f"{name} ({' '.join(pins)})" for name, pins in list(partly.items())[:3]))
     for index, members in chains.items():
         clocks = [clock for _, clock, kind in members if kind != "lockup"]
         changes = sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
@@ -477,27 +532,10 @@ def check_scan(checks, layout, masters, config, chain_file):
         if members and members[-1][2] == "sync1":
             problems.append(f"chain {index} ends on a synchronizer's first stage")
     checks.report("scan chains", not problems,
-                  f"{count} chains of {min(lengths)} to {max(lengths)} flops" + (f"; {'; '.join(problems)}" if problems else ""))
+                  f"{count} chains of {min(lengths)} to {max(lengths)} flops, {len(spares)} unused spare flops "
+                  f"outside them" + (f"; {'; '.join(problems)}" if problems else ""))
 
     # the placed netlist holds each chain in the listed order
-    driver = {}
-    loads = {}
-    for net, terminals in layout["nets"].items():
-        for inst, pin in terminals:
-            if inst == "PIN":
-                direction = layout["pins"].get(pin, {}).get("direction")
-                if direction == "INPUT":
-                    driver[net] = ("PIN", pin)
-                else:
-                    loads.setdefault(net, []).append(("PIN", pin))
-            elif inst in components:
-                direction = masters[components[inst]["master"]]["pins"].get(pin)
-                if direction == "OUTPUT":
-                    driver[net] = (inst, pin)
-                else:
-                    loads.setdefault(net, []).append((inst, pin))
-    net_of = {terminal: net for net, terminals in layout["nets"].items() for terminal in terminals}
-
     def upstream(inst, pin):
         # through buffers and inverter pairs that repair may have put on the path
         net = net_of.get((inst, pin))
