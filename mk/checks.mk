@@ -211,7 +211,7 @@ define clock_tree
 		PARASITICS=$(or $(3),$(CHECK_PARASITICS))/$(CLOCK_CORNER).spef \
 		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
 		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
-		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest" $(2); \
+		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest\|^spares" $(2); \
 		[ $$status -eq 0 ] && [ $$(grep -c "^PASS" $(2)) -eq 2 ]
 endef
 
@@ -219,14 +219,21 @@ check-clock: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
 
-# one register four delay cells late must fail on skew, and a layout without
-# its parasitics must fail to run
+# One register four delay cells late must fail on skew, and a layout without
+# its parasitics must fail to run. Tied spare flops must pass, listed and left
+# out. A spare on a clock leaf and a register with its clock tied must fail.
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
 	grep -q "^FAIL skew" $(STAGE_CHECKS)/clock_bad.log
 	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_no_parasitics.log,$(STAGE_CHECKS)/no_parasitics); }
 	grep -q "^FAIL inputs: no parasitics" $(STAGE_CHECKS)/clock_no_parasitics.log
+	$(call clock_tree,tests/cases/clock_spares.tcl,$(STAGE_CHECKS)/clock_spares.log)
+	grep -q "^spares 6 " $(STAGE_CHECKS)/clock_spares.log
+	! { $(call clock_tree,tests/cases/clock_spare_on_leaf.tcl,$(STAGE_CHECKS)/clock_spare_on_leaf.log); }
+	grep -q "^FAIL spare flops" $(STAGE_CHECKS)/clock_spare_on_leaf.log
+	! { $(call clock_tree,tests/cases/clock_tied_register.tcl,$(STAGE_CHECKS)/clock_tied_register.log); }
+	grep -q "^FAIL clock pins" $(STAGE_CHECKS)/clock_tied_register.log
 
 # utilization at the floorplan, and as placed and finished
 

@@ -48,6 +48,57 @@ if { [llength $sinks] == 0 } {
   puts "FAIL inputs: no register of $::env(CLOCK_NAME)"
   exit 1
 }
+# Registers that no clock reaches must be unused spares: named spare_, every
+# input held by a tie-low cell and the output unread. They are listed and
+# left out of insertion delay and skew. A spare with only some pins live is
+# half taken into use and fails.
+proc tied_low { net } {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set port [$driver liberty_port]
+    if { $port ne "NULL" && [get_property $port function] eq "0" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc live_pins { instance } {
+  set live {}
+  foreach pin [get_pins -of_objects $instance] {
+    set net [get_nets -quiet -of_objects $pin]
+    set direction [get_property $pin direction]
+    if { $direction eq "input" && ($net eq "" || ![tied_low $net]) } {
+      lappend live [get_property $pin lib_pin_name]
+    } elseif { $direction eq "output" && $net ne ""
+               && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
+      lappend live [get_property $pin lib_pin_name]
+    }
+  }
+  return $live
+}
+
+set spares {}
+set partly {}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set instance [get_property $pin instance]
+  set name [get_full_name $instance]
+  set clocked [expr { [llength [get_property $pin clocks]] > 0 }]
+  if { [string match spare_* $name] } {
+    set live [live_pins $instance]
+    if { [llength $live] == 0 } {
+      lappend spares $name
+      continue
+    }
+    if { [llength $live] < [llength [get_pins -of_objects $instance]] } {
+      lappend partly "$name ([join $live])"
+    }
+  }
+  if { !$clocked } {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
 set macro_names {}
 foreach instance [[ord::get_db_block] getInsts] {
   if { [[$instance getMaster] isBlock] } {
@@ -81,8 +132,20 @@ puts "parasitics $spef"
 puts "sinks [expr { [llength $sinks] - $macros }] register and $macros macro clock pins of $::env(CLOCK_NAME)"
 puts [format "earliest %.3f ns (early) at %s" {*}$earliest]
 puts [format "latest %.3f ns (late) at %s" {*}$latest]
+puts "spares [llength $spares] unused spare flops, clock pin tied low and no arrival, left out"
+foreach name $spares {
+  puts "spare $name"
+}
 
 set failed 0
+if { [llength $partly] > 0 } {
+  puts "FAIL spare flops: [llength $partly] partly live, [join [lrange $partly 0 2] {, }]"
+  incr failed
+}
+if { [llength $unclocked] > 0 } {
+  puts "FAIL clock pins: [llength $unclocked] registers reached by no clock, [join [lrange $unclocked 0 4] {, }]"
+  incr failed
+}
 # A built tree leaves the port with its root buffers alone.
 if { $root_pins > $::env(MAX_ROOT_PINS) + 1 } {
   puts "FAIL clock tree: the $::env(CLOCK_NAME) port drives [expr { $root_pins - 1 }] pins, so no tree is built"
