@@ -180,6 +180,7 @@ check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/sta
 # flops behind clock gates
 
 GATING_CHECK = $(PYTHON) -B scripts/check_gating.py --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+
 check-gating: $(STAGE_CHECKS)/netlist.v
 	$(GATING_CHECK) --netlist $<
 

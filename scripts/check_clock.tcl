@@ -48,6 +48,7 @@ if { [llength $sinks] == 0 } {
   puts "FAIL inputs: no register of $::env(CLOCK_NAME)"
   exit 1
 }
+
 # Registers that no clock reaches must be unused spares: named spare_, every
 # input held by a tie-low cell and the output unread. They are listed and
 # left out of insertion delay and skew. A spare with only some pins live is
