@@ -11,6 +11,8 @@ CHECK_DEF ?= $(FLOW_BUILD)/$(word 2,$(stage_$(CHECK_STAGE)))
 CHECK_NETLIST ?= $(FLOW_BUILD)/$(word 3,$(stage_$(CHECK_STAGE)))
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 STAGE_CHECKS = $(CHECK_BUILD)/$(CHECK_STAGE)
+# copies of a stage's netlist or DEF with tied spare flops, or with a spare misused
+SPARE_CASES = $(PYTHON) -B tests/cases/spare_flops.py
 
 # limits of the specification
 GATED_FLOPS_MIN_PERCENT := 90
@@ -61,11 +63,12 @@ $(CHECK_BUILD)/%/scan/scan: tests/gate/csc_scan_tb.sv $(GATE_MODELS) $(CHECK_BUI
 	nice $(GATE_SIM) --top-module csc_scan_tb -Mdir $(@D) -o scan $^ > $(@D).build.log 2>&1 \
 		|| { tail -20 $(@D).build.log; exit 1; }
 
+SCAN_TRACE = $(PYTHON) -B scripts/check_scan.py $(TYPICAL_LIBS:%=--liberty %)
+
 # $(call scan_shift,CHAIN_LIST,OUT): the chains traced against their list, then shifted
 define scan_shift
 	rm -f $(2).args; \
-		$(PYTHON) -B scripts/check_scan.py --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) \
-		--plusargs $(2).args $(TYPICAL_LIBS:%=--liberty %) > $(2).log; \
+		$(SCAN_TRACE) --netlist $(STAGE_CHECKS)/netlist.v --chains $(1) --plusargs $(2).args > $(2).log; \
 		status=$$?; cat $(2).log; \
 		$(STAGE_CHECKS)/scan/scan $$(cat $(2).args) $(GATE_RUN_ARGS) > $(2).run.log 2>&1; \
 		grep -v "^- " $(2).run.log; \
@@ -75,12 +78,23 @@ endef
 check-scan: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
 	$(call scan_shift,$(CHECK_CHAINS),$(STAGE_CHECKS)/scan_chains)
 
-# a chain list one flop short must fail in the list and in the shift
+# A chain list one flop short must fail in the list and in the shift. Tied
+# spare flops must trace, and a spare cut into a chain must fail.
 check-scan-bad: $(STAGE_CHECKS)/netlist.v $(STAGE_CHECKS)/scan/scan
 	sed -f tests/cases/scan_short_chain.sed $(CHECK_CHAINS) > $(STAGE_CHECKS)/scan_short_chain.txt
 	! { $(call scan_shift,$(STAGE_CHECKS)/scan_short_chain.txt,$(STAGE_CHECKS)/scan_short_chain); }
 	grep -q "^FAIL chain 3" $(STAGE_CHECKS)/scan_short_chain.log
 	grep -q "^SCAN FAIL" $(STAGE_CHECKS)/scan_short_chain.run.log
+	$(SPARE_CASES) --netlist $< $(STAGE_CHECKS)/spare_tied.v
+	$(SCAN_TRACE) --netlist $(STAGE_CHECKS)/spare_tied.v --chains $(CHECK_CHAINS) \
+		--plusargs $(STAGE_CHECKS)/scan_spare_tied.args > $(STAGE_CHECKS)/scan_spare_tied.log \
+		|| { cat $(STAGE_CHECKS)/scan_spare_tied.log; exit 1; }
+	tail -2 $(STAGE_CHECKS)/scan_spare_tied.log
+	$(SPARE_CASES) --fault chain --netlist $< $(STAGE_CHECKS)/spare_chain.v
+	! $(SCAN_TRACE) --netlist $(STAGE_CHECKS)/spare_chain.v --chains $(CHECK_CHAINS) \
+		--plusargs $(STAGE_CHECKS)/scan_spare_chain.args > $(STAGE_CHECKS)/scan_spare_chain.log
+	grep "^FAIL spare flops" $(STAGE_CHECKS)/scan_spare_chain.log
+	grep -q "^FAIL chain" $(STAGE_CHECKS)/scan_spare_chain.log
 
 # four-state run with no unknown control output after reset
 
@@ -165,13 +179,24 @@ check-standby-bad: $(STAGE_CHECKS)/power/workload.json $(STAGE_CHECKS)/power/sta
 
 # flops behind clock gates
 
-check-gating: $(STAGE_CHECKS)/netlist.v
-	$(PYTHON) -B scripts/check_gating.py --netlist $< --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
+GATING_CHECK = $(PYTHON) -B scripts/check_gating.py --min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %)
 
-check-gating-bad: | $(CHECK_BUILD)
-	! $(PYTHON) -B scripts/check_gating.py --netlist tests/cases/gating_ungated.v \
-		--min-percent $(GATED_FLOPS_MIN_PERCENT) $(TYPICAL_LIBS:%=--liberty %) > $(CHECK_BUILD)/gating_bad.log
+check-gating: $(STAGE_CHECKS)/netlist.v
+	$(GATING_CHECK) --netlist $<
+
+# Tied spare flops must pass as ungated flops. A spare on a clock leaf and a
+# register whose clock pin is tied must fail.
+check-gating-bad: $(STAGE_CHECKS)/netlist.v
+	! $(GATING_CHECK) --netlist tests/cases/gating_ungated.v > $(CHECK_BUILD)/gating_bad.log
 	grep "^FAIL gated flops" $(CHECK_BUILD)/gating_bad.log
+	$(SPARE_CASES) --netlist $< $(STAGE_CHECKS)/spare_tied.v
+	$(GATING_CHECK) --netlist $(STAGE_CHECKS)/spare_tied.v
+	$(SPARE_CASES) --fault clock --netlist $< $(STAGE_CHECKS)/spare_clock.v
+	! $(GATING_CHECK) --netlist $(STAGE_CHECKS)/spare_clock.v > $(STAGE_CHECKS)/gating_spare_clock.log
+	grep "^FAIL spare flops" $(STAGE_CHECKS)/gating_spare_clock.log
+	$(SPARE_CASES) --fault tied-clock --netlist $< $(STAGE_CHECKS)/register_tied_clock.v
+	! $(GATING_CHECK) --netlist $(STAGE_CHECKS)/register_tied_clock.v > $(STAGE_CHECKS)/gating_tied_clock.log
+	grep "^FAIL clock paths: .* (tied by " $(STAGE_CHECKS)/gating_tied_clock.log
 
 # insertion delay and skew of the core clock at the slow corner, on the
 # parasitics that sign-off extracted from the same layout
@@ -187,7 +212,7 @@ define clock_tree
 		PARASITICS=$(or $(3),$(CHECK_PARASITICS))/$(CLOCK_CORNER).spef \
 		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
 		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
-		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest" $(2); \
+		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest\|^spares" $(2); \
 		[ $$status -eq 0 ] && [ $$(grep -c "^PASS" $(2)) -eq 2 ]
 endef
 
@@ -195,14 +220,21 @@ check-clock: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
 
-# one register four delay cells late must fail on skew, and a layout without
-# its parasitics must fail to run
+# One register four delay cells late must fail on skew, and a layout without
+# its parasitics must fail to run. Tied spare flops must pass, listed and left
+# out. A spare on a clock leaf and a register with its clock tied must fail.
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
 	grep -q "^FAIL skew" $(STAGE_CHECKS)/clock_bad.log
 	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_no_parasitics.log,$(STAGE_CHECKS)/no_parasitics); }
 	grep -q "^FAIL inputs: no parasitics" $(STAGE_CHECKS)/clock_no_parasitics.log
+	$(call clock_tree,tests/cases/clock_spares.tcl,$(STAGE_CHECKS)/clock_spares.log)
+	grep -q "^spares 6 " $(STAGE_CHECKS)/clock_spares.log
+	! { $(call clock_tree,tests/cases/clock_spare_on_leaf.tcl,$(STAGE_CHECKS)/clock_spare_on_leaf.log); }
+	grep -q "^FAIL spare flops" $(STAGE_CHECKS)/clock_spare_on_leaf.log
+	! { $(call clock_tree,tests/cases/clock_tied_register.tcl,$(STAGE_CHECKS)/clock_tied_register.log); }
+	grep -q "^FAIL clock pins" $(STAGE_CHECKS)/clock_tied_register.log
 
 # utilization at the floorplan, and as placed and finished
 
