@@ -1,0 +1,1 @@
+s/(result.rdata \& IRQ_BACKLOG_FULL) == 0/(result.rdata \& IRQ_BACKLOG_FULL) != 0/
