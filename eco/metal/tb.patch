@@ -223,7 +223,7 @@
 +    write_ok(IRQ_ENABLE, IRQ_BACKLOG_FULL);
 +    check_irq(1'b1, "with the backlog bit enabled again");
 +
-+    // the five records leave in order, and the bit stays until cleared
++    // the five records leave, and the bit stays until cleared
 +    u_dop.set_ready(0);
 +    repeat (30) @(posedge clk);
 +    if (u_dop.records - records_base != BACKLOG || dop_tvalid !== 1'b0) begin
