@@ -39,8 +39,9 @@ define prove_netlists
 		[ $$status -eq $(if $(7),1,0) ] || { echo "equivalence: exit $(if $(7),1,0) expected"; exit 1; }
 endef
 
-# $(call count_unpaired,WORK,NEW): every register of the golden has its partner,
-# and the netlist has exactly NEW registers of its own
+# $(call count_unpaired,WORK,NEW[,GOLDEN]): every register of the golden but
+# GOLDEN (unused spares that the change takes) has its partner, and the
+# netlist has exactly NEW registers of its own
 define count_unpaired
-	$(PYTHON) -B tools/eqcheck/unpaired.py $(1)/report.json --new $(2) --clock-gates $(ECO_CLOCK_GATES)
+	$(PYTHON) -B tools/eqcheck/unpaired.py $(1)/report.json --new $(2) --golden $(or $(3),0) --clock-gates $(ECO_CLOCK_GATES)
 endef
