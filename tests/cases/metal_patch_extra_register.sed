@@ -1,0 +1,2 @@
+$a\
+move _39308_/B1 eco_metal_backlog_n
