@@ -1,5 +1,6 @@
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] hold.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -173,66 +174,36 @@ set blocked [dict create]
 set pin_blocked [dict create]
 set use_bin [expr { 5 * $dbu }]
 set track_use [dict create]
-set iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set shape_count 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  $iterator begin $wire
-  while { [$iterator next $shape] } {
-    if { [$shape isVia] } {
-      set via [$shape getTechVia]
-      if { $via eq "NULL" } {
-        set via [$shape getVia]
-      }
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if { $layer eq "Metal3" } {
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      if { [dict exists $near_bins "[expr { $x0 / $near_bin }] [expr { $y0 / $near_bin }]"] } {
-        for { set bx [expr { $x0 / $use_bin }] } { $bx <= [$shape xMax] / $use_bin } { incr bx } {
-          for { set by [expr { $y0 / $use_bin }] } { $by <= [$shape yMax] / $use_bin } { incr by } {
-            dict incr track_use "$bx $by"
-          }
-        }
-      }
+  foreach box [net_boxes $net] {
+    lassign $box layer x0 y0 x1 y1
+    if { $layer ni {Metal1 Metal2 Metal3} || ![dict exists $near_bins "[expr { $x0 / $near_bin }] [expr { $y0 / $near_bin }]"] } {
       continue
     }
-    if { $layer eq "Metal2" && [dict exists $near_bins "[expr { [$shape xMin] / $near_bin }] [expr { [$shape yMin] / $near_bin }]"] } {
-      for { set bx [expr { [$shape xMin] / $use_bin }] } { $bx <= [$shape xMax] / $use_bin } { incr bx } {
-        for { set by [expr { [$shape yMin] / $use_bin }] } { $by <= [$shape yMax] / $use_bin } { incr by } {
+    incr shape_count
+    if { $layer ne "Metal1" } {
+      for { set bx [expr { $x0 / $use_bin }] } { $bx <= $x1 / $use_bin } { incr bx } {
+        for { set by [expr { $y0 / $use_bin }] } { $by <= $y1 / $use_bin } { incr by } {
           dict incr track_use "$bx $by"
         }
       }
     }
-    if { $layer ni {Metal1 Metal2} } {
+    if { $layer eq "Metal3" } {
       continue
     }
-    set x0 [expr { [$shape xMin] - $margin }]
-    set x1 [expr { [$shape xMax] + $margin }]
-    set y0 [expr { [$shape yMin] - $margin }]
-    set y1 [expr { [$shape yMax] + $margin }]
-    if { ![dict exists $near_bins "[expr { $x0 / $near_bin }] [expr { $y0 / $near_bin }]"] } {
-      continue
-    }
-    incr shape_count
-    set first [expr { max(0, ($y0 - $row_base) / $row_height) }]
-    set last [expr { ($y1 - 1 - $row_base) / $row_height }]
+    set first [expr { max(0, ($y0 - $margin - $row_base) / $row_height) }]
+    set last [expr { ($y1 + $margin - 1 - $row_base) / $row_height }]
     for { set row $first } { $row <= $last } { incr row } {
       set row_y [expr { $row_base + $row * $row_height }]
       if { $layer eq "Metal1" } {
-        dict lappend blocked $row_y [list $x0 $x1]
+        dict lappend blocked $row_y [list [expr { $x0 - $margin }] [expr { $x1 + $margin }]]
+      } else {
+        dict lappend pin_blocked $row_y [list $x0 $x1]
       }
-      dict lappend pin_blocked $row_y [list [$shape xMin] [$shape xMax]]
     }
   }
 }
@@ -273,7 +244,7 @@ foreach run $runs {
     }
   }
 }
-puts "spare: $shape_count wire shapes and vias on Metal1 and Metal2 near the points leave [llength $clean_runs] runs clear of Metal1"
+puts "spare: $shape_count wire and via shapes on Metal1 to Metal3 near the points leave [llength $clean_runs] runs clear of Metal1"
 set runs $clean_runs
 
 # Placement: a cluster takes one clean run within 120 um of its point that
@@ -325,42 +296,31 @@ foreach entry $mix {
   }
   dict set pin_spans [lindex $entry 0] $spans
 }
-# a Via1 landing on Metal2 and its spacing to the wires on either side
-set access_width [expr { int(0.66 * $dbu) }]
-
-# a pin keeps access when a stretch of Metal2 over it, or reaching half a
-# landing beyond it, is free
+# The router chooses its way into a pin without regard to held wires, and
+# a held Metal2 wire anywhere over the pin left it no way in. So no Metal2
+# shape may lie over a signal pin or within a spacing of it.
+set access_margin [expr { int(0.21 * $dbu) }]
 proc pin_free { row_y a b } {
   if { ![dict exists $::pin_blocked $row_y] } {
     return 1
   }
   set spans [dict get $::pin_blocked $row_y]
-  set last [lsearch -bisect -integer -index 0 $spans $b]
-  set covered {}
-  for { set index $last } { $index >= 0 } { incr index -1 } {
+  for { set index [lsearch -bisect -integer -index 0 $spans $b] } { $index >= 0 } { incr index -1 } {
     lassign [lindex $spans $index] s0 s1
     if { $s0 < $a - 20 * $::dbu } {
       break
     }
     if { $s1 > $a && $s0 < $b } {
-      lappend covered [list $s0 $s1]
+      return 0
     }
   }
-  set position $a
-  foreach span [lsort -integer -index 0 $covered] {
-    lassign $span s0 s1
-    if { $s0 - $position >= $::access_width } {
-      return 1
-    }
-    set position [expr { max($position, $s1) }]
-  }
-  return [expr { $b - $position >= $::access_width }]
+  return 1
 }
 proc pins_free { cells x row_y } {
   foreach entry $cells {
     set master_name [lindex $entry 0]
     foreach span [dict get $::pin_spans $master_name] {
-      if { ![pin_free $row_y [expr { $x + [lindex $span 0] - $::access_width / 2 }] [expr { $x + [lindex $span 1] + $::access_width / 2 }]] } {
+      if { ![pin_free $row_y [expr { $x + [lindex $span 0] - $::access_margin }] [expr { $x + [lindex $span 1] + $::access_margin }]] } {
         return 0
       }
     }
@@ -555,85 +515,35 @@ global_connect
 check_placement
 puts "spare: $given_way fillers gave way"
 
-# Routes: only the tie nets are new, and every other wire stays as it is.
-# The detailed router moves neighbours to reach new pins, and with 325 new
-# nets over the whole block those moves spread until routing diverged. So
-# every other signal wire is held: near the clusters its shapes become
-# routing obstructions, the wire is detached from its net and the net is
-# marked special, which both routers leave alone. After routing the wires
-# go back to their nets and the obstructions are removed.
-set hold_margin [expr { 30 * $dbu }]
-set hold_bin [expr { 10 * $dbu }]
-set hold_bins [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  for { set bx [expr { ([$box xMin] - $hold_margin) / $hold_bin }] } { $bx <= ([$box xMax] + $hold_margin) / $hold_bin } { incr bx } {
-    for { set by [expr { ([$box yMin] - $hold_margin) / $hold_bin }] } { $by <= ([$box yMax] + $hold_margin) / $hold_bin } { incr by } {
-      dict set hold_bins "$bx $by" 1
+# Routes: only the tie nets are new, and every other wire is held
+# (eco/hold.tcl). A tie net that ends on a held wire is routed again in a
+# second round, alone.
+proc tie_nets { } {
+  set names {}
+  foreach net [$::block getNets] {
+    if { [string match spare_* [$net getName]] } {
+      lappend names [$net getName]
     }
   }
+  return $names
 }
-proc near_clusters { x0 y0 x1 y1 } {
-  for { set bx [expr { $x0 / $::hold_bin }] } { $bx <= $x1 / $::hold_bin } { incr bx } {
-    for { set by [expr { $y0 / $::hold_bin }] } { $by <= $y1 / $::hold_bin } { incr by } {
-      if { [dict exists $::hold_bins "$bx $by"] } {
-        return 1
-      }
-    }
+set routed [tie_nets]
+for { set round 1 } { 1 } { incr round } {
+  lassign [hold_wiring $routed -1] held_count obstruction_count
+  puts "spare: round $round routes [llength $routed] nets, $held_count held, $obstruction_count obstructions"
+  route_held Metal5 $::env(ECO_OUT)/spare_route_drc_$round.rpt
+  release_wiring
+  set shorts [held_shorts [tie_nets]]
+  puts "spare: round $round leaves [llength $shorts] tie net shapes on other nets"
+  if { [llength $shorts] == 0 } {
+    break
   }
-  return 0
-}
-set obstructions {}
-set held {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [string match spare_* [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
+  if { $round == 2 } {
+    utl::error ECO 22 "tie nets still cross other wires: [lrange $shorts 0 9]"
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    $iterator begin $wire
-    while { [$iterator next $shape] } {
-      if { ![near_clusters [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-        continue
-      }
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
-        }
-        set boxes [$via getBoxes]
-        set via_x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-        set via_y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-        set dx [expr { [$shape xMin] - $via_x0 }]
-        set dy [expr { [$shape yMin] - $via_y0 }]
-        foreach box $boxes {
-          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr { [$box xMin] + $dx }] [expr { [$box yMin] + $dy }] [expr { [$box xMax] + $dx }] [expr { [$box yMax] + $dy }]]
-        }
-      } else {
-        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-    $wire detach
-  }
-  $net setSpecial
-  lappend held [list $net $wire]
-}
-puts "spare: [llength $held] nets held, [llength $obstructions] obstructions near the clusters"
-
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
-detailed_route -output_drc $::env(ECO_OUT)/spare_route_drc.rpt -verbose 1
-
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-foreach entry $held {
-  lassign $entry net wire
-  $net clearSpecial
-  if { $wire ne "NULL" } {
-    $wire attach $net
+  set routed [lsort -unique [lmap short $shorts { lindex $short 0 }]]
+  foreach name $routed {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
 }
 check_antennas -report_file $::env(ECO_OUT)/spare_antennas.log

@@ -4,15 +4,19 @@ RELEASE_OUT = $(BUILD)/release
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler
+REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal
 REVISION_CONFIG_csc := signoff/csc.toml
 REVISION_CONFIG_csc_narrow := signoff/csc_narrow.toml
 REVISION_CONFIG_csc_doppler := signoff/csc_doppler.toml
 REVISION_CONFIG_csc_narrow_doppler := signoff/csc_narrow_doppler.toml
+REVISION_CONFIG_csc_spare := signoff/csc_spare.toml
+REVISION_CONFIG_csc_metal := signoff/csc_metal.toml
 REVISION_VARS_csc :=
 REVISION_VARS_csc_narrow = -D base=$(BUILD)/$(DESIGN) -D layout=$(BUILD)/$(NARROW)
 REVISION_VARS_csc_doppler = -D release=$(BUILD)/csc -D layout=$(BUILD)/csc_doppler
 REVISION_VARS_csc_narrow_doppler = -D release=$(BUILD)/csc_narrow -D layout=$(BUILD)/csc_narrow_doppler
+REVISION_VARS_csc_spare = -D release=$(BUILD)/csc_doppler -D layout=$(BUILD)/csc_spare
+REVISION_VARS_csc_metal = -D start=$(BUILD)/csc_spare -D layout=$(BUILD)/csc_metal
 # the ECO revisions of release 1.1
 DOPPLER_RELEASE_REVISIONS := csc_doppler csc_narrow_doppler
 
@@ -22,7 +26,8 @@ CLOCK_CHECKS := check-clock check-clock-bad
 EARLY_OWN_CHECKS = $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS))
 
 .PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-checks-csc_doppler \
-	signoff-checks-csc_narrow_doppler signoff-clock release release-doppler
+	signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal signoff-clock release \
+	release-doppler release-metal
 
 # $(call timed,NAME,COMMAND,GO_ON): records the step's time and result; a
 # build step stops the run on a failure, a check goes on with GO_ON set
@@ -43,17 +48,23 @@ signoff:
 	$(call timed,layout csc_narrow,$(MAKE) --no-print-directory narrow-layout)
 	$(call timed,layout csc_doppler,$(MAKE) --no-print-directory csc-doppler-layout)
 	$(call timed,layout csc_narrow_doppler,$(MAKE) --no-print-directory csc_narrow-doppler-layout)
+	$(call timed,layout csc_spare,$(MAKE) --no-print-directory csc-spare-layout)
+	$(call timed,layout csc_metal,$(MAKE) --no-print-directory csc-metal-layout)
 	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_doppler/final.def \
-		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_narrow_doppler/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml,go on)
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_narrow_doppler/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_spare/final.def \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_metal/final.def,go on)
 	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow \
-		signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler
+		signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
 	$(call timed,hand-off csc,$(MAKE) --no-print-directory handoff-csc,go on)
 	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
 	$(call timed,hand-off csc_doppler,$(MAKE) --no-print-directory handoff-csc_doppler,go on)
 	$(call timed,hand-off csc_narrow_doppler,$(MAKE) --no-print-directory handoff-csc_narrow_doppler,go on)
+	$(call timed,hand-off csc_spare,$(MAKE) --no-print-directory handoff-csc_spare,go on)
+	$(call timed,hand-off csc_metal,$(MAKE) --no-print-directory handoff-csc_metal,go on)
 	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
@@ -72,6 +83,10 @@ signoff-runs:
 	$(call timed,sign-off csc_narrow_doppler,signoff run $(REVISION_CONFIG_csc_narrow_doppler) \
 		$(REVISION_VARS_csc_narrow_doppler) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_narrow_doppler \
 		&& $(call signed_off,$(SIGNOFF_OUT)/csc_narrow_doppler),go on)
+	$(call timed,sign-off csc_spare,signoff run $(REVISION_CONFIG_csc_spare) $(REVISION_VARS_csc_spare) \
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_spare && $(call signed_off,$(SIGNOFF_OUT)/csc_spare),go on)
+	$(call timed,sign-off csc_metal,signoff run $(REVISION_CONFIG_csc_metal) $(REVISION_VARS_csc_metal) \
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_metal && $(call signed_off,$(SIGNOFF_OUT)/csc_metal),go on)
 
 signoff-checks-csc:
 	$(call timed,own checks csc,$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
@@ -85,6 +100,17 @@ signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler: signoff-checks-%: 
 	$(call timed,own checks $*,$(MAKE) --no-print-directory $(patsubst %_doppler,%,$*)-doppler-own-checks \
 		OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
+signoff-checks-csc_spare: signoff-checks-csc_doppler
+	$(call timed,own checks csc_spare,$(MAKE) --no-print-directory csc-spare-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
+# the proofs of the metal change: the patched netlist against the patched
+# synthesis, and every register that the change does not name against
+# csc_spare
+signoff-checks-csc_metal: signoff-checks-csc_spare
+	$(call timed,equivalence csc_metal,$(MAKE) --no-print-directory metal-equivalence metal-equivalence-bad \
+		METAL_START_NETLIST=$(BUILD)/csc_spare/final.v METAL_CHANGED_NETLIST=$(BUILD)/csc_metal/final.v,go on)
+	$(call timed,own checks csc_metal,$(MAKE) --no-print-directory csc-metal-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
 signoff-clock:
 	@failed=""; \
 	for check in $(CLOCK_CHECKS); do \
@@ -96,6 +122,10 @@ signoff-clock:
 		$(csc_DOPPLER_CHECKS) $$check || failed="$$failed $$check/csc_doppler"; \
 		echo "== $$check csc_narrow_doppler"; \
 		$(csc_narrow_DOPPLER_CHECKS) $$check || failed="$$failed $$check/csc_narrow_doppler"; \
+		echo "== $$check csc_spare"; \
+		$(SPARE_CHECKS) $$check || failed="$$failed $$check/csc_spare"; \
+		echo "== $$check csc_metal"; \
+		$(METAL_CHECKS) $$check || failed="$$failed $$check/csc_metal"; \
 	done; \
 	[ -z "$$failed" ] || { echo "clock checks failed:$$failed"; exit 1; }
 
@@ -111,3 +141,12 @@ release-doppler:
 		first=$$?; \
 		signoff run $(REVISION_CONFIG_csc_narrow_doppler) $(REVISION_VARS_csc_narrow_doppler) --release \
 		--out $(RELEASE_OUT)/csc_narrow_doppler; second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
+
+# the release bars on the revisions of release 1.2 and on the narrow ECO
+# revision, which ships as it stands, one run at a time
+release-metal:
+	signoff run $(REVISION_CONFIG_csc_spare) $(REVISION_VARS_csc_spare) --release --out $(RELEASE_OUT)/csc_spare; first=$$?; \
+		signoff run $(REVISION_CONFIG_csc_metal) $(REVISION_VARS_csc_metal) --release --out $(RELEASE_OUT)/csc_metal; \
+		second=$$?; \
+		signoff run $(REVISION_CONFIG_csc_narrow_doppler) $(REVISION_VARS_csc_narrow_doppler) --release \
+		--out $(RELEASE_OUT)/csc_narrow_doppler_1.2; [ $$first -eq 0 ] && [ $$second -eq 0 ]

@@ -11,7 +11,7 @@ csc-spare-layout: $(SPARE)/final.gds
 # the released routed database, the script and its settings decide the result
 $(SPARE)/spare.sum: flow-force $(SPARE_FROM)/final.gds
 	@mkdir -p $(@D)
-	@{ cat $(SPARE_FROM)/6_final.odb $(SPARE_FROM)/6_final.sdc eco/spare.tcl mk/spare.mk flow/fastroute.tcl tools/tools.mk; \
+	@{ cat $(SPARE_FROM)/6_final.odb $(SPARE_FROM)/6_final.sdc eco/spare.tcl eco/hold.tcl mk/spare.mk flow/fastroute.tcl tools/tools.mk; \
 		echo '$(DOPPLER_ECO_ENV) $(FLOW_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "csc_spare: inputs changed"; fi
 
@@ -37,3 +37,32 @@ csc-spare-picture: $(SPARE)/final.gds
 	$(PYTHON) -B eco/eco_map.py --def $(SPARE)/final.def --start $(SPARE_FROM)/final.def \
 		--lef $(DOPPLER_LEFS) --out $(SPARE)/eco_map.ppm
 	convert $(SPARE)/eco_map.ppm -colors 32 PNG8:runs/csc_spare.png
+
+# $(call base_eco_checks,NAME,LAYOUT,RTL,NETLIST,SOURCES): the own checks of a
+# revision made from csc_doppler's layout, on the patched copy that gives its
+# function and on the floorplan and placement of release 1.0
+define base_eco_checks
+$(MAKE) --no-print-directory FLOW_BUILD=$(2) CHECK_BUILD=$(BUILD)/checks_$(1) \
+	CHECK_PARASITICS=$(BUILD)/signoff/$(1)/parasitics EAST_PINS=signoff/csc_east_pins.txt \
+	RTL_FILES="$(3)" XPROP_NETLIST=$(4) BENCH_DIR=$(5)/tb BENCH_FILES="$(patsubst tb/%,$(5)/tb/%,$(BENCH_FILES))" \
+	BENCH_PLUSARGS=+cases=$(5)/tests/cases \
+	UTIL_STAGES="--stage floorplan $(BUILD)/csc/2_floorplan.def --stage placed $(BUILD)/csc/3_place.def --stage final $(2)/final.def"
+endef
+
+# $(call run_checks,NAME,COMMAND): each own check and bad case, every one run
+define run_checks
+@failed=""; \
+for check in $(OWN_CHECKS) $(DOPPLER_CHECK_BAD_CASES); do \
+	echo "== $$check $(1)"; \
+	$(2) $$check || failed="$$failed $$check"; \
+done; \
+[ -z "$$failed" ] || { echo "$(1) own checks failed:$$failed"; exit 1; }
+endef
+
+SPARE_CHECKS = $(call base_eco_checks,csc_spare,$(SPARE),$(DOPPLER_RTL),$(DOPPLER_NETLIST),$(DOPPLER_SRC))
+
+.PHONY: csc-spare-own-checks
+# the layout is built first (make csc-spare-layout)
+csc-spare-own-checks:
+	@test -f $(SPARE)/final.gds || { echo "csc_spare: no layout, run make csc-spare-layout"; exit 1; }
+	$(call run_checks,csc_spare,$(SPARE_CHECKS))

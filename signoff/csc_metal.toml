@@ -3,6 +3,7 @@ design = "eco/metal/design.json"
 patience = 4
 
 [vars]
+start = "build/csc_spare"
 layout = "build/csc_metal"
 
 [files]
@@ -22,4 +23,35 @@ from_ns = "active_start_ns"
 top = "csc_tb"
 files = ["build/metal/src/tb/csc_tb_pkg.sv", "build/metal/src/tb/csc_tb_ahb.sv", "build/metal/src/tb/csc_tb_source.sv", "build/metal/src/tb/csc_tb_syn.sv", "build/metal/src/tb/csc_tb_dop.sv", "build/metal/src/tb/csc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=seed_change +cases=build/metal/src/tests/cases"]
+plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=seed_change +cases=build/metal/src/tests/cases", "+test=rounding_edge +cases=build/metal/src/tests/cases"]
+
+[decks]
+extra_rules = false
+
+# Targets of the metal ECO, from eco/metal/netlist_patch.txt: 11 gates and 2
+# flops, all taken from spares, so no cell is added, moved, resized or
+# removed. The patch makes 13 new nets (11 of its own and the outputs of the
+# two registers) and changes the pins of 24 existing ones, and the spares
+# that it takes leave loads on at most 10 tie nets of their clusters. With
+# every other wire held, the router moves no neighbour, so the bound on
+# rerouted nets is those 47 and a fifth more for nets that a second routing
+# round must move off a new wire.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 56
