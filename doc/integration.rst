@@ -233,12 +233,34 @@ The revisions ``csc_doppler`` and ``csc_narrow_doppler`` are the routed layouts 
    * - hand-off views
      - A folder of its own, with the files listed below under the revision's name.
 
-Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign-off check but the ECO's own bound on the nets that it routes again, so it is not released, and a top level that needs the narrow outline stays on ``csc_narrow`` of release 1.0, whose record has bits 54:42 tied low. A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
+Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign-off check but the ECO's own bound on the nets that it routes again, so it is not in release 1.1 (it ships in release 1.2, below), and a top level that needs the narrow outline stays on ``csc_narrow`` of release 1.0, whose record has bits 54:42 tied low. A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
+
+Release 1.2 revisions
+---------------------
+
+Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports, pins and timing views are those of ``csc_doppler``. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``csc_metal`` against ``csc_spare``
+   * - registers
+     - ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as the Interface document gives them for release 1.2. ``irq`` also follows bit 6.
+   * - die, core, pins, supply pins, cells
+     - Unchanged, with the east pin record of ``csc_doppler``.
+   * - clocks, resets, port budgets, modes
+     - Unchanged. The two new registers, taken from spare flops, sit on existing leaves of the clock tree and join chains 3 and 4, so each of the eight chains holds 960 elements.
+   * - layers
+     - Only the layers named in the run record of the metal ECO change.
+
+``csc_narrow_doppler`` is handed over in release 1.2 as it stands. It is not signed off, on the ECO's own bound on rerouted nets alone (510 against 350), and it meets every target of the specification. A top level that takes it gets the Doppler record of release 1.1 on the narrow outline. The narrow outline has no spare cells.
 
 Hand-off views
 --------------
 
-Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler`` or ``csc_narrow_doppler``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
+Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare`` or ``csc_metal``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
 
 .. list-table::
    :header-rows: 1

@@ -304,7 +304,7 @@ Interrupt
 
 Bit 6 is set at each ``clk`` edge that ends a cycle in which five records wait, so it stays set while the backlog is full and a clear written meanwhile has no effect. The FIFO's count and ``dop_tvalid`` are the only inputs of the event, and a drop (bit 0) can follow only once bit 6 is set. In releases 1.0 and 1.1 bit 6 reads as 0 and ignores writes.
 
-The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` 2 ``clk`` cycles plus 3 to 4 ``hclk`` cycles after it occurs, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act.
+The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` at the third or fourth ``hclk`` edge after the 2 ``clk`` cycles that follow it, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act.
 
 AHB-Lite slave
 --------------

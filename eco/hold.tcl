@@ -55,6 +55,7 @@ proc hold_wiring { routed margin } {
     $net setSpecial
     lappend ::held [list $net $wire]
   }
+
   return [list [llength $::held] [llength $::hold_obstructions]]
 }
 
@@ -171,4 +172,30 @@ proc shape_boxes { shape } {
   set dy [expr { [$shape yMin] - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] }]
   return [lmap box $boxes { list [[$box getTechLayer] getName] [expr { [$box xMin] + $dx }] [expr { [$box yMin] + $dy }] \
     [expr { [$box xMax] + $dx }] [expr { [$box yMax] + $dy }] }]
+}
+
+# Routes the nets with every other wire held, and those of them that end on
+# a held wire once more, alone. tag names the ECO in the log; the router's
+# reports are PREFIX_ROUND.rpt.
+proc route_rounds { tag routed margin top_layer prefix } {
+  set block [ord::get_db_block]
+  set all $routed
+  for { set round 1 } { 1 } { incr round } {
+    lassign [hold_wiring $routed $margin] held_count obstruction_count
+    puts "$tag: round $round routes [llength $routed] nets, $held_count held, $obstruction_count obstructions"
+    route_held $top_layer ${prefix}_$round.rpt
+    release_wiring
+    set shorts [held_shorts $all]
+    puts "$tag: round $round leaves [llength $shorts] shapes on other nets"
+    if { [llength $shorts] == 0 } {
+      return
+    }
+    if { $round == 2 } {
+      utl::error ECO 22 "routes still cross other wires: [lrange $shorts 0 9]"
+    }
+    set routed [lsort -unique [lmap short $shorts { lindex $short 0 }]]
+    foreach name $routed {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+  }
 }

@@ -67,8 +67,20 @@ proc iterm_named { reference } {
   }
   return $iterm
 }
+# spares and their tie nets are don't-touch, which also bars a change of
+# their connections, so the mark is lifted for the edit and set again after
+set held_marks {}
+proc lift_mark { object } {
+  if { $object ne "NULL" && [$object isDoNotTouch] } {
+    $object setDoNotTouch 0
+    lappend ::held_marks $object
+  }
+}
 proc reconnect { iterm net } {
   set old [$iterm getNet]
+  lift_mark [$iterm getInst]
+  lift_mark $old
+  lift_mark $net
   if { $old ne "NULL" } {
     touch $old
     $iterm disconnect
@@ -266,10 +278,7 @@ close $record
 
 # Routes stay on Metal3 and below, so Metal4 and every layer above it keep
 # the shapes of the start layout.
-lassign [hold_wiring $routed [expr { 30 * $dbu }]] held_count obstruction_count
-puts "metal: $held_count nets held, $obstruction_count obstructions near the routed nets"
-route_held $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc.rpt
-release_wiring
+route_rounds metal $routed [expr { 40 * $dbu }] $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
 check_antennas -report_file $::env(ECO_OUT)/metal_antennas.log
 
 # no cell may have moved, changed or gone
@@ -284,5 +293,8 @@ foreach inst [$block getInsts] {
 }
 if { [llength [$block getInsts]] != [dict size $start_insts] } {
   utl::error ECO 38 "cells were removed"
+}
+foreach object $held_marks {
+  $object setDoNotTouch 1
 }
 write_db $::env(ECO_OUT)/5_route.odb

@@ -298,7 +298,7 @@ foreach entry $mix {
 }
 # The router chooses its way into a pin without regard to held wires, and
 # a held Metal2 wire anywhere over the pin left it no way in. So no Metal2
-# shape may lie over a signal pin or within a spacing of it.
+# shape may lie over a signal pin or within a spacing (0.21 um) of it.
 set access_margin [expr { int(0.21 * $dbu) }]
 proc pin_free { row_y a b } {
   if { ![dict exists $::pin_blocked $row_y] } {
@@ -516,34 +516,95 @@ check_placement
 puts "spare: $given_way fillers gave way"
 
 # Routes: only the tie nets are new, and every other wire is held
-# (eco/hold.tcl). A tie net that ends on a held wire is routed again in a
-# second round, alone.
-proc tie_nets { } {
-  set names {}
-  foreach net [$::block getNets] {
-    if { [string match spare_* [$net getName]] } {
-      lappend names [$net getName]
+# (eco/hold.tcl) within 60 um of them, wider than the tie nets' routes reach.
+set tie_nets {}
+foreach net [$block getNets] {
+  if { [string match spare_* [$net getName]] } {
+    lappend tie_nets [$net getName]
+  }
+}
+set hold_reach [expr { 60 * $dbu }]
+lassign [hold_wiring $tie_nets $hold_reach] held_count obstruction_count
+puts "spare: round 1 routes [llength $tie_nets] tie nets, $held_count nets held, $obstruction_count obstructions"
+route_held Metal5 $::env(ECO_OUT)/spare_route_drc_1.rpt
+release_wiring
+set shorts [held_shorts $tie_nets]
+puts "spare: round 1 leaves [llength $shorts] tie net shapes on other nets"
+
+# A tie net that ends on a held wire could not reach one of its pins past
+# the held wires, and routing it again from the same place ended the same
+# way. Its cells therefore move, each to the nearest other place that meets
+# the placement rules, and their tie nets are routed again.
+if { [llength $shorts] > 0 } {
+  set failed_nets [lsort -unique [lmap short $shorts { lindex $short 0 }]]
+  set moved [dict create]
+  foreach name $failed_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set moved [[$iterm getInst] getName] [$iterm getInst]
     }
   }
-  return $names
-}
-set routed [tie_nets]
-for { set round 1 } { 1 } { incr round } {
-  lassign [hold_wiring $routed -1] held_count obstruction_count
-  puts "spare: round $round routes [llength $routed] nets, $held_count held, $obstruction_count obstructions"
-  route_held Metal5 $::env(ECO_OUT)/spare_route_drc_$round.rpt
-  release_wiring
-  set shorts [held_shorts [tie_nets]]
-  puts "spare: round $round leaves [llength $shorts] tie net shapes on other nets"
-  if { [llength $shorts] == 0 } {
-    break
+  set rerouted [dict create]
+  dict for { name inst } $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [string match spare_* [$net getName]] } {
+        dict set rerouted [$net getName] 1
+      }
+    }
+    lassign [$inst getLocation] old_x old_y
+    set cells [list [list [[$inst getMaster] getName] $name {}]]
+    set best [nearest_run $cells $old_x $old_y $reach_limit]
+    if { $best eq "" } {
+      set best [nearest_run $cells $old_x $old_y [expr { 3 * $reach_limit }]]
+    }
+    if { $best eq "" } {
+      utl::error ECO 23 "no other place for $name"
+    }
+    lassign $best index distance x
+    lassign [lindex $runs $index] y x1 x2
+    set width [[$inst getMaster] getWidth]
+    set remaining {}
+    if { $x - $x1 > 0 } {
+      lappend remaining [list $y $x1 $x]
+    }
+    if { $x2 - $x - $width > 0 } {
+      lappend remaining [list $y [expr { $x + $width }] $x2]
+    }
+    set runs [lreplace $runs $index $index {*}$remaining]
+    $inst setDoNotTouch 0
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    foreach filler [$block getInsts] {
+      if { [[$filler getMaster] getName] ni $filler_masters } {
+        continue
+      }
+      lassign [$filler getLocation] fx fy
+      if { $fy == $y && $fx + [[$filler getMaster] getWidth] > $x && $fx < $x + $width } {
+        odb::dbInst_destroy $filler
+      }
+    }
+    puts [format "spare: %s moves %.1f um" $name [microns $distance]]
   }
-  if { $round == 2 } {
-    utl::error ECO 22 "tie nets still cross other wires: [lrange $shorts 0 9]"
-  }
-  set routed [lsort -unique [lmap short $shorts { lindex $short 0 }]]
+  filler_placement -prefix SPARE_REFILL_ {sg13g2_fill_[12]}
+  global_connect
+  set routed [dict keys $rerouted]
   foreach name $routed {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch 1
+  }
+  lassign [hold_wiring $routed $hold_reach] held_count obstruction_count
+  puts "spare: round 2 routes [llength $routed] tie nets, $held_count nets held, $obstruction_count obstructions"
+  route_held Metal5 $::env(ECO_OUT)/spare_route_drc_2.rpt
+  release_wiring
+  set shorts [held_shorts $tie_nets]
+  puts "spare: round 2 leaves [llength $shorts] tie net shapes on other nets"
+  if { [llength $shorts] > 0 } {
+    utl::error ECO 22 "tie nets still cross other wires: [lrange $shorts 0 9]"
   }
 }
 check_antennas -report_file $::env(ECO_OUT)/spare_antennas.log

@@ -313,3 +313,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - ``-``
+   * - Spare cells 1 (``csc_spare``), last
+     - see record
+     - placement, detailed route not converged
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - about 1,200
+     - ``-``
