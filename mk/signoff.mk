@@ -38,8 +38,10 @@ define timed
 endef
 
 # every revision from a clean checkout: the base's layout, the narrow
-# revision's ECO on it, the Doppler ECO on each, sign-off and the own checks
-# on each, and the hand-off with its read-back
+# revision's ECO on it, the Doppler ECO on each, the spare cells on the
+# base's and the metal ECO on those, sign-off and the own checks on each,
+# and the hand-off with its read-back; the release 1.2 layouts are built
+# last and go on when they fail, so the earlier revisions are still checked
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STEPS)
@@ -48,8 +50,8 @@ signoff:
 	$(call timed,layout csc_narrow,$(MAKE) --no-print-directory narrow-layout)
 	$(call timed,layout csc_doppler,$(MAKE) --no-print-directory csc-doppler-layout)
 	$(call timed,layout csc_narrow_doppler,$(MAKE) --no-print-directory csc_narrow-doppler-layout)
-	$(call timed,layout csc_spare,$(MAKE) --no-print-directory csc-spare-layout)
-	$(call timed,layout csc_metal,$(MAKE) --no-print-directory csc-metal-layout)
+	$(call timed,layout csc_spare,$(MAKE) --no-print-directory csc-spare-layout,go on)
+	$(call timed,layout csc_metal,$(MAKE) --no-print-directory csc-metal-layout,go on)
 	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_doppler/final.def \

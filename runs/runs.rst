@@ -313,12 +313,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - ``-``
-   * - Spare cells 1 (``csc_spare``), last
-     - see record
-     - placement, detailed route not converged
+   * - Spare cells 1 (``csc_spare``), best
+     - 498db8e
+     - detailed route of the tie nets with held wiring, 4 shapes on held wires
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - about 1,200
+     - 4
      - ``-``

@@ -1,7 +1,7 @@
 Spare cells 1
 =============
 
-``make csc-spare-layout`` runs ``eco/spare.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and should give ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. No run has yet given a routed layout. The tie nets (325) do not route without moving existing wires, and when the existing wires are held the tie nets end with about 1,200 violations. ``csc_spare`` therefore has no layout, no sign-off run and no picture, and ``csc_metal``, which starts from it, has not begun.
+``make csc-spare-layout`` runs ``eco/spare.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and should give ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. No run has yet given a routed layout. The tie nets (325) do not route without moving existing wires, and with every other wire held the best run leaves 4 tie net shapes on held wires, which a second round made worse. ``csc_spare`` therefore has no layout, no sign-off run and no picture, and ``csc_metal``, which starts from it, has not begun.
 
 Runs
 ----
@@ -35,14 +35,46 @@ Every run placed the cells into runs of filler sites, so no start cell moved, an
      - Clear only the pins' Metal2 landing.
    * - Runs clear of Metal1, and a free Metal2 stretch of 0.66 um (a Via1 landing and its spacing) over or beside every signal pin
      - 1,332 falling to 1,046 and back to about 1,200; stopped. The violations are Metal1 shorts of the tie nets with the spares' own Metal1 (1,217) and with the VSS and VDD rails (377), so the router ran the tie nets along the rails.
-     - Find why the held-wiring router runs tie nets on Metal1.
+     - Route the tie nets from Metal2 up. The obstructions take most of Metal2 and Metal3 from the global router near the clusters, which then gave the tie nets guides on Metal1.
+   * - As before, tie nets routed on Metal2 to Metal5, obstructions within 30 um of the spares
+     - Converged to 8 violations. The flow's extraction then found 100 nets touching other nets (``RCX-0577``), where tie nets had left the held area and crossed wires that it did not hold.
+     - Hold the wires within 30 um of each tie net's pins rather than of the cells.
+   * - Held area round each tie net's pins, and a check after routing (``held_shorts`` in ``eco/hold.tcl``) for tie net shapes on other nets
+     - 8 violations, 8 tie net shapes on held wires, 15 extraction faults. Each of the 8 is a held Metal2 wire over a spare's pin (``Same Net`` in the router's report), which the router's pin access ignores.
+     - Route the 8 again with the held nets that they cross.
+   * - Second round with the crossed nets free to move
+     - The moved nets are long, left their held areas and crossed 438 shapes; a third round took 235 nets. Stopped.
+     - Keep Metal2 off the pins instead.
+   * - No Metal2 over any signal pin or within 0.21 um of it, held area 30 um
+     - 369 shapes of 24 tie nets on other wires: the stricter rule spreads the clusters, and their routes left the held area.
+     - Hold a wider area.
+   * - Every wire of the block held
+     - The router's pin access had not ended after 17 minutes (1,678,451 obstructions). Stopped.
+     - Fence the held area instead.
+   * - Held area 30 um, and outside it every routing layer blocked by obstructions, then by global-route capacity cuts instead
+     - Obstructions: pin access not ended after 13 minutes. Capacity cuts: 539, 381, 354, 393 violations, not converging. Stopped.
+     - Widen the held area without a fence.
+   * - A Via1 landing free on one Metal2 track over each pin, held area 40 um
+     - 588 falling to about 450. Stopped.
+     - Go back to the strict pin rule with a wide held area.
+   * - No Metal2 over any pin, held area 60 um; the tie nets that cross held wires routed once more alone
+     - Round 1 leaves 4 shapes on held wires. Round 2 leaves 33. With the 0.66 um stretch rule in place of the strict one (a scratch copy of the script), 6 and 101.
+     - Move the cells of the failing tie nets.
+   * - As before, with the cells of each failing tie net moved to the next place that meets the rules before round 2 (commit ``498db8e``)
+     - Round 1 leaves 4 shapes, round 2 106: the moved cells lie farther from their ties, and one tie net then runs 440 um across held wires. The script stops with ``ECO-0022``.
+     - Route without held wiring on this placement.
+   * - The placement of the last run, routed without held wiring as the release 1.1 ECO routes (global routes kept up to date through the edits, untouched nets first; a scratch copy of the script)
+     - 2,155, 1,292, 17,392 and 21,935 violations; stopped. Keeping the pins clear of wires does not stop the spread.
+     - See below.
 
-Diagnosis so far
-----------------
+Diagnosis
+---------
 
-Without held wiring the router reaches each new pin by moving the wires over it, and each move breaks the spacing of the next wire. With 325 new nets spread over 65 places the moves spread faster than the router repairs them, where the release 1.1 ECO, with its new cells in two areas, converged from 675 violations in one iteration (``build/csc_doppler/eco.log``). With held wiring nothing else moves, and the remaining violations show the tie nets drawn on Metal1 through the cells and along the rails, as if the router had no way up to Metal2 at those pins. The pin check that chose the places reads the held Metal2 shapes by row band, and the obstructions cover the same shapes, so the two should agree. The cause was not found in this session. The next runs should read the router's pin access points for one cluster, compare the obstructions with the held wires in that window, and route one cluster alone.
+Without held wiring the router reaches each new pin by moving the wires over it, and each move breaks the spacing of the next wire. With 325 new nets spread over 65 places the moves spread faster than the router repairs them, where the release 1.1 ECO, with its new cells in two areas, converged from 675 violations in one iteration. With every other wire held as obstructions the router moves nothing else, and the best configuration (no Metal2 over any spare pin, wires held within 60 um of each tie net's pins, routes from Metal2 up) leaves 4 tie net shapes on held wires out of 325 nets. Each second round so far made longer routes that crossed more held wires, because a held area wide enough for a long route costs the router's pin access more time than the route itself.
+
+The route without held wiring diverged on that placement too, after two iterations that fell from 2,155 to 1,292 violations. The way that remains untried is to mend the 4 residual crossings of the held-wiring run by moving only the one held net at each crossing, in a round that holds every other wire in a window round that net alone, or to place those few spares by hand away from the wire that blocks their pin.
 
 What was not run
 ----------------
 
-No run reached the flow's final steps, so there is no ``csc_spare`` DEF, GDS, sign-off run, own check or picture, and the goals (1,170 cells added, none moved, at most 910 nets rerouted) were not measured. The metal-only revision ``csc_metal`` needs ``csc_spare`` and was not started, apart from its change in RTL, model and testbench.
+No run reached the flow's final steps, so there is no ``csc_spare`` DEF, GDS, sign-off run, own check or picture, and its goals (1,170 cells added, none moved, at most 910 nets rerouted) were not measured. The metal-only revision ``csc_metal`` needs ``csc_spare``'s routed database. Its script (``eco/metal.tcl``), patch (``eco/metal/netlist_patch.txt``), configuration and goals are written, and the patch is proved on ``csc_doppler``'s netlist with spares added for the proof (run record Metal logic), but no metal layout was made.
