@@ -533,15 +533,23 @@ puts "spare: round 1 leaves [llength $shorts] tie net shapes on other nets"
 
 # A tie net that ends on a held wire could not reach one of its pins past
 # the held wires, and routing it again from the same place ended the same
-# way. Its cells therefore move, each to the nearest other place that meets
-# the placement rules, and their tie nets are routed again.
+# way. The cell on that net nearest each crossing therefore moves to the
+# nearest other place that meets the placement rules, and the tie nets of
+# the moved cells are routed again. Moving every cell of such a net put its
+# cells far apart, and its new route crossed more held wires.
 if { [llength $shorts] > 0 } {
-  set failed_nets [lsort -unique [lmap short $shorts { lindex $short 0 }]]
   set moved [dict create]
-  foreach name $failed_nets {
+  foreach short $shorts {
+    lassign $short name - - short_x short_y
+    set nearest ""
     foreach iterm [[$block findNet $name] getITerms] {
-      dict set moved [[$iterm getInst] getName] [$iterm getInst]
+      set box [[$iterm getInst] getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $short_x) + abs(([$box yMin] + [$box yMax]) / 2 - $short_y) }]
+      if { $nearest eq "" || $distance < [lindex $nearest 1] } {
+        set nearest [list [$iterm getInst] $distance]
+      }
     }
+    dict set moved [[lindex $nearest 0] getName] [lindex $nearest 0]
   }
   set rerouted [dict create]
   dict for { name inst } $moved {

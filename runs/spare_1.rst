@@ -62,6 +62,9 @@ Every run placed the cells into runs of filler sites, so no start cell moved, an
      - Move the cells of the failing tie nets.
    * - As before, with the cells of each failing tie net moved to the next place that meets the rules before round 2 (commit ``498db8e``)
      - Round 1 leaves 4 shapes, round 2 106: the moved cells lie farther from their ties, and one tie net then runs 440 um across held wires. The script stops with ``ECO-0022``.
+     - Move only the cell at each crossing.
+   * - Held wiring as in ``498db8e``, and before round 2 only the cell nearest each crossing moved (the script as committed)
+     - Round 1 leaves the same 4 shapes. Four flops move, one of them 106 um because no nearer place met the rules, and its tie net then crossed 98 held shapes in round 2. The script stops with ``ECO-0022``.
      - Route without held wiring on this placement.
    * - The placement of the last run, routed without held wiring as the release 1.1 ECO routes (global routes kept up to date through the edits, untouched nets first; a scratch copy of the script)
      - 2,155, 1,292, 17,392 and 21,935 violations; stopped. Keeping the pins clear of wires does not stop the spread.
@@ -72,7 +75,7 @@ Diagnosis
 
 Without held wiring the router reaches each new pin by moving the wires over it, and each move breaks the spacing of the next wire. With 325 new nets spread over 65 places the moves spread faster than the router repairs them, where the release 1.1 ECO, with its new cells in two areas, converged from 675 violations in one iteration. With every other wire held as obstructions the router moves nothing else, and the best configuration (no Metal2 over any spare pin, wires held within 60 um of each tie net's pins, routes from Metal2 up) leaves 4 tie net shapes on held wires out of 325 nets. Each second round so far made longer routes that crossed more held wires, because a held area wide enough for a long route costs the router's pin access more time than the route itself.
 
-The route without held wiring diverged on that placement too, after two iterations that fell from 2,155 to 1,292 violations. The way that remains untried is to mend the 4 residual crossings of the held-wiring run by moving only the one held net at each crossing, in a round that holds every other wire in a window round that net alone, or to place those few spares by hand away from the wire that blocks their pin.
+The route without held wiring diverged on that placement too, after two iterations that fell from 2,155 to 1,292 violations. The way that remains untried is to mend the 4 residual crossings of the held-wiring run by moving only the one held net at each crossing, in a round that holds every other wire in a window round that net alone, or to keep a moved spare within a few sites of its place (the nearest place that met the rules lay 106 um away for one flop), with the crossing wire held and the spare's tie net routed alone.
 
 What was not run
 ----------------
