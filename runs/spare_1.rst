@@ -1,7 +1,7 @@
 Spare cells 1
 =============
 
-``make csc-spare-layout`` runs ``eco/spare.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and should give ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. No run has yet given a routed layout. The tie nets (325) do not route without moving existing wires, and with every other wire held the best run leaves 4 tie net shapes on held wires, which a second round made worse. ``csc_spare`` therefore has no layout, no sign-off run and no picture, and ``csc_metal``, which starts from it, has not begun.
+``make csc-spare-layout`` runs ``eco/spare.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and should give ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. No run has yet given a routed layout. The tie nets (325) do not route without moving existing wires, and with every other wire held the best run leaves 4 tie net shapes on held wires, which a second round made worse. ``csc_spare`` therefore has no layout, no sign-off run and no picture, and ``csc_metal``, which starts from its routed database, has no layout either.
 
 Runs
 ----
