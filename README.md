@@ -93,7 +93,7 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 
 ## Release 1.2
 
-Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `make signoff` builds and checks all six revisions, and its `csc_spare` and `csc_metal` steps fail while the spare layout does not route.
+Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `make signoff` builds and checks all six revisions, and its `csc_spare` and `csc_metal` steps fail while the spare layout does not route. No whole `make signoff` ran with the release 1.2 parts; `.ci/run` passed in a fresh clone of `861dd24` with an empty HOME (`ci: 16 passed, 0 failed`).
 
 | Part | State | Record |
 |---|---|---|
