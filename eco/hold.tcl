@@ -174,28 +174,66 @@ proc shape_boxes { shape } {
     [expr { [$box xMax] + $dx }] [expr { [$box yMax] + $dy }] }]
 }
 
-# Routes the nets with every other wire held, and those of them that end on
-# a held wire once more, alone. tag names the ECO in the log; the router's
-# reports are PREFIX_ROUND.rpt.
+# Routes the nets with every other wire held, then mends the crossings
+# that are left (mend_crossings). tag names the ECO in the log; the
+# router's reports are PREFIX_1.rpt and PREFIX_mend_N.rpt.
 proc route_rounds { tag routed margin top_layer prefix } {
+  lassign [hold_wiring $routed $margin] held_count obstruction_count
+  puts "$tag: round 1 routes [llength $routed] nets, $held_count held, $obstruction_count obstructions"
+  route_held $top_layer ${prefix}_1.rpt
+  release_wiring
+  set shorts [held_shorts $routed]
+  puts "$tag: round 1 leaves [llength $shorts] shapes on other nets"
+  return [mend_crossings $tag $routed $shorts $margin $top_layer $prefix 3]
+}
+
+# A routed net that ends on a held wire reached one of its pins through
+# that wire: the router's pin access does not weigh an obstruction over a
+# pin. Routing the net again from the same pins ended the same way, and
+# moving its cell made longer routes that crossed more wires. So the held
+# wire moves instead: each crossed net loses its wire and is routed again
+# with every other wire held round its own pins, the earlier routes
+# included. Returns the names of the nets moved; stops with ECO-0022 when
+# crossings are left after ROUNDS rounds or a round leaves more than it
+# found (a crossed net's new route that leaves its held area crosses more
+# wires, and the rounds then diverge).
+proc mend_crossings { tag routed shorts margin top_layer prefix rounds } {
   set block [ord::get_db_block]
-  set all $routed
-  for { set round 1 } { 1 } { incr round } {
-    lassign [hold_wiring $routed $margin] held_count obstruction_count
-    puts "$tag: round $round routes [llength $routed] nets, $held_count held, $obstruction_count obstructions"
-    route_held $top_layer ${prefix}_$round.rpt
-    release_wiring
-    set shorts [held_shorts $all]
-    puts "$tag: round $round leaves [llength $shorts] shapes on other nets"
-    if { [llength $shorts] == 0 } {
-      return
-    }
-    if { $round == 2 } {
+  set moved {}
+  set groups [list $routed]
+  set found [llength $shorts]
+  for { set round 1 } { [llength $shorts] > 0 } { incr round } {
+    if { $round > $rounds } {
       utl::error ECO 22 "routes still cross other wires: [lrange $shorts 0 9]"
     }
-    set routed [lsort -unique [lmap short $shorts { lindex $short 0 }]]
-    foreach name $routed {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
+    set crossed [lsort -unique [lmap short $shorts { lindex $short 1 }]]
+    puts "$tag: mend $round routes the crossed nets again: $crossed"
+    foreach name $crossed {
+      set net [$block findNet $name]
+      set touch [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net setDoNotTouch $touch
     }
+    lassign [hold_wiring $crossed $margin] held_count obstruction_count
+    puts "$tag: mend $round routes [llength $crossed] nets, $held_count held, $obstruction_count obstructions"
+    route_held $top_layer ${prefix}_mend_$round.rpt
+    release_wiring
+    set moved [lsort -unique [concat $moved $crossed]]
+    lappend groups $crossed
+    # each group of nets routed together against every other wire
+    set shorts {}
+    foreach group $groups {
+      lappend shorts {*}[held_shorts $group]
+    }
+    set shorts [lsort -unique $shorts]
+    puts "$tag: mend $round leaves [llength $shorts] shapes on other nets"
+    if { [llength $shorts] > $found } {
+      utl::error ECO 22 "the mend diverges: [lrange $shorts 0 9]"
+    }
+    set found [llength $shorts]
   }
+  return $moved
 }

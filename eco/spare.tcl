@@ -272,13 +272,14 @@ proc track_cost { x0 y0 x1 y1 } {
   }
   return $count
 }
-# x extents of the signal pins of each master
+# x extents of the signal and clock pins of each master (a flop's clock
+# pin is a pin like any other to the router)
 set pin_spans [dict create]
 foreach entry $mix {
   set master [$db findMaster [lindex $entry 0]]
   set spans {}
   foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] ne "SIGNAL" } {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
     set x0 ""
@@ -298,7 +299,8 @@ foreach entry $mix {
 }
 # The router chooses its way into a pin without regard to held wires, and
 # a held Metal2 wire anywhere over the pin left it no way in. So no Metal2
-# shape may lie over a signal pin or within a spacing (0.21 um) of it.
+# shape may lie over a signal or clock pin or within a spacing (0.21 um) of
+# it.
 set access_margin [expr { int(0.21 * $dbu) }]
 proc pin_free { row_y a b } {
   if { ![dict exists $::pin_blocked $row_y] } {
@@ -530,93 +532,11 @@ route_held Metal5 $::env(ECO_OUT)/spare_route_drc_1.rpt
 release_wiring
 set shorts [held_shorts $tie_nets]
 puts "spare: round 1 leaves [llength $shorts] tie net shapes on other nets"
-
-# A tie net that ends on a held wire could not reach one of its pins past
-# the held wires, and routing it again from the same place ended the same
-# way. The cell on that net nearest each crossing therefore moves to the
-# nearest other place that meets the placement rules, and the tie nets of
-# the moved cells are routed again. Moving every cell of such a net put its
-# cells far apart, and its new route crossed more held wires.
-if { [llength $shorts] > 0 } {
-  set moved [dict create]
-  foreach short $shorts {
-    lassign $short name - - short_x short_y
-    set nearest ""
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $short_x) + abs(([$box yMin] + [$box yMax]) / 2 - $short_y) }]
-      if { $nearest eq "" || $distance < [lindex $nearest 1] } {
-        set nearest [list [$iterm getInst] $distance]
-      }
-    }
-    dict set moved [[lindex $nearest 0] getName] [lindex $nearest 0]
-  }
-  set rerouted [dict create]
-  dict for { name inst } $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [string match spare_* [$net getName]] } {
-        dict set rerouted [$net getName] 1
-      }
-    }
-    lassign [$inst getLocation] old_x old_y
-    set cells [list [list [[$inst getMaster] getName] $name {}]]
-    set best [nearest_run $cells $old_x $old_y $reach_limit]
-    if { $best eq "" } {
-      set best [nearest_run $cells $old_x $old_y [expr { 3 * $reach_limit }]]
-    }
-    if { $best eq "" } {
-      utl::error ECO 23 "no other place for $name"
-    }
-    lassign $best index distance x
-    lassign [lindex $runs $index] y x1 x2
-    set width [[$inst getMaster] getWidth]
-    set remaining {}
-    if { $x - $x1 > 0 } {
-      lappend remaining [list $y $x1 $x]
-    }
-    if { $x2 - $x - $width > 0 } {
-      lappend remaining [list $y [expr { $x + $width }] $x2]
-    }
-    set runs [lreplace $runs $index $index {*}$remaining]
-    $inst setDoNotTouch 0
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $x $y
-    $inst setDoNotTouch 1
-    foreach filler [$block getInsts] {
-      if { [[$filler getMaster] getName] ni $filler_masters } {
-        continue
-      }
-      lassign [$filler getLocation] fx fy
-      if { $fy == $y && $fx + [[$filler getMaster] getWidth] > $x && $fx < $x + $width } {
-        odb::dbInst_destroy $filler
-      }
-    }
-    puts [format "spare: %s moves %.1f um" $name [microns $distance]]
-  }
-  filler_placement -prefix SPARE_REFILL_ {sg13g2_fill_[12]}
-  global_connect
-  set routed [dict keys $rerouted]
-  foreach name $routed {
-    set net [$block findNet $name]
-    $net setDoNotTouch 0
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net setDoNotTouch 1
-  }
-  lassign [hold_wiring $routed $hold_reach] held_count obstruction_count
-  puts "spare: round 2 routes [llength $routed] tie nets, $held_count nets held, $obstruction_count obstructions"
-  route_held Metal5 $::env(ECO_OUT)/spare_route_drc_2.rpt
-  release_wiring
-  set shorts [held_shorts $tie_nets]
-  puts "spare: round 2 leaves [llength $shorts] tie net shapes on other nets"
-  if { [llength $shorts] > 0 } {
-    utl::error ECO 22 "tie nets still cross other wires: [lrange $shorts 0 9]"
-  }
+foreach short $shorts {
+  puts "spare: crossing $short"
 }
-check_antennas -report_file $::env(ECO_OUT)/spare_antennas.log
 
+# the crossings are mended by eco/spare_mend.tcl on this database
 dict for { name status } $start_insts {
   set inst [$block findInst $name]
   if { $inst ne "NULL" } {
@@ -625,4 +545,4 @@ dict for { name status } $start_insts {
 }
 global_connect
 check_placement
-write_db $::env(ECO_OUT)/5_route.odb
+write_db $::env(ECO_OUT)/spare_round1.odb
