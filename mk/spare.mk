@@ -8,18 +8,30 @@ SPARE_FINAL = $(csc_DOPPLER_MAKE) WORK_HOME=$(SPARE)/flow CSC_BUILD=$(SPARE) FLO
 .PHONY: csc-spare-layout csc-spare-picture
 csc-spare-layout: $(SPARE)/final.gds
 
-# the released routed database, the script and its settings decide the result
+# the released routed database, the script and its settings decide the
+# placement and the first route
 $(SPARE)/spare.sum: flow-force $(SPARE_FROM)/final.gds
 	@mkdir -p $(@D)
 	@{ cat $(SPARE_FROM)/6_final.odb $(SPARE_FROM)/6_final.sdc eco/spare.tcl eco/hold.tcl mk/spare.mk flow/fastroute.tcl tools/tools.mk; \
 		echo '$(DOPPLER_ECO_ENV) $(FLOW_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "csc_spare: inputs changed"; fi
 
-$(SPARE)/5_route.odb: $(SPARE)/spare.sum
+$(SPARE)/spare_round1.odb: $(SPARE)/spare.sum
 	$(DOPPLER_ECO_ENV) ECO_START=$(SPARE_FROM)/6_final.odb ECO_OUT=$(SPARE) \
 		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/spare.tcl > $(SPARE)/spare.log 2>&1 \
 		|| { tail -20 $(SPARE)/spare.log; exit 1; }
 	grep "^spare:" $(SPARE)/spare.log
+
+# the mend of the crossings left by the first route
+$(SPARE)/mend.sum: flow-force $(SPARE)/spare_round1.odb
+	@{ cat $(SPARE)/spare.sum eco/spare_mend.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "csc_spare: mend inputs changed"; fi
+
+$(SPARE)/5_route.odb: $(SPARE)/mend.sum
+	$(DOPPLER_ECO_ENV) ECO_OUT=$(SPARE) \
+		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/spare_mend.tcl > $(SPARE)/spare_mend.log 2>&1 \
+		|| { tail -20 $(SPARE)/spare_mend.log; exit 1; }
+	grep "^spare:" $(SPARE)/spare_mend.log
 
 # the flow's final steps, and the files that sign-off and the own checks read;
 # the netlist, chains and pins are release 1.1's
