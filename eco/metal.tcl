@@ -5,6 +5,15 @@ source [file join [file dirname [info script]] hold.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# ECO_ROUTE: held, only the touched nets are routed, every other wire held
+# (eco/hold.tcl); free, the global routes of the start layout are kept up
+# to date through the edits and the detailed router may move neighbours
+set free_route [expr { $::env(ECO_ROUTE) eq "free" }]
+if { $free_route } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental -allow_congestion
+}
+
 proc microns { value } {
   return [expr { $value / double($::dbu) }]
 }
@@ -15,10 +24,15 @@ foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
 }
 
-# patch lines, comments and blank lines dropped
+# patch lines, comments and blank lines dropped; a cell's comment
+# "near NAME" names the existing cell whose spare it takes
 set lines {}
+set near [dict create]
 set patch [open $::env(ECO_PATCH)]
 while { [gets $patch line] >= 0 } {
+  if { [regexp {^\s*cell\s+\S+\s+(\S+).*#\s*near\s+(\S+)} $line - name reference] } {
+    dict set near $name $reference
+  }
   set line [string trim [regsub {#.*} $line ""]]
   if { $line ne "" } {
     lappend lines $line
@@ -158,13 +172,21 @@ foreach line $lines {
   }
 }
 
-# cells first, those with the most placed neighbours first, so that a new
-# net's target is known when a cell on it is placed
+# cells in the patch's order, each taking the unused spare of its master
+# nearest the cell that its comment names, or else nearest the cells that
+# its nets reach
 set cells [lsearch -all -inline -not -regexp -index 0 $deferred {^(tie|scan)$}]
-set placed_names [dict create]
 foreach entry $cells {
   lassign $entry master_name name connections
-  set target [target_of $connections]
+  if { [dict exists $near $name] } {
+    set reference [$block findInst [dict get $near $name]]
+    if { $reference eq "NULL" } {
+      utl::error ECO 34 "cell $name of the patch names [dict get $near $name], which the layout lacks"
+    }
+    set target [$reference getLocation]
+  } else {
+    set target [target_of $connections]
+  }
   if { $target eq "" } {
     utl::error ECO 34 "cell $name of the patch reaches no placed cell"
   }
@@ -276,9 +298,20 @@ foreach name $routed {
 }
 close $record
 
-# Routes stay on Metal3 and below, so Metal4 and every layer above it keep
-# the shapes of the start layout.
-route_rounds metal $routed [expr { 40 * $dbu }] $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
+if { $free_route } {
+  # the untouched nets are routed first and give way last
+  global_route -end_incremental -allow_congestion
+  set first_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend first_nets [$net getName]
+    }
+  }
+  detailed_route -output_drc $::env(ECO_OUT)/metal_route_drc.rpt -verbose 1 -first_nets $first_nets
+} else {
+  # held routes stay on ECO_TOP_LAYER and below
+  route_rounds metal $routed [expr { 40 * $dbu }] $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
+}
 check_antennas -report_file $::env(ECO_OUT)/metal_antennas.log
 
 # no cell may have moved, changed or gone

@@ -517,15 +517,17 @@ global_connect
 check_placement
 puts "spare: $given_way fillers gave way"
 
-# Routes: only the tie nets are new, and every other wire is held
-# (eco/hold.tcl) within 60 um of them, wider than the tie nets' routes reach.
+# Routes: only the tie nets are new, and every other wire of the block is
+# held (eco/hold.tcl). Held only within 60 um of the tie nets' pins, the
+# wires farther out were crossed by tie nets whose routes went round the
+# held area (some 300 to 400 um of wire for pins 50 um apart).
 set tie_nets {}
 foreach net [$block getNets] {
   if { [string match spare_* [$net getName]] } {
     lappend tie_nets [$net getName]
   }
 }
-set hold_reach [expr { 60 * $dbu }]
+set hold_reach -1
 lassign [hold_wiring $tie_nets $hold_reach] held_count obstruction_count
 puts "spare: round 1 routes [llength $tie_nets] tie nets, $held_count nets held, $obstruction_count obstructions"
 route_held Metal5 $::env(ECO_OUT)/spare_route_drc_1.rpt

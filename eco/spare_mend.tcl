@@ -17,8 +17,8 @@ foreach net [$block getNets] {
 set shorts [held_shorts $tie_nets]
 puts "spare: [llength $tie_nets] tie nets leave [llength $shorts] shapes on other nets"
 
-# the crossed nets' routes stay near their pins; the held area is wider
-set moved [mend_crossings spare $tie_nets $shorts [expr { 30 * $dbu }] Metal5 $::env(ECO_OUT)/spare_route_drc 3]
+# every other wire of the block held, as in the first round
+set moved [mend_crossings spare $tie_nets $shorts -1 Metal5 $::env(ECO_OUT)/spare_route_drc 3]
 set record [open $::env(ECO_OUT)/spare_moved_nets.txt w]
 puts $record "# nets routed again to make way for the tie nets (eco/spare_mend.tcl)"
 foreach name $moved {
