@@ -9,8 +9,24 @@ set dbu [$block getDefUnits]
 # (eco/hold.tcl); free, the global routes of the start layout are kept up
 # to date through the edits and the detailed router may move neighbours
 set free_route [expr { $::env(ECO_ROUTE) eq "free" }]
-if { $free_route } {
+
+# ECO_LAYER_ADJUST: layer and global-route adjustment pairs set after the
+# flow's own, so that the new nets' long runs take the upper layers, which
+# the start layout uses least, and reach Metal2 and Metal3 only at their pins
+proc eco_layer_adjustments { } {
   source $::env(FASTROUTE_TCL)
+  foreach { layer adjustment } $::env(ECO_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+proc route_held { top_layer drc_report } {
+  eco_layer_adjustments
+  set_routing_layers -signal Metal2-$top_layer
+  global_route -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+}
+if { $free_route } {
+  eco_layer_adjustments
   global_route -start_incremental -allow_congestion
 }
 
@@ -309,8 +325,9 @@ if { $free_route } {
   }
   detailed_route -output_drc $::env(ECO_OUT)/metal_route_drc.rpt -verbose 1 -first_nets $first_nets
 } else {
-  # held routes stay on ECO_TOP_LAYER and below
-  route_rounds metal $routed [expr { 40 * $dbu }] $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
+  # held routes stay on ECO_TOP_LAYER and below, every other wire of the
+  # block held
+  route_rounds metal $routed -1 $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
 }
 check_antennas -report_file $::env(ECO_OUT)/metal_antennas.log
 
