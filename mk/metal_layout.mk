@@ -4,8 +4,12 @@ METAL := $(abspath $(BUILD))/csc_metal
 METAL_RESULTS = $(METAL)/flow/results/ihp-sg13g2/$(DESIGN)/metal
 METAL_FINAL = $(csc_DOPPLER_MAKE) WORK_HOME=$(METAL)/flow CSC_BUILD=$(METAL) FLOW_VARIANT=metal \
 	SYNTH_NETLIST_FILES=$(abspath $(METAL_BUILD))/synth.v
-# new routes stay on Metal3 and below
-METAL_TOP_LAYER := Metal3
+# Route: the touched nets alone, every other wire of the block held, up to
+# Metal5, with the global router kept off Metal2 and Metal3 for their long
+# runs; on Metal3 and below they found no room (runs/metal_1.rst)
+METAL_ROUTE := held
+METAL_TOP_LAYER := Metal5
+METAL_LAYER_ADJUST := Metal2 0.95 Metal3 0.95
 # goal: the spares that the patch takes, 11 gates and 2 flops
 METAL_MAX_SPARES := 13
 
@@ -15,12 +19,13 @@ csc-metal-layout: $(METAL)/final.gds
 $(METAL)/metal.sum: flow-force $(SPARE)/final.gds
 	@mkdir -p $(@D)
 	@{ cat $(SPARE)/6_final.odb $(SPARE)/scan_chains.txt $(METAL_PATCH) eco/metal.tcl eco/hold.tcl mk/metal_layout.mk \
-		flow/fastroute.tcl tools/tools.mk; echo '$(DOPPLER_ECO_ENV) $(METAL_TOP_LAYER) $(METAL_MAX_SPARES) $(FLOW_THREADS)'; } | sha256sum > $@.new
+		flow/fastroute.tcl tools/tools.mk; echo '$(DOPPLER_ECO_ENV) $(METAL_ROUTE) $(METAL_TOP_LAYER) $(METAL_LAYER_ADJUST) $(METAL_MAX_SPARES) $(FLOW_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "csc_metal: inputs changed"; fi
 
 $(METAL)/5_route.odb: $(METAL)/metal.sum
 	$(DOPPLER_ECO_ENV) ECO_START=$(SPARE)/6_final.odb ECO_OUT=$(METAL) ECO_PATCH=$(abspath $(METAL_PATCH)) \
 		ECO_CHAINS_IN=$(SPARE)/scan_chains.txt ECO_CHAINS_OUT=$(METAL)/scan_chains.txt ECO_TOP_LAYER=$(METAL_TOP_LAYER) ECO_MAX_SPARES=$(METAL_MAX_SPARES) \
+		ECO_ROUTE=$(METAL_ROUTE) ECO_LAYER_ADJUST="$(METAL_LAYER_ADJUST)" \
 		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/metal.tcl > $(METAL)/metal.log 2>&1 \
 		|| { tail -20 $(METAL)/metal.log; exit 1; }
 	grep "^metal:" $(METAL)/metal.log
