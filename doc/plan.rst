@@ -1494,7 +1494,7 @@ Cluster grid
 
 The clusters stand on a regular grid over the core, 11 columns and 7 rows at a pitch of 182.36 um by 189.54 um, the largest pitch under 200 um that divides the core (2,005.92 x 1,326.78 um) into whole cells. Each grid point is the centre of one grid cell. Of the 77 points, 50 lie on standard-cell rows, and 27 lie over a macro. A point over a macro moves straight to the nearest row, unless a cluster already lies within 100 um of that spot, since it would only double it. That moves 15 points by 38 to 56 um (into the column channels and beside the chirp tables) and drops 12, which leaves 65 clusters, 1,170 cells in 4,680 um of row. Every row point then lies within 203 um (along x and y) of a cluster centre, the worst just above ``u_chirp1``.
 
-A cluster stands in one row in the order of the mix table's placement (each tie cell among the inputs that it holds), in a run of filler sites within 120 um of its point, so only fillers give way. The run must be clear of existing Metal1 wires and vias, and no Metal2 wire may pass over a signal pin or within a spacing (0.21 um) of it, because a spare under a wire leaves its pins without access. Of the places that qualify, the one with the least distance plus 2 um for each Metal2 or Metal3 wire shape over it and the rows beside it is taken, so the tie nets find free tracks. Where no run holds the whole cluster, the row order is split in two and each part is placed the same way. The free room is about half of the rows, but few runs near the points are clear of wires for 72 um, so the clusters lie well away from their points (run record Spare cells 1 gives the spread). Only the tie nets are routed. Every other wire is held in place while they are, so the router moves no neighbour.
+A cluster stands in one row in the order of the mix table's placement (each tie cell among the inputs that it holds), in a run of filler sites within 120 um of its point, so only fillers give way. The run must be clear of existing Metal1 wires and vias, and no Metal2 wire may pass over a signal or clock pin or within a spacing (0.21 um) of it, because a spare under a wire leaves its pins without access. Of the places that qualify, the one with the least distance plus 2 um for each Metal2 or Metal3 wire shape over it and the rows beside it is taken, so the tie nets find free tracks. Where no run holds the whole cluster, the row order is split in two and each part is placed the same way. The free room is about half of the rows, but few runs near the points are clear of wires for 72 um, so the clusters lie well away from their points (run record Spare cells 1 gives the spread). Only the tie nets are routed. Every other wire of the block is held in place while they are, so the router moves no neighbour and no tie net can cross a wire outside a held area (run record Spare cells 1).
 
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~

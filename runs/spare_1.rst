@@ -1,7 +1,7 @@
 Spare cells 1
 =============
 
-``make csc-spare-layout`` runs ``eco/spare.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and should give ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. No run has yet given a routed layout. The tie nets (325) do not route without moving existing wires, and with every other wire held the best run leaves 4 tie net shapes on held wires, which a second round made worse. ``csc_spare`` therefore has no layout, no sign-off run and no picture, and ``csc_metal``, which starts from its routed database, has no layout either.
+``make csc-spare-layout`` runs ``eco/spare.tcl`` and ``eco/spare_mend.tcl`` on the released routed database of ``csc_doppler`` (final DEF ``175dd3ef9ad39441``) and gives ``csc_spare``, release 1.1 with the 65 spare clusters of the plan. The placement step gives the plan's figures in every run below: a grid of 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters of 18 cells, 1,170 cells. The last run below, at commit ``97ab9a1``, routes the 325 tie nets with no shape on another net's wire; its sign-off is in section Layout.
 
 Runs
 ----
@@ -69,15 +69,45 @@ Every run placed the cells into runs of filler sites, so no start cell moved, an
    * - The placement of the last run, routed without held wiring as the release 1.1 ECO routes (global routes kept up to date through the edits, untouched nets first; a scratch copy of the script)
      - 2,155, 1,292, 17,392 and 21,935 violations; stopped. Keeping the pins clear of wires does not stop the spread.
      - See below.
+   * - The first round of the held-wiring route as in ``498db8e``, its database saved, and a second stage (a scratch copy of the two-stage script) that routes each crossed held net again with every other wire held within 30 um of its pins, the tie nets included (the moved nets listed in ``spare_moved_nets.txt``)
+     - Round 1 leaves 4 crossings, as before. The second stage routed the 4 crossed nets, which are long (one runs 370 um), ended with 16 violations and left 177 shapes on other wires. Stopped.
+     - Find why the 4 pins were reached through held wires.
+   * - Reading the 4 crossings of round 1
+     - Each lies on the clock pin of a spare flop, under an existing Metal2 wire that covers the whole pin (pin 0.625 um wide, wire 0.2 um in its middle). The pin rule of the placement read only pins of use SIGNAL, and a flop's clock pin has use CLOCK.
+     - Count clock pins in the rule.
+   * - Clock pins in the pin rule (commit ``9a3b7bf``), held area 60 um
+     - The clusters move a little. Round 1 leaves 285 shapes on other wires, of 7 tie nets whose routes ran 250 to 1,580 um round the held obstructions, for pins at most 60 um apart (except cluster 31's, split 260 um apart), and crossed unheld wires beyond the held area. The second stage diverged (1,278) and stopped with ``ECO-0022``.
+     - Hold every wire of the block, so no route can leave the held area.
+   * - Clock pins in the pin rule, every wire of the block held (1,678,451 obstructions, commit ``97ab9a1``)
+     - The router's pin access and first iteration take 17 minutes at 4 threads. Round 1 leaves no tie net shape on another net's wire; the second stage has nothing to route. The router's last report lists 372 shorts, all between a port's pin and the obstruction made from its own net's wire, which goes when the wires are given back. The flow's final steps report no extraction fault.
+     - Sign-off.
 
 Diagnosis
 ---------
 
-Without held wiring the router reaches each new pin by moving the wires over it, and each move breaks the spacing of the next wire. With 325 new nets spread over 65 places the moves spread faster than the router repairs them, where the release 1.1 ECO, with its new cells in two areas, converged from 675 violations in one iteration. With every other wire held as obstructions the router moves nothing else, and the best configuration (no Metal2 over any spare pin, wires held within 60 um of each tie net's pins, routes from Metal2 up) leaves 4 tie net shapes on held wires out of 325 nets. Each second round so far made longer routes that crossed more held wires, because a held area wide enough for a long route costs the router's pin access more time than the route itself.
+Without held wiring the router reaches each new pin by moving the wires over it, and each move breaks the spacing of the next wire. With 325 new nets spread over 65 places the moves spread faster than the router repairs them, where the release 1.1 ECO, with its new cells in two areas, converged from 675 violations in one iteration. With every other wire held as obstructions the router moves nothing else, but two faults remained. First, its pin access chose a way into a pin through a held wire that covered the whole pin; all 4 crossings of the best 60 um run were such pins, the clock pins of spare flops, which the placement rule had not read. Second, a held area round the pins does not bound the routes: blocked near the cluster, a tie net went round the obstructions and crossed wires outside the area. Moving the crossed wire instead did not work, since the crossed nets are long and met the same two faults. With clock pins in the pin rule and every wire of the block held, neither fault is left, at the price of 17 minutes of pin access.
 
-The route without held wiring diverged on that placement too, after two iterations that fell from 2,155 to 1,292 violations. The way that remains untried is to mend the 4 residual crossings of the held-wiring run by moving only the one held net at each crossing, in a round that holds every other wire in a window round that net alone, or to keep a moved spare within a few sites of its place (the nearest place that met the rules lay 106 um away for one flop), with the crossing wire held and the spare's tie net routed alone.
+Layout
+------
 
-What was not run
-----------------
+Commit ``97ab9a1``, ``make csc-spare-layout`` in a fresh clone with an empty build folder. ``runs/csc_spare.png`` shows the block with the spare cells in red (``make csc-spare-picture``).
 
-No run reached the flow's final steps, so there is no ``csc_spare`` DEF, GDS, sign-off run, own check or picture, and its goals (1,170 cells added, none moved, at most 910 nets rerouted) were not measured. The metal-only revision ``csc_metal`` needs ``csc_spare``'s routed database. Its script (``eco/metal.tcl``), patch (``eco/metal/netlist_patch.txt``), configuration and goals are written, and the patch is proved on ``csc_doppler``'s netlist with spares added for the proof (run record Metal logic), but no metal layout was made.
+.. code-block:: text
+
+   spare: 1170 cells placed 83.8 um from their cluster's point on average, at most 276.7 um (cluster 31)
+   spare: 4939 fillers gave way
+   spare: round 1 routes 325 tie nets, 50688 nets held, 1678451 obstructions
+   spare: round 1 leaves 0 tie net shapes on other nets
+   spare: 0 nets routed again
+
+A sign-off run on that layout without ``--record`` (a trial before the whole run) passed every check but ``record``, which wants the revision's first row in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+          cells_added 1170 (at most 1170), cells_moved 0 (at most 0), nets_rerouted 325 (at most 910)
+   figures: setup_slack_ns=0.10346 hold_slack_ns=0.056824 power_mw=12.837 wire_length_um=3.286e+06
+   SIGNOFF FAIL csc_spare (not signed off): 30 passed; failed: record
+
+The whole ``make signoff`` that records it is in run record Sign-off 7.
