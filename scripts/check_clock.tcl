@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# a bad case may change the netlist before the parasitics are read
+if { [info exists ::env(CLOCK_NETLIST_EDIT)] && $::env(CLOCK_NETLIST_EDIT) ne "" } {
+  source $::env(CLOCK_NETLIST_EDIT)
+}
+
 # parasitics extracted by sign-off from this layout
 set spef $::env(PARASITICS)
 if { ![file exists $spef] } {
@@ -8,8 +13,9 @@ if { ![file exists $spef] } {
 }
 read_spef $spef
 
-# Only an input port that drives nothing may stay unannotated. Any other net
-# without parasitics would time the tree with pin loads alone.
+# Only an input port or an unused spare's open output, which drive nothing,
+# may stay unannotated. Any other net without parasitics would time the
+# tree with pin loads alone.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
@@ -19,6 +25,15 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
 foreach { line name } $listed {
   set port [get_ports -quiet $name]
+  if { $port eq "" } {
+    set pin [get_pins -quiet $name]
+    if { $pin ne "" && [string match spare_* [get_full_name [get_cells -of_objects $pin]]] } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1 } {
+        continue
+      }
+    }
+  }
   if { $port eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] > 0 } {
     puts "FAIL inputs: no parasitics for the net of $name in $spef"
     exit 1
