@@ -206,9 +206,10 @@ CLOCK_CORNER := slow_1p08V_125C
 CLOCK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_CORNER).lib \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(CLOCK_CORNER).lib)
 
-# $(call clock_tree,EDIT,LOG[,PARASITICS])
+# $(call clock_tree,EDIT,LOG[,PARASITICS[,NETLIST_EDIT]]): NETLIST_EDIT is
+# sourced before the parasitics are read, EDIT after
 define clock_tree
-	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(CLOCK_LIBS)" CLOCK_EDIT=$(1) CLOCK_NAME=clk \
+	$(LAYOUT_ENV) LAYOUT=$(CHECK_LAYOUT) LIB_FILES="$(CLOCK_LIBS)" CLOCK_EDIT=$(1) CLOCK_NETLIST_EDIT=$(4) CLOCK_NAME=clk \
 		PARASITICS=$(or $(3),$(CHECK_PARASITICS))/$(CLOCK_CORNER).spef \
 		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
 		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
@@ -221,14 +222,18 @@ check-clock: | $(CHECK_BUILD)
 	$(call clock_tree,,$(STAGE_CHECKS)/clock.log)
 
 # One register four delay cells late must fail on skew, and a layout without
-# its parasitics must fail to run. Tied spare flops must pass, listed and left
-# out. A spare on a clock leaf and a register with its clock tied must fail.
+# its parasitics must fail to run, as must one where a spare's output drives
+# a load without parasitics (an unused spare's open output may go without).
+# Tied spare flops must pass, listed and left out. A spare on a clock leaf
+# and a register with its clock tied must fail.
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
 	! { $(call clock_tree,tests/cases/clock_slow_leaf.tcl,$(STAGE_CHECKS)/clock_bad.log); }
 	grep -q "^FAIL skew" $(STAGE_CHECKS)/clock_bad.log
 	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_no_parasitics.log,$(STAGE_CHECKS)/no_parasitics); }
 	grep -q "^FAIL inputs: no parasitics" $(STAGE_CHECKS)/clock_no_parasitics.log
+	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_spare_loaded.log,,tests/cases/clock_spare_loaded.tcl); }
+	grep -q "^FAIL inputs: no parasitics for the net of spare_99_inv_1/Y" $(STAGE_CHECKS)/clock_spare_loaded.log
 	$(call clock_tree,tests/cases/clock_spares.tcl,$(STAGE_CHECKS)/clock_spares.log)
 	grep -q "^spares 6 " $(STAGE_CHECKS)/clock_spares.log
 	! { $(call clock_tree,tests/cases/clock_spare_on_leaf.tcl,$(STAGE_CHECKS)/clock_spare_on_leaf.log); }
