@@ -1,5 +1,6 @@
 # three clusters of spare flops beside the first register of the core clock,
-# every input on a tie-low net and the output open
+# every input on a tie-low net and the output open; numbered 91 to 93, apart
+# from the clusters of a layout that has spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach sink [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
@@ -9,7 +10,7 @@ foreach sink [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
   }
 }
 lassign [$first getLocation] x y
-for { set cluster 1 } { $cluster <= 3 } { incr cluster } {
+for { set cluster 91 } { $cluster <= 93 } { incr cluster } {
   foreach number { 1 2 } {
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${cluster}_tielo_$number]
     set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] spare_${cluster}_sdfrbpq_$number]
