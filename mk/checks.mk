@@ -224,7 +224,8 @@ check-clock: | $(CHECK_BUILD)
 # One register four delay cells late must fail on skew, and a layout without
 # its parasitics must fail to run, as must one where a spare's output drives
 # a load without parasitics (an unused spare's open output may go without).
-# Tied spare flops must pass, listed and left out. A spare on a clock leaf
+# Six tied spare flops added must pass, counted with the layout's own spares
+# and left out. A spare on a clock leaf
 # and a register with its clock tied must fail.
 check-clock-bad: | $(CHECK_BUILD)
 	mkdir -p $(STAGE_CHECKS)
@@ -234,8 +235,10 @@ check-clock-bad: | $(CHECK_BUILD)
 	grep -q "^FAIL inputs: no parasitics" $(STAGE_CHECKS)/clock_no_parasitics.log
 	! { $(call clock_tree,,$(STAGE_CHECKS)/clock_spare_loaded.log,,tests/cases/clock_spare_loaded.tcl); }
 	grep -q "^FAIL inputs: no parasitics for the net of spare_99_inv_1/Y" $(STAGE_CHECKS)/clock_spare_loaded.log
+	$(call clock_tree,,$(STAGE_CHECKS)/clock_base.log)
 	$(call clock_tree,tests/cases/clock_spares.tcl,$(STAGE_CHECKS)/clock_spares.log)
-	grep -q "^spares 6 " $(STAGE_CHECKS)/clock_spares.log
+	base=$$(sed -n 's/^spares \([0-9]*\) .*/\1/p' $(STAGE_CHECKS)/clock_base.log); \
+		[ -n "$$base" ] && grep -q "^spares $$(( base + 6 )) " $(STAGE_CHECKS)/clock_spares.log
 	! { $(call clock_tree,tests/cases/clock_spare_on_leaf.tcl,$(STAGE_CHECKS)/clock_spare_on_leaf.log); }
 	grep -q "^FAIL spare flops" $(STAGE_CHECKS)/clock_spare_on_leaf.log
 	! { $(call clock_tree,tests/cases/clock_tied_register.tcl,$(STAGE_CHECKS)/clock_tied_register.log); }
