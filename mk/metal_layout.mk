@@ -16,7 +16,9 @@ METAL_MAX_SPARES := 13
 .PHONY: csc-metal-layout
 csc-metal-layout: $(METAL)/final.gds
 
-$(METAL)/metal.sum: flow-force $(SPARE)/final.gds
+# spare.mk, which sets SPARE, is read after this file, so the prerequisite
+# names csc_spare's folder itself
+$(METAL)/metal.sum: flow-force $(abspath $(BUILD))/csc_spare/final.gds
 	@mkdir -p $(@D)
 	@{ cat $(SPARE)/6_final.odb $(SPARE)/scan_chains.txt $(METAL_PATCH) eco/metal.tcl eco/hold.tcl mk/metal_layout.mk \
 		flow/fastroute.tcl tools/tools.mk; echo '$(DOPPLER_ECO_ENV) $(METAL_ROUTE) $(METAL_TOP_LAYER) $(METAL_LAYER_ADJUST) $(METAL_MAX_SPARES) $(FLOW_THREADS)'; } | sha256sum > $@.new
