@@ -2,4 +2,4 @@
 source [file join [file dirname [info script]] clock_spares.tcl]
 set clock_pin [$first findITerm CLK]
 $clock_pin disconnect
-$clock_pin connect [$block findNet spare_1_tie0_1]
+$clock_pin connect [$block findNet spare_91_tie0_1]
