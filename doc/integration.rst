@@ -238,7 +238,7 @@ Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign
 Release 1.2 revisions
 ---------------------
 
-Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports, pins and timing views are those of ``csc_doppler``. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either.
+Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports and pins are those of ``csc_doppler`` (sign-off's frozen check keeps pins, pin order, outline and placement), and its setup and hold slack differ from ``csc_doppler``'s by under 1 ps (Sign-off 7); its hand-off is written from its own layout. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either. ``csc_spare`` is signed off (run record Sign-off 7). ``csc_metal`` has no routed layout yet (run record Metal ECO 1), so the table below describes the change as specified, not a delivered hand-off.
 
 .. list-table::
    :header-rows: 1

@@ -71,4 +71,4 @@ Ways not yet tried: route the 45 nets in small groups, each group held against t
 Script state
 ------------
 
-``mk/metal_layout.mk`` runs the configuration of the last run (every wire held, routes up to Metal5, adjustments 0.95 on Metal2 and Metal3), so ``make csc-metal-layout`` repeats that failure. The proofs of the patch (run record Metal logic) and the bench on the patched copy (run record Metal bench) stand on their own, and the metal equivalence step of ``make signoff`` fails for want of the layout's netlist.
+``mk/metal_layout.mk`` runs the configuration of the last run (every wire held, routes up to Metal5, adjustments 0.95 on Metal2 and Metal3), so ``make csc-metal-layout`` runs that trial again (not run under make this session; at ``97ab9a1`` the make rule lacked its start layout as a prerequisite, fixed since). The proofs of the patch (run record Metal logic) and the bench on the patched copy (run record Metal bench) stand on their own, and the metal equivalence step of ``make signoff`` fails for want of the layout's netlist.

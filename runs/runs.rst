@@ -322,3 +322,21 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 4
      - ``-``
+   * - Spare cells 1 (``csc_spare``), routed
+     - 97ab9a1
+     - tie nets routed with every wire held, 0 crossings; Sign-off 7 PASS
+     - +0.103
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 942,570
+   * - Metal ECO 1 (``csc_metal``), best
+     - db0d893
+     - held route of the 45 nets, stopped in the mend round
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2,448
+     - ``-``
