@@ -67,3 +67,20 @@ csc_narrow_doppler,setup_slack_ns,0.182878
 csc_narrow_doppler,synth_cells,41564
 csc_narrow_doppler,timed_endpoints,38995
 csc_narrow_doppler,wire_length_um,3.52267e+06
+csc_spare,bench_active_start_ns,53105
+csc_spare,bench_search_cycles,2066
+csc_spare,bench_standby_start_ns,5277
+csc_spare,bench_strobe_to_word_cycles,5
+csc_spare,cell_area_um2,942570
+csc_spare,core_area_um2,2.66141e+06
+csc_spare,die_area_um2,2.73411e+06
+csc_spare,excepted_endpoints,4607
+csc_spare,exceptions,21
+csc_spare,hold_slack_ns,0.056824
+csc_spare,max_delays_ns,8
+csc_spare,period_ns,8.695
+csc_spare,power_mw,12.837
+csc_spare,setup_slack_ns,0.103464
+csc_spare,synth_cells,41564
+csc_spare,timed_endpoints,38995
+csc_spare,wire_length_um,3.28602e+06
