@@ -12,7 +12,7 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 | `csc_narrow` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | the same |
 | `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1; the same layout and figures in Sign-off 6 (`02ae9d6`) |
 | `csc_narrow_doppler` | not released; to go into release 1.2 as it stands | **not signed off**, SIGNOFF OPEN on the ECO's own goal of at most 350 rerouted nets alone (510); every target of the specification is met and every other check passes; its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`) |
-| `csc_spare` | release 1.2, in work | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release run not made | Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`), `runs/spare_1.rst` |
+| `csc_spare` | release 1.2, in work | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release run SIGNOFF PASS, 31 passed (`runs/release_3.rst`) | Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`), release runs 1.2 (`a983123`, `runs/release_3.rst`), `runs/spare_1.rst` |
 | `csc_metal` | release 1.2, in work | **no layout**: change ready as patches in `eco/metal/`, gate-level patch proved; the ECO script takes the 13 spares, but its 45 nets do not route | `runs/metal_1.rst`; function runs and proofs on a stand-in (`runs/metal_bench.rst`, `runs/metal_logic.rst`) |
 
 Release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). The table below gives the figures of Sign-off 3 on the layouts of commit `f8130e4`; Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each.
@@ -93,7 +93,7 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 
 ## Release 1.2
 
-Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `csc_spare` is signed off: in Sign-off 7 (`make signoff` at `97ab9a1`, `runs/signoff_7.rst`) it gave **SIGNOFF PASS** beside `csc`, `csc_narrow` and `csc_doppler` (PASS, the same layouts as Sign-off 6) and `csc_narrow_doppler` (OPEN on its listed goal alone). That `make signoff` reused layouts that the same fresh clone had built a few hours before by the same make targets, rather than starting from an empty build folder, and its own clock check of `csc_spare` passed only in a second run after a fix to that check (run record Sign-off 7). `csc_metal` has no layout: its route does not close (`runs/metal_1.rst`), so release 1.2 is not cut and no `--release` run was made.
+Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `csc_spare` is signed off: in Sign-off 7 (`make signoff` at `97ab9a1`, `runs/signoff_7.rst`) it gave **SIGNOFF PASS** beside `csc`, `csc_narrow` and `csc_doppler` (PASS, the same layouts as Sign-off 6) and `csc_narrow_doppler` (OPEN on its listed goal alone). That `make signoff` reused layouts that the same fresh clone had built a few hours before by the same make targets, rather than starting from an empty build folder, and its own clock check of `csc_spare` passed only in a second run after a fix to that check (run record Sign-off 7). `csc_metal` has no layout: its route does not close (`runs/metal_1.rst`), so release 1.2 is not cut. The release bars were run on `csc_spare` (SIGNOFF PASS, 31 passed) and on `csc_narrow_doppler` (SIGNOFF FAIL on its listed goal alone, as in release run 1.1) at commit `a983123` (`runs/release_3.rst`); none on `csc_metal`.
 
 | Part | State | Record |
 |---|---|---|
@@ -106,11 +106,11 @@ Release 1.2 is to give the base revision a tapeout database with spare cells, `c
 | gate-level patch from spares (11 gates, 2 flops, chains 3 and 4) and its two functional proofs with bad cases | proved on `csc_doppler`'s netlist with spares added | `runs/metal_logic.rst` |
 | `csc_metal` goals (no cell added, removed, resized or moved; at most 56 nets rerouted; at most 13 spares) | committed before any metal layout (`d5a0ef2`) | `signoff/csc_metal.toml`, `mk/metal_layout.mk` |
 | `csc_metal` layout (`eco/metal.tcl`) | not routed: 12 of the 13 spares lie 155 to 225 um from the register file; with every other wire held the 45 nets short against each other in the full Metal2 and Metal3 there, and without held wiring the router diverges; seven trials | `runs/metal_1.rst` |
-| `csc_narrow_doppler` in release 1.2 | to ship as it stands; its release run not yet made | section Status |
+| `csc_narrow_doppler` in release 1.2 | to ship as it stands; release run at `a983123` fails on its listed goal alone (510, at most 350), 30 passed | `runs/release_3.rst` |
 
 ## What is open
 
-- **Release 1.2 is not done.** `csc_metal` has no routed layout, so its steps of `make signoff` fail and release 1.2 is not cut (section Release 1.2, `signoff/pending`, `runs/metal_1.rst`). The spare grid leaves no spare within 100 um of the register file, where this change lands; the ways not yet tried are routing the nets in small held groups, a spare strong buffer near the register file to carry each long net on Metal4 and Metal5, or a denser cluster grid there in the next tapeout database. `csc_spare` is signed off (Sign-off 7) but its `--release` run was not made, and neither was that of `csc_narrow_doppler` for release 1.2.
+- **Release 1.2 is not done.** `csc_metal` has no routed layout, so its steps of `make signoff` fail and release 1.2 is not cut (section Release 1.2, `signoff/pending`, `runs/metal_1.rst`). The spare grid leaves no spare within 100 um of the register file, where this change lands; the ways not yet tried are routing the nets in small held groups, a spare strong buffer near the register file to carry each long net on Metal4 and Metal5, or a denser cluster grid there in the next tapeout database. `csc_spare` is signed off (Sign-off 7) and passed its release run (`runs/release_3.rst`).
 - Sign-off 7 was not one `make signoff` from an empty build folder: it reused layouts built earlier in the same fresh clone, and the own clock check of `csc_spare` passed in a later run of that step, after a fix (`runs/signoff_7.rst`).
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
@@ -165,4 +165,4 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, with the constraints' driving cells and with a ramp on every input, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `02ae9d6` ended with `ci: 16 passed, 0 failed`.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `f47dab9` ended with `ci: 16 passed, 0 failed`.
