@@ -64,7 +64,7 @@ The first four runs used the database of the spare script's first round before c
 Diagnosis
 ---------
 
-Twelve of the change's 13 cells lie 155 to 225 um from the registers that they serve, so each of the 45 nets runs through the register area, where Metal2 and Metal3 are nearly full and every route must come down to Metal2 at its pins. With every other wire held, the free tracks there are too few for 45 nets, which short against each other; without held wiring, the router moves neighbours and the moves spread, as they did for the spare cells. Neither the layer adjustments nor a wider held area changed that. The spare-cell plan's grid (a cluster every 182 x 190 um, 13 cells of one fix spread over 5 clusters) leaves no spares within 100 um of the register file, which the plan's figure of 203 um from any row point to a cluster centre allowed.
+Twelve of the change's 13 cells lie 155 to 225 um from the registers that they serve, so each of the 45 nets runs through the register area, where Metal2 and Metal3 are nearly full and every route must come down to Metal2 at its pins. With every other wire held, the free tracks there are too few for 45 nets, which short against each other; without held wiring, the router moves neighbours and the moves spread, as they did for the spare cells. Neither the layer adjustments nor a wider held area changed that. The spare-cell plan's grid (a cluster every 182 x 190 um, 13 cells of one fix spread over 5 clusters) puts the nearest spare of each kind that the change takes 155 to 225 um from the register file, which the plan's figure of 203 um from any row point to a cluster centre allowed.
 
 Ways not yet tried: route the 45 nets in small groups, each group held against the ones before; take a spare ``buf_8`` near the register file to split each long net into a short local part and a long part on Metal4 and Metal5; or, for the base revision's next tapeout database, a denser cluster grid round the register file and the FIFO, where a fix of this kind lands.
 

@@ -110,7 +110,7 @@ Release 1.2 is to give the base revision a tapeout database with spare cells, `c
 
 ## What is open
 
-- **Release 1.2 is not done.** `csc_metal` has no routed layout, so its steps of `make signoff` fail and release 1.2 is not cut (section Release 1.2, `signoff/pending`, `runs/metal_1.rst`). The spare grid leaves no spare within 100 um of the register file, where this change lands; the ways not yet tried are routing the nets in small held groups, a spare strong buffer near the register file to carry each long net on Metal4 and Metal5, or a denser cluster grid there in the next tapeout database. `csc_spare` is signed off (Sign-off 7) and passed its release run (`runs/release_3.rst`).
+- **Release 1.2 is not done.** `csc_metal` has no routed layout, so its steps of `make signoff` fail and release 1.2 is not cut (section Release 1.2, `signoff/pending`, `runs/metal_1.rst`). The nearest spares of each kind that the change takes lie 155 to 225 um from the register file, where it lands; the ways not yet tried are routing the nets in small held groups, a spare strong buffer near the register file to carry each long net on Metal4 and Metal5, or a denser cluster grid there in the next tapeout database. `csc_spare` is signed off (Sign-off 7) and passed its release run (`runs/release_3.rst`).
 - Sign-off 7 was not one `make signoff` from an empty build folder: it reused layouts built earlier in the same fresh clone, and the own clock check of `csc_spare` passed in a later run of that step, after a fix (`runs/signoff_7.rst`).
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
