@@ -30,7 +30,7 @@ The register file's cells that the change joins lie at x 1,467 to 1,500 um, y 49
 Runs
 ----
 
-The first four runs used the database of the spare script's first round before clock pins counted in its pin rule (4 tie net crossings left in it); the last three used ``csc_spare`` of commit ``97ab9a1``. All at 4 threads.
+The first four runs used the database of the spare script's first round before clock pins counted in its pin rule (4 tie net crossings left in it); the last four used ``csc_spare`` of commit ``97ab9a1``. All at 4 threads but the last.
 
 .. list-table::
    :header-rows: 1
@@ -59,12 +59,15 @@ The first four runs used the database of the spare script's first round before c
      - Same adjustments with every wire held.
    * - ``csc_spare``: every wire of the block held, routes up to Metal5, adjustments of 0.95 on Metal2 and Metal3
      - 2,448 violations and 55 shapes on other wires. Only 434 of the violations are against held wires; the rest lie between the 45 routed nets themselves and against pins, on Metal2 in the register area. Stopped in the mend round.
+     - Free the neighbours in the register area only.
+   * - ``csc_spare``: as the free route, with every net that has a shape outside a window over the register area (x 1,280 to 1,670 um, y 380 to 800 um) held, its shapes within 50 um of the window as obstructions; 4,647 nets wholly inside left free to move (a scratch copy of the script, 8 threads)
+     - 1,652, 2,369, 2,574 and 10,060 violations; the router gave up at 9,632, and 2,134 shapes of the routed nets lay on held wires (routes to the backlog gate beside the FIFO left the window).
      - See below.
 
 Diagnosis
 ---------
 
-Twelve of the change's 13 cells lie 155 to 225 um from the registers that they serve, so each of the 45 nets runs through the register area, where Metal2 and Metal3 are nearly full and every route must come down to Metal2 at its pins. With every other wire held, the free tracks there are too few for 45 nets, which short against each other; without held wiring, the router moves neighbours and the moves spread, as they did for the spare cells. Neither the layer adjustments nor a wider held area changed that. The spare-cell plan's grid (a cluster every 182 x 190 um, 13 cells of one fix spread over 5 clusters) puts the nearest spare of each kind that the change takes 155 to 225 um from the register file, which the plan's figure of 203 um from any row point to a cluster centre allowed.
+Twelve of the change's 13 cells lie 155 to 225 um from the registers that they serve, so each of the 45 nets runs through the register area, where Metal2 and Metal3 are nearly full and every route must come down to Metal2 at its pins. With every other wire held, the free tracks there are too few for 45 nets, which short against each other; without held wiring, the router moves neighbours and the moves spread, as they did for the spare cells. Neither the layer adjustments nor a wider held area changed that, and freeing only the neighbours inside the register area diverged as the whole block did. The spare-cell plan's grid (a cluster every 182 x 190 um, 13 cells of one fix spread over 5 clusters) puts the nearest spare of each kind that the change takes 155 to 225 um from the register file, which the plan's figure of 203 um from any row point to a cluster centre allowed.
 
 Ways not yet tried: route the 45 nets in small groups, each group held against the ones before; take a spare ``buf_8`` near the register file to split each long net into a short local part and a long part on Metal4 and Metal5; or, for the base revision's next tapeout database, a denser cluster grid round the register file and the FIFO, where a fix of this kind lands.
 

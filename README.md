@@ -105,7 +105,7 @@ Release 1.2 is to give the base revision a tapeout database with spare cells, `c
 | metal change: `ID` 0x4353_4302, `IRQ_STATUS`/`IRQ_ENABLE` bit 6 (Doppler backlog full) | specified (Interface document, Releases), model, RTL and bench patches in `eco/metal/`; bench 12 runs pass, coverage 100%, mutants 29 of 30 and 20 of 20 | `runs/metal_bench.rst` |
 | gate-level patch from spares (11 gates, 2 flops, chains 3 and 4) and its two functional proofs with bad cases | proved on `csc_doppler`'s netlist with spares added | `runs/metal_logic.rst` |
 | `csc_metal` goals (no cell added, removed, resized or moved; at most 56 nets rerouted; at most 13 spares) | committed before any metal layout (`d5a0ef2`) | `signoff/csc_metal.toml`, `mk/metal_layout.mk` |
-| `csc_metal` layout (`eco/metal.tcl`) | not routed: 12 of the 13 spares lie 155 to 225 um from the register file; with every other wire held the 45 nets short against each other in the full Metal2 and Metal3 there, and without held wiring the router diverges; seven trials | `runs/metal_1.rst` |
+| `csc_metal` layout (`eco/metal.tcl`) | not routed: 12 of the 13 spares lie 155 to 225 um from the register file; with every other wire held the 45 nets short against each other in the full Metal2 and Metal3 there, and without held wiring the router diverges; eight trials, the last with only the neighbours in the register area free | `runs/metal_1.rst` |
 | `csc_narrow_doppler` in release 1.2 | to ship as it stands; release run at `a983123` fails on its listed goal alone (510, at most 350), 30 passed | `runs/release_3.rst` |
 
 ## What is open
