@@ -289,18 +289,26 @@ set chains_out [open $::env(ECO_CHAINS_OUT) w]
 puts $chains_out [join $chain_lines "\n"]
 close $chains_out
 
-# every touched net loses its wire and is routed again
+# Every touched net keeps its wire: the router goes on from it, joins the
+# new pins and takes off what no longer serves, so a net that gains a load
+# gets a branch instead of a new route through the register area (the
+# whole-net routes of runs/metal_1.rst shorted each other there). A net
+# left with under two pins, such as a tie net whose every load the patch
+# took, loses its wire: held, that wire would lie over the pins that the
+# patch reconnects.
 set routed {}
+set cleared {}
 dict for { name net } $touched {
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $name
+    }
     continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
   }
   lappend routed $name
 }
+puts "metal: [llength $cleared] nets without a load lose their wire: $cleared"
 puts "metal: [llength $used] spares used, [llength $routed] nets routed again"
 if { [llength $used] > $::env(ECO_MAX_SPARES) } {
   utl::error ECO 40 "[llength $used] spares used, more than the goal of $::env(ECO_MAX_SPARES)"
@@ -312,7 +320,19 @@ foreach entry $used {
 foreach name $routed {
   puts $record "net $name"
 }
+foreach name $cleared {
+  puts $record "cleared $name"
+}
 close $record
+
+# ECO_NET_LAYERS: routing layers of the nets that the patch reaches, tie
+# nets aside, so that their new runs keep off Metal2 and Metal3 of the
+# register area but at their pins
+if { $::env(ECO_NET_LAYERS) ne "" } {
+  set layered [lsearch -all -inline -not $routed spare_*_tie*]
+  puts "metal: [llength $layered] nets on $::env(ECO_NET_LAYERS)"
+  set_net_routing -layers $::env(ECO_NET_LAYERS) $layered
+}
 
 if { $free_route } {
   # the untouched nets are routed first and give way last
@@ -330,6 +350,18 @@ if { $free_route } {
   route_rounds metal $routed -1 $::env(ECO_TOP_LAYER) $::env(ECO_OUT)/metal_route_drc
 }
 check_antennas -report_file $::env(ECO_OUT)/metal_antennas.log
+
+# the router's own count includes held wires against their pins, so the
+# released layout is checked again as a whole; a violation left stops here
+detailed_route -check_only -output_drc $::env(ECO_OUT)/metal_check_drc.rpt -verbose 0
+set report [open $::env(ECO_OUT)/metal_check_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "metal: $violations router violations in the released layout"
+if { $violations > 0 } {
+  write_db $::env(ECO_OUT)/metal_failed.odb
+  utl::error ECO 41 "$violations router violations left, see metal_check_drc.rpt"
+}
 
 # no cell may have moved, changed or gone
 foreach inst [$block getInsts] {
