@@ -4,12 +4,14 @@ METAL := $(abspath $(BUILD))/csc_metal
 METAL_RESULTS = $(METAL)/flow/results/ihp-sg13g2/$(DESIGN)/metal
 METAL_FINAL = $(csc_DOPPLER_MAKE) WORK_HOME=$(METAL)/flow CSC_BUILD=$(METAL) FLOW_VARIANT=metal \
 	SYNTH_NETLIST_FILES=$(abspath $(METAL_BUILD))/synth.v
-# Route: the touched nets alone, every other wire of the block held, up to
-# Metal5, with the global router kept off Metal2 and Metal3 for their long
-# runs; on Metal3 and below they found no room (runs/metal_1.rst)
+# Route: the touched nets alone, from their own wires, every other wire of
+# the block held, up to Metal5, the nets of the patch (tie nets aside) on
+# Metal4 and Metal5 but at their pins; on Metal3 and below they found no room
+# (runs/metal_1.rst, runs/metal_2.rst)
 METAL_ROUTE := held
 METAL_TOP_LAYER := Metal5
-METAL_LAYER_ADJUST := Metal2 0.95 Metal3 0.95
+METAL_LAYER_ADJUST :=
+METAL_NET_LAYERS := Metal4-Metal5
 # goal: the spares that the patch takes, 11 gates and 2 flops
 METAL_MAX_SPARES := 13
 
@@ -21,13 +23,13 @@ csc-metal-layout: $(METAL)/final.gds
 $(METAL)/metal.sum: flow-force $(abspath $(BUILD))/csc_spare/final.gds
 	@mkdir -p $(@D)
 	@{ cat $(SPARE)/6_final.odb $(SPARE)/scan_chains.txt $(METAL_PATCH) eco/metal.tcl eco/hold.tcl mk/metal_layout.mk \
-		flow/fastroute.tcl tools/tools.mk; echo '$(DOPPLER_ECO_ENV) $(METAL_ROUTE) $(METAL_TOP_LAYER) $(METAL_LAYER_ADJUST) $(METAL_MAX_SPARES) $(FLOW_THREADS)'; } | sha256sum > $@.new
+		flow/fastroute.tcl tools/tools.mk; echo '$(DOPPLER_ECO_ENV) $(METAL_ROUTE) $(METAL_TOP_LAYER) $(METAL_LAYER_ADJUST) $(METAL_NET_LAYERS) $(METAL_MAX_SPARES) $(FLOW_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "csc_metal: inputs changed"; fi
 
 $(METAL)/5_route.odb: $(METAL)/metal.sum
 	$(DOPPLER_ECO_ENV) ECO_START=$(SPARE)/6_final.odb ECO_OUT=$(METAL) ECO_PATCH=$(abspath $(METAL_PATCH)) \
 		ECO_CHAINS_IN=$(SPARE)/scan_chains.txt ECO_CHAINS_OUT=$(METAL)/scan_chains.txt ECO_TOP_LAYER=$(METAL_TOP_LAYER) ECO_MAX_SPARES=$(METAL_MAX_SPARES) \
-		ECO_ROUTE=$(METAL_ROUTE) ECO_LAYER_ADJUST="$(METAL_LAYER_ADJUST)" \
+		ECO_ROUTE=$(METAL_ROUTE) ECO_LAYER_ADJUST="$(METAL_LAYER_ADJUST)" ECO_NET_LAYERS=$(METAL_NET_LAYERS) \
 		nice $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit eco/metal.tcl > $(METAL)/metal.log 2>&1 \
 		|| { tail -20 $(METAL)/metal.log; exit 1; }
 	grep "^metal:" $(METAL)/metal.log
