@@ -28,6 +28,16 @@ plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=see
 [decks]
 extra_rules = false
 
+# A metal-only change on csc_spare's layout: cells, places and fill as they
+# were, and the layers that the change does not reach. The register area's
+# Metal2 and Metal3 are too full for the new nets' runs, so these take Metal4
+# and Metal5 as well (runs/metal_2.rst lists each changed layer and why).
+[frozen]
+start = "$start/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.2's change is built from spare cells in metal and vias alone"
+
 # Targets of the metal ECO, from eco/metal/netlist_patch.txt: 11 gates and 2
 # flops, all taken from spares, so no cell is added, moved, resized or
 # removed. The patch makes 13 new nets (11 of its own and the outputs of the
