@@ -19,6 +19,30 @@ def sizes_from_lef(paths):
     return sizes
 
 
+class Canvas:
+    """A picture of the area x1 y1 x2 y2 (um), WIDTH pixels wide, in PPM."""
+
+    def __init__(self, x1, y1, x2, y2, width):
+        self.x1, self.y1, self.width = x1, y1, width
+        self.pixel = width / (x2 - x1)
+        self.height = int((y2 - y1) * self.pixel) + 1
+        self.image = [[(16, 16, 16)] * width for _ in range(self.height)]
+
+    def fill(self, box, color):
+        bx1, by1, bx2, by2 = (int((box[0] - self.x1) * self.pixel), int((box[1] - self.y1) * self.pixel),
+                              int((box[2] - self.x1) * self.pixel), int((box[3] - self.y1) * self.pixel))
+        for y in range(max(0, by1), min(self.height, by2 + 1)):
+            row = self.image[self.height - 1 - y]
+            for x in range(max(0, bx1), min(self.width, bx2 + 1)):
+                row[x] = color
+
+    def write(self, path):
+        with open(path, "wb") as out:
+            out.write(f"P6 {self.width} {self.height} 255\n".encode())
+            for row in self.image:
+                out.write(bytes(v for color in row for v in color))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draws the cells that an ECO added over the area that it changed.")
     parser.add_argument("--def", dest="layout", required=True, help="DEF after the ECO")
@@ -50,17 +74,8 @@ def main():
     y1 = min(cell[3] for cell in added) - args.margin
     x2 = max(cell[2] + cell[4] for cell in added) + args.margin
     y2 = max(cell[3] + cell[5] for cell in added) + args.margin
-    pixel = args.width / (x2 - x1)
-    height = int((y2 - y1) * pixel) + 1
-    image = [[(16, 16, 16)] * args.width for _ in range(height)]
-
-    def fill(box, color):
-        bx1, by1, bx2, by2 = (int((box[0] - x1) * pixel), int((box[1] - y1) * pixel),
-                              int((box[2] - x1) * pixel), int((box[3] - y1) * pixel))
-        for y in range(max(0, by1), min(height, by2 + 1)):
-            row = image[height - 1 - y]
-            for x in range(max(0, bx1), min(args.width, bx2 + 1)):
-                row[x] = color
+    canvas = Canvas(x1, y1, x2, y2, args.width)
+    fill = canvas.fill
 
     # fillers dark, start cells grey, macros blue, added cells red
     for name, master, x, y, width, height_um in cells:
@@ -76,10 +91,7 @@ def main():
             color = (255, 40, 40)
         fill((x, y, x + width - 0.1, y + height_um - 0.1), color)
 
-    with open(args.out, "wb") as out:
-        out.write(f"P6 {args.width} {height} 255\n".encode())
-        for row in image:
-            out.write(bytes(v for color in row for v in color))
+    canvas.write(args.out)
     print(f"eco map: {len(added)} added cells in {x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f} um")
     return 0
 

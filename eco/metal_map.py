@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from eco_map import COMPONENT, sizes_from_lef
+from eco_map import COMPONENT, Canvas, sizes_from_lef
 
 LAYER_COLORS = {
     "Metal1": (230, 230, 230),
@@ -92,17 +92,8 @@ def main():
     ys = [v / scale for segments in added.values() for s in segments for v in (s[1][1], s[2][1])]
     x1, x2 = min(xs) - args.margin, max(xs) + args.margin
     y1, y2 = min(ys) - args.margin, max(ys) + args.margin
-    pixel = args.width / (x2 - x1)
-    height = int((y2 - y1) * pixel) + 1
-    image = [[(16, 16, 16)] * args.width for _ in range(height)]
-
-    def fill(box, color):
-        bx1, by1, bx2, by2 = (int((box[0] - x1) * pixel), int((box[1] - y1) * pixel),
-                              int((box[2] - x1) * pixel), int((box[3] - y1) * pixel))
-        for y in range(max(0, by1), min(height, by2 + 1)):
-            row = image[height - 1 - y]
-            for x in range(max(0, bx1), min(args.width, bx2 + 1)):
-                row[x] = color
+    canvas = Canvas(x1, y1, x2, y2, args.width)
+    fill = canvas.fill
 
     # cells grey, fillers dark, macros blue, the spares taken red
     for name, master, x, y, width, height_um in cells:
@@ -120,7 +111,7 @@ def main():
 
     def draw(segment, color):
         (ax, ay), (bx, by) = segment[1], segment[2]
-        half = 0.6 / pixel
+        half = 0.6 / canvas.pixel
         fill((ax / scale - half, ay / scale - half, bx / scale + half, by / scale + half), color)
 
     for segments in removed.values():
@@ -132,10 +123,7 @@ def main():
                 if segment[0] == layer:
                     draw(segment, LAYER_COLORS[layer])
 
-    with open(args.out, "wb") as out:
-        out.write(f"P6 {args.width} {height} 255\n".encode())
-        for row in image:
-            out.write(bytes(v for color in row for v in color))
+    canvas.write(args.out)
     layers = sorted({segment[0] for segments in added.values() for segment in segments})
     print(f"metal map: {len(added)} nets changed on {' '.join(layers)}, {len(taken)} spares, "
           f"in {x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f} um")
