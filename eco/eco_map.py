@@ -19,6 +19,18 @@ def sizes_from_lef(paths):
     return sizes
 
 
+def placed_cells(text, sizes, scale):
+    """The placed cells of a DEF with their sizes (um), and the first master
+    that the LEF files lack, if any."""
+    cells = []
+    for name, master, x, y, orient in COMPONENT.findall(text):
+        if master not in sizes:
+            return cells, master
+        width, height = sizes[master]
+        cells.append((name, master, int(x) / scale, int(y) / scale, width, height))
+    return cells, None
+
+
 class Canvas:
     """A picture of the area x1 y1 x2 y2 (um), WIDTH pixels wide, in PPM."""
 
@@ -57,13 +69,10 @@ def main():
     text = Path(args.layout).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start_names = {match.group(1) for match in COMPONENT.finditer(Path(args.start).read_text())}
-    cells = []
-    for name, master, x, y, orient in COMPONENT.findall(text):
-        if master not in sizes:
-            print(f"FAIL inputs: no size for {master}")
-            return 1
-        width, height = sizes[master]
-        cells.append((name, master, int(x) / scale, int(y) / scale, width, height))
+    cells, unknown = placed_cells(text, sizes, scale)
+    if unknown:
+        print(f"FAIL inputs: no size for {unknown}")
+        return 1
     added = [cell for cell in cells if cell[0] not in start_names and "FILL" not in cell[0]]
     if not added:
         print("FAIL inputs: no added cells")

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from eco_map import COMPONENT, Canvas, sizes_from_lef
+from eco_map import Canvas, placed_cells, sizes_from_lef
 
 LAYER_COLORS = {
     "Metal1": (230, 230, 230),
@@ -75,13 +75,10 @@ def main():
         print("FAIL inputs: no net's routing differs from the start")
         return 1
 
-    cells = []
-    for name, master, x, y, orient in COMPONENT.findall(text):
-        if master not in sizes:
-            print(f"FAIL inputs: no size for {master}")
-            return 1
-        width, height = sizes[master]
-        cells.append((name, master, int(x) / scale, int(y) / scale, width, height))
+    cells, unknown = placed_cells(text, sizes, scale)
+    if unknown:
+        print(f"FAIL inputs: no size for {unknown}")
+        return 1
     missing = set(taken) - {cell[0] for cell in cells}
     if missing:
         print(f"FAIL inputs: spares {sorted(missing)} not in the layout")
