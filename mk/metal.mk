@@ -25,9 +25,10 @@ metal-model-test: $(METAL_SRC)/done
 	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(abspath mk/check.mk) PYTHON=$(PYTHON) model-test
 
 # the changed area: the changed nets' wiring by layer, the wiring taken off
-# and the spares taken into use
+# and the spares taken into use; METAL is set later in the read order, so
+# the prerequisite names the folder itself
 .PHONY: csc-metal-picture
-csc-metal-picture: $(METAL)/final.gds
+csc-metal-picture: $(abspath $(BUILD))/csc_metal/final.gds
 	$(PYTHON) -B eco/metal_map.py --def $(METAL)/final.def --start $(SPARE)/final.def --changes $(METAL)/metal_changes.txt \
 		--lef $(DOPPLER_LEFS) --out $(METAL)/metal_map.ppm
 	convert $(METAL)/metal_map.ppm -colors 32 PNG8:runs/csc_metal.png
