@@ -22,9 +22,11 @@ cell sg13g2_a21oi_1 irq_term A1=u_regs.irq_status[6] A2=u_regs.irq_enable[6] B1=
 move _59406_/C eco_metal_irq_c
 
 # read bit 6: IRQ_STATUS (_05257_) and IRQ_ENABLE (_05253_) at pin D of _38508_
+# read_enable sits near _37819_, the weak driver of _05253_: a branch to the
+# nearest spare of its kind beside _38508_ took that net's slew over its limit
 cell sg13g2_nand2_1 read_status A=u_regs.irq_status[6] B=_05257_ Y=eco_metal_read_status_n  # near _37823_
 cell sg13g2_nand2_1 read_join A=_05941_ B=eco_metal_read_status_n Y=eco_metal_read_join  # near _38508_
-cell sg13g2_a21oi_1 read_enable A1=u_regs.irq_enable[6] A2=_05253_ B1=eco_metal_read_join Y=eco_metal_read_d  # near _38508_
+cell sg13g2_a21oi_1 read_enable A1=u_regs.irq_enable[6] A2=_05253_ B1=eco_metal_read_join Y=eco_metal_read_d  # near _37819_
 move _38508_/D eco_metal_read_d
 
 # ID bit 0 off: CTRL[0] alone keeps pin B1 of _37454_ (_03958_ in place of _03942_)
