@@ -57,7 +57,7 @@ Patch
    * - ``read_enable``
      - A21OI
      - ``eco_metal_read_d`` into pin D of ``_38508_``, adding ``irq_enable[6]`` on the IRQ_ENABLE read decode ``_05253_``
-     - ``_38508_``
+     - ``_37819_``, the driver of ``_05253_`` (``_38508_`` until commit ``6deb3e8``; see below)
    * - ``id_join``
      - NAND2
      - ``_05153_``, the old pin C of ``_37724_``, with the ID read decode ``_05116_`` (low on a read of ``ID``)
@@ -246,4 +246,6 @@ For ``csc_spare`` and ``csc_metal`` the targets run with::
 Not run
 -------
 
-No layout was made, so neither routing, timing after the change, antenna ratios, the scan shift simulation through the spliced chains nor the four-state run has been checked for this patch. The synthesized netlist of the patched copy was not proved against its RTL in this session (``make equivalence-synth`` with the copy's sources), and the netlist proof rests on it. The proofs leave scan mode to the chain checks. ``--def`` was not exercised, since no placed spare database exists. The spares test used generated clusters, not the spare placement of ``eco/spare.tcl``.
+Commit ``6deb3e8`` changed the comment of ``read_enable`` alone, so that it takes the spare nearest ``_37819_``, the NOR3 that drives ``_05253_``: beside ``_38508_`` it took a spare of cluster 35, and the 350 um branch gave ``_05253_`` a slew of 3.04 ns against the limit of 2.51 ns in a sign-off run of the first routed ``csc_metal`` (``runs/metal_2.rst``). The logic, and so every proof above, is unchanged; which spare a cell takes is not part of them.
+
+At the time of this record no layout was made, so neither routing, timing after the change, antenna ratios, the scan shift simulation through the spliced chains nor the four-state run has been checked for this patch. The synthesized netlist of the patched copy was not proved against its RTL in this session (``make equivalence-synth`` with the copy's sources), and the netlist proof rests on it. The proofs leave scan mode to the chain checks. ``--def`` was not exercised, since no placed spare database exists. The spares test used generated clusters, not the spare placement of ``eco/spare.tcl``.
