@@ -6,11 +6,14 @@ from pathlib import Path
 
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 FLOP = re.compile(rf"^(\s*sg13g2_s?df\w+\s+)({NAME})(\s*\()(.*?)\);", re.M | re.S)
-OUTPUT = re.compile(rf"\.Q\(\s*({NAME})\s*\)")
+# a net may be written as a bit of an escaped name, such as
+# \u_regs.irq_status [6], where another writer gives \u_regs.irq_status[6]
+OUTPUT = re.compile(rf"\.Q\(\s*({NAME}(?:\s*\[\d+\])?)\s*\)")
 
 
 def plain(name):
-    return name[1:].rstrip() if name.startswith("\\") else name
+    name = name[1:] if name.startswith("\\") else name
+    return re.sub(r"\s+", "", name)
 
 
 def outputs(text):
