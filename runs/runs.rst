@@ -340,3 +340,21 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 2,448
      - ``-``
+   * - Metal ECO 2 (``csc_metal``), first routed
+     - 81fb16d
+     - touched nets keep their wires, nets without a load cleared, held wiring; sign-off run outside make: all but ``electrical`` pass (slew 3.045 ns on ``_05253_``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+   * - Sign-off 8, six revisions
+     - ef8eb2a
+     - ``make signoff SIGNOFF_FLAGS=--record``, layouts reused in the clone: PASS for ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``; OPEN for ``csc_narrow_doppler``; FAIL for ``csc_metal`` (layout of ``6deb3e8``) on one setup endpoint (``runs/signoff_8.rst``)
+     - -0.354 (``csc_metal``)
+     - -0.354
+     - +0.055
+     - ``-``
+     - 0
+     - 942,570

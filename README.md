@@ -11,9 +11,9 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 | `csc` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | Sign-off 3 and release run 1.0; rebuilt with the same figures in Sign-off 5 and Sign-off 6 (`02ae9d6`) |
 | `csc_narrow` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | the same |
 | `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1; the same layout and figures in Sign-off 6 (`02ae9d6`) |
-| `csc_narrow_doppler` | not released; to go into release 1.2 as it stands | **not signed off**, SIGNOFF OPEN on the ECO's own goal of at most 350 rerouted nets alone (510); every target of the specification is met and every other check passes; its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`) |
-| `csc_spare` | release 1.2, in work | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release run SIGNOFF PASS, 31 passed (`runs/release_3.rst`) | Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`), release runs 1.2 (`a983123`, `runs/release_3.rst`), `runs/spare_1.rst` |
-| `csc_metal` | release 1.2, in work | **no layout**: change ready as patches in `eco/metal/`, gate-level patch proved; the ECO script takes the 13 spares, but its 45 nets do not route | `runs/metal_1.rst`; function runs and proofs on a stand-in (`runs/metal_bench.rst`, `runs/metal_logic.rst`) |
+| `csc_narrow_doppler` | not released; to go into release 1.2 as it stands | **not signed off**, SIGNOFF OPEN on the ECO's own goal of at most 350 rerouted nets alone (510); every target of the specification is met and every other check passes; its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`), Sign-off 8 (`ef8eb2a`), release runs 1.2 |
+| `csc_spare` | release 1.2, in work | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release runs SIGNOFF PASS, 31 passed (`runs/release_3.rst`, `runs/release_4.rst`) | Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`), Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), release runs 1.2 (`a983123` and `6deb3e8`), `runs/spare_1.rst` |
+| `csc_metal` | release 1.2, in work | **not signed off**, SIGNOFF FAIL on one setup endpoint (-0.354 ns, the new read term of bit 6); routed in metal and vias alone from 13 spares, 0 router violations, no cell added, removed, resized or moved, 46 nets rerouted (at most 56); every other check passes; its release proof ends undecided | Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), `runs/metal_2.rst`, `runs/metal_1.rst`, `runs/metal_bench.rst`, `runs/metal_logic.rst` |
 
 Release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). The table below gives the figures of Sign-off 3 on the layouts of commit `f8130e4`; Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each.
 
@@ -93,7 +93,7 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 
 ## Release 1.2
 
-Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `csc_spare` is signed off: in Sign-off 7 (`make signoff` at `97ab9a1`, `runs/signoff_7.rst`) it gave **SIGNOFF PASS** beside `csc`, `csc_narrow` and `csc_doppler` (PASS, the same layouts as Sign-off 6) and `csc_narrow_doppler` (OPEN on its listed goal alone). That `make signoff` reused layouts that the same fresh clone had built a few hours before by the same make targets, rather than starting from an empty build folder, and its own clock check of `csc_spare` passed only in a second run after a fix to that check (run record Sign-off 7). `csc_metal` has no layout: its route does not close (`runs/metal_1.rst`), so release 1.2 is not cut. The release bars were run on `csc_spare` (SIGNOFF PASS, 31 passed) and on `csc_narrow_doppler` (SIGNOFF FAIL on its listed goal alone, as in release run 1.1) at commit `a983123` (`runs/release_3.rst`); none on `csc_metal`.
+Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `csc_spare` is signed off: **SIGNOFF PASS** in Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`) and again in Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), beside `csc`, `csc_narrow` and `csc_doppler` (PASS, the layouts of Sign-off 6) and `csc_narrow_doppler` (OPEN on its listed goal alone). `csc_metal` is now routed (`runs/metal_2.rst`): the ECO script keeps the wires of the nets that it touches and clears those of tie nets left without a load, and its 43 nets route with every other wire held, with no router violation. In Sign-off 8 it fails on one setup endpoint alone (-0.354 ns, the new read term of bit 6, whose two spares sit 525 um of wire apart); the spare choice before it met setup but missed a slew limit. So release 1.2 is not cut. Neither Sign-off 7 nor 8 was one `make signoff` from an empty build folder: both reused layouts that the same clone had built before by the same make targets. The release bars on `csc_spare` (SIGNOFF PASS, 31 passed) and `csc_narrow_doppler` (SIGNOFF FAIL on its listed goal alone) were run at `a983123` (`runs/release_3.rst`) and again at `6deb3e8` (`runs/release_4.rst`); none on `csc_metal`.
 
 | Part | State | Record |
 |---|---|---|
@@ -105,13 +105,14 @@ Release 1.2 is to give the base revision a tapeout database with spare cells, `c
 | metal change: `ID` 0x4353_4302, `IRQ_STATUS`/`IRQ_ENABLE` bit 6 (Doppler backlog full) | specified (Interface document, Releases), model, RTL and bench patches in `eco/metal/`; bench 12 runs pass, coverage 100%, mutants 29 of 30 and 20 of 20 | `runs/metal_bench.rst` |
 | gate-level patch from spares (11 gates, 2 flops, chains 3 and 4) and its two functional proofs with bad cases | proved on `csc_doppler`'s netlist with spares added | `runs/metal_logic.rst` |
 | `csc_metal` goals (no cell added, removed, resized or moved; at most 56 nets rerouted; at most 13 spares) | committed before any metal layout (`d5a0ef2`) | `signoff/csc_metal.toml`, `mk/metal_layout.mk` |
-| `csc_metal` layout (`eco/metal.tcl`) | not routed: 12 of the 13 spares lie 155 to 225 um from the register file; with every other wire held the 45 nets short against each other in the full Metal2 and Metal3 there, and without held wiring the router diverges; eight trials, the last with only the neighbours in the register area free | `runs/metal_1.rst` |
-| `csc_narrow_doppler` in release 1.2 | to ship as it stands; release run at `a983123` fails on its listed goal alone (510, at most 350), 30 passed | `runs/release_3.rst` |
+| `csc_metal` layout (`make csc-metal-layout`, `eco/metal.tcl`) | routed: 13 spares (12 of them 155 to 225 um from the register file), 43 nets routed from their own wires with every other wire held, 3 tie nets cleared, 0 router violations, 0 shapes on other wires; Metal1 to Metal5 and Via1 to Via4 change, the top metals do not; final DEF `5298f87e08ea918e`; changed area in `runs/csc_metal.png` | `runs/metal_2.rst` (`runs/metal_1.rst` for the eight trials before) |
+| `csc_metal` sign-off | **SIGNOFF FAIL**, 29 passed: `slack` fails on `u_regs.cap_addr[4]` to `u_regs.xrdata[6]` (-0.354 ns); goals pass (cells added, removed, resized, moved 0; nets rerouted 46, at most 56); hold +0.055 ns, 12.844 mW; the gate-level netlist proof passes, the release proof ends undecided | `runs/signoff_8.rst`, `runs/metal_2.rst` |
+| `csc_narrow_doppler` in release 1.2 | to ship as it stands; release runs at `a983123` and `6deb3e8` fail on its listed goal alone (510, at most 350), 30 passed | `runs/release_3.rst`, `runs/release_4.rst` |
 
 ## What is open
 
-- **Release 1.2 is not done.** `csc_metal` has no routed layout, so its steps of `make signoff` fail and release 1.2 is not cut (section Release 1.2, `signoff/pending`, `runs/metal_1.rst`). The nearest spares of each kind that the change takes lie 155 to 225 um from the register file, where it lands; the ways not yet tried are routing the nets in small held groups, a spare strong buffer near the register file to carry each long net on Metal4 and Metal5, or a denser cluster grid there in the next tapeout database. `csc_spare` is signed off (Sign-off 7) and passed its release run (`runs/release_3.rst`).
-- Sign-off 7 was not one `make signoff` from an empty build folder: it reused layouts built earlier in the same fresh clone, and the own clock check of `csc_spare` passed in a later run of that step, after a fix (`runs/signoff_7.rst`).
+- **Release 1.2 is not done.** `csc_metal` is routed but not signed off: in Sign-off 8 the new read term of bit 6 misses setup by 0.354 ns at the slow corner. `_38507_` drives `read_join` in cluster 35, whose NAND2 drives 525 um of wire to `read_enable` in cluster 30, whose A21OI drives back to `_38508_`. `read_enable` went to cluster 30 because in cluster 35 the branch of its decode input `_05253_` (a NOR3) missed the slew limit (3.045 ns against 2.507). The next layout should put both terms in one cluster near `_37819_` and `_38507_`, which means moving one of cluster 30's NAND2 terms; no spare buffer can be added within the goal of 13 spares (section Release 1.2, `signoff/pending`, `runs/metal_2.rst`). The release proof of `csc_metal` (every unnamed register of `csc_spare` keeps its function) ends undecided after the naming fix of `a2eac7c`, and its cause is not found. Metal4 and Metal5 change in `csc_metal` (the aim was to leave them), because the register area's Metal2 and Metal3 have too little room for the new runs. `csc_spare` is signed off (Sign-off 7 and 8) and passed its release runs.
+- Sign-off 7 and Sign-off 8 were not one `make signoff` from an empty build folder: each reused layouts built earlier in the same clone. In Sign-off 7 the own clock check of `csc_spare` passed in a later run of that step, after a fix; in Sign-off 8 the `csc_metal` proofs failed on a naming fault that was fixed after the run (`runs/signoff_7.rst`, `runs/signoff_8.rst`).
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
 - Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and, numbered 16, on the patched copy of release 1.1. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either. A second mutant draw on the patched copy (seed 2) had left seven survivors in logic that the change does not touch. Three runs added since (`parallel_lane`, in which lane 5's parallel track decides the search, `seed_change`, which writes `LFSR_SEED` between searches, and `rounding_edge`, whose counted Q outputs lie at the bottom of their rounding step in bins on either side of the threshold) catch four of them, so that draw now leaves three: 15, 101 (shows only under a reset shorter than the specification allows) and 103 (`chirp_index` loaded in every cycle but the issue, which no port can show) (`runs/doppler_bench.rst`). The three runs stand as an extra bench in the configurations, which the mutant and coverage checks play and sign-off's bench check and release runs do not, since `design.json` may list twelve runs and lists twelve. The remaining survivors stay open for the bench.
@@ -153,16 +154,18 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, synthesis and placement with the flow gate, equivalence of the placed netlist with the RTL, the early sign-off checks, the floorplan check, the own checks that the placed design allows and the feed points, each beside its bad case |
-| `make signoff` | synthesis, the base's layout to GDS, the narrow revision's ECO on it, the Doppler ECO on each released layout, one whole sign-off run for each of the four revisions beside the own checks and the equivalence proofs, the clock checks, and the hand-off of all four; step times in `build/signoff/steps.txt`; fails unless every step passes and every run ends SIGNOFF PASS |
-| `make release`, `make release-doppler` | `signoff run --release` on the layouts of release 1.0, and on those of the two ECO revisions |
+| `make signoff` | synthesis, the base's layout to GDS, the narrow revision's ECO on it, the Doppler ECO on each released layout, the spare cells on `csc_doppler` and the metal ECO on those, one whole sign-off run for each of the six revisions beside the own checks and the equivalence proofs, the clock checks, and the hand-off of all six; step times in `build/signoff/steps.txt`; fails unless every step passes and every run ends SIGNOFF PASS |
+| `make release`, `make release-doppler`, `make release-metal` | `signoff run --release` on the layouts of release 1.0, on those of the two Doppler ECO revisions, and on `csc_spare`, `csc_metal` and `csc_narrow_doppler` for release 1.2 |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, resolved constraints per mode, sign-off excerpt and east pin record of each revision in `build/handoff/REVISION/` |
 | `make synth`, `make place`, `make layout` | synthesis, placement and layout to GDS of the base |
 | `make narrow-layout` | the narrow revision from the base's placed database |
 | `make csc-doppler-layout`, `make csc_narrow-doppler-layout` | the Doppler ECO on each released routed database |
+| `make csc-spare-layout`, `make csc-metal-layout` | the spare cells on `csc_doppler`'s routed database, and the metal-only ECO on `csc_spare`'s |
+| `make csc-spare-picture`, `make csc-metal-picture` | the spares over the block, and the metal ECO's changed area (`runs/csc_spare.png`, `runs/csc_metal.png`) |
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make own-checks`, `make narrow-own-checks` | scan shift, four-state run, standby power, gating, clock tree, utilization, pins and floorplan rules of each revision |
 | `make worst-paths`, `make handoff-sta` | the five worst paths of each mode, and a plain timer session on the hand-off files |
 | `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, with the constraints' driving cells and with a ramp on every input, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `f47dab9` ended with `ci: 16 passed, 0 failed`.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `a2eac7c` ended with `ci: 16 passed, 0 failed`.
