@@ -18,14 +18,15 @@ move u_regs.xrdata[4]$_DFFE_PP0P_/SCD u_regs.irq_enable[6]
 
 # irq: bits 4 and 5 (_26839_, active low) joined by bit 6 at pin C of _59406_
 cell sg13g2_inv_1 irq_low A=_26839_ Y=eco_metal_irq_high  # near _59406_
-cell sg13g2_a21oi_1 irq_term A1=u_regs.irq_status[6] A2=u_regs.irq_enable[6] B1=eco_metal_irq_high Y=eco_metal_irq_c  # near _59406_
+cell sg13g2_a21oi_1 irq_term A1=u_regs.irq_status[6] A2=u_regs.irq_enable[6] B1=eco_metal_irq_high Y=eco_metal_irq_c  # near u_regs.irq_status[5]$_DFF_PP0_
 move _59406_/C eco_metal_irq_c
 
 # read bit 6: IRQ_STATUS (_05257_) and IRQ_ENABLE (_05253_) at pin D of _38508_
-# read_enable sits near _37819_, the weak driver of _05253_: a branch to the
-# nearest spare of its kind beside _38508_ took that net's slew over its limit
+# read_join and read_enable sit together near _37819_, the weak driver of
+# _05253_: beside _38508_ the branch took that net's slew over its limit, and
+# with the two terms in clusters 525 um apart the read path missed setup
 cell sg13g2_nand2_1 read_status A=u_regs.irq_status[6] B=_05257_ Y=eco_metal_read_status_n  # near _37823_
-cell sg13g2_nand2_1 read_join A=_05941_ B=eco_metal_read_status_n Y=eco_metal_read_join  # near _38508_
+cell sg13g2_nand2_1 read_join A=_05941_ B=eco_metal_read_status_n Y=eco_metal_read_join  # near _37819_
 cell sg13g2_a21oi_1 read_enable A1=u_regs.irq_enable[6] A2=_05253_ B1=eco_metal_read_join Y=eco_metal_read_d  # near _37819_
 move _38508_/D eco_metal_read_d
 
