@@ -59,11 +59,15 @@ All on ``csc_spare`` of commit ``97ab9a1``, with scratch copies of the script th
    * - ``read_enable``'s comment names ``_37819_`` (commit ``6deb3e8``), so it takes ``spare_30_a21oi_1``; ``make csc-metal-layout`` in the clone
      - Final DEF ``5298f87e08ea918e``: 0 violations in the released layout, 0 shapes on other wires, 0 antenna violations; 43 nets routed and 3 tie nets cleared. A run of sign-off's ``electrical`` and ``frozen`` checks alone on it passed (19 of 19 and 8 of 8 items).
      - Sign-off.
+   * - ``read_join`` and ``read_enable`` together in cluster 34 near ``_37819_``, ``irq_term`` in cluster 30 beside ``irq_status[5]`` (commit ``11bf7c9``), ``make csc-metal-layout`` in the clone
+     - Round 1 left 8 shapes on other wires; the mend round, routing 4 crossed nets (``_04023_``, ``_05150_``, ``net15243``, ``u_frame.phase[0]``), was still finding ways into pins after 29 minutes and was stopped at the end of the session. No layout, no sign-off.
+     - Route it again; if the mend stays this slow, hold the crossed nets' neighbours only near their pins.
+
 
 Spares and nets
 ---------------
 
-From ``build/csc_metal/metal_changes.txt`` of the last run; the distance is from the spare to the cell that the patch's comment names:
+From ``build/csc_metal/metal_changes.txt`` of the layout that Sign-off 8 checked (commit ``6deb3e8``); the distance is from the spare to the cell that the patch's comment names:
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,7 @@ Release 1.2 is to give the base revision a tapeout database with spare cells, `c
 
 ## What is open
 
-- **Release 1.2 is not done.** `csc_metal` is routed but not signed off: in Sign-off 8 the new read term of bit 6 misses setup by 0.354 ns at the slow corner. `_38507_` drives `read_join` in cluster 35, whose NAND2 drives 525 um of wire to `read_enable` in cluster 30, whose A21OI drives back to `_38508_`. `read_enable` went to cluster 30 because in cluster 35 the branch of its decode input `_05253_` (a NOR3) missed the slew limit (3.045 ns against 2.507). The next layout should put both terms in one cluster near `_37819_` and `_38507_`, which means moving one of cluster 30's NAND2 terms; no spare buffer can be added within the goal of 13 spares (section Release 1.2, `signoff/pending`, `runs/metal_2.rst`). The release proof of `csc_metal` (every unnamed register of `csc_spare` keeps its function) ends undecided after the naming fix of `a2eac7c`, and its cause is not found. Metal4 and Metal5 change in `csc_metal` (the aim was to leave them), because the register area's Metal2 and Metal3 have too little room for the new runs. `csc_spare` is signed off (Sign-off 7 and 8) and passed its release runs.
+- **Release 1.2 is not done.** `csc_metal` is routed but not signed off: in Sign-off 8 the new read term of bit 6 misses setup by 0.354 ns at the slow corner. `_38507_` drives `read_join` in cluster 35, whose NAND2 drives 525 um of wire to `read_enable` in cluster 30, whose A21OI drives back to `_38508_`. `read_enable` went to cluster 30 because in cluster 35 the branch of its decode input `_05253_` (a NOR3) missed the slew limit (3.045 ns against 2.507). Commit `11bf7c9` puts both terms in cluster 34 near `_37819_` and moves `irq_term` to cluster 30; its layout left 8 shapes on other wires after the first round, and the mend round was stopped unfinished at the end of the session, so the patch at the head of `main` has no layout yet and Sign-off 8's figures are those of `6deb3e8`'s patch. No spare buffer can be added within the goal of 13 spares (section Release 1.2, `signoff/pending`, `runs/metal_2.rst`). The release proof of `csc_metal` (every unnamed register of `csc_spare` keeps its function) ends undecided after the naming fix of `a2eac7c`, and its cause is not found. Metal4 and Metal5 change in `csc_metal` (the aim was to leave them), because the register area's Metal2 and Metal3 have too little room for the new runs. `csc_spare` is signed off (Sign-off 7 and 8) and passed its release runs.
 - Sign-off 7 and Sign-off 8 were not one `make signoff` from an empty build folder: each reused layouts built earlier in the same clone. In Sign-off 7 the own clock check of `csc_spare` passed in a later run of that step, after a fix; in Sign-off 8 the `csc_metal` proofs failed on a naming fault that was fixed after the run (`runs/signoff_7.rst`, `runs/signoff_8.rst`).
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
