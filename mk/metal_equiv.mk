@@ -20,10 +20,12 @@ METAL_LIBERTY := $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
 METAL_NAMED_REGISTERS := u_regs.xrdata[0] u_regs.xrdata[1] u_regs.xrdata[6] u_regs.irq
 METAL_NEW_FLOPS := 2
 
-# bad cases: the IRQ_ENABLE[6] load on the inverted write decode, and a
-# patch that also moves the data pin of an unnamed register
+# bad cases: the IRQ_ENABLE[6] load on the inverted write decode, a patch
+# that also moves the data pin of an unnamed register,
 METAL_MISWIRED := tests/cases/metal_patch_clear_polarity.sed
 METAL_EXTRA_REGISTER := tests/cases/metal_patch_extra_register.sed
+# and a scan data pin that the tying of the scan data pins cannot read
+METAL_UNTIED_SCAN_DATA := tests/cases/scan_data_concatenation.v
 
 .PHONY: metal-patched metal-equivalence metal-equivalence-bad \
 	metal-netlist-equivalence metal-netlist-equivalence-bad \
@@ -85,6 +87,7 @@ metal-release-equivalence: $(METAL_START_NETLIST) $(METAL_CHANGED_NETLIST)
 
 metal-release-equivalence-bad: $(METAL_START_NETLIST)
 	mkdir -p $(METAL_EQUIV_BUILD)/cases
+	! tclsh scripts/tie_scan_data.tcl < $(METAL_UNTIED_SCAN_DATA) > $(METAL_EQUIV_BUILD)/cases/untied.v
 	sed -f $(METAL_EXTRA_REGISTER) $(METAL_PATCH) > $(METAL_EQUIV_BUILD)/cases/extra_register.txt
 	! cmp -s $(METAL_PATCH) $(METAL_EQUIV_BUILD)/cases/extra_register.txt
 	$(call apply_metal_patch,$(METAL_EQUIV_BUILD)/cases/extra_register.txt,$(METAL_EQUIV_BUILD)/cases/extra_register.v)

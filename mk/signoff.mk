@@ -107,9 +107,11 @@ signoff-checks-csc_spare: signoff-checks-csc_doppler
 
 # the proofs of the metal change: the patched netlist against the patched
 # synthesis, and every register that the change does not name against
-# csc_spare
+# csc_spare. The start netlist has the spares, so the bad cases' patches take
+# them too, and the release proof expects the two spare flops that the
+# change takes to be left without partner in csc_spare (METAL_SPARES=1).
 signoff-checks-csc_metal: signoff-checks-csc_spare
-	$(call timed,equivalence csc_metal,$(MAKE) --no-print-directory metal-equivalence metal-equivalence-bad \
+	$(call timed,equivalence csc_metal,$(MAKE) --no-print-directory metal-equivalence metal-equivalence-bad METAL_SPARES=1 \
 		METAL_START_NETLIST=$(BUILD)/csc_spare/final.v METAL_CHANGED_NETLIST=$(BUILD)/csc_metal/final.v,go on)
 	$(call timed,own checks csc_metal,$(MAKE) --no-print-directory csc-metal-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
