@@ -61,7 +61,7 @@ All on ``csc_spare`` of commit ``97ab9a1``, with scratch copies of the script th
      - Sign-off.
    * - ``read_join`` and ``read_enable`` together in cluster 34 near ``_37819_``, ``irq_term`` in cluster 30 beside ``irq_status[5]`` (commit ``11bf7c9``), ``make csc-metal-layout`` in the clone
      - Round 1 left 8 shapes on other wires; the mend round, routing 4 crossed nets (``_04023_``, ``_05150_``, ``net15243``, ``u_frame.phase[0]``), was still finding ways into pins after 29 minutes and was stopped at the end of the session. No layout, no sign-off.
-     - Route it again; if the mend stays this slow, hold the crossed nets' neighbours only near their pins.
+     - Route it again; if the mend stays this slow, hold the crossed nets' neighbours only near their pins. (Done in ``runs/metal_3.rst``: the first round also left shorts between the patch's own nets, and another spare choice was taken.)
 
 
 Spares and nets
@@ -169,4 +169,4 @@ The path that misses is the new read term of bit 6. ``_38507_`` (A221OI, the old
 
 The goals of the configuration passed in this run (8 of 8 items): cells added, removed, resized and moved 0 (at most 0 each), nets rerouted 46 (at most 56); the script's own bound of 13 spares held. Hold slack +0.055 ns, clock skew 0.358 ns (sign-off's figure), full-load power 12.844 mW against 12.837 mW of ``csc_spare``.
 
-Besides sign-off, the step ``equivalence csc_metal`` of Sign-off 8 (``make metal-equivalence metal-equivalence-bad`` on ``csc_spare``'s and ``csc_metal``'s routed netlists) gave: netlist proof against the patched copy's synthesis, exit 0; its bad case (the clear polarity), exit 1 as required; release proof (every register and output of ``csc_spare`` that the change does not name keeps its function), exit 1, because the register naming did not read the new registers' Q nets as the routed netlist writes them (``\u_regs.irq_status [6]``) and paired the spare flops taken into use with their tied selves; its bad case (an extra register's data pin moved), exit 1 as required. After the naming fix (commit ``a2eac7c``) ``make metal-equivalence`` on the same netlists renamed both flops and the netlist proof passed again, but the release proof ended **undecided** (exit 2, ``unmatched-registers``: a port or a register's pin rests on a register that has no partner), which counts as a failure; with ``METAL_SPARES=1`` it ends the same. Its report lists 316 registers without a partner, the unused spare flops of both netlists first (``spare_10_sdfrbpq_1`` and on), whose clock, data and scan pins are tied; the stand-in of ``runs/metal_logic.rst`` had six such flops and passed. Which port or register pin rests on an unpartnered register was not found in this session, so the proof is open.
+Besides sign-off, the step ``equivalence csc_metal`` of Sign-off 8 (``make metal-equivalence metal-equivalence-bad`` on ``csc_spare``'s and ``csc_metal``'s routed netlists) gave: netlist proof against the patched copy's synthesis, exit 0; its bad case (the clear polarity), exit 1 as required; release proof (every register and output of ``csc_spare`` that the change does not name keeps its function), exit 1, because the register naming did not read the new registers' Q nets as the routed netlist writes them (``\u_regs.irq_status [6]``) and paired the spare flops taken into use with their tied selves; its bad case (an extra register's data pin moved), exit 1 as required. After the naming fix (commit ``a2eac7c``) ``make metal-equivalence`` on the same netlists renamed both flops and the netlist proof passed again, but the release proof ended **undecided** (exit 2, ``unmatched-registers``: a port or a register's pin rests on a register that has no partner), which counts as a failure; with ``METAL_SPARES=1`` it ends the same. Its report lists 316 registers without a partner, the unused spare flops of both netlists first (``spare_10_sdfrbpq_1`` and on), whose clock, data and scan pins are tied; the stand-in of ``runs/metal_logic.rst`` had six such flops and passed. Which port or register pin rests on an unpartnered register was not found in this session, so the proof is open. The cause was found afterwards: two scan data pins that the tying of scan data pins did not read (``runs/metal_3.rst``, Release proof).
