@@ -61,13 +61,14 @@ for name, check in checks.items():
 if report["not_run"]:
     lines.append("not run: " + ", ".join(report["not_run"]))
 
-# the excerpt must belong to the handed layout
-inputs = {os.path.basename(path): value for path, value in report["inputs"].items()}
+# the excerpt must belong to the handed layout: each file is looked up by its
+# path, since a configuration with a frozen start reads another final.def too
+inputs = {os.path.normpath(os.path.relpath(path)): value for path, value in report["inputs"].items()}
 mismatch = False
 for path in args.layout:
     name = os.path.basename(path)
     found = digest(path)
-    if inputs.get(name) == found:
+    if inputs.get(os.path.normpath(os.path.relpath(path))) == found:
         lines.append(f"layout: {name} is the signed-off file (sha256 {found[:16]})")
     else:
         lines.append(f"layout: {name} is not the file that sign-off read")
