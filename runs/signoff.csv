@@ -33,6 +33,23 @@ csc_doppler,setup_slack_ns,0.103748
 csc_doppler,synth_cells,41564
 csc_doppler,timed_endpoints,38995
 csc_doppler,wire_length_um,3.26003e+06
+csc_metal,bench_active_start_ns,53487
+csc_metal,bench_search_cycles,2066
+csc_metal,bench_standby_start_ns,5614
+csc_metal,bench_strobe_to_word_cycles,5
+csc_metal,cell_area_um2,942570
+csc_metal,core_area_um2,2.66141e+06
+csc_metal,die_area_um2,2.73411e+06
+csc_metal,excepted_endpoints,4611
+csc_metal,exceptions,21
+csc_metal,hold_slack_ns,0.056824
+csc_metal,max_delays_ns,8
+csc_metal,period_ns,8.695
+csc_metal,power_mw,12.8444
+csc_metal,setup_slack_ns,0.103464
+csc_metal,synth_cells,41328
+csc_metal,timed_endpoints,39007
+csc_metal,wire_length_um,3.29557e+06
 csc_narrow,bench_active_start_ns,53105
 csc_narrow,bench_search_cycles,2066
 csc_narrow,bench_standby_start_ns,5277
