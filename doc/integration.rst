@@ -238,7 +238,7 @@ Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign
 Release 1.2 revisions
 ---------------------
 
-Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports and pins are those of ``csc_doppler`` (sign-off's frozen check keeps pins, pin order, outline and placement), and its setup and hold slack differ from ``csc_doppler``'s by under 1 ps (Sign-off 7); its hand-off is written from its own layout. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either. ``csc_spare`` is signed off (run records Sign-off 7 and Sign-off 8). ``csc_metal`` is routed but not signed off: in Sign-off 8 one register input of the read path misses setup by 0.354 ns (run records Metal ECO 2 and Sign-off 8), so its hand-off is not written and the table below describes the routed change, not a delivered hand-off.
+Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports and pins are those of ``csc_doppler`` (sign-off's frozen check keeps pins, pin order, outline and placement), and its setup and hold slack differ from ``csc_doppler``'s by under 1 ps (Sign-off 7); its hand-off is written from its own layout. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either. ``csc_spare`` is signed off (run records Sign-off 7, 8 and 9). ``csc_metal`` is signed off in Sign-off 9 (run records Metal ECO 3 and Sign-off 9), and ``make handoff`` writes its hand-off from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,9 @@ Release 1.2 gives the base outline a tapeout database with spare cells and shows
    * - clocks, resets, port budgets, modes
      - Unchanged. The two new registers, taken from spare flops, sit on existing leaves of the clock tree and join chains 3 and 4, so each of the eight chains holds 960 elements.
    * - layers
-     - Metal1 to Metal5 and Via1 to Via4 change, on 46 nets: the register area's Metal2 and Metal3 have too little room for the new nets, so their runs take Metal4 and Metal5 (run record Metal ECO 2). TopMetal1, TopMetal2 and their vias, the supply grid and every cell are as in ``csc_spare``.
+     - Metal1 to Metal5 and Via1 to Via4 change, on 45 nets: the register area's Metal2 and Metal3 have too little room for the new nets, so some of their runs take Metal4 and Metal5 (run records Metal ECO 2 and 3). TopMetal1, TopMetal2 and their vias, the supply grid and every cell are as in ``csc_spare``.
    * - timing
-     - The new nets add load to 22 existing nets of the register file, the read path and the FIFO. The views of ``csc_metal`` would replace those of ``csc_spare``; none are delivered yet.
+     - The new nets add load to existing nets of the register file, the read path and the FIFO, so the views of ``csc_metal`` replace those of ``csc_spare``. Port timing changes little: the block's worst setup slack stays on the ``hresetn`` synchronizer (+0.103 ns, as in ``csc_spare``). The two read paths that the change lengthens, to ``xrdata[1]`` and ``xrdata[6]``, meet setup with about 0.6 ns (run record Metal ECO 3).
 
 ``csc_narrow_doppler`` is handed over in release 1.2 as it stands. It is not signed off, on the ECO's own bound on rerouted nets alone (510 against 350), and it meets every target of the specification. A top level that takes it gets the Doppler record of release 1.1 on the narrow outline. The narrow outline has no spare cells.
 

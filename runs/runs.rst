@@ -358,3 +358,21 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 942,570
+   * - Metal ECO 3 (``csc_metal``), spare choices
+     - 187c3ba
+     - five spare choices routed by the committed script; one (V2) closes with 0 violations and 0 shapes on other wires; partial sign-off run: slack, electrical, frozen pass (``runs/metal_3.rst``)
+     - +0.103
+     - ``-``
+     - +0.057
+     - ``-``
+     - 0
+     - ``-``
+   * - Sign-off 9, six revisions
+     - aa3b871
+     - ``make signoff SIGNOFF_FLAGS=--record``, layouts reused in the clone: PASS for ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``, ``csc_metal``; OPEN for ``csc_narrow_doppler``; ``csc_metal``'s hand-off written after ``c839a80`` (``runs/signoff_9.rst``)
+     - +0.103 (``csc_metal``)
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 942,570
