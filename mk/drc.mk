@@ -15,16 +15,17 @@ DRC_BASE ?= $(BUILD)/$(DESIGN)
 # The copies keep the file names, so the design name and the included limits
 # stay those of the committed configuration. The ECO revisions of release 1.1
 # share a common part of their own.
-DRC_COMMON = $(if $(findstring _doppler,$(DRC_DESIGN)),csc_doppler.common.toml,csc.common.toml)
+# csc_spare shares theirs too, and csc_metal sets the rules in its own file.
+DRC_COMMON = $(if $(filter csc_metal,$(DRC_DESIGN)),,$(if $(filter %_doppler csc_spare,$(DRC_DESIGN)),csc_doppler.common.toml,csc.common.toml))
 # the ECO revisions' configurations also name the released build
 DRC_RELEASE ?= $(BUILD)/$(patsubst %_doppler,%,$(DRC_DESIGN))
 
-$(DRC_EXTRA_CONFIG): signoff/$(DRC_DESIGN).toml signoff/$(DRC_COMMON)
+$(DRC_EXTRA_CONFIG): signoff/$(DRC_DESIGN).toml $(addprefix signoff/,$(DRC_COMMON))
 	mkdir -p $(@D)
-	sed 's/^extra_rules *= *false/extra_rules = true/' signoff/$(DRC_COMMON) > $(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)
-	grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)
-	sed 's|"signoff/$(DRC_COMMON)"|"$(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)"|' $< > $@
-	grep -q '"$(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)"' $@
+	$(if $(DRC_COMMON),sed 's/^extra_rules *= *false/extra_rules = true/' signoff/$(DRC_COMMON) > $(DRC_EXTRA_CONFIGS)/$(DRC_COMMON))
+	$(if $(DRC_COMMON),grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIGS)/$(DRC_COMMON))
+	sed -e 's|"signoff/$(DRC_COMMON)"|"$(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)"|' -e 's/^extra_rules *= *false/extra_rules = true/' $< > $@
+	$(if $(DRC_COMMON),grep -q '"$(DRC_EXTRA_CONFIGS)/$(DRC_COMMON)"' $@,grep -q '^extra_rules = true' $@)
 
 drc-extra: $(DRC_EXTRA_CONFIG)
 	nice signoff run $< -D layout=$(DRC_LAYOUT) $(if $(filter %_narrow,$(DRC_DESIGN)),-D base=$(DRC_BASE)) \
