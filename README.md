@@ -11,13 +11,13 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 | `csc` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | Sign-off 3 and release run 1.0; rebuilt with the same figures in Sign-off 5 and Sign-off 6 (`02ae9d6`) |
 | `csc_narrow` | 1.0 (`92e677e`) | signed off, **SIGNOFF PASS** | the same |
 | `csc_doppler` | 1.1 (`4ed4420`) | signed off, **SIGNOFF PASS** | Sign-off 5 (`b3a2279`) and release run 1.1; the same layout and figures in Sign-off 6 (`02ae9d6`) |
-| `csc_narrow_doppler` | not released; to go into release 1.2 as it stands | **not signed off**, SIGNOFF OPEN on the ECO's own goal of at most 350 rerouted nets alone (510); every target of the specification is met and every other check passes; its release run fails on that goal | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`), Sign-off 8 (`ef8eb2a`), release runs 1.2 |
-| `csc_spare` | release 1.2, in work | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release runs SIGNOFF PASS, 31 passed (`runs/release_3.rst`, `runs/release_4.rst`) | Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`), Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), release runs 1.2 (`a983123` and `6deb3e8`), `runs/spare_1.rst` |
-| `csc_metal` | release 1.2, in work | **not signed off**, SIGNOFF FAIL on one setup endpoint (-0.354 ns, the new read term of bit 6); routed in metal and vias alone from 13 spares, 0 router violations, no cell added, removed, resized or moved, 46 nets rerouted (at most 56); every other check passes; its release proof ends undecided | Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), `runs/metal_2.rst`, `runs/metal_1.rst`, `runs/metal_bench.rst`, `runs/metal_logic.rst` |
+| `csc_narrow_doppler` | 1.2 (`8d43745`), shipped as it stands | **not signed off**, SIGNOFF OPEN on the ECO's own goal of at most 350 rerouted nets alone (510); every target of the specification is met and every other check passes; its release runs fail on that goal alone | Sign-off 5 (`b3a2279`), release run 1.1, Sign-off 6 (`02ae9d6`), Sign-off 8 (`ef8eb2a`), Sign-off 9 (`aa3b871`), release runs 1.2 (`runs/release_5.rst`) |
+| `csc_spare` | 1.2 (`8d43745`) | signed off, **SIGNOFF PASS** (30 passed): release 1.1's `csc_doppler` with the plan's 1,170 spare cells, none of the start cells moved, 325 nets rerouted (the tie nets); release run SIGNOFF PASS, 31 passed | Sign-off 7 (`97ab9a1`), Sign-off 8 (`ef8eb2a`), Sign-off 9 (`aa3b871`, `runs/signoff_9.rst`), release run 1.2 (`runs/release_5.rst`), `runs/spare_1.rst` |
+| `csc_metal` | 1.2 (`8d43745`) | signed off, **SIGNOFF PASS** (30 passed): release 1.2's register change built from 13 spares in metal and vias alone, no cell added, removed, resized or moved, 45 nets rerouted (at most 56); release run SIGNOFF PASS, 31 passed | Sign-off 9 (`aa3b871`, `runs/signoff_9.rst`), release run 1.2 (`runs/release_5.rst`), `runs/metal_3.rst`, `runs/metal_2.rst`, `runs/metal_1.rst`, `runs/metal_bench.rst`, `runs/metal_logic.rst` |
 
 Release 1.0 is commit `92e677e`. One `make signoff` from a clean checkout of commit `f8130e4` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for `csc` (29 checks passed) and for `csc_narrow` (30 checks passed), with every own check, the narrow revision's equivalence proof and the hand-off of both passing (run record `runs/signoff_3.rst`, Sign-off 3). `signoff run --release` then gave **SIGNOFF PASS** on each configuration with the recorded figures (`runs/release_1.rst`). The table below gives the figures of Sign-off 3 on the layouts of commit `f8130e4`; Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each.
 
-Release 1.1 holds `csc_doppler` only (section Release 1.1). Release 1.2 is in work (section Release 1.2). The narrow ECO revision is built and checked by every `make signoff` but stays open, and `make signoff` fails for it since commit `e8dc2ff`.
+Release 1.1 holds `csc_doppler` only (section Release 1.1). Release 1.2 (`8d43745`) holds `csc_spare`, `csc_metal` and, not signed off, `csc_narrow_doppler` (section Release 1.2). The narrow ECO revision is built and checked by every `make signoff` but stays open, and `make signoff` fails for it since commit `e8dc2ff`.
 
 | Target (specification) | Limit | `csc` | `csc_narrow` | Source |
 |---|---|---|---|---|
@@ -68,7 +68,7 @@ Sign-off 5 (`runs/signoff_5.rst`) built and checked both ECO revisions from a cl
 | insertion delay and skew, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.176 ns, 0.494 ns | 2.245 ns, 0.595 ns | `make check-clock` on sign-off's parasitics |
 | strobe to Doppler word; candidate search | 5 cycles; <= 2,100 cycles | 5; 2,066 | 5; 2,066 | bench run `test=workload` of the patched copy |
 | standby standard-cell power | <= 15% of full load | 13.9% | 14.0% | own check on the routed netlist |
-| flops behind clock gates | >= 90% | 98.3% | 98.3% | own check |
+| flops behind clock gates | >= 90% | 98.3% | 98.3% | own check (Sign-off 9) |
 | scan | eight balanced chains | 8 chains of 959 to 960 flops, shifted through | the same | own check |
 | static IR drop, same feed | <= 3% per rail | 0.084% | 0.088% | sign-off `ir` |
 | layers, DRC, LVS, antennas | as release 1.0, clean | clean | clean | sign-off `routing`, `drc`, `lvs`, `antenna` |
@@ -93,30 +93,55 @@ Commits after `4ed4420` change make's reading of a sign-off verdict (`e8dc2ff`),
 
 ## Release 1.2
 
-Release 1.2 is to give the base revision a tapeout database with spare cells, `csc_spare`, show them in use with a metal-only ECO, `csc_metal`, and ship `csc_narrow_doppler` as it stands. None of it is released yet. `csc_spare` is signed off: **SIGNOFF PASS** in Sign-off 7 (`97ab9a1`, `runs/signoff_7.rst`) and again in Sign-off 8 (`ef8eb2a`, `runs/signoff_8.rst`), beside `csc`, `csc_narrow` and `csc_doppler` (PASS, the layouts of Sign-off 6) and `csc_narrow_doppler` (OPEN on its listed goal alone). `csc_metal` is now routed (`runs/metal_2.rst`): the ECO script keeps the wires of the nets that it touches and clears those of tie nets left without a load, and its 43 nets route with every other wire held, with no router violation. In Sign-off 8 it fails on one setup endpoint alone (-0.354 ns, the new read term of bit 6, whose two spares sit 525 um of wire apart); the spare choice before it met setup but missed a slew limit. So release 1.2 is not cut. Neither Sign-off 7 nor 8 was one `make signoff` from an empty build folder: both reused layouts that the same clone had built before by the same make targets. The release bars on `csc_spare` (SIGNOFF PASS, 31 passed) and `csc_narrow_doppler` (SIGNOFF FAIL on its listed goal alone) were run at `a983123` (`runs/release_3.rst`) and again at `6deb3e8` (`runs/release_4.rst`); none on `csc_metal`.
+Release 1.2 gives the base revision a tapeout database with spare cells, `csc_spare`, shows them in use with a metal-only ECO, `csc_metal`, and ships `csc_narrow_doppler` as it stands. Sign-off 9 (`runs/signoff_9.rst`) was one `make signoff SIGNOFF_FLAGS=--record` at `aa3b871`. It gave **SIGNOFF PASS** on `csc`, `csc_narrow`, `csc_doppler`, `csc_spare` and `csc_metal`, and **SIGNOFF OPEN** on `csc_narrow_doppler`, on its listed goal alone. Like Sign-off 7 and 8, it ran in a clone whose build folder already held the layouts: the first five were unchanged since Sign-off 7, and `csc_metal` had been built there by `make csc-metal-layout` at `187c3ba` just before. Its `csc_metal` hand-off step failed on a lookup fault of the excerpt script. The fix is `c839a80`, and after it the hand-off and its read-back passed on the same sign-off report. Release 1.2 is commit `8d43745`, which adds Sign-off 9's figures of `csc_metal` to `runs/signoff.csv`. `make release-metal` then ran `signoff run --release` on each of the three revisions, one after the other, at that commit (`runs/release_5.rst`):
+
+| Revision | Release run | Result |
+|---|---|---|
+| `csc_spare` | `signoff run signoff/csc_spare.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
+| `csc_metal` | `signoff run signoff/csc_metal.toml --release` | SIGNOFF PASS, 31 passed, record within 2% |
+| `csc_narrow_doppler` | `signoff run signoff/csc_narrow_doppler.toml --release` | SIGNOFF FAIL on `goals` (`nets_rerouted` 510, at most 350) alone, 30 passed, record within 2% |
+
+| Target (specification or ECO goal) | Limit | `csc_spare` | `csc_metal` | Source |
+|---|---|---|---|---|
+| setup slack, slow corner with 5% OCV, both modes | >= 0 at 8.695 ns | +0.103 ns | +0.103 ns (read path of bit 6: +0.616 ns) | sign-off `slack` |
+| hold slack, fast corner | >= 0 | +0.057 ns | +0.057 ns | sign-off `slack` |
+| port budgets, clock-pin slew, slew and capacitance limits | met | met | met | sign-off `slack`, `clocks`, `electrical` |
+| insertion delay and skew, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.176 ns, 0.491 ns | 2.180 ns, 0.495 ns | `make check-clock` on sign-off's parasitics |
+| strobe to Doppler word; candidate search | 5 cycles; <= 2,100 cycles | 5; 2,066 | 5; 2,066 | bench run `test=workload` |
+| standby standard-cell power | <= 15% of full load | 13.9% | 13.9% | own check on the routed netlist |
+| flops behind clock gates | >= 90% | 96.7% | 96.7% | own check (Sign-off 9) |
+| scan | eight balanced chains | 8 chains of 959 to 960 flops, 130 spare flops outside them, tied | 8 chains of 960 flops, 2 spare flops in use, 128 outside, tied | own check |
+| frozen | pins, order, outline, placement; metal: base layers and top metals | pass | pass (TopMetal1, TopVia1, TopMetal2, TopVia2 kept) | sign-off `frozen` |
+| equivalence | proved | with the patched copy's synthesis | with the patched copy's synthesis; release proof against `csc_spare` | sign-off `equiv`; `make metal-equivalence` |
+| cells added / moved (goal) | 1,170 / 0; metal: 0 | 1,170 / 0 | 0 / 0, none removed or resized | sign-off `goals` |
+| nets rerouted (goal) | <= 910; metal <= 56 | 325 | 45 | sign-off `goals` |
+| spares used (goal) | metal: <= 13 | | 13 | `eco/metal.tcl` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| full-load power | | 12.837 mW | 12.844 mW | sign-off `power` |
 
 | Part | State | Record |
 |---|---|---|
 | spare-cell plan: 65 clusters of 18 cells (1,170 cells) on a 182.36 x 189.54 um grid, from a fix of about 20 gates and 4 registers; reviewed with the change before either was written | written | `doc/plan.rst` (Spare cells), `doc/design_review.rst` rows 32 to 41 |
 | `csc_spare` goals (1,170 cells added, none moved, at most 910 nets rerouted) | committed before the first layout (`20b04c2`) | `signoff/csc_spare.toml` |
 | `csc_spare` layout (`make csc-spare-layout`, `eco/spare.tcl`, `eco/spare_mend.tcl`) | placement as planned, the 325 tie nets routed with every other wire of the block held; final DEF `b2d7a6f97d951fa1`; the spares over the whole block in `runs/csc_spare.png` | `runs/spare_1.rst` |
-| `csc_spare` sign-off | **SIGNOFF PASS**, 30 passed: cells added 1,170 (at most 1,170), moved 0 (0), nets rerouted 325 (at most 910), setup +0.103 ns, hold +0.057 ns, 12.837 mW; own checks, clock check (skew 0.491 ns, 130 spare flops left out) and hand-off read-back pass | `runs/signoff_7.rst` |
-| own checks counting spare flops (scan, gating, floorplan, clock tree) | written, each with a bad case; pass on `csc_spare` (Sign-off 7) | commits `186e57a` to `473af66`, `b12fab8` to `0c9b157` |
+| own checks counting spare flops (scan, gating, floorplan, clock tree) | written, each with a bad case; pass on `csc_spare` and `csc_metal` | commits `186e57a` to `473af66`, `b12fab8` to `0c9b157`; `runs/signoff_9.rst` |
 | metal change: `ID` 0x4353_4302, `IRQ_STATUS`/`IRQ_ENABLE` bit 6 (Doppler backlog full) | specified (Interface document, Releases), model, RTL and bench patches in `eco/metal/`; bench 12 runs pass, coverage 100%, mutants 29 of 30 and 20 of 20 | `runs/metal_bench.rst` |
-| gate-level patch from spares (11 gates, 2 flops, chains 3 and 4) and its two functional proofs with bad cases | proved on `csc_doppler`'s netlist with spares added | `runs/metal_logic.rst` |
+| gate-level patch from spares (11 gates, 2 flops, chains 3 and 4) | each cell's comment names its spare (`187c3ba`) | `eco/metal/netlist_patch.txt`, `runs/metal_3.rst` |
 | `csc_metal` goals (no cell added, removed, resized or moved; at most 56 nets rerouted; at most 13 spares) | committed before any metal layout (`d5a0ef2`) | `signoff/csc_metal.toml`, `mk/metal_layout.mk` |
-| `csc_metal` layout (`make csc-metal-layout`, `eco/metal.tcl`) | routed: 13 spares (12 of them 155 to 225 um from the register file), 43 nets routed from their own wires with every other wire held, 3 tie nets cleared, 0 router violations, 0 shapes on other wires; Metal1 to Metal5 and Via1 to Via4 change, the top metals do not; final DEF `5298f87e08ea918e`; changed area in `runs/csc_metal.png` | `runs/metal_2.rst` (`runs/metal_1.rst` for the eight trials before) |
-| `csc_metal` sign-off | **SIGNOFF FAIL**, 29 passed: `slack` fails on `u_regs.cap_addr[4]` to `u_regs.xrdata[6]` (-0.354 ns); goals pass (cells added, removed, resized, moved 0; nets rerouted 46, at most 56); hold +0.055 ns, 12.844 mW; the gate-level netlist proof passes, the release proof ends undecided | `runs/signoff_8.rst`, `runs/metal_2.rst` |
-| `csc_narrow_doppler` in release 1.2 | to ship as it stands; release runs at `a983123` and `6deb3e8` fail on its listed goal alone (510, at most 350), 30 passed | `runs/release_3.rst`, `runs/release_4.rst` |
+| `csc_metal` layout (`make csc-metal-layout`, `eco/metal.tcl`) | 13 spares, 42 nets routed from their own wires with every other wire held, 3 tie nets cleared, 0 router violations, 0 shapes on other wires; Metal1 to Metal5 and Via1 to Via4 change, the top metals do not; final DEF `04f95a6116d51ed3`; changed area in `runs/csc_metal.png` | `runs/metal_3.rst` (`runs/metal_1.rst` and `runs/metal_2.rst` for the trials before) |
+| functional proofs of `csc_metal`: its netlist against the patched copy's synthesis, and every register and output of `csc_spare` that the change does not name | both equivalent in Sign-off 9; the bad cases (clear polarity, an extra register's data pin, an untied scan data pin) fail as required | `runs/metal_3.rst`, `runs/metal_logic.rst` |
+| hand-offs of `csc_spare` and `csc_metal` (`make handoff`) | written and read back; `doc/integration.rst` (Release 1.2 revisions) | `runs/signoff_9.rst` |
+| `csc_narrow_doppler` in release 1.2 | shipped as it stands with its hand-off; release runs fail on its listed goal alone (510, at most 350) | `runs/release_3.rst` to `runs/release_5.rst` |
 
 ## What is open
 
-- **Release 1.2 is not done.** `csc_metal` is routed but not signed off: in Sign-off 8 the new read term of bit 6 misses setup by 0.354 ns at the slow corner. `_38507_` drives `read_join` in cluster 35, whose NAND2 drives 525 um of wire to `read_enable` in cluster 30, whose A21OI drives back to `_38508_`. `read_enable` went to cluster 30 because in cluster 35 the branch of its decode input `_05253_` (a NOR3) missed the slew limit (3.045 ns against 2.507). Commit `11bf7c9` puts both terms in cluster 34 near `_37819_` and moves `irq_term` to cluster 30; its layout left 8 shapes on other wires after the first round, and the mend round was stopped unfinished at the end of the session, so the patch at the head of `main` has no layout yet and Sign-off 8's figures are those of `6deb3e8`'s patch. No spare buffer can be added within the goal of 13 spares (section Release 1.2, `signoff/pending`, `runs/metal_2.rst`). The release proof of `csc_metal` (every unnamed register of `csc_spare` keeps its function) ends undecided after the naming fix of `a2eac7c`, and its cause is not found. Metal4 and Metal5 change in `csc_metal` (the aim was to leave them), because the register area's Metal2 and Metal3 have too little room for the new runs. `csc_spare` is signed off (Sign-off 7 and 8) and passed its release runs.
-- Sign-off 7 and Sign-off 8 were not one `make signoff` from an empty build folder: each reused layouts built earlier in the same clone. In Sign-off 7 the own clock check of `csc_spare` passed in a later run of that step, after a fix; in Sign-off 8 the `csc_metal` proofs failed on a naming fault that was fixed after the run (`runs/signoff_7.rst`, `runs/signoff_8.rst`).
+- `csc_metal` changes Metal4 and Metal5 as well as Metal1 to Metal3 and Via1 to Via4. The aim was to leave Metal4 and every layer above it as they are, but the register area's Metal2 and Metal3 have too little room for the new runs. TopMetal1 and TopMetal2 are unchanged and frozen (`runs/metal_2.rst`, `runs/metal_3.rst`). The spare choice rests on router trials: five choices were routed, and only one closed (`runs/metal_3.rst`). A later metal ECO in the register area should expect the same crowding beside the decode NOR3s `_37819_` and `_37823_`.
+- Sign-off 7, 8 and 9 were not one `make signoff` from an empty build folder: each reused layouts built earlier in the same clone by the same make targets. In Sign-off 7 the own clock check of `csc_spare` passed in a later run of that step, after a fix. In Sign-off 8 the `csc_metal` proofs failed on a naming fault that was fixed after the run. In Sign-off 9 the `csc_metal` hand-off step failed on the excerpt's lookup and passed after `c839a80` on the same report (`runs/signoff_7.rst`, `runs/signoff_8.rst`, `runs/signoff_9.rst`).
+- The kit's extra DRC rules were not run on `csc_spare` or `csc_metal`. `make drc-extra` does not yet derive their configurations.
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
 - Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and, numbered 16, on the patched copy of release 1.1. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either. A second mutant draw on the patched copy (seed 2) had left seven survivors in logic that the change does not touch. Three runs added since (`parallel_lane`, in which lane 5's parallel track decides the search, `seed_change`, which writes `LFSR_SEED` between searches, and `rounding_edge`, whose counted Q outputs lie at the bottom of their rounding step in bins on either side of the threshold) catch four of them, so that draw now leaves three: 15, 101 (shows only under a reset shorter than the specification allows) and 103 (`chirp_index` loaded in every cycle but the issue, which no port can show) (`runs/doppler_bench.rst`). The three runs stand as an extra bench in the configurations, which the mutant and coverage checks play and sign-off's bench check and release runs do not, since `design.json` may list twelve runs and lists twelve. The remaining survivors stay open for the bench.
-- The kit's extra DRC rules ran on all four final layouts with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
+- The kit's extra DRC rules ran on the four final layouts of releases 1.0 and 1.1 with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
