@@ -193,4 +193,4 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make handoff-readback` | each revision's timing model in a wrapper against the block's own session, with the constraints' driving cells and with a ramp on every input, and its abstract routed in a top-level floorplan |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `a2eac7c` ended with `ci: 16 passed, 0 failed`.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. `.ci/run` with an empty `HOME` in a fresh clone of commit `29506c7` ended with `ci: 16 passed, 0 failed`.
