@@ -376,3 +376,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - 942,570
+   * - Extra DRC 4, ``csc_spare`` and ``csc_metal``
+     - 94dedfe
+     - the kit's 862 extra rules on both GDS files of release 1.2, no marker (``runs/drc_extra_4.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``

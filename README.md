@@ -117,6 +117,7 @@ Release 1.2 gives the base revision a tapeout database with spare cells, `csc_sp
 | nets rerouted (goal) | <= 910; metal <= 56 | 325 | 45 | sign-off `goals` |
 | spares used (goal) | metal: <= 13 | | 13 | `eco/metal.tcl` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| DRC with the kit's extra rules | clean | 862 rules, no marker | 862 rules, no marker | `runs/drc_extra_4.rst` |
 | full-load power | | 12.837 mW | 12.844 mW | sign-off `power` |
 
 | Part | State | Record |
@@ -137,11 +138,10 @@ Release 1.2 gives the base revision a tapeout database with spare cells, `csc_sp
 
 - `csc_metal` changes Metal4 and Metal5 as well as Metal1 to Metal3 and Via1 to Via4. The aim was to leave Metal4 and every layer above it as they are, but the register area's Metal2 and Metal3 have too little room for the new runs. TopMetal1 and TopMetal2 are unchanged and frozen (`runs/metal_2.rst`, `runs/metal_3.rst`). The spare choice rests on router trials: five choices were routed, and only one closed (`runs/metal_3.rst`). A later metal ECO in the register area should expect the same crowding beside the decode NOR3s `_37819_` and `_37823_`.
 - Sign-off 7, 8 and 9 were not one `make signoff` from an empty build folder: each reused layouts built earlier in the same clone by the same make targets. In Sign-off 7 the own clock check of `csc_spare` passed in a later run of that step, after a fix. In Sign-off 8 the `csc_metal` proofs failed on a naming fault that was fixed after the run. In Sign-off 9 the `csc_metal` hand-off step failed on the excerpt's lookup and passed after `c839a80` on the same report (`runs/signoff_7.rst`, `runs/signoff_8.rst`, `runs/signoff_9.rst`).
-- The kit's extra DRC rules were not run on `csc_spare` or `csc_metal`. `make drc-extra` does not yet derive their configurations.
 - **`csc_narrow_doppler` is not signed off.** Its sign-off ends OPEN on the ECO's own goal of at most 350 rerouted nets: 510 in Sign-off 5 (278 new nets, 69 start nets with changed pins, 163 neighbours that the detailed router moved). The goal was set from the patch before the first ECO layout and is kept. The change's own nets come to 347, because the narrow revision's chirp channel leaves few free runs near the FIFO, so the new cells lie 103 um from their targets on average and take 93 strong buffers and 85 repair cells; the neighbours come on top (`runs/doppler_eco.rst`, `signoff/pending`). Every other check passes on that layout. Meeting the goal needs room for the new cells near the FIFO, which the released narrow placement does not leave and the ECO may not make. The only free room nearby is the corner above the upper chirp table at the east edge. Placing the new cells there as one group, on sites clear of the start wires (settings of `eco/doppler.tcl` since `9a2f79b`, off in `mk/doppler.mk`), brought the rerouted nets to 284 to 364 over the settings tried, and a whole sign-off run of one such layout failed only where it differs from Sign-off 5's (the recorded figures, and the pending row of the goal, which no longer failed). But the corner lies 260 to 570 um of wire from the FIFO's clock gates, so the new registers' clock arrived 14 ps or more after the latest arrival that the skew target allows: the own clock check read 0.614 ns at best against 0.6 ns, over the clock paths tried (`runs/doppler_eco.rst`). Two further trials failed too: holding every untouched net's wiring fixed left 1,400 routing violations, since 124 neighbours lie over the new cells or in their nets' way, and sites weighed by the start wires over them without the group put the change's own nets at 359. The narrow ECO therefore keeps the placement of Sign-off 5, and release 1.1 holds `csc_doppler` alone.
 - The narrow ECO revision's clock skew by the own check is 0.595 ns against 0.6 ns, 5 ps of margin.
 - Mutant 15 (the ramp sequencer's gate enable `en_ramp_q` without its reset) survives every mutant run, on the release and, numbered 16, on the patched copy of release 1.1. Its reset value shows at no port from any start that the bench can set up, so the survivor is listed as a weakness of the bench (`runs/bench_quality.rst`). The same record shows that mutant 27 changes no port either. A second mutant draw on the patched copy (seed 2) had left seven survivors in logic that the change does not touch. Three runs added since (`parallel_lane`, in which lane 5's parallel track decides the search, `seed_change`, which writes `LFSR_SEED` between searches, and `rounding_edge`, whose counted Q outputs lie at the bottom of their rounding step in bins on either side of the threshold) catch four of them, so that draw now leaves three: 15, 101 (shows only under a reset shorter than the specification allows) and 103 (`chirp_index` loaded in every cycle but the issue, which no port can show) (`runs/doppler_bench.rst`). The three runs stand as an extra bench in the configurations, which the mutant and coverage checks play and sign-off's bench check and release runs do not, since `design.json` may list twelve runs and lists twelve. The remaining survivors stay open for the bench.
-- The kit's extra DRC rules ran on the four final layouts of releases 1.0 and 1.1 with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
+- The kit's extra DRC rules ran on the four final layouts of releases 1.0 and 1.1 and on `csc_spare` and `csc_metal`, with no marker (`runs/drc_extra_2.rst`, `runs/drc_extra_3.rst`, `runs/drc_extra_4.rst`), in runs of their own: the configurations of `make signoff` turn them off, and a release run leaves them out for a block of over 10,000 cells. Density and fill were not checked, and the SRAMs are black boxes to DRC and LVS.
 - Global route ends over its adjusted capacity, by 269 tracks on the base and 1,085 on the narrow revision, all on edges with free tracks, and detailed routing ends clean. `runs/route_6.rst` shows where the base's overflow lies and why it is no shortage of tracks.
 - The narrow revision keeps the base's scan order, because sign-off's frozen-logic check counts a new order as a change of the netlist (`runs/narrow_3.rst`). Its chains therefore have longer wires than a new stitch would give.
 - The static drop rests on the TopMetal2 grid that the integration notes assume of the top level. The drop of the top's own grid down to the crossings is the top's share.
