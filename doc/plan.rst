@@ -1499,7 +1499,11 @@ A cluster stands in one row in the order of the mix table's placement (each tie 
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix connects spare inputs and outputs in metal and takes the tie connections off the used pins. It keeps every wire and via of Metal4 and above and cuts and joins existing nets on Metal3 or below, so the upper layers stay as taped out. The router inserts no antenna diode, since a diode is a new cell. A gate-only piece of new Metal2 longer than the kit's ratio allows (181 um at a ``buf_1`` input, 226 um at a flop's data input, 242 um at an inverter or NAND input) gets a Metal3 jumper or a spare buffer. A new term enters the logic where its path has slack, not necessarily at the register's input.
+A fix connects spare inputs and outputs in metal and takes the tie connections off the used pins. The base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 stay as taped out, and the fix's sign-off configuration freezes them. Metal1 to Metal5 and Via1 to Via4 must be free to change. A touched net keeps its wire, and the router joins the new pins to it and takes off the parts that no longer serve.
+
+In the register area, where a fix of register decode or status bits lands, Metal2 and Metal3 have too little room for the new runs, because the clusters nearest the register file lie 155 to 225 um from the cells that they serve and every such net crosses the area. The new runs therefore go on Metal4 and Metal5 (40 to 70% and 10 to 55% used by length there), and only the pin legs and the short runs inside the register area and the clusters stay on Metal2 and Metal3. Release 1.2's change routed without a violation only with its nets set to Metal4 and Metal5, and it changed Metal1 to Metal5 and Via1 to Via4 (run records Metal ECO 1 to 3).
+
+The router inserts no antenna diode, since a diode is a new cell. A gate-only piece of new Metal2 longer than the kit's ratio allows (181 um at a ``buf_1`` input, 226 um at a flop's data input, 242 um at an inverter or NAND input) gets a Metal3 jumper or a spare buffer. A new term enters the logic where its path has slack, not necessarily at the register's input.
 
 A spare flop taken into use gets its clock from a leaf net of the clock root that its register has in the patched netlist, the ungated core clock for a register that loads in every cycle and the leaf of the same clock gate for a register that loads with existing ones. Distance alone does not choose, because leaves of three roots lie mixed round the register file. The leaf must have fewer than 8 sinks, the kit's fanout limit, and so must the scan enable and reset nets that the flop joins. One more sink on a leaf adds its pin and wire to that leaf's load. The release 1.1 ECO joined 65 registers to leaf nets within a reach of 40 um and kept the skew target. A flop farther from a leaf of its kind takes a spare ``sg13g2_buf_8`` as its own branch, which added 0.17 to 0.19 ns in the release 1.1 trials and must be checked against the skew target. Its reset pin joins the reset net of the registers beside it.
 

@@ -125,7 +125,7 @@ Spares, from ``build/csc_metal/metal_changes.txt``:
      - ``spare_34_nand2_2``, ``spare_31_inv_1``
      - ``id_join`` from ``spare_34_nand2_1``
 
-Layers whose shapes differ from ``csc_spare``'s final DEF (a scratch comparison of the two DEF files' routes, by net): Metal1 (6 nets, wire taken off at pins that the router entered again), Metal2 (45 nets), Metal3 (41), Metal4 (30), Metal5 (4: ``_05257_``, ``_05941_``, ``clknet_leaf_14_clk_trunk``, ``eco_metal_id_c``), and Via1 to Via4. TopMetal1, TopMetal2 and their vias are unchanged. Metal4 and Metal5 change for the reason given in ``runs/metal_2.rst``: the patch's nets are routed on Metal4 and Metal5 because Metal2 and Metal3 over the register area have too little room. So the aim of leaving Metal4 and the layers above unchanged is not met for Metal4 and Metal5.
+Layers whose shapes differ from ``csc_spare``'s final DEF (a scratch comparison of the two DEF files' routes, by net): Metal1 (6 nets, wire taken off at pins that the router entered again), Metal2 (45 nets), Metal3 (41), Metal4 (30), Metal5 (4: ``_05257_``, ``_05941_``, ``clknet_leaf_14_clk_trunk``, ``eco_metal_id_c``), and Via1 to Via4. TopMetal1, TopMetal2 and their vias are unchanged. The patch's nets are routed on Metal2 to Metal5, not on Metal4 and Metal5 alone. Their pin legs and the runs inside the register area and the clusters are on Metal2 and Metal3, which hold 12,658 of the 14,974 um. Metal4 and Metal5 take the longer runs, because Metal2 and Metal3 over the register area have too little room for them (``runs/metal_2.rst``). So the aim of leaving Metal4 and the layers above unchanged is not met for Metal4 and Metal5.
 
 ``make csc-metal-picture`` draws the changed area (``runs/csc_metal.png``, from this layout): the new wiring by layer (Metal2 yellow, Metal3 green, Metal4 blue, Metal5 magenta), the wiring taken off in brown, the 13 spares in red.
 

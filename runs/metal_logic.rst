@@ -74,7 +74,7 @@ The clocks follow the patched netlist: ``irq_status[6]`` on an ungated trunk lea
 Taps and cuts
 -------------
 
-The change keeps every wire and via on Metal4 and above. A net marked with upper wire must be tapped or cut at a part of it on Metal3 or below, such as the leg at a load's pin.
+The change was planned to keep every wire and via on Metal4 and above, so a net with upper wire was to be tapped or cut at a part of it on Metal3 or below, such as the leg at a load's pin. The layout showed that Metal2 and Metal3 over the register area have too little room for the new runs. The patch's nets were therefore routed with Metal4 and Metal5 as well, and ``csc_metal`` changes Metal1 to Metal5 and Via1 to Via4, while TopMetal1, TopMetal2 and their vias stay frozen (``runs/metal_3.rst``). The table gives each net's upper wire before the change.
 
 .. list-table::
    :header-rows: 1
