@@ -38,6 +38,8 @@ Each trial is the patch with every cell's comment naming its spare (the cells an
 
 V2 is committed as ``187c3ba``. It keeps cluster 30's westward nets as in Sign-off 8's layout, which routed clean. The read pair goes to cluster 30, where ``read_status`` was, and ``read_status`` takes cluster 34's free NAND2.
 
+A later metal fix in the register area will meet the same crowding on Metal2 beside ``_37819_`` and ``_37823_``, since the NOR3s drive the read decodes (``_05253_`` and ``_05257_``) that a new read bit joins. Its spare choice must be routed in trials before the patch is fixed, because only one of the five choices here closed.
+
 Read-path estimate
 ------------------
 

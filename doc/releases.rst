@@ -1,0 +1,411 @@
+Releases
+========
+
+A release of Blandford-CSC is a commit that adds the figures of a sign-off run to ``runs/signoff.csv``. ``signoff run --release`` then holds each revision of the release to the release bars and to those figures, within 2%. The hand-off of every revision is written by ``make handoff``, and the integration notes give what the top level and the east neighbour receive.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1a12df8``. The standard-cell area of the scan netlist at floorplan is 872,070 um2, which with the 920,339 um2 of the macros gives a core of 2,005.92 x 1,326.78 um and a die of 2,026.08 x 1,349.46 um at 50.1% starting utilization. The locked limits hold that die area as a goal. A later RTL change needs a reason from a report, a review row or a failing test, written in its commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``92e677e`` and holds the base revision ``csc`` and the narrow revision ``csc_narrow``. One ``make signoff`` from a clean checkout of commit ``f8130e4`` built both revisions, the narrow one as an ECO on the base's database, and gave **SIGNOFF PASS** for ``csc`` (29 checks passed) and for ``csc_narrow`` (30 checks passed). Every own check, the narrow revision's equivalence proof and the hand-off of both passed (Sign-off 3, ``runs/signoff_3.rst``). Commit ``92e677e`` adds only the figures that this run recorded. ``make release`` then ran ``signoff run --release`` on each configuration on those layouts, one after the other (``runs/release_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release run
+     - Result
+   * - ``csc``
+     - ``signoff run signoff/csc.toml --release``
+     - SIGNOFF PASS, 30 passed, record within 2%
+   * - ``csc_narrow``
+     - ``signoff run signoff/csc_narrow.toml --release``
+     - SIGNOFF PASS, 31 passed, record within 2%
+
+The figures below are those of Sign-off 3 on the layouts of commit ``f8130e4``. Sign-off 5 rebuilt both layouts with the same final DEF of the narrow revision and the same 17 recorded sign-off figures of each, and Sign-off 6 (``02ae9d6``) again gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - ``csc``
+     - ``csc_narrow``
+     - Source
+   * - setup slack, core clock, slow corner with 5% OCV, extracted
+     - >= 0 at 8.695 ns, both modes
+     - +0.104 ns
+     - +0.191 ns
+     - sign-off ``slack``
+   * - hold slack, fast corner
+     - >= 0
+     - +0.057 ns
+     - +0.035 ns
+     - sign-off ``slack``
+   * - port budgets (west 3.5, south 4.4/4.7, east 3.5/3.9, north 6.3 ns)
+     - met
+     - met
+     - met
+     - sign-off ``slack``, ``clocks``
+   * - chirp-start strobe to ``syn_valid``
+     - <= 6 cycles
+     - 5 cycles
+     - 5 cycles
+     - bench run ``test=workload``
+   * - candidate search
+     - <= 2,100 cycles
+     - 2,066 cycles (6 lanes)
+     - 2,066 cycles
+     - bench run ``test=workload``
+   * - standby standard-cell power
+     - <= 15% of full load
+     - 13.9%
+     - 14.0%
+     - ``make check-standby`` on the routed netlist
+   * - flops behind clock gates
+     - >= 90%
+     - 98.3%
+     - 98.3%
+     - ``make check-gating``
+   * - core insertion delay and skew, slow corner with OCV, every register and macro clock pin
+     - <= 2.7 ns, <= 0.6 ns
+     - 2.062 ns, 0.380 ns
+     - 2.061 ns, 0.411 ns
+     - ``make check-clock`` on sign-off's parasitics (``runs/clock_figures.rst``); sign-off's mean over the registers: 1.865/0.249 and 1.838/0.212 ns
+   * - outline
+     - 1.5:1 at 50%; narrow: the base less a 9% east strip, 55%
+     - 2,026.08 x 1,349.46 um, 50.09%
+     - 1,907.98 x 1,349.46 um, 55.06%
+     - floorplan and utilization checks
+   * - die area (goal)
+     - <= 2,735,000 um2; narrow <= 2,575,000 um2
+     - 2,734,114 um2
+     - 2,574,743 um2
+     - sign-off ``goals``
+   * - frozen netlist of the narrow revision
+     - buffers and sizes only, proved equal
+     -
+     - frozen and equivalence pass
+     - sign-off ``frozen``, ``equiv``; equivalence proof
+   * - pins
+     - narrow: north, south, west kept; east order and spacing
+     - as planned
+     - as the base; east pins on the new edge at the base's heights
+     - pin and floorplan checks
+   * - routing layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2
+     - as required
+     - as required
+     - sign-off ``routing``, floorplan check
+   * - static IR drop, fed at the top's TopMetal2 crossings
+     - <= 3% per rail
+     - 0.084% (1.01 mV)
+     - 0.088% (1.05 mV)
+     - sign-off ``ir`` (``runs/ir_feed.rst``)
+   * - scan
+     - eight balanced chains
+     - 8 chains of 951 to 952 flops, shifted through
+     - the base's chains, shifted through
+     - ``make check-scan``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - testbench quality
+     - 90% lines and branches, mutant bars
+     - 100% and 100%, 29 of 30 and 20 of 20 mutants
+     - the same
+     - sign-off ``coverage``, ``mutants``
+   * - size
+     - 32,000 instances planned
+     - 41,171 cells at ``LANES`` = 6
+     - the same netlist
+     - synthesis
+
+The hand-off of each revision (``make handoff``, which ``make signoff`` also runs) holds the GDS, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist, the constraints of both modes resolved to plain numbers and reference pins, an excerpt of the sign-off report and the east pin record for the neighbour. ``runs/handoff_2.rst`` shows plain timer sessions on the hand-off files against sign-off's slack and the read-back of the models and abstracts, and ``runs/handoff_3.rst`` the models' agreement under a ramp.
+
+Commits after ``92e677e`` leave release 1.0's RTL, constraints, flow scripts and configurations as they are. They add the ECO revisions, make targets, documents, records and hand-off steps. Sign-off 5 rebuilt both released layouts with the narrow revision's final DEF of the release and the base's 17 recorded sign-off figures unchanged.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``4ed4420`` and holds ``csc_doppler``. It changes the Doppler record only: bits 52:42 carry the chirp's frequency offset (signed Q6.4 bins, bits 10:0 of its chirp-table entry), bit 53 its transmit flag and bit 54 its listen flag (Interface document, Doppler port). The release 1.0 RTL, scripts and configurations stay as they are. The change is a patch in ``eco/doppler/`` that make applies to a copy of the RTL, the model and the testbench. ``eco/doppler.tcl`` brings each released routed database to the patched copy's synthesized netlist. It adds 65 new scan flops behind the existing clock gates of the Doppler FIFO, stitched into the eight chains, and their logic, placed in free sites only, with every start cell in place and only the touched nets routed again (``runs/doppler_eco.rst``). Pins, outline, grid and placement of each release stay, and each ECO revision's east pin record equals its release's.
+
+Sign-off 5 (``runs/signoff_5.rst``) built and checked both ECO revisions from a clean checkout of commit ``b3a2279``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification or ECO goal)
+     - Limit
+     - ``csc_doppler``
+     - ``csc_narrow_doppler``
+     - Source
+   * - setup slack, slow corner with 5% OCV, both modes
+     - >= 0 at 8.695 ns
+     - +0.104 ns
+     - +0.183 ns
+     - sign-off ``slack``
+   * - hold slack, fast corner
+     - >= 0
+     - +0.057 ns
+     - +0.037 ns
+     - sign-off ``slack``
+   * - port budgets
+     - met
+     - met
+     - met
+     - sign-off ``slack``, ``clocks``
+   * - clock-pin slew, typical corner
+     - <= 150 ps
+     - 93 ps
+     - 113 ps
+     - sign-off ``clocks``
+   * - insertion delay and skew, every register and macro clock pin
+     - <= 2.7 ns, <= 0.6 ns
+     - 2.176 ns, 0.494 ns
+     - 2.245 ns, 0.595 ns
+     - ``make check-clock`` on sign-off's parasitics
+   * - strobe to Doppler word; candidate search
+     - 5 cycles; <= 2,100 cycles
+     - 5; 2,066
+     - 5; 2,066
+     - bench run ``test=workload`` of the patched copy
+   * - standby standard-cell power
+     - <= 15% of full load
+     - 13.9%
+     - 14.0%
+     - own check on the routed netlist
+   * - flops behind clock gates
+     - >= 90%
+     - 98.3%
+     - 98.3%
+     - own check (Sign-off 9)
+   * - scan
+     - eight balanced chains
+     - 8 chains of 959 to 960 flops, shifted through
+     - the same
+     - own check
+   * - static IR drop, same feed
+     - <= 3% per rail
+     - 0.084%
+     - 0.088%
+     - sign-off ``ir``
+   * - layers, DRC, LVS, antennas
+     - as release 1.0, clean
+     - clean
+     - clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - DRC with the kit's extra rules
+     - clean
+     - 862 rules, no marker
+     - 862 rules, no marker
+     - ``runs/drc_extra_3.rst``
+   * - frozen pins, order, outline, placement
+     - kept, except the 13 removed tie cells
+     - pass
+     - pass
+     - sign-off ``frozen``
+   * - equivalence with the patched copy's netlist; with the release except ``dop_tdata[54:42]``
+     - proved
+     - proved, both
+     - proved, both
+     - sign-off ``equiv``; ``runs/doppler_equivalence.rst``
+   * - cells added (goal)
+     - <= 350
+     - 201
+     - 291
+     - sign-off ``goals``
+   * - cells moved (goal)
+     - 0
+     - 0
+     - 0
+     - sign-off ``goals``
+   * - nets rerouted (goal)
+     - <= 350
+     - 334
+     - **510, open**
+     - sign-off ``goals``
+   * - testbench quality on the patched copy
+     - 90% lines and branches, mutant bars
+     - 100%, 100%, 96.7% of mutants
+     - the same
+     - sign-off ``coverage``, ``mutants``
+
+Commit ``4ed4420`` adds the figures that Sign-off 5 recorded to the commit that built the layouts, ``b3a2279``. The release runs (``runs/release_2.rst``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release run
+     - Result
+   * - ``csc_doppler``
+     - ``signoff run signoff/csc_doppler.toml --release``
+     - SIGNOFF PASS, 31 passed, record within 2%
+   * - ``csc_narrow_doppler``
+     - ``signoff run signoff/csc_narrow_doppler.toml --release``
+     - SIGNOFF FAIL on ``goals`` (``nets_rerouted`` 510, at most 350), 30 passed; not released
+
+Commits after ``4ed4420`` change make's reading of a sign-off verdict (``e8dc2ff``), add the grouped placement settings of the ECO script, off for both revisions (``9a2f79b``), two bench runs played as an extra bench (``3eb9536``, ``f965e4e``), and the model read-back with a ramp (``bbc6a35``), besides documents and records. They leave the layouts as they are. Since ``e8dc2ff``, ``make signoff`` fails for ``csc_narrow_doppler``, which it builds and checks every time. Sign-off 6 (``runs/signoff_6.rst``) built all four revisions again from a clean checkout of ``02ae9d6`` with the same four final DEF files and recorded figures, the same verdicts, and every own check, proof, hand-off and read-back passing.
+
+The integration notes (Release 1.1 revisions) give what changes for the top level and the east neighbour. The narrow ECO revision's hand-off is built, but that revision is not part of release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8d43745``. It gives the base revision a tapeout database with spare cells, ``csc_spare``, shows them in use with a metal-only ECO, ``csc_metal``, and ships ``csc_narrow_doppler`` as it stands. Sign-off 9 (``runs/signoff_9.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` at ``aa3b871``. It gave **SIGNOFF PASS** on ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare`` and ``csc_metal``, and **SIGNOFF OPEN** on ``csc_narrow_doppler``, on its listed goal alone. Like Sign-off 7 and 8, it ran in a clone whose build folder already held the layouts. The first five were unchanged since Sign-off 7, and ``csc_metal`` had been built there by ``make csc-metal-layout`` at ``187c3ba`` just before. Its ``csc_metal`` hand-off step failed on a lookup fault of the excerpt script. The fix is ``c839a80``, and after it the hand-off and its read-back passed on the same sign-off report. Commit ``8d43745`` adds Sign-off 9's figures of ``csc_metal`` to ``runs/signoff.csv``. ``make release-metal`` then ran ``signoff run --release`` on each of the three revisions, one after the other, at that commit (``runs/release_5.rst``, after the earlier rounds in ``runs/release_3.rst`` and ``runs/release_4.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release run
+     - Result
+   * - ``csc_spare``
+     - ``signoff run signoff/csc_spare.toml --release``
+     - SIGNOFF PASS, 31 passed, record within 2%
+   * - ``csc_metal``
+     - ``signoff run signoff/csc_metal.toml --release``
+     - SIGNOFF PASS, 31 passed, record within 2%
+   * - ``csc_narrow_doppler``
+     - ``signoff run signoff/csc_narrow_doppler.toml --release``
+     - SIGNOFF FAIL on ``goals`` (``nets_rerouted`` 510, at most 350) alone, 30 passed, record within 2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification or ECO goal)
+     - Limit
+     - ``csc_spare``
+     - ``csc_metal``
+     - Source
+   * - setup slack, slow corner with 5% OCV, both modes
+     - >= 0 at 8.695 ns
+     - +0.103 ns
+     - +0.103 ns (read path of bit 6: +0.616 ns)
+     - sign-off ``slack``
+   * - hold slack, fast corner
+     - >= 0
+     - +0.057 ns
+     - +0.057 ns
+     - sign-off ``slack``
+   * - port budgets, clock-pin slew, slew and capacitance limits
+     - met
+     - met
+     - met
+     - sign-off ``slack``, ``clocks``, ``electrical``
+   * - insertion delay and skew, every register and macro clock pin
+     - <= 2.7 ns, <= 0.6 ns
+     - 2.176 ns, 0.491 ns
+     - 2.180 ns, 0.495 ns
+     - ``make check-clock`` on sign-off's parasitics
+   * - strobe to Doppler word; candidate search
+     - 5 cycles; <= 2,100 cycles
+     - 5; 2,066
+     - 5; 2,066
+     - bench run ``test=workload``
+   * - standby standard-cell power
+     - <= 15% of full load
+     - 13.9%
+     - 13.9%
+     - own check on the routed netlist
+   * - flops behind clock gates
+     - >= 90%
+     - 96.7%
+     - 96.7%
+     - own check (Sign-off 9)
+   * - scan
+     - eight balanced chains
+     - 8 chains of 959 to 960 flops, 130 spare flops outside them, tied
+     - 8 chains of 960 flops, 2 spare flops in use, 128 outside, tied
+     - own check
+   * - frozen
+     - pins, order, outline, placement; metal: base layers and top metals
+     - pass
+     - pass (TopMetal1, TopVia1, TopMetal2, TopVia2 kept)
+     - sign-off ``frozen``
+   * - equivalence
+     - proved
+     - with the patched copy's synthesis
+     - with the patched copy's synthesis; release proof against ``csc_spare``
+     - sign-off ``equiv``; ``make metal-equivalence``
+   * - cells added / moved (goal)
+     - 1,170 / 0; metal: 0
+     - 1,170 / 0
+     - 0 / 0, none removed or resized
+     - sign-off ``goals``
+   * - nets rerouted (goal)
+     - <= 910; metal <= 56
+     - 325
+     - 45
+     - sign-off ``goals``
+   * - spares used (goal)
+     - metal: <= 13
+     -
+     - 13
+     - ``eco/metal.tcl``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - DRC with the kit's extra rules
+     - clean
+     - 862 rules, no marker
+     - 862 rules, no marker
+     - ``runs/drc_extra_4.rst``
+   * - full-load power
+     -
+     - 12.837 mW
+     - 12.844 mW
+     - sign-off ``power``
+
+The parts of the release and the records that hold them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State
+     - Record
+   * - spare-cell plan: 65 clusters of 18 cells (1,170 cells) on a 182.36 x 189.54 um grid, from a fix of about 20 gates and 4 registers; reviewed with the change before either was written
+     - written
+     - ``doc/plan.rst`` (Spare cells), ``doc/design_review.rst`` rows 32 to 41
+   * - ``csc_spare`` goals (1,170 cells added, none moved, at most 910 nets rerouted)
+     - committed before the first layout (``20b04c2``)
+     - ``signoff/csc_spare.toml``
+   * - ``csc_spare`` layout (``make csc-spare-layout``, ``eco/spare.tcl``, ``eco/spare_mend.tcl``)
+     - placement as planned, the 325 tie nets routed with every other wire of the block held; final DEF ``b2d7a6f97d951fa1``; the spares over the whole block in ``runs/csc_spare.png``
+     - ``runs/spare_1.rst``
+   * - own checks counting spare flops (scan, gating, floorplan, clock tree)
+     - written, each with a bad case; pass on ``csc_spare`` and ``csc_metal``
+     - commits ``186e57a`` to ``473af66``, ``b12fab8`` to ``0c9b157``; ``runs/signoff_9.rst``
+   * - metal change: ``ID`` 0x4353_4302, ``IRQ_STATUS``/``IRQ_ENABLE`` bit 6 (Doppler backlog full)
+     - specified (Interface document, Releases), model, RTL and bench patches in ``eco/metal/``; bench 12 runs pass, coverage 100%, mutants 29 of 30 and 20 of 20
+     - ``runs/metal_bench.rst``
+   * - gate-level patch from spares (11 gates, 2 flops, chains 3 and 4)
+     - each cell's comment names its spare (``187c3ba``)
+     - ``eco/metal/netlist_patch.txt``, ``runs/metal_3.rst``
+   * - ``csc_metal`` goals (no cell added, removed, resized or moved; at most 56 nets rerouted; at most 13 spares)
+     - committed before any metal layout (``d5a0ef2``)
+     - ``signoff/csc_metal.toml``, ``mk/metal_layout.mk``
+   * - ``csc_metal`` layout (``make csc-metal-layout``, ``eco/metal.tcl``)
+     - 13 spares, 42 nets routed from their own wires with every other wire held, 3 tie nets cleared, 0 router violations, 0 shapes on other wires; Metal1 to Metal5 and Via1 to Via4 change, the top metals do not; final DEF ``04f95a6116d51ed3``; changed area in ``runs/csc_metal.png``
+     - ``runs/metal_3.rst`` (``runs/metal_1.rst`` and ``runs/metal_2.rst`` for the trials before)
+   * - functional proofs of ``csc_metal``: its netlist against the patched copy's synthesis, and every register and output of ``csc_spare`` that the change does not name
+     - both equivalent in Sign-off 9; the bad cases (clear polarity, an extra register's data pin, an untied scan data pin) fail as required
+     - ``runs/metal_3.rst``, ``runs/metal_logic.rst``
+   * - hand-offs of ``csc_spare`` and ``csc_metal`` (``make handoff``)
+     - written and read back; ``doc/integration.rst`` (Release 1.2 revisions)
+     - ``runs/signoff_9.rst``
+   * - ``csc_narrow_doppler`` in release 1.2
+     - shipped as it stands with its hand-off; release runs fail on its listed goal alone (510, at most 350)
+     - ``runs/release_3.rst`` to ``runs/release_5.rst``
+
+The integration notes (Release 1.2 revisions) describe the hand-offs of ``csc_spare`` and ``csc_metal``.
