@@ -1,7 +1,13 @@
+# core period of the grade
+# the 125 MHz grade's constraints set it ahead of this file
+if { ![info exists core_period] } {
+  set core_period 8.695
+}
+
 # clocks
-create_clock -name clk -period 8.695 -waveform {0 4.3475} [get_ports clk]
+create_clock -name clk -period $core_period -waveform [list 0 [expr { $core_period / 2.0 }]] [get_ports clk]
 create_clock -name hclk -period 12.5 -waveform {0 6.25} [get_ports hclk]
-set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -setup [expr { round(30.0 * $core_period) / 1000.0 }] [get_clocks clk]
 set_clock_uncertainty -setup 0.375 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 
@@ -55,8 +61,9 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # every chain starts in clk, and the stitch puts the smaller clock group last,
 # so a chain that holds hclk flops ends in one; the tie cells that stand for
 # the chains before stitching count as clk
+set test_budget [expr { round(30.0 * $core_period) / 100.0 }]
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$core -max 2.61 $test_inputs
+set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
 set core_scan_outputs {}
@@ -69,7 +76,7 @@ foreach port [get_ports {scan_out[*]}] {
     lappend core_scan_outputs $port
   }
 }
-set_output_delay {*}$core -max 2.61 $core_scan_outputs
+set_output_delay {*}$core -max $test_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 if { [llength $fabric_scan_outputs] } {
   set_output_delay {*}$fabric -max 3.75 $fabric_scan_outputs

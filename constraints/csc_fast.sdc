@@ -1,0 +1,1 @@
+set core_period 8.0
