@@ -54,13 +54,23 @@ export CSC_WEST_SHARE = 0.27
 export CSC_CHANNEL_DENSITY = 35
 export CSC_MOUTH_DENSITY = 25
 export CSC_PIN_FILE = $(CSC_BUILD)/east_pins.txt
+# a speed grade's floorplan DEF of the base, whose outline it keeps
+export CSC_OUTLINE_DEF ?=
 
 # placement
+# a tapeout database built from synthesis takes its spare clusters before
+# global placement
+export CSC_SPARE_CLUSTERS ?= 0
+ifeq ($(CSC_SPARE_CLUSTERS),1)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_cells.tcl
+endif
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CSC_SCAN_CHAINS = 8
 export CSC_CHAIN_FILE = $(CSC_BUILD)/scan_chains.txt
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/open_channels.tcl
+# the registers that capture a macro's read data move beside its pins
+export CSC_CAPTURE_AT_PINS ?= 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -75,6 +85,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# clocks each macro one buffer ahead of its leaf, where its read takes most
+# of the period
+export CSC_MACRO_CLOCK_LEAD ?= 0
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+if { $::env(CSC_MACRO_CLOCK_LEAD) } {
+  source [file join [file dirname [info script]] macro_clock.tcl]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -63,6 +63,27 @@ set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspe
 set core_height [expr { round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height }]
 set core_width [expr { round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width }]
 
+# A speed grade takes the base's outline from the base's floorplan, so that
+# the top can hold either grade in the same place.
+if { $::env(CSC_OUTLINE_DEF) ne "" } {
+  set def [open $::env(CSC_OUTLINE_DEF)]
+  set units ""
+  set outline ""
+  while { [gets $def line] >= 0 } {
+    regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units
+    if { [regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $line -> width height] } {
+      set outline [list $width $height]
+      break
+    }
+  }
+  close $def
+  if { $units eq "" || $outline eq "" } {
+    utl::error FLW 702 "no outline in $::env(CSC_OUTLINE_DEF)"
+  }
+  set core_width [expr { double([lindex $outline 0]) / $units - 2.0 * $margin_x }]
+  set core_height [expr { double([lindex $outline 1]) / $units - 2.0 * $margin_y }]
+}
+
 set die_width [expr { $core_width + 2.0 * $margin_x }]
 set die_height [expr { $core_height + 2.0 * $margin_y }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

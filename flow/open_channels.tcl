@@ -7,3 +7,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+if { $::env(CSC_CAPTURE_AT_PINS) } {
+  source [file join [file dirname [info script]] capture_registers.tcl]
+}

@@ -74,9 +74,12 @@ proc clock_root { net } {
   return $root
 }
 
-# scan flops with their clock and place
+# scan flops with their clock and place; spare flops stay out of the chains
 set flops {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     set domain [clock_root [[$inst findITerm CLK] getNet]]
     lassign [center $inst] x y

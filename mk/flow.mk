@@ -23,9 +23,10 @@ place: $(FLOW_BUILD)/3_place.def
 
 flow-force:
 
-# The layout rules belong to the base's own folder. The own checks of other
+# The layout rules belong to the folders of the layouts built from
+# synthesis, the base's and the speed grade's. The own checks of other
 # revisions point FLOW_BUILD at their folders, whose rules live with them.
-ifeq ($(FLOW_BUILD),$(abspath $(BUILD))/$(DESIGN))
+ifneq ($(filter $(FLOW_BUILD),$(abspath $(BUILD))/$(DESIGN) $(abspath $(BUILD))/csc_fast),)
 # A step reruns when the checksum of its inputs changes. Each checksum file
 # is rewritten only on a change, so its date moves with its content.
 $(FLOW_STAMPS) $(FLOW_RESULTS):
@@ -44,6 +45,8 @@ endef
 $(FLOW_STAMPS)/1_synth.sum: flow-force | $(FLOW_STAMPS)
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST), run make synth"; exit 1; }
 	@{ cat $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard constraints/*) $(FLOW_CONFIG); \
+		echo "spares $(CSC_SPARE_CLUSTERS) macro clock $(CSC_MACRO_CLOCK_LEAD) capture $(CSC_CAPTURE_AT_PINS)"; \
+		$(if $(CSC_OUTLINE_DEF),grep "^DIEAREA" $(CSC_OUTLINE_DEF);) \
 		$(LAYOUT_TOOL) -version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: netlist or settings changed"; fi
 
@@ -56,10 +59,10 @@ $(eval $(call flow_step,2_1_floorplan,1_synth,flow/floorplan.tcl flow/scan_swap.
 $(eval $(call flow_step,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl))
 $(eval $(call flow_step,2_3_floorplan_tapcell,2_2_floorplan_macro,))
 $(eval $(call flow_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl))
-$(eval $(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl))
+$(eval $(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/spare_cells.tcl))
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: | $(FLOW_BUILD)/2_floorplan.def
 $(eval $(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl))
+$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/capture_registers.tcl))
 $(eval $(call flow_step,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl))
 
@@ -76,7 +79,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
-$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/modes.tcl tools/tools.mk))
+$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
 $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_BUILD)/3_place.def
 $(eval $(call flow_step,5_1_grt,4_1_cts,flow/fastroute.tcl flow/route_guard.tcl))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_BUILD)/4_cts.def
