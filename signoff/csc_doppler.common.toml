@@ -1,4 +1,4 @@
-include = ["signoff/csc_doppler_record.common.toml"]
+include = ["signoff/csc_modes.toml", "signoff/csc_doppler_record.common.toml"]
 
 [decks]
 extra_rules = false

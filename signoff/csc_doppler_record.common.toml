@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/csc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/csc_shift.sdc"]
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

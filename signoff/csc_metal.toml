@@ -1,4 +1,4 @@
-include = ["signoff/csc.limits.toml", "signoff/csc_doppler_record.common.toml", "signoff/csc_sources.toml"]
+include = ["signoff/csc.limits.toml", "signoff/csc_modes.toml", "signoff/csc_doppler_record.common.toml", "signoff/csc_sources.toml"]
 design = "eco/metal/design.json"
 patience = 4
 
