@@ -15,8 +15,9 @@ DRC_BASE ?= $(BUILD)/$(DESIGN)
 # The copies keep the file names, so the design name and the included limits
 # stay those of the committed configuration. The ECO revisions of release 1.1
 # share a common part of their own.
-# csc_spare shares theirs too, and csc_metal sets the rules in its own file.
-DRC_COMMON = $(if $(filter csc_metal,$(DRC_DESIGN)),,$(if $(filter %_doppler csc_spare,$(DRC_DESIGN)),csc_doppler.common.toml,csc.common.toml))
+# csc_spare shares theirs too, and csc_metal and csc_fast set the rules in
+# their own files.
+DRC_COMMON = $(if $(filter csc_metal csc_fast,$(DRC_DESIGN)),,$(if $(filter %_doppler csc_spare,$(DRC_DESIGN)),csc_doppler.common.toml,csc.common.toml))
 # the ECO revisions' configurations also name the released build
 DRC_RELEASE ?= $(BUILD)/$(patsubst %_doppler,%,$(DRC_DESIGN))
 
