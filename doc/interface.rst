@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 115 MHz
+     - core clock, 115 MHz (125 MHz in the speed grade ``csc_fast``)
    * - ``rst_n``
      - in
      - 1
@@ -353,7 +353,7 @@ An idle crossing is one whose previous transfer has fully returned to idle. A tr
      - one more than a read
      - up to 2 more
 
-``U`` is the wait at the unit port in core cycles, from the rise of the unit's request to its acknowledge, and the specification gives it for each unit. The longest waits follow from the bound on ``U`` of each window.
+``U`` is the wait at the unit port in core cycles, from the rise of the unit's request to its acknowledge, and the specification gives it for each unit. In the speed grade ``csc_fast`` the core period in the memory window bound is 8.0 ns, so the bound is at most the base's. The longest waits follow from the bound on ``U`` of each window.
 
 .. list-table::
    :header-rows: 1

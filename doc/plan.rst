@@ -1535,3 +1535,119 @@ Room for a Doppler change in the narrow revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's change added 291 cells to the narrow revision, 65 of them flops, in 1,683 um of row (6,363 um2, final DEF ``668321b67791fc7e``). Its new registers must join the FIFO's gated leaf nets within the clock reach of 40 um, because a register clocked through a buffer of its own from 90 um or more arrives up to 2.288 ns, later than the 2.25 ns that the skew target leaves (run record Doppler ECO). Placed one by one into the scattered gaps of the chirp channel, the cells brought 510 nets rerouted. Placed as a group 90 um from the FIFO, they brought about 300 and missed the skew target. The narrow revision's own tapeout database therefore needs about 1,700 um of free row, 6,400 um2, in runs of at least 17 um (one flop), within 40 um of the FIFO's storage registers. A partial placement blockage over the FIFO's area, set before global placement of the narrow revision, would keep that room free. The narrow revision's released layout has no such room, and release 1.2 ships it as it stands.
+
+Speed grade
+-----------
+
+The speed grade ``csc_fast`` is the base block with ``clk`` at 125 MHz (8.0 ns, setup uncertainty 0.24 ns, hold uncertainty 50 ps). ``hclk`` stays at 80 MHz and scan shift at 25 MHz. Its function and register map are those of release 1.2 (``csc_metal``, ``ID`` 0x4353_4302), so the top can take either grade in the same place. It is a new mask set and is implemented again from synthesis, not by an ECO on a routed database.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the pins with their sides, positions and layers, the macro placement, the power grid and its feed points, the channels and the scan architecture are the base's. The grade's floorplan reads the outline from the base's floorplan rather than from its own cell area, because synthesis at 8.0 ns gives a slightly larger netlist (878,694 um2 of cells counted as scan flops, against 872,070 um2), which would otherwise widen the die by 5 um. The east pin record therefore equals the base's. Every target of the specification stands, with the port budgets in nanoseconds as before, and latencies at the ports are unchanged in cycles.
+
+The grade's constraints are the base's. ``constraints/csc_func.sdc`` takes the core period from one variable, which ``constraints/csc_fast.sdc`` sets to 8.0 ns ahead of it. The setup uncertainty (3% of the period) and the budget of the scan ports (30% of the period) follow from it. The crossing bounds stay at 8.0 ns, which is at most the core period of both grades.
+
+The grade's tapeout database carries the spare clusters of the spare plan from placement on. They are placed before global placement on the same grid (11 by 7 points at 182.36 by 189.54 um, 65 clusters), with the same mix, ties, names and don't-touch, and the spare flops stay out of the chains. Because the rows are still empty, each cluster stands in one row close to its point (17.7 um on average, at most 36.4 um).
+
+Macro read budget
+~~~~~~~~~~~~~~~~~
+
+A macro's read is captured by the register behind it in its wrapper, with no logic between. The read delay is taken from each macro's slow-corner Liberty at a clock slew of 0.06 to 0.11 ns and an output load of 5 to 10 fF, with the 5% late derate. The capture flop's setup is 0.32 to 0.42 ns at the slow corner on the sign-off paths. What remains of 8.0 ns after the uncertainty, the setup and the read is the room for the wire from the output pin to the register and for the skew between the macro's clock pin and the register's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Macro
+     - Read, derated
+     - Remaining at 8.0 ns
+     - Remaining at 8.695 ns
+   * - 512x64 (hit image, map banks)
+     - 6.77 to 6.81 ns
+     - 0.54 to 0.67 ns
+     - 1.21 to 1.35 ns
+   * - 256x48 (chirp tables)
+     - 5.56 to 5.59 ns
+     - 1.75 to 1.88 ns
+     - 2.42 to 2.55 ns
+   * - 256x16 (reciprocals)
+     - 5.28 to 5.31 ns
+     - 2.03 to 2.16 ns
+     - 2.70 to 2.83 ns
+
+The 512x64 read leaves about half a nanosecond, so the skew may not eat into it. Each macro is clocked no later than the earliest register that captures its read data, and those registers stand in the row beside the macro's pin edge, each under or over its own pin. The macros face their channels with their pins, as in the base. A macro clocked early moves the same amount from its address and write data paths, which have 2 ns or more of slack except at the map banks (0.23 to 0.69 ns at 8.0 ns on the first trials).
+
+Base paths at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The base's routed layout (release 1.0, final DEF ``be99dc1b232c07dc``) was timed with the sign-off parasitics of Sign-off 9 at the slow corner and the constraints at 8.0 ns, in one session of the static timer. Setup misses at 21 endpoints, by 0.51 ns at worst (total -4.07 ns). Hold and the shift mode are unaffected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Cause
+   * - map bank address and write data (``u_map0``, ``u_map1``)
+     - 12
+     - -0.51 ns
+     - the peak pass's write decision (32 byte compares of the read word against the window, ``has_offers``, then the bank port's select) from the map read registers; the read register (``sdfrbpq_1``) and an ``inv_1`` drive 0.15 and 0.12 pF at 1.0 and 1.1 ns, and hold delay cells on the address add 0.95 ns
+   * - search lane score (``g_lane[4]``)
+     - 8
+     - -0.23 ns
+     - the candidate limit compares from the ``CHIRP_ACTIVE`` and limit registers into the score, sized for 8.695 ns
+   * - register read data (``u_regs.xrdata[6]``)
+     - 1
+     - -0.21 ns
+     - the register read multiplexer from the captured address
+
+Every class is sizing and buffering left by repair at 8.695 ns, not logic depth that 8.0 ns cannot hold. The longest logic, the lane multipliers into ``cross_high`` and ``cross_low`` and the peak decision into the map banks, meets 8.0 ns once synthesis and repair aim at it. A trial that synthesized release 1.2's RTL at 8.0 ns and laid it out with the base's flow unchanged met within 0.04 ns on the layout program's own parasitics (run record Speed grade 1).
+
+Changes
+~~~~~~~
+
+No RTL change is needed, and none is made: the grade's RTL is release 1.2's patched copy, its model is release 1.2's, and no patch folder is kept for it. The changes are in the flow, and each is switched on for the grade only, so the base rebuilds as it is:
+
+* the outline is read from the base's floorplan
+* the spare clusters are placed before global placement
+* after global placement, the registers that capture each macro's outputs move beside its pins
+* after the clock tree, each macro gets a clock buffer of its own beside its clock pin, fed from the tree as many buffers above its leaf as needed for its clock to arrive at least 0.1 ns ahead of its earliest capture register, on placement parasitics
+
+Port budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outside delays are the specification's, in nanoseconds, so the inside share shrinks by the period's change less the uncertainty's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Path
+     - Inside at 8.695 ns
+     - Inside at 8.0 ns
+   * - ``rx_`` in and out
+     - 4.9 ns
+     - 4.26 ns
+   * - ``syn_strobe`` and ``syn_ready`` in
+     - 4.0 ns
+     - 3.36 ns
+   * - ``syn_word``, ``syn_valid`` out
+     - 3.7 ns
+     - 3.06 ns
+   * - ``dop_tready`` in
+     - 4.5 ns
+     - 3.86 ns
+   * - ``dop_tdata``, ``dop_tvalid`` out
+     - 4.9 ns
+     - 4.26 ns
+   * - ``ahb_`` in and out, ``irq``
+     - 5.8 ns
+     - 5.8 ns
+
+Clock ratio and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ratio of the clocks moves from 0.696 to 0.640. The crossings count in cycles of the receiving clock and keep their bounds. The minimum reset lengths of the base follow at the grade's periods: ``rst_n`` must be low for 37.5 + 12.5 - 8.0 = 42.0 ns and ``hresetn`` for 3 x 8.0 + 8.0 = 32.0 ns, so the base's 50 ns (4 ``hclk`` periods, 6.25 ``clk`` periods) still covers both. The testbench scales ``hclk`` with ``clk`` (``hclk_period_ns = 12.5 * period_ns / 8.695``), so the grade's bench runs at ``+period_ns=8.0`` keep the base's ratio with ``hclk`` at 11.5 ns, and do not exercise the grade's own ratio. A copy of the bench with ``hclk`` held at 12.5 ns was run at ``+period_ns=8.0`` outside the sign-off runs (run record Speed grade 1).
