@@ -38,3 +38,11 @@ csc-fast-grt: fast-synth
 csc-fast-layout: fast-synth
 	$(FAST_FLOW) layout
 	cp $(FAST_BUILD)/synth.v $(FAST)/synth.v
+
+# the router draws no pictures, so the open tool does
+.PHONY: csc-fast-picture
+csc-fast-picture:
+	@test -f $(FAST)/final.def || { echo "csc_fast: no layout, run make csc-fast-layout"; exit 1; }
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FAST)/final.def PICTURE=runs/csc_fast.png \
+		openroad -exit flow/route_picture.tcl
+	convert runs/csc_fast.png -colors 64 PNG8:runs/csc_fast.png
