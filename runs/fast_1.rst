@@ -105,7 +105,7 @@ Run 3's macro clocks against their capture registers, late arrivals at the slow 
      - 1.903 to 2.090
      - 0.025
 
-Run 3's sign-off timing at the slow corner: setup +0.104 ns, hold +0.053 ns at the fast corner, 39,035 timed endpoints, every timing check passing. The worst functional paths are the peak pass's write into the map banks (``u_peak.window[240]`` to ``u_map3`` address, +0.110 ns), which lose what the early macro clock gains for the reads, and the 512x64 reads (``u_map0`` to ``rdata[11]``, +0.244 ns). Global routing left 932 tracks of overflow on its first pass and 141 after repair, all with free tracks beside, and detailed routing ended with no violation and no antenna fault.
+Run 3's sign-off timing at the slow corner: setup +0.104 ns, hold +0.053 ns at the fast corner, 39,035 timed endpoints, every timing check passing. The worst functional paths are the peak pass's write into the map banks (``u_peak.window[240]`` to ``u_map3`` address, +0.110 ns), which lose what the early macro clock gains for the reads, and the 512x64 reads (``u_map0`` to ``rdata[11]``, +0.244 ns). Global routing reported 932 tracks of overflow on 674 gcell edges, one edge of them short of tracks, and 141 after its incremental repair. Detailed routing ended with no violation (``DRT-0199``) and no antenna fault.
 
 The spare placement gave the plan's grid in every run from 1 on: 11 x 7 points at 182.36 x 189.54 um, 50 points on rows, 15 moved to a row, 12 dropped, 65 clusters, 1,170 cells placed 17.7 um from their cluster's point on average and at most 36.4 um.
 
