@@ -1,7 +1,7 @@
 Speed grade 1
 =============
 
-These runs decided how ``csc_fast``, the 125 MHz grade, is built. Each was judged with a sign-off timing run (``signoff run signoff/csc_fast.toml --only timing``) on its routed layout, since the whole flow from synthesis to GDS takes under two minutes at 4 threads. The RTL in every run is release 1.2's patched copy, unchanged.
+These runs decided how ``csc_fast``, the 125 MHz grade, is built. Each was judged with a sign-off timing run (``signoff run signoff/csc_fast.toml --only timing``) on its routed layout, since the whole flow from synthesis to GDS takes under two minutes at 4 threads. The RTL in every run is release 1.2's patched copy, unchanged. The trial and runs 1 and 2 ran on working versions of the scripts, and run 3 on the scripts as committed in ``488cd0f``.
 
 Base layout at 8.0 ns
 ---------------------

@@ -386,7 +386,7 @@ Each row is a run that decided something, with its record beside this file. The 
      - 0
      - ``-``
    * - Speed grade 1, trial (``csc_fast``)
-     - 96d7bf1
+     - before 825e761
      - release 1.2's RTL synthesized at 8.0 ns, base flow unchanged, routed; own timing session on the layout program's parasitics (``runs/fast_1.rst``)
      - -0.04
      - -0.04
@@ -395,7 +395,7 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - ``-``
    * - Speed grade 1, runs 1 and 2 (``csc_fast``)
-     - 96d7bf1
+     - before 488cd0f
      - base outline, spares, macro clock pins moved up the tree, capture registers beside the pins in run 2; sign-off timing runs (``runs/fast_1.rst``)
      - +0.113, +0.220
      - 0
@@ -404,7 +404,7 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - ``-``
    * - Speed grade 1, run 3 (``csc_fast``)
-     - 96d7bf1
+     - 488cd0f
      - as run 2 with a clock buffer for each macro, every macro clocked ahead of its capture registers; sign-off timing run (``runs/fast_1.rst``)
      - +0.104
      - 0
