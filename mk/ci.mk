@@ -2,7 +2,8 @@ CI_OUT := $(BUILD)/ci
 GATE_LOG := $(CI_OUT)/gate
 PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci-function ci-doppler-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad
+.PHONY: ci-function ci-doppler-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad \
+	ci-fast-function ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan
 
 # mutants from the first passing bench on, coverage since the RTL freeze
 ci-function:
@@ -34,3 +35,24 @@ flow-gate-bad: $(PLACED_DEF)
 	! scripts/flow_gate.sh $(GATE_LOG)/macro_outside.def $(FLOW_SDC) $(GATE_LOG)/macro_outside.log
 	sed -f tests/cases/gate_supply.sed $< > $(GATE_LOG)/supply.def
 	! scripts/flow_gate.sh $(GATE_LOG)/supply.def $(FLOW_SDC) $(GATE_LOG)/supply.log
+
+# speed grade csc_fast
+# No other step runs mutants and coverage on release 1.2's patched copy,
+# which is the grade's RTL, so its function run keeps them.
+ci-fast-function: metal-src
+	signoff run signoff/csc_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fast_function
+
+ci-fast-place: csc-fast-place
+	scripts/flow_gate.sh $(FAST)/3_place.def $(FAST_SDC) $(GATE_LOG)/fast_placed.log
+
+ci-fast-equivalence: csc-fast-place
+	$(MAKE) --no-print-directory equivalence-placed SYNTH_DIR=$(FAST_BUILD) RTL_FILES="$(METAL_RTL)" \
+		SYNTH_SDC=$(FAST_SDC) PLACED_NETLIST=$(FAST)/placed.v
+
+ci-fast-early: csc-fast-place
+	signoff run signoff/csc_fast.toml --early $(FAST)/3_place.def --out $(CI_OUT)/fast_early
+
+# the east pins are held to the base's committed record
+ci-fast-floorplan: csc-fast-place
+	$(FAST_FLOW) check-floorplan
+	$(FAST_FLOW) CHECK_STAGE=placed check-pins

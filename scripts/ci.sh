@@ -28,12 +28,17 @@ step function make ci-function
 step doppler-function make ci-doppler-function
 step doppler-units make doppler-unit-tests
 step doppler-bench-bad make doppler-bench-bad
+step fast-function make ci-fast-function
 step flow make ci-place
 step equivalence make ci-equivalence
 step early make ci-early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 step flow-gate-bad make flow-gate-bad
+step fast-flow make ci-fast-place
+step fast-equivalence make ci-fast-equivalence
+step fast-early make ci-fast-early
+step fast-floorplan make ci-fast-floorplan
 step own-checks make ci-own-checks
 step feed-points-bad make power-sources-bad POWER_DEF=build/csc/3_place.def
 step feed-points make power-sources-check POWER_DEF=build/csc/3_place.def
