@@ -157,6 +157,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set segments [lsort -integer -decreasing -index 0 $segments]
 
+  # A first stage must feed no lockup latch either, so a segment that ends
+  # at a clock change ends on another flop of its clock.
+  for { set index 0 } { $index < [llength $segments] - 1 } { incr index } {
+    set order [lindex $segments $index 2]
+    set end [expr { [llength $order] - 1 }]
+    set swap $end
+    while { $swap >= 0 && $first_stage([lindex $order $swap]) } {
+      incr swap -1
+    }
+    if { $swap < 0 } {
+      utl::error FLW 735 "chain $chain holds only first synchronizer stages before its clock change"
+    }
+    if { $swap != $end } {
+      set moved [lindex $order $swap]
+      lset order $swap [lindex $order $end]
+      lset order $end $moved
+      lset segments $index 2 $order
+    }
+  }
+
   # the chain must not end on a first stage, and ends on a flop with a
   # reset so that scan_out is known from reset on in functional mode
   set last [lindex $segments end 2]
