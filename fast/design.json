@@ -35,7 +35,7 @@
     },
     {
       "port": "hclk",
-      "period_ns": 12.5,
+      "period_ns": 11.5,
       "target_ns": 12.5
     }
   ],
@@ -68,18 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=standby +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=registers +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=reset_core +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=reset_ahb +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=reset_both +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=bus_wait +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=errors +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=backpressure +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=peaks +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=tracks +cases=build/metal/src/tests/cases +period_ns=8.0",
-      "+test=bins +cases=build/metal/src/tests/cases +period_ns=8.0"
+      "+test=workload +cases=build/metal/src/tests/cases",
+      "+test=standby +cases=build/metal/src/tests/cases",
+      "+test=registers +cases=build/metal/src/tests/cases",
+      "+test=reset_core +cases=build/metal/src/tests/cases",
+      "+test=reset_ahb +cases=build/metal/src/tests/cases",
+      "+test=reset_both +cases=build/metal/src/tests/cases",
+      "+test=bus_wait +cases=build/metal/src/tests/cases",
+      "+test=errors +cases=build/metal/src/tests/cases",
+      "+test=backpressure +cases=build/metal/src/tests/cases",
+      "+test=peaks +cases=build/metal/src/tests/cases",
+      "+test=tracks +cases=build/metal/src/tests/cases",
+      "+test=bins +cases=build/metal/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
