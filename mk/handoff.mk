@@ -1,4 +1,4 @@
-HANDOFF_REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal
+HANDOFF_REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal csc_fast
 HANDOFF_TOP := csc
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -9,6 +9,15 @@ HANDOFF_EXTRACTION_slow := slow_1p08V_125C
 HANDOFF_EXTRACTION_typ := typ_1p20V_25C
 HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
+# constraints of each mode, read in order; the speed grade sets its core
+# period ahead of the base's functional constraints, as its sign-off does
+HANDOFF_SDC_func := constraints/$(HANDOFF_TOP)_func.sdc
+HANDOFF_SDC_shift := constraints/$(HANDOFF_TOP)_shift.sdc
+HANDOFF_SDC_csc_fast_func := constraints/csc_fast.sdc constraints/csc_func.sdc
+
+# $(call handoff_sdc_files,REVISION,MODE)
+handoff_sdc_files = $(or $(HANDOFF_SDC_$(1)_$(2)),$(HANDOFF_SDC_$(2)))
+
 # read-back of the timing model and the abstract; with the constraints'
 # driving cells the block's session drives each port's distributed net and
 # the model only its pin's lumped capacitance, so the bound is looser than
@@ -18,7 +27,7 @@ HANDOFF_READBACK_RAMP_NS := 0.07
 HANDOFF_READBACK_RAMP_AGREE_NS := 0.008
 HANDOFF_READBACK_MARGIN_UM := 40
 
-.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad handoff-readback handoff-readback-bad \
+.PHONY: handoff handoff-sta handoff-sta-bad handoff-excerpt-bad handoff-period-bad handoff-readback handoff-readback-bad \
 	$(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-sta-,$(HANDOFF_REVISIONS)) \
 	$(addprefix handoff-readback-,$(HANDOFF_REVISIONS))
 
@@ -35,6 +44,17 @@ endef
 define standalone_sdc
 ! grep -n "source\|at_mean_arrival\|mean_clock_arrival\|/opt/\|$(CURDIR)" $(1) && \
 	! grep "^set_\(input\|output\)_delay" $(1) | grep -v -- "-reference_pin" | head -5 | grep .
+endef
+
+# $(call sdc_periods,EXCERPT,SDC): each clock period of the sign-off excerpt
+# must equal the one in the constraints; a missing figure reads as 0
+define sdc_periods
+awk 'FNR == NR && /^period_[a-z]+_ns / { signed[substr($$1, 8, length($$1) - 10)] = $$2 } \
+	FNR != NR && /^create_clock / { for (i = 1; i < NF; i++) { if ($$i == "-name") name = $$(i + 1); if ($$i == "-period") period[name] = $$(i + 1) } } \
+	END { for (clock in signed) { checked++; found = clock in period ? period[clock] " ns" : "none"; \
+		if (found == "none" || period[clock] + 0 != signed[clock] + 0) { print "FAIL " clock ": " signed[clock] " ns signed off, " found " in the constraints"; failed = 1 } \
+		else print "period of " clock ": " found } \
+		exit failed || !checked }' $(1) $(2)
 endef
 
 # $(call sta_session,FOLDER,REVISION,MODE,CORNER,SPEF,LOG[,PORTS[,RAMP]]): a
@@ -92,13 +112,12 @@ handoff-$(1):
 
 # the writer names the slow library in every driving cell once two corners
 # are loaded, which a session at another corner can't find, so it goes
-	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$$(HANDOFF_DIR)/$(1)_@CORNER@.spef \
-		HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_TOP)_$$$$mode.sdc HANDOFF_OUT=$$(HANDOFF_LOGS)/$$$$mode.sdc \
-		$$(call layout_session,scripts/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$$$$mode.log); \
-		sed -e '/^#/d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' \
-			$$(HANDOFF_LOGS)/$$$$mode.sdc > $$(HANDOFF_DIR)/$(1)_$$$$mode.sdc; \
-	done
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$$(HANDOFF_DIR)/$(1)_@CORNER@.spef \
+		HANDOFF_CONSTRAINTS="$(call handoff_sdc_files,$(1),$(mode))" HANDOFF_OUT=$$(HANDOFF_LOGS)/$(mode).sdc \
+		$$(call layout_session,scripts/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$(mode).log)
+	sed -e '/^#/d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' \
+		$$(HANDOFF_LOGS)/$(mode).sdc > $$(HANDOFF_DIR)/$(1)_$(mode).sdc
+	)
 	$$(call standalone_sdc,$$(HANDOFF_DIR)/$(1)_func.sdc)
 	$$(call standalone_sdc,$$(HANDOFF_DIR)/$(1)_shift.sdc)
 
@@ -113,6 +132,9 @@ handoff-$(1):
 		--layout $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds > $$(HANDOFF_DIR)/$(1)_signoff.txt \
 		|| { cat $$(HANDOFF_DIR)/$(1)_signoff.txt; exit 1; }
 	head -3 $$(HANDOFF_DIR)/$(1)_signoff.txt
+
+# clock periods as signed off
+	$$(call sdc_periods,$$(HANDOFF_DIR)/$(1)_signoff.txt,$$(HANDOFF_DIR)/$(1)_func.sdc)
 	ls -l $$(HANDOFF_DIR)
 
 # setup at the slow corner and hold at the fast one, in a session each
@@ -175,25 +197,36 @@ handoff-excerpt-bad:
 	! $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/csc/report.json \
 		--layout $(BUILD)/csc/east_pins.txt > /dev/null
 
+# the speed grade's functional constraints with the base's core period must
+# fail against its sign-off
+handoff-period-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/csc_fast
+handoff-period-bad:
+	@test -f $(HANDOFF_DIR)/csc_fast_signoff.txt || { echo "handoff: no hand-off of csc_fast, run make handoff-csc_fast"; exit 1; }
+	mkdir -p $(HANDOFF_BUILD)/cases/period
+	sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 8.695000/' $(HANDOFF_DIR)/csc_fast_func.sdc \
+		> $(HANDOFF_BUILD)/cases/period/csc_fast_func.sdc
+	! $(call sdc_periods,$(HANDOFF_DIR)/csc_fast_signoff.txt,$(HANDOFF_BUILD)/cases/period/csc_fast_func.sdc)
+
 # a model with a check that the constraints do not make (the fabric reset's
 # checks moved from hclk to clk), and an abstract with a pin buried inside
-# the block, must fail the read-back
-handoff-readback-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/csc
-handoff-readback-bad: READBACK_DIR = $(HANDOFF_BUILD)/logs/csc/readback
+# the block, must fail the read-back; HANDOFF_BAD picks the revision
+HANDOFF_BAD ?= csc
+handoff-readback-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/$(HANDOFF_BAD)
+handoff-readback-bad: READBACK_DIR = $(HANDOFF_BUILD)/logs/$(HANDOFF_BAD)/readback
 handoff-readback-bad: CASES = $(HANDOFF_BUILD)/cases/readback
 handoff-readback-bad:
-	@test -f $(READBACK_DIR)/block_slow.txt || { echo "handoff: no read-back of csc, run make handoff-readback-csc"; exit 1; }
+	@test -f $(READBACK_DIR)/block_slow.txt || { echo "handoff: no read-back of $(HANDOFF_BAD), run make handoff-readback-$(HANDOFF_BAD)"; exit 1; }
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
-	cp $(HANDOFF_DIR)/csc_func.sdc $(READBACK_DIR)/wrapper.v $(READBACK_DIR)/block_slow.txt \
+	cp $(HANDOFF_DIR)/$(HANDOFF_BAD)_func.sdc $(READBACK_DIR)/wrapper.v $(READBACK_DIR)/block_slow.txt \
 		$(READBACK_DIR)/block_ramp_slow.txt $(CASES)/
-	sed -f tests/cases/model_reset_check.sed $(HANDOFF_DIR)/csc_slow.lib > $(CASES)/csc_slow.lib
-	$(call model_session,$(CASES),csc,slow,$(CASES))
+	sed -f tests/cases/model_reset_check.sed $(HANDOFF_DIR)/$(HANDOFF_BAD)_slow.lib > $(CASES)/$(HANDOFF_BAD)_slow.lib
+	$(call model_session,$(CASES),$(HANDOFF_BAD),slow,$(CASES))
 	! { $(call compare_ports,$(CASES),slow); }
 	grep -m3 "^FAIL" $(CASES)/compare_slow.txt
-	$(call model_session,$(CASES),csc,slow,$(CASES),$(HANDOFF_READBACK_RAMP_NS))
+	$(call model_session,$(CASES),$(HANDOFF_BAD),slow,$(CASES),$(HANDOFF_READBACK_RAMP_NS))
 	! { $(call compare_ports,$(CASES),slow,ramp_); }
 	grep -m3 "^FAIL" $(CASES)/compare_ramp_slow.txt
-	sed -f tests/cases/lef_buried_pin.sed $(HANDOFF_DIR)/csc.lef > $(CASES)/csc.lef
-	! $(call floorplan_session,$(CASES)/csc.lef,$(HANDOFF_DIR)/csc_slow.lib,$(CASES))
+	sed -f tests/cases/lef_buried_pin.sed $(HANDOFF_DIR)/$(HANDOFF_BAD).lef > $(CASES)/$(HANDOFF_BAD).lef
+	! $(call floorplan_session,$(CASES)/$(HANDOFF_BAD).lef,$(HANDOFF_DIR)/$(HANDOFF_BAD)_slow.lib,$(CASES))
 	grep -m2 "ERROR\|^FAIL" $(CASES)/floorplan.log

@@ -27,6 +27,8 @@ foreach corner {slow fast} {
 # the port budgets refer to the routed clock tree, so the mode's constraints
 # are read as after the tree and written back with each reference resolved
 set ::clock_tree_built 1
-source $::env(HANDOFF_CONSTRAINTS)
+foreach sdc_file $::env(HANDOFF_CONSTRAINTS) {
+  source $sdc_file
+}
 set_propagated_clock [all_clocks]
 write_sdc -digits 6 $::env(HANDOFF_OUT)
