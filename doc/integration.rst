@@ -259,10 +259,34 @@ Release 1.2 gives the base outline a tapeout database with spare cells and shows
 
 ``csc_narrow_doppler`` is handed over in release 1.2 as it stands. It is not signed off, on the ECO's own bound on rerouted nets alone (510 against 350), and it meets every target of the specification. A top level that takes it gets the Doppler record of release 1.1 on the narrow outline. The narrow outline has no spare cells.
 
+Speed grade ``csc_fast``
+------------------------
+
+``csc_fast`` is the function of release 1.2 (that of ``csc_metal``, Interface document, Releases) with ``clk`` at 125 MHz. It is synthesized and laid out again on the base outline, so its netlist, clock tree and timing models are its own. To the top level it is ``csc`` with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``csc_fast`` against ``csc``
+   * - ``clk``
+     - 125 MHz (8.0 ns), with a setup uncertainty of 0.24 ns and a hold uncertainty of 50 ps.
+   * - ``hclk``, scan shift
+     - Unchanged, at 80 MHz and 25 MHz.
+   * - port budgets
+     - The delays outside the block keep their values in ns (Port budgets), so the block keeps less of the period inside. The least is left for ``syn_word`` and ``syn_valid`` (3.06 ns) and for ``syn_strobe`` and ``syn_ready`` (3.36 ns), as the plan derives (Speed grade, Port budgets at 8.0 ns).
+   * - timing models
+     - Its own Liberty at the slow, typical and fast corners, written from its own layout with ``clk`` at 8.0 ns. The base's models do not apply to it.
+
+The outline, the pins with their positions and layers, the east pin record, the TopMetal1 straps and the feed points of the assumed TopMetal2 grid are the base's. A top level built around ``csc`` takes ``csc_fast`` in the same place and must be timed again with its views and its clock.
+
+Its functional hand-off constraints are resolved from ``constraints/csc_fast.sdc``, which sets the 8.0 ns core period, read ahead of ``constraints/csc_func.sdc``. The setup uncertainty of ``clk`` and the 30% budgets of the scan ports in the functional mode follow from that period. Its scan shift constraints are the base's. ``csc_fast`` has had no whole sign-off run yet, and ``csc_fast_signoff.txt`` gives the verdict of the run that its hand-off was written from.
+
 Hand-off views
 --------------
 
-Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare`` or ``csc_metal``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
+Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare``, ``csc_metal`` or ``csc_fast``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
 
 .. list-table::
    :header-rows: 1
