@@ -4,19 +4,21 @@ RELEASE_OUT = $(BUILD)/release
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal
+REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal csc_fast
 REVISION_CONFIG_csc := signoff/csc.toml
 REVISION_CONFIG_csc_narrow := signoff/csc_narrow.toml
 REVISION_CONFIG_csc_doppler := signoff/csc_doppler.toml
 REVISION_CONFIG_csc_narrow_doppler := signoff/csc_narrow_doppler.toml
 REVISION_CONFIG_csc_spare := signoff/csc_spare.toml
 REVISION_CONFIG_csc_metal := signoff/csc_metal.toml
+REVISION_CONFIG_csc_fast := signoff/csc_fast.toml
 REVISION_VARS_csc :=
 REVISION_VARS_csc_narrow = -D base=$(BUILD)/$(DESIGN) -D layout=$(BUILD)/$(NARROW)
 REVISION_VARS_csc_doppler = -D release=$(BUILD)/csc -D layout=$(BUILD)/csc_doppler
 REVISION_VARS_csc_narrow_doppler = -D release=$(BUILD)/csc_narrow -D layout=$(BUILD)/csc_narrow_doppler
 REVISION_VARS_csc_spare = -D release=$(BUILD)/csc_doppler -D layout=$(BUILD)/csc_spare
 REVISION_VARS_csc_metal = -D start=$(BUILD)/csc_spare -D layout=$(BUILD)/csc_metal
+REVISION_VARS_csc_fast = -D layout=$(BUILD)/csc_fast
 # the ECO revisions of release 1.1
 DOPPLER_RELEASE_REVISIONS := csc_doppler csc_narrow_doppler
 
@@ -26,8 +28,8 @@ CLOCK_CHECKS := check-clock check-clock-bad
 EARLY_OWN_CHECKS = $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS))
 
 .PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-checks-csc_doppler \
-	signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal signoff-clock release \
-	release-doppler release-metal
+	signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal signoff-checks-csc_fast \
+	signoff-clock release release-doppler release-metal release-fast
 
 # $(call timed,NAME,COMMAND,GO_ON): records the step's time and result; a
 # build step stops the run on a failure, a check goes on with GO_ON set
@@ -39,9 +41,10 @@ endef
 
 # every revision from a clean checkout: the base's layout, the narrow
 # revision's ECO on it, the Doppler ECO on each, the spare cells on the
-# base's and the metal ECO on those, sign-off and the own checks on each,
-# and the hand-off with its read-back; the release 1.2 layouts are built
-# last and go on when they fail, so the earlier revisions are still checked
+# base's and the metal ECO on those, the speed grade from its own
+# synthesis, sign-off and the own checks on each, and the hand-off with its
+# read-back; the release 1.2 layouts and the speed grade are built last and
+# go on when they fail, so the earlier revisions are still checked
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STEPS)
@@ -52,14 +55,17 @@ signoff:
 	$(call timed,layout csc_narrow_doppler,$(MAKE) --no-print-directory csc_narrow-doppler-layout)
 	$(call timed,layout csc_spare,$(MAKE) --no-print-directory csc-spare-layout,go on)
 	$(call timed,layout csc_metal,$(MAKE) --no-print-directory csc-metal-layout,go on)
+	$(call timed,layout csc_fast,$(MAKE) --no-print-directory csc-fast-layout,go on)
 	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_doppler/final.def \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_narrow_doppler/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_spare/final.def \
-		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_metal/final.def,go on)
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_metal/final.def \
+		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_fast/final.def,go on)
 	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow \
-		signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal
+		signoff-checks-csc_doppler signoff-checks-csc_narrow_doppler signoff-checks-csc_spare signoff-checks-csc_metal \
+		signoff-checks-csc_fast
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
 	$(call timed,hand-off csc,$(MAKE) --no-print-directory handoff-csc,go on)
 	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
@@ -67,6 +73,7 @@ signoff:
 	$(call timed,hand-off csc_narrow_doppler,$(MAKE) --no-print-directory handoff-csc_narrow_doppler,go on)
 	$(call timed,hand-off csc_spare,$(MAKE) --no-print-directory handoff-csc_spare,go on)
 	$(call timed,hand-off csc_metal,$(MAKE) --no-print-directory handoff-csc_metal,go on)
+	$(call timed,hand-off csc_fast,$(MAKE) --no-print-directory handoff-csc_fast,go on)
 	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
@@ -89,6 +96,8 @@ signoff-runs:
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_spare && $(call signed_off,$(SIGNOFF_OUT)/csc_spare),go on)
 	$(call timed,sign-off csc_metal,signoff run $(REVISION_CONFIG_csc_metal) $(REVISION_VARS_csc_metal) \
 		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_metal && $(call signed_off,$(SIGNOFF_OUT)/csc_metal),go on)
+	$(call timed,sign-off csc_fast,signoff run $(REVISION_CONFIG_csc_fast) $(REVISION_VARS_csc_fast) \
+		$(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/csc_fast && $(call signed_off,$(SIGNOFF_OUT)/csc_fast),go on)
 
 signoff-checks-csc:
 	$(call timed,own checks csc,$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
@@ -115,6 +124,12 @@ signoff-checks-csc_metal: signoff-checks-csc_spare
 		METAL_START_NETLIST=$(BUILD)/csc_spare/final.v METAL_CHANGED_NETLIST=$(BUILD)/csc_metal/final.v,go on)
 	$(call timed,own checks csc_metal,$(MAKE) --no-print-directory csc-metal-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
+# the speed grade's final netlist against release 1.2's patched copy, with
+# the swapped gate that must fail
+signoff-checks-csc_fast: signoff-checks-csc_metal
+	$(call timed,equivalence csc_fast,$(MAKE) --no-print-directory csc-fast-equivalence,go on)
+	$(call timed,own checks csc_fast,$(MAKE) --no-print-directory csc-fast-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
+
 signoff-clock:
 	@failed=""; \
 	for check in $(CLOCK_CHECKS); do \
@@ -130,6 +145,8 @@ signoff-clock:
 		$(SPARE_CHECKS) $$check || failed="$$failed $$check/csc_spare"; \
 		echo "== $$check csc_metal"; \
 		$(METAL_CHECKS) $$check || failed="$$failed $$check/csc_metal"; \
+		echo "== $$check csc_fast"; \
+		$(FAST_CHECKS) $$check || failed="$$failed $$check/csc_fast"; \
 	done; \
 	[ -z "$$failed" ] || { echo "clock checks failed:$$failed"; exit 1; }
 
@@ -154,3 +171,7 @@ release-metal:
 		second=$$?; \
 		signoff run $(REVISION_CONFIG_csc_narrow_doppler) $(REVISION_VARS_csc_narrow_doppler) --release \
 		--out $(RELEASE_OUT)/csc_narrow_doppler_1.2; [ $$first -eq 0 ] && [ $$second -eq 0 ]
+
+# the release bars on the speed grade
+release-fast:
+	signoff run $(REVISION_CONFIG_csc_fast) $(REVISION_VARS_csc_fast) --release --out $(RELEASE_OUT)/csc_fast
