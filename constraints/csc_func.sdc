@@ -1,12 +1,15 @@
-# core period of the grade
-# the 125 MHz grade's constraints set it ahead of this file
+# periods of the grade
+# the 125 MHz grade's constraints set them ahead of this file
 if { ![info exists core_period] } {
   set core_period 8.695
+}
+if { ![info exists fabric_period] } {
+  set fabric_period 12.5
 }
 
 # clocks
 create_clock -name clk -period $core_period -waveform [list 0 [expr { $core_period / 2.0 }]] [get_ports clk]
-create_clock -name hclk -period 12.5 -waveform {0 6.25} [get_ports hclk]
+create_clock -name hclk -period $fabric_period -waveform [list 0 [expr { $fabric_period / 2.0 }]] [get_ports hclk]
 set_clock_uncertainty -setup [expr { round(30.0 * $core_period) / 1000.0 }] [get_clocks clk]
 set_clock_uncertainty -setup 0.375 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
