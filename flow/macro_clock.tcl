@@ -1,3 +1,6 @@
+# the flow sources this file inside a procedure
+global early_ratio
+
 set block [ord::get_db_block]
 
 proc driver_of { net } {
@@ -48,22 +51,49 @@ proc driver_of_inst { inst } {
 
 
 # Each macro gets a clock buffer of its own beside its clock pin, fed from
-# the tree one buffer above the leaf and then higher, until the macro is
-# clocked at least a margin ahead of the earliest register that captures its
-# read data. The read takes most of the period, so the skew between the two
-# is taken from the read. The margin covers the difference between the
-# estimate here and the routed wires. A leaf buffer left without a load goes.
-set margin 0.1
+# the tree some buffers above the leaf of its earliest capture register. The
+# read takes most of the period, so the macro is clocked no later than the
+# registers that capture its read data, by a margin. Skew counts every
+# register and macro clock pin, so the macro's early arrival must also stay
+# within the skew target of the latest register. With both corners loaded
+# here, an early arrival is taken as the slow corner's late arrival scaled
+# by the derates (0.95 over 1.05). Of the feed points up the tree and the
+# buffer sizes, the choice with the most room to both bounds is kept. The
+# margins cover the difference between the estimate here and the routed
+# wires, which made the latest register 0.2 ns later in the first runs. A
+# leaf buffer left without a load goes.
+set lead_margin 0.03
+set skew_limit 0.6
+set skew_margin 0.15
+set early_ratio [expr { 0.95 / 1.05 }]
+set buffer_masters {sg13g2_buf_16 sg13g2_buf_8}
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
     lappend macros $inst
   }
 }
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set db [ord::get_db]
 set halo [expr { round($::env(CSC_MACRO_HALO) * [$block getDbUnitsPerMicron]) }]
 estimate_parasitics -placement
-set moved 0
+
+# latest register of the core clock; spares have tied clock pins and no
+# arrival
+set latest 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival ne "" && $arrival > $latest } {
+    set latest $arrival
+  }
+}
+set earliest_allowed [expr { $latest - $skew_limit + $skew_margin }]
+
+proc macro_arrivals { name } {
+  set pin [get_pins -of_objects [get_cells $name] -filter "name == A_CLK"]
+  set late [get_property $pin arrival_max_rise]
+  return [list $late [expr { $late * $::early_ratio }]]
+}
+
 set removed 0
 foreach inst $macros {
   set name [$inst getName]
@@ -71,13 +101,15 @@ foreach inst $macros {
   if { [llength $registers] == 0 } {
     utl::error FLW 743 "no register captures the outputs of $name"
   }
-  set earliest ""
+  set capture_late ""
   foreach register $registers {
     set arrival [get_property [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"] arrival_max_rise]
-    if { $earliest eq "" || $arrival < $earliest } {
-      set earliest $arrival
+    if { $capture_late eq "" || $arrival < $capture_late } {
+      set capture_late $arrival
+      set anchor $register
     }
   }
+  set latest_allowed [expr { $capture_late - $lead_margin }]
 
   # own buffer at the pin edge
   set pin [$inst findITerm A_CLK]
@@ -87,7 +119,7 @@ foreach inst $macros {
     utl::error FLW 744 "no driver on the clock net of $name"
   }
   set index [lsearch -exact $macros $inst]
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buf_$index"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "macro_clock_buf_$index"]
   set branch [odb::dbNet_create $block "macro_clock_$index"]
   $branch setSigType CLOCK
   $pin disconnect
@@ -97,32 +129,71 @@ foreach inst $macros {
   set box [$inst getBBox]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   if { $pin_y - [$box yMin] < [$box yMax] - $pin_y } {
-    set y [expr { [$box yMin] - $halo - [$buffer_master getHeight] }]
+    set y [expr { [$box yMin] - $halo - [[$buffer getMaster] getHeight] }]
   } else {
     set y [expr { [$box yMax] + $halo }]
   }
   $buffer setLocation [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] $y
   $buffer setPlacementStatus PLACED
-  set feed [$leaf_driver getInst]
-  set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "name == A_CLK"] arrival_max_rise]
-  set steps 0
-  while { 1 } {
-    if { ![string match sg13g2_buf* [[$feed getMaster] getName]] } {
-      utl::warn FLW 745 [format "%s reaches its clock gate at %.3f ns, after its registers at %.3f ns less %.2f" \
-        $name $arrival $earliest $margin]
+
+  # Feed points up the tree from the leaf of the earliest capture register,
+  # so that the macro shares most of its clock path with its registers and
+  # the setup check credits the common part. Each is the output of a tree
+  # buffer: a clock gate's own output is no feed point, since the gate is a
+  # weak cell and a long branch on it delays every register behind it.
+  set anchor_driver [driver_of [[$anchor findITerm CLK] getNet]]
+  if { $anchor_driver eq "NULL" } {
+    utl::error FLW 749 "no driver on the clock net of [$anchor getName]"
+  }
+  set feeds {}
+  set feed [$anchor_driver getInst]
+  while { [string match sg13g2_buf* [[$feed getMaster] getName]] } {
+    set source_net [[$feed findITerm A] getNet]
+    set driver [driver_of $source_net]
+    if { $driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
       break
     }
-    set source_net [[$feed findITerm A] getNet]
+    set loads 0
+    foreach iterm [$source_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    # one more load must keep the kit's fanout limit of 8
+    if { $loads < 8 } {
+      lappend feeds $source_net
+    }
+    set feed [$driver getInst]
+  }
+  if { [llength $feeds] == 0 } {
+    utl::error FLW 745 "$name has no buffer above its leaf to feed from"
+  }
+
+  set best ""
+  set level 0
+  foreach source_net $feeds {
+    incr level
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $source_net
-    incr steps
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "name == A_CLK"] arrival_max_rise]
-    if { $arrival <= $earliest - $margin } {
-      break
+    foreach master_name $buffer_masters {
+      $buffer swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
+      lassign [macro_arrivals $name] late early
+      set room [expr { min($latest_allowed - $late, $early - $earliest_allowed) }]
+      if { $best eq "" || $room > [lindex $best 0] } {
+        set best [list $room $source_net $master_name $level $late $early]
+      }
     }
-    set feed [[driver_of $source_net] getInst]
   }
+  lassign $best room source_net master_name level late early
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $source_net
+  $buffer swapMaster [$db findMaster $master_name]
+  if { $room < 0 } {
+    utl::warn FLW 748 [format "%s misses its clock window by %.3f ns: late %.3f ns against %.3f, early %.3f ns against %.3f" \
+      $name [expr { -$room }] $late $latest_allowed $early $earliest_allowed]
+  }
+
   set loads 0
   foreach iterm [$leaf getITerms] {
     if { [$iterm isInputSignal] } {
@@ -135,8 +206,8 @@ foreach inst $macros {
     incr removed
   }
   $buffer setDoNotTouch 1
-  incr moved $steps
-  puts [format "macro clock: %s fed %d buffers above its leaf, clock %.3f ns, registers from %.3f ns" \
-    $name $steps $arrival $earliest]
+  puts [format "macro clock: %s fed %d buffers above the leaf of %s through %s, late %.3f ns (at most %.3f), early %.3f ns (at least %.3f)" \
+    $name $level [$anchor getName] $master_name $late $latest_allowed $early $earliest_allowed]
 }
+estimate_parasitics -placement
 puts "macro clock: [llength $macros] macro buffers, $removed leaf buffers removed"

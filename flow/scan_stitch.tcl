@@ -132,6 +132,7 @@ proc serpentine { members y_low y_high } {
 }
 
 # chains by bands from the south, balanced to one flop
+set needy {}
 set by_height [lsort -real -index 3 $flops]
 set base [expr { $flop_count / $chain_count }]
 set extra [expr { $flop_count % $chain_count }]
@@ -186,15 +187,48 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     incr swap -1
   }
   if { $swap < 0 } {
-    utl::error FLW 733 "chain $chain has no flop with a reset outside the first synchronizer stages in its last clock"
-  }
-  if { $swap != $end } {
+    lappend needy $chain
+  } elseif { $swap != $end } {
     set moved [lindex $last $swap]
     lset last $swap [lindex $last $end]
     lset last $end $moved
     lset segments end 2 $last
   }
   lappend chains $segments
+}
+
+# A chain whose last clock holds no flop with a reset outside the first
+# stages (payload flops only) swaps its last flop for such a flop from
+# another chain that ends in the same clock and holds more than one, so
+# that every chain still starts in clk, as the constraints take it.
+foreach chain $needy {
+  set segments [lindex $chains $chain]
+  set last [lindex $segments end 2]
+  set domain [lindex $segments end 1]
+  set done 0
+  for { set donor 0 } { $donor < $chain_count && !$done } { incr donor } {
+    set donor_segments [lindex $chains $donor]
+    if { $donor == $chain || [lindex $donor_segments end 1] ne $domain } {
+      continue
+    }
+    set donor_last [lindex $donor_segments end 2]
+    for { set index 0 } { $index < [llength $donor_last] - 1 } { incr index } {
+      set inst [lindex $donor_last $index]
+      if { !$first_stage($inst) && [has_reset $inst] } {
+        lset donor_last $index [lindex $last end]
+        lset last end $inst
+        lset donor_segments end 2 $donor_last
+        lset segments end 2 $last
+        lset chains $donor $donor_segments
+        lset chains $chain $segments
+        set done 1
+        break
+      }
+    }
+  }
+  if { !$done } {
+    utl::error FLW 733 "chain $chain has no flop with a reset outside the first synchronizer stages in its last clock"
+  }
 }
 
 proc new_net { name } {

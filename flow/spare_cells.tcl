@@ -1,5 +1,5 @@
 # the flow sources this file inside a procedure
-global block db dbu runs row_orient row_height site_width reach_limit added cells_here spreads
+global block db dbu runs row_orient row_height site_width reach_limit added cells_here spreads halo
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -108,6 +108,53 @@ foreach point [lsort -integer -index 2 $moved] {
 }
 puts "spare: $on_rows points on rows, [expr { [llength $moved] - $dropped }] moved to a row, $dropped dropped,\
   [llength $points] clusters"
+
+# The two rows beside each macro's long edges belong to the registers that
+# capture its read data, so no cluster stands there. The points are chosen
+# and dropped as in the spare plan first, and a point that lies in those rows
+# then moves to the nearest row outside them.
+set halo [expr { round($::env(CSC_MACRO_HALO) * $dbu) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set bands [list \
+    [list [expr { [$box yMin] - $halo - 2 * $row_height }] [$box yMin]] \
+    [list [$box yMax] [expr { [$box yMax] + $halo + 2 * $row_height }]]]
+  set kept {}
+  foreach run $runs {
+    lassign $run row_y x1 x2
+    set beside 0
+    foreach band $bands {
+      if { $row_y < [lindex $band 1] && $row_y + $row_height > [lindex $band 0] } {
+        set beside 1
+      }
+    }
+    if { !$beside || $x2 <= [$box xMin] || $x1 >= [$box xMax] } {
+      lappend kept $run
+      continue
+    }
+    if { $x1 < [$box xMin] } {
+      lappend kept [list $row_y $x1 [$box xMin]]
+    }
+    if { $x2 > [$box xMax] } {
+      lappend kept [list $row_y [$box xMax] $x2]
+    }
+  }
+  set runs $kept
+}
+
+set settled {}
+foreach point $points {
+  lassign $point x y moved_by
+  lassign [nearest_row_point $x $y] px py distance
+  if { $distance > 0 } {
+    set point [list $px $py [expr { $moved_by + $distance }]]
+  }
+  lappend settled $point
+}
+set points $settled
 
 proc segment_width { cells } {
   set width 0
