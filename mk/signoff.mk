@@ -74,7 +74,7 @@ signoff:
 	$(call timed,hand-off csc_spare,$(MAKE) --no-print-directory handoff-csc_spare,go on)
 	$(call timed,hand-off csc_metal,$(MAKE) --no-print-directory handoff-csc_metal,go on)
 	$(call timed,hand-off csc_fast,$(MAKE) --no-print-directory handoff-csc_fast,go on)
-	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad,go on)
+	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad handoff-period-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
