@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Rows 27 to 31 come from the review of the Doppler record change of release 1.1, given the requirements, the plan and the change, before the patch was written. Rows 32 to 41 come from the review of the spare cells and the metal-only change of release 1.2 (revisions ``csc_spare`` and ``csc_metal``), given the requirements, the plan and the change, worked on the netlist, layout, chains and parasitics of the released ``csc_doppler``. Each row gives the failing case, its severity, the change made and the test or run that covers it.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the block edge and the corners, the clock and power plans, and the hazards of the design itself. A second reading of the plan found three more cases (rows 12 to 14). Rows 15 to 17 are changes made during implementation that alter the architecture, each worked through the same way before it was accepted. Rows 18 to 24 come from the review of the narrow revision's floorplan, given only the requirements and the plan, before any narrow layout was made. Rows 25 and 26 are floorplan changes that later runs forced, worked through the same way. Rows 27 to 31 come from the review of the Doppler record change of release 1.1, given the requirements, the plan and the change, before the patch was written. Rows 32 to 41 come from the review of the spare cells and the metal-only change of release 1.2 (revisions ``csc_spare`` and ``csc_metal``), given the requirements, the plan and the change, worked on the netlist, layout, chains and parasitics of the released ``csc_doppler``. Rows 42 to 47 come from the review of the speed grade ``csc_fast``, given the requirements, the plan and the grade's request, worked on the grade's first layout with the static timer and a simulation of release 1.2's RTL at the grade's clocks. Each row gives the failing case, its severity, the change made and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,33 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - minor
      - None. The spares' leakage at the typical corner is about 0.4 uW for the whole block under either choice, far inside the standby margin (13.9% against 15%), while the slow corner sets the thermal budget.
      - own standby check on ``csc_spare``
+   * - 42
+     - Skew counts every register and macro clock pin. Clocking each macro as many tree buffers ahead as needed for 0.1 ns of lead overshoots by whole buffer levels: on the grade's first layout five macros arrived early at 1.453 to 1.488 ns against the latest register at 2.124 ns, 0.672 ns of skew against 0.6 ns, while the registers alone took 0.575 ns.
+     - serious
+     - The macro's clock buffer is fed near its earliest capture register's leaf, at the feed point and size that leave most room both to clocking it no later than those registers and to the skew target of the latest register, with margins for routed parasitics.
+     - own clock check on ``csc_fast``; sign-off timing runs (run record Speed grade 2)
+   * - 43
+     - The capture registers cannot stand each under its own pin in one row: 64 flops of 16.8 um need 1,075 um against a 784.48 um edge, and spare clusters stood in the first row beside ``u_map0`` and ``u_chirp1``. Legalization moved registers up to 200 um, one behind a ``buf_1`` of 0.49 ns, with an output load of 48.6 fF and a setup of 0.485 ns outside the budget's 0.32 to 0.42 ns.
+     - moderate
+     - The registers are fixed in the two rows beside the pin edge, each near its pin, and no spare cluster stands in those rows. The plan's read budget names the load, the setup and the variation below the common clock point that hold only with the registers beside the pins.
+     - layout of ``csc_fast`` (flow log ``capture registers``); sign-off timing (run record Speed grade 2)
+   * - 44
+     - At the grade's clocks (8.0 and 12.5 ns) an idle register read waits 5 cycles in 41 of 400 phases and a write 6 in 50 of 400, where the interface gave exactly 6 and 7 and the plan said the port latencies were unchanged in cycles.
+     - moderate
+     - The interface gives the grade's wait states (read 5 or 6, write 6 or 7, a directly following read 7 or 8), and the plan says which latencies keep their cycles.
+     - none in sign-off: the testbench bounds a register access at 6 and runs the base's clock ratio; the bench copy at 12.5 ns (run record Speed grade 1) passes with that bound
+   * - 45
+     - The testbench derives ``hclk`` from the core period, so every sign-off run of the grade (bench, coverage, mutants, power workload) has ``hclk`` at 11.5 ns, and the grade's own ratio never runs there. Sign-off's bench and power checks also judge the runs at the clocks of the constraints.
+     - moderate
+     - The testbench is locked and is not changed. The grade is timed with ``hclk`` at 11.5 ns, which bounds 12.5 ns, so its bench, power and timing agree. The grade's own ratio runs in a copy of the bench outside sign-off, which keeps the bench's own bound on the wait states.
+     - bench copy at ``hclk`` 12.5 ns (run record Speed grade 1); not in sign-off
+   * - 46
+     - A register read whose address phase falls in the last cycle of the previous read's data phase waits 9 cycles in 52 of 400 phases at the base's clocks, where the interface gave 7 to 8. The testbench starts each address phase one cycle after the response, so it never meets the case.
+     - moderate
+     - The interface gives up to 3 more cycles for that case. The testbench's driver is locked and keeps its spacing, so the case stays untested there.
+     - none; listed as a weakness of the bench
+   * - 47
+     - The plan's base paths at 8.0 ns (21 endpoints, -0.51 ns, 8 lane endpoints) did not reproduce in a session with sign-off's settings, which gives 7 endpoints and -0.37 ns, with no lane class.
+     - minor
+     - The plan's figures are taken from the project's worst-path session, which agrees with Sign-off 9 within 0.2 ps at 8.695 ns. The conclusion stands.
+     - ``scripts/worst_paths.tcl`` on the base layout at both periods (run record Speed grade 1)

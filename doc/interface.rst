@@ -331,7 +331,7 @@ Writes to read-only registers, to read-only bits and to the ``HIT`` and ``MAP`` 
 Wait states
 ~~~~~~~~~~~
 
-An idle crossing is one whose previous transfer has fully returned to idle. A transfer that follows the previous one directly waits up to 2 more cycles while the acknowledge of the previous transfer falls.
+An idle crossing is one whose previous transfer has fully returned to idle. A transfer that follows the previous one directly waits up to 2 more cycles while the acknowledge of the previous transfer falls, and a register read whose address phase falls in the last cycle of the previous read's data phase up to 3 more.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ An idle crossing is one whose previous transfer has fully returned to idle. A tr
      - Previous transfer returning
    * - register read
      - 6
-     - 7 to 8
+     - 7 to 9
    * - register write
      - 7
      - 7 to 8
@@ -352,6 +352,8 @@ An idle crossing is one whose previous transfer has fully returned to idle. A tr
    * - memory window write
      - one more than a read
      - up to 2 more
+
+The table is for the base's clocks. The wait states count ``hclk`` cycles across a crossing that runs partly on ``clk``, so they depend on the ratio of the periods. In the speed grade ``csc_fast`` (``clk`` 8.0 ns, ``hclk`` 12.5 ns) the core answers sooner against ``hclk``: an idle register read waits 5 or 6 cycles, an idle register write 6 or 7, and a register read that follows directly 7 or 8, depending on the phase of the two clocks.
 
 ``U`` is the wait at the unit port in core cycles, from the rise of the unit's request to its acknowledge, and the specification gives it for each unit. In the speed grade ``csc_fast`` the core period in the memory window bound is 8.0 ns, so the bound is at most the base's. The longest waits follow from the bound on ``U`` of each window.
 

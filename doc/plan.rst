@@ -1544,11 +1544,13 @@ The speed grade ``csc_fast`` is the base block with ``clk`` at 125 MHz (8.0 ns, 
 What stays and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline, the pins with their sides, positions and layers, the macro placement, the power grid and its feed points, the channels and the scan architecture are the base's. The grade's floorplan reads the outline from the base's floorplan rather than from its own cell area, because synthesis at 8.0 ns gives a slightly larger netlist (878,694 um2 of cells counted as scan flops, against 872,070 um2), which would otherwise widen the die by 5 um. The east pin record therefore equals the base's. Every target of the specification stands, with the port budgets in nanoseconds as before, and latencies at the ports are unchanged in cycles.
+The outline, the pins with their sides, positions and layers, the macro placement, the power grid and its feed points, the channels and the scan architecture are the base's. The grade's floorplan reads the outline from the base's floorplan rather than from its own cell area, because synthesis at 8.0 ns gives a slightly larger netlist (878,694 um2 of cells counted as scan flops, against 872,070 um2), which would otherwise widen the die by 5 um. The east pin record therefore equals the base's. Every target of the specification stands, with the port budgets in nanoseconds as before. The chirp-start strobe to word (5 cycles) and the search (2,066 cycles) are unchanged in cycles. The AHB wait states of a register access count in ``hclk`` cycles across the crossing, so at the grade's clock ratio an idle register read can complete one cycle sooner, as the interface document gives.
 
 The grade's constraints are the base's. ``constraints/csc_func.sdc`` takes the core period from one variable, which ``constraints/csc_fast.sdc`` sets to 8.0 ns ahead of it. The setup uncertainty (3% of the period) and the budget of the scan ports (30% of the period) follow from it. The crossing bounds stay at 8.0 ns, which is at most the core period of both grades.
 
-The grade's tapeout database carries the spare clusters of the spare plan from placement on. They are placed before global placement on the same grid (11 by 7 points at 182.36 by 189.54 um, 65 clusters), with the same mix, ties, names and don't-touch, and the spare flops stay out of the chains. Because the rows are still empty, each cluster stands in one row close to its point (17.7 um on average, at most 36.4 um).
+The testbench derives ``hclk`` from the core period (``hclk_period_ns = 12.5 * period_ns / 8.695``), so at 8.0 ns it runs ``hclk`` at 11.5 ns, and sign-off judges the bench runs and the power workload at the clocks of the constraints. ``constraints/csc_fast.sdc`` therefore also sets the fabric period to 11.5 ns, and the grade is timed with ``hclk`` at 87 MHz. That is stricter than the fabric's 80 MHz for every path of the fabric clock, and its setup uncertainty stays at the specification's 0.375 ns. The design description gives ``hclk`` at 11.5 ns with a target of 12.5 ns.
+
+The grade's tapeout database carries the spare clusters of the spare plan from placement on. They are placed before global placement on the same grid (11 by 7 points at 182.36 by 189.54 um, 65 clusters, the points chosen and dropped as in the plan), with the same mix, ties, names and don't-touch, and the spare flops stay out of the chains. A point in the two rows beside a macro's long edge moves to the nearest row outside them, since those rows hold the macro's capture registers. Because the rows are still empty, each cluster stands in one row close to its point.
 
 Macro read budget
 ~~~~~~~~~~~~~~~~~
@@ -1565,7 +1567,7 @@ A macro's read is captured by the register behind it in its wrapper, with no log
      - Remaining at 8.695 ns
    * - 512x64 (hit image, map banks)
      - 6.77 to 6.81 ns
-     - 0.54 to 0.67 ns
+     - 0.53 to 0.67 ns
      - 1.21 to 1.35 ns
    * - 256x48 (chirp tables)
      - 5.56 to 5.59 ns
@@ -1576,12 +1578,18 @@ A macro's read is captured by the register behind it in its wrapper, with no log
      - 2.03 to 2.16 ns
      - 2.70 to 2.83 ns
 
-The 512x64 read leaves about half a nanosecond, so the skew may not eat into it. Each macro is clocked no later than the earliest register that captures its read data, and those registers stand in the row beside the macro's pin edge, each under or over its own pin. The macros face their channels with their pins, as in the base. A macro clocked early moves the same amount from its address and write data paths, which have 2 ns or more of slack except at the map banks (0.23 to 0.69 ns at 8.0 ns on the first trials).
+The 512x64 read leaves about half a nanosecond, so neither skew nor wire may eat into it. The table holds for a capture register beside the pin: a register 100 um away behind a buffer, as global placement left them, loads the output with up to 50 fF (6.86 ns derated) and slows the data slew into the flop, whose setup then rises to 0.49 ns. On-chip variation also acts on the clock paths below their common point, on the macro's late arrival against the register's early one. Three rules follow, and the grade's flow applies them:
+
+* The registers that capture a macro's outputs are fixed in the two rows beside its pin edge, each near its own pin, taking the rows in turn, because 64 flops of 16.8 um are wider than a 512x64 macro's edge (784.48 um). No spare cluster stands in those two rows.
+* Each macro is clocked through a buffer of its own beside its clock pin, fed from the tree a few buffers above the leaf of its earliest capture register, so that most of its clock path is shared with its registers. The feed point and buffer size are chosen so that the macro's late arrival comes at least 0.03 ns before that register's and its early arrival stays within the skew target of the latest register, with a margin of 0.15 ns for the difference between placement and routed parasitics.
+* Skew is judged over every register and macro clock pin, so a macro clocked early counts. The registers alone take about 0.52 ns of the 0.6 ns, which bounds how early a macro may be clocked.
+
+A macro clocked early moves the same amount from its address and write data paths, which have 2 ns or more of slack except at the map banks (the peak pass's write decision, 0.11 to 0.5 ns at 8.0 ns).
 
 Base paths at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~
 
-The base's routed layout (release 1.0, final DEF ``be99dc1b232c07dc``) was timed with the sign-off parasitics of Sign-off 9 at the slow corner and the constraints at 8.0 ns, in one session of the static timer. Setup misses at 21 endpoints, by 0.51 ns at worst (total -4.07 ns). Hold and the shift mode are unaffected.
+The base's routed layout (release 1.0, final DEF ``be99dc1b232c07dc``) was timed with the project's worst-path session (``scripts/worst_paths.tcl``), which gives Sign-off 9's slow-corner slack of +0.104 ns within 0.2 ps at 8.695 ns, on Sign-off 9's parasitics with the core period set to 8.0 ns. Setup misses at 7 endpoints, by 0.37 ns at worst, with a total of -0.89 ns. Hold and the shift mode are unaffected.
 
 .. list-table::
    :header-rows: 1
@@ -1591,20 +1599,16 @@ The base's routed layout (release 1.0, final DEF ``be99dc1b232c07dc``) was timed
      - Endpoints
      - Worst
      - Cause
-   * - map bank address and write data (``u_map0``, ``u_map1``)
-     - 12
-     - -0.51 ns
-     - the peak pass's write decision (32 byte compares of the read word against the window, ``has_offers``, then the bank port's select) from the map read registers; the read register (``sdfrbpq_1``) and an ``inv_1`` drive 0.15 and 0.12 pF at 1.0 and 1.1 ns, and hold delay cells on the address add 0.95 ns
-   * - search lane score (``g_lane[4]``)
-     - 8
-     - -0.23 ns
-     - the candidate limit compares from the ``CHIRP_ACTIVE`` and limit registers into the score, sized for 8.695 ns
+   * - map bank address (``u_map0``, ``u_map1``)
+     - 6
+     - -0.37 ns
+     - the peak pass's write decision (32 byte compares of the read word against the window, ``has_offers``, then the bank port's select) from the map read registers; the read register (``sdfrbpq_1``) and an ``inv_1`` after it drive 0.15 and 0.12 pF at 1.0 and 1.1 ns, and hold delay cells on the address add 0.95 ns
    * - register read data (``u_regs.xrdata[6]``)
      - 1
-     - -0.21 ns
-     - the register read multiplexer from the captured address
+     - -0.05 ns
+     - the register read multiplexer from the captured address, through a ``nor4_1`` of 1.25 ns
 
-Every class is sizing and buffering left by repair at 8.695 ns, not logic depth that 8.0 ns cannot hold. The longest logic, the lane multipliers into ``cross_high`` and ``cross_low`` and the peak decision into the map banks, meets 8.0 ns once synthesis and repair aim at it. A trial that synthesized release 1.2's RTL at 8.0 ns and laid it out with the base's flow unchanged met within 0.04 ns on the layout program's own parasitics (run record Speed grade 1).
+Both classes are sizing and buffering left by repair at 8.695 ns, not logic depth that 8.0 ns cannot hold. The longest logic, the lane multipliers into ``cross_high`` and ``cross_low`` and the peak decision into the map banks, meets 8.0 ns once synthesis and repair aim at it. A trial that synthesized release 1.2's RTL at 8.0 ns and laid it out with the base's flow unchanged met within 0.04 ns on the layout program's own parasitics (run record Speed grade 1). The tightest path of the base at either period is the fabric reset's bound into the core's view of it (+0.104 ns), which the period does not move.
 
 Changes
 ~~~~~~~
@@ -1613,8 +1617,10 @@ No RTL change is needed, and none is made: the grade's RTL is release 1.2's patc
 
 * the outline is read from the base's floorplan
 * the spare clusters are placed before global placement
-* after global placement, the registers that capture each macro's outputs move beside its pins
-* after the clock tree, each macro gets a clock buffer of its own beside its clock pin, fed from the tree as many buffers above its leaf as needed for its clock to arrive at least 0.1 ns ahead of its earliest capture register, on placement parasitics
+* after global placement, the registers that capture each macro's outputs are fixed in the two rows beside its pins, as above
+* after global placement, a synchronizer whose first stage samples an input port moves beside that port's pin with a buffer of its own, ahead of the port's other loads, because the fabric reset reaches the core's view of it within 8.0 ns less its 6.3 ns outside delay and the fabric clock's latency, about 0.4 ns of wire and setup
+* after the clock tree, each macro gets a clock buffer of its own, as above
+* the scan stitch keeps every chain starting in ``clk``, as the constraints take it, and a chain whose ``hclk`` flops hold no flop with a reset borrows one from another chain, so that it still ends on a flop with a reset
 
 Port budgets at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~

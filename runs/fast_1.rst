@@ -6,15 +6,14 @@ These runs decided how ``csc_fast``, the 125 MHz grade, is built. Each was judge
 Base layout at 8.0 ns
 ---------------------
 
-The base's routed layout (final DEF ``be99dc1b232c07dc``) was timed in one session of the static timer with the slow-corner parasitics of Sign-off 9 and ``constraints/csc_func.sdc`` at a core period of 8.0 ns. It misses setup at 21 endpoints, by 0.51 ns at worst, with a total of -4.07 ns. At 8.695 ns the same session shows no miss, as Sign-off 9 did.
+The base's routed layout (final DEF ``be99dc1b232c07dc``) was timed with the project's worst-path session (``scripts/worst_paths.tcl``) on the slow-corner parasitics of Sign-off 9, once with ``constraints/csc_func.sdc`` as it stands and once with the core period set to 8.0 ns ahead of it. At 8.695 ns the session gives +0.1039 ns against sign-off's +0.1037 ns. At 8.0 ns it misses setup at 7 endpoints, by 0.366 ns at worst, with a total of -0.889 ns::
 
-::
+   1 func setup: slack -0.366 ns, launch to end 8.646 ns, stage 1.107 ns at _34499_ (sg13g2_inv_1)
+     from u_trackmap.u_map1.rdata[43]$_DFF_P_/Q to u_trackmap.u_map0.u_macro/A_ADDR[4]
+   5 func setup: slack -0.050 ns, launch to end 7.441 ns, stage 1.247 ns at _38452_ (sg13g2_nor4_1)
+     from u_regs.cap_addr[4]$_DFFE_PP0P_/Q to u_regs.xrdata[6]$_DFFE_PP0P_/D
 
-   u_trackmap.u_map0.u_macro/A_ADDR[4] (RM_IHPSG13_1P_512x64_c2_bm_bist)   10.25   10.76   -0.51 (VIOLATED)
-   u_search.g_lane[4].u_lane.score[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)          9.25    9.48   -0.23 (VIOLATED)
-   u_regs.xrdata[6]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)                        9.29    9.50   -0.21 (VIOLATED)
-
-The worst path runs from a map read register through the peak pass's write decision into a map bank's address. Its read register (``sdfrbpq_1``) drives 0.15 pF with 1.02 ns from clock to output, an ``inv_1`` after it drives 0.12 pF in 1.11 ns, and two hold delay cells on the address add 0.95 ns. The plan (section Speed grade) gives the classes and causes.
+The worst path runs from a map read register through the peak pass's write decision into a map bank's address. Its read register (``sdfrbpq_1``) drives 0.15 pF with 1.02 ns from clock to output, an ``inv_1`` after it drives 0.12 pF in 1.11 ns, and two hold delay cells on the address add 0.95 ns. The plan (section Speed grade) gives the classes and causes. A first session of the static timer of its own, without sign-off's settings, had given 21 endpoints and -0.51 ns, and the plan's first version used those figures until the review found that they did not reproduce.
 
 Trials
 ------
