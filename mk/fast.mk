@@ -46,3 +46,49 @@ csc-fast-picture:
 	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FAST)/final.def PICTURE=runs/csc_fast.png \
 		openroad -exit flow/route_picture.tcl
 	convert runs/csc_fast.png -colors 64 PNG8:runs/csc_fast.png
+
+# The testbench derives hclk from the core period, so every sign-off run of
+# the grade has hclk at 11.5 ns. A copy of release 1.2's bench with that one
+# line holding hclk at 12.5 ns runs the grade's own clocks. The copy must
+# change exactly that line, and a copy whose ID register reads wrong must
+# fail its register run.
+FAST_RATIO := $(BUILD)/fast/ratio
+FAST_RATIO_RUNS := workload standby registers reset_core reset_ahb reset_both bus_wait errors backpressure \
+	peaks tracks bins parallel_lane seed_change rounding_edge
+FAST_RATIO_LINE := hclk_period_ns = 12.5 \* period_ns / 8.695;
+
+# $(call ratio_bench,FOLDER,RTL_SED,RUNS)
+define ratio_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(BUILD)/metal/src/rtl $(BUILD)/metal/src/tb $(BUILD)/metal/src/tests $(1)/
+	grep -c "$(FAST_RATIO_LINE)" $(1)/tb/csc_tb.sv | grep -qx 1 || { echo "ratio bench: hclk line not found once"; exit 1; }
+	sed -i 's|$(FAST_RATIO_LINE)|hclk_period_ns = 12.5;|' $(1)/tb/csc_tb.sv
+	$(if $(2),sed -i -f $(2) $(1)/rtl/csc_regs.sv)
+	verilator --binary --timing --timescale 1ns/1ps -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-SPECIFYIGN -DFUNCTIONAL --top-module csc_tb -Mdir $(1)/obj -o csc_tb \
+		$(addprefix $(1)/tb/,csc_tb_pkg.sv csc_tb_ahb.sv csc_tb_source.sv csc_tb_syn.sv csc_tb_dop.sv csc_tb.sv) \
+		$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) $(SIM_MODELS) > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }
+	failed=""; \
+	for run in $(3); do \
+		$(1)/obj/csc_tb +test=$$run +cases=$(1)/tests/cases +period_ns=8.0 > $(1)/$$run.log 2>&1; \
+		status=$$?; \
+		echo "$$run: $$(grep -m1 'hclk' $(1)/$$run.log), $$(grep -m1 '^BENCH' $(1)/$$run.log)"; \
+		{ [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1)/$$run.log \
+			&& ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(1)/$$run.log; } || failed="$$failed $$run"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ratio bench failed:$$failed"; exit 1; }
+endef
+
+.PHONY: fast-ratio-bench fast-ratio-bench-bad
+FAST_RATIO_FOLDER ?= $(FAST_RATIO)/runs
+FAST_RATIO_SED ?=
+fast-ratio-bench: $(BUILD)/metal/src/done
+	$(call ratio_bench,$(FAST_RATIO_FOLDER),$(FAST_RATIO_SED),$(FAST_RATIO_RUNS))
+
+fast-ratio-bench-bad: $(BUILD)/metal/src/done
+	mkdir -p $(FAST_RATIO)
+	! $(MAKE) --no-print-directory fast-ratio-bench FAST_RATIO_FOLDER=$(FAST_RATIO)/wrong_id \
+		FAST_RATIO_SED=tests/cases/fast_ratio_wrong_id.sed FAST_RATIO_RUNS=registers > $(FAST_RATIO)/wrong_id.log 2>&1
+	grep "ratio bench failed: registers" $(FAST_RATIO)/wrong_id.log
