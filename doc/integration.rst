@@ -273,7 +273,9 @@ Speed grade ``csc_fast``
    * - ``clk``
      - 125 MHz (8.0 ns), with a setup uncertainty of 0.24 ns and a hold uncertainty of 50 ps.
    * - ``hclk``, scan shift
-     - Unchanged, at 80 MHz and 25 MHz.
+     - The fabric runs ``hclk`` at 80 MHz and the tester shifts at 25 MHz, as for the base. The block is signed off with ``hclk`` at 11.5 ns (87 MHz), the period at which the testbench runs it beside an 8.0 ns ``clk``, which covers 80 MHz, so its functional hand-off constraints give ``hclk`` at 11.5 ns with the base's 0.375 ns setup uncertainty.
+   * - AHB wait states
+     - An idle register read can complete in 5 wait states and a write in 6, one fewer than the base in some phases of the two clocks (Interface document, Wait states).
    * - port budgets
      - The delays outside the block keep their values in ns (Port budgets), so the block keeps less of the period inside. The least is left for ``syn_word`` and ``syn_valid`` (3.06 ns) and for ``syn_strobe`` and ``syn_ready`` (3.36 ns), as the plan derives (Speed grade, Port budgets at 8.0 ns).
    * - timing models
@@ -281,7 +283,7 @@ Speed grade ``csc_fast``
 
 The outline, the pins with their positions and layers, the east pin record, the TopMetal1 straps and the feed points of the assumed TopMetal2 grid are the base's. A top level built around ``csc`` takes ``csc_fast`` in the same place and must be timed again with its views and its clock.
 
-Its functional hand-off constraints are resolved from ``constraints/csc_fast.sdc``, which sets the 8.0 ns core period, read ahead of ``constraints/csc_func.sdc``. The setup uncertainty of ``clk`` and the 30% budgets of the scan ports in the functional mode follow from that period. Its scan shift constraints are the base's. ``csc_fast`` has had no whole sign-off run yet, and ``csc_fast_signoff.txt`` gives the verdict of the run that its hand-off was written from.
+Its functional hand-off constraints are resolved from ``constraints/csc_fast.sdc``, which sets the 8.0 ns core period and the 11.5 ns fabric period, read ahead of ``constraints/csc_func.sdc``. The setup uncertainty of ``clk`` and the 30% budgets of the scan ports in the functional mode follow from the core period. Its scan shift constraints are the base's. ``csc_fast_signoff.txt`` gives the verdict of the sign-off run that its hand-off was written from.
 
 Hand-off views
 --------------
