@@ -213,7 +213,7 @@ define clock_tree
 		PARASITICS=$(or $(3),$(CHECK_PARASITICS))/$(CLOCK_CORNER).spef \
 		MAX_ROOT_PINS=$(CLOCK_ROOT_FANOUT) MAX_INSERTION_NS=$(INSERTION_MAX_NS) MAX_SKEW_NS=$(SKEW_MAX_NS) \
 		nice $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit scripts/check_clock.tcl > $(2) 2>&1; \
-		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest\|^spares" $(2); \
+		status=$$?; grep "^PASS\|^FAIL\|^parasitics\|^sinks\|^earliest\|^latest\|^spares\|^unloaded" $(2); \
 		[ $$status -eq 0 ] && [ $$(grep -c "^PASS" $(2)) -eq 2 ]
 endef
 

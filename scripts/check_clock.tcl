@@ -13,9 +13,10 @@ if { ![file exists $spef] } {
 }
 read_spef $spef
 
-# Only an input port or an unused spare's open output, which drive nothing,
-# may stay unannotated. Any other net without parasitics would time the
-# tree with pin loads alone.
+# Only an input port, an unused spare's open output or another output that
+# drives nothing may stay unannotated, and the last are listed, since a
+# cell with no load is waste that the layout should not keep. Any other net
+# without parasitics would time the tree with pin loads alone.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
@@ -27,9 +28,12 @@ foreach { line name } $listed {
   set port [get_ports -quiet $name]
   if { $port eq "" } {
     set pin [get_pins -quiet $name]
-    if { $pin ne "" && [string match spare_* [get_full_name [get_cells -of_objects $pin]]] } {
+    if { $pin ne "" } {
       set net [get_nets -quiet -of_objects $pin]
       if { $net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1 } {
+        if { ![string match spare_* [get_full_name [get_cells -of_objects $pin]]] } {
+          puts "unloaded $name"
+        }
         continue
       }
     }
