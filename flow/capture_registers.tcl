@@ -196,3 +196,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "port synchronizers: $moved stages moved beside their pins"
+
+# the new buffers take their supplies
+global_connect
