@@ -33,3 +33,26 @@ Not checked
 -----------
 
 Density was not checked, and the SRAMs are black boxes, as in the earlier runs (``runs/drc_extra_3.rst``). No layout of ``csc_fast`` built after 03:52 has been checked with the extra rules.
+
+Final layout
+------------
+
+The rules ran again on the final layout of the speed grade (final DEF ``31b2ebfd55bbc1f9``, Speed grade 2), copied to a folder of its own so that no later build could change it during the run, from 05:34 to 06:21::
+
+   make drc-extra DRC_DESIGN=csc_fast DRC_LAYOUT=build/csc_fast_l13
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Final DEF
+     - Time
+     - Rules
+     - Markers
+   * - ``csc_fast``
+     - ``31b2ebfd55bbc1f9``
+     - 2,849 s
+     - 862
+     - 0 in every part
+
+The rule count is the number of categories in the parts' marker databases, and the marker count the number of items in them. The SRAMs are black boxes, and density was not checked, as for the other layouts.
