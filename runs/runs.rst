@@ -412,3 +412,30 @@ Each row is a run that decided something, with its record beside this file. The 
      - 932 on 674 edges, 1 short of tracks
      - 0
      - 1,864,582
+   * - Speed grade 2, final layout (``csc_fast``)
+     - f463050
+     - whole sign-off run: every check passes but ``record`` (no row yet); every own check passes after ``d056cac`` (``runs/fast_2.rst``)
+     - +0.129
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 1,864,582
+   * - Hand-off 4 (``csc_fast``)
+     - d056cac
+     - hand-off of the final layout; ramp read-back and abstract pass, driving-cell read-back fails on ``hclk`` ports by up to 23.4 ps (``runs/handoff_4.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+   * - Extra DRC 5, ``csc_fast``
+     - 8b68d3e
+     - the kit's 862 extra rules on the first and the final layout, no marker (``runs/drc_extra_5.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
