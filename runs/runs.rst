@@ -420,7 +420,7 @@ Each row is a run that decided something, with its record beside this file. The 
      - +0.057
      - ``-``
      - 0
-     - 1,864,582
+     - 1,864,359
    * - Hand-off 4 (``csc_fast``)
      - d056cac
      - hand-off of the final layout; ramp read-back and abstract pass, driving-cell read-back fails on ``hclk`` ports by up to 23.4 ps (``runs/handoff_4.rst``)
