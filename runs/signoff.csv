@@ -33,6 +33,23 @@ csc_doppler,setup_slack_ns,0.103748
 csc_doppler,synth_cells,41564
 csc_doppler,timed_endpoints,38995
 csc_doppler,wire_length_um,3.26003e+06
+csc_fast,bench_active_start_ns,49180
+csc_fast,bench_search_cycles,2066
+csc_fast,bench_standby_start_ns,5166
+csc_fast,bench_strobe_to_word_cycles,5
+csc_fast,cell_area_um2,944020
+csc_fast,core_area_um2,2.66141e+06
+csc_fast,die_area_um2,2.73411e+06
+csc_fast,excepted_endpoints,4615
+csc_fast,exceptions,21
+csc_fast,hold_slack_ns,0.056606
+csc_fast,max_delays_ns,8
+csc_fast,period_ns,8
+csc_fast,power_mw,14.4225
+csc_fast,setup_slack_ns,0.128968
+csc_fast,synth_cells,41350
+csc_fast,timed_endpoints,39039
+csc_fast,wire_length_um,3.34313e+06
 csc_metal,bench_active_start_ns,53487
 csc_metal,bench_search_cycles,2066
 csc_metal,bench_standby_start_ns,5614
