@@ -409,3 +409,101 @@ The parts of the release and the records that hold them:
      - ``runs/release_3.rst`` to ``runs/release_5.rst``
 
 The integration notes (Release 1.2 revisions) describe the hand-offs of ``csc_spare`` and ``csc_metal``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``05e35a2`` and adds ``csc_fast``, a 125 MHz speed grade of the block. Its function and register map are release 1.2's (``csc_metal``, ``ID`` 0x4353_4302), so its RTL is release 1.2's patched copy without any change. It is a new mask set: synthesized at 8.0 ns and laid out again on the base's outline, pins, macro placement and grid, with the spare clusters of the spare plan placed before global placement, the capture registers of each macro fixed beside its pins, and each macro clocked through a buffer of its own no later than those registers (plan, Speed grade). The testbench runs ``hclk`` at 11.5 ns beside an 8.0 ns ``clk``, so the grade is timed with ``hclk`` at that period, which bounds the fabric's 12.5 ns.
+
+Sign-off 10 (``runs/signoff_10.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` at ``07f6e54`` in a fresh clone with an empty build folder. It rebuilt every final DEF of release 1.2 as recorded and gave **SIGNOFF PASS** on ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``, ``csc_metal`` and ``csc_fast``, and **SIGNOFF OPEN** on ``csc_narrow_doppler``, on its listed goal alone. Two own steps failed on ``csc_fast``: the clock check could not run on a buffer that drives nothing, which ``d056cac`` lets it list, after which it passed on the same parasitics; and the driving-cell read-back of its hand-off differs by up to 23.4 ps against 20 ps on its ``hclk``-timed ports (``runs/handoff_4.rst``). Commit ``05e35a2`` adds Sign-off 10's figures of ``csc_fast`` to ``runs/signoff.csv``. ``make release-fast`` then ran ``signoff run --release`` on ``csc_fast`` at that commit (``runs/release_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - ``csc_fast``
+     - Source
+   * - setup slack, slow corner with 5% OCV, both modes
+     - >= 0 at 8.0 ns (``hclk`` 11.5 ns)
+     - +0.129 ns
+     - sign-off ``slack``
+   * - hold slack, fast corner
+     - >= 0
+     - +0.057 ns
+     - sign-off ``slack``
+   * - port budgets in ns (``syn_`` outputs 3.06 ns inside, ``syn_strobe`` 3.36 ns)
+     - met
+     - met
+     - sign-off ``slack``
+   * - insertion delay and skew, every register and macro clock pin
+     - <= 2.7 ns, <= 0.6 ns
+     - 2.212 ns, 0.530 ns
+     - ``make check-clock`` on sign-off's parasitics (after ``d056cac``)
+   * - each macro clocked no later than its capture registers
+     - lead >= 0
+     - 0.037 to 0.217 ns
+     - ``runs/fast_2.rst``
+   * - strobe to word; candidate search
+     - <= 6 cycles; <= 2,100 cycles
+     - 5; 2,066
+     - bench run ``test=workload``
+   * - standby standard-cell power
+     - <= 15% of full load
+     - 13.7%
+     - own check on the routed netlist
+   * - flops behind clock gates
+     - >= 90%
+     - 96.7%, the 130 spare flops counted as ungated
+     - own check
+   * - scan
+     - eight balanced chains
+     - 8 chains of 960 flops, 130 spare flops outside them, tied
+     - own check
+   * - outline and pins
+     - the base's
+     - 2,026.08 x 1,349.46 um, 50.51% at the floorplan; east pin record equal to the base's
+     - own checks, sign-off ``goals``
+   * - static IR drop
+     - <= 3% per rail
+     - 0.098% (1.18 mV)
+     - sign-off ``ir``
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - DRC with the kit's extra rules
+     - clean
+     - 862 rules, no marker
+     - ``runs/drc_extra_5.rst``
+   * - bench, coverage, mutants
+     - passing, >= 90%
+     - 16 of 16; 100% lines and branches; 96.7% of all and 100% of control mutants
+     - sign-off ``bench``, ``coverage``, ``mutants``
+
+The parts of the release and the records that hold them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State
+     - Record
+   * - speed-grade plan: read budgets, base paths at 8.0 ns, flow rules, port budgets, clock ratio and resets; reviewed before any layout rule was settled
+     - written
+     - ``doc/plan.rst`` (Speed grade), ``doc/design_review.rst`` rows 42 to 47
+   * - constraints: one core period and one fabric period that ``constraints/csc_fast.sdc`` sets ahead of the base's file
+     - committed; the base's netlist and layout unchanged
+     - ``constraints/``, ``runs/fast_1.rst``
+   * - flow: base outline, spares before placement, capture registers, port synchronizer, macro clock buffers, chains starting in ``clk``
+     - final DEF ``31b2ebfd55bbc1f9``, picture ``runs/csc_fast.png``
+     - ``runs/fast_1.rst``, ``runs/fast_2.rst``
+   * - bench at the grade's own clocks (``make fast-ratio-bench``)
+     - fifteen runs pass in a copy with ``hclk`` at 12.5 ns; the bad case fails
+     - ``runs/fast_1.rst``
+   * - hand-off of ``csc_fast`` (``make handoff``)
+     - written; ramp read-back and abstract pass, driving-cell read-back over its bound
+     - ``runs/handoff_4.rst``, ``doc/integration.rst`` (Speed grade ``csc_fast``)
+   * - CI
+     - covers ``csc_fast`` as it covers ``csc``
+     - README
