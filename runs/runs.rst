@@ -439,3 +439,21 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - ``-``
+   * - Sign-off 10, seven revisions
+     - 07f6e54
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: PASS for ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``, ``csc_metal``, ``csc_fast``; OPEN for ``csc_narrow_doppler``; clock check and read-back steps failed on ``csc_fast`` (``runs/signoff_10.rst``)
+     - +0.129 (``csc_fast``)
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - 1,864,359
+   * - Release run 6, ``csc_fast``
+     - 05e35a2
+     - ``signoff run --release``: SIGNOFF PASS, 30 passed, record within 2% (``runs/release_6.rst``)
+     - +0.129
+     - 0
+     - +0.057
+     - ``-``
+     - 0
+     - ``-``
