@@ -415,7 +415,7 @@ Release 1.3
 
 Release 1.3 is commit ``05e35a2`` and adds ``csc_fast``, a 125 MHz speed grade of the block. Its function and register map are release 1.2's (``csc_metal``, ``ID`` 0x4353_4302), so its RTL is release 1.2's patched copy without any change. It is a new mask set: synthesized at 8.0 ns and laid out again on the base's outline, pins, macro placement and grid, with the spare clusters of the spare plan placed before global placement, the capture registers of each macro fixed beside its pins, and each macro clocked through a buffer of its own no later than those registers (plan, Speed grade). The testbench runs ``hclk`` at 11.5 ns beside an 8.0 ns ``clk``, so the grade is timed with ``hclk`` at that period, which bounds the fabric's 12.5 ns.
 
-Sign-off 10 (``runs/signoff_10.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` at ``07f6e54`` in a fresh clone with an empty build folder. It rebuilt every final DEF of release 1.2 as recorded and gave **SIGNOFF PASS** on ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``, ``csc_metal`` and ``csc_fast``, and **SIGNOFF OPEN** on ``csc_narrow_doppler``, on its listed goal alone. Two own steps failed on ``csc_fast``: the clock check could not run on a buffer that drives nothing, which ``d056cac`` lets it list, after which it passed on the same parasitics; and the driving-cell read-back of its hand-off differs by up to 23.4 ps against 20 ps on its ``hclk``-timed ports (``runs/handoff_4.rst``). Commit ``05e35a2`` adds Sign-off 10's figures of ``csc_fast`` to ``runs/signoff.csv``. ``make release-fast`` then ran ``signoff run --release`` on ``csc_fast`` at that commit (``runs/release_6.rst``).
+Sign-off 10 (``runs/signoff_10.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` at ``07f6e54`` in a fresh clone with an empty build folder. It rebuilt every final DEF of release 1.2 as recorded and gave **SIGNOFF PASS** on ``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_spare``, ``csc_metal`` and ``csc_fast``, and **SIGNOFF OPEN** on ``csc_narrow_doppler``, on its listed goal alone. Two own steps failed on ``csc_fast``: the clock check could not run on a buffer that drives nothing, which ``d056cac`` lets it list, after which it passed on the same parasitics; and the driving-cell read-back of its hand-off differs by up to 23.4 ps against 20 ps on its ``hclk``-timed ports (``runs/handoff_4.rst``). Commit ``05e35a2`` adds Sign-off 10's figures of ``csc_fast`` to ``runs/signoff.csv``. ``make release-fast`` then ran ``signoff run --release`` on ``csc_fast`` at that commit, on Sign-off 10's layout, and it ended **SIGNOFF PASS** with 30 checks passed and the record within 2% (``runs/release_6.rst``).
 
 .. list-table::
    :header-rows: 1
