@@ -59,7 +59,9 @@ module csc_frame (
 
   assign last_started = chirp_start && chirp_index >= last_chirp;
   assign gap_work = peak_wait || peak_pending || peak_running || search_pending;
-  assign peak_ready = peak_wait && !window_busy && !vote_busy && !clear_busy;
+  // a pass still running from the previous gap finishes first, so that its
+  // peak_done is not taken for this gap's
+  assign peak_ready = peak_wait && !window_busy && !vote_busy && !clear_busy && !peak_busy;
 
   // frame and gap sequence
   always_ff @(posedge clk or negedge core_rst_n) begin

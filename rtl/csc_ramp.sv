@@ -231,7 +231,6 @@ module csc_ramp (
       bus_ack <= 1'b0;
       bus_table <= 1'b0;
       bus_half <= 1'b0;
-      staged <= '0;
     end else begin
       bus_ack <= 1'b0;
       case (bus_state)
@@ -244,9 +243,6 @@ module csc_ramp (
             end else begin
               bus_state <= BUS_WAIT;
             end
-            if (bus_we && !bus_addr[0]) begin
-              staged <= bus_wdata;
-            end
           end
         end
         BUS_WAIT: begin
@@ -257,6 +253,14 @@ module csc_ramp (
           bus_ack <= 1'b1;
         end
       endcase
+    end
+  end
+
+  // staged half word, without reset: it drives the table macros' write data
+  // directly and must hold through a core reset inside a write's hold window
+  always_ff @(posedge clk) begin
+    if (bus_start && bus_we && !bus_addr[0]) begin
+      staged <= bus_wdata;
     end
   end
 

@@ -130,13 +130,11 @@ module csc_regs #(
 
   assign take = (state == IDLE) & req_c & ahb_up_c;
 
-  // payload capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cap_addr <= '0;
-      cap_write <= 1'b0;
-      cap_wdata <= '0;
-    end else if (take) begin
+  // payload capture, without reset: the address and write data reach the
+  // reciprocal and chirp table macros with no register between, and must hold
+  // through a core reset that falls inside a write's hold window
+  always_ff @(posedge clk) begin
+    if (take) begin
       cap_addr <= xaddr;
       cap_write <= xwrite;
       cap_wdata <= xwdata;
@@ -445,27 +443,30 @@ module csc_regs #(
   // after each counted event
   assign clock_request = take || (state == EXEC) || (state == BUS) || dop_drop || (|syn_overrun) || frame_start;
 
-  // response and unit requests
+  // unit requests
   always_ff @(posedge clk_regs or negedge rst_n) begin
     if (!rst_n) begin
-      xrdata <= '0;
-      xerr <= 1'b0;
       trackmap_bus_req <= 1'b0;
       search_bus_req <= 1'b0;
       ramp_bus_req <= 1'b0;
-    end else if (state == EXEC) begin
-      if (is_memory) begin
-        trackmap_bus_req <= in_trackmap;
-        search_bus_req <= in_recip;
-        ramp_bus_req <= in_chirp;
-      end else begin
-        xerr <= ~hit_register & ~in_trackmap;
-        xrdata <= cap_write ? 32'd0 : read_data;
-      end
+    end else if (state == EXEC && is_memory) begin
+      trackmap_bus_req <= in_trackmap;
+      search_bus_req <= in_recip;
+      ramp_bus_req <= in_chirp;
     end else if (state == BUS && bus_done) begin
       trackmap_bus_req <= 1'b0;
       search_bus_req <= 1'b0;
       ramp_bus_req <= 1'b0;
+    end
+  end
+
+  // response, without reset: an acknowledge already on its way into hclk when
+  // the core reset falls still completes with OKAY, and must carry its data
+  always_ff @(posedge clk_regs) begin
+    if (state == EXEC && !is_memory) begin
+      xerr <= ~hit_register & ~in_trackmap;
+      xrdata <= cap_write ? 32'd0 : read_data;
+    end else if (state == BUS && bus_done) begin
       xerr <= 1'b0;
       xrdata <= cap_write ? 32'd0 : (({32{trackmap_bus_req}} & trackmap_bus_rdata) | ({32{search_bus_req}} & search_bus_rdata) | ({32{ramp_bus_req}} & ramp_bus_rdata));
     end
