@@ -191,7 +191,7 @@ Synthesizer port
 Doppler port
 ------------
 
-Each chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register. Up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
+Each chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register. Up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``, and a record that finds the output register empty raises ``dop_tvalid`` in cycle 6. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
 
 The record has one layout in each release. Release 1.0 (revisions ``csc`` and ``csc_narrow``) carries the chirp's jitter, start offset, start phase, index and parity in bits 41:0. Release 1.1 (revisions ``csc_doppler`` and ``csc_narrow_doppler``) keeps these bits and adds three fields of the chirp's table entry, with which Doppler processing skips the chirps that were not transmitted and corrects each chirp's frequency offset.
 
@@ -304,7 +304,7 @@ Interrupt
 
 Bit 6 is set at each ``clk`` edge that ends a cycle in which five records wait, so it stays set while the backlog is full and a clear written meanwhile has no effect. The FIFO's count and ``dop_tvalid`` are the only inputs of the event, and a drop (bit 0) can follow only once bit 6 is set. In releases 1.0 and 1.1 bit 6 reads as 0 and ignores writes.
 
-The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` at the third or fourth ``hclk`` edge after the 2 ``clk`` cycles that follow it, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act.
+The enable and status are core registers, and ``irq`` is registered in the core, passed through a two-flop synchronizer into ``hclk`` and registered again beside the pin. An event reaches ``irq`` at the third or fourth ``hclk`` edge after the 2 ``clk`` cycles that follow it, and a clear or a change of ``IRQ_ENABLE`` takes the same time to act. The core reset clears the core's ``irq`` register at once, so ``irq`` falls at the third or fourth ``hclk`` edge after ``rst_n`` falls.
 
 AHB-Lite slave
 --------------
@@ -322,7 +322,7 @@ An accepted transfer holds ``ahb_hreadyout`` low from the cycle after its addres
    * - OKAY
      - one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A read returns its data in this cycle. ``ahb_hrdata`` keeps the last read data until the next read completes, and is 0 after ``hresetn``.
    * - ERROR
-     - one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then one cycle with both high
+     - one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then one cycle with both high. ``ahb_hrdata`` is left unchanged.
 
 A transfer gets ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, when the address is not mapped, and when the core is in reset. Size and alignment are decided at the address phase. The error response then starts in the next cycle, and the core never sees the access. An unmapped address is decided by the core and answered after the register latency. The address phase of the next transfer may coincide with the last cycle of a data phase, the second cycle of an ERROR response included.
 
@@ -331,7 +331,7 @@ Writes to read-only registers, to read-only bits and to the ``HIT`` and ``MAP`` 
 Wait states
 ~~~~~~~~~~~
 
-An idle crossing is one whose previous transfer has fully returned to idle. A transfer that follows the previous one directly waits up to 2 more cycles while the acknowledge of the previous transfer falls, and a register read whose address phase falls in the last cycle of the previous read's data phase up to 3 more.
+An idle crossing is one whose previous transfer has fully returned to idle. A transfer that follows the previous one directly waits up to 2 more cycles while the acknowledge of the previous transfer falls, and a read whose address phase falls in the last cycle of the previous data phase up to 3 more.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +345,15 @@ An idle crossing is one whose previous transfer has fully returned to idle. A tr
      - 7 to 9
    * - register write
      - 7
-     - 7 to 8
+     - 7 to 9
    * - memory window read
      - at most 6 + ceil((U + 1) x 8.695 / 12.5)
-     - up to 2 more
+     - up to 3 more
    * - memory window write
      - one more than a read
      - up to 2 more
 
-The table is for the base's clocks. The wait states count ``hclk`` cycles across a crossing that runs partly on ``clk``, so they depend on the ratio of the periods. In the speed grade ``csc_fast`` (``clk`` 8.0 ns, ``hclk`` 12.5 ns) the core answers sooner against ``hclk``: an idle register read waits 5 or 6 cycles, an idle register write 6 or 7, and a register read that follows directly 7 or 8, depending on the phase of the two clocks.
+The table is for the base's clocks. The wait states count ``hclk`` cycles across a crossing that runs partly on ``clk``, so they depend on the ratio of the periods. In the speed grade ``csc_fast`` (``clk`` 8.0 ns, ``hclk`` 12.5 ns) the core answers sooner against ``hclk``: an idle register read waits 5 or 6 cycles and an idle register write 6 or 7, depending on the phase of the two clocks. A register read or write that follows the previous transfer directly waits 6 to 8 cycles, and 7 or 8 when its address phase falls in the last cycle of the previous data phase.
 
 ``U`` is the wait at the unit port in core cycles, from the rise of the unit's request to its acknowledge, and the specification gives it for each unit. In the speed grade ``csc_fast`` the core period in the memory window bound is 8.0 ns, so the bound is at most the base's. The longest waits follow from the bound on ``U`` of each window.
 
@@ -366,8 +366,8 @@ The table is for the base's clocks. The wait states count ``hclk`` cycles across
      - Read, idle crossing
      - Write, idle crossing
    * - ``HIT``, ``MAP``
-     - 16
-     - 18
+     - 21, a read of ``MAP`` bank 1 or 3 that waits across the end of one peak or clear pass and the start of the next
+     - 22
      - 7 (ignored)
    * - ``RECIP``
      - ``LANES`` + 5, 11 at ``LANES`` = 6
@@ -441,7 +441,7 @@ The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_
      - ``STATUS``
      - RO
      - [1:0] phase (0 idle, 1 frame, 2 gap). [2] active table (0 is ``u_chirp0``). [3] swap pending. [4] clear busy. [5] window busy. [6] vote busy. [7] peak busy. [8] search busy. [9] result valid. [10] the last completed search found no valid candidate.
-     - from the units
+     - 0 but bit 4, which is 1 until the clear pass after reset ends
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -505,23 +505,23 @@ The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_
    * - 0x040
      - ``LFSR_SEED``
      - RW
-     - [15:0] seed of the next search, and of the chirp jitter before the first result. A write makes the next search start from it.
+     - [15:0] seed of the next search, and of the chirp jitter until the first search result has gone into force. A write makes the next search start from it.
      - 0
    * - 0x044
      - ``BEST_PARAMS``
      - RO
      - [3:0] ``c``, [6:4] ``s``, [11:8] ``o``, [31:16] LFSR state of the best candidate of the last search that found one
-     - from the search
+     - 0
    * - 0x048
      - ``BEST_SCORE``
      - RO
      - [15:0] its score, [31] result valid
-     - from the search
+     - 0
    * - 0x04C
      - ``SEARCH_CYCLES``
      - RO
      - [15:0] core cycles of the last completed search, from its start cycle to its ``search_done`` cycle
-     - from the search
+     - 0
    * - 0x050
      - ``COUNTS``
      - RO
@@ -556,7 +556,7 @@ The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_
      - ``TRACK[0..15]``
      - RO
      - entry ``i`` below ``LANES``: [7:0] count, [12:8] class, [24:16] start slot, [31] valid. Higher entries read 0.
-     - from the track map
+     - 0
 
 The band and slope limits reset to the full range, and all candidates are valid until software narrows them. ``DWELL_CFG`` values of 1 and 2 are accepted but let a dense window outrun the voter (see the track map in the specification).
 
@@ -586,7 +586,7 @@ Memory windows
    * - 0x8000 to 0x87FC
      - ``CHIRP``
      - RW
-     - shadow table entry ``e`` at 0x8000 + 8e. A write to +0 holds bits 31:0 in a staging register, and a write to +4 writes bits 47:32 from its bits 15:0 together with the staged bits. Reads of +0 and +4 return bits 31:0 and, in bits 15:0, bits 47:32.
+     - shadow table entry ``e`` at 0x8000 + 8e. A write to +0 holds bits 31:0 in a staging register, and a write to +4 writes bits 47:32 from its bits 15:0 together with the staged bits. The staging register has no reset. Reads of +0 and +4 return bits 31:0 and, in bits 15:0, bits 47:32.
 
 A macro access is one AHB transfer of one 32-bit half. The two halves of a 64-bit word are read by two transfers, which the engine can separate (see `Requests that meet`_).
 
@@ -624,16 +624,16 @@ Chirp tables
 
 * **AHB access against the sequencer's entry read.** The sequencer has priority, and the access waits one cycle. The bus addresses only the shadow table and the sequencer only the active table, and they meet on one macro only at a swap.
 * **AHB access against a swap.** An access presented in the frame-start cycle of a swap waits and then goes to the new shadow table, which is the table that was active in the ending frame. Accesses completed before that cycle went to the table that becomes active.
-* **Shadow-table writes against a swap.** The staging register is kept across the swap. A write to +0 before the swap followed by a write to +4 after it writes the staged bits into the new shadow table. Software waits until the swap pending bit of ``STATUS`` is 0 before it loads the next table.
-* **COMMAND.swap against the frame start.** A swap request that arrives in the frame-start cycle counts toward the following frame.
+* **Shadow-table writes against a swap or a core reset.** The staging register is kept across both. A write to +0 before a swap followed by a write to +4 after it writes the staged bits into the new shadow table, and one before a core reset followed by a write to +4 after it writes them into ``u_chirp1``, the shadow table after reset. Software waits until the swap pending bit of ``STATUS`` is 0 before it loads the next table.
+* **COMMAND.swap against the frame start.** Counted in the strobe schedule of the frame's first strobe, a swap request that reaches the sequencer in cycle 1 or earlier takes effect at this frame start, and one that reaches it in cycle 2 or later counts toward the following frame.
 
 Synthesizer and Doppler ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* **Strobe while the previous strobe waits.** A strobe that arrives before the sequencer has served the previous one is ignored. The strobe overrun is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``, and the chirp index does not advance.
-* **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. Its index, LFSR step and phase are used up, and the records show a gap.
-* **Doppler record against a full FIFO.** A record that finds the FIFO full is discarded, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed. In release 1.2 ``IRQ_STATUS`` bit 6 is already set when the record arrives, since the backlog was full in the cycle before.
-* **Search result against the frame start.** A search that ends in the frame-start cycle counts toward the following frame. A search still running at a frame start is aborted, the search overrun is flagged, and the previous result stays in force.
+* **Strobe while the previous strobe waits.** A strobe is served when its word is issued, in cycle 4 of its strobe schedule or later while the sequencer is busy. A strobe whose cycle 1 falls in or before the issue cycle of the previous chirp is ignored. The strobe overrun is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``, and the chirp index does not advance.
+* **Strobe while a word is pending.** When a chirp's word is issued while the previous word is still valid and not taken, the new chirp's word and record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. Its index, LFSR step and phase are used up, its listen window opens, and the records show a gap.
+* **Doppler record against a full FIFO.** A record that arrives while the FIFO holds four records is discarded, even when the head moves to the output register at the same edge, and the drop is counted in ``COUNTS`` and flagged in ``IRQ_STATUS``. Records already waiting are not disturbed, and the word of the same chirp is not delayed. In release 1.2 ``IRQ_STATUS`` bit 6 is already set when the record arrives, since the backlog was full in the cycle before.
+* **Search result against the frame start.** Counted in the strobe schedule of the frame's first strobe, a search whose ``search_done`` falls in cycle 1 or earlier goes into force at this frame start. One whose ``search_done`` falls in cycles 2 to 4 counts toward the following frame, and in cycle 4 the search overrun is also flagged while the search completes. A search that would end later is aborted, the search overrun is flagged, and the previous result stays in force.
 
 Registers and commands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -642,7 +642,7 @@ Registers and commands
 * **Counter read against an increment.** A read of ``COUNTS`` or ``FRAME_COUNT`` in the cycle of an increment returns the value before it.
 * **COMMAND.swap during a frame.** The swap stays pending (``STATUS`` swap pending) and takes effect at the next frame start.
 * **COMMAND.map_clear during a frame or gap.** The bit is taken only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. A clear taken while hits are queued waits for the hit in the vote stage.
-* **LFSR_SEED write against a search start.** The seed load reaches the search 2 cycles after the register's request. A load up to and including the start cycle of a search applies to that search, and a later one to the next search. The ramp sequencer reads ``LFSR_SEED`` at each frame start while no search has found a candidate.
+* **LFSR_SEED write against a search start.** The seed load reaches the search 2 cycles after the register's request. A load up to and including the start cycle of a search applies to that search, and a later one to the next search. The ramp sequencer reads ``LFSR_SEED`` at each frame start until the first search result has gone into force, also while a result waits for its frame start.
 * **CTRL.run cleared during a frame.** Frame control returns to idle at once, and from the gap once the gap work and the search have ended. Strobes are ignored while ``run`` is 0. The first strobe after ``run`` is set again starts a new frame at chirp 0.
 * **CTRL.vote_en and CTRL.search_en.** ``vote_en`` is sampled with each slot, and ``search_en`` when ``peak_done`` arrives.
 * **Configuration written during a window.** ``RX_LATENCY``, ``DWELL_CFG`` and ``SLOTS`` are captured at the window start and apply from the next window. ``THRESHOLD`` is read when a dwell ends and applies from the next dwell that ends.
@@ -654,9 +654,9 @@ Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * **hresetn during a transfer.** The master is reset with the slave, and the transfer is abandoned. If the core had already taken the request, it completes it once (a write lands) and does not acknowledge it. If not, the request is never performed. The engine runs on, and an access in the first ``hclk`` cycle after the release is served.
-* **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A write that the core had already taken may have landed in a macro, which the reset does not clear. A register write is undone by the reset. Accesses get ERROR until the AHB side sees the core out of reset, after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges. An access in the first cycle after the release therefore gets ERROR.
+* **rst_n during a transfer.** A transfer waiting on the core ends with ERROR once the AHB side sees the core in reset, and ``xreq`` falls. A macro write that the core had already taken either lands at its address or is lost, and no other entry changes, because the captured address and write data have no reset. The reset does not clear the macros. A register write is undone by the reset. Accesses get ERROR until the AHB side sees the core out of reset, after the core reset synchronizer has released (2 ``clk`` edges) and the view of it has passed 2 ``hclk`` edges. An access in the first cycle after the release therefore gets ERROR.
 * **Both resets.** As for ``hresetn`` on the AHB side and as for ``rst_n`` on the core side.
-* **Reset against an acknowledge.** When the core is seen in reset in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR.
+* **Reset against an acknowledge.** The core's response (``xrdata``, ``xerr``) has no reset and holds until the core answers the next request. A transfer whose acknowledge reaches the AHB side before the AHB side sees the core in reset therefore completes as it would without the reset, a read with OKAY and its data or with ERROR for an unmapped address. When the AHB side sees the reset first or in the same cycle, the reset wins and the transfer gets ERROR. Every read under a core reset ends with ERROR or with OKAY and the right data.
 * **Reset against samples, strobes and records.** While the core is in reset ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. Records waiting in the Doppler FIFO and a pending word are lost. In release 1.2 the core reset clears ``IRQ_STATUS`` bit 6 with the FIFO, and ``hresetn`` alone leaves both.
 
 The minimum length of each reset is given in the specification (Resets).

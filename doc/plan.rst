@@ -259,7 +259,7 @@ I and Q have a multiply-accumulate each. In each of the 8 cycles three pre-adder
      - 5
    * - 1
      - 7, 8, 9, 10, 12, 13, 17, 18
-     - 201
+     - 121
      - 4
      - 6
    * - 2
@@ -394,7 +394,7 @@ Peak pass
 
 ``peak_start`` starts the pass once the hit in the vote stage is done and no clear is pending. The track list is emptied in the first cycle of the pass. The pass reads words 0 to 511 of the four banks at phases 0, 1, 4 and 5, with the same address in all banks. When a word arrives in the capture registers it is written back with each byte halved (``count >> 1``), and it becomes the window word, from which the offers of the word before it are decided.
 
-A class offers its count when, before halving, the count is at least ``TRACK_CFG``, greater than the count of the same class one slot earlier, and at least the count one slot later. The neighbours of slots 0 and 511 count as zero. All qualifying classes are offered, up to eight tracks from one bank word. A flat run offers only its first slot, and so do two neighbouring slots saturated at 255. A class cannot qualify at two consecutive slots, because the later slot would have to exceed the earlier one while the earlier one is at least the later one.
+A class offers its count before halving when that count is at least ``TRACK_CFG``, greater than the count of the same class one slot earlier, and at least the count one slot later. The neighbours of slots 0 and 511 count as zero. All qualifying classes are offered, up to eight tracks from one bank word. A flat run offers only its first slot, and so do two neighbouring slots saturated at 255. A class cannot qualify at two consecutive slots, because the later slot would have to exceed the earlier one while the earlier one is at least the later one.
 
 The offers of one word drain at two a cycle, one from banks 0 and 1 and one from banks 2 and 3, and the window must not change while they drain. The word that revealed them is therefore not written back, the reads after it are discarded, and the read address returns to that word. Reading resumes once the offers have drained, and the word is then written back and accepted without offering the previous word again. Without offers the pass takes 128 rounds. Each word that offers pauses the pass for its drain time (up to 16 cycles) plus the time to read the next word again (about one round).
 
@@ -632,7 +632,7 @@ A strobe starts a frame when the next chirp index is 0, or when ``CTRL.run`` has
 * swaps the tables if a swap is pending, and reads entry 0 from the new active table,
 * puts the search result in force if a search finished since the previous frame start and ``result_valid`` is 1, and otherwise keeps the candidate in force,
 * latches ``CENTER[c]``, ``SLOPE[s]`` and ``OFFSET[o]`` of the candidate in force,
-* seeds the LFSR with the candidate's LFSR state, or with ``LFSR_SEED`` before any result, replacing 0 by 0xACE1,
+* seeds the LFSR with the candidate's LFSR state, or with ``LFSR_SEED`` until the first search result has gone into force, replacing 0 by 0xACE1,
 * clears the phase, sets the chirp index to 0 and toggles the frame parity.
 
 ``frame_start`` pulses in cycle 3. The first frame after reset has parity 1. The candidate in force after reset is ``c = s = o = 0``. The chirp index advances after each chirp and returns to 0 after the chirp whose index is at least ``FRAME_CFG``.
@@ -682,11 +682,11 @@ Clocking
 Special cases
 ~~~~~~~~~~~~~
 
-* A strobe that arrives while the previous strobe has not yet been served is ignored, and the strobe overrun is counted and flagged.
-* A chirp whose word is issued while the previous word is still pending (``syn_valid`` high and ``syn_ready`` low in cycle 4) is dropped. Its word and its record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. The chirp index, the LFSR, the phase and ``chirp_start`` advance, and the receiver sees a gap in the record indices.
-* A record that finds the FIFO full is discarded, and the drop is counted and flagged.
+* A strobe is served when its word is issued, in cycle 4 or later while the sequencer is busy. A strobe whose cycle 1 falls in or before the issue cycle of the previous chirp is ignored, and the strobe overrun is counted and flagged.
+* A chirp whose word is issued while the previous word is still pending (``syn_valid`` high and ``syn_ready`` low in cycle 4) is dropped. Its word and its record are discarded, the strobe overrun is counted and flagged, and the pending word stays valid until taken. The chirp still counts. The chirp index, the LFSR, the phase and ``chirp_start`` advance, a listen chirp opens its window, and the receiver sees a gap in the record indices.
+* A record that arrives while the FIFO holds four records is discarded, and the drop is counted and flagged.
 * While ``CTRL.run`` is 0, strobes are ignored.
-* A search result or a swap request that arrives in the frame-start cycle counts toward the following frame.
+* A search result counts toward a frame when its ``search_done`` falls in cycle 1 of the frame's first strobe or earlier, and a swap request when it reaches the sequencer in cycle 1 or earlier. Later ones count toward the following frame.
 
 Frame control
 -------------
@@ -722,9 +722,9 @@ Phases
 Gap work
 ~~~~~~~~
 
-When the last chirp starts, frame control waits until ``window_busy``, ``vote_busy`` and ``clear_busy`` are all 0, beginning in the cycle after ``chirp_start``, when a listen window on the last chirp already shows as ``window_busy``. It then sends ``peak_start``. When ``peak_done`` follows and ``CTRL.search_en`` is 1 it sends ``search_start``. The search result goes into force at the next frame start.
+When the last chirp starts, frame control waits until ``window_busy``, ``vote_busy``, ``clear_busy`` and ``peak_busy`` are all 0, beginning in the cycle after ``chirp_start``, when a listen window on the last chirp already shows as ``window_busy``. It then sends ``peak_start``. When ``peak_done`` follows and ``CTRL.search_en`` is 1 it sends ``search_start``. The search result goes into force at the next frame start.
 
-A ``frame_start`` cancels gap work that has not started. ``search_overrun`` pulses in the cycle after a ``frame_start`` that finds the search busy or still to be started, which with ``search_en`` set includes a peak pass that has not finished. The search aborts on it and the previous result stays in force. A peak pass that is already running finishes, and its ``peak_done`` is then ignored.
+A ``frame_start`` cancels gap work that has not started. ``search_overrun`` pulses in the cycle after a ``frame_start`` that finds the search busy or still to be started, which with ``search_en`` set includes a peak pass that has not finished. The search aborts on it and the previous result stays in force. A peak pass that is already running finishes, and its ``peak_done`` is ignored. A gap whose work starts while that pass still runs waits for it to end and then starts a pass of its own. The map is thus halved once for each gap, and each search scores the track list of the pass just before it.
 
 Commands to gated units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,7 +760,7 @@ The enable flops reset to 1, so the unit clocks run while the core reset is asse
 
 For the ramp sequencer this gives the following clock. While the core reset is asserted, ``clk_ramp`` passes all edges of ``clk``. At the first edge after the release ``en_ramp_q`` is still 1 and the edge is passed, and ``en_ramp_q`` takes ``en_ramp``. All causes of ``clock_request`` reset to 0 and none can rise before that edge, so ``clk_ramp`` stops from the second edge after the release until the first strobe is registered or a bus access reaches the chirp tables.
 
-No port or register shows these edges. The state of the ramp sequencer (sequencer and bus states, table select, parity, chirp index, in-force candidate, staged half word and phase step) resets asynchronously to 0. Its other flops load only on a frame start, a chirp issue or a table access, and none of these can occur in reset or in the first cycle after it, because ``CTRL.run`` resets to 0 and the AHB side refuses accesses until it sees the core out of reset. The table read data registers reload at each edge, but each is loaded again by a table read before it is used. With the reset value of ``en_ramp_q`` removed, ``syn_word``, ``syn_valid``, ``dop_tdata``, ``dop_tvalid`` and the bus reads are therefore unchanged in all cycles of any simulation that either sees the fall of the core reset or starts with all flops at 0 or all at 1. At a start of 0 the ramp flops already hold their reset values, and at a start of 1 the sequencer state is nonzero and raises ``clock_request``, which opens the gate by itself. The reset value matters only to a two-state simulation from an arbitrary start in which the core reset is low from the start, all causes of ``clock_request`` start at 0 and another ramp flop starts at 1. The top-level testbench cannot set up that start, and the removal of this reset is a known survivor of the mutant check.
+No port or register shows these edges. The state of the ramp sequencer (sequencer and bus states, table select, parity, chirp index, in-force candidate and phase step) resets asynchronously to 0. Its other flops, the staged half word among them, load only on a frame start, a chirp issue or a table access, and none of these can occur in reset or in the first cycle after it, because ``CTRL.run`` resets to 0 and the AHB side refuses accesses until it sees the core out of reset. The table read data registers reload at each edge, but each is loaded again by a table read before it is used. With the reset value of ``en_ramp_q`` removed, ``syn_word``, ``syn_valid``, ``dop_tdata``, ``dop_tvalid`` and the bus reads are therefore unchanged in all cycles of any simulation that either sees the fall of the core reset or starts with all flops at 0 or all at 1. At a start of 0 the ramp flops already hold their reset values, and at a start of 1 the sequencer state is nonzero and raises ``clock_request``, which opens the gate by itself. The reset value matters only to a two-state simulation from an arbitrary start in which the core reset is low from the start, all causes of ``clock_request`` start at 0 and another ramp flop starts at 1. The top-level testbench cannot set up that start, and the removal of this reset is a known survivor of the mutant check.
 
 The units keep their busy outputs high until their last gated action, and ``window_busy`` is high in the cycle after ``window_start``. In standby (no window, no search, no chirp and no bus access to a macro) every enable is 0. Only frame control, the AHB side, the request synchronizer, sequence and interrupt flags of the registers, the ramp sequencer's strobe register and valid flags, and the clock tree above the gates toggle.
 
@@ -811,7 +811,7 @@ Each unit port is a request level ``bus_req``, held until the one-cycle ``bus_ac
      - Wait at the unit port
    * - track map
      - {region[2:0], slot[8:0], half}, region 0 the hit image and 1 to 4 the map banks
-     - read at the addressed bank's next bus phase (phase 1 for banks 1 and 3 while voting, phase 8 otherwise and for the hit image), ``bus_ack`` at most 11 cycles after the request is sampled
+     - read at the addressed bank's next bus phase, phase 1 for banks 1 and 3 while no peak or clear pass runs and phase 8 otherwise and for the hit image, with ``bus_ack`` 3 cycles after the read and at most 11 cycles after the request is sampled. The phase is chosen again in each cycle. A read of bank 1 or 3 that waits for phase 1 when a pass starts moves to phase 8 of the next round (``bus_ack`` 18 cycles after sampling). One that waits for phase 8 when a pass ends before that phase, and a pass that waited behind it starts by phase 1, is read at the phase 8 after that (20 cycles).
    * - candidate search
      - reciprocal entry {s, k}
      - issued in the first cycle in which the loader does not read, after at most ``LANES`` cycles. A write is acknowledged 1 cycle and a read 2 cycles after issue, at most ``LANES`` + 3 cycles after a request that directly follows the previous acknowledge.
@@ -819,7 +819,7 @@ Each unit port is a request level ``bus_req``, held until the one-cycle ``bus_ac
      - {entry[7:0], half} of the shadow table
      - with the unit clock stopped, ``bus_ack`` 2 cycles after ``bus_req`` rises for a write and 4 for a read. One cycle less while the clock runs and one more when the access meets a sequencer read.
 
-The bus side is specified against a unit port wait ``U`` of at most 16 cycles for the hit image, the map banks and the chirp tables, and ``LANES`` + 5 cycles for the reciprocals. The ramp sequencer holds the 32-bit staging register of the chirp window, and a write to half 1 writes the staged bits and ``bus_wdata[15:0]`` to the entry.
+The bus side is specified against a unit port wait ``U`` of at most 21 cycles for the hit image and the map banks (the 20-cycle case above, in which the unit clock runs and samples the request at the first edge), 16 for the chirp tables, and ``LANES`` + 5 for the reciprocals. The ramp sequencer holds the 32-bit staging register of the chirp window, and a write to half 1 writes the staged bits and ``bus_wdata[15:0]`` to the entry.
 
 Register access and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -879,12 +879,12 @@ Each domain sees the other's reset through a two-flop synchronizer that reads 0 
      - The engine runs on. A request already taken is completed once (a write lands) and gets no acknowledge. A request not yet taken is never performed. ``xack`` falls within 2 to 3 ``clk`` periods.
    * - ``rst_n`` alone
      - A transfer waiting on the core ends with ERROR as soon as ``core_up_h`` is 0, and ``xreq`` falls. An access while ``core_up_h`` is 0 gets ERROR and is not passed on.
-     - The registers and units are reset, and the track map starts its clear pass. A write that the core took before the reset may have landed in a macro, which the reset does not clear. A register write is undone by the reset itself.
+     - The registers and units are reset, and the track map starts its clear pass. A macro write that the core took before the reset either lands at its address or is lost, and no other entry changes. The reset does not clear the macros. A register write is undone by the reset itself.
    * - both
      - as for ``hresetn`` alone
      - as for ``rst_n`` alone
 
-When ``core_up_h`` falls in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR. An AHB reset can also drop a request while a memory access is pending at a unit, and the next request can rise before the unit answers. The core side records that it has seen ``xreq`` low since it took the request, and in that case completes the old access without acknowledging it and then takes the new request.
+The core side's response (``xrdata``, ``xerr``) has no reset and holds until the core answers the next request. A transfer whose synchronized acknowledge is seen before ``core_up_h`` falls therefore completes, a read with OKAY and the right data or with ERROR for an unmapped address. When ``core_up_h`` falls first or in the cycle in which the acknowledge arrives, the reset wins and the transfer gets ERROR. An AHB reset can also drop a request while a memory access is pending at a unit, and the next request can rise before the unit answers. The core side records that it has seen ``xreq`` low since it took the request, and in that case completes the old access without acknowledging it and then takes the new request.
 
 While the core is in reset, ``rx_tready``, ``syn_valid`` and ``dop_tvalid`` are low and strobes are ignored. While the AHB side is in reset, ``ahb_hreadyout`` is high and ``irq`` is low.
 
@@ -897,7 +897,7 @@ For ``rst_n``, the AHB side must lower ``xreq`` before the core's request synchr
 
 For ``hresetn``, the core must lower ``xack`` before the AHB side trusts its acknowledge synchronizer again, or a stale acknowledge would complete a new transfer. ``xack`` falls at most 3 ``clk`` periods (26.1 ns) after ``hresetn`` falls, and the AHB side first trusts a value sampled at the first edge after the release. With one ``clk`` period added for metastable settling, ``hresetn`` must be low for 34.8 ns.
 
-Both figures are rounded up to 50 ns, which also covers the two-flop view of each reset in the other domain. The engine adds no requirement, because its control flops are reset asynchronously and the data flops without reset (the slot word, the filter delay line and the AHB payload) are written before they are used.
+Both figures are rounded up to 50 ns, which also covers the two-flop view of each reset in the other domain. The engine adds no requirement, because its control flops are reset asynchronously. Its data flops without reset are the slot word, the filter delay line, the AHB payload, the core side's payload capture and response, and the chirp tables' staging register. The first three are written before they are used. The payload capture and the staging register drive the address and write data of the reciprocal and chirp table macros with no register between, and must hold through a core reset that falls inside a write's hold window. The response holds so that an acknowledge already on its way carries its data. The hit image and the map banks need no such care, because no logic relies on them after reset.
 
 Modes and scan
 --------------
@@ -918,7 +918,7 @@ Modes and scan
 
 In ``shift`` mode the clock gates are forced open through their test input, and the core reset synchronizer is bypassed to let the reset ports control all flops. Scan ports are timed at 30% of the shift period.
 
-After the floorplan each flop is replaced by its scan equivalent, and the constraints are read again because the rebuilt flops lose their timing exceptions. After a first global placement the flops are stitched by location into eight chains between ``scan_in[i]`` and ``scan_out[i]``, balanced to within one flop (1,017 and 1,018 flops in the current netlist). Chain ``i`` takes the ``i``-th eighth of the flops counted from the south, so that its pins on the west edge sit beside it. Inside a chain the flops of each clock follow a boustrophedon of an even number of rows, and the chain begins and ends at the west edge.
+After the floorplan each flop is replaced by its scan equivalent, and the constraints are read again because the rebuilt flops lose their timing exceptions. After a first global placement the flops are stitched by location into eight chains between ``scan_in[i]`` and ``scan_out[i]``, balanced to within one flop. Chain ``i`` takes the ``i``-th eighth of the flops counted from the south, so that its pins on the west edge sit beside it. Inside a chain the flops of each clock follow a boustrophedon of an even number of rows, and the chain begins and ends at the west edge.
 
 A chain that holds flops of both clocks takes the larger group first and changes clock once, behind a ``sg13g2_dllrq_1`` lockup latch that the launching clock opens while low. No chain ends on the first stage of a synchronizer. The tie-low on each ``scan_out`` port is replaced by the last flop of its chain. ``scan_en`` drives a buffer tree of fanout 8 at most, grouped along the chains and kept from optimization. The clock gates that synthesis inferred join that tree through their test enable, so that every gate opens in shift. The flow writes a chain list with the chain, shift position, instance, clock and kind (flop, first synchronizer stage or lockup latch) of each element.
 
