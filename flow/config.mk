@@ -54,6 +54,9 @@ export CSC_WEST_SHARE = 0.27
 export CSC_CHANNEL_DENSITY = 35
 export CSC_MOUTH_DENSITY = 25
 export CSC_PIN_FILE = $(CSC_BUILD)/east_pins.txt
+# the die of the RTL freeze, width and height in um, 1.5:1 with the free area
+# twice that netlist's cell area
+export CSC_DIE_SIZE = 2026.080 1349.460
 # a speed grade's floorplan DEF of the base, whose outline it keeps
 export CSC_OUTLINE_DEF ?=
 

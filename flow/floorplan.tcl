@@ -63,6 +63,13 @@ set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspe
 set core_height [expr { round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height }]
 set core_width [expr { round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width }]
 
+# The outline of the RTL freeze stands in place of the one that the cell area
+# gives, because the specification's die area limit is that outline's.
+if { $::env(CSC_DIE_SIZE) ne "" } {
+  set core_width [expr { [lindex $::env(CSC_DIE_SIZE) 0] - 2.0 * $margin_x }]
+  set core_height [expr { [lindex $::env(CSC_DIE_SIZE) 1] - 2.0 * $margin_y }]
+}
+
 # A speed grade takes the base's outline from the base's floorplan, so that
 # the top can hold either grade in the same place.
 if { $::env(CSC_OUTLINE_DEF) ne "" } {
