@@ -1,30 +1,30 @@
 {
   "top": "csc",
   "files": [
-    "rtl/csc_sync.sv",
-    "rtl/csc_reset_sync.sv",
-    "rtl/csc_clock_gate.sv",
-    "rtl/csc_sram_512x64.sv",
-    "rtl/csc_sram_256x48.sv",
-    "rtl/csc_sram_256x16.sv",
-    "rtl/csc_csa_tree.sv",
-    "rtl/csc_fir.sv",
-    "rtl/csc_sense.sv",
-    "rtl/csc_bank_port.sv",
-    "rtl/csc_voter.sv",
-    "rtl/csc_peak.sv",
-    "rtl/csc_tracklist.sv",
-    "rtl/csc_trackmap.sv",
-    "rtl/csc_lane.sv",
-    "rtl/csc_search_tree.sv",
-    "rtl/csc_search.sv",
-    "rtl/csc_ramp_phase.sv",
-    "rtl/csc_dop_fifo.sv",
-    "rtl/csc_ramp.sv",
-    "rtl/csc_frame.sv",
-    "rtl/csc_ahb.sv",
-    "rtl/csc_regs.sv",
-    "rtl/csc.sv"
+    "build/metal/src/rtl/csc_sync.sv",
+    "build/metal/src/rtl/csc_reset_sync.sv",
+    "build/metal/src/rtl/csc_clock_gate.sv",
+    "build/metal/src/rtl/csc_sram_512x64.sv",
+    "build/metal/src/rtl/csc_sram_256x48.sv",
+    "build/metal/src/rtl/csc_sram_256x16.sv",
+    "build/metal/src/rtl/csc_csa_tree.sv",
+    "build/metal/src/rtl/csc_fir.sv",
+    "build/metal/src/rtl/csc_sense.sv",
+    "build/metal/src/rtl/csc_bank_port.sv",
+    "build/metal/src/rtl/csc_voter.sv",
+    "build/metal/src/rtl/csc_peak.sv",
+    "build/metal/src/rtl/csc_tracklist.sv",
+    "build/metal/src/rtl/csc_trackmap.sv",
+    "build/metal/src/rtl/csc_lane.sv",
+    "build/metal/src/rtl/csc_search_tree.sv",
+    "build/metal/src/rtl/csc_search.sv",
+    "build/metal/src/rtl/csc_ramp_phase.sv",
+    "build/metal/src/rtl/csc_dop_fifo.sv",
+    "build/metal/src/rtl/csc_ramp.sv",
+    "build/metal/src/rtl/csc_frame.sv",
+    "build/metal/src/rtl/csc_ahb.sv",
+    "build/metal/src/rtl/csc_regs.sv",
+    "build/metal/src/rtl/csc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,36 +54,36 @@
   "bench": {
     "top": "csc_tb",
     "files": [
-      "tb/csc_tb_pkg.sv",
-      "tb/csc_tb_ahb.sv",
-      "tb/csc_tb_source.sv",
-      "tb/csc_tb_syn.sv",
-      "tb/csc_tb_dop.sv",
-      "tb/csc_tb.sv"
+      "build/metal/src/tb/csc_tb_pkg.sv",
+      "build/metal/src/tb/csc_tb_ahb.sv",
+      "build/metal/src/tb/csc_tb_source.sv",
+      "build/metal/src/tb/csc_tb_syn.sv",
+      "build/metal/src/tb/csc_tb_dop.sv",
+      "build/metal/src/tb/csc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/metal/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=standby",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=reset_both",
-      "+test=bus_wait",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=peaks",
-      "+test=tracks",
-      "+test=bins"
+      "+test=workload +cases=build/metal/src/tests/cases",
+      "+test=standby +cases=build/metal/src/tests/cases",
+      "+test=registers +cases=build/metal/src/tests/cases",
+      "+test=reset_core +cases=build/metal/src/tests/cases",
+      "+test=reset_ahb +cases=build/metal/src/tests/cases",
+      "+test=reset_both +cases=build/metal/src/tests/cases",
+      "+test=bus_wait +cases=build/metal/src/tests/cases",
+      "+test=errors +cases=build/metal/src/tests/cases",
+      "+test=backpressure +cases=build/metal/src/tests/cases",
+      "+test=peaks +cases=build/metal/src/tests/cases",
+      "+test=tracks +cases=build/metal/src/tests/cases",
+      "+test=bins +cases=build/metal/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/csc_model/__init__.py",
+  "model": "build/metal/src/model/csc_model/__init__.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

@@ -107,7 +107,7 @@ define xprop
 		[ $$status -eq 0 ] && grep -q "^XPROP PASS" $(2)
 endef
 
-check-xprop: | $(CHECK_BUILD)
+check-xprop: | $(CHECK_BUILD) $(SOURCE_DONE)
 	$(call xprop,$(RTL_FILES),$(CHECK_BUILD)/xprop_rtl.log)
 	$(call xprop,$(XPROP_NETLIST),$(CHECK_BUILD)/xprop_synth.log)
 
@@ -115,19 +115,23 @@ check-xprop-final: $(STAGE_CHECKS)/netlist.v
 	$(call xprop,$<,$(STAGE_CHECKS)/xprop.log)
 
 # a valid flag left without reset must show as unknown
-check-xprop-bad: | $(CHECK_BUILD)
-	sed -f tests/cases/xprop_valid_unreset.sed rtl/csc_ramp.sv > $(CHECK_BUILD)/csc_ramp_unreset.sv
-	! { $(call xprop,$(filter-out rtl/csc_ramp.sv,$(RTL_FILES)) $(CHECK_BUILD)/csc_ramp_unreset.sv,$(CHECK_BUILD)/xprop_bad.log); }
+check-xprop-bad: | $(CHECK_BUILD) $(SOURCE_DONE)
+	sed -f tests/cases/xprop_valid_unreset.sed $(filter %/csc_ramp.sv,$(RTL_FILES)) > $(CHECK_BUILD)/csc_ramp_unreset.sv
+	! cmp -s $(filter %/csc_ramp.sv,$(RTL_FILES)) $(CHECK_BUILD)/csc_ramp_unreset.sv
+	! { $(call xprop,$(filter-out %/csc_ramp.sv,$(RTL_FILES)) $(CHECK_BUILD)/csc_ramp_unreset.sv,$(CHECK_BUILD)/xprop_bad.log); }
 	grep -q "XPROP FAIL" $(CHECK_BUILD)/xprop_bad.log
 
 # standby power against full load, from the bench's own runs on the netlist
 
-BENCH_DIR ?= tb
+BENCH_DIR ?= $(BUILD)/metal/src/tb
 # plusargs that every run of the bench on the netlist gets
-BENCH_PLUSARGS ?=
+BENCH_PLUSARGS ?= +cases=$(BUILD)/metal/src/tests/cases
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-$(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v
+# the bench files are those of the patched copy
+$(BENCH_FILES): | $(SOURCE_DONE)
+
+$(CHECK_BUILD)/%/power/power: $(BENCH_FILES) tests/gate/csc_power_top.sv $(GATE_MODELS) $(CHECK_BUILD)/%/netlist.v | $(SOURCE_DONE)
 	nice $(GATE_SIM) --trace-saif --trace-underscore -I$(BENCH_DIR) --top-module csc_power_top \
 		-Mdir $(@D) -o power $^ > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
@@ -293,6 +297,18 @@ own-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+# $(call run_checks,NAME,COMMAND): every own check of a revision and the bad
+# cases beside them, each run even when one before it failed
+REVISION_BAD_CASES := check-scan-bad check-gating-bad check-util-bad check-pins-bad
+define run_checks
+@failed=""; \
+for check in $(OWN_CHECKS) $(REVISION_BAD_CASES); do \
+	echo "== $$check $(1)"; \
+	$(2) $$check || failed="$$failed $$check"; \
+done; \
+[ -z "$$failed" ] || { echo "$(1) own checks failed:$$failed"; exit 1; }
+endef
 
 # the checks that the placed design allows, each beside its bad case
 CI_CHECKS := check-scan check-scan-bad check-xprop check-xprop-bad check-gating check-gating-bad \

@@ -2,16 +2,13 @@ CI_OUT := $(BUILD)/ci
 GATE_LOG := $(CI_OUT)/gate
 PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
-.PHONY: ci-function ci-doppler-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad \
+.PHONY: ci-function ci-place ci-equivalence ci-early flow-gate flow-gate-bad \
 	ci-fast-function ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan
 
-# mutants from the first passing bench on, coverage since the RTL freeze
-ci-function:
+# mutants from the first passing bench on, coverage since the RTL freeze, on
+# the patched copy that holds the function
+ci-function: metal-src
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-# the patched copy of release 1.1 with its own bench; both ECO revisions share it
-ci-doppler-function: doppler-src
-	signoff run signoff/csc_doppler.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/doppler_function
 
 ci-place: synth place flow-gate
 
@@ -36,11 +33,10 @@ flow-gate-bad: $(PLACED_DEF)
 	sed -f tests/cases/gate_supply.sed $< > $(GATE_LOG)/supply.def
 	! scripts/flow_gate.sh $(GATE_LOG)/supply.def $(FLOW_SDC) $(GATE_LOG)/supply.log
 
-# speed grade csc_fast
-# No other step runs mutants and coverage on release 1.2's patched copy,
-# which is the grade's RTL, so its function run keeps them.
+# speed grade csc_fast: the base's RTL and bench at the grade's period;
+# coverage and mutants of that RTL run in the base's function step
 ci-fast-function: metal-src
-	signoff run signoff/csc_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fast_function
+	signoff run signoff/csc_fast.toml --only lock,design,bench --out $(CI_OUT)/fast_function
 
 ci-fast-place: csc-fast-place
 	scripts/flow_gate.sh $(FAST)/3_place.def $(FAST_SDC) $(GATE_LOG)/fast_placed.log

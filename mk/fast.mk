@@ -1,6 +1,6 @@
-# Speed grade csc_fast: release 1.2's function with clk at 125 MHz, built
+# Speed grade csc_fast: the base's function with clk at 125 MHz, built
 # again from synthesis on the base's outline, pins and floorplan rules. Its
-# RTL is release 1.2's patched copy, and its constraints are the base's with
+# RTL is the base's patched copy, and its constraints are the base's with
 # the grade's core period set ahead of them.
 FAST := $(abspath $(BUILD))/csc_fast
 FAST_BUILD := $(BUILD)/fast
@@ -48,7 +48,7 @@ csc-fast-picture:
 	convert runs/csc_fast.png -colors 64 PNG8:runs/csc_fast.png
 
 # The testbench derives hclk from the core period, so every sign-off run of
-# the grade has hclk at 11.5 ns. A copy of release 1.2's bench with that one
+# the grade has hclk at 11.5 ns. A copy of the bench with that one
 # line holding hclk at 12.5 ns runs the grade's own clocks. The copy must
 # change exactly that line, and a copy whose ID register reads wrong must
 # fail its register run.
@@ -68,7 +68,7 @@ define ratio_bench
 	verilator --binary --timing --timescale 1ns/1ps -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-SPECIFYIGN -DFUNCTIONAL --top-module csc_tb -Mdir $(1)/obj -o csc_tb \
 		$(addprefix $(1)/tb/,csc_tb_pkg.sv csc_tb_ahb.sv csc_tb_source.sv csc_tb_syn.sv csc_tb_dop.sv csc_tb.sv) \
-		$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) $(SIM_MODELS) > $(1)/build.log 2>&1 \
+		$(patsubst rtl/%,$(1)/rtl/%,$(SOURCE_RTL)) $(SIM_MODELS) > $(1)/build.log 2>&1 \
 		|| { tail -20 $(1)/build.log; exit 1; }
 	failed=""; \
 	for run in $(3); do \

@@ -1,5 +1,5 @@
 # Own checks of the speed grade: its own synthesis, chains, floorplan and
-# placement, release 1.2's patched copy and bench, and the grade's constraints
+# placement, the patched copy and its bench, and the grade's constraints
 FAST_PARASITICS ?= $(BUILD)/signoff/csc_fast/parasitics
 
 # The bench runs at the grade's period, so the power figures are at 125 MHz.

@@ -1,4 +1,4 @@
-HANDOFF_REVISIONS := csc csc_narrow csc_doppler csc_narrow_doppler csc_spare csc_metal csc_fast
+HANDOFF_REVISIONS := csc csc_narrow csc_fast
 HANDOFF_TOP := csc
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift

@@ -1,5 +1,5 @@
-# Each bad case of the release 1.2 bench edits one line of the patched copy's
-# testbench and must fail its run with the named message. The edits turn an
+# Each bad case of the bench edits one line of the patched copy's testbench
+# and must fail its run with the named message. The edits turn an
 # expected value, a bound or a condition of one new check around.
 METAL_BAD := $(METAL_BUILD)/bad
 METAL_JSON := eco/metal/design.json
@@ -58,8 +58,9 @@ $(METAL_BAD_TARGETS): metal-bench-bad-%: $(METAL_SRC)/done
 	! grep -q "^BENCH PASS" $(BAD_FOLDER)/run.log
 	grep -q "mismatch:.*$(METAL_BAD_SAYS_$*)" $(BAD_FOLDER)/run.log
 
-# the release 1.2 bench and cases on the release 1.1 RTL, where ID and bit 6
-# must fail in every run named here
+# the bench and cases of the function that ships on the first patched copy,
+# which lacks the backlog flag, where ID and bit 6 must fail in every run named
+# here
 METAL_RELEASE_RUNS := registers backpressure reset_ahb reset_core workload
 METAL_RELEASE := $(METAL_BAD)/release_1_1
 metal-bench-release: $(METAL_SRC)/done $(DOPPLER_SRC)/done

@@ -1,4 +1,7 @@
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# the sources in rtl/, and the patched copy of them that synthesis reads
+SOURCE_RTL := $(sort $(wildcard rtl/*.sv))
+SOURCE_DONE := $(BUILD)/metal/src/done
+RTL_FILES ?= $(patsubst rtl/%,$(BUILD)/metal/src/rtl/%,$(SOURCE_RTL))
 LANES ?=
 SYNTH_DIR ?= $(BUILD)/$(DESIGN)
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
@@ -13,7 +16,7 @@ synth: $(SYNTH_DIR)/synth.v
 .PHONY: synth-force
 synth-force:
 
-$(SYNTH_DIR)/synth.sum: synth-force
+$(SYNTH_DIR)/synth.sum: synth-force | $(SOURCE_DONE)
 	@mkdir -p $(SYNTH_DIR)
 	@{ cat $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk; echo "lanes $(LANES)"; } | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "synthesis: inputs changed"; fi

@@ -25,10 +25,11 @@ step() {
 step model make model-test
 step units make unit-tests
 step function make ci-function
-step doppler-function make ci-doppler-function
 step doppler-units make doppler-unit-tests
 step doppler-bench-bad make doppler-bench-bad
 step fast-function make ci-fast-function
+step bench-faults make bench-faults
+step bench-faults-bad make bench-faults-bad
 step flow make ci-place
 step equivalence make ci-equivalence
 step early make ci-early

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/csc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/csc_shift.sdc"]
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -36,7 +28,7 @@ reason = "held from before the request level rises until the acknowledge is seen
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.xrdata", "u_regs.xerr"]
-reason = "held while the acknowledge level is high, and taken on the synchronized acknowledge"
+reason = "loaded before the acknowledge level rises and held, without reset, until the core takes the next request, so a core reset does not change them while the AHB side may still take them on the synchronized acknowledge"
 
 [[allow]]
 what = "latch"
@@ -45,8 +37,8 @@ reason = "lockup latches where a scan chain changes from the core clock to the f
 
 [[allow]]
 what = "constant_output"
-names = ["dop_tdata[42]", "dop_tdata[43]", "dop_tdata[44]", "dop_tdata[45]", "dop_tdata[46]", "dop_tdata[47]", "dop_tdata[48]", "dop_tdata[49]", "dop_tdata[50]", "dop_tdata[51]", "dop_tdata[52]", "dop_tdata[53]", "dop_tdata[54]", "dop_tdata[55]", "dop_tdata[56]", "dop_tdata[57]", "dop_tdata[58]", "dop_tdata[59]", "dop_tdata[60]", "dop_tdata[61]", "dop_tdata[62]", "dop_tdata[63]"]
-reason = "bits 63:42 of the Doppler record are specified as zero"
+names = ["dop_tdata[55]", "dop_tdata[56]", "dop_tdata[57]", "dop_tdata[58]", "dop_tdata[59]", "dop_tdata[60]", "dop_tdata[61]", "dop_tdata[62]", "dop_tdata[63]"]
+reason = "bits 63:55 of the Doppler record are specified as zero"
 
 [[allow]]
 what = "unread_input"
@@ -58,9 +50,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
-
-[decks]
-extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -80,11 +69,3 @@ reason = "the transfer state resets to READY and is only ever given one of its f
 module = "csc_trackmap"
 text = ["bus_accept && bus_direct"]
 reason = "the registers forward only reads of the hit image and of the four map banks (regions 0 to 4) to this port and end map writes themselves, so a write or a higher region never reaches it"
-
-# Runs beyond the twelve that design.json may list. Coverage and mutants play
-# them, the bench check and a release run do not.
-[[extra_bench]]
-top = "csc_tb"
-files = ["tb/csc_tb_pkg.sv", "tb/csc_tb_ahb.sv", "tb/csc_tb_source.sv", "tb/csc_tb_syn.sv", "tb/csc_tb_dop.sv", "tb/csc_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=parallel_lane", "+test=seed_change", "+test=rounding_edge"]

@@ -1,4 +1,4 @@
-include = ["signoff/csc.limits.toml", "signoff/csc.common.toml", "signoff/csc_sources.toml"]
+include = ["signoff/csc.limits.toml", "signoff/csc_modes.toml", "signoff/csc.common.toml", "signoff/csc_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -12,5 +12,16 @@ gds = "$layout/final.gds"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "+test=workload +cases=build/metal/src/tests/cases"
 from_ns = "active_start_ns"
+
+[decks]
+extra_rules = false
+
+# Runs beyond the twelve that design.json may list. Coverage and mutants play
+# them, the bench check and a release run do not.
+[[extra_bench]]
+top = "csc_tb"
+files = ["build/metal/src/tb/csc_tb_pkg.sv", "build/metal/src/tb/csc_tb_ahb.sv", "build/metal/src/tb/csc_tb_source.sv", "build/metal/src/tb/csc_tb_syn.sv", "build/metal/src/tb/csc_tb_dop.sv", "build/metal/src/tb/csc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=seed_change +cases=build/metal/src/tests/cases", "+test=rounding_edge +cases=build/metal/src/tests/cases"]

@@ -1,4 +1,4 @@
-include = ["signoff/csc_fast.limits.toml", "signoff/csc_doppler_record.common.toml", "signoff/csc_sources.toml"]
+include = ["signoff/csc_fast.limits.toml", "signoff/csc.common.toml", "signoff/csc_sources.toml"]
 design = "fast/design.json"
 patience = 4
 
@@ -24,7 +24,7 @@ mode = "func"
 workload = "+test=workload +cases=build/metal/src/tests/cases +period_ns=8.0"
 from_ns = "active_start_ns"
 
-# Runs beyond the twelve that fast/design.json may list, on release 1.2's
+# Runs beyond the twelve that fast/design.json may list, on the
 # patched copy at the grade's period. Coverage and mutants play them, the
 # bench check and a release run do not.
 [[extra_bench]]

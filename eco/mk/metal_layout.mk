@@ -51,3 +51,19 @@ METAL_CHECKS = $(call base_eco_checks,csc_metal,$(METAL),$(METAL_RTL),$(METAL_BU
 csc-metal-own-checks:
 	@test -f $(METAL)/final.gds || { echo "csc_metal: no layout, run make csc-metal-layout"; exit 1; }
 	$(call run_checks,csc_metal,$(METAL_CHECKS))
+
+# synthesis of the patched copy
+METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: metal-synth metal-model-test
+metal-synth: $(METAL_SRC)/done
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)"
+
+# the changed area: the changed nets' wiring by layer, the wiring taken off
+# and the spares taken into use; METAL is set later in the read order, so
+# the prerequisite names the folder itself
+.PHONY: csc-metal-picture
+csc-metal-picture: $(abspath $(BUILD))/csc_metal/final.gds
+	$(PYTHON) -B eco/metal_map.py --def $(METAL)/final.def --start $(SPARE)/final.def --changes $(METAL)/metal_changes.txt \
+		--lef $(DOPPLER_LEFS) --out $(METAL)/metal_map.ppm
+	convert $(METAL)/metal_map.ppm -colors 32 PNG8:runs/csc_metal.png
