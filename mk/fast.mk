@@ -6,12 +6,14 @@ FAST := $(abspath $(BUILD))/csc_fast
 FAST_BUILD := $(BUILD)/fast
 FAST_SDC := $(FAST_BUILD)/func.sdc
 FAST_SDC_FILES := constraints/csc_fast.sdc constraints/csc_func.sdc
+# the routed design's repair keeps a margin for sign-off's wire capacitance
+FAST_ROUTE_ECO := $(abspath tools/route_eco_fast.tcl)
 # the base's outline; the tapeout database takes its spares from placement
 # on, and the registers that capture each macro's read data stand beside its
 # pins and are clocked no earlier than the macro
 FAST_OUTLINE := $(abspath $(BUILD))/$(DESIGN)/2_floorplan.def
 FAST_FLOW_VARS := CSC_OUTLINE_DEF=$(FAST_OUTLINE) CSC_SPARE_CLUSTERS=1 CSC_MACRO_CLOCK_LEAD=1 \
-	CSC_CAPTURE_AT_PINS=1
+	CSC_CAPTURE_AT_PINS=1 LAYOUT_ROUTE_ECO=$(FAST_ROUTE_ECO)
 
 .PHONY: fast-synth csc-fast-layout csc-fast-place csc-fast-cts csc-fast-grt fast-force
 fast-force:
