@@ -7,7 +7,7 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 
 # mutants from the first passing bench on, coverage since the RTL freeze, on
 # the patched copy that holds the function
-ci-function: metal-src
+ci-function: metal-src faults-bench
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-place: synth place flow-gate
@@ -35,7 +35,7 @@ flow-gate-bad: $(PLACED_DEF)
 
 # speed grade csc_fast: the base's RTL and bench at the grade's period;
 # coverage and mutants of that RTL run in the base's function step
-ci-fast-function: metal-src
+ci-fast-function: metal-src faults-bench
 	signoff run signoff/csc_fast.toml --only lock,design,bench --out $(CI_OUT)/fast_function
 
 ci-fast-place: csc-fast-place

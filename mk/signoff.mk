@@ -59,7 +59,7 @@ signoff:
 # passes only on the verdict PASS in the run's report
 signed_off = grep -q '"verdict": "PASS"' $(1)/report.json || { echo "sign-off: $(1) is not signed off"; false; }
 
-signoff-runs:
+signoff-runs: faults-bench
 	$(call timed,sign-off csc,signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) $(SIGNOFF_FLAGS) \
 		--out $(SIGNOFF_OUT)/csc && $(call signed_off,$(SIGNOFF_OUT)/csc),go on)
 	$(call timed,sign-off csc_narrow,signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) \
@@ -94,11 +94,11 @@ signoff-clock:
 	[ -z "$$failed" ] || { echo "clock checks failed:$$failed"; exit 1; }
 
 # the release bars on the signed-off layouts, one run at a time
-release:
+release: faults-bench
 	signoff run $(REVISION_CONFIG_csc) $(REVISION_VARS_csc) --release --out $(RELEASE_OUT)/csc; first=$$?; \
 		signoff run $(REVISION_CONFIG_csc_narrow) $(REVISION_VARS_csc_narrow) --release --out $(RELEASE_OUT)/$(NARROW); \
 		second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
 
 # the release bars on the speed grade
-release-fast:
+release-fast: faults-bench
 	signoff run $(REVISION_CONFIG_csc_fast) $(REVISION_VARS_csc_fast) --release --out $(RELEASE_OUT)/csc_fast

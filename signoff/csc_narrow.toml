@@ -27,6 +27,16 @@ files = ["build/metal/src/tb/csc_tb_pkg.sv", "build/metal/src/tb/csc_tb_ahb.sv",
 timescale = "1ns/1ps"
 plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=seed_change +cases=build/metal/src/tests/cases", "+test=rounding_edge +cases=build/metal/src/tests/cases"]
 
+# The runs for the gap work and the core reset faults, in the copy's bench
+# with tb/csc_tb_faults.patch applied (make faults-bench). Sign-off may not
+# reach inside the design, so the checks of the table macros' address and
+# write data under a reset run only in make bench-faults.
+[[extra_bench]]
+top = "csc_tb"
+files = ["build/metal/faults/tb/csc_tb_pkg.sv", "build/metal/faults/tb/csc_tb_ahb.sv", "build/metal/faults/tb/csc_tb_source.sv", "build/metal/faults/tb/csc_tb_syn.sv", "build/metal/faults/tb/csc_tb_dop.sv", "build/metal/faults/tb/csc_tb_faults.sv", "build/metal/faults/tb/csc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gap_overlap +cases=build/metal/src/tests/cases", "+test=reset_read +cases=build/metal/src/tests/cases", "+test=reset_table +cases=build/metal/src/tests/cases"]
+
 # The revision is cut from the base's placed database, whose netlist it keeps
 # apart from buffers and sizes, with the base's scan chains.
 [frozen]
