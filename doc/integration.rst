@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.0 has two revisions with the same netlist and ports: the base revision ``csc`` and the narrow revision ``csc_narrow``, which cedes a strip on the east side to the Doppler processing block. Release 1.1 adds ``csc_doppler``, the base outline after an ECO that fills bits 54:42 of the Doppler record; ``csc_narrow_doppler``, the same ECO on the narrow outline, is built and handed over in the same way but is not signed off (Release 1.1 revisions below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.4 has three revisions with the same function and ports: the base revision ``csc``, the narrow revision ``csc_narrow``, which has the base's netlist and cedes a strip on the east side to the Doppler processing block, and the speed grade ``csc_fast`` on the base outline with its own netlist (Speed grade ``csc_fast`` below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
 
 Clocks
 ------
@@ -211,58 +211,30 @@ The narrow revision ``csc_narrow`` gives the east neighbour a full-height strip 
 
 The die's south-west corner is the origin of both revisions, so the two layouts place the same north, south and west pins at the same coordinates. The top level's TopMetal2 grid assumed above crosses the narrow revision at the same heights, and the narrow revision's sign-off feeds it at those crossings. The east neighbour receives the pin record of the revision that is built, with the x of the new east edge, and abuts the block there.
 
-Release 1.1 revisions
----------------------
+Earlier releases
+----------------
 
-The revisions ``csc_doppler`` and ``csc_narrow_doppler`` are the routed layouts of ``csc`` and ``csc_narrow`` brought to the Doppler record of release 1.1 by an ECO, in which each record carries its chirp's frequency offset and transmit and listen flags in bits 54:42 (Interface document, Doppler port). To the top level and the east neighbour they are their release 1.0 revision with these differences:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Release 1.1 revision against its release 1.0 revision
-   * - ``dop_tdata[54:42]``
-     - Driven by registers through output buffers, with the east port budget of the other ``dop_tdata`` bits. In release 1.0 they are tied low.
-   * - ``dop_tdata[63:55]``
-     - Still tied low.
-   * - die, core, pins, supply pins
-     - Unchanged. The pins keep their shapes and order, and the east pin record of each release 1.1 revision equals its release 1.0 record.
-   * - clocks, resets, port budgets, modes
-     - Unchanged. The 65 new flops sit behind the existing clock gates of the Doppler FIFO and join the eight scan chains, which hold 959 or 960 flops each.
-   * - hand-off views
-     - A folder of its own, with the files listed below under the revision's name.
-
-Release 1.1 holds ``csc_doppler`` only. ``csc_narrow_doppler`` passes every sign-off check but the ECO's own bound on the nets that it routes again, so it is not in release 1.1 (it ships in release 1.2, below), and a top level that needs the narrow outline stays on ``csc_narrow`` of release 1.0, whose record has bits 54:42 tied low. A top level that was built around a release 1.0 revision takes the release 1.1 revision of the same outline without any change of floorplan, pin or grid. It must be timed again with the new views, since the clock arrival at some FIFO registers moved.
-
-Release 1.2 revisions
----------------------
-
-Release 1.2 gives the base outline a tapeout database with spare cells and shows them in use with a fix in metal alone. ``csc_spare`` is ``csc_doppler`` with 65 clusters of unused spare cells in places that were filler, each cluster's inputs tied to tie cells of its own. Its function, ports and pins are those of ``csc_doppler`` (sign-off's frozen check keeps pins, pin order, outline and placement), and its setup and hold slack differ from ``csc_doppler``'s by under 1 ps (Sign-off 7); its hand-off is written from its own layout. ``csc_metal`` is ``csc_spare`` after a change of metal and vias only, which builds release 1.2's register change from the spares (Interface document, Releases: ``ID`` 0x4353_4302 and bit 6 of ``IRQ_STATUS`` and ``IRQ_ENABLE``). Every cell of ``csc_metal`` stands where it stands in ``csc_spare``, so a wafer with the base layers of ``csc_spare`` can be finished as either. ``csc_spare`` is signed off (run records Sign-off 7, 8 and 9). ``csc_metal`` is signed off in Sign-off 9 (run records Metal ECO 3 and Sign-off 9), and ``make handoff`` writes its hand-off from that layout.
+A top level built around a revision of an earlier release takes the release 1.4 revision of the same outline without any change of floorplan, pin or grid, and must be timed again with its views. To such a top level the release 1.4 revisions differ as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Item
-     - ``csc_metal`` against ``csc_spare``
-   * - registers
-     - ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as the Interface document gives them for release 1.2. ``irq`` also follows bit 6.
-   * - die, core, pins, supply pins, cells
-     - Unchanged, with the east pin record of ``csc_doppler``.
-   * - clocks, resets, port budgets, modes
-     - Unchanged. The two new registers, taken from spare flops, sit on existing leaves of the clock tree and join chains 3 and 4, so each of the eight chains holds 960 elements.
-   * - layers
-     - Metal1 to Metal5 and Via1 to Via4 change, on 45 nets: the register area's Metal2 and Metal3 have too little room for the new nets, so some of their runs take Metal4 and Metal5 (run records Metal ECO 2 and 3). TopMetal1, TopMetal2 and their vias, the supply grid and every cell are as in ``csc_spare``.
-   * - timing
-     - The new nets add load to existing nets of the register file, the read path and the FIFO, so the views of ``csc_metal`` replace those of ``csc_spare``. Port timing changes little: the block's worst setup slack stays on the ``hresetn`` synchronizer (+0.103 ns, as in ``csc_spare``). The two read paths that the change lengthens, to ``xrdata[1]`` and ``xrdata[6]``, meet setup with about 0.6 ns (run record Metal ECO 3).
+   * - Earlier revision
+     - Release 1.4 against it
+   * - ``csc``, ``csc_narrow`` of release 1.0
+     - ``dop_tdata[54:42]`` carry the entry fields of the Doppler record, driven by registers with the east port budget of the other ``dop_tdata`` bits, where release 1.0 tied them low. ``ID`` reads 0x4353_4302, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6. The gap work and the behaviour under a core reset are those that the Interface document gives.
+   * - ``csc_doppler``, ``csc_narrow_doppler`` of release 1.1
+     - ``ID``, bit 6, the gap work and the behaviour under a core reset, as above.
+   * - ``csc_spare``, ``csc_metal`` of release 1.2, ``csc_fast`` of release 1.3
+     - The gap work and the behaviour under a core reset, as above. The base and narrow revisions of release 1.4 carry no spare cells.
 
-``csc_narrow_doppler`` is handed over in release 1.2 as it stands. It is not signed off, on the ECO's own bound on rerouted nets alone (510 against 350), and it meets every target of the specification. A top level that takes it gets the Doppler record of release 1.1 on the narrow outline. The narrow outline has no spare cells.
+The revisions of releases 1.1 and 1.2 were made by ECOs on the routed databases of release 1.0 (Releases document), and their layouts are built at commit ``05e35a2``. Release 1.4 builds every revision from synthesis of the same RTL, so its cells, clock trees and timing models are new.
 
 Speed grade ``csc_fast``
 ------------------------
 
-``csc_fast`` is the function of release 1.2 (that of ``csc_metal``, Interface document, Releases) with ``clk`` at 125 MHz. It is synthesized and laid out again on the base outline, so its netlist, clock tree and timing models are its own. To the top level it is ``csc`` with these differences:
+``csc_fast`` is the base's function with ``clk`` at 125 MHz. It is synthesized at 8.0 ns and laid out again on the base outline, so its netlist, clock tree and timing models are its own, and it carries the spare cells of the plan. To the top level it is ``csc`` with these differences:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +260,7 @@ Its functional hand-off constraints are resolved from ``constraints/csc_fast.sdc
 Hand-off views
 --------------
 
-Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow``, ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare``, ``csc_metal`` or ``csc_fast``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
+Each revision is handed over as one folder of files, written by ``make handoff`` from the routed layout and the sign-off run of that same layout. In the names below, ``REV`` is the revision's name (``csc``, ``csc_narrow`` or ``csc_fast``). In every revision the top cell, the LEF macro, the Liberty cell and the netlist module are named ``csc``.
 
 .. list-table::
    :header-rows: 1

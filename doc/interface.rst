@@ -193,9 +193,9 @@ Doppler port
 
 Each chirp that is issued writes one record into a 4-record FIFO in front of the ``dop_`` output register. Up to 5 records can wait while ``dop_tready`` is low. The record of a chirp is in the FIFO in cycle 5 of the strobe schedule, together with ``syn_valid``, and a record that finds the output register empty raises ``dop_tvalid`` in cycle 6. Records leave in chirp order, and ``dop_tvalid`` stays high while a record waits in the output register.
 
-The record has one layout in each release. Release 1.0 (revisions ``csc`` and ``csc_narrow``) carries the chirp's jitter, start offset, start phase, index and parity in bits 41:0. Release 1.1 (revisions ``csc_doppler`` and ``csc_narrow_doppler``) keeps these bits and adds three fields of the chirp's table entry, with which Doppler processing skips the chirps that were not transmitted and corrects each chirp's frequency offset.
+The record carries the chirp's jitter, start offset, start phase, index and parity in bits 41:0, and three fields of the chirp's table entry in bits 54:42, with which Doppler processing skips the chirps that were not transmitted and corrects each chirp's frequency offset. Release 1.0 carried bits 41:0 alone, with bits 63:42 at zero.
 
-.. list-table:: Doppler record (``dop_tdata``), release 1.0
+.. list-table:: Doppler record (``dop_tdata``)
    :header-rows: 1
    :widths: 12 88
 
@@ -211,17 +211,6 @@ The record has one layout in each release. Release 1.0 (revisions ``csc`` and ``
      - chirp index, from 0 at each frame start
    * - 41
      - frame parity, toggled at each frame start, 1 in the first frame after reset
-   * - 63:42
-     - zero
-
-.. list-table:: Doppler record (``dop_tdata``), release 1.1
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Bits
-     - Field
-   * - 41:0
-     - as in release 1.0
    * - 52:42
      - frequency offset of the entry (entry bits 10:0), signed Q6.4 bins
    * - 53
@@ -231,7 +220,7 @@ The record has one layout in each release. Release 1.0 (revisions ``csc`` and ``
    * - 63:55
      - zero
 
-In release 1.1 the entry fields of a record come from the same entry read as its chirp's word, that is the entry of the chirp's index in the table that is active in the chirp's frame. The fields therefore always travel with the index, phase and parity of their own chirp, also in these cases:
+The entry fields of a record come from the same entry read as its chirp's word, that is the entry of the chirp's index in the table that is active in the chirp's frame. The fields therefore always travel with the index, phase and parity of their own chirp, also in these cases:
 
 * **Table swap.** Records of the ending frame that still wait in the FIFO at the frame start keep the entries of the table that was active in that frame. The first record of the new frame carries entry 0 of the new active table.
 * **Strobe overrun.** An ignored strobe issues no chirp and uses up no entry. A chirp dropped because its word found the previous word pending uses up its index, and its record is discarded whole. The next record carries the entry of its own index.
@@ -410,8 +399,16 @@ The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_
      - ``csc_metal``
      - 0x4353_4302
      - bits 6:0
+   * - 1.3
+     - ``csc_fast``
+     - 0x4353_4302
+     - bits 6:0
+   * - 1.4
+     - ``csc``, ``csc_narrow``, ``csc_fast``
+     - 0x4353_4302
+     - bits 6:0
 
-``csc_spare`` is ``csc_doppler`` with unused spare cells added, and has its function. ``csc_metal`` is made from ``csc_spare`` by a change of metal and vias alone.
+``csc_spare`` is ``csc_doppler`` with unused spare cells added, and has its function. ``csc_metal`` is made from ``csc_spare`` by a change of metal and vias alone. The revisions of release 1.4 have the function of release 1.2, with the gap work and the behaviour under a core reset that this document gives (Gap work in the specification, `Resets during a transfer`_), which earlier releases lack.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,8 @@ Blandford-CSC chooses the chirp sequence of a 77 GHz FMCW radar so that it avoid
 
 The block is the flat module ``csc`` in IHP SG13G2. It runs its engine on ``clk`` at 115 MHz and its AHB-Lite slave on ``hclk`` at 80 MHz, and holds eight single-port SRAM macros. The ports, the register map, the field layouts at the ports and the outcome of requests that meet on one resource are specified in the Interface document. The review of this plan is kept in the Design review document.
 
+The RTL is the modules in ``rtl/`` with two patches that the build applies to a copy in order: ``eco/doppler/rtl.patch`` adds the entry fields of the Doppler record, and ``eco/metal/rtl.patch`` the Doppler backlog bit of ``IRQ_STATUS``. The patches of the testbench and the reference model in the same folders follow them, and every revision is synthesized from that copy.
+
 Units
 -----
 
@@ -578,7 +580,7 @@ The layouts of the chirp-table entry, the synthesizer word and the Doppler recor
 * the start delay ``OFFSET[o] + L[3:0]``, the same start time that the search scored for the candidate,
 * the entry's listen and transmit flags and the top 11 bits of the start phase ``P``.
 
-The record carries ``L[3:0]``, ``OFFSET[o]``, the full start phase ``P``, the chirp index and the frame parity. In release 1.1 it also carries the entry's frequency offset and its transmit and listen flags, taken from the capture register that forms the word, so the record of a chirp holds the fields of its own entry wherever it waits or is discarded. The FIFO storage is 55 bits wide, and bits 63:55 of ``dop_tdata`` are tied to 0.
+The record carries ``L[3:0]``, ``OFFSET[o]``, the full start phase ``P``, the chirp index and the frame parity. It also carries the entry's frequency offset and its transmit and listen flags, taken from the capture register that forms the word, so the record of a chirp holds the fields of its own entry wherever it waits or is discarded. The FIFO storage is 55 bits wide, and bits 63:55 of ``dop_tdata`` are tied to 0.
 
 The LFSR is seeded at each frame start and steps once per chirp with the search polynomial. ``CENTER[c]``, ``SLOPE[s]`` and ``OFFSET[o]`` of the candidate in force are latched at the frame start and hold for the whole frame.
 
@@ -645,11 +647,11 @@ Output stages and FIFO
 Backlog event
 ~~~~~~~~~~~~~
 
-Release 1.2 reports a full Doppler backlog in ``IRQ_STATUS`` bit 6. ``csc_dop_fifo`` drives ``backlog_full`` while its ``count`` is 4 and ``dop_tvalid`` is high, that is while five records wait. It is an AND of these two flops on the ungated core clock, without a register of its own. ``csc_ramp`` passes it on as ``dop_backlog_full``, and ``csc`` connects it to ``csc_regs``, where it is bit 6 of ``irq_events``. The path from the FIFO's flops to ``irq_status[6]`` is one core cycle, so the bit is set at each edge that ends a cycle with five records waiting, and a clear written in such a cycle loses. A record that finds the FIFO full sets bit 0 through the registered ``drop`` one cycle after it arrives, when bit 6 is already set.
+``IRQ_STATUS`` bit 6 reports a full Doppler backlog. ``csc_dop_fifo`` drives ``backlog_full`` while its ``count`` is 4 and ``dop_tvalid`` is high, that is while five records wait. It is an AND of these two flops on the ungated core clock, without a register of its own. ``csc_ramp`` passes it on as ``dop_backlog_full``, and ``csc`` connects it to ``csc_regs``, where it is bit 6 of ``irq_events``. The path from the FIFO's flops to ``irq_status[6]`` is one core cycle, so the bit is set at each edge that ends a cycle with five records waiting, and a clear written in such a cycle loses. A record that finds the FIFO full sets bit 0 through the registered ``drop`` one cycle after it arrives, when bit 6 is already set.
 
 The count reaches 4 only while ``dop_tvalid`` is high, since the output register is loaded before the FIFO holds a second record. The AND is kept all the same, because the event is specified on both signals and an equivalence check that pairs the registers does not know the invariant.
 
-The change must fit the spare cells of ``csc_spare``, about 20 gates and 2 flops, in a change of metal and vias alone. No existing register is therefore renamed, and no other width changes.
+Release 1.2 added the bit in metal and vias alone on the spare cells of ``csc_spare``, about 20 gates and 2 flops. No existing register is therefore renamed, and no other width changes.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +659,7 @@ The change must fit the spare cells of ``csc_spare``, about 20 gates and 2 flops
 
    * - Register
      - Clock
-     - Release 1.2
+     - Change
    * - ``u_regs.irq_status[6]``
      - ``clk``
      - new, ``(irq_status[6] & ~irq_clear[6]) | dop_backlog_full``
@@ -826,7 +828,7 @@ Register access and events
 
 A register write takes effect at the end of the core cycle after the request is taken, and the units see the new value in the next cycle. A write of ``COMMAND`` bit 0 gives a one-cycle swap request to the ramp sequencer one cycle later. A write of ``COMMAND`` bit 1 gives a map clear request to frame control one cycle later, but only while ``STATUS`` phase is 0 in the write cycle, and is ignored otherwise. Each write of ``LFSR_SEED`` gives a seed load request to frame control one cycle later.
 
-``IRQ_STATUS`` bits 0 to 5 are set by a one-cycle pulse from their unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. Bit 6 of release 1.2 follows the Doppler backlog level (Backlog event). ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse, one cycle after it. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
+``IRQ_STATUS`` bits 0 to 5 are set by a one-cycle pulse from their unit, the no-candidate bit by ``search_done`` together with ``no_candidate``. Bit 6 follows the Doppler backlog level (Backlog event). ``COUNTS`` and ``FRAME_COUNT`` count one for each pulse, one cycle after it. ``STATUS`` bit 10 takes ``no_candidate`` at each ``search_done``.
 
 Clocks
 ------
@@ -925,7 +927,7 @@ A chain that holds flops of both clocks takes the larger group first and changes
 Floorplan
 ---------
 
-The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The figures below come from the floorplan of the netlist of the RTL freeze (1a12df8), and they move with the netlist.
+The floorplan is computed from the synthesized netlist each time the flow runs. The floorplan scripts find the macros, ports and flops by query and derive every position from the netlist's cell area, the macro sizes and the flow settings. The outline alone is held at that of the netlist of the RTL freeze (1a12df8), because the specification's die area limit is that outline's. The figures below come from the floorplan of that netlist, and all but the outline move with the netlist.
 
 Outline
 ~~~~~~~
@@ -954,6 +956,8 @@ The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the di
      - 1,741,076 um2
    * - starting utilization
      - 50.1%
+
+The flow settings give the die of this table (``CSC_DIE_SIZE``) in place of the one that the equation gives. The netlist of release 1.4, with the Doppler record, the backlog bit and the reset changes, has ``S`` = 878,640 um2, which fills 50.5% of the same free area, and would otherwise widen the die to 2,031.36 x 1,353.24 um, over the limit.
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -1348,12 +1352,18 @@ The strip width is 9% of the base's free area over the core height, ``0.09 x 1,7
    * - free area
      - 1,741,076 um2
      - 1,584,383 um2
-   * - cell area ``S`` at the floorplan
+   * - cell area ``S`` at the floorplan, netlist of the RTL freeze
      - 872,070 um2
      - 872,070 um2
    * - starting utilization
      - 50.1%
      - 55.0%
+   * - ``S``, netlist of release 1.4
+     - 878,640 um2
+     - 878,640 um2
+   * - starting utilization
+     - 50.5%
+     - 55.5%
    * - lane field width, column to core edge
      - 867.20 um
      - 749.10 um
@@ -1413,7 +1423,7 @@ The base's floorplan rules hold with these changes:
 Spare cells
 -----------
 
-The base revision ships first, and its base layers are frozen once it is taped out. A fix after that can change only metal and vias, so the base revision's tapeout database (``csc_spare``) carries unused spare cells spread over the block. ``csc_spare`` is ``csc_doppler`` of release 1.1 with the spare cells added by a scripted pre-tapeout ECO on its released routed database (``eco/spare.tcl``). No start cell moves, and only the nets that the script makes are routed, with the neighbours that the router moves to reach them.
+Once a revision is taped out its base layers are frozen, and a fix can change only metal and vias, so a tapeout database carries unused spare cells spread over the block. The speed grade ``csc_fast`` places them from placement on (see `Speed grade`_). The base and narrow revisions of release 1.4 carry none, so a fix on them needs new base layers. Release 1.2's ``csc_spare`` took them by a scripted pre-tapeout ECO on ``csc_doppler``'s routed database (``eco/spare.tcl``), which moved no start cell and routed only the nets that it made.
 
 Fix size and cluster mix
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1531,15 +1541,10 @@ The spare flops are flops of the netlist, so every own check that counts flops s
    * - four-state run
      - in the netlist, held in reset with their output at 0
 
-Room for a Doppler change in the narrow revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1's change added 291 cells to the narrow revision, 65 of them flops, in 1,683 um of row (6,363 um2, final DEF ``668321b67791fc7e``). Its new registers must join the FIFO's gated leaf nets within the clock reach of 40 um, because a register clocked through a buffer of its own from 90 um or more arrives up to 2.288 ns, later than the 2.25 ns that the skew target leaves (run record Doppler ECO). Placed one by one into the scattered gaps of the chirp channel, the cells brought 510 nets rerouted. Placed as a group 90 um from the FIFO, they brought about 300 and missed the skew target. The narrow revision's own tapeout database therefore needs about 1,700 um of free row, 6,400 um2, in runs of at least 17 um (one flop), within 40 um of the FIFO's storage registers. A partial placement blockage over the FIFO's area, set before global placement of the narrow revision, would keep that room free. The narrow revision's released layout has no such room, and release 1.2 ships it as it stands.
-
 Speed grade
 -----------
 
-The speed grade ``csc_fast`` is the base block with ``clk`` at 125 MHz (8.0 ns, setup uncertainty 0.24 ns, hold uncertainty 50 ps). ``hclk`` stays at 80 MHz and scan shift at 25 MHz. Its function and register map are those of release 1.2 (``csc_metal``, ``ID`` 0x4353_4302), so the top can take either grade in the same place. It is a new mask set and is implemented again from synthesis, not by an ECO on a routed database.
+The speed grade ``csc_fast`` is the base block with ``clk`` at 125 MHz (8.0 ns, setup uncertainty 0.24 ns, hold uncertainty 50 ps). ``hclk`` stays at 80 MHz and scan shift at 25 MHz. Its function and register map are the base's (``ID`` 0x4353_4302), so the top can take either grade in the same place. It is a new mask set and is implemented again from synthesis, not by an ECO on a routed database.
 
 What stays and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1613,13 +1618,14 @@ Both classes are sizing and buffering left by repair at 8.695 ns, not logic dept
 Changes
 ~~~~~~~
 
-No RTL change is needed, and none is made: the grade's RTL is release 1.2's patched copy, its model is release 1.2's, and no patch folder is kept for it. The changes are in the flow, and each is switched on for the grade only, so the base rebuilds as it is:
+No RTL change is needed, and none is made: the grade's RTL and model are the base's. The changes are in the flow, and each is switched on for the grade only, so the base rebuilds as it is:
 
 * the outline is read from the base's floorplan
 * the spare clusters are placed before global placement
 * after global placement, the registers that capture each macro's outputs are fixed in the two rows beside its pins, as above
 * after global placement, a synchronizer whose first stage samples an input port moves beside that port's pin with a buffer of its own, ahead of the port's other loads, because the fabric reset reaches the core's view of it within 8.0 ns less its 6.3 ns outside delay and the fabric clock's latency, about 0.4 ns of wire and setup
 * after the clock tree, each macro gets a clock buffer of its own, as above
+* the routed design's repair holds 1.2% of the period and 12% of the wire capacitance near a limit, and 0.1 ns of setup on top, because sign-off's slow corner takes the wires at 1.12 times the nominal capacitance that the repair extracts
 * the scan stitch keeps every chain starting in ``clk``, as the constraints take it, and a chain whose ``hclk`` flops hold no flop with a reset borrows one from another chain, so that it still ends on a flop with a reset
 
 Port budgets at 8.0 ns
