@@ -29,7 +29,7 @@ step doppler-units make doppler-unit-tests
 step doppler-bench-bad make doppler-bench-bad
 step fast-function make ci-fast-function
 step bench-faults make bench-faults
-step bench-faults-bad make bench-faults-bad
+step bench-faults-bad make -j 3 bench-faults-bad
 step flow make ci-place
 step equivalence make ci-equivalence
 step early make ci-early
