@@ -1033,7 +1033,7 @@ The shared channel of the chirp tables is kept at the least height, because ever
 Keep-outs
 ~~~~~~~~~
 
-No rows lie within 4 um of a macro. During global placement the channels carry partial placement blockages that cap the cell density at 35% over the column channels and the chirp channel, and at 25% over a square at the east mouth of each column channel, where the lane field would otherwise spill in. The legalizer treats a partial blockage as a full one and moved channel cells up to 1,070 um away, so the blockages are removed after the last global placement. The placed channels hold 17% to 29% of their area in cells, and no lane cell lies in a column channel west of its mouth.
+No rows lie within 4 um of a macro. During global placement the channels carry partial placement blockages that cap the cell density at 35% over the column channels and the chirp channel, and at 25% over a square at the east mouth of each column channel, where the lane field would otherwise spill in. The legalizer treats a partial blockage as a full one and moved channel cells up to 1,070 um away, so the blockages are removed after the last global placement. The netlist of release 1.4 leaves a few lane cells in a column channel just west of its mouth after global placement (four on the base and four on the narrow revision), so before detailed placement each such cell moves 10 um east of the mouth, where legalization keeps it out of the channel. The placed channels hold 17% to 29% of their area in cells, and no lane cell lies in a column channel west of its mouth.
 
 East strip
 ~~~~~~~~~~
