@@ -1,12 +1,13 @@
 # Runs for three faults of the RTL of releases 1.0 to 1.3: a gap whose peak
 # pass meets the previous gap's, and register reads and table writes under a
-# core reset. The bench is the patched copy's with tb/csc_tb_faults.patch applied
+# core reset. A fourth run holds register writes to the take rule under an AHB
+# reset. The bench is the patched copy's with tb/csc_tb_faults.patch applied
 # in a folder of its own. It is built as sign-off builds it, and again with
 # CSC_TB_PROBES, which adds the checks that reach inside the design. The
 # patched copy's folder is named here because metal.mk is read later.
 FAULTS_BUILD = $(BUILD)/metal/faults
 FAULTS_SRC = $(BUILD)/metal/src
-FAULTS_RUNS := gap_overlap reset_read reset_table
+FAULTS_RUNS := gap_overlap reset_read reset_table ahb_reset_take
 FAULTS_PERIODS := 8.695 8.0
 FAULTS_SIM = verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	-DFUNCTIONAL --timescale 1ns/1ps --top-module csc_tb
@@ -62,6 +63,7 @@ FAULTS_SAYS_gap_overlap := search busy during a peak pass
 FAULTS_PROBE_SAYS_gap_overlap := search_start while a peak pass runs or waits
 FAULTS_SAYS_reset_read := read of 0000 ended OKAY with 00000000, expected 43534302
 FAULTS_SAYS_reset_table := u_search.u_recip A_ADDR .* changed from .* after its write edge
+FAULTS_SAYS_ahb_reset_take := landed, hresetn fell .* ns after xreq rose, by clk edge 1
 
 FAULTS_BAD_TARGETS := $(addprefix bench-faults-bad-,$(FAULTS_RUNS))
 .PHONY: $(FAULTS_BAD_TARGETS)

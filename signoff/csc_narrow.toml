@@ -35,7 +35,7 @@ plusargs = ["+test=parallel_lane +cases=build/metal/src/tests/cases", "+test=see
 top = "csc_tb"
 files = ["build/metal/faults/tb/csc_tb_pkg.sv", "build/metal/faults/tb/csc_tb_ahb.sv", "build/metal/faults/tb/csc_tb_source.sv", "build/metal/faults/tb/csc_tb_syn.sv", "build/metal/faults/tb/csc_tb_dop.sv", "build/metal/faults/tb/csc_tb_faults.sv", "build/metal/faults/tb/csc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gap_overlap +cases=build/metal/src/tests/cases", "+test=reset_read +cases=build/metal/src/tests/cases", "+test=reset_table +cases=build/metal/src/tests/cases"]
+plusargs = ["+test=gap_overlap +cases=build/metal/src/tests/cases", "+test=reset_read +cases=build/metal/src/tests/cases", "+test=reset_table +cases=build/metal/src/tests/cases", "+test=ahb_reset_take +cases=build/metal/src/tests/cases"]
 
 # The revision is cut from the base's placed database, whose netlist it keeps
 # apart from buffers and sizes, with the base's scan chains.

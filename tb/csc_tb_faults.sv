@@ -660,6 +660,113 @@ module csc_tb_faults;
     csc_tb.stop_traffic();
   endtask
 
+  // register writes against an ahb reset near the rise of xreq
+
+  localparam int TAKE_ROUNDS = 4;
+  localparam int TAKE_KINDS = 10;
+
+  // a write raises xreq at the second hclk edge after its address phase on an
+  // idle crossing. the core samples xreq and hresetn at the same clk edges
+  // through two flops each, so a write whose hresetn fell by the first clk
+  // edge after the rise is seen no sooner than the reset and must be dropped.
+  // the core takes a request at the third clk edge after the rise, and a
+  // write whose hresetn fell at that edge or later must land.
+  task automatic sweep_take(input real ratio, inout int point, inout int landed, inout int dropped);
+    real hclk_saved;
+    longint clk_ps;
+
+    hclk_saved = csc_tb.hclk_period_ns;
+    csc_tb.hclk_period_ns = csc_tb.period_ns / ratio;
+    repeat (2) @(posedge csc_tb.hclk);
+    clk_ps = longint'(csc_tb.period_ns * 1000.0);
+
+    // kind 0 falls inside the first data-phase cycle and kind 1 with the
+    // rise of xreq; kinds 2 to 9 fall on clk edges 1 to 4 after the rise and
+    // midway to the next edge
+    for (int round = 0; round < TAKE_ROUNDS; round++) begin
+      for (int kind = 0; kind < TAKE_KINDS; kind++) begin
+        logic [31:0] previous;
+        logic [31:0] value;
+        logic [31:0] data;
+        realtime raised;
+        real after_ns;
+        longint fall_ps;
+        int id;
+
+        previous = 32'h0F0F_0000 | 32'(point);
+        value = 32'hA5A5_0000 | 32'(point);
+        csc_tb.write_ok(THRESHOLD, previous);
+        repeat (6 + point % 5) @(posedge csc_tb.hclk);
+
+        id = csc_tb.u_ahb.post(THRESHOLD, 1'b1, value);
+        csc_tb.wait_address_taken();
+        @(posedge csc_tb.hclk);
+        if (kind == 0) begin
+          raised = $realtime + csc_tb.hclk_period_ns * 1ns;
+          #(csc_tb.hclk_period_ns * 0.5 * 1ns);
+        end else begin
+          @(posedge csc_tb.hclk);
+          raised = $realtime;
+
+          // a reset asserted as the bench wakes on a clk edge reaches the
+          // synchronizers at that edge while the cleared xreq does not, as
+          // when hresetn falls just ahead of the edge inside the reset delay
+          // of the xreq flop
+          if (kind >= 2 && kind % 2 == 0) begin
+            repeat (kind / 2) @(posedge csc_tb.clk);
+          end else if (kind >= 2) begin
+            fall_ps = longint'(csc_tb.clk_edge_time * 1000.0) + (kind / 2) * clk_ps + clk_ps / 2;
+            fall_ps -= longint'($realtime * 1000.0);
+            #(fall_ps * 1ps);
+          end
+        end
+        csc_tb.assert_ahb_reset();
+        after_ns = ($realtime - raised) / 1ns;
+        #(csc_tb.RESET_NS * 1ns);
+        csc_tb.release_ahb_reset();
+
+        csc_tb.u_ahb.wait_for(id);
+        csc_tb.read_ok(THRESHOLD, data);
+        if (data === value) begin
+          landed++;
+          if (kind <= 2) begin
+            fail($sformatf("point %0d: write of %h landed, hresetn fell %0.3f ns after xreq rose, by clk edge 1",
+                           point, value, after_ns));
+          end
+        end else if (data === previous) begin
+          dropped++;
+          if (kind >= 6) begin
+            fail($sformatf("point %0d: write of %h lost, hresetn fell %0.3f ns after xreq rose, from clk edge 3 on",
+                           point, value, after_ns));
+          end
+        end else begin
+          fail($sformatf("point %0d: THRESHOLD %h after an ahb reset, expected %h or %h", point, data, previous, value));
+        end
+        point++;
+      end
+    end
+
+    csc_tb.hclk_period_ns = hclk_saved;
+    repeat (2) @(posedge csc_tb.hclk);
+  endtask
+
+  task automatic test_ahb_reset_take();
+    int point;
+    int landed;
+    int dropped;
+
+    point = 0;
+    landed = 0;
+    dropped = 0;
+    sweep_take(BASE_RATIO, point, landed, dropped);
+    sweep_take(GRADE_RATIO, point, landed, dropped);
+    $display("%t %0d writes met an ahb reset near the rise of xreq, %0d landed, %0d dropped", $realtime, point,
+             landed, dropped);
+    if (landed == 0 || dropped == 0) begin
+      fail("the ahb resets did not cross the take of a write");
+    end
+  endtask
+
   // checks on internal signals, built only with CSC_TB_PROBES because the
   // sign-off bench may not reach inside the design
 `ifdef CSC_TB_PROBES
