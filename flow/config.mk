@@ -75,6 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/open_channels.tcl
 # the registers that capture a macro's read data move beside its pins
 export CSC_CAPTURE_AT_PINS ?= 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lane_channels.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

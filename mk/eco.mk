@@ -64,7 +64,7 @@ $(NARROW_RESULTS)/3_1_place_gp_skip_io.odb: | $(NARROW_BUILD)/2_floorplan.def
 $(eval $(call narrow_step,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call narrow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl))
 $(eval $(call narrow_step,3_4_place_resized,3_3_place_gp,))
-$(eval $(call narrow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl eco/place_repair.tcl))
+$(eval $(call narrow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl flow/lane_channels.tcl eco/place_repair.tcl))
 
 $(NARROW_BUILD)/3_place.def: $(NARROW_RESULTS)/3_5_place_dp.odb
 	$(NARROW_MAKE) do-3_place do-3_place.sdc
