@@ -507,3 +507,12 @@ The parts of the release and the records that hold them:
    * - CI
      - covers ``csc_fast`` as it covers ``csc``
      - README
+
+Release 1.4, in preparation
+---------------------------
+
+Release 1.4 mends three faults of the function of every earlier release (``runs/faults_1.rst``): a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list; the core side's read response has no reset, so a read whose acknowledge is already on its way under a core reset completes with OKAY and its data; and the payload capture and the chirp staging register have no reset, so a core reset no longer moves the address and data of a reciprocal or chirp table write inside the macro's hold window. The RTL change is ``c4b62db``, and the runs that fail on the RTL before it and pass after it are ``665d77f`` and, for a mutant that a sign-off run left alive, ``983e5eb``.
+
+The function is release 1.2's with these changes, and it ships on three revisions, each built from synthesis: ``csc``, ``csc_narrow`` cut from its placed database, and ``csc_fast``. ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare`` and ``csc_metal`` were ECOs on release 1.0's routed databases, which the changed netlist no longer matches. They stay as released, built at ``05e35a2``, and their make fragments, configurations and scripts stay in ``eco/`` outside the build (``8993def``). The outline of the RTL freeze is held (``de6115c``), the speed grade's and the base's repair of the routed design keep a margin for sign-off's wire capacitance (``2e4d9c2``, ``66a92ca``), and the lane cells that placement leaves in a column channel are moved out of it (``6e3bcb7``), as ``runs/layouts_14.rst`` records.
+
+Sign-off 11 (``runs/signoff_11.rst``), one ``make signoff`` from an empty build folder at ``665d77f``, was stopped when its own checks found those lane cells, after SIGNOFF PASS on ``csc`` and ``csc_narrow``. The final layouts' sign-off runs and own checks are listed in ``runs/layouts_14.rst``. A ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on the final commit, its recorded figures and the release runs are still to be made.

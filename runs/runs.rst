@@ -457,3 +457,66 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - ``-``
+   * - Faults 1, runs for the three faults
+     - 665d77f
+     - bench runs: each fails on the RTL before ``c4b62db`` and passes after it (``runs/faults_1.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+   * - Release 1.4 layouts, base with the computed outline
+     - 8993def
+     - layout; sign-off stopped in ``ir``, die 2,748,917 um2 over the limit (``runs/layouts_14.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+   * - Release 1.4 layouts, ``csc`` on the held outline
+     - de6115c
+     - whole sign-off run: every check passes but ``record``
+     - +0.172
+     - 0
+     - +0.052
+     - 22
+     - 0
+     - 1,848,270
+   * - Release 1.4 layouts, ``csc_narrow`` on the held outline
+     - de6115c
+     - whole sign-off run: every check passes but ``record``
+     - +0.326
+     - 0
+     - +0.049
+     - 1,009
+     - 0
+     - 1,850,660
+   * - Release 1.4 layouts, ``csc_fast`` first
+     - 8993def
+     - whole sign-off run stopped: setup misses at 1 endpoint
+     - -0.072
+     - -0.072
+     - ``-``
+     - 239
+     - ``-``
+     - ``-``
+   * - Release 1.4 layouts, ``csc_fast`` with the repair margin
+     - 6df62b0
+     - slack and electrical pass (``runs/layouts_14.rst``)
+     - +0.125
+     - 0
+     - +0.035
+     - 239
+     - ``-``
+     - ``-``
+   * - Sign-off 11
+     - 665d77f
+     - ``make signoff`` from an empty build folder, stopped: PASS for ``csc`` and ``csc_narrow``, narrow own checks failed on lane cells in a channel (``runs/signoff_11.rst``)
+     - +0.172 (``csc``)
+     - 0
+     - +0.052
+     - 22
+     - 0
+     - 1,848,270
