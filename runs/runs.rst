@@ -520,3 +520,30 @@ Each row is a run that decided something, with its record beside this file. The 
      - 22
      - 0
      - 1,848,270
+   * - Release 1.4 layouts, final ``csc``
+     - 66a92ca
+     - whole sign-off run: every check passes but ``record``; own checks and clock check pass (``runs/layouts_14.rst``)
+     - +0.207
+     - 0
+     - +0.048
+     - 37
+     - 0
+     - 1,850,399
+   * - Release 1.4 layouts, final ``csc_narrow``
+     - 6e3bcb7
+     - partial sign-off runs pass; own checks, clock check and equivalence pass
+     - +0.346
+     - 0
+     - +0.027
+     - 751
+     - 0
+     - 1,849,159
+   * - Release 1.4 layouts, final ``csc_fast``
+     - 6df62b0
+     - whole sign-off run: every check passes but ``record``; clock check fails (2.740 ns, 0.922 ns)
+     - +0.125
+     - 0
+     - +0.035
+     - 239
+     - 0
+     - 1,865,237
