@@ -146,7 +146,7 @@ The final layouts are those of ``66a92ca`` (``csc``), ``6e3bcb7`` (``csc_narrow`
    * - own checks (scan, four-state runs, standby, gating, utilization, pins, floorplan)
      - pass: standby 13.3%, gated 98.3%, 8 chains of 960, 50.47% at the floorplan
      - pass: standby 13.6%, gated 98.3%, 8 chains of 960, 55.5%; equivalence with the base's synthesized netlist proved
-     - pass: standby 14.5%, gated 96.7%, 8 chains of 960 and 130 spare flops outside, 50.50%; equivalence proved, the swapped gate found
+     - standby 14.5%, gated 96.7%, 8 chains of 960 and 130 spare flops outside, 50.50%, equivalence proved and the swapped gate found; the scan check failed, every traced chain differing from the chain list, which, with the placed DEF, a later make step had rewritten a minute after the final DEF; the cause was not traced
    * - global-route overflow
      - 37 tracks on 27 edges, none short
      - 751 tracks on 353 edges, none short

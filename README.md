@@ -84,3 +84,4 @@ CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt
 - The rtl check rests 476 of 25,152 compare points of the base on random cycles rather than on proof (Sign-off 11).
 - `tb/csc_tb_faults.sv` repeats the register addresses of the locked `csc_tb.sv`, which cannot share them, and `flow/spare_cells.tcl` repeats the grid, mix and ties of `eco/spare.tcl`, which stays as release 1.2 ran it.
 - CI took 3,565 s at `6e3bcb7` on a loaded machine, over the 20 minutes that it aims at; the fault runs' five simulator builds add about 24 minutes to it.
+- `csc_fast`'s own scan check failed in the working folder: every chain traced in the final netlist differs from the chain list from its first elements, while the balance, spare and shift checks passed. The chain list and the placed DEF in that folder are a minute newer than the final DEF, so a later make step rewrote them, and the cause was not traced; a rebuild from an empty folder will show whether anything else is wrong.
