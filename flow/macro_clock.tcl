@@ -57,16 +57,23 @@ proc driver_of_inst { inst } {
 # register and macro clock pin, so the macro's early arrival must also stay
 # within the skew target of the latest register. With both corners loaded
 # here, an early arrival is taken as the slow corner's late arrival scaled
-# by the derates (0.95 over 1.05). Of the feed points up the tree and the
-# buffer sizes, the choice with the most room to both bounds is kept. The
-# margins cover the difference between the estimate here and the routed
-# wires, which made the latest register 0.2 ns later in the first runs. A
-# leaf buffer left without a load goes.
+# by the derates (0.95 over 1.05). The new buffer's input is one more load
+# on its feed point, and a weak tree buffer there slows every register
+# behind it: a 16x buffer hung on a 1x tree buffer made the grade's latest
+# register 0.5 ns later once routed. So each choice is timed again whole:
+# one that makes the tree's latest register later by more than a
+# tolerance is taken only if every choice does, and then the one that
+# delays it least. Of the rest, the choice with the most room to both
+# bounds is kept, its capture registers timed with the buffer in place.
+# The margins cover the difference between the estimate here and the
+# routed wires, which made the latest register 0.2 ns later in the first
+# runs. A leaf buffer left without a load goes.
 set lead_margin 0.03
 set skew_limit 0.6
 set skew_margin 0.15
+set tree_tolerance 0.01
 set early_ratio [expr { 0.95 / 1.05 }]
-set buffer_masters {sg13g2_buf_16 sg13g2_buf_8}
+set buffer_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
@@ -79,19 +86,37 @@ estimate_parasitics -placement
 
 # latest register of the core clock; spares have tied clock pins and no
 # arrival
-set latest 0.0
-foreach pin [all_registers -clock clk -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if { $arrival ne "" && $arrival > $latest } {
-    set latest $arrival
+proc latest_register { } {
+  set latest 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival > $latest } {
+      set latest $arrival
+    }
   }
+  return $latest
 }
+set latest [latest_register]
 set earliest_allowed [expr { $latest - $skew_limit + $skew_margin }]
 
 proc macro_arrivals { name } {
   set pin [get_pins -of_objects [get_cells $name] -filter "name == A_CLK"]
   set late [get_property $pin arrival_max_rise]
   return [list $late [expr { $late * $::early_ratio }]]
+}
+
+# the earliest late arrival among a macro's capture registers, and its register
+proc earliest_capture { registers } {
+  set capture_late ""
+  set anchor ""
+  foreach register $registers {
+    set arrival [get_property [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"] arrival_max_rise]
+    if { $capture_late eq "" || $arrival < $capture_late } {
+      set capture_late $arrival
+      set anchor $register
+    }
+  }
+  return [list $capture_late $anchor]
 }
 
 set removed 0
@@ -101,15 +126,7 @@ foreach inst $macros {
   if { [llength $registers] == 0 } {
     utl::error FLW 743 "no register captures the outputs of $name"
   }
-  set capture_late ""
-  foreach register $registers {
-    set arrival [get_property [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"] arrival_max_rise]
-    if { $capture_late eq "" || $arrival < $capture_late } {
-      set capture_late $arrival
-      set anchor $register
-    }
-  }
-  set latest_allowed [expr { $capture_late - $lead_margin }]
+  lassign [earliest_capture $registers] capture_late anchor
 
   # own buffer at the pin edge
   set pin [$inst findITerm A_CLK]
@@ -169,6 +186,8 @@ foreach inst $macros {
     utl::error FLW 745 "$name has no buffer above its leaf to feed from"
   }
 
+  # the tree's latest register before this buffer takes a load
+  set tree_before [latest_register]
   set best ""
   set level 0
   foreach source_net $feeds {
@@ -179,16 +198,22 @@ foreach inst $macros {
       $buffer swapMaster [$db findMaster $master_name]
       estimate_parasitics -placement
       lassign [macro_arrivals $name] late early
+      set capture_late [lindex [earliest_capture $registers] 0]
+      set latest_allowed [expr { $capture_late - $lead_margin }]
       set room [expr { min($latest_allowed - $late, $early - $earliest_allowed) }]
-      if { $best eq "" || $room > [lindex $best 0] } {
-        set best [list $room $source_net $master_name $level $late $early]
+      set delay [expr { max(0.0, [latest_register] - $tree_before - $tree_tolerance) }]
+      if { $best eq "" || $delay < [lindex $best 0] || ($delay == [lindex $best 0] && $room > [lindex $best 1]) } {
+        set best [list $delay $room $source_net $master_name $level $late $early $latest_allowed]
       }
     }
   }
-  lassign $best room source_net master_name level late early
+  lassign $best delay room source_net master_name level late early latest_allowed
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $source_net
   $buffer swapMaster [$db findMaster $master_name]
+  if { $delay > 0 } {
+    utl::warn FLW 750 [format "%s makes the tree's latest register later by %.3f ns at best" $name [expr { $delay + $tree_tolerance }]]
+  }
   if { $room < 0 } {
     utl::warn FLW 748 [format "%s misses its clock window by %.3f ns: late %.3f ns against %.3f, early %.3f ns against %.3f" \
       $name [expr { -$room }] $late $latest_allowed $early $earliest_allowed]
@@ -210,4 +235,5 @@ foreach inst $macros {
     $name $level [$anchor getName] $master_name $late $latest_allowed $early $earliest_allowed]
 }
 estimate_parasitics -placement
-puts "macro clock: [llength $macros] macro buffers, $removed leaf buffers removed"
+puts [format "macro clock: %d macro buffers, %d leaf buffers removed, latest register %.3f ns against %.3f before" \
+  [llength $macros] $removed [latest_register] $latest]
