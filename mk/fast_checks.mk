@@ -5,7 +5,10 @@ FAST_PARASITICS ?= $(BUILD)/signoff/csc_fast/parasitics
 # The bench runs at the grade's period, so the power figures are at 125 MHz.
 FAST_BENCH_PLUSARGS = +cases=$(METAL_SRC)/tests/cases +period_ns=8.0
 
-FAST_CHECKS = $(MAKE) --no-print-directory FLOW_BUILD=$(FAST) CHECK_BUILD=$(BUILD)/checks_csc_fast \
+# The checks that read the placed design ask for it through the layout's
+# rules, so they are given the layout's netlist, constraints and settings:
+# with others the rules would lay the grade out again from the floorplan.
+FAST_CHECKS = $(FAST_FLOW) CHECK_BUILD=$(BUILD)/checks_csc_fast \
 	CHECK_PARASITICS=$(FAST_PARASITICS) EAST_PINS=signoff/csc_east_pins.txt \
 	RTL_FILES="$(METAL_RTL)" XPROP_NETLIST=$(FAST_BUILD)/synth.v BENCH_DIR=$(METAL_SRC)/tb \
 	BENCH_FILES="$(patsubst tb/%,$(METAL_SRC)/tb/%,$(BENCH_FILES))" BENCH_PLUSARGS="$(FAST_BENCH_PLUSARGS)" \
