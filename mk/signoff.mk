@@ -17,7 +17,7 @@ REVISION_VARS_csc_fast = -D layout=$(BUILD)/csc_fast
 CLOCK_CHECKS := check-clock check-clock-bad
 EARLY_OWN_CHECKS = $(filter-out $(CLOCK_CHECKS),$(OWN_CHECKS))
 
-.PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-checks-csc_fast \
+.PHONY: signoff signoff-runs signoff-checks-csc signoff-checks-csc_narrow signoff-checks-csc_fast signoff-bench-faults \
 	signoff-clock release release-fast
 
 # $(call timed,NAME,COMMAND,GO_ON): records the step's time and result; a
@@ -44,9 +44,8 @@ signoff:
 	$(call timed,feed points,$(MAKE) --no-print-directory power-sources-check \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/$(NARROW)/final.def POWER_SOURCES=signoff/$(NARROW)_sources.toml \
 		&& $(MAKE) --no-print-directory power-sources-check POWER_DEF=$(BUILD)/csc_fast/final.def,go on)
-	$(call timed,bench faults,$(MAKE) --no-print-directory bench-faults bench-faults-bad,go on)
 	-$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-csc signoff-checks-csc_narrow \
-		signoff-checks-csc_fast
+		signoff-bench-faults signoff-checks-csc_fast
 	$(call timed,clock checks,$(MAKE) --no-print-directory signoff-clock,go on)
 	$(call timed,hand-off csc,$(MAKE) --no-print-directory handoff-csc,go on)
 	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
@@ -74,10 +73,15 @@ signoff-checks-csc_narrow:
 	$(call timed,equivalence csc_narrow,$(MAKE) --no-print-directory narrow-equivalence,go on)
 	$(call timed,own checks csc_narrow,$(MAKE) --no-print-directory narrow-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
+# the bench's runs of the three faults, each with its fault put back, in
+# the place of the base's checks once they end
+signoff-bench-faults: signoff-checks-csc
+	$(call timed,bench faults,$(MAKE) --no-print-directory bench-faults bench-faults-bad,go on)
+
 # the speed grade's final netlist against the patched copy, with the swapped
 # gate that must fail; it waits for the other revisions' checks, since the
 # equivalence proofs take most of the machine
-signoff-checks-csc_fast: signoff-checks-csc signoff-checks-csc_narrow
+signoff-checks-csc_fast: signoff-checks-csc signoff-checks-csc_narrow signoff-bench-faults
 	$(call timed,equivalence csc_fast,$(MAKE) --no-print-directory csc-fast-equivalence,go on)
 	$(call timed,own checks csc_fast,$(MAKE) --no-print-directory csc-fast-own-checks OWN_CHECKS="$(EARLY_OWN_CHECKS)",go on)
 
