@@ -547,3 +547,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 239
      - 0
      - 1,865,237
+   * - Speed grade 3, ``csc_fast`` with each macro's clock feed timed over the whole tree
+     - 800a811
+     - whole sign-off run: every check passes but ``record``; clock check passes (2.341 ns, 0.563 ns); own checks pass (``runs/fast_3.rst``)
+     - +0.440
+     - 0
+     - +0.038
+     - 243
+     - 0
+     - 1,870,388
