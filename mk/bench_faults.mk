@@ -9,8 +9,11 @@ FAULTS_BUILD = $(BUILD)/metal/faults
 FAULTS_SRC = $(BUILD)/metal/src
 FAULTS_RUNS := gap_overlap reset_read reset_table ahb_reset_take
 FAULTS_PERIODS := 8.695 8.0
+# The runs are short and the C++ compiler took most of the time, so the
+# model is compiled without optimization: a build takes 41 s instead of
+# 280 s, and the longest run 2.1 s instead of 0.45 s.
 FAULTS_SIM = verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	-DFUNCTIONAL --timescale 1ns/1ps --top-module csc_tb
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -DFUNCTIONAL --timescale 1ns/1ps --top-module csc_tb
 FAULTS_BENCH = $(addprefix $(FAULTS_BUILD)/tb/,$(filter-out csc_tb.sv,$(notdir $(METAL_BENCH))) csc_tb_faults.sv csc_tb.sv)
 
 .PHONY: bench-faults bench-faults-bad faults-bench
