@@ -152,7 +152,8 @@ handoff-sta-$(1):
 
 # the timing model in a wrapper against the block's own session, setup at the
 # slow corner and hold at the fast one, and the abstract in a top-level
-# floorplan that routes every pin from outside the block
+# floorplan that routes every pin from outside the block; every comparison
+# runs, each failure is listed, and the step fails at the end
 handoff-readback-$(1): HANDOFF_DIR = $(HANDOFF_BUILD)/$(1)
 handoff-readback-$(1): READBACK_DIR = $(HANDOFF_BUILD)/logs/$(1)/readback
 handoff-readback-$(1):
@@ -163,14 +164,15 @@ handoff-readback-$(1):
 		> $$(READBACK_DIR)/wrapper.v
 	$(foreach corner,slow fast,$$(call sta_session,$$(HANDOFF_DIR),$(1),func,$(corner),$$(HANDOFF_DIR)/$(1)_$(corner).spef,$$(READBACK_DIR)/block_$(corner).log,$$(READBACK_DIR)/block_$(corner).txt)
 	$$(call model_session,$$(HANDOFF_DIR),$(1),$(corner),$$(READBACK_DIR))
-	$$(call compare_ports,$$(READBACK_DIR),$(corner))
+	$$(call compare_ports,$$(READBACK_DIR),$(corner)) || echo "driving cells, $(corner) corner" >> $$(READBACK_DIR)/failed.txt
 	$$(call sta_session,$$(HANDOFF_DIR),$(1),func,$(corner),$$(HANDOFF_DIR)/$(1)_$(corner).spef,$$(READBACK_DIR)/block_ramp_$(corner).log,$$(READBACK_DIR)/block_ramp_$(corner).txt,$(HANDOFF_READBACK_RAMP_NS))
 	$$(call model_session,$$(HANDOFF_DIR),$(1),$(corner),$$(READBACK_DIR),$(HANDOFF_READBACK_RAMP_NS))
-	$$(call compare_ports,$$(READBACK_DIR),$(corner),ramp_)
+	$$(call compare_ports,$$(READBACK_DIR),$(corner),ramp_) || echo "ramp, $(corner) corner" >> $$(READBACK_DIR)/failed.txt
 	)
-	$$(call floorplan_session,$$(HANDOFF_DIR)/$(1).lef,$$(HANDOFF_DIR)/$(1)_slow.lib,$$(READBACK_DIR)) \
-		|| { tail -20 $$(READBACK_DIR)/floorplan.log; exit 1; }
-	grep "^floorplan:" $$(READBACK_DIR)/floorplan.log
+	{ $$(call floorplan_session,$$(HANDOFF_DIR)/$(1).lef,$$(HANDOFF_DIR)/$(1)_slow.lib,$$(READBACK_DIR)) \
+		&& grep "^floorplan:" $$(READBACK_DIR)/floorplan.log; } \
+		|| { tail -20 $$(READBACK_DIR)/floorplan.log; echo "abstract in a floorplan" >> $$(READBACK_DIR)/failed.txt; }
+	@! { test -s $$(READBACK_DIR)/failed.txt && sed 's/^/read-back of $(1) failed: /' $$(READBACK_DIR)/failed.txt; }
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))

@@ -50,7 +50,7 @@ signoff:
 	$(call timed,hand-off csc,$(MAKE) --no-print-directory handoff-csc,go on)
 	$(call timed,hand-off csc_narrow,$(MAKE) --no-print-directory handoff-csc_narrow,go on)
 	$(call timed,hand-off csc_fast,$(MAKE) --no-print-directory handoff-csc_fast,go on)
-	$(call timed,hand-off read-back,$(MAKE) --no-print-directory handoff-readback handoff-readback-bad handoff-period-bad,go on)
+	$(call timed,hand-off read-back,$(MAKE) --no-print-directory -k handoff-readback handoff-readback-bad handoff-period-bad,go on)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q FAIL $(SIGNOFF_STEPS)
 
