@@ -1070,6 +1070,8 @@ Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north 
      - ``hclk``, ``hresetn``, ``ahb_`` ports, ``irq``, ``clk``, ``rst_n``
      - bus centred between the column and the strip limit at a pitch of 2.88 um, the core clock and reset 30 um east of the column
 
+The flow puts a buffer on every port that has no other cell, and global placement pulls it to the port's logic, which left ``rx_tvalid``'s buffer 1.15 mm from its pin in release 1.4's base. The hand-off's timing model carries a pin's load lumped, so on such a port it differs from the block by tens of picoseconds (run record Sign-off 12). After global placement each such buffer therefore moves beside its pin, so that the port drives a short net and the long wire lies inside the block (run record Hand-off 5). Release 1.4's layouts were built before this step.
+
 Floorplan rules
 ~~~~~~~~~~~~~~~
 

@@ -8,6 +8,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source [file join [file dirname [info script]] port_buffer_sites.tcl]
+
 if { $::env(CSC_CAPTURE_AT_PINS) } {
   source [file join [file dirname [info script]] capture_registers.tcl]
 }

@@ -62,7 +62,7 @@ $(eval $(call flow_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl))
 $(eval $(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/spare_cells.tcl))
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: | $(FLOW_BUILD)/2_floorplan.def
 $(eval $(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/capture_registers.tcl))
+$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/port_buffer_sites.tcl flow/capture_registers.tcl))
 $(eval $(call flow_step,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl flow/lane_channels.tcl))
 
