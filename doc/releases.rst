@@ -508,11 +508,72 @@ The parts of the release and the records that hold them:
      - covers ``csc_fast`` as it covers ``csc``
      - README
 
-Release 1.4, in preparation
----------------------------
+Release 1.4
+-----------
 
-Release 1.4 mends three faults of the function of every earlier release (``runs/faults_1.rst``): a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list; the core side's read response has no reset, so a read whose acknowledge is already on its way under a core reset completes with OKAY and its data; and the payload capture and the chirp staging register have no reset, so a core reset no longer moves the address and data of a reciprocal or chirp table write inside the macro's hold window. The RTL change is ``c4b62db``, and the runs that fail on the RTL before it and pass after it are ``665d77f`` and, for a mutant that a sign-off run left alive, ``983e5eb``.
+Release 1.4 is commit ``2263171``. It mends three faults of the function of every earlier release (``runs/faults_1.rst``): a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list; the core side's read response has no reset, so a read whose acknowledge is already on its way under a core reset completes with OKAY and its data; and the payload capture and the chirp staging register have no reset, so a core reset no longer moves the address and data of a reciprocal or chirp table write inside the macro's hold window. The RTL change is ``c4b62db``, and the runs that fail on the RTL before it and pass after it are ``665d77f`` and, for a mutant that a sign-off run left alive, ``983e5eb``.
 
-The function is release 1.2's with these changes, and it ships on three revisions, each built from synthesis: ``csc``, ``csc_narrow`` cut from its placed database, and ``csc_fast``. ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare`` and ``csc_metal`` were ECOs on release 1.0's routed databases, which the changed netlist no longer matches. They stay as released, built at ``05e35a2``, and their make fragments, configurations and scripts stay in ``eco/`` outside the build (``8993def``). The outline of the RTL freeze is held (``de6115c``), the speed grade's and the base's repair of the routed design keep a margin for sign-off's wire capacitance (``2e4d9c2``, ``66a92ca``), and the lane cells that placement leaves in a column channel are moved out of it (``6e3bcb7``), as ``runs/layouts_14.rst`` records.
+The function is release 1.2's with these changes, and it ships on three revisions, each built from synthesis: ``csc``, ``csc_narrow`` cut from its placed database, and ``csc_fast``. ``csc_doppler``, ``csc_narrow_doppler``, ``csc_spare`` and ``csc_metal`` were ECOs on release 1.0's routed databases, which the changed netlist no longer matches. They stay as released, built at ``05e35a2``, and their make fragments, configurations and scripts stay in ``eco/`` outside the build (``8993def``). The outline of the RTL freeze is held (``de6115c``), the speed grade's and the base's repair of the routed design keep a margin for sign-off's wire capacitance (``2e4d9c2``, ``66a92ca``), and the lane cells that placement leaves in a column channel are moved out of it (``6e3bcb7``), as ``runs/layouts_14.rst`` records. The speed grade's macro clock buffers are fed with the whole tree timed (``800a811``), which brought its insertion delay and skew inside their targets, and its own checks no longer lay it out again (``a38bfc3``), as ``runs/fast_3.rst`` records.
 
-Sign-off 11 (``runs/signoff_11.rst``), one ``make signoff`` from an empty build folder at ``665d77f``, was stopped when its own checks found those lane cells, after SIGNOFF PASS on ``csc`` and ``csc_narrow``. The final layouts' sign-off runs and own checks are listed in ``runs/layouts_14.rst``. A ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on the final commit, its recorded figures and the release runs are still to be made.
+Sign-off 11 (``runs/signoff_11.rst``), one ``make signoff`` from an empty build folder at ``665d77f``, was stopped when its own checks found those lane cells. Sign-off 12 (``runs/signoff_12.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at ``7a7d24f``. It gave **SIGNOFF PASS** on ``csc``, ``csc_narrow`` and ``csc_fast``, and every own check, proof, fault run and clock check passed. Its one failed step is the read-back of the hand-off's timing models: on ``csc`` the model differs from the block by up to 47.0 ps at ``rx_tvalid`` with the constraints' driving cells, against 20 ps, and on ``csc_fast`` by 20.2 ps at ``scan_in[0]``, at ports whose buffers global placement had pulled up to 1.2 mm from their pins. The miss stands in ``signoff/pending``, and by the project's rule ``csc`` and ``csc_fast`` are not signed off in full. Commit ``2263171`` adds Sign-off 12's figures to ``runs/signoff.csv`` and that pending row. ``make release`` and ``make release-fast`` then ran ``signoff run --release`` on the three revisions, one after the other, at that commit on Sign-off 12's layouts (``runs/release_7.rst``). The kit's extra DRC rules found no marker on the three final DEFs (``runs/drc_extra_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - ``csc``
+     - ``csc_narrow``
+     - ``csc_fast``
+   * - setup slack, slow corner with 5% OCV; hold slack, fast corner
+     - >= 0 (``csc_fast`` at 8.0 ns)
+     - +0.207 ns; +0.048 ns
+     - +0.346 ns; +0.027 ns
+     - +0.440 ns; +0.038 ns
+   * - insertion delay and skew, every register and macro clock pin
+     - <= 2.7 ns, <= 0.6 ns
+     - 2.088 ns, 0.408 ns
+     - 2.199 ns, 0.480 ns
+     - 2.341 ns, 0.563 ns
+   * - standby standard-cell power; flops behind clock gates
+     - <= 15%; >= 90%
+     - 13.3%; 98.3%
+     - 13.6%; 98.3%
+     - 14.5%; 96.7%
+   * - power on the workload, typical corner
+     - ``-``
+     - 13.07 mW
+     - 13.03 mW
+     - 14.47 mW
+   * - static IR drop
+     - <= 3% per rail
+     - 0.085% (1.02 mV)
+     - 0.080% (0.96 mV)
+     - 0.090% (1.08 mV)
+   * - strobe to word; candidate search
+     - <= 6 cycles; <= 2,100 cycles
+     - 5; 2,066
+     - 5; 2,066
+     - 5; 2,066
+   * - utilization at the floorplan; die area
+     - 50% and 55%; <= 2,735,000 and <= 2,575,000 um2
+     - 50.47%; 2,734,114 um2
+     - 55.48%; 2,574,743 um2
+     - 50.50%; 2,734,114 um2
+   * - DRC, LVS, antennas; the kit's extra DRC rules
+     - clean
+     - clean; no marker
+     - clean; no marker
+     - clean; no marker
+   * - bench, coverage, mutants
+     - passing, >= 90%, >= 85% and 70%
+     - 16 of 16; 100%; 96.7% and 100%
+     - as ``csc``
+     - as ``csc``
+   * - hand-off read-back, driving cells and ramp
+     - 20 ps and 8 ps
+     - **47.0 ps and 13.1 ps**
+     - 14.4 ps and 2.8 ps
+     - **20.2 ps and 10.5 ps**
+
+Every figure but the last row's comes from Sign-off 12 or its own checks; the read-back figures are from the same hand-offs after ``b0636ce``, which runs every comparison. Hand-off 5 (``runs/handoff_5.rst``) placed each port's buffer beside its pin in new layouts of all three revisions (``8910951``), after which every read-back comparison passed, but ``csc_fast``'s skew then missed by 26 ps; those layouts are not part of the release.

@@ -556,3 +556,66 @@ Each row is a run that decided something, with its record beside this file. The 
      - 243
      - 0
      - 1,870,388
+   * - Extra DRC 6, release 1.4's three layouts
+     - 2e7c2fa
+     - the kit's 862 extra rules on each final layout, no marker (``runs/drc_extra_6.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+   * - Sign-off 12, ``csc``
+     - 7a7d24f
+     - ``make signoff`` from an empty folder: SIGNOFF PASS; own checks pass; hand-off read-back fails (47.0 ps at ``rx_tvalid``) (``runs/signoff_12.rst``)
+     - +0.207
+     - 0
+     - +0.048
+     - 37
+     - 0
+     - 1,850,400
+   * - Sign-off 12, ``csc_narrow``
+     - 7a7d24f
+     - as ``csc``: SIGNOFF PASS; own checks pass; read-back passes
+     - +0.346
+     - 0
+     - +0.027
+     - 751
+     - 0
+     - 1,849,159
+   * - Sign-off 12, ``csc_fast``
+     - 7a7d24f
+     - as ``csc``: SIGNOFF PASS; own checks and clock check pass; read-back fails (20.2 ps at ``scan_in[0]``)
+     - +0.440
+     - 0
+     - +0.038
+     - 243
+     - 0
+     - 1,870,388
+   * - Release run 7, release 1.4
+     - 2263171
+     - ``signoff run --release`` on the three revisions of Sign-off 12 (``runs/release_7.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+   * - Hand-off 5, port buffers beside their pins, ``csc``
+     - 8910951
+     - partial sign-off run (slack, electrical, parasitics, corners, clocks); read-back passes, largest 10.9 ps (``runs/handoff_5.rst``)
+     - +0.232
+     - 0
+     - +0.038
+     - 25
+     - ``-``
+     - ``-``
+   * - Hand-off 5, ``csc_fast``
+     - 8910951
+     - partial sign-off run; read-back passes, largest 9.2 ps; clock check fails on skew (0.626 ns)
+     - +0.316
+     - 0
+     - +0.044
+     - 31
+     - ``-``
+     - ``-``

@@ -8,31 +8,33 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 
 | Revision | Release | Commit | Run record | State |
 |---|---|---|---|---|
-| `csc` | 1.4, not yet released | `66a92ca` | [Release 1.4 layouts](runs/layouts_14.rst), [Sign-off 11](runs/signoff_11.rst) | **not signed off** by a `make signoff` yet: its whole sign-off run passes every check but `record`, whose figures are not yet recorded, and its own checks pass |
-| `csc_narrow` | 1.4, not yet released | `6e3bcb7` | [Release 1.4 layouts](runs/layouts_14.rst), [Sign-off 11](runs/signoff_11.rst) | **not signed off**: every check of partial sign-off runs passes, and the own checks |
-| `csc_fast` | 1.4, not yet released | `6df62b0` | [Release 1.4 layouts](runs/layouts_14.rst), [Sign-off 11](runs/signoff_11.rst) | **not signed off**: clock insertion delay and skew over target; the whole sign-off run passes every check but `record` |
+| `csc` | 1.4 | `2263171` | [Sign-off 12](runs/signoff_12.rst), [Release 7](runs/release_7.rst) | SIGNOFF PASS in `make signoff` from an empty folder and in the release run; every own check passes; **the hand-off read-back fails**: the timing model is 47.0 ps off the block at `rx_tvalid` |
+| `csc_narrow` | 1.4 | `2263171` | [Sign-off 12](runs/signoff_12.rst), [Release 7](runs/release_7.rst) | SIGNOFF PASS in `make signoff` and in the release run; every own check and the hand-off read-back pass |
+| `csc_fast` | 1.4 | `2263171` | [Sign-off 12](runs/signoff_12.rst), [Speed grade 3](runs/fast_3.rst), [Release 7](runs/release_7.rst) | SIGNOFF PASS in `make signoff` and in the release run; every own check and the clock check pass; **the hand-off read-back fails**: 20.2 ps at `scan_in[0]` |
 
-Release 1.4 mends three faults that every earlier release has: a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list, and a core reset no longer turns a read that is already answered into OKAY with 0, nor moves the address and data of a reciprocal or chirp table write inside the macro's hold window ([Faults 1](runs/faults_1.rst)). Each revision that ships the mended function is built again from synthesis ([Release 1.4 layouts](runs/layouts_14.rst)). The revisions of releases 1.1 and 1.2 (`csc_doppler`, `csc_narrow_doppler`, `csc_spare`, `csc_metal`) were ECOs on release 1.0's routed databases, which the mended netlist no longer matches. They are built at commit `05e35a2`, and their make fragments, configurations and scripts stay in `eco/`, outside the build and CI. The history of every release is given in [doc/releases.rst](doc/releases.rst).
+Release 1.4 is commit `2263171`. It mends three faults that every earlier release has: a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list, and a core reset no longer turns a read that is already answered into OKAY with 0, nor moves the address and data of a reciprocal or chirp table write inside the macro's hold window ([Faults 1](runs/faults_1.rst)). Each revision that ships the mended function is built again from synthesis ([Release 1.4 layouts](runs/layouts_14.rst), [Speed grade 3](runs/fast_3.rst)). [Sign-off 12](runs/signoff_12.rst), one `make signoff` from an empty build folder at `7a7d24f`, gave SIGNOFF PASS on all three revisions and passed every own check, proof, fault run and clock check, and its one failed step is the read-back of the hand-off's timing models on `csc` and `csc_fast`, which stands in `signoff/pending`. By the project's rule a revision is signed off when `make signoff` passes whole, so `csc` and `csc_fast` are not signed off in full. The revisions of releases 1.1 and 1.2 (`csc_doppler`, `csc_narrow_doppler`, `csc_spare`, `csc_metal`) were ECOs on release 1.0's routed databases, which the mended netlist no longer matches. They are built at commit `05e35a2`, and their make fragments, configurations and scripts stay in `eco/`, outside the build and CI. The history of every release is given in [doc/releases.rst](doc/releases.rst).
+
+From commit `8910951` on, the flow places each port's buffer beside its pin, which the read-back needs ([Hand-off 5](runs/handoff_5.rst)). The layouts that it builds are therefore not those of release 1.4, which are built at `2263171`, and they have had partial sign-off runs only: every read-back comparison passes on them, but `csc_fast`'s skew misses its target by 26 ps. The figures below are release 1.4's.
 
 ## Targets
 
 | Target (specification) | Limit | `csc` | `csc_narrow` | `csc_fast` |
 |---|---|---|---|---|
-| setup slack, slow corner with 5% OCV, extracted, both modes | >= 0 at 8.695 ns (`csc_fast` 8.0 ns) | +0.207 ns | +0.346 ns | +0.125 ns at 8.0 ns |
-| hold slack, fast corner | >= 0 | +0.048 ns | +0.027 ns | +0.035 ns |
+| setup slack, slow corner with 5% OCV, extracted, both modes | >= 0 at 8.695 ns (`csc_fast` 8.0 ns) | +0.207 ns | +0.346 ns | +0.440 ns at 8.0 ns |
+| hold slack, fast corner | >= 0 | +0.048 ns | +0.027 ns | +0.038 ns |
 | port budgets (west 3.5, south 4.4/4.7, east 3.5/3.9, north 6.3 ns) | met | met | met | met, with 8.0 ns clk |
 | chirp-start strobe to word (bench run `test=workload`) | <= 6 cycles | 5 | 5 | 5 |
 | candidate search (bench run `test=workload`) | <= 2,100 cycles | 2,066 (6 lanes) | 2,066 | 2,066 |
 | standby standard-cell power, routed netlist | <= 15% of full load | 13.3% | 13.6% | 14.5% |
 | flops behind clock gates | >= 90% | 98.3% | 98.3% | 96.7% |
-| core insertion delay and skew, slow corner with OCV, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.088, 0.408 ns | 2.199, 0.480 ns | **2.740, 0.922 ns, over** |
+| core insertion delay and skew, slow corner with OCV, every register and macro clock pin | <= 2.7 ns, <= 0.6 ns | 2.088, 0.408 ns | 2.199, 0.480 ns | 2.341, 0.563 ns |
 | outline, utilization at the floorplan, die area (goal) | 1.5:1 at 50%, <= 2,735,000 um2; narrow: the base less a 9% east strip, 55%, <= 2,575,000 um2 | 2,026.08 x 1,349.46 um, 50.5%, 2,734,114 um2 | 1,907.98 x 1,349.46 um, 55.5%, 2,574,743 um2 | as `csc` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as required | as required | as required |
-| static IR drop, fed at the top's TopMetal2 crossings | <= 3% per rail | 0.085% (1.02 mV) | 0.080% (0.96 mV) | 0.113% (1.35 mV) |
+| static IR drop, fed at the top's TopMetal2 crossings | <= 3% per rail | 0.085% (1.02 mV) | 0.080% (0.96 mV) | 0.090% (1.08 mV) |
 | scan | eight balanced chains | 8 chains of 960 flops | the base's chains, 8 of 960 | 8 chains of 960, 130 spare flops outside |
-| DRC, LVS, antennas | clean | clean | clean | clean |
+| DRC, LVS, antennas | clean | clean, and no marker of the kit's extra rules | clean, no extra-rule marker | clean, no extra-rule marker |
 
-Slack, port budgets, IR drop, DRC, LVS and antennas are sign-off's checks, on the final DEFs that [Release 1.4 layouts](runs/layouts_14.rst) lists: a whole run for `csc` and `csc_fast`, and for `csc_narrow` partial runs of those checks. Insertion delay and skew come from `make check-clock` on those runs' parasitics, and gating, standby power and scan from the own checks. `csc_fast` is timed with `hclk` at 11.5 ns, the period at which the testbench runs it beside an 8.0 ns `clk`, which bounds the fabric's 12.5 ns ([plan](doc/plan.rst), Speed grade). The kit's extra DRC rules have not been run on these layouts. `LANES` is 6, and the netlist has 41,239 cells (41,194 in the grade's synthesis). The figures of earlier releases are in [doc/releases.rst](doc/releases.rst).
+Every figure of this table comes from [Sign-off 12](runs/signoff_12.rst): slack, port budgets, IR drop, DRC, LVS and antennas from its sign-off runs, insertion delay and skew from `make check-clock` on those runs' parasitics, and gating, standby power, utilization and scan from its own checks. The extra rules ran on the same final DEFs in the working folder ([Extra DRC 6](runs/drc_extra_6.rst)). `csc_fast` is timed with `hclk` at 11.5 ns, the period at which the testbench runs it beside an 8.0 ns `clk`, which bounds the fabric's 12.5 ns ([plan](doc/plan.rst), Speed grade). `LANES` is 6, and the netlist has 41,239 cells (41,194 in the grade's synthesis). The figures of earlier releases are in [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
@@ -51,7 +53,7 @@ Sign-off is the installed command `signoff` (read `signoff help`), a tool that t
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `6e3bcb7` ended with `ci: 22 passed, 0 failed` in 3,565 s, three times the 20 minutes that CI aims at, on a machine that three sign-off runs and their own checks loaded at the same time; the runs for the mended faults took 1,431 s of it, most of it in five builds of the simulator. Later commits change the base's routing and the documents, which CI does not reach.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `2263171` ended with `ci: 22 passed, 0 failed` in 1,968 s, over the 20 minutes that CI aims at, on a machine that the release runs loaded at the same time; the coverage and mutant step took 690 s of it and the fault runs 254 s, since their simulator builds are compiled without optimization (`e6dfc97`).
 
 ## Layout of the repository
 
@@ -69,19 +71,17 @@ CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt
 
 ## What is open
 
-- Release 1.4 is not released yet, and its revisions are not signed off by one `make signoff` from a clean checkout. [Sign-off 11](runs/signoff_11.rst), one such run at `665d77f`, gave SIGNOFF PASS on `csc` and `csc_narrow` but was stopped when its own checks found lane cells in the column channels. The final layouts, built after the fix, have had the sign-off runs and own checks that [Release 1.4 layouts](runs/layouts_14.rst) lists, in the working build folder. Their figures are not yet recorded in `runs/signoff.csv`, so sign-off's `record` check fails on them, and no release run has been made. Until then release 1.3 (`05e35a2`) is the latest release.
-- `csc_narrow`'s final layout has had no whole sign-off run: partial runs passed slack, electrical, frozen, placement, macros, grid, routing, antenna, DRC, LVS, equivalence, structure, crossings, power and IR, and its own checks and clock check passed. `csc_fast`'s misses the clock targets, insertion delay 2.740 ns and skew 0.922 ns against 2.7 and 0.6 ns, at a capture register of `u_map3`, while release 1.3's layout of the grade gave 2.212 and 0.530 ns on the same flow; the cause was not found ([Release 1.4 layouts](runs/layouts_14.rst)).
+- The hand-off read-back fails on `csc` and `csc_fast`, so `make signoff` fails on that step and neither is signed off in full ([Sign-off 12](runs/signoff_12.rst), `signoff/pending`). Their timing models differ from the blocks by up to 47.0 ps with the constraints' driving cells (`csc`, `rx_tvalid`, against 20 ps) and 13.1 ps with a ramp (against 8 ps); `csc_fast` by 20.2 and 10.5 ps at `scan_in[0]`. The failing ports have long port nets, up to 221 fF, because global placement pulls each port's buffer to its logic, `rx_tvalid`'s 1.15 mm from its pin. `csc_narrow`'s read-back passes. [Hand-off 5](runs/handoff_5.rst) laid the three revisions out again with each port's buffer beside its pin: every read-back comparison then passes, but `csc_fast`'s skew misses its target by 26 ps, at a macro clocked early, and those layouts have had partial sign-off runs only.
 - The runs for the mended faults are extra runs of each sign-off configuration, because sign-off's bench holds twelve runs and may not reach inside the design. Coverage and mutants play them, the bench check and a release run do not, and CI and `make signoff` run them through `make bench-faults`. In sign-off's build `reset_table` passes on the faulty RTL, since a zero-delay simulation lands the write, and only the checks that reach inside the design catch the third fault. `reset_read` sweeps `RECIP` but no `MAP` window, and no run writes `u_chirp0` under a core reset ([Faults 1](runs/faults_1.rst)).
-- Mutant 16 (`en_ramp_q` without its reset) survives, as in every release. Survivor 31 of Sign-off 11 (`u_regs.ahb_up_c` stuck at 1 in `take`) is caught by `ahb_reset_take` since `983e5eb`, as the whole runs of `csc` and `csc_fast` showed, but that run reaches it only through the simulator's ordering of an `hresetn` fall at a `clk` edge.
+- Mutant 16 (`en_ramp_q` without its reset) survives, as in every release. Survivor 31 of Sign-off 11 (`u_regs.ahb_up_c` stuck at 1 in `take`) is caught by `ahb_reset_take`, as Sign-off 12 showed on all three revisions, but that run reaches it only through the simulator's ordering of an `hresetn` fall at a `clk` edge.
+- `csc_fast`'s skew is 0.563 ns against 0.6 ns, and its macro clock step clocks `u_map1` and `u_map3` 0.019 and 0.024 ns ahead of their earliest capture registers instead of the 0.03 ns it aims at ([Speed grade 3](runs/fast_3.rst)).
 - `csc` and `csc_narrow` of release 1.4 carry no spare cells, so a fix on them needs new base layers. `csc_fast` carries the spare clusters of the plan.
 - The outline is held at that of the RTL freeze, which the die area limit fixes, so the floorplan utilization is 50.5% on the base and 55.5% on the narrow revision against the specification's 50% and 55% ([plan](doc/plan.rst), Outline).
 - `csc_fast` is timed with `hclk` at 11.5 ns, because the locked testbench derives `hclk` from the core period, and its own clock ratio runs only in `make fast-ratio-bench`, outside sign-off. At that ratio an idle register access can take one wait state fewer, which the bench's bound does not check, and at the base's ratio a directly following register read can wait 9 cycles, a case that the bench's driver never makes ([design review](doc/design_review.rst) rows 44 to 46). A `MAP` read can wait 21 or 22 cycles (Interface document), and whether the locked bench's wait bound allows that was not checked.
-- The hand-off and its read-back were not run on the final layouts. On release 1.3's `csc_fast` the timing model differed from the block by up to 23.4 ps on its `hclk`-timed ports with the constraints' driving cell, over the 20 ps bound ([Hand-off 4](runs/handoff_4.rst)).
-- The kit's extra DRC rules were not run on the final layouts; on the first narrow layout they found no marker. Density and fill were not checked, the block is delivered without fill, and the SRAMs are black boxes to DRC and LVS ([extra DRC 2](runs/drc_extra_2.rst)).
-- Global route ends over its adjusted capacity, by 37 tracks on the base, 751 on the narrow revision and 239 on the speed grade, all on edges with free tracks.
+- The kit's extra DRC rules found no marker on the three final layouts ([Extra DRC 6](runs/drc_extra_6.rst)), but density and fill were not checked, the block is delivered without fill, and the SRAMs are black boxes to DRC and LVS.
+- Global route ends over its adjusted capacity, by 37 tracks on the base, 751 on the narrow revision and 243 on the speed grade, all on edges with free tracks.
 - The narrow revision keeps the base's scan order, with longer chain wires, because the frozen-logic check counts a new order as a change ([Narrow 3](runs/narrow_3.rst)).
 - The static drop rests on the TopMetal2 grid that the integration notes assume, and the top's own drop is the top's share ([IR feed](runs/ir_feed.rst)).
-- The rtl check rests 476 of 25,152 compare points of the base on random cycles rather than on proof (Sign-off 11).
+- The rtl check rests 473 to 476 of 25,152 compare points on random cycles rather than on proof (Sign-off 12).
 - `tb/csc_tb_faults.sv` repeats the register addresses of the locked `csc_tb.sv`, which cannot share them, and `flow/spare_cells.tcl` repeats the grid, mix and ties of `eco/spare.tcl`, which stays as release 1.2 ran it.
-- CI took 3,565 s at `6e3bcb7` on a loaded machine, over the 20 minutes that it aims at; the fault runs' five simulator builds add about 24 minutes to it.
-- `csc_fast`'s own scan check failed in the working folder: every chain traced in the final netlist differs from the chain list from its first elements, while the balance, spare and shift checks passed. The chain list and the placed DEF in that folder are a minute newer than the final DEF, so a later make step rewrote them, and the cause was not traced; a rebuild from an empty folder will show whether anything else is wrong.
+- CI took 1,968 s at `2263171` on a machine that the release runs loaded, over the 20 minutes that it aims at; coverage and mutants take 690 s of it.
