@@ -320,26 +320,29 @@ Read-back
 
 ``make handoff-readback`` reads each revision's views back. The model is instantiated in a wrapper netlist that brings every port out, and timed in a plain OpenSTA session with the hand-off clocks, port budgets, driving cell and load at the boundary. Each clock pin gets the arrival and slew that the block's own session has at its clock port. The worst setup slack at the slow corner and hold slack at the fast corner of every port against each clock must agree with the block's own session on the netlist and SPEF within 20 ps, every check of one session must exist in the other, and a maximum-delay bound of the block must not appear as a check of the model. Both sessions are then repeated with a 0.07 ns ramp on every input in place of the driving cells, and agree within 8 ps. The abstract is read with the kit's technology LEF into a top-level floorplan that leaves 40 um around the block, and every signal pin must be routed from a top-level pin without a violation. ``make handoff-readback-bad`` passes only when a model whose ``hresetn`` checks name ``clk`` instead of ``hclk`` (``tests/cases/model_reset_check.sed``) and an abstract with a pin moved under the block's obstructions (``tests/cases/lef_buried_pin.sed``) both fail.
 
-The read-back of the layouts of Sign-off 5 (run record Hand-off 3) gave:
+The read-back of release 1.4's hand-offs (run record Sign-off 12) gave, over 265 port checks per corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Port checks compared per corner
      - Driving cells, slow (setup) / fast (hold)
      - Ramp, slow / fast
      - Floorplan
-   * - ``csc``, ``csc_doppler``
-     - 252, 265
-     - 10.9 / 10.9 ps
-     - 5.8 / 1.4 ps
+   * - ``csc``
+     - **47.0** / **28.5 ps**, at ``rx_tvalid``; the ``ahb_hrdata`` bits 20.1 to 20.3 ps (slow)
+     - **13.1** / 4.0 ps, at ``rx_tvalid``; ``scan_in[0]`` 10.0 ps (slow)
      - 287 pins routed, 0 violations
-   * - ``csc_narrow``, ``csc_narrow_doppler``
-     - 252, 265
-     - 18.3 / 17.1 ps
-     - 3.4 / 2.2 ps
+   * - ``csc_narrow``
+     - 14.4 / 13.6 ps
+     - 2.8 / 1.7 ps
      - 287 pins routed, 0 violations
+   * - ``csc_fast``
+     - **20.2** / 16.7 ps, at ``scan_in[0]`` (slow)
+     - **10.5** / 3.6 ps, at ``scan_in[0]`` (slow)
+     - 287 pins routed, 0 violations
+
+The figures in bold exceed the 20 ps and 8 ps bounds. Release 1.4's ``csc`` and ``csc_fast`` have input buffers far from their pins: ``rx_tvalid``'s port net on ``csc`` runs 1.15 mm and carries 221 fF, ``scan_in[0]``'s 146 fF, and on ``csc_fast`` ``scan_in[0]``'s 145 fF. On these ports the model's slack differs from the block's by the figures above, in both directions: with the driving cells the model reads ``rx_tvalid``'s setup 47.0 ps pessimistic at the slow corner and its hold 28.5 ps optimistic at the fast corner, and with a ramp its setup 13.1 ps optimistic. A top level that times these revisions through their models keeps those margins on those ports, or times the block from its netlist and SPEF. Layouts with every port's buffer beside its pin pass every comparison (run record Hand-off 5) and are not part of release 1.4.
 
 With a ramp at its pins the model follows the block's own session. The larger difference with the driving cells comes from the driver, not from the model. In the block's session the ``sg13g2_buf_4`` drives the port's distributed net, while a timer that uses the model sees only the pin's lumped capacitance, and the model's arcs were written for a ramp. On the clock ports this places the internal clock later in the model than in the block, by 5 to 8 ps on ``clk`` and 10 to 18 ps on ``hclk``, so inputs read that much optimistic for setup and outputs that much pessimistic, and the reverse for hold. A top that times hold at the block's outputs, or setup at its inputs, from the model should keep that margin, or time the block with its netlist and SPEF. The remaining difference with ramps is on the AHB address-phase inputs of the base outline at the slow corner, where the model reads setup up to 6 ps worse than the block.
 
