@@ -53,7 +53,7 @@ Sign-off is the installed command `signoff` (read `signoff help`), a tool that t
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `2263171` ended with `ci: 22 passed, 0 failed` in 1,968 s, over the 20 minutes that CI aims at, on a machine that the release runs loaded at the same time; the coverage and mutant step took 690 s of it and the fault runs 254 s, since their simulator builds are compiled without optimization (`e6dfc97`).
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `2263171` ended with `ci: 22 passed, 0 failed` in 1,968 s, over the 20 minutes that CI aims at, on a machine that the release runs loaded at the same time; the coverage and mutant step took 690 s of it and the fault runs 254 s, since their simulator builds are compiled without optimization (`e6dfc97`). At `8910951`, whose flow places the port buffers beside their pins, the same run ended with `ci: 22 passed, 0 failed` in 2,081 s; later commits change documents only.
 
 ## Layout of the repository
 
@@ -84,4 +84,4 @@ CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt
 - The static drop rests on the TopMetal2 grid that the integration notes assume, and the top's own drop is the top's share ([IR feed](runs/ir_feed.rst)).
 - The rtl check rests 473 to 476 of 25,152 compare points on random cycles rather than on proof (Sign-off 12).
 - `tb/csc_tb_faults.sv` repeats the register addresses of the locked `csc_tb.sv`, which cannot share them, and `flow/spare_cells.tcl` repeats the grid, mix and ties of `eco/spare.tcl`, which stays as release 1.2 ran it.
-- CI took 1,968 s at `2263171` on a machine that the release runs loaded, over the 20 minutes that it aims at; coverage and mutants take 690 s of it.
+- CI took 1,968 s at `2263171` and 2,081 s at `8910951`, on a machine that other runs loaded, over the 20 minutes that it aims at; coverage and mutants take 623 to 690 s of it.
