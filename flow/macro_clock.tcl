@@ -65,6 +65,9 @@ proc driver_of_inst { inst } {
 # tolerance is taken only if every choice does, and then the one that
 # delays it least. Of the rest, the choice with the most room to both
 # bounds is kept, its capture registers timed with the buffer in place.
+# Each feed point is also tried with a 4x buffer ahead of the macro's own,
+# for a macro that every feed point alone clocks before its window opens,
+# as u_map1 was once the port buffers stood beside their pins.
 # The margins cover the difference between the estimate here and the
 # routed wires, which made the latest register 0.2 ns later in the first
 # runs. A leaf buffer left without a load goes.
@@ -186,31 +189,56 @@ foreach inst $macros {
     utl::error FLW 745 "$name has no buffer above its leaf to feed from"
   }
 
+  # A second buffer ahead of the macro's own adds its delay where even the
+  # lowest feed point clocks the macro before its window opens.
+  set second [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "macro_clock_pre_$index"]
+  set between [odb::dbNet_create $block "macro_clock_lead_$index"]
+  $between setSigType CLOCK
+  [$second findITerm X] connect $between
+  $second setLocation [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 + [[$buffer getMaster] getWidth] }] $y
+  $second setPlacementStatus PLACED
+  proc feed_macro { buffer second between source_net stages } {
+    [$buffer findITerm A] disconnect
+    [$second findITerm A] disconnect
+    if { $stages == 2 } {
+      [$second findITerm A] connect $source_net
+      [$buffer findITerm A] connect $between
+    } else {
+      [$buffer findITerm A] connect $source_net
+    }
+  }
+
   # the tree's latest register before this buffer takes a load
   set tree_before [latest_register]
   set best ""
   set level 0
   foreach source_net $feeds {
     incr level
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source_net
-    foreach master_name $buffer_masters {
-      $buffer swapMaster [$db findMaster $master_name]
-      estimate_parasitics -placement
-      lassign [macro_arrivals $name] late early
-      set capture_late [lindex [earliest_capture $registers] 0]
-      set latest_allowed [expr { $capture_late - $lead_margin }]
-      set room [expr { min($latest_allowed - $late, $early - $earliest_allowed) }]
-      set delay [expr { max(0.0, [latest_register] - $tree_before - $tree_tolerance) }]
-      if { $best eq "" || $delay < [lindex $best 0] || ($delay == [lindex $best 0] && $room > [lindex $best 1]) } {
-        set best [list $delay $room $source_net $master_name $level $late $early $latest_allowed]
+    foreach stages {1 2} {
+      feed_macro $buffer $second $between $source_net $stages
+      foreach master_name $buffer_masters {
+        $buffer swapMaster [$db findMaster $master_name]
+        estimate_parasitics -placement
+        lassign [macro_arrivals $name] late early
+        set capture_late [lindex [earliest_capture $registers] 0]
+        set latest_allowed [expr { $capture_late - $lead_margin }]
+        set room [expr { min($latest_allowed - $late, $early - $earliest_allowed) }]
+        set delay [expr { max(0.0, [latest_register] - $tree_before - $tree_tolerance) }]
+        if { $best eq "" || $delay < [lindex $best 0] || ($delay == [lindex $best 0] && $room > [lindex $best 1]) } {
+          set best [list $delay $room $source_net $master_name $level $late $early $latest_allowed $stages]
+        }
       }
     }
   }
-  lassign $best delay room source_net master_name level late early latest_allowed
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $source_net
+  lassign $best delay room source_net master_name level late early latest_allowed stages
+  feed_macro $buffer $second $between $source_net $stages
   $buffer swapMaster [$db findMaster $master_name]
+  if { $stages == 1 } {
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $between
+  } else {
+    $second setDoNotTouch 1
+  }
   if { $delay > 0 } {
     utl::warn FLW 750 [format "%s makes the tree's latest register later by %.3f ns at best" $name [expr { $delay + $tree_tolerance }]]
   }
@@ -231,8 +259,8 @@ foreach inst $macros {
     incr removed
   }
   $buffer setDoNotTouch 1
-  puts [format "macro clock: %s fed %d buffers above the leaf of %s through %s, late %.3f ns (at most %.3f), early %.3f ns (at least %.3f)" \
-    $name $level [$anchor getName] $master_name $late $latest_allowed $early $earliest_allowed]
+  puts [format "macro clock: %s fed %d buffers above the leaf of %s through %s%s, late %.3f ns (at most %.3f), early %.3f ns (at least %.3f)" \
+    $name $level [$anchor getName] [expr { $stages == 2 ? "a 4x buffer and " : "" }] $master_name $late $latest_allowed $early $earliest_allowed]
 }
 estimate_parasitics -placement
 puts [format "macro clock: %d macro buffers, %d leaf buffers removed, latest register %.3f ns against %.3f before" \
