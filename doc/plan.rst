@@ -1588,7 +1588,7 @@ A macro's read is captured by the register behind it in its wrapper, with no log
 The 512x64 read leaves about half a nanosecond, so neither skew nor wire may eat into it. The table holds for a capture register beside the pin: a register 100 um away behind a buffer, as global placement left them, loads the output with up to 50 fF (6.86 ns derated) and slows the data slew into the flop, whose setup then rises to 0.49 ns. On-chip variation also acts on the clock paths below their common point, on the macro's late arrival against the register's early one. Three rules follow, and the grade's flow applies them:
 
 * The registers that capture a macro's outputs are fixed in the two rows beside its pin edge, each near its own pin, taking the rows in turn, because 64 flops of 16.8 um are wider than a 512x64 macro's edge (784.48 um). No spare cluster stands in those two rows.
-* Each macro is clocked through a buffer of its own beside its clock pin, fed from the tree a few buffers above the leaf of its earliest capture register, so that most of its clock path is shared with its registers. The feed point and buffer size are chosen so that the macro's late arrival comes at least 0.03 ns before that register's and its early arrival stays within the skew target of the latest register, with a margin of 0.15 ns for the difference between placement and routed parasitics. The buffer's input is one more load on its feed point, so each choice is timed over the whole tree, and one that makes the latest register later is taken only when every choice does.
+* Each macro is clocked through a buffer of its own beside its clock pin, fed from the tree a few buffers above the leaf of its earliest capture register, so that most of its clock path is shared with its registers. The feed point and buffer size are chosen so that the macro's late arrival comes at least 0.03 ns before that register's and its early arrival stays within the skew target of the latest register, with a margin of 0.15 ns for the difference between placement and routed parasitics. The buffer's input is one more load on its feed point, so each choice is timed over the whole tree, and one that makes the latest register later is taken only when every choice does. Each feed point is also tried with a second buffer ahead of the macro's own, for a macro that a feed point alone would clock before its window.
 * Skew is judged over every register and macro clock pin, so a macro clocked early counts. The registers alone take about 0.52 ns of the 0.6 ns, which bounds how early a macro may be clocked.
 
 A macro clocked early moves the same amount from its address and write data paths, which have 2 ns or more of slack except at the map banks (the peak pass's write decision, 0.11 to 0.5 ns at 8.0 ns).

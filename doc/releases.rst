@@ -576,4 +576,4 @@ Sign-off 11 (``runs/signoff_11.rst``), one ``make signoff`` from an empty build 
      - 14.4 ps and 2.8 ps
      - **20.2 ps and 10.5 ps**
 
-Every figure but the last row's comes from Sign-off 12 or its own checks; the read-back figures are from the same hand-offs after ``b0636ce``, which runs every comparison. Hand-off 5 (``runs/handoff_5.rst``) placed each port's buffer beside its pin in new layouts of all three revisions (``8910951``), after which every read-back comparison passed, but ``csc_fast``'s skew then missed by 26 ps; those layouts are not part of the release.
+Every figure but the last row's comes from Sign-off 12 or its own checks; the read-back figures are from the same hand-offs after ``b0636ce``, which runs every comparison. Hand-off 5 (``runs/handoff_5.rst``) placed each port's buffer beside its pin in new layouts of all three revisions (``8910951``), after which every read-back comparison passed; ``csc_fast``'s skew then missed by 26 ps until its macro clock step could add a second buffer (``6f31166``, 0.499 ns). Those layouts have had partial sign-off runs only and are not part of the release.

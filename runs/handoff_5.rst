@@ -64,4 +64,35 @@ The speed grade's clock tree came out shorter (latest register 2.008 ns at the t
 
 ``u_map1``'s macro is clocked early enough to set the earliest arrival of the routed block, 1.439 ns at its clock pin, and the skew misses its target by 26 ps. The step takes the feed point with the most room only among those that leave the tree's latest register where it was, and for ``u_map1`` it chose one buffer above the leaf of its capture register with a 4x buffer, whose early arrival lies 0.080 ns before the window. A working version that also offered 2x and 1x macro buffers was run to the tree stage: it gave ``u_map0``, ``u_map2`` and ``u_map3`` a 1x buffer, but ``u_map1`` kept the same feed point, 4x buffer and early arrival (1.469 ns), and why the slower sizes lost there was not traced. That version was not routed, and the committed step offers 16x, 8x and 4x. A feed point on the capture register's own leaf or a longer branch was not tried.
 
+The grade's macro clock
+-----------------------
+
+Commit ``6f31166`` also tries each feed point with a 4x buffer ahead of the macro's own buffer, which adds a buffer's delay where a feed point alone clocks the macro too early. With it the grade's tree stage gave:
+
+.. code-block:: text
+
+   macro clock: u_ramp.u_chirp0.u_macro fed 2 buffers above the leaf of u_ramp.u_chirp0.rdata\[5\]$_DFF_P_ through a 4x buffer and sg13g2_buf_8, late 1.862 ns (at most 1.899), early 1.685 ns (at least 1.549)
+   macro clock: u_trackmap.u_map1.u_macro fed 1 buffers above the leaf of u_trackmap.u_map1.rdata\[62\]$_DFF_P_ through sg13g2_buf_8, late 1.896 ns (at most 1.907), early 1.715 ns (at least 1.549)
+   [WARNING FLW-0748] u_trackmap.u_map2.u_macro misses its clock window by 0.091 ns: late 1.977 ns against 1.886, early 1.789 ns against 1.549
+
+Five macros took the second buffer. ``u_map1`` now lies inside its window on a single 8x buffer, because the macros placed before it changed the tree, and ``u_map2`` is clocked 0.061 ns after its earliest capture register, as in the layout above. The first try named the net between the two buffers as the first buffer, and sign-off's extraction then found no parasitics on those five nets (``5 of 51032 loaded nets have no or partial parasitics``); the committed step names it apart. On the grade's new layout (final DEF ``54bfbb06fdf086a1``), with the files of ``6f31166`` but for a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``csc_fast``
+   * - partial sign-off run (slack, electrical, parasitics, corners, clocks)
+     - 5 passed
+   * - setup, slow; hold, fast
+     - +0.240 ns; +0.049 ns
+   * - insertion delay, skew (``make check-clock``)
+     - 2.037 ns, 0.499 ns; earliest ``u_map0``'s macro clock pin, 1.538 ns
+   * - read-back, driving cells, slow and fast; ramp, slow and fast
+     - 7.8 ps, 7.3 ps; 3.8 ps, 0.9 ps
+   * - abstract in a top floorplan
+     - 287 pins, 0 unrouted, 0 violations
+   * - global route
+     - 224 tracks over the adjusted capacity on 192 edges, none short
+
 The other checks of a whole run, the own checks, and ``make signoff`` were not run on these layouts, and release 1.4 keeps the layouts of Sign-off 12.

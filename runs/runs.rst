@@ -619,3 +619,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 31
      - ``-``
      - ``-``
+   * - Hand-off 5, ``csc_fast`` with a second macro clock buffer
+     - 6f31166
+     - partial sign-off run; clock check passes (2.037 ns, 0.499 ns); read-back passes, largest 7.8 ps (``runs/handoff_5.rst``)
+     - +0.240
+     - 0
+     - +0.049
+     - 224
+     - ``-``
+     - ``-``

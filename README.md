@@ -14,7 +14,7 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 
 Release 1.4 is commit `2263171`. It mends three faults that every earlier release has: a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list, and a core reset no longer turns a read that is already answered into OKAY with 0, nor moves the address and data of a reciprocal or chirp table write inside the macro's hold window ([Faults 1](runs/faults_1.rst)). Each revision that ships the mended function is built again from synthesis ([Release 1.4 layouts](runs/layouts_14.rst), [Speed grade 3](runs/fast_3.rst)). [Sign-off 12](runs/signoff_12.rst), one `make signoff` from an empty build folder at `7a7d24f`, gave SIGNOFF PASS on all three revisions and passed every own check, proof, fault run and clock check, and its one failed step is the read-back of the hand-off's timing models on `csc` and `csc_fast`, which stands in `signoff/pending`. By the project's rule a revision is signed off when `make signoff` passes whole, so `csc` and `csc_fast` are not signed off in full. The revisions of releases 1.1 and 1.2 (`csc_doppler`, `csc_narrow_doppler`, `csc_spare`, `csc_metal`) were ECOs on release 1.0's routed databases, which the mended netlist no longer matches. They are built at commit `05e35a2`, and their make fragments, configurations and scripts stay in `eco/`, outside the build and CI. The history of every release is given in [doc/releases.rst](doc/releases.rst).
 
-From commit `8910951` on, the flow places each port's buffer beside its pin, which the read-back needs ([Hand-off 5](runs/handoff_5.rst)). The layouts that it builds are therefore not those of release 1.4, which are built at `2263171`, and they have had partial sign-off runs only: every read-back comparison passes on them, but `csc_fast`'s skew misses its target by 26 ps. The figures below are release 1.4's.
+From commit `8910951` on, the flow places each port's buffer beside its pin, which the read-back needs, and from `6f31166` on the speed grade's macro clock step may put a second buffer ahead of a macro's own ([Hand-off 5](runs/handoff_5.rst)). The layouts that the head builds are therefore not those of release 1.4, which are built at `2263171`. They have had partial sign-off runs (slack, electrical, parasitics, corners, clocks), the clock check and the read-back only: every read-back comparison passes on all three, and `csc_fast` gives 2.037 ns insertion and 0.499 ns skew. No `make signoff` has run on them. The figures below are release 1.4's.
 
 ## Targets
 
@@ -53,7 +53,7 @@ Sign-off is the installed command `signoff` (read `signoff help`), a tool that t
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `2263171` ended with `ci: 22 passed, 0 failed` in 1,968 s, over the 20 minutes that CI aims at, on a machine that the release runs loaded at the same time; the coverage and mutant step took 690 s of it and the fault runs 254 s, since their simulator builds are compiled without optimization (`e6dfc97`). At `8910951`, whose flow places the port buffers beside their pins, the same run ended with `ci: 22 passed, 0 failed` in 2,081 s; later commits change documents only.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `2263171` ended with `ci: 22 passed, 0 failed` in 1,968 s, over the 20 minutes that CI aims at, on a machine that the release runs loaded at the same time; the coverage and mutant step took 690 s of it and the fault runs 254 s, since their simulator builds are compiled without optimization (`e6dfc97`). At `8910951`, whose flow places the port buffers beside their pins, the same run ended with `ci: 22 passed, 0 failed` in 2,081 s; later commits change the grade's clock tree step, which CI does not reach, and documents.
 
 ## Layout of the repository
 
@@ -71,7 +71,7 @@ CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt
 
 ## What is open
 
-- The hand-off read-back fails on `csc` and `csc_fast`, so `make signoff` fails on that step and neither is signed off in full ([Sign-off 12](runs/signoff_12.rst), `signoff/pending`). Their timing models differ from the blocks by up to 47.0 ps with the constraints' driving cells (`csc`, `rx_tvalid`, against 20 ps) and 13.1 ps with a ramp (against 8 ps); `csc_fast` by 20.2 and 10.5 ps at `scan_in[0]`. The failing ports have long port nets, up to 221 fF, because global placement pulls each port's buffer to its logic, `rx_tvalid`'s 1.15 mm from its pin. `csc_narrow`'s read-back passes. [Hand-off 5](runs/handoff_5.rst) laid the three revisions out again with each port's buffer beside its pin: every read-back comparison then passes, but `csc_fast`'s skew misses its target by 26 ps, at a macro clocked early, and those layouts have had partial sign-off runs only.
+- The hand-off read-back fails on `csc` and `csc_fast`, so `make signoff` fails on that step and neither is signed off in full ([Sign-off 12](runs/signoff_12.rst), `signoff/pending`). Their timing models differ from the blocks by up to 47.0 ps with the constraints' driving cells (`csc`, `rx_tvalid`, against 20 ps) and 13.1 ps with a ramp (against 8 ps); `csc_fast` by 20.2 and 10.5 ps at `scan_in[0]`. The failing ports have long port nets, up to 221 fF, because global placement pulls each port's buffer to its logic, `rx_tvalid`'s 1.15 mm from its pin. `csc_narrow`'s read-back passes. [Hand-off 5](runs/handoff_5.rst) laid the three revisions out again with each port's buffer beside its pin: every read-back comparison then passes, and once the grade's macro clock step could add a second buffer (`6f31166`) its clock check passes too, but those layouts have had partial sign-off runs only and are not released.
 - The runs for the mended faults are extra runs of each sign-off configuration, because sign-off's bench holds twelve runs and may not reach inside the design. Coverage and mutants play them, the bench check and a release run do not, and CI and `make signoff` run them through `make bench-faults`. In sign-off's build `reset_table` passes on the faulty RTL, since a zero-delay simulation lands the write, and only the checks that reach inside the design catch the third fault. `reset_read` sweeps `RECIP` but no `MAP` window, and no run writes `u_chirp0` under a core reset ([Faults 1](runs/faults_1.rst)).
 - Mutant 16 (`en_ramp_q` without its reset) survives, as in every release. Survivor 31 of Sign-off 11 (`u_regs.ahb_up_c` stuck at 1 in `take`) is caught by `ahb_reset_take`, as Sign-off 12 showed on all three revisions, but that run reaches it only through the simulator's ordering of an `hresetn` fall at a `clk` edge.
 - `csc_fast`'s skew is 0.563 ns against 0.6 ns, and its macro clock step clocks `u_map1` and `u_map3` 0.019 and 0.024 ns ahead of their earliest capture registers instead of the 0.03 ns it aims at ([Speed grade 3](runs/fast_3.rst)).
