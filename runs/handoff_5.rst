@@ -50,8 +50,8 @@ Sign-off 12's read-back failed on ``csc`` and ``csc_fast`` at ports whose nets r
      - as ``csc``
      - as ``csc``
    * - insertion delay, skew (``make check-clock``)
-     - ``-``
-     - ``-``
+     - 2.106 ns, 0.419 ns
+     - 2.204 ns, 0.449 ns
      - 2.065 ns, **0.626 ns**
 
 With the buffers beside their pins every read-back comparison passes on all three revisions, the closest 1.9 ps inside its bound (``csc_narrow``, driving cells, slow corner). ``csc_narrow``'s driving-cell figure rose from 14.4 to 18.1 ps; the comparison does not name its port, and it was not traced.
@@ -95,4 +95,31 @@ Five macros took the second buffer. ``u_map1`` now lies inside its window on a s
    * - global route
      - 224 tracks over the adjusted capacity on 192 edges, none short
 
-The other checks of a whole run, the own checks, and ``make signoff`` were not run on these layouts, and release 1.4 keeps the layouts of Sign-off 12.
+On the layouts of ``csc`` (``6e2e6f4a5552a223``) and of this ``csc_fast``, the own checks then ran in the working folder and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - ``csc``
+     - ``csc_fast``
+   * - scan trace and shift
+     - 8 chains of 960
+     - 8 chains of 960, 130 spare flops outside
+   * - four-state runs (RTL, synthesized and final netlists)
+     - pass
+     - pass
+   * - standby power; gated flops
+     - 13.1%; 98.3%
+     - 13.0%; 96.7%
+   * - utilization at the floorplan; pins and east pin record
+     - 50.47%; pass
+     - 50.50%; pass
+   * - equivalence of the final netlist with the patched copy, and the swapped gate
+     - ``-``
+     - EQUIVALENT; NOT-EQUIVALENT
+   * - bad cases of scan, gating, utilization and pins
+     - not run
+     - fail as they must
+
+The other checks of a whole run, ``csc_narrow``'s own checks and ``make signoff`` were not run on these layouts, and release 1.4 keeps the layouts of Sign-off 12.
