@@ -14,7 +14,7 @@ Blandford-CSC is the chirp-sequence randomization and interference-avoidance con
 
 Release 1.4 is commit `2263171`. It mends three faults that every earlier release has: a gap whose work starts while the previous gap's peak pass runs now waits for that pass, so its search scores its own track list, and a core reset no longer turns a read that is already answered into OKAY with 0, nor moves the address and data of a reciprocal or chirp table write inside the macro's hold window ([Faults 1](runs/faults_1.rst)). Each revision that ships the mended function is built again from synthesis ([Release 1.4 layouts](runs/layouts_14.rst), [Speed grade 3](runs/fast_3.rst)). [Sign-off 12](runs/signoff_12.rst), one `make signoff` from an empty build folder at `7a7d24f`, gave SIGNOFF PASS on all three revisions and passed every own check, proof, fault run and clock check, and its one failed step is the read-back of the hand-off's timing models on `csc` and `csc_fast`, which stands in `signoff/pending`. By the project's rule a revision is signed off when `make signoff` passes whole, so `csc` and `csc_fast` are not signed off in full. The revisions of releases 1.1 and 1.2 (`csc_doppler`, `csc_narrow_doppler`, `csc_spare`, `csc_metal`) were ECOs on release 1.0's routed databases, which the mended netlist no longer matches. They are built at commit `05e35a2`, and their make fragments, configurations and scripts stay in `eco/`, outside the build and CI. The history of every release is given in [doc/releases.rst](doc/releases.rst).
 
-From commit `8910951` on, the flow places each port's buffer beside its pin, which the read-back needs, and from `6f31166` on the speed grade's macro clock step may put a second buffer ahead of a macro's own ([Hand-off 5](runs/handoff_5.rst)). The layouts that the head builds are therefore not those of release 1.4, which are built at `2263171`. They have had partial sign-off runs (slack, electrical, parasitics, corners, clocks), the clock check and the read-back only: every read-back comparison passes on all three, and `csc_fast` gives 2.037 ns insertion and 0.499 ns skew. No `make signoff` has run on them. The figures below are release 1.4's.
+From commit `8910951` on, the flow places each port's buffer beside its pin, which the read-back needs, and from `6f31166` on the speed grade's macro clock step may put a second buffer ahead of a macro's own ([Hand-off 5](runs/handoff_5.rst)). The layouts that the head builds are therefore not those of release 1.4, which are built at `2263171`. They have had partial sign-off runs (slack, electrical, parasitics, corners, clocks), the clock check and the read-back, and `csc` and `csc_fast` their own checks: every read-back comparison and clock check passes on all three, `csc_fast` giving 2.037 ns insertion and 0.499 ns skew, and the own checks pass. No `make signoff` has run on them. The figures below are release 1.4's.
 
 ## Targets
 
