@@ -5,5 +5,6 @@ if { $::env(CSC_MACRO_CLOCK_LEAD) } {
 }
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffer_sites.tcl]
 detailed_placement
 check_placement -verbose

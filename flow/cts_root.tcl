@@ -103,6 +103,43 @@ foreach gate $unit_gates {
   }
   incr offset
 }
+# Each clock port drives a kept buffer beside its pin, so that the port net
+# is short and its load small, and the tree builder buffers the wire from
+# there to the root and the sinks inside the block.
+set core [$block getCoreArea]
+set pin_buffers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$bterm getName]_port_buf]
+    set inner [odb::dbNet_create $block [$bterm getName]_port]
+    $inner setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      set load [$iterm getInst]
+      set load_kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $load setDoNotTouch $load_kept
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+    set master [$buffer getMaster]
+    set pin [$bterm getBBox]
+    set x [expr { min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend pin_buffers [$bterm getName]
+  }
+}
+puts "clock root: a kept buffer beside the pin of [join $pin_buffers {, }]"
+
 $root setDoNotTouch 1
 $trunk setDoNotTouch 1
 global_connect

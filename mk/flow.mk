@@ -79,7 +79,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
-$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
+$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/port_buffer_sites.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
 $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_BUILD)/3_place.def
 $(eval $(call flow_step,5_1_grt,4_1_cts,flow/fastroute.tcl flow/route_guard.tcl))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_BUILD)/4_cts.def
