@@ -856,7 +856,7 @@ The only crossings are the four-phase request and acknowledge handshake with its
 
 The core clock tree has one root near the centre of the flop mass. The unit clock gates of the sensing filter, track map, search and ramp sequencer and the gate of the register file sit one level below the root. Each gate has an enable flop beside it, clocked as a balanced leaf of the ungated tree. The enable path holds no logic and reaches the gate about 5 ns before its setup edge. Clocking the enable flop early from the trunk instead would put about 2 ns of skew on the register path that sets it. The macros' clock pins are balanced with their capture registers. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow corner.
 
-The flow places the root buffer at the centre of the placed flops of ``clk``, moves the unit gates and the register file's gate, with their enable flops, beside it, and hangs every ungated sink from one trunk buffer next to the root. The tree builder then balances the branches behind the gates against the trunk, in clusters of at most 8 sinks for the kit's fanout limit, and bounds the skew at 0.4 ns, which leaves 0.2 ns for routing. It spends no skew on data paths. ``hclk`` gets a tree of its own from its pin. Shift mode runs both clocks in phase, so the crossings between them meet hold checks there, and the tree stage repairs hold in the functional and shift modes together. The core clock's insertion delay is its latest late arrival at any register or macro clock pin, counted from the ``clk`` port at the slow corner with the 5% derates and sign-off's extracted parasitics, and its skew is that arrival less the earliest early arrival at those pins. In Sign-off 3 they are 2.06 ns and 0.38 ns on the base and 2.06 ns and 0.41 ns on the narrow revision. Sign-off's own figures on those layouts, 1.87 ns and 0.25 ns, and 1.84 ns and 0.21 ns, take each register midway between its early and late arrival, leave the macros out and give the mean arrival as latency (run record Clock figures). The fabric tree adds 0.62 ns at the tree stage (Route 4).
+Each clock port drives a kept 8x buffer beside its pin (Pins). The flow places the root buffer at the centre of the placed flops of ``clk``, moves the unit gates and the register file's gate, with their enable flops, beside it, and hangs every ungated sink from one trunk buffer next to the root. The tree builder then balances the branches behind the gates against the trunk, in clusters of at most 8 sinks for the kit's fanout limit, and bounds the skew at 0.4 ns, which leaves 0.2 ns for routing. It spends no skew on data paths. ``hclk`` gets a tree of its own from the buffer beside its pin. Shift mode runs both clocks in phase, so the crossings between them meet hold checks there, and the tree stage repairs hold in the functional and shift modes together. The core clock's insertion delay is its latest late arrival at any register or macro clock pin, counted from the ``clk`` port at the slow corner with the 5% derates and sign-off's extracted parasitics, and its skew is that arrival less the earliest early arrival at those pins. In Sign-off 3 they are 2.06 ns and 0.38 ns on the base and 2.06 ns and 0.41 ns on the narrow revision. Sign-off's own figures on those layouts, 1.87 ns and 0.25 ns, and 1.84 ns and 0.21 ns, take each register midway between its early and late arrival, leave the macros out and give the mean arrival as latency (run record Clock figures). The fabric tree adds 0.62 ns at the tree stage (Route 4).
 
 In standby the clocks run but no window, search, chirp or macro access is active. Standby standard-cell power must be at most 15% of the power at full load, and at least 90% of the flops must sit behind clock gates. Register files inside the units get gates inferred by synthesis from their load enables.
 
@@ -1070,7 +1070,7 @@ Signal pins lie on Metal3 on the west and east edges and on Metal4 on the north 
      - ``hclk``, ``hresetn``, ``ahb_`` ports, ``irq``, ``clk``, ``rst_n``
      - bus centred between the column and the strip limit at a pitch of 2.88 um, the core clock and reset 30 um east of the column
 
-The flow puts a buffer on every port that has no other cell, and global placement pulls it to the port's logic, which left ``rx_tvalid``'s buffer 1.15 mm from its pin in release 1.4's base. The hand-off's timing model carries a pin's load lumped, so on such a port it differs from the block by tens of picoseconds (run record Sign-off 12). After global placement each such buffer therefore moves beside its pin, so that the port drives a short net and the long wire lies inside the block (run record Hand-off 5). Release 1.4's layouts were built before this step.
+Each port drives a short net into a buffer beside its pin, and the long wire to the port's logic lies behind that buffer, inside the block, because the hand-off's timing model carries a pin's load lumped and reads a port with a long net apart from the block (Integration notes, Read-back). The flow's port buffering puts a buffer on every input and output that has no other cell; after global placement each such buffer moves beside its pin, kept buffers too, and again after the timing repair of the clock tree stage, which moves cells off the supply rails that sag most. The inputs under case analysis, which port buffering leaves out (``scan_en``, ``test_mode``), get a kept 4x buffer beside the pin after global placement, and each clock port a kept 8x buffer beside its pin before the tree is built, from which the tree builder buffers the wire to the root. Legalization puts each buffer in the nearest free site. On ``csc`` and ``csc_fast`` every port's cells stand within 50 um of its pin, centre to centre along x and y. On ``csc_narrow`` the chirp tables reach to 20 um from the east core edge with no rows beside them, so the buffers of the east pins that face them (``dop_tdata``, ``dop_tvalid``, ``dop_tready``) stand in the rows above, between and below the tables, up to 101 um from their pins, and ``irq``'s buffer stands 83 um from its pin, where legalization put it; why it found no nearer site was not traced.
 
 Floorplan rules
 ~~~~~~~~~~~~~~~
