@@ -177,6 +177,21 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
+# distance from each port's pin to the farthest cell on its net in each
+# revision's final layout, those beyond PORT_LIMIT_UM listed; a report, the
+# read-back being the check that a long port net fails
+PORT_LIMIT_UM ?= 50
+.PHONY: port-distances
+port-distances:
+	@for revision in $(HANDOFF_REVISIONS); do \
+		test -f $(BUILD)/$$revision/6_final.odb || { echo "port distances: no layout in $(BUILD)/$$revision"; exit 1; }; \
+		echo "== $$revision"; \
+		PORT_DB=$(BUILD)/$$revision/6_final.odb PORT_LIMIT_UM=$(PORT_LIMIT_UM) \
+			$(LAYOUT_TOOL) -exit scripts/port_distances.tcl > $(BUILD)/$$revision/port_distances.log 2>&1 \
+			|| { tail -5 $(BUILD)/$$revision/port_distances.log; exit 1; }; \
+		grep "^port\|^ports\|^unread" $(BUILD)/$$revision/port_distances.log; \
+	done
+
 # constraints that still source the helper, or name a register that the
 # netlist lacks, must fail the checks above
 handoff-sta-bad: HANDOFF_DIR = $(HANDOFF_BUILD)/csc
