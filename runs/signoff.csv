@@ -3,19 +3,19 @@ csc,bench_active_start_ns,53487
 csc,bench_search_cycles,2066
 csc,bench_standby_start_ns,5614
 csc,bench_strobe_to_word_cycles,5
-csc,cell_area_um2,930061
+csc,cell_area_um2,926110
 csc,core_area_um2,2.66141e+06
 csc,die_area_um2,2.73411e+06
 csc,excepted_endpoints,4387
 csc,exceptions,21
-csc,hold_slack_ns,0.048331
+csc,hold_slack_ns,0.049405
 csc,max_delays_ns,8
 csc,period_ns,8.695
-csc,power_mw,13.0735
-csc,setup_slack_ns,0.207161
+csc,power_mw,12.8595
+csc,setup_slack_ns,0.202887
 csc,synth_cells,41239
 csc,timed_endpoints,38811
-csc,wire_length_um,3.16927e+06
+csc,wire_length_um,3.16903e+06
 csc_doppler,bench_active_start_ns,53105
 csc_doppler,bench_search_cycles,2066
 csc_doppler,bench_standby_start_ns,5277
@@ -37,19 +37,19 @@ csc_fast,bench_active_start_ns,49180
 csc_fast,bench_search_cycles,2066
 csc_fast,bench_standby_start_ns,5166
 csc_fast,bench_strobe_to_word_cycles,5
-csc_fast,cell_area_um2,950049
+csc_fast,cell_area_um2,943062
 csc_fast,core_area_um2,2.66141e+06
 csc_fast,die_area_um2,2.73411e+06
 csc_fast,excepted_endpoints,4387
 csc_fast,exceptions,21
-csc_fast,hold_slack_ns,0.037865
+csc_fast,hold_slack_ns,0.033165
 csc_fast,max_delays_ns,8
 csc_fast,period_ns,8
-csc_fast,power_mw,14.4712
-csc_fast,setup_slack_ns,0.44037
+csc_fast,power_mw,14.0182
+csc_fast,setup_slack_ns,0.39626
 csc_fast,synth_cells,41194
 csc_fast,timed_endpoints,38811
-csc_fast,wire_length_um,3.38099e+06
+csc_fast,wire_length_um,3.38213e+06
 csc_metal,bench_active_start_ns,53487
 csc_metal,bench_search_cycles,2066
 csc_metal,bench_standby_start_ns,5614
@@ -71,19 +71,19 @@ csc_narrow,bench_active_start_ns,53487
 csc_narrow,bench_search_cycles,2066
 csc_narrow,bench_standby_start_ns,5614
 csc_narrow,bench_strobe_to_word_cycles,5
-csc_narrow,cell_area_um2,928820
+csc_narrow,cell_area_um2,928485
 csc_narrow,core_area_um2,2.50411e+06
 csc_narrow,die_area_um2,2.57474e+06
 csc_narrow,excepted_endpoints,4387
 csc_narrow,exceptions,21
-csc_narrow,hold_slack_ns,0.026986
+csc_narrow,hold_slack_ns,0.018543
 csc_narrow,max_delays_ns,8
 csc_narrow,period_ns,8.695
-csc_narrow,power_mw,13.0339
-csc_narrow,setup_slack_ns,0.345584
+csc_narrow,power_mw,13.1506
+csc_narrow,setup_slack_ns,0.084622
 csc_narrow,synth_cells,41239
 csc_narrow,timed_endpoints,38811
-csc_narrow,wire_length_um,3.33392e+06
+csc_narrow,wire_length_um,3.34557e+06
 csc_narrow_doppler,bench_active_start_ns,53105
 csc_narrow_doppler,bench_search_cycles,2066
 csc_narrow_doppler,bench_standby_start_ns,5277
