@@ -628,3 +628,30 @@ Each row is a run that decided something, with its record beside this file. The 
      - 224
      - ``-``
      - ``-``
+   * - Sign-off 13, ``csc``
+     - af47123
+     - ``make signoff`` from an empty folder, passed whole: SIGNOFF PASS; own checks, clock check, hand-off and read-back pass (largest 3.8 ps) (``runs/signoff_13.rst``)
+     - +0.203
+     - 0
+     - +0.049
+     - 38
+     - 0
+     - 1,846,450
+   * - Sign-off 13, ``csc_narrow``
+     - af47123
+     - as ``csc``
+     - +0.085
+     - 0
+     - +0.019
+     - 1,634
+     - 0
+     - 1,848,820
+   * - Sign-off 13, ``csc_fast``
+     - af47123
+     - as ``csc``; clock check 2.128 ns, 0.511 ns
+     - +0.396
+     - 0
+     - +0.033
+     - 273
+     - 0
+     - 1,863,400
