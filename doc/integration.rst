@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.4 has three revisions with the same function and ports: the base revision ``csc``, the narrow revision ``csc_narrow``, which has the base's netlist and cedes a strip on the east side to the Doppler processing block, and the speed grade ``csc_fast`` on the base outline with its own netlist (Speed grade ``csc_fast`` below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
+Blandford-CSC is delivered as one flat hard block, ``csc``, with its ports on all four edges, its supply pins on TopMetal1 and no use of TopMetal2. Release 1.5 has three revisions with the same function and ports: the base revision ``csc``, the narrow revision ``csc_narrow``, which has the base's netlist and cedes a strip on the east side to the Doppler processing block, and the speed grade ``csc_fast`` on the base outline with its own netlist (Speed grade ``csc_fast`` below). These notes give what the top level must provide and may rely on. The behaviour at the ports is specified in the Interface document.
 
 Clocks
 ------
@@ -214,22 +214,22 @@ The die's south-west corner is the origin of both revisions, so the two layouts 
 Earlier releases
 ----------------
 
-A top level built around a revision of an earlier release takes the release 1.4 revision of the same outline without any change of floorplan, pin or grid, and must be timed again with its views. To such a top level the release 1.4 revisions differ as follows.
+A top level built around a revision of an earlier release takes the release 1.5 revision of the same outline without any change of floorplan, pin or grid, and must be timed again with its views. To such a top level the release 1.5 revisions differ as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Earlier revision
-     - Release 1.4 against it
+     - Release 1.5 against it
    * - ``csc``, ``csc_narrow`` of release 1.0
      - ``dop_tdata[54:42]`` carry the entry fields of the Doppler record, driven by registers with the east port budget of the other ``dop_tdata`` bits, where release 1.0 tied them low. ``ID`` reads 0x4353_4302, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 6. The gap work and the behaviour under a core reset are those that the Interface document gives.
    * - ``csc_doppler``, ``csc_narrow_doppler`` of release 1.1
      - ``ID``, bit 6, the gap work and the behaviour under a core reset, as above.
    * - ``csc_spare``, ``csc_metal`` of release 1.2, ``csc_fast`` of release 1.3
-     - The gap work and the behaviour under a core reset, as above. The base and narrow revisions of release 1.4 carry no spare cells.
+     - The gap work and the behaviour under a core reset, as above. The base and narrow revisions of release 1.5 carry no spare cells.
 
-The revisions of releases 1.1 and 1.2 were made by ECOs on the routed databases of release 1.0 (Releases document), and their layouts are built at commit ``05e35a2``. Release 1.4 builds every revision from synthesis of the same RTL, so its cells, clock trees and timing models are new.
+The revisions of releases 1.1 and 1.2 were made by ECOs on the routed databases of release 1.0 (Releases document), and their layouts are built at commit ``05e35a2``. Releases 1.4 and 1.5 build every revision from synthesis of the same RTL, so their cells, clock trees and timing models are new. Release 1.5 has release 1.4's function, floorplan, pins and grid; its layouts differ in the buffers beside the ports and the clock trees behind them, and a top level built around release 1.4 takes its views anew.
 
 Speed grade ``csc_fast``
 ------------------------
@@ -320,7 +320,7 @@ Read-back
 
 ``make handoff-readback`` reads each revision's views back. The model is instantiated in a wrapper netlist that brings every port out, and timed in a plain OpenSTA session with the hand-off clocks, port budgets, driving cell and load at the boundary. Each clock pin gets the arrival and slew that the block's own session has at its clock port. The worst setup slack at the slow corner and hold slack at the fast corner of every port against each clock must agree with the block's own session on the netlist and SPEF within 20 ps, every check of one session must exist in the other, and a maximum-delay bound of the block must not appear as a check of the model. Both sessions are then repeated with a 0.07 ns ramp on every input in place of the driving cells, and agree within 8 ps. The abstract is read with the kit's technology LEF into a top-level floorplan that leaves 40 um around the block, and every signal pin must be routed from a top-level pin without a violation. ``make handoff-readback-bad`` passes only when a model whose ``hresetn`` checks name ``clk`` instead of ``hclk`` (``tests/cases/model_reset_check.sed``) and an abstract with a pin moved under the block's obstructions (``tests/cases/lef_buried_pin.sed``) both fail.
 
-The read-back of release 1.4's hand-offs (run record Sign-off 12) gave, over 265 port checks per corner:
+The read-back of release 1.5's hand-offs (run record Sign-off 13) gave, over 265 port checks per corner, the largest difference between the model's slack and the block's:
 
 .. list-table::
    :header-rows: 1
@@ -330,21 +330,19 @@ The read-back of release 1.4's hand-offs (run record Sign-off 12) gave, over 265
      - Ramp, slow / fast
      - Floorplan
    * - ``csc``
-     - **47.0** / **28.5 ps**, at ``rx_tvalid``; the ``ahb_hrdata`` bits 20.1 to 20.3 ps (slow)
-     - **13.1** / 4.0 ps, at ``rx_tvalid``; ``scan_in[0]`` 10.0 ps (slow)
+     - 3.8 / 2.4 ps
+     - 1.9 / 0.7 ps
      - 287 pins routed, 0 violations
    * - ``csc_narrow``
-     - 14.4 / 13.6 ps
-     - 2.8 / 1.7 ps
+     - 3.8 / 2.3 ps
+     - 1.9 / 1.4 ps
      - 287 pins routed, 0 violations
    * - ``csc_fast``
-     - **20.2** / 16.7 ps, at ``scan_in[0]`` (slow)
-     - **10.5** / 3.6 ps, at ``scan_in[0]`` (slow)
+     - 3.0 / 2.4 ps
+     - 1.7 / 1.6 ps
      - 287 pins routed, 0 violations
 
-The figures in bold exceed the 20 ps and 8 ps bounds. Release 1.4's ``csc`` and ``csc_fast`` have input buffers far from their pins: ``rx_tvalid``'s port net on ``csc`` runs 1.15 mm and carries 221 fF, ``scan_in[0]``'s 146 fF, and on ``csc_fast`` ``scan_in[0]``'s 145 fF. On these ports the model's slack differs from the block's by the figures above, in both directions: with the driving cells the model reads ``rx_tvalid``'s setup 47.0 ps pessimistic at the slow corner and its hold 28.5 ps optimistic at the fast corner, and with a ramp its setup 13.1 ps optimistic. A top level that times these revisions through their models keeps those margins on those ports, or times the block from its netlist and SPEF. Layouts with every port's buffer beside its pin pass every comparison (run record Hand-off 5) and are not part of release 1.4.
-
-With a ramp at its pins the model follows the block's own session. The larger difference with the driving cells comes from the driver, not from the model. In the block's session the ``sg13g2_buf_4`` drives the port's distributed net, while a timer that uses the model sees only the pin's lumped capacitance, and the model's arcs were written for a ramp. On the clock ports this places the internal clock later in the model than in the block, by 5 to 8 ps on ``clk`` and 10 to 18 ps on ``hclk``, so inputs read that much optimistic for setup and outputs that much pessimistic, and the reverse for hold. A top that times hold at the block's outputs, or setup at its inputs, from the model should keep that margin, or time the block with its netlist and SPEF. The remaining difference with ramps is on the AHB address-phase inputs of the base outline at the slow corner, where the model reads setup up to 6 ps worse than the block.
+The model carries each pin's load lumped, while the block's own session drives the port's distributed net, so the two agree only while the port net is short. Each port of release 1.5 drives a buffer beside its pin, the clock ports and the inputs under case analysis included (plan, Pins), and its port net carries at most 2.5 fF on ``csc``, 2.1 fF on ``csc_fast`` and 18.2 fF on ``csc_narrow``, whose east pins that face the chirp tables have their buffers up to 100 um away. With the driving cells the model reads a port's slack at most 2.3 ps better than the block (``scan_in[0]`` setup on ``csc``, ``rx_tdata[17]`` on ``csc_narrow``) and at most 3.8 ps worse (``syn_word`` and ``dop_tdata`` setup); with a ramp, at most 1.2 ps better and 1.9 ps worse. A top that times these revisions through their models keeps 2.5 ps of margin on the ports for the model's optimism, or times the block from its netlist and SPEF. Release 1.4's layouts, whose port buffers stood up to 1.15 mm from their pins, differed by up to 47.0 ps (``csc``, ``rx_tvalid``) and are replaced by release 1.5's.
 
 Hand-off constraints
 --------------------
@@ -358,22 +356,25 @@ Each mode is resolved in a session with the routed layout and the Liberty and SP
 * The clocks are propagated, and the 5% derates for on-chip variation, the ``sg13g2_buf_4`` driving cell and the 20 fF output load are included.
 * The comments that give the reason for each exception are lost in the writing. The reasons stand in the project's constraints, ``constraints/csc_func.sdc`` and ``constraints/csc_shift.sdc``.
 
-The reference registers of the released layouts (Sign-off 3), chosen on sign-off's parasitics, are these, in both modes. They follow the layout, and each hand-off file names its own.
+The reference registers of release 1.5's layouts (run record Sign-off 13), chosen on sign-off's parasitics, are these, in both modes. They follow the layout, and each hand-off file names its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 10 30 30 30
 
    * - Clock
      - ``csc``
      - ``csc_narrow``
+     - ``csc_fast``
    * - ``clk``
-     - ``u_search.g_lane[3].u_lane.cross_high[8]$_DFF_P_/CLK``
-     - ``u_ramp.u_dop_fifo.storage[3][33]$_DFFE_PP_/CLK``
+     - ``u_ramp.u_chirp0.rdata[22]$_DFF_P_/CLK``
+     - ``u_sense.u_fir.line[20][8]$_DFFE_PP_/CLK``
+     - ``u_sense.u_fir.line[21][20]$_DFFE_PP_/CLK``
    * - ``hclk``
-     - ``u_ahb.state[0]$_DFFE_PN0P_/CLK``
-     - ``u_ahb.ahb_hrdata[10]$_DFFE_PN0P_/CLK``
+     - ``u_ahb.ahb_hrdata[1]$_DFFE_PN0P_/CLK``
+     - ``u_ahb.xwdata[10]$_DFFE_PP_/CLK``
+     - ``u_ahb.xwdata[5]$_DFFE_PP_/CLK``
 
-Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On the released layouts the clock arrives at each hand-off reference register within 1.6 ps of the register that sign-off chose at the same corner (run record Hand-off 2). This is the only difference between a plain session on the hand-off files and sign-off.
+Sign-off chooses the reference register again at each corner, while the hand-off uses one register for all corners. On release 1.0's layouts the clock arrived at each hand-off reference register within 1.6 ps of the register that sign-off chose at the same corner (run record Hand-off 2); that figure was not measured again on later layouts, whose read-back compares every port check instead (Read-back above). This is the only difference between a plain session on the hand-off files and sign-off.
 
 Two warnings of a plain session are expected. ``rst_n`` has no input delay, because it is bounded by a maximum delay to the reset synchronizer alone. The unread AHB inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) drive no net and are reported as unannotated when the SPEF of sign-off is read.
