@@ -408,7 +408,7 @@ The register map is the same in every release but for ``ID`` and bit 6 of ``IRQ_
      - 0x4353_4302
      - bits 6:0
 
-``csc_spare`` is ``csc_doppler`` with unused spare cells added, and has its function. ``csc_metal`` is made from ``csc_spare`` by a change of metal and vias alone. The revisions of release 1.4 have the function of release 1.2, with the gap work and the behaviour under a core reset that this document gives (Gap work in the specification, `Resets during a transfer`_), which earlier releases lack.
+``csc_spare`` is ``csc_doppler`` with unused spare cells added, and has its function. ``csc_metal`` is made from ``csc_spare`` by a change of metal and vias alone. The revisions of releases 1.4 and 1.5 have the function of release 1.2, with the gap work and the behaviour under a core reset that this document gives (Gap work in the specification, `Resets during a transfer`_), which earlier releases lack.
 
 .. list-table::
    :header-rows: 1

@@ -957,7 +957,7 @@ The die is 1.5 times as wide as it is high. The core lies 10.08 um inside the di
    * - starting utilization
      - 50.1%
 
-The flow settings give the die of this table (``CSC_DIE_SIZE``) in place of the one that the equation gives. The netlist of release 1.4, with the Doppler record, the backlog bit and the reset changes, has ``S`` = 878,640 um2, which fills 50.5% of the same free area, and would otherwise widen the die to 2,031.36 x 1,353.24 um, over the limit.
+The flow settings give the die of this table (``CSC_DIE_SIZE``) in place of the one that the equation gives. The netlist of releases 1.4 and 1.5, with the Doppler record, the backlog bit and the reset changes, has ``S`` = 878,640 um2, which fills 50.5% of the same free area, and would otherwise widen the die to 2,031.36 x 1,353.24 um, over the limit.
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -1425,7 +1425,7 @@ The base's floorplan rules hold with these changes:
 Spare cells
 -----------
 
-Once a revision is taped out its base layers are frozen, and a fix can change only metal and vias, so a tapeout database carries unused spare cells spread over the block. The speed grade ``csc_fast`` places them from placement on (see `Speed grade`_). The base and narrow revisions of release 1.4 carry none, so a fix on them needs new base layers. Release 1.2's ``csc_spare`` took them by a scripted pre-tapeout ECO on ``csc_doppler``'s routed database (``eco/spare.tcl``), which moved no start cell and routed only the nets that it made.
+Once a revision is taped out its base layers are frozen, and a fix can change only metal and vias, so a tapeout database carries unused spare cells spread over the block. The speed grade ``csc_fast`` places them from placement on (see `Speed grade`_). The base and narrow revisions of releases 1.4 and 1.5 carry none, so a fix on them needs new base layers. Release 1.2's ``csc_spare`` took them by a scripted pre-tapeout ECO on ``csc_doppler``'s routed database (``eco/spare.tcl``), which moved no start cell and routed only the nets that it made.
 
 Fix size and cluster mix
 ~~~~~~~~~~~~~~~~~~~~~~~~
