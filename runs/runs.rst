@@ -655,3 +655,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - 273
      - 0
      - 1,863,400
+   * - Extra DRC 7, release 1.5's three layouts
+     - af47123
+     - the kit's 862 extra rules on each final layout, no marker (``runs/drc_extra_7.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
