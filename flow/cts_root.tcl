@@ -106,7 +106,7 @@ foreach gate $unit_gates {
 # Each clock port drives a kept buffer beside its pin, so that the port net
 # is short and its load small, and the tree builder buffers the wire from
 # there to the root and the sinks inside the block.
-set core [$block getCoreArea]
+source [file join [file dirname [info script]] pin_buffer.tcl]
 set pin_buffers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -114,27 +114,7 @@ foreach clock [all_clocks] {
     if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
       continue
     }
-    set port_net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$bterm getName]_port_buf]
-    set inner [odb::dbNet_create $block [$bterm getName]_port]
-    $inner setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      set load [$iterm getInst]
-      set load_kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $inner
-      $load setDoNotTouch $load_kept
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $inner
-    set master [$buffer getMaster]
-    set pin [$bterm getBBox]
-    set x [expr { min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
-    set y [expr { min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    pin_buffer $bterm sg13g2_buf_8 [$bterm getName]_port CLOCK
     lappend pin_buffers [$bterm getName]
   }
 }

@@ -19,16 +19,9 @@
 # with no buffer of its own gets a kept one beside its pin, in front of all
 # its loads.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
-proc port_buffer_site { bterm width height } {
-  upvar core core
-  set pin [$bterm getBBox]
-  set x [expr { min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width) }]
-  set y [expr { min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height) }]
-  return [list $x $y]
-}
+source [file join [file dirname [info script]] pin_buffer.tcl]
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -59,29 +52,14 @@ foreach bterm [$block getBTerms] {
     while { [$block findInst ${name}_buf] ne "NULL" || [$block findNet $name] ne "NULL" } {
       append name _site
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buf]
-    set inner [odb::dbNet_create $block $name]
-    # a kept load is let go for its move to the inner net and kept again
-    foreach iterm $iterms {
-      set load [$iterm getInst]
-      set load_kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $inner
-      $load setDoNotTouch $load_kept
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    $buffer setLocation {*}[port_buffer_site $bterm [[$buffer getMaster] getWidth] [[$buffer getMaster] getHeight]]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    pin_buffer $bterm sg13g2_buf_4 $name SIGNAL
     lappend kept [$bterm getName]
     continue
   }
   if { !$buffered || [$inst isFixed] } {
     continue
   }
-  set site [port_buffer_site $bterm [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
+  set site [pin_buffer_site $bterm [$inst getMaster]]
   set box [$inst getBBox]
   set distance [expr { abs([$box xMin] - [lindex $site 0]) + abs([$box yMin] - [lindex $site 1]) }]
   if { $distance > $farthest } {

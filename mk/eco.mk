@@ -62,7 +62,7 @@ $(NARROW_BUILD)/2_floorplan.def: $(NARROW_RESULTS)/2_floorplan.odb
 $(eval $(call narrow_step,3_1_place_gp_skip_io,2_floorplan,))
 $(NARROW_RESULTS)/3_1_place_gp_skip_io.odb: | $(NARROW_BUILD)/2_floorplan.def
 $(eval $(call narrow_step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call narrow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/port_buffer_sites.tcl flow/capture_registers.tcl))
+$(eval $(call narrow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/port_buffer_sites.tcl flow/pin_buffer.tcl flow/capture_registers.tcl))
 $(eval $(call narrow_step,3_4_place_resized,3_3_place_gp,))
 $(eval $(call narrow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl flow/lane_channels.tcl eco/place_repair.tcl))
 
@@ -74,7 +74,7 @@ $(NARROW_BUILD)/3_place.def: $(NARROW_RESULTS)/3_5_place_dp.odb
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
 # clock tree, routing and fill
-$(eval $(call narrow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/port_buffer_sites.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
+$(eval $(call narrow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/port_buffer_sites.tcl flow/pin_buffer.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
 $(NARROW_RESULTS)/4_1_cts.odb: | $(NARROW_BUILD)/3_place.def
 $(eval $(call narrow_step,5_1_grt,4_1_cts,flow/route_guard.tcl eco/route_strip.tcl))
 $(NARROW_RESULTS)/5_1_grt.odb: | $(NARROW_BUILD)/4_cts.def

@@ -62,7 +62,7 @@ $(eval $(call flow_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl))
 $(eval $(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/spare_cells.tcl))
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: | $(FLOW_BUILD)/2_floorplan.def
 $(eval $(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/port_buffer_sites.tcl flow/capture_registers.tcl))
+$(eval $(call flow_step,3_3_place_gp,3_2_place_iop,flow/open_channels.tcl flow/port_buffer_sites.tcl flow/pin_buffer.tcl flow/capture_registers.tcl))
 $(eval $(call flow_step,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_step,3_5_place_dp,3_4_place_resized,flow/place_repair.tcl flow/lane_channels.tcl))
 
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_5_place_dp.odb
 	ODB_FILE=$(FLOW_BUILD)/3_place.odb VERILOG_FILE=$(FLOW_BUILD)/placed.v \
 		$(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 
-$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/port_buffer_sites.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
+$(eval $(call flow_step,4_1_cts,3_5_place_dp,flow/cts_root.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/port_buffer_sites.tcl flow/pin_buffer.tcl flow/modes.tcl flow/macro_clock.tcl tools/tools.mk))
 $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_BUILD)/3_place.def
 $(eval $(call flow_step,5_1_grt,4_1_cts,flow/fastroute.tcl flow/route_guard.tcl))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_BUILD)/4_cts.def
