@@ -577,3 +577,71 @@ Sign-off 11 (``runs/signoff_11.rst``), one ``make signoff`` from an empty build 
      - **20.2 ps and 10.5 ps**
 
 Every figure but the last row's comes from Sign-off 12 or its own checks; the read-back figures are from the same hand-offs after ``b0636ce``, which runs every comparison. Hand-off 5 (``runs/handoff_5.rst``) placed each port's buffer beside its pin in new layouts of all three revisions (``8910951``), after which every read-back comparison passed; ``csc_fast``'s skew then missed by 26 ps until its macro clock step could add a second buffer (``6f31166``, 0.499 ns). Those layouts have had partial sign-off runs only and are not part of the release.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``d45a577``. Its function, RTL and register map are release 1.4's, and it ships the same three revisions, each built again from synthesis on the same outline, pins, macro placement and grid. Release 1.4's timing models differed from its blocks by up to 47.0 ps (``csc``, ``rx_tvalid``) at ports whose first cell stood up to 1.2 mm from the pin. In release 1.5 each port drives a buffer beside its pin: the flow moves each port buffer beside its pin after global placement (``8910951``) and again after the clock tree stage's repair, which had moved some away, and gives the inputs under case analysis (``scan_en``, ``test_mode``) and the clock ports a kept buffer beside the pin (``af47123``). The speed grade's macro clock step may put a second buffer ahead of a macro's own (``6f31166``). On ``csc`` and ``csc_fast`` every port's cells stand within 26 um of its pin; on ``csc_narrow`` the buffers of the east pins that face the chirp tables stand up to 100 um away, since no rows lie beside the tables (``make port-distances``, plan, Pins).
+
+Sign-off 13 (``runs/signoff_13.rst``) was one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at ``af47123``, and it passed whole: **SIGNOFF PASS** on ``csc``, ``csc_narrow`` and ``csc_fast``, and every own check, proof, fault run, clock check, hand-off and read-back passed. Commit ``d45a577`` adds its figures to ``runs/signoff.csv`` and removes the pending row of the read-back, under which nothing fails now. ``make release`` and ``make release-fast`` then ran ``signoff run --release`` on the three revisions, one after the other, at that commit on Sign-off 13's layouts (``runs/release_8.rst``). The kit's extra DRC rules found no marker on the three final DEFs (``runs/drc_extra_7.rst``), and CI passed 22 of 22 at ``d45a577``. The flow's two copies of the kept pin buffer became one procedure after the release (``3b36b49``), and the layouts that it builds equal the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - ``csc``
+     - ``csc_narrow``
+     - ``csc_fast``
+   * - setup slack, slow corner with 5% OCV; hold slack, fast corner
+     - >= 0 (``csc_fast`` at 8.0 ns)
+     - +0.203 ns; +0.049 ns
+     - +0.085 ns; +0.019 ns
+     - +0.396 ns; +0.033 ns
+   * - core insertion delay and skew
+     - <= 2.7 ns; <= 0.6 ns
+     - 2.130 ns; 0.451 ns
+     - 2.372 ns; 0.558 ns
+     - 2.128 ns; 0.511 ns
+   * - standby power; flops behind clock gates
+     - <= 15%; >= 90%
+     - 12.6%; 98.3%
+     - 14.8%; 98.3%
+     - 13.2%; 96.7%
+   * - power on the workload, typical corner
+     - ``-``
+     - 12.86 mW
+     - 13.15 mW
+     - 14.02 mW
+   * - static IR drop
+     - <= 3% per rail
+     - 0.098% (1.17 mV)
+     - 0.094% (1.13 mV)
+     - 0.073% (0.88 mV)
+   * - strobe to word; candidate search
+     - <= 6 cycles; <= 2,100 cycles
+     - 5; 2,066
+     - 5; 2,066
+     - 5; 2,066
+   * - utilization at the floorplan; die area
+     - 50% and 55%; <= 2,735,000 and <= 2,575,000 um2
+     - 50.47%; 2,734,114 um2
+     - 55.48%; 2,574,743 um2
+     - 50.50%; 2,734,114 um2
+   * - DRC, LVS, antennas; the kit's extra DRC rules
+     - clean
+     - clean; no marker
+     - clean; no marker
+     - clean; no marker
+   * - bench, coverage, mutants
+     - passing, >= 90%, >= 85% and 70%
+     - 16 of 16; 100%; 96.7% and 100%
+     - as ``csc``
+     - as ``csc``
+   * - hand-off read-back, driving cells and ramp
+     - 20 ps and 8 ps
+     - 3.8 ps and 1.9 ps
+     - 3.8 ps and 1.9 ps
+     - 3.0 ps and 1.7 ps
+
+Every figure comes from Sign-off 13 or its own checks, but the extra DRC rules', which ran on the same final DEFs in the working folder. ``csc_narrow`` keeps less margin than in release 1.4 (setup +0.346 ns, skew 0.480 ns, standby 13.6% there), for a cause not traced.

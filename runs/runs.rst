@@ -664,3 +664,12 @@ Each row is a run that decided something, with its record beside this file. The 
      - ``-``
      - 0
      - ``-``
+   * - Release run 8, release 1.5
+     - d45a577
+     - ``signoff run --release`` on the three revisions of Sign-off 13 (``runs/release_8.rst``)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
