@@ -54,7 +54,7 @@ Sign-off is the installed command `signoff` (read `signoff help`), a tool that t
 | `make drc-extra DRC_DESIGN=REV` | one sign-off DRC run with the kit's extra rules on a revision's layout |
 | `make unit-tests`, `make model-test` | the unit benches and the reference model's tests |
 
-CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `d45a577`, release 1.5, ended with `ci: 22 passed, 0 failed` in 2,711 s, over the 20 minutes that CI aims at, on a machine that the release runs and three extra DRC runs loaded at the same time; the function step, which holds coverage and mutants, took 794 s of it and the equivalence of the grade's placed netlist 613 s. At `3b36b49`, whose flow builds the same layouts, the same run ended with `ci: 22 passed, 0 failed` in 2,332 s, beside the grade's release run.
+CI runs `.ci/run`, which installs the Python packages of `model/requirements.txt` and calls `make ci`. It covers `csc_fast` as it covers the base: sign-off's lock, design and bench checks at its period, its placement with the flow gate, the equivalence of its placed netlist, its early checks and its floorplan and pin checks, and coverage and mutants run once on the shared RTL. `.ci/run` with an empty `HOME` in a fresh clone of commit `d45a577`, release 1.5, ended with `ci: 22 passed, 0 failed` in 2,711 s, over the 20 minutes that CI aims at, on a machine that the release runs and three extra DRC runs loaded at the same time; the function step, which holds coverage and mutants, took 794 s of it and the equivalence of the grade's placed netlist 613 s. At `3b36b49`, whose flow builds the same layouts, the same run ended with `ci: 22 passed, 0 failed` in 2,332 s, partly beside the grade's release run.
 
 ## Layout of the repository
 
